@@ -1,0 +1,535 @@
+Dorris-IQ interface
+===================
+
+Dorris-IQ has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
+Every input is captured in a register at the port, and every output comes from a register
+(``iss_payload`` from the payload RAM's own read register).
+Cycles are counted in ``clk`` periods, and "cycle t" means the period that ends with rising edge t+1.
+A signal "in cycle t" is the value that is sampled at the end of cycle t.
+
+Ports
+-----
+
+Multi-field buses are packed with element 0 in the least significant bits.
+Slot i of ``disp_uop`` is ``disp_uop[77*i +: 77]``, issue port p of ``iss_payload`` is
+``iss_payload[46*p +: 46]``, and so on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock (``core_clk``, 1.25 ns) in mode ``func``, scan clock (``scan_clk``, 10 ns) in mode ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, held low for at least four cycles
+   * - ``disp_valid``
+     - in
+     - 4
+     - slot i carries a micro-op or a configuration packet
+   * - ``disp_uop``
+     - in
+     - 4 x 77
+     - dispatch slots, slot 0 oldest
+   * - ``disp_ready``
+     - out
+     - 1
+     - the block takes the group offered in this cycle
+   * - ``iss_valid``
+     - out
+     - 8
+     - issue port p sends a micro-op
+   * - ``iss_payload``
+     - out
+     - 8 x 46
+     - payload of the issued micro-op
+   * - ``iss_lane``
+     - out
+     - 8 x 3 x 5
+     - per port p and source k, ``iss_lane[15*p + 5*k +: 5]`` = {valid, lane[3:0]}
+   * - ``rfr_valid``
+     - out
+     - 16
+     - register-file read request on lane l
+   * - ``rfr_tag``
+     - out
+     - 16 x 8
+     - physical tag read on lane l
+   * - ``rfg_avail``
+     - in
+     - 16
+     - lane l is offered for the request three cycles later
+   * - ``wk_valid``
+     - in
+     - 6
+     - early wakeup w
+   * - ``wk_tag``
+     - in
+     - 6 x 8
+     - tag of wakeup w
+   * - ``dvn_valid``
+     - in
+     - 4
+     - notice of the unpipelined unit of queue q
+   * - ``dvn_cycles``
+     - in
+     - 4 x 6
+     - cycles R from the notice to the result's writeback, 10 to 63
+   * - ``kill_valid``
+     - in
+     - 1
+     - cancel the wakeup of ``kill_tag`` sent two cycles earlier
+   * - ``kill_tag``
+     - in
+     - 8
+     - tag to cancel
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs (the chains invert)
+
+Queues and issue ports
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - name
+     - class
+     - issue ports
+     - unpipelined unit (port 1)
+   * - 0
+     - INT0
+     - integer
+     - 0, 1
+     - integer divider 0
+   * - 1
+     - INT1
+     - integer
+     - 2, 3
+     - integer divider 1
+   * - 2
+     - FP0
+     - FP
+     - 4, 5
+     - FP divide/square-root 0
+   * - 3
+     - FP1
+     - FP
+     - 6, 7
+     - FP divide/square-root 1
+
+Issue port p belongs to queue p/2. Port 0 of a queue (p even) feeds a pipelined unit.
+Port 1 (p odd) feeds a pipelined unit and the queue's unpipelined unit.
+``dvn_valid[q]`` and ``dvn_cycles[6*q +: 6]`` belong to the unpipelined unit of queue q.
+
+Dispatch slot
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 76
+     - kind: 0 micro-op, 1 configuration packet
+   * - 75:66
+     - source 2: {valid, tag[7:0], ready}
+   * - 65:56
+     - source 1: {valid, tag[7:0], ready}
+   * - 55:46
+     - source 0: {valid, tag[7:0], ready}
+   * - 45:22
+     - opcode
+   * - 21:14
+     - destination tag
+   * - 13
+     - destination valid
+   * - 12:3
+     - ROB index
+   * - 2:0
+     - rounding mode
+
+Bits 45:0 are the payload. They are stored in the payload RAMs unchanged and appear on
+``iss_payload`` when the micro-op issues.
+A source whose valid bit is low is not a register source: it needs no read lane and never blocks issue.
+A valid source with its ready bit high needs no wakeup.
+
+Opcode
+------
+
+Rename delivers pre-decoded opcodes. The block reads only bits 23:20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23
+     - class: 0 integer (queues 0 and 1), 1 FP (queues 2 and 3)
+   * - 22
+     - unpipelined (divide, remainder, FP divide, square root)
+   * - 21:20
+     - pipelined latency L minus 3 (L = 3 to 6); ignored when bit 22 is set
+   * - 19:18
+     - number of register sources; rename sets exactly that many source valid bits, from source 0 up
+   * - 17:12
+     - operation
+   * - 11:0
+     - function bits for the unit
+
+The operations in use are listed below as bits 23:12 in hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - bits 23:12
+     - class
+     - latency
+     - sources
+   * - MUL
+     - ``0x080``
+     - integer
+     - 3
+     - 2
+   * - MULW
+     - ``0x081``
+     - integer
+     - 3
+     - 2
+   * - CLMUL
+     - ``0x082``
+     - integer
+     - 3
+     - 2
+   * - MULH
+     - ``0x180``
+     - integer
+     - 4
+     - 2
+   * - MADD
+     - ``0x1C0``
+     - integer
+     - 4
+     - 3
+   * - DIV
+     - ``0x480``
+     - integer
+     - unpipelined
+     - 2
+   * - DIVU
+     - ``0x481``
+     - integer
+     - unpipelined
+     - 2
+   * - REM
+     - ``0x482``
+     - integer
+     - unpipelined
+     - 2
+   * - REMU
+     - ``0x483``
+     - integer
+     - unpipelined
+     - 2
+   * - FCVT.F.I
+     - ``0x840``
+     - FP
+     - 3
+     - 1
+   * - FMIN / FMAX
+     - ``0x881``
+     - FP
+     - 3
+     - 2
+   * - FCVT.I.F
+     - ``0x842``
+     - FP
+     - 3
+     - 1
+   * - FADD
+     - ``0x980``
+     - FP
+     - 4
+     - 2
+   * - FSUB
+     - ``0x981``
+     - FP
+     - 4
+     - 2
+   * - FMUL
+     - ``0xA80``
+     - FP
+     - 5
+     - 2
+   * - FMADD
+     - ``0xBC0``
+     - FP
+     - 6
+     - 3
+   * - FNMSUB
+     - ``0xBC1``
+     - FP
+     - 6
+     - 3
+   * - FMV.F.X
+     - ``0x800``
+     - FP
+     - 3
+     - 0
+   * - FDIV
+     - ``0xC80``
+     - FP
+     - unpipelined
+     - 2
+   * - FSQRT
+     - ``0xC41``
+     - FP
+     - unpipelined
+     - 1
+
+Configuration packet
+--------------------
+
+A slot with kind 1 is a configuration packet. Its source fields are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - steering policy: 0 least-loaded, 1 alternating, 2 first queue only, 3 second queue only
+   * - 7:2
+     - limit of queue 0
+   * - 13:8
+     - limit of queue 1
+   * - 19:14
+     - limit of queue 2
+   * - 25:20
+     - limit of queue 3
+
+A limit of 0 is taken as 1, and a limit above N (the entries per queue, 24) is taken as N.
+The packet takes effect from the cycle after it reaches D1 and applies to every steering decision
+from then on, whatever the age of the micro-op.
+Two packets in one group: the higher slot wins.
+A micro-op in the same group as a packet is steered under whatever configuration is in force when
+it is steered, so the packet's slot position only orders it against other packets.
+Reset sets the policy to least-loaded and every limit to N.
+
+Dispatch handshake
+------------------
+
+A group is taken in cycle t when ``rst_n``, ``disp_ready`` and at least one ``disp_valid`` bit
+are high in cycle t. Every slot whose ``disp_valid`` bit is high is taken.
+Slots may be valid in any pattern, and slot order is age order.
+
+While ``disp_ready`` is low rename may hold or change the group. It must keep the ready bits of
+a held group up to date with every wakeup and kill, as below.
+
+``disp_ready`` in cycle t+1 is high exactly when the block is out of reset (below) and, for each
+class, the micro-ops held in that class's buffer at the start of cycle t+1 plus the micro-ops
+of that class in the group taken in cycle t are at most 4.
+
+**Ready bits at the port.** The ready bit of a source in a group taken in cycle t must reflect
+every wakeup on ``wk_*`` and every kill on ``kill_*`` up to and including cycle t-1.
+The block applies the wakeups and kills of cycle t and later itself.
+
+Dispatch pipeline
+-----------------
+
+A micro-op taken in cycle D0 moves through these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - D0
+     - port
+     - group taken on ``disp_*``
+   * - D1
+     - steer
+     - class decode, steering, configuration packets act, micro-ops not steered join their class buffer
+   * - D2
+     - transport
+     - one register per queue
+   * - D3
+     - allocate
+     - entry written, age row set and column cleared, payload written to the queue's two RAMs
+   * - D4
+     - select
+     - earliest cycle in which the entry can be selected
+   * - D5
+     - issue
+     - earliest cycle on ``iss_*``
+
+An unobstructed micro-op (all sources ready, its class buffer empty, its queue below its limit,
+no older ready entry on its port, its unit and writeback slot free, lanes for its sources)
+is on ``iss_*`` in D0+5. The bound on this latency is 7 cycles.
+
+**Steering.** Each class (integer, FP) has a buffer of eight micro-ops in age order.
+In cycle D1 the steering candidates of a class are the buffer's micro-ops, oldest first, followed
+by the micro-ops of that class in the D1 group in slot order.
+The two oldest candidates, u0 and u1, may be steered, at most one to each queue of the class.
+A queue is eligible when its count is below its limit. The count of queue q is kept by dispatch:
+it rises by one at the end of each cycle in which a micro-op is steered to q, and falls at the end
+of cycle t by the number of q's entries freed at the end of cycle t-1.
+
+- Least-loaded: u0 goes to the eligible queue with the lower count (the first queue of the class
+  on a tie), and u1 goes to the other queue if that one is eligible.
+- Alternating: each class has a pointer, reset to its first queue. u0 goes to the queue the pointer
+  names if it is eligible, else to the other queue if that is eligible. u1 goes to the queue u0
+  did not use, if eligible. After a cycle in which at least one micro-op was steered, the pointer
+  names the queue not used by the last micro-op steered.
+- First queue only, second queue only: u0 goes to that queue if it is eligible. u1 waits.
+
+u1 is never steered unless u0 is. Candidates not steered stay in or join the buffer in age order.
+The first queue of the integer class is queue 0, of the FP class queue 2.
+
+**Snooping.** Every source in the D1 group, the class buffers and the transport registers
+is updated each cycle with the wakeups and the kill, exactly as an entry's source (below).
+
+Issue queue
+-----------
+
+Each queue has N = 24 entries. An entry holds its sources' valid bits, tags and ready bits,
+its port binding, its latency code and unpipelined flag, and its state: free, waiting or held.
+
+**Allocation (D3).** The micro-op in queue q's transport register is written into the
+lowest-numbered free entry. Dispatch's count guarantees that one is free.
+The entry is bound to port 1 if the micro-op is unpipelined; otherwise to the port with fewer
+waiting entries bound to it in cycle D3 (port 0 on a tie).
+The entry becomes older than no other entry and younger than every other entry.
+Its payload is written into both of the queue's RAMs at the entry's index.
+
+**Ready.** In cycle t, source k of an entry is ready for select when it is not valid, or when
+its stored ready bit is set or its tag equals the tag of a wakeup of cycle t-1, and its tag does not
+equal the tag of a kill of cycle t-1. The stored ready bit takes that value at the end of cycle t.
+A kill and a wakeup of the same tag in the same cycle: the kill wins.
+
+**Select (cycle S).** For each port, the request of an entry is the AND of: the entry is waiting
+and bound to that port, every source is ready, the port's lanes cover its sources,
+and the resource calendar allows it. The oldest requesting entry is granted. The two ports of a queue
+never grant one entry, because each entry is bound to one port.
+
+**Hold and free.** A granted entry is held in S+1 and S+2 and is free from S+3,
+unless a kill returns it to waiting first. A kill of cycle S or S+1 on ``kill_*``
+(applied in S+1 or S+2) that matches any valid source of a held entry clears that source's ready
+bit and makes the entry waiting again at its old age. The micro-op issued in S+1 is then dropped by
+the execution units and will issue again. A held unpipelined micro-op returned this way also
+frees its unit in the calendar.
+
+An entry freed at the end of cycle t can be allocated in cycle t+1 at the earliest.
+
+Wakeup and kill
+---------------
+
+A wakeup of tag T on ``wk_*`` in cycle W tells that T's value is on the bypass network in W+2.
+Sources of T become ready in the block's compare in W+1, so a dependent micro-op can be
+selected in W+1 and be on ``iss_*`` in W+2.
+
+The execution units may cancel a wakeup by a kill of the same tag on ``kill_*`` in exactly W+2.
+At most one wakeup per cycle is cancellable. The kill is applied in W+3: every source with that tag,
+in the queues, the class buffers and the dispatch stages, loses its ready bit, and select in W+3
+ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and return to waiting.
+The execution units drop every micro-op issued in W+2 or W+3 that reads a killed tag.
+
+Resource calendar
+-----------------
+
+Each queue has a calendar of its unpipelined unit and its two ports' writeback slots.
+A pipelined micro-op selected in cycle S with latency L writes back in S+1+L.
+An unpipelined micro-op writes back in N+R, where R is given on ``dvn_cycles`` in cycle N.
+
+**Writeback slots.** Select in cycle S masks a pipelined micro-op of latency L when a result of the same port is already due in S+1+L.
+
+**Notices.** The unit that takes an unpipelined micro-op on ``iss_*`` in cycle A gives its notice in
+a cycle N of at least A+2, with R from 10 to 63. The block registers the notice and marks the slot
+N+R of port 1 as taken at the end of N+1, so select in N+2 and later sees it.
+A pipelined micro-op selected in N or N+1 writes back by N+8, so it cannot meet the notice's slot.
+
+**Unit busy.** Selecting an unpipelined micro-op marks the unit busy until its notice. The
+registered notice in N+1 sets the unit busy until cycle N+R. A new unpipelined micro-op may be
+selected in cycle S only if the unit is not awaiting a notice and S+1 is at least N+R of the last
+notice. A notice that arrives while the unit is not awaiting one (a divide begun before a reset)
+is taken in the same way.
+
+Read lanes
+----------
+
+A lane l offered on ``rfg_avail[l]`` in cycle G can carry the request on ``rfr_*`` in G+3.
+The block registers the offer in G+1 and hands out the lanes in G+1 for select in G+2.
+
+Priority rotates over the queues: in cycle G+1 the queue order is r, r+1, r+2, r+3 (mod 4),
+where r is a counter that is 0 in the first cycle after reset and rises by one every cycle.
+With P0 to P7 the ports in that order (port 0 then port 1 of each queue), the source positions are
+taken in this sequence: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then source 0 of P2 to P7,
+then source 1 of P2 to P7, then source 2 of P2 to P7. The offered lanes, in ascending index, go to
+the sequence in order until the lanes run out.
+
+In select, a port's budget is the number of its source positions that received a lane. An entry is
+masked on its port when it has a valid source k with k not below the budget.
+
+When port p grants in cycle S, in S+1: ``iss_lane`` of p's source k is {1, lane} for each
+valid source k and {0, 0} otherwise, and each lane that carries one of p's valid sources has
+``rfr_valid`` high and ``rfr_tag`` equal to that source's tag. Lanes that carry nothing show
+``rfr_valid`` low and ``rfr_tag`` 0. ``iss_lane`` of a port that does not issue is all zero.
+
+Issue
+-----
+
+``iss_valid[p]`` in S+1 marks the micro-op granted on port p in S.
+``iss_payload`` of port p in S+1 is that micro-op's payload, read from the RAM.
+In cycles with ``iss_valid[p]`` low, ``iss_payload`` of port p has no meaning.
+
+Reset
+-----
+
+``rst_n`` is captured by a port register (the first stage) and passed through one more register
+(the second stage) that resets the control state. With ``rst_n`` low in cycles 0 to k-1 (k of at
+least 4):
+
+- the first stage is high in cycles 1 to k, the second in cycles 2 to k+1;
+- the first stage clears ``disp_ready``, ``iss_valid``, ``iss_lane`` and ``rfr_valid`` at the end of
+  cycles 1 to k, so they are low in cycles 2 to k+1 at least;
+- no group is taken in cycles 0 to k-1, whatever ``disp_ready`` shows, since a transfer needs ``rst_n`` high;
+- micro-ops on ``iss_*`` in cycles 0 and 1 were selected before the reset was seen and are valid issues;
+- the second stage empties the dispatch stages, class buffers and queues at the end of cycles 2 to k+1;
+  every micro-op not issued by cycle 1 is discarded;
+- ``disp_ready`` is first high in cycle k+3.
+
+Reset clears only control state: valid bits, entry states, counts, the calendars, the lane rotation,
+the steering pointers, the policy (least-loaded) and the limits (N).
+After reset each calendar holds its unit busy and its port-1 writeback slots taken for 64 cycles:
+in cycle k+2 the unit is busy until k+66 and every port-1 slot up to k+65 is taken, so a new
+unpipelined micro-op can be selected in k+65 at the earliest and no new port-1 result is due before
+k+66. A divide begun before the reset can therefore neither be joined by a new one nor meet a new
+result. Pipelined micro-ops issued before the reset write back by cycle 7, long before any micro-op
+dispatched after the reset can issue (k+8 at the earliest).
+The execution units keep running through a reset of the block, so notices, wakeups and kills
+may arrive in any cycle of it.
+
+Scan
+----
+
+In mode ``shift`` (``scan_en`` high) the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``
+on ``clk``. The scan flops have only an inverted output, so each chain inverts an odd or even
+number of times, as listed in the chain report of the build. In mode ``func`` ``scan_en`` is 0.

@@ -1,0 +1,76 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.port]]
+name = ["disp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["wk_*", "dvn_*", "kill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["rfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["iss_*", "rfr_*"]
+modes = ["func"]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_32x46 = 1.5
+
+[[goal]]
+figure = "bench_sustained_upc"
+min = 4.0
+
+[[goal]]
+figure = "bench_peak_ipc"
+min = 8.0
+
+[[goal]]
+figure = "bench_max_writeback_collisions"
+max = 0
+
+[[goal]]
+figure = "bench_max_dispatch_to_issue_cycles"
+max = 7
