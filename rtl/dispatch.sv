@@ -1,0 +1,253 @@
+// Dispatch unit that takes rename's groups and steers their micro-ops to the four issue queues.
+module dispatch
+  import dorris_iq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,                     // raw port, qualifies the transfer
+  input  logic rst_p,                     // first reset stage
+  input  logic rst_d,                     // second reset stage
+  input  logic scan_en,
+  input  logic [SLOTS-1:0] disp_valid,
+  input  logic [SLOTS*SLOT_BITS-1:0] disp_uop,
+  output logic disp_ready,
+  input  logic [WAKEUPS-1:0] wake_valid,  // registered wakeups, compared this cycle
+  input  logic [WAKEUPS-1:0][TAG_BITS-1:0] wake_tag,
+  input  logic kill_valid,                // registered kill, applied this cycle
+  input  logic [TAG_BITS-1:0] kill_tag,
+  input  logic [QUEUES-1:0][1:0] freed_count,   // entries of each queue freed at the end of the previous cycle
+  output logic [QUEUES-1:0] transport_valid,    // D2 transport registers
+  output uop_t [QUEUES-1:0] transport_uop
+);
+
+  localparam int CLASSES = 2;
+  localparam int READY_BACKLOG = CLASS_BUFFER_DEPTH - SLOTS;   // a whole group still fits behind it
+
+  slot_t [SLOTS-1:0] port_slot;
+  logic accept;
+  logic [SLOTS-1:0] slot_taken;
+  logic [SLOTS-1:0] slot_clk;
+  logic [SLOTS-1:0] group_valid;
+  logic [SLOTS-1:0] group_is_config;
+  logic [SLOTS-1:0][SOURCES-1:0] group_source_valid;
+  logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0] group_source_tag;
+  logic [SLOTS-1:0][SOURCES-1:0] group_source_ready;
+  logic [SLOTS-1:0][SOURCES-1:0] group_snooped_ready;
+  payload_t [SLOTS-1:0] group_payload;
+  uop_t [SLOTS-1:0] group_uop;
+  logic [CLASSES-1:0][SLOTS-1:0] group_member;
+  logic [CLASSES-1:0][3:0] candidates;
+  uop_t [CLASSES-1:0] oldest_uop;
+  uop_t [CLASSES-1:0] second_uop;
+  logic [CLASSES-1:0][1:0] oldest_to;
+  logic [CLASSES-1:0][1:0] second_to;
+  logic [CLASSES-1:0][1:0] steered_count;
+  logic [QUEUES-1:0] load;
+  uop_t [QUEUES-1:0] load_uop;
+  logic [1:0] policy;
+  logic [QUEUES-1:0][LIMIT_BITS-1:0] limit;
+  logic [1:0] policy_next;
+  logic [QUEUES-1:0][LIMIT_BITS-1:0] limit_next;
+  logic [CLASSES-1:0][2:0] port_count;
+  logic [CLASSES-1:0][4:0] demand;
+  logic [CLASSES-1:0] room;
+
+  // GROUP INPUT REGISTER
+  assign port_slot = disp_uop;
+  assign accept = rst_n && disp_ready;
+  assign slot_taken = accept ? disp_valid : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_d) begin
+      group_valid <= '0;
+    end else begin
+      group_valid <= slot_taken;
+    end
+  end
+
+  for (genvar j = 0; j < SLOTS; j++) begin : slot
+    clock_gate data_gate (
+      .clk(clk),
+      .enable(slot_taken[j]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk[j])
+    );
+
+    logic is_config;
+    logic [SOURCES-1:0] source_valid;
+    logic [SOURCES-1:0][TAG_BITS-1:0] source_tag;
+    payload_t payload;
+
+    always_ff @(posedge slot_clk[j]) begin
+      is_config <= port_slot[j].is_config;
+      for (int k = 0; k < SOURCES; k++) begin
+        source_valid[k] <= port_slot[j].sources[k].valid;
+        source_tag[k] <= port_slot[j].sources[k].tag;
+      end
+      payload <= port_slot[j].payload;
+    end
+
+    assign group_is_config[j] = is_config;
+    assign group_source_valid[j] = source_valid;
+    assign group_source_tag[j] = source_tag;
+    assign group_payload[j] = payload;
+
+    for (genvar k = 0; k < SOURCES; k++) begin : source
+      dispatch_source_snoop snoop (
+        .tag(group_source_tag[j][k]),
+        .stored_ready(group_source_ready[j][k]),
+        .wake_valid(wake_valid),
+        .wake_tag(wake_tag),
+        .kill_valid(kill_valid),
+        .kill_tag(kill_tag),
+        .ready(group_snooped_ready[j][k])
+      );
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        group_source_ready[j][k] <= slot_taken[j] ? port_slot[j].sources[k].ready : group_snooped_ready[j][k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        group_uop[j].sources[k].valid = group_source_valid[j][k];
+        group_uop[j].sources[k].tag = group_source_tag[j][k];
+        group_uop[j].sources[k].ready = group_snooped_ready[j][k];
+      end
+      group_uop[j].payload = group_payload[j];
+    end
+  end
+
+  // CLASS DECODE
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        group_member[c][j] = group_valid[j] && !group_is_config[j] && (opcode_is_fp(group_payload[j].opcode) == 1'(c));
+      end
+    end
+  end
+
+  // CLASS BUFFERS AND STEERING
+  for (genvar c = 0; c < CLASSES; c++) begin : class_steering
+    class_buffer buffer (
+      .clk(clk),
+      .rst_d(rst_d),
+      .scan_en(scan_en),
+      .group_member(group_member[c]),
+      .group_uop(group_uop),
+      .wake_valid(wake_valid),
+      .wake_tag(wake_tag),
+      .kill_valid(kill_valid),
+      .kill_tag(kill_tag),
+      .steered_count(steered_count[c]),
+      .candidates(candidates[c]),
+      .oldest_uop(oldest_uop[c]),
+      .second_uop(second_uop[c])
+    );
+
+    dispatch_steer steer (
+      .clk(clk),
+      .rst_d(rst_d),
+      .policy(policy),
+      .limit(limit[2*c +: 2]),
+      .freed_count(freed_count[2*c +: 2]),
+      .candidates(candidates[c]),
+      .oldest_to(oldest_to[c]),
+      .second_to(second_to[c]),
+      .steered_count(steered_count[c])
+    );
+  end
+
+  // TRANSPORT REGISTERS
+  for (genvar q = 0; q < QUEUES; q++) begin : queue
+    assign load[q] = oldest_to[q/2][q%2] || second_to[q/2][q%2];
+    assign load_uop[q] = oldest_to[q/2][q%2] ? oldest_uop[q/2] : second_uop[q/2];
+
+    dispatch_transport transport (
+      .clk(clk),
+      .rst_d(rst_d),
+      .scan_en(scan_en),
+      .load(load[q]),
+      .load_uop(load_uop[q]),
+      .wake_valid(wake_valid),
+      .wake_tag(wake_tag),
+      .kill_valid(kill_valid),
+      .kill_tag(kill_tag),
+      .valid(transport_valid[q]),
+      .uop(transport_uop[q])
+    );
+  end
+
+  // CONFIGURATION PACKETS
+  function automatic logic [LIMIT_BITS-1:0] clamp_limit(input logic [LIMIT_BITS-1:0] requested);
+    if (requested == '0) begin
+      return LIMIT_BITS'(1);
+    end
+    if (requested > LIMIT_BITS'(ENTRIES)) begin
+      return LIMIT_BITS'(ENTRIES);
+    end
+    return requested;
+  endfunction
+
+  always_comb begin
+    policy_next = policy;
+    limit_next = limit;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (group_valid[j] && group_is_config[j]) begin
+        policy_next = config_policy(group_payload[j]);
+        for (int q = 0; q < QUEUES; q++) begin
+          limit_next[q] = clamp_limit(config_limit(group_payload[j], q));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_d) begin
+      policy <= POLICY_LEAST_LOADED;
+      limit <= {QUEUES{LIMIT_BITS'(ENTRIES)}};
+    end else begin
+      policy <= policy_next;
+      limit <= limit_next;
+    end
+  end
+
+  // READY TOWARD RENAME
+  // The buffer's next occupancy is this cycle's candidates less those steered, so only the small
+  // compare against the steered count waits for steering.
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      port_count[c] = 3'd0;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (slot_taken[j] && !port_slot[j].is_config && (opcode_is_fp(port_slot[j].payload.opcode) == 1'(c))) begin
+          port_count[c] = port_count[c] + 3'd1;
+        end
+      end
+      demand[c] = {1'b0, candidates[c]} + {2'b00, port_count[c]};
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      case (steered_count[c])
+        2'd1: room[c] = demand[c] <= 5'(READY_BACKLOG + 1);
+        2'd2: room[c] = demand[c] <= 5'(READY_BACKLOG + 2);
+        default: room[c] = demand[c] <= 5'(READY_BACKLOG);
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_p || rst_d) begin
+      disp_ready <= 1'b0;
+    end else begin
+      disp_ready <= &room;
+    end
+  end
+
+endmodule

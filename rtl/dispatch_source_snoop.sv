@@ -1,0 +1,29 @@
+// Ready bit of one dispatch-stage source after the registered wakeups and kill.
+module dispatch_source_snoop
+  import dorris_iq_pkg::*;
+(
+  input  logic [TAG_BITS-1:0] tag,
+  input  logic stored_ready,
+  input  logic [WAKEUPS-1:0] wake_valid,
+  input  logic [WAKEUPS-1:0][TAG_BITS-1:0] wake_tag,
+  input  logic kill_valid,
+  input  logic [TAG_BITS-1:0] kill_tag,
+  output logic ready
+);
+
+  logic [WAKEUPS-1:0] wake_match;
+  logic kill_match;
+
+  // TAG COMPARE
+  always_comb begin
+    for (int w = 0; w < WAKEUPS; w++) begin
+      wake_match[w] = wake_valid[w] && (wake_tag[w] == tag);
+    end
+  end
+
+  assign kill_match = kill_valid && (kill_tag == tag);
+
+  // A kill of the tag wins over a wakeup of the same tag in the same cycle.
+  assign ready = (stored_ready || (|wake_match)) && !kill_match;
+
+endmodule
