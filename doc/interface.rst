@@ -343,9 +343,11 @@ Slots may be valid in any pattern, and slot order is age order.
 While ``disp_ready`` is low rename may hold or change the group. It must keep the ready bits of
 a held group up to date with every wakeup and kill, as below.
 
-``disp_ready`` in cycle t+1 is high exactly when the block is out of reset (below) and, for each
-class, the micro-ops held in that class's buffer at the start of cycle t+1 plus the micro-ops
-of that class in the group taken in cycle t are at most 4.
+``disp_ready`` in cycle t+1 is high exactly when neither reset stage (below) is active in cycle t
+and, for each class, the micro-ops held in that class's buffer at the start of cycle t+1 plus the
+micro-ops of that class in the group taken in cycle t are at most 4.
+Configuration packets count in neither class.
+The class buffers therefore never hold more than eight micro-ops.
 
 **Ready bits at the port.** The ready bit of a source in a group taken in cycle t must reflect
 every wakeup on ``wk_*`` and every kill on ``kill_*`` up to and including cycle t-1.
@@ -367,13 +369,15 @@ A micro-op taken in cycle D0 moves through these stages.
      - group taken on ``disp_*``
    * - D1
      - steer
-     - class decode, steering, configuration packets act, micro-ops not steered join their class buffer
+     - class decode, steering, configuration packets act, micro-ops not steered join their class buffer,
+       the micro-op steered to queue q is written into q's steer register
    * - D2
      - transport
-     - one register per queue
+     - the steer register is copied into q's transport register, which stands next to the queue
    * - D3
      - allocate
-     - entry written, age row set and column cleared, payload written to the queue's two RAMs
+     - the transport register's micro-op is written into an entry, age row set and column cleared,
+       payload written to the queue's two RAMs
    * - D4
      - select
      - earliest cycle in which the entry can be selected
@@ -401,11 +405,14 @@ of cycle t by the number of q's entries freed at the end of cycle t-1.
   names the queue not used by the last micro-op steered.
 - First queue only, second queue only: u0 goes to that queue if it is eligible. u1 waits.
 
+The alternating pointer is updated as above under every policy, so it carries over into a change
+of policy. A configuration packet does not move it.
+
 u1 is never steered unless u0 is. Candidates not steered stay in or join the buffer in age order.
 The first queue of the integer class is queue 0, of the FP class queue 2.
 
-**Snooping.** Every source in the D1 group, the class buffers and the transport registers
-is updated each cycle with the wakeups and the kill, exactly as an entry's source (below).
+**Snooping.** Every source in the D1 group, the class buffers, the steer registers and the transport
+registers is updated each cycle with the wakeups and the kill, exactly as an entry's source (below).
 
 Issue queue
 -----------
@@ -416,7 +423,9 @@ its port binding, its latency code and unpipelined flag, and its state: free, wa
 **Allocation (D3).** The micro-op in queue q's transport register is written into the
 lowest-numbered free entry. Dispatch's count guarantees that one is free.
 The entry is bound to port 1 if the micro-op is unpipelined; otherwise to the port with fewer
-waiting entries bound to it in cycle D3 (port 0 on a tie).
+waiting entries bound to it in cycle D3 (port 0 on a tie). The count is taken from the entry states
+held in D3, so an entry granted in D3 still counts as waiting and an entry that a kill returns in D3
+does not.
 The entry becomes older than no other entry and younger than every other entry.
 Its payload is written into both of the queue's RAMs at the entry's index.
 
@@ -435,9 +444,12 @@ unless a kill returns it to waiting first. A kill of cycle S or S+1 on ``kill_*`
 (applied in S+1 or S+2) that matches any valid source of a held entry clears that source's ready
 bit and makes the entry waiting again at its old age. The micro-op issued in S+1 is then dropped by
 the execution units and will issue again. A held unpipelined micro-op returned this way also
-frees its unit in the calendar.
+frees its unit in the calendar (the unit no longer awaits a notice, and its busy-until time is left
+as it was). A pipelined micro-op returned this way keeps its writeback slot taken.
 
 An entry freed at the end of cycle t can be allocated in cycle t+1 at the earliest.
+Since an entry's RAM word is written only while the entry is free and read only in the cycle the
+entry is granted, a RAM word is never written and read in the same cycle.
 
 Wakeup and kill
 ---------------
@@ -462,15 +474,20 @@ An unpipelined micro-op writes back in N+R, where R is given on ``dvn_cycles`` i
 **Writeback slots.** Select in cycle S masks a pipelined micro-op of latency L when a result of the same port is already due in S+1+L.
 
 **Notices.** The unit that takes an unpipelined micro-op on ``iss_*`` in cycle A gives its notice in
-a cycle N of at least A+2, with R from 10 to 63. The block registers the notice and marks the slot
+a cycle N of at least A+2, with R from 10 to 63 and N+R at most A+64 (the longest divide takes
+64 cycles from issue to writeback). A unit gives no notice for a micro-op it dropped.
+The block registers the notice and marks the slot
 N+R of port 1 as taken at the end of N+1, so select in N+2 and later sees it.
 A pipelined micro-op selected in N or N+1 writes back by N+8, so it cannot meet the notice's slot.
 
-**Unit busy.** Selecting an unpipelined micro-op marks the unit busy until its notice. The
-registered notice in N+1 sets the unit busy until cycle N+R. A new unpipelined micro-op may be
-selected in cycle S only if the unit is not awaiting a notice and S+1 is at least N+R of the last
-notice. A notice that arrives while the unit is not awaiting one (a divide begun before a reset)
-is taken in the same way.
+**Unit busy.** Selecting an unpipelined micro-op marks the unit as awaiting a notice. The
+registered notice in N+1 ends the wait and sets the unit busy until cycle N+R, unless the unit is
+already busy until a later cycle, which only the reset hold below can cause.
+A new unpipelined micro-op may be selected in cycle S only if the unit is not awaiting a notice and
+S+1 is at least the cycle the unit is busy until.
+A notice that arrives while the unit is not awaiting one (a divide begun before a reset)
+is taken in the same way. An unpipelined micro-op is not checked against the writeback slots,
+since its notice gives a slot that no pipelined micro-op can hold.
 
 Read lanes
 ----------
@@ -479,7 +496,8 @@ A lane l offered on ``rfg_avail[l]`` in cycle G can carry the request on ``rfr_*
 The block registers the offer in G+1 and hands out the lanes in G+1 for select in G+2.
 
 Priority rotates over the queues: in cycle G+1 the queue order is r, r+1, r+2, r+3 (mod 4),
-where r is a counter that is 0 in the first cycle after reset and rises by one every cycle.
+where r is a two-bit counter that rises by one every cycle. The second reset stage clears it,
+so it is 0 in cycle k+2 after a reset with ``rst_n`` low in cycles 0 to k-1.
 With P0 to P7 the ports in that order (port 0 then port 1 of each queue), the source positions are
 taken in this sequence: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then source 0 of P2 to P7,
 then source 1 of P2 to P7, then source 2 of P2 to P7. The offered lanes, in ascending index, go to
@@ -508,8 +526,8 @@ Reset
 least 4):
 
 - the first stage is high in cycles 1 to k, the second in cycles 2 to k+1;
-- the first stage clears ``disp_ready``, ``iss_valid``, ``iss_lane`` and ``rfr_valid`` at the end of
-  cycles 1 to k, so they are low in cycles 2 to k+1 at least;
+- the first stage clears ``disp_ready``, ``iss_valid``, ``iss_lane``, ``rfr_valid`` and ``rfr_tag`` at
+  the end of cycles 1 to k, so they are low in cycles 2 to k+1 at least;
 - no group is taken in cycles 0 to k-1, whatever ``disp_ready`` shows, since a transfer needs ``rst_n`` high;
 - micro-ops on ``iss_*`` in cycles 0 and 1 were selected before the reset was seen and are valid issues;
 - the second stage empties the dispatch stages, class buffers and queues at the end of cycles 2 to k+1;
@@ -519,10 +537,13 @@ least 4):
 Reset clears only control state: valid bits, entry states, counts, the calendars, the lane rotation,
 the steering pointers, the policy (least-loaded) and the limits (N).
 After reset each calendar holds its unit busy and its port-1 writeback slots taken for 64 cycles:
-in cycle k+2 the unit is busy until k+66 and every port-1 slot up to k+65 is taken, so a new
-unpipelined micro-op can be selected in k+65 at the earliest and no new port-1 result is due before
-k+66. A divide begun before the reset can therefore neither be joined by a new one nor meet a new
-result. Pipelined micro-ops issued before the reset write back by cycle 7, long before any micro-op
+in cycle k+2 the unit is busy until k+66, awaits no notice, and every port-1 slot up to k+65 is
+taken, so a new unpipelined micro-op can be selected in k+65 at the earliest and no new port-1 result
+is due before k+66. A divide issued by cycle 1 writes back by cycle 65, so it can neither be joined by
+a new one nor meet a new result. Its notice changes nothing: one registered while the second stage
+is active is lost with the rest of the calendar, and a later one finds its slot taken and the unit
+busy until a later cycle.
+Pipelined micro-ops issued before the reset write back by cycle 7, long before any micro-op
 dispatched after the reset can issue (k+8 at the earliest).
 The execution units keep running through a reset of the block, so notices, wakeups and kills
 may arrive in any cycle of it.
