@@ -1,0 +1,266 @@
+import sys
+import traceback
+
+import dorris_iq_model as iq
+
+MUL = 0x080
+FADD = 0x980
+FMADD = 0xBC0
+DIV = 0x480
+FDIV = 0xC80
+ALL_LANES = 0xFFFF
+NEVER_WOKEN = 0xEE
+
+
+def slot(operation, sources=(), dest_tag=0, rob=0, function=0):
+    value = 0
+    for k, (tag, ready) in enumerate(sources):
+        value |= ((1 << 9) | (tag << 1) | int(ready)) << (46 + 10 * k)
+    opcode = (operation << 12) | function
+    value |= opcode << 22
+    value |= dest_tag << 14
+    value |= 1 << 13
+    value |= rob << 3
+    return value
+
+
+def config(policy, limits):
+    value = (1 << 76) | policy
+    for q, limit in enumerate(limits):
+        value |= limit << (2 + 6 * q)
+    return value
+
+
+def payload_of(slot_value):
+    return slot_value & ((1 << iq.PAYLOAD_BITS) - 1)
+
+
+class Bench:
+    def __init__(self, reset_cycles=4):
+        self.model = iq.DorrisIqModel()
+        self.reset_cycles = reset_cycles
+        self.groups = []
+        self.events = {}
+        self.trace = []
+        self.taken_at = []
+
+    def offer(self, *slots, earliest=0):
+        self.groups.append((earliest, list(slots)))
+
+    def at(self, cycle, **fields):
+        self.events.setdefault(cycle, []).append(fields)
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            cycle = self.model.cycle
+            inputs = iq.idle_inputs(rst_n=0 if cycle < self.reset_cycles else 1)
+            inputs["rfg_avail"] = ALL_LANES
+            for fields in self.events.get(cycle, []):
+                for name, value in fields.items():
+                    if name == "wakeups":
+                        for w, tag in enumerate(value):
+                            inputs["wk_valid"][w] = True
+                            inputs["wk_tag"][w] = tag
+                    elif name == "kill":
+                        inputs["kill_valid"] = 1
+                        inputs["kill_tag"] = value
+                    elif name == "notice":
+                        queue, cycles_left = value
+                        inputs["dvn_valid"][queue] = True
+                        inputs["dvn_cycles"][queue] = cycles_left
+                    else:
+                        inputs[name] = value
+            offered = self.groups and self.groups[0][0] <= cycle
+            if offered:
+                for i, value in enumerate(self.groups[0][1]):
+                    inputs["disp_valid"][i] = True
+                    inputs["disp_uop"][i] = value
+            outputs = self.model.step(inputs)
+            if inputs["rst_n"] and outputs["disp_ready"] and offered:
+                self.groups.pop(0)
+                self.taken_at.append(cycle)
+            self.trace.append(outputs)
+
+    def issues(self, port):
+        return [c for c, outputs in enumerate(self.trace) if outputs["iss_valid"][port]]
+
+
+# UNOBSTRUCTED LATENCY
+
+def test_five_cycle_latency():
+    bench = Bench()
+    multiply = slot(MUL, [(0x11, True), (0x12, True)], dest_tag=0x20, rob=5)
+    add = slot(FADD, [(0x13, True), (0x14, True)], dest_tag=0x21, rob=6)
+    bench.offer(multiply, add)
+    bench.run(20)
+    assert bench.taken_at == [7]
+    assert bench.issues(0) == [12]
+    assert bench.issues(4) == [12]
+    outputs = bench.trace[12]
+    assert outputs["iss_payload"][0] == payload_of(multiply)
+    assert outputs["iss_payload"][4] == payload_of(add)
+
+    # rotation is 0 in cycle k+2 = 6, so again in the hand-out cycle 10
+    assert outputs["iss_lane"][0] == [(1, 0), (1, 1), (0, 0)]
+    assert outputs["iss_lane"][4] == [(1, 8), (1, 14), (0, 0)]
+    expected_lanes = {0: 0x11, 1: 0x12, 8: 0x13, 14: 0x14}
+    for lane in range(iq.LANES):
+        assert outputs["rfr_valid"][lane] == (lane in expected_lanes)
+        assert outputs["rfr_tag"][lane] == expected_lanes.get(lane, 0)
+    assert sum(sum(o["iss_valid"]) for o in bench.trace) == 2
+
+
+# WAKEUP TO ISSUE
+
+def test_wakeup_to_issue():
+    bench = Bench()
+    bench.offer(slot(MUL, [(0x40, False), (0x12, True)], dest_tag=0x20, rob=1))
+    bench.at(20, wakeups=[0x40])
+    bench.run(30)
+    assert bench.issues(0) == [22]
+
+
+def test_kill_wins_over_wakeup():
+    bench = Bench()
+    bench.offer(slot(MUL, [(0x40, False)], dest_tag=0x20, rob=1))
+    bench.at(20, wakeups=[0x40], kill=0x40)
+    bench.at(25, wakeups=[0x40])
+    bench.run(32)
+    assert bench.issues(0) == [27]
+
+
+# KILL RETURNS HELD ENTRIES
+
+def test_kill_returns_held_entries():
+    bench = Bench()
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [24, 24, 24, 24]))
+    bench.offer(
+        slot(MUL, [(NEVER_WOKEN, False)], rob=1),
+        slot(MUL, [(0x40, False)], dest_tag=0x30, rob=2),
+        slot(MUL, [(NEVER_WOKEN, False)], rob=3),
+        slot(MUL, [(0x40, False)], dest_tag=0x31, rob=4),
+    )
+    bench.at(80, wakeups=[0x40])
+    bench.at(82, kill=0x40)
+    bench.at(90, wakeups=[0x40])
+    bench.run(100)
+    assert bench.taken_at == [7, 8]
+
+    # rob 2 and 4 are both bound to port 1, past the power-on hold of its slots
+    assert bench.issues(1) == [82, 83, 92, 93]
+    robs = [iq.bits(bench.trace[c]["iss_payload"][1], 3, 10) for c in bench.issues(1)]
+    assert robs == [2, 4, 2, 4]
+    assert bench.issues(0) == []
+
+
+def test_no_kill_frees_entry():
+    bench = Bench()
+    bench.offer(slot(MUL, [(0x40, False)], rob=2))
+    bench.at(30, wakeups=[0x40])
+    bench.at(40, wakeups=[0x40])
+    bench.run(50)
+    assert bench.issues(0) == [32]
+
+
+# NOTICE AGAINST LATENCY-6 SELECTS
+
+def test_notice_against_latency_six():
+    bench = Bench()
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [24, 24, 24, 24]))
+    # waiting FADDs lead port 4 by one, so every FMADD is bound to port 5
+    group = [slot(FDIV, [(0x61, False), (0x02, True)], dest_tag=0x50, rob=100)]
+    group.append(slot(FADD, [(NEVER_WOKEN, False)], rob=200))
+    for i in range(6):
+        group.append(slot(FADD, [(NEVER_WOKEN, False)], rob=201 + i))
+        group.append(slot(FMADD, [(0x60, False)], dest_tag=0x70 + i, rob=300 + i))
+    for i in range(0, len(group), 3):
+        bench.offer(*group[i:i + 3])
+
+    # FDIV issues in A = 82, notice in N = 84 with R = 10, FMADDs ready from N
+    notice = 84
+    bench.at(80, wakeups=[0x61])
+    bench.at(notice - 1, wakeups=[0x60])
+    bench.at(notice, notice=(2, 10))
+    bench.run(110)
+    assert bench.issues(5)[0] == 82
+
+    # selects in N, N+1, N+2 issue; N+3 would write back in N+10, the notice's slot
+    port_five = [c - notice for c in bench.issues(5)]
+    assert port_five == [-2, 1, 2, 3, 5, 6, 7], port_five
+    results = [c + 6 for c in bench.issues(5)[1:]]
+    assert notice + 10 not in results
+    assert bench.issues(4) == []
+
+
+# RESET CYCLE RULES
+
+def test_reset_cycle_rules():
+    bench = Bench(reset_cycles=4)
+    bench.offer(slot(MUL, [(0x11, True)], rob=1))
+    bench.run(16)
+    ready = [o["disp_ready"] for o in bench.trace]
+    assert ready[2:7] == [False] * 5 and ready[7]
+    for cycle in range(2, 6):
+        outputs = bench.trace[cycle]
+        assert not any(outputs["iss_valid"]) and not any(outputs["rfr_valid"])
+        assert outputs["rfr_tag"] == [0] * iq.LANES
+        assert all(lane == (0, 0) for lanes in outputs["iss_lane"] for lane in lanes)
+    assert bench.taken_at == [7]
+    assert bench.issues(0) == [12]
+
+
+def test_reset_in_mid_traffic():
+    bench = Bench(reset_cycles=4)
+    bench.offer(
+        slot(DIV, [(0x11, True), (0x12, True)], dest_tag=0x20, rob=1),
+        slot(MUL, [(0x40, False)], rob=2),
+        slot(MUL, [(0x41, False)], rob=5),
+    )
+
+    # the power-on hold keeps the first divide back until k+65
+    bench.run(90)
+    assert bench.issues(1) == [70]
+
+    # reset in cycles 100 to 104, k = 5; rob 2 issues in t0+1 and counts, rob 5 is lost
+    start, length = 100, 5
+    bench.at(start - 1, wakeups=[0x40])
+    bench.at(start, wakeups=[0x41])
+    for cycle in range(start, start + length):
+        bench.at(cycle, rst_n=0)
+    bench.at(start + length + 1, notice=(0, 10))
+    bench.offer(
+        slot(DIV, [(0x13, True), (0x14, True)], dest_tag=0x21, rob=3),
+        slot(MUL, [(0x15, True)], rob=4),
+        earliest=start,
+    )
+    bench.run(100)
+    assert bench.issues(2) == [start + 1, start + length + 8]
+    assert bench.issues(0) == []
+    for cycle in range(start + 2, start + length + 2):
+        assert not any(bench.trace[cycle]["iss_valid"])
+        assert not bench.trace[cycle]["disp_ready"]
+    assert not bench.trace[start + length + 2]["disp_ready"]
+    assert bench.trace[start + length + 3]["disp_ready"]
+    assert bench.taken_at[-1] == start + length + 3
+
+    # the hold keeps the new divide back until k+65, and the late notice changes nothing
+    assert bench.issues(1) == [70, start + length + 66]
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failures = 0
+    for test in tests:
+        try:
+            test()
+            print("PASS", test.__name__)
+        except AssertionError as error:
+            failures += 1
+            line = traceback.extract_tb(error.__traceback__)[-1]
+            print("FAIL %s line %d: %s %s" % (test.__name__, line.lineno, line.line, error))
+    print("%d of %d passed" % (len(tests) - failures, len(tests)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
