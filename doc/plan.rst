@@ -1,0 +1,448 @@
+Dorris-IQ plan
+==============
+
+Dorris-IQ is the scheduler of the server core's complex-integer and floating-point units.
+It takes up to four renamed micro-ops a cycle from rename, holds them in four issue queues until
+their sources are ready and their unit and writeback slot are free, and issues up to eight a cycle
+to the multiply/divide and FP units. The chip carries one per core, 128 in all, so area and leakage
+count. We build it in ASAP7 and close it at 800 MHz at SS, 0.63 V, 100 C.
+
+What is seen at the ports, cycle by cycle, is specified in the Dorris-IQ interface specification.
+This plan gives the structure behind it, the reasons for it, and the sizes and margins we derive
+from it. Every figure below is an estimate until the synthesis, placement and routing runs replace
+it, and the runs table records where that has happened.
+
+Function
+--------
+
+- Dispatch accepts a group of up to four slots a cycle on a valid/ready link. A slot carries a
+  micro-op with up to three 8-bit physical source tags and a 46-bit payload, or a configuration
+  packet that sets the steering policy and the queue limits.
+- Each micro-op is steered to one of the two queues of its class (integer or FP), at most one
+  micro-op per queue per cycle.
+- Four queues (INT0, INT1, FP0, FP1) hold N = 24 entries each. Tags, ready bits, state and an age
+  matrix are in flops. The payload is in two 32x46 RAMs per queue, one per issue port.
+- Each queue grants the oldest ready entry on each of its two ports.
+- A resource calendar per queue keeps a writeback-slot shift register per port and the busy state
+  of the queue's unpipelined unit (integer divider or FP divide/square-root, outside the block).
+- Early wakeups come two cycles ahead of the result, and a kill cancels a wakeup two cycles after it.
+- A read-lane arbiter shares the register files' 16 read lanes among the eight ports.
+- Throughput is 8 issues in a cycle at peak and 4 micro-ops a cycle sustained on a balanced mix,
+  with no writeback collision.
+
+The tag space is one 8-bit namespace for both register files, so a wakeup compares all eight bits
+and never looks at the class.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - dispatch
+     - ``dispatch``
+     - group input register, class decode, one in-order buffer of eight per class, configuration
+       packets, steering with per-queue counts, steer and transport registers, wakeup and kill snoop
+       on every stage and buffer entry
+   * - issue queue (x4)
+     - ``issue_queue``
+     - N entries of tags, ready bits, state, latency and port binding, N x N age matrix,
+       oldest-ready select per port, two payload RAMs
+   * - resource calendar (x4)
+     - ``resource_calendar``
+     - busy-until counter of the queue's unpipelined unit, writeback-slot shift register per port
+   * - read-lane arbiter
+     - ``rf_arbiter``
+     - registered lane offers, rotating hand-out of lanes to the eight ports' source positions
+   * - issue stage
+     - ``issue_stage``
+     - per port the lane crossbar, ``iss_valid``/``iss_lane`` registers and the ``rfr_*`` registers
+   * - payload RAM (x8)
+     - ``payload_ram``
+     - wrapper of the kit's ``fakeregfile_32x46``
+   * - clock gate
+     - ``clock_gate``
+     - wrapper of the kit's integrated clock gate, test enable on ``scan_en``
+
+Issue port p belongs to queue p/2. Port 0 of a queue feeds a pipelined unit, and port 1 feeds a
+pipelined unit and the queue's unpipelined unit. Every entry is bound to one port at allocation,
+so the two selects of a queue never meet on one entry.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - D0
+     - port
+     - group captured in the port register
+   * - D1
+     - steer
+     - class decode, steering from the class buffer and the new group, packets act
+   * - D2
+     - transport
+     - steer register to the transport register next to the queue
+   * - D3
+     - allocate
+     - entry written, age row set and column cleared, payload written to both RAMs
+   * - D4 (S)
+     - select
+     - wakeup compare, ready, resource and lane mask, age select, calendar update
+   * - D5 (S+1)
+     - issue
+     - RAM read data on ``iss_payload``, ``iss_valid``, ``iss_lane`` and ``rfr_*`` from registers
+
+An unobstructed micro-op reaches ``iss_*`` five cycles after it is taken. The bound is seven, and we
+keep the two spare cycles for the transport to the far arm and for the select cycle, whichever the
+trial placement shows to need them. The exact cycle rules (handshake, steering, ready, hold and
+free, calendar, lanes, reset) are those of the interface specification, sections Dispatch
+handshake to Reset, and are not repeated here.
+
+The RAM read is clocked, so the RAM's output is the register behind ``iss_payload``. This puts issue
+in S+1 and makes wakeup-to-issue two cycles, the same as the wakeup's lead, so dependents of
+3-cycle and longer micro-ops issue back to back.
+
+``disp_ready`` is the one register fed by logic from the dispatch inputs. It adds the class count of
+the group being taken to the class buffers' next occupancy, which fits easily in the 650 ps the
+dispatch input leaves inside the block.
+
+Mechanisms
+----------
+
+We take four mechanisms from the XS-GEM5 scheduler code notes and fit them to a fixed-latency
+hardware pipeline.
+
+**Shifting port-busy mask.** The notes keep a future-busy mask per issue port and skip an
+instruction whose latency bit is set in it (the XS-GEM5 scheduler code notes, section 3.3).
+We keep one 64-bit writeback-slot shift register per port. A pipelined micro-op of latency L
+selected in S sets the bit of its writeback cycle S+1+L, and select masks an entry whose bit is
+already set. The register shifts one bit a cycle. Port 1's register also takes the divider's slot
+from its notice, so one mask serves both kinds of result.
+
+**Operand-dependent divide latency.** In the notes the divide time depends on the operands: 5 cycles
+for a divide by one, 7 plus a quarter of the leading-zero difference for an integer divide, 2 for a
+NaN or infinity and 7 to 15 for FP divide and square root (the XS-GEM5 scheduler code notes,
+section 4.2). The block cannot know this at select, so an unpipelined micro-op marks its unit as
+awaiting a notice. Once the operands are normalized the unit gives on ``dvn_*`` the cycles R from
+the notice to the writeback. R is at least 10, and the dividers pad the short cases. A pipelined
+micro-op selected in the notice cycle or the next one writes back by N+8, so the notice's slot is
+always free when it is registered, and the tenth cycle leaves room for a transport register on the
+notice path to the far arm. The longest divide takes 64 cycles from issue to writeback, which sets
+the 64-bit calendar and the reset hold.
+
+**Early wakeup with cancel.** The notes wake dependents ahead of writeback and drop those of a
+cancelled producer (the XS-GEM5 scheduler code notes, section 3.4). Our execution units send a tag
+two cycles before its value is on the bypass network, which is what the registered wakeup inputs
+and the issue register cost. A dependent selected in W+1 is on ``iss_*`` in W+2, when the value
+arrives. A wakeup can be cancelled by a kill of its tag in exactly W+2. At most one wakeup a cycle
+may be cancellable, so one kill port serves, and the execution units delay a second cancellable
+wakeup by a cycle, which is always safe. A selected entry stays held for two cycles and is freed
+only then, so every dependent selected on the cancelled wakeup is still held when the kill is
+applied in W+3 and returns to waiting at its old age.
+
+**Least-loaded steering.** The notes sort the queues of an operation class by the number of
+instructions they hold and hand the group out in that order (the XS-GEM5 scheduler code notes,
+section 3.2). Dispatch keeps a count per queue, raised when it steers a micro-op there and lowered
+one cycle after the queue frees an entry, and sends the older of the two steered micro-ops of a
+class to the queue with the lower count. Because the count lags the frees by a cycle it never
+undercounts, so a queue below its limit always has a free entry at allocation. The policies
+alternating, first queue only and second queue only are kept for bring-up and for the tests that
+need one queue full.
+
+Each class buffer holds eight micro-ops in age order and snoops wakeups and kills like an entry.
+A balanced mix has four micro-ops of each class in every two consecutive groups. With the buffer,
+groups of three plus one and one plus three alternate at four micro-ops a cycle, while each class
+still steers only two a cycle.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at the port (the first stage) and
+passed through one more register (the second stage). The first stage clears ``disp_ready`` and every
+valid output, so no group is taken while the logic behind the port is in reset. The second stage
+clears the control state: the dispatch stages, class buffers, queues, counts, steering pointers and
+lane rotation. The policy returns to least-loaded and every limit to N. Data fields and RAM contents
+are not reset.
+
+A reset of the block alone leaves the execution units running. Each calendar therefore comes out of
+reset with its unpipelined unit busy and its port-1 writeback slots taken for 64 cycles, so a divide
+begun before the reset is neither joined by a new one nor met by a new result. Pipelined micro-ops
+issued before the reset write back within seven cycles, before any micro-op dispatched after it can
+issue. The cycle-by-cycle rules are in the interface specification, section Reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock on ``clk``
+     - period
+     - ``scan_en``
+   * - ``func``
+     - ``core_clk``
+     - 1.25 ns
+     - held at 0 by case analysis
+   * - ``shift``
+     - ``scan_clk``
+     - 10 ns
+     - held at 1 by case analysis
+
+There is one clock domain and no crossing. Setup uncertainty is 40 ps and hold uncertainty 8 ps in
+both modes, with 5% OCV on data and clock paths. The RAM clocks (``wclk`` and ``rclk``) are both
+``clk`` and hang on the register clock tree, since the RAM address endpoint of the select cycle
+needs the same clock arrival as the flops that drive it. Ports not named in the budgets below take
+half the period.
+
+Scan and clock gating
+---------------------
+
+Every flop becomes an ``SDFH`` scan flop. The kit's scan flops have no asynchronous reset, which is
+why the reset is synchronous. ``SDFH`` has only an inverted output, so the chains invert, and the
+chain report of the build lists the parity of each chain. There are 16 chains of equal length,
+stitched in placement order, with ``scan_in`` and ``scan_out`` on the upper half of the left edge.
+The platform's stock flow settings list the scan flops and clock gates as dont-use. The
+project's own dont-use list, written by the technology set-up, must admit ``SDFH`` and ``ICG`` cells
+and otherwise keep every restriction of the stock list.
+
+Clock gates sit behind ``clock_gate`` and take ``scan_en`` on their test enable, so shift reaches
+every flop. We gate:
+
+- per entry, the flops written only at allocation (tags, valid bits, latency, port binding and the
+  age row)
+- per dispatch stage, the port register, the steer registers and the transport registers
+- per issue port, the ``iss_lane`` and ``rfr_*`` registers
+
+Ready bits of entries, buffers and dispatch stages change in any cycle through wakeups and kills,
+so they are never behind a stage gate.
+
+Floorplan
+---------
+
+The outline is an L, a W x H box without its upper-right quarter. The quarter holds the integer
+register file, and no row, cell or signal wire enters it. Die and core are drawn as polygons.
+The first floorplan uses a 180 x 180 um box. At RTL freeze the box is set so that the synthesized
+cell area plus the RAMs is 46% of the L's core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - upper-left arm
+     - INT0 and FP0, their RAMs and ``iss_*`` registers along the vertical notch edge
+   * - lower-right arm
+     - INT1 and FP1, their RAMs and ``iss_*`` registers along the horizontal notch edge
+   * - lower-left corner
+     - dispatch with its input registers on the left edge, transport registers toward both arms,
+       wakeup, notice and kill registers at the inside corner, read-lane arbiter and ``rfr_*`` and
+       ``rfg_*`` registers at the inside corner
+
+The entry arrays and select logic of all four queues are packed toward the inside corner and run
+across it into the lower-left quadrant. The loop's wakeup registers, read-request registers and
+lane arbiter sit there, and the arms alone would start near 56% utilization while the corner sat
+near 18%. The outer ends of the arms take the dispatch transport and the less critical control.
+Utilization is checked per region as well as over the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``clk``, ``rst_n``
+     - left
+   * - ``disp_*``
+     - left, lower half
+   * - ``scan_*``
+     - left, upper half
+   * - ``iss_*`` of ports 0, 1, 4, 5
+     - vertical notch edge
+   * - ``iss_*`` of ports 2, 3, 6, 7
+     - horizontal notch edge
+   * - ``rfr_*``, ``rfg_*``
+     - notch edges, next to the inside corner
+   * - ``wk_*``
+     - bottom, under the inside corner
+   * - ``dvn_*``, ``kill_*``
+     - bottom
+
+Each queue's two RAMs (6.08 x 16.8 um, signal pins on one edge in M4) stand next to their ports'
+``iss_*`` pins, oriented so that the pin edge faces the queue. Their read data drives the ports
+directly. M1 to M4 are blocked over the RAMs, and the floorplan keeps a halo around them.
+
+The six wakeup buses fan out from the inside corner to 288 comparator inputs per tag bit (96 entries
+of three sources), about 600 fF with wire. Their buffer trees are the first thing we look at after
+placement.
+
+Signals route on M2 to M7, and M1 carries only cell pins and rails. The supply grid has M1 and M2
+rails, straps on M8 and M9 over the whole L, via stacks down to the rails and onto the RAMs' M4
+rails, and intermediate straps where the IR target needs them. The block is fed from the chip grid
+at points on its M9 straps at a stated bump pitch, not over every strap.
+
+Sizes and margins
+-----------------
+
+**Entries and cells.** The count per queue at N = 24 is about 11,500 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of one queue
+     - count
+     - cells
+   * - entry flops (3 x 10 source bits, state, binding, latency)
+     - 24 x 36 = 864
+     - 864
+   * - age matrix flops
+     - 24 x 24 = 576
+     - 576
+   * - calendar, steer and transport register flops
+     - about 360
+     - 360
+   * - 8-bit tag comparators (3 sources x 6 wakeups and the kill)
+     - 24 x 3 x 7 = 504
+     - about 6,000
+   * - select, age masking, ready, allocation and control
+     -
+     - about 3,700
+
+Four queues come to about 46,000 cells. Dispatch, with about 590 snoop comparators on its
+buffers and stages, adds about 9,000, and the issue stage with the lane hand-out and crossbar
+about 5,000. That gives about 60,000 cells and 9,500 flops at N = 24, with about 1,600 flops in
+dispatch and 500 in the issue stage and input registers. The queue's count scales with N and the
+age and select logic with N squared, so about 50,000 cells is reached near N = 20. The first
+synthesis measures the count, and N is then set between 16 and 32 to come nearest 50,000.
+The specification's cell ceiling is twice that estimate. A change of N changes the interface
+specification and the model trace, which is regenerated from its generator.
+
+At N = 20 there are about 8,200 flops, so the 16 scan chains hold about 510 flops each
+(about 600 at N = 24).
+
+**Area and outline.** With scan flops at 0.36 um2 (``SDFHx1``), comparators at about 1.6 um2 and
+other cells at about 0.11 um2, the block at N = 20 comes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - scan flops
+     - about 8,200
+     - 3,000
+   * - tag comparators
+     - about 2,300
+     - 3,700
+   * - other cells
+     - about 14,500
+     - 1,600
+   * - payload RAMs
+     - 8
+     - 820
+   * - total
+     -
+     - 9,100
+
+At 46% utilization the L's core is about 19,800 um2. The L is three quarters of its box, so the box
+is about 26,400 um2, a square of about 162 um. The outline rule at RTL freeze, with the
+synthesized cell area in um2, is::
+
+    side = sqrt(4/3 x (cell area + RAM area) / 0.46)
+
+Scan insertion, the clock tree and repair add 8 to 24% of cell area after the outline is set,
+which takes utilization to between 49% and 56%.
+
+**Loop timing at SS.** The select cycle starts at the registered wakeups and ends at two endpoints,
+the RAM read address and the ``rfr_*`` registers. It compares each tag with every source of the
+96 entries, forms the ready bits, applies the resource and lane masks, and selects the oldest entry
+on each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,250
+   * - setup uncertainty
+     - -40
+   * - flop setup
+     - about -28
+   * - 5% OCV on data and clock paths
+     - about -80
+   * - left for clock-to-output, logic and wire
+     - about 1,100
+   * - data path with wakeup registers at the bottom edge, LVT, x1 and larger cells
+     - about 1,185
+   * - wakeup and kill registers at the inside corner
+     - about -40
+   * - lane crossbar driven from the registered budget
+     - about -50
+   * - SLVT on the shared tail (age select, tag multiplexers, crossbar, tag trunk)
+     - about -85
+   * - resulting data path
+     - about 1,010
+   * - margin to ``rfr_*``
+     - about +90
+
+The endpoint at the RAM address has a similar margin if the RAM clock pins hang on the register
+tree. The platform bars the ``xp`` cells, so the estimate uses x1 and larger. The trial placement
+replaces these figures, and the RTL changes where it misses.
+
+**Port budgets.** An input leaves the period less its external delay and the setup uncertainty
+inside the block. An output has the period less its external delay and the uncertainty from the
+clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay (ps)
+     - inside the block (ps)
+   * - ``disp_*`` in
+     - 560
+     - 650
+   * - ``wk_*``, ``dvn_*``, ``kill_*`` in
+     - 680
+     - 530
+   * - ``rfg_*`` in
+     - 500
+     - 710
+   * - ``iss_*``, ``rfr_*`` out
+     - 440
+     - 770
+
+Every port is registered. The 530 ps of the wakeup inputs is why their registers stand at the
+inside corner, at most about 175 um from the farthest entry. ``iss_payload`` comes from the RAM's
+own output, 218 ps after the clock in the typical view, which sign-off derates by 10% to about
+240 ps against 770 ps. The RAM's setup is 50 ps.
+
+**IR drop.** The specification allows 3% static drop on each rail, about 19 mV at 0.63 V. Each RAM is
+taken at 1.5 mW, 12 mW for the eight, drawn through their M4 rails. We expect the logic near
+20 mW on the workload's activity, so the RAMs are about a third of the power and the drop near
+them sets the strap pitch. The drop is judged on the activity of the testbench's workload run.
+The 3% is the block's share, counted from its M9 feed points, since the chip grid's own drop adds
+to it.
+
+**Vt mix.** LVT is the base. SLVT goes on the loop's shared tail, some 13,000 cells or about 24% of
+the block, under the specification's 28%. RVT is used where slack allows, to cut leakage in 128
+copies.
+
+Flow bring-up
+-------------
+
+A script generates the technology set-up from the installed kit at build time: dont-use, clock,
+hold, tie and filler cell lists, the Vt mix, routing layers and tracks. It only removes cells or
+tightens rules, so the kit's decks apply unchanged. Two results are measured on this block's routed
+database. The per-layer R and C used by placement and global routing must come within 5% of OpenRCX
+extraction on M2 to M7, and the fitted values are written back into the set-up. The setup margin
+held at placement, clock tree and global route must cover the slack lost at the next stage, shown in
+a table of WNS per stage against sign-off.
