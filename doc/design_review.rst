@@ -1,0 +1,137 @@
+Dorris-IQ design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by working concrete cases
+through it cycle by cycle and recomputing its budgets. Each finding below has a failing case that
+the plan as first written allowed, the fix now in the plan and the interface specification, and
+the testbench run or flow run that covers it. Testbench runs are named by their ``test=`` argument.
+R1 to R10 are serious and R11 to R13 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A group waits on the port with ``disp_ready`` low, and a wakeup or kill of one of its source
+       tags comes while it waits. The block snooped only groups it had taken, so the source never
+       became ready (deadlock) or a killed source stayed ready.
+     - serious
+     - A source's ready bit at the port reflects every wakeup and kill up to the cycle before the
+       group is taken. Rename keeps a waiting group's ready bits up to date, and the block snoops
+       from the taking cycle on, in the dispatch stages, the class buffers and the queues. Ready bits
+       are never behind a clock gate.
+     - ``test=wakeup`` (wakeups and kills of a waiting group's sources, in the port, the class
+       buffers and the dispatch stages), ``test=model``
+   * - R2
+     - A notice with R = 8 in cycle N while port 1 selects a latency-6 micro-op in N or N+1. Both
+       results land in N+8.
+     - serious
+     - R is counted from the notice to the writeback in the pipelined frame and is at least 10.
+       The registered notice writes its slot into the shift register, seen by select from N+2.
+       The dividers pad short cases.
+     - ``test=calendar`` (notices at R = 10 against latency-6 selects in N to N+3,
+       ``writeback_collisions`` stays 0)
+   * - R3
+     - Two cancellable wakeups in one cycle W, both killed in W+2. One kill port carries one tag,
+       so the second kill came late and its dependent had already been freed.
+     - serious
+     - At most one cancellable wakeup a cycle, and its kill comes in exactly W+2. The execution
+       units delay a second cancellable wakeup. A selected entry is held in S+1 and S+2, so the
+       dependents selected in W+1 and W+2 are still held when the kill is applied in W+3.
+     - ``test=wakeup`` (kills at W+2 for dependents selected in W+1, W+2 and W+3, with an assertion
+       that the bench's execution side never sends two cancellable wakeups in one cycle)
+   * - R4
+     - A stream of groups of three integer and one FP micro-op, then one integer and three FP, with
+       at most one micro-op per queue per cycle and whole groups only. It ran at 2.0 micro-ops a
+       cycle, and the third micro-op of a group broke the 7-cycle bound.
+     - serious
+     - One in-order buffer of eight per class, snooped like an entry. ``disp_ready`` is high while
+       both buffers can take a whole group of one class. A balanced mix has four of each class in
+       any two consecutive groups.
+     - ``test=workload`` (``sustained_upc`` of at least 4.0), ``test=latency``
+       (``dispatch_to_issue_cycles`` at most 7)
+   * - R5
+     - A wakeup in W puts the value on the bypass in W+2, but with an issue register after the RAM
+       a dependent left the block only in W+3. Chains could not issue back to back, and latencies
+       of 1 or 2 could not send their wakeups early enough at all.
+     - serious
+     - ``iss_payload`` is the RAM's clocked read data, so issue is in S+1 and wakeup to issue is two
+       cycles. Pipelined latencies are 3 to 6.
+     - ``test=wakeup`` (a dependent chain of latency-3 micro-ops issues every 3 cycles, and no
+       micro-op issues before W+2 of its last source's wakeup)
+   * - R6
+     - Reset in mid-traffic with the execution units running. The calendar forgot a divide in
+       flight (notice with R = 40 before the reset) and then issued a new divide into the busy
+       divider, or a latency-6 micro-op onto the old divide's slot.
+     - serious
+     - After reset each calendar holds its unit busy and its port-1 slots taken for 64 cycles.
+       A divide writes back at most 64 cycles after issue, and a notice never shortens the time a
+       unit is busy, so a late notice of a divide begun before the reset changes nothing.
+     - ``test=calendar`` (reset during a long divide, with the bench's divider running through it),
+       ``test=model``
+   * - R7
+     - ``rst_n`` low in cycles 0 to 3 acted through the distributed reset only from cycle 2, so the
+       registered ``disp_ready`` was high in cycles 0 to 2 and a group taken in cycle 2 was wiped.
+       ``iss_valid`` and ``rfr_valid`` could also be high in reset.
+     - serious
+     - The first reset stage clears ``disp_ready`` and every valid output, a transfer needs
+       ``rst_n`` high, and the cycle timing of reset is in the interface specification.
+     - ``test=reset`` (a group offered in every cycle of a minimum reset and right after it, reset
+       in mid-traffic), the four-state reset simulation
+   * - R8
+     - Allocation wrote only the new entry's age row. Entry 1 (divide J) was older than entry 0.
+       Entry 0 was freed and reused by divide Y. Row 1 still said entry 0 was older and row 0 said
+       entry 1 was older, so each blocked the other on port 1 for good.
+     - serious
+     - Allocation sets the entry's row and clears its column.
+     - ``test=age`` (entry reuse with ready entries on one port in both orders, with the RTL's
+       assertion that the age matrix stays antisymmetric over valid entries)
+   * - R9
+     - The select cycle's second endpoint, the ``rfr_*`` registers, was missing from the loop
+       budget. From wakeup registers at the bottom edge to a source 262 um away, compare, ready,
+       mask, age select, 24:1 tag multiplexer, 105 um to the corner and the lane crossbar came to
+       about 1,185 ps at SS LVT, about 80 ps over.
+     - serious
+     - Wakeup and kill registers at the inside corner, the lane crossbar driven from the
+       registered budget, SLVT on the loop's shared tail, RAM clock pins on the register tree, and
+       the select cycle budgeted at both endpoints.
+     - Trial placement run at SS with scan flops, clock gates, OCV and uncertainty, reporting the
+       worst paths to the RAM address and to ``rfr_*``
+   * - R10
+     - A configuration packet set both integer limits to 0, which the field can encode. No
+       integer micro-op was steered again and dispatch stalled for good.
+     - serious
+     - Limits are clamped to 1 to N, and policy and limits have reset values.
+     - ``test=config`` (limits 0, 1, N and above N, and a limit lowered below the occupancy in
+       mid-traffic), ``test=model``
+   * - R11
+     - The arms held all four queues and would start near 56% utilization while the lower-left
+       quadrant sat near 18%. The L met 46% only on average, and the loop's cells were packed
+       tightest.
+     - minor
+     - Entry arrays and select logic run across the inside corner, and utilization is checked per
+       region.
+     - Floorplan check in CI, utilization per region
+   * - R12
+     - Counting slips in the plan's sizes (2,300 comparator inputs per tag bit instead of 288,
+       2,000 comparators per queue instead of 504, and a chain length that did not follow from the
+       flop count).
+     - minor
+     - Counts rederived in the plan, section Sizes and margins, and N set at the first synthesis.
+     - First synthesis run, cell and flop count recorded in the runs table
+   * - R13
+     - With the policy first queue only, a group of four integer micro-ops takes four cycles to
+       steer, so the 7-cycle bound cannot hold for every micro-op.
+     - minor
+     - The bound and ``dispatch_to_issue_cycles`` apply to an unobstructed micro-op, which the
+       interface specification defines.
+     - ``test=latency``
+
+``test=model`` runs the RTL against the reference model's 4,000-cycle trace, which mixes every
+class and latency, divides, configuration packets, kills, lane withdrawals and one reset in
+mid-traffic.
