@@ -1,3 +1,4 @@
+import os
 import sys
 import traceback
 
@@ -108,6 +109,30 @@ def test_five_cycle_latency():
         assert outputs["rfr_valid"][lane] == (lane in expected_lanes)
         assert outputs["rfr_tag"][lane] == expected_lanes.get(lane, 0)
     assert sum(sum(o["iss_valid"]) for o in bench.trace) == 2
+
+
+# LANES AND LIMITS
+
+def test_lane_rotation():
+    bench = Bench()
+    for cycle in range(60):
+        bench.at(cycle, rfg_avail=0x0003)
+    bench.offer(slot(MUL, [(0x11, True), (0x12, True)], rob=1), earliest=8)
+    bench.run(30)
+
+    # two lanes reach port 0 only when queue 0 leads, hand-outs in 6, 10, 14
+    assert bench.taken_at == [8]
+    assert bench.issues(0) == [16]
+    assert bench.trace[16]["iss_lane"][0] == [(1, 0), (1, 1), (0, 0)]
+
+
+def test_limit_zero_taken_as_one():
+    bench = Bench()
+    bench.offer(config(iq.POLICY_LEAST_LOADED, [0, 0, 24, 24]))
+    bench.offer(*[slot(MUL, [(0x11, True)], rob=i) for i in range(4)])
+    bench.run(30)
+    assert bench.issues(0) == [13, 20]
+    assert bench.issues(2) == [13, 20]
 
 
 # WAKEUP TO ISSUE
@@ -245,6 +270,21 @@ def test_reset_in_mid_traffic():
 
     # the hold keeps the new divide back until k+65, and the late notice changes nothing
     assert bench.issues(1) == [70, start + length + 66]
+
+
+# COMMITTED TRACE
+
+def test_committed_trace_replays():
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    with open(os.path.join(cases, "model_stimulus.hex")) as handle:
+        stimulus = [int(line, 16) for line in handle]
+    with open(os.path.join(cases, "model_expect.hex")) as handle:
+        expect = [int(line, 16) for line in handle]
+    assert len(stimulus) == len(expect) == 4000
+    model = iq.DorrisIqModel()
+    for cycle, line in enumerate(stimulus):
+        outputs = iq.pack_expect(model.step(iq.unpack_stimulus(line)))
+        assert outputs == expect[cycle], "cycle %d differs from model_expect.hex" % cycle
 
 
 def main():
