@@ -139,9 +139,9 @@ the 64-bit calendar and the reset hold.
 
 **Early wakeup with cancel.** The notes wake dependents ahead of writeback and drop those of a
 cancelled producer (the XS-GEM5 scheduler code notes, section 3.4). Our execution units send a tag
-two cycles before its value is on the bypass network, which is what the registered wakeup inputs
-and the issue register cost. A dependent selected in W+1 is on ``iss_*`` in W+2, when the value
-arrives. A wakeup can be cancelled by a kill of its tag in exactly W+2. At most one wakeup a cycle
+two cycles before its value is on the bypass network. The two cycles are the wakeup input register
+and the RAM's output register in front of ``iss_*``. A dependent selected in W+1 is on ``iss_*`` in
+W+2, when the value arrives. A wakeup can be cancelled by a kill of its tag in exactly W+2. At most one wakeup a cycle
 may be cancellable, so one kill port serves, and the execution units delay a second cancellable
 wakeup by a cycle, which is always safe. A selected entry stays held for two cycles and is freed
 only then, so every dependent selected on the cancelled wakeup is still held when the kill is
@@ -175,7 +175,12 @@ A reset of the block alone leaves the execution units running. Each calendar the
 reset with its unpipelined unit busy and its port-1 writeback slots taken for 64 cycles, so a divide
 begun before the reset is neither joined by a new one nor met by a new result. Pipelined micro-ops
 issued before the reset write back within seven cycles, before any micro-op dispatched after it can
-issue. The cycle-by-cycle rules are in the interface specification, section Reset.
+issue.
+
+While the hold lasts, pipelined micro-ops issue only on port 0 of each queue, so for about 50 cycles
+after the first dispatch the block runs at half its issue width. Block resets are rare, and we accept
+this for a calendar that needs no memory of what was in flight. The cycle-by-cycle rules are in the
+interface specification, section Reset.
 
 Clocks and modes
 ----------------
