@@ -1,0 +1,80 @@
+// Issue stage: issue registers of the eight ports and read-request registers of the sixteen lanes.
+module issue_stage
+  import dorris_iq_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_p,
+  input  logic scan_en,
+  input  logic [PORTS-1:0] grant_valid,
+  input  logic [PORTS-1:0][SOURCES-1:0] grant_source_valid,
+  input  logic [PORTS-1:0][SOURCES-1:0][TAG_BITS-1:0] grant_tag,   // zero for sources that are not valid
+  input  logic [PORTS-1:0][1:0] budget,
+  input  logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane,
+  output logic [PORTS-1:0] iss_valid,
+  output logic [PORTS-1:0][SOURCES-1:0][LANE_FIELD_BITS-1:0] iss_lane,
+  output logic [LANES-1:0] rfr_valid,
+  output logic [LANES-1:0][TAG_BITS-1:0] rfr_tag
+);
+
+  logic [LANES-1:0][PORTS-1:0][SOURCES-1:0] lane_select;
+  logic [LANES-1:0] request_valid;
+  logic [LANES-1:0][TAG_BITS-1:0] request_tag;
+
+  // ISSUE REGISTERS
+  // Select is blocked while the first reset stage is high, so iss_valid clears without a reset term.
+  always_ff @(posedge clk) begin
+    iss_valid <= grant_valid;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    logic lane_clk;
+    logic [SOURCES-1:0][LANE_FIELD_BITS-1:0] lane_field;
+
+    clock_gate lane_gate (
+      .clk(clk),
+      .enable(grant_valid[p] || iss_valid[p] || rst_p),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        lane_field[k] <= {grant_source_valid[p][k], lane[p][k] & {LANE_BITS{grant_source_valid[p][k]}}};
+      end
+    end
+
+    assign iss_lane[p] = lane_field;
+  end
+
+  // LANE CROSSBAR
+  // The selects come from registers, so the late grant passes one AND-OR level.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < SOURCES; k++) begin
+          lane_select[l][p][k] = (budget[p] > 2'(k)) && (lane[p][k] == LANE_BITS'(l));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      request_valid[l] = 1'b0;
+      request_tag[l] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < SOURCES; k++) begin
+          request_valid[l] = request_valid[l] | (lane_select[l][p][k] && grant_source_valid[p][k]);
+          request_tag[l] = request_tag[l] | ({TAG_BITS{lane_select[l][p][k]}} & grant_tag[p][k]);
+        end
+      end
+    end
+  end
+
+  // READ-REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    rfr_valid <= request_valid;
+    rfr_tag <= request_tag;
+  end
+
+endmodule
