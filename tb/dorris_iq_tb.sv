@@ -1,0 +1,1961 @@
+`timescale 1ns/1ps
+`include "dorris_iq_random.svh"
+`include "dorris_iq_model.svh"
+
+module dorris_iq_tb;
+  localparam int MAX_UOPS = 65536;
+  localparam int DECOY_BASE = 1 << 21;
+  localparam int PERMANENT_TAGS = 32;
+  localparam int RECENT_TAGS = 16;
+  localparam int HISTORY = 4;
+  localparam int MODEL_LINES = 4000;
+
+  localparam int UOP_CREATED = 0;
+  localparam int UOP_TAKEN = 1;
+  localparam int UOP_DONE = 2;
+  localparam int UOP_DISCARDED = 3;
+
+  localparam int TAG_FREE = 0;
+  localparam int TAG_PENDING = 1;
+  localparam int TAG_WOKEN = 2;
+  localparam int TAG_FINAL = 3;
+  localparam int TAG_PERMANENT = 4;
+
+  localparam int GENERATE_NONE = 0;
+  localparam int GENERATE_BALANCED = 1;
+  localparam int GENERATE_RANDOM = 2;
+
+  localparam bit [11:0] OP_MUL = 12'h080;
+  localparam bit [11:0] OP_MULH = 12'h180;
+  localparam bit [11:0] OP_MADD = 12'h1C0;
+  localparam bit [11:0] OP_DIV = 12'h480;
+  localparam bit [11:0] OP_FCVT_F_I = 12'h840;
+  localparam bit [11:0] OP_FCVT_I_F = 12'h842;
+  localparam bit [11:0] OP_FADD = 12'h980;
+  localparam bit [11:0] OP_FMUL = 12'hA80;
+  localparam bit [11:0] OP_FMADD = 12'hBC0;
+  localparam bit [11:0] OP_FMV_F_X = 12'h800;
+  localparam bit [11:0] OP_FDIV = 12'hC80;
+  localparam bit [11:0] OP_FSQRT = 12'hC41;
+
+  // opcode bits 23:12 of each class, in table order
+  localparam bit [11:0] INT_OPCODES [9] = '{12'h080, 12'h081, 12'h082, 12'h180, 12'h1C0,
+                                           12'h480, 12'h481, 12'h482, 12'h483};
+  localparam bit [11:0] FP_OPCODES [11] = '{12'h840, 12'h881, 12'h842, 12'h980, 12'h981, 12'hA80,
+                                           12'hBC0, 12'hBC1, 12'h800, 12'hC80, 12'hC41};
+
+  typedef struct packed {
+    logic [3:0] valid;
+    logic [3:0][31:0] id;
+  } group_t;
+
+  typedef struct packed {
+    logic [31:0] tag;
+    logic [31:0] due;
+    logic forced_kill;
+    logic never_kill;
+  } wake_request_t;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic [3:0] disp_valid;
+  logic [307:0] disp_uop;
+  logic disp_ready;
+  logic [7:0] iss_valid;
+  logic [367:0] iss_payload;
+  logic [119:0] iss_lane;
+  logic [15:0] rfr_valid;
+  logic [127:0] rfr_tag;
+  logic [15:0] rfg_avail;
+  logic [5:0] wk_valid;
+  logic [47:0] wk_tag;
+  logic [3:0] dvn_valid;
+  logic [23:0] dvn_cycles;
+  logic kill_valid;
+  logic [7:0] kill_tag;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  dorris_iq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .disp_valid(disp_valid),
+    .disp_uop(disp_uop),
+    .disp_ready(disp_ready),
+    .iss_valid(iss_valid),
+    .iss_payload(iss_payload),
+    .iss_lane(iss_lane),
+    .rfr_valid(rfr_valid),
+    .rfr_tag(rfr_tag),
+    .rfg_avail(rfg_avail),
+    .wk_valid(wk_valid),
+    .wk_tag(wk_tag),
+    .dvn_valid(dvn_valid),
+    .dvn_cycles(dvn_cycles),
+    .kill_valid(kill_valid),
+    .kill_tag(kill_tag),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_ns;
+  int max_cycles;
+  dorris_iq_random random;
+  dorris_iq_model model;
+
+  // CYCLE STATE
+  int now;
+  int errors;
+  int first_error_cycle;
+  bit finished;
+
+  // SAMPLED OUTPUTS
+  bit seen_disp_ready;
+  bit [7:0] seen_iss_valid;
+  bit [367:0] seen_iss_payload;
+  bit [119:0] seen_iss_lane;
+  bit [15:0] seen_rfr_valid;
+  bit [127:0] seen_rfr_tag;
+
+  // RESETS
+  int reset_start;
+  int reset_length;
+  int reset_request;
+  int resets_done;
+
+  // MICRO-OPS
+  bit [45:0] uop_payload [MAX_UOPS];
+  bit uop_config [MAX_UOPS];
+  int uop_sources [MAX_UOPS];
+  bit [7:0] uop_tag [MAX_UOPS][3];
+  int uop_state [MAX_UOPS];
+  int uop_taken_cycle [MAX_UOPS];
+  int uop_issue_cycle [MAX_UOPS];
+  int uop_issues [MAX_UOPS];
+  int uop_port [MAX_UOPS];
+  bit uop_measured [MAX_UOPS];
+  int uop_count;
+  int outstanding;
+  int decoy_count;
+
+  // RENAME
+  group_t group_queue [$];
+  int tag_state [256];
+  int tag_readers [256];
+  bit rename_ready [256];
+  bit tag_always_ready [256];
+  int tag_woken_at [256];
+  int tag_wake [256][HISTORY];
+  int tag_kill [256][HISTORY];
+  int tag_history [256];
+  int tag_producer [256];  // micro-op, or -1 for a tag woken from outside
+  int recent [$];
+  int tag_cursor;
+  bit balanced_phase;
+  bit head_presented;
+  bit [11:0] head_ready_bits;
+  int held_wake_updates;
+  int held_kill_updates;
+
+  // RENAME SETTINGS
+  int generate_mode;
+  int slots_min;
+  int slots_max;
+  bit scattered_slots;
+  int fp_rate;
+  int dependency_rate;
+  int dest_rate;
+  int external_rate;
+  int external_delay_min;
+  int external_delay_max;
+  int config_rate;
+  int decoy_rate;
+  int int_weight [9];
+  int fp_weight [11];
+  int unpipelined_cap;
+  int unpipelined_waiting [2];
+
+  // EXECUTION SIDE
+  wake_request_t wake_queue [$];
+  bit kill_plan_valid [8];
+  int kill_plan_cycle [8];
+  bit [7:0] kill_plan_tag [8];
+  bit divider_awaiting [4];
+  int divider_busy_until [4];
+  bit divider_notice_due [4];
+  int divider_notice_cycle [4];
+  int divider_notice_cycles [4];
+  int divider_uop [4];
+  int writeback_cycle [8][256];
+  int writeback_collisions;
+  bit [15:0] offer_history [8];
+  int offer_history_cycle [8];
+  int release_cycle [$];
+  int release_uop [$];
+  int notice_history_cycle [4][4];
+  int notice_history_cycles [4][4];
+
+  // EXECUTION SETTINGS
+  int kill_rate;
+  int rewake_min;
+  int rewake_max;
+  int offer_rate;
+  int wake_width;
+  int notice_extra;
+  int notice_min;
+  int notice_max;
+
+  // FIGURES AND SCENARIO COUNTS
+  int peak_ipc;
+  int longest_latency;
+  int window_start;
+  int window_end;
+  int window_uops;
+  int drops_at_kill;
+  int drops_after_kill;
+  int early_notice_neighbours;
+  int late_divide_writebacks;
+  int issues_in_reset;
+  int discarded_uops;
+  int policy_checked;
+  int limit_checked;
+
+  // ISSUES OF THE LAST CYCLES
+  int issue_log_cycle [$];
+  int issue_log_port [$];
+  int issue_log_uop [$];
+
+  // STEERING POLICY TIMELINE
+  int policy_from [$];
+  int policy_value [$];
+  int limit_value [$];  // four 8-bit limits, queue 0 lowest
+
+  // MODEL RUN
+  bit [419:0] stimulus [MODEL_LINES];
+  bit [643:0] expected [MODEL_LINES];
+  int model_mismatches;
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors == 1) begin
+      first_error_cycle = now;
+    end
+    if (errors <= 30) begin
+      $display("ERROR cycle %0d: %s", now, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", now, text);
+  endfunction
+
+  // SETUP
+  task automatic setup();
+    test_name = "workload";
+    seed = 1;
+    period_ns = 1.25;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random = new(seed * 7919 + test_name.len());
+    model = new();
+    now = -1;
+    errors = 0;
+    first_error_cycle = 0;
+    finished = 0;
+    max_cycles = 20000;
+    reset_start = 0;
+    reset_length = 6;
+    reset_request = 0;
+    resets_done = 0;
+    uop_count = 0;
+    outstanding = 0;
+    unpipelined_waiting[0] = 0;
+    unpipelined_waiting[1] = 0;
+    decoy_count = 0;
+    tag_cursor = 0;
+    balanced_phase = 0;
+    head_presented = 0;
+    head_ready_bits = 0;
+    held_wake_updates = 0;
+    held_kill_updates = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_state[tag] = (tag < PERMANENT_TAGS) ? TAG_PERMANENT : TAG_FREE;
+      tag_readers[tag] = 0;
+      rename_ready[tag] = 1;
+      tag_always_ready[tag] = 1;
+      tag_woken_at[tag] = -1000;
+      tag_history[tag] = 0;
+      tag_producer[tag] = -1;
+      for (int h = 0; h < HISTORY; h++) begin
+        tag_wake[tag][h] = -1000;
+        tag_kill[tag][h] = -1;
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      kill_plan_valid[i] = 0;
+      kill_plan_cycle[i] = -1;
+      kill_plan_tag[i] = 0;
+      offer_history[i] = 0;
+      offer_history_cycle[i] = -1;
+      for (int j = 0; j < 256; j++) begin
+        writeback_cycle[i][j] = -1;
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      divider_awaiting[q] = 0;
+      divider_busy_until[q] = 0;
+      divider_notice_due[q] = 0;
+      divider_notice_cycle[q] = 0;
+      divider_notice_cycles[q] = 0;
+      divider_uop[q] = -1;
+      for (int i = 0; i < 4; i++) begin
+        notice_history_cycle[q][i] = -100;
+        notice_history_cycles[q][i] = 0;
+      end
+    end
+    writeback_collisions = 0;
+    peak_ipc = 0;
+    longest_latency = 0;
+    window_start = 0;
+    window_end = 0;
+    window_uops = 0;
+    drops_at_kill = 0;
+    drops_after_kill = 0;
+    early_notice_neighbours = 0;
+    late_divide_writebacks = 0;
+    issues_in_reset = 0;
+    discarded_uops = 0;
+    policy_checked = 0;
+    limit_checked = 0;
+    model_mismatches = 0;
+    policy_from.push_back(0);
+    policy_value.push_back(0);
+    limit_value.push_back(packed_limits(24, 24, 24, 24));
+    default_settings();
+  endtask
+
+  function automatic void default_settings();
+    generate_mode = GENERATE_NONE;
+    slots_min = 1;
+    slots_max = 4;
+    scattered_slots = 1;
+    fp_rate = 500;
+    dependency_rate = 300;
+    dest_rate = 950;
+    external_rate = 100;
+    external_delay_min = 2;
+    external_delay_max = 20;
+    config_rate = 0;
+    decoy_rate = 0;
+    unpipelined_cap = 3;
+    for (int i = 0; i < 9; i++) begin
+      int_weight[i] = (i < 5) ? 10 : 0;
+    end
+    for (int i = 0; i < 11; i++) begin
+      fp_weight[i] = (i < 9) ? 10 : 0;
+    end
+    int_weight[4] = 3;
+    fp_weight[6] = 3;
+    fp_weight[7] = 3;
+    kill_rate = 0;
+    rewake_min = 1;
+    rewake_max = 8;
+    offer_rate = 1000;
+    wake_width = 6;
+    notice_extra = 1;
+    notice_min = 10;
+    notice_max = 40;
+  endfunction
+
+  // CLOCK
+  task automatic run_clock();
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // OPCODE DECODE
+  function automatic bit payload_fp(bit [45:0] payload);
+    return payload[45];
+  endfunction
+
+  function automatic bit payload_unpipelined(bit [45:0] payload);
+    return payload[44];
+  endfunction
+
+  function automatic int payload_latency(bit [45:0] payload);
+    return int'(payload[43:42]) + 3;
+  endfunction
+
+  function automatic int payload_id(bit [45:0] payload);
+    return int'({payload[33:22], payload[12:3]});
+  endfunction
+
+  function automatic int class_of_port(int port);
+    return (port / 2 >= 2) ? 1 : 0;
+  endfunction
+
+  // TAGS
+  function automatic int free_tags();
+    int result = 0;
+    for (int tag = PERMANENT_TAGS; tag < 256; tag++) begin
+      if (tag_state[tag] == TAG_FREE) begin
+        result++;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int allocate_tag();
+    int span = 256 - PERMANENT_TAGS;
+    for (int i = 0; i < span; i++) begin
+      int tag = PERMANENT_TAGS + (tag_cursor + i) % span;
+      if (tag_state[tag] == TAG_FREE) begin
+        tag_cursor = (tag - PERMANENT_TAGS + 1) % span;
+        tag_state[tag] = TAG_PENDING;
+        rename_ready[tag] = 0;
+        tag_always_ready[tag] = 0;
+        tag_history[tag] = 0;
+        tag_woken_at[tag] = -1000;
+        recent.push_back(tag);
+        if (recent.size() > RECENT_TAGS) begin
+          void'(recent.pop_front());
+        end
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit tag_is_recent(int tag);
+    foreach (recent[i]) begin
+      if (recent[i] == tag) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int choose_source_tag();
+    if (recent.size() > 0 && random.chance(dependency_rate)) begin
+      return recent[random.range(0, recent.size() - 1)];
+    end
+    return random.range(0, PERMANENT_TAGS - 1);
+  endfunction
+
+  function automatic void record_wakeup(int tag, int cycle);
+    if (tag_history[tag] == HISTORY) begin
+      for (int h = 1; h < HISTORY; h++) begin
+        tag_wake[tag][h - 1] = tag_wake[tag][h];
+        tag_kill[tag][h - 1] = tag_kill[tag][h];
+      end
+      tag_history[tag]--;
+    end
+    tag_wake[tag][tag_history[tag]] = cycle;
+    tag_kill[tag][tag_history[tag]] = -1;
+    tag_history[tag]++;
+  endfunction
+
+  // an issue in cycle A needs a wakeup in A-2 or earlier whose kill, if any, came after A-2
+  function automatic bit woken_in_time(int tag, int issue_cycle, output string reason);
+    int best = -1;
+    reason = "";
+    if (tag_always_ready[tag]) begin
+      return 1;
+    end
+    for (int h = 0; h < tag_history[tag]; h++) begin
+      if (tag_wake[tag][h] <= issue_cycle - 2 && (best < 0 || tag_wake[tag][h] > tag_wake[tag][best])) begin
+        best = h;
+      end
+    end
+    if (best < 0) begin
+      reason = $sformatf("tag %0d has no wakeup by cycle %0d", tag, issue_cycle - 2);
+      return 0;
+    end
+    if (tag_kill[tag][best] >= 0 && tag_kill[tag][best] <= issue_cycle - 2) begin
+      reason = $sformatf("tag %0d woken in %0d was killed in %0d", tag, tag_wake[tag][best], tag_kill[tag][best]);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int new_external(int delay, bit forced_kill);
+    wake_request_t request;
+    int tag = allocate_tag();
+    if (tag < 0) begin
+      return -1;
+    end
+    tag_producer[tag] = -1;
+    request.tag = tag;
+    request.due = now + delay;
+    request.forced_kill = forced_kill;
+    request.never_kill = 0;
+    wake_queue.push_back(request);
+    return tag;
+  endfunction
+
+  function automatic void schedule_wakeup(int tag, int due, bit never_kill);
+    wake_request_t request;
+    request.tag = tag;
+    request.due = due;
+    request.forced_kill = 0;
+    request.never_kill = never_kill;
+    wake_queue.push_back(request);
+  endfunction
+
+  // MICRO-OPS
+  function automatic int create_uop(bit [11:0] opcode_high, int source0, int source1, int source2, int dest);
+    int id = uop_count;
+    int sources = int'(opcode_high[7:6]);
+    int given [3];
+    int dest_tag = 0;
+    bit dest_valid = 0;
+    given[0] = source0;
+    given[1] = source1;
+    given[2] = source2;
+    if (id >= MAX_UOPS) begin
+      fail("micro-op table is full");
+      return -1;
+    end
+    if (dest < 0) begin
+      dest_valid = random.chance(dest_rate);
+    end else begin
+      dest_valid = dest != 0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (k < sources) begin
+        uop_tag[id][k] = (given[k] >= 0) ? given[k][7:0] : choose_source_tag();
+        tag_readers[uop_tag[id][k]]++;
+      end else begin
+        uop_tag[id][k] = 0;
+      end
+    end
+    if (dest_valid) begin
+      dest_tag = allocate_tag();
+      if (dest_tag < 0) begin
+        dest_valid = 0;
+        dest_tag = 0;
+      end else begin
+        tag_producer[dest_tag] = id;
+      end
+    end
+    uop_payload[id] = {opcode_high, id[21:10], dest_tag[7:0], dest_valid, id[9:0], 3'(random.range(0, 7))};
+    uop_config[id] = 0;
+    uop_sources[id] = sources;
+    if (opcode_high[10]) begin
+      unpipelined_waiting[opcode_high[11]]++;
+    end
+    uop_state[id] = UOP_CREATED;
+    uop_taken_cycle[id] = -1;
+    uop_issue_cycle[id] = -1;
+    uop_issues[id] = 0;
+    uop_port[id] = -1;
+    uop_measured[id] = 0;
+    uop_count++;
+    return id;
+  endfunction
+
+  function automatic int create_config(int policy, int limit0, int limit1, int limit2, int limit3);
+    int id = uop_count;
+    bit [45:0] payload = 0;
+    payload[1:0] = policy[1:0];
+    payload[7:2] = limit0[5:0];
+    payload[13:8] = limit1[5:0];
+    payload[19:14] = limit2[5:0];
+    payload[25:20] = limit3[5:0];
+    uop_payload[id] = payload;
+    uop_config[id] = 1;
+    uop_sources[id] = 0;
+    uop_state[id] = UOP_CREATED;
+    uop_taken_cycle[id] = -1;
+    uop_issue_cycle[id] = -1;
+    uop_issues[id] = 0;
+    uop_port[id] = -1;
+    uop_measured[id] = 0;
+    uop_count++;
+    return id;
+  endfunction
+
+  // unpipelined micro-ops are held back while a class already has enough of them waiting
+  function automatic bit [11:0] choose_opcode(int fp);
+    int weight [11];
+    bit [11:0] opcodes [11];
+    int total = 0;
+    int pick;
+    bit crowded = unpipelined_waiting[fp] >= unpipelined_cap;
+    for (int i = 0; i < 11; i++) begin
+      if (fp) begin
+        weight[i] = fp_weight[i];
+        opcodes[i] = FP_OPCODES[i];
+      end else begin
+        weight[i] = (i < 9) ? int_weight[i] : 0;
+        opcodes[i] = (i < 9) ? INT_OPCODES[i] : 12'h080;
+      end
+      if (crowded && opcodes[i][10]) begin
+        weight[i] = 0;
+      end
+      total += weight[i];
+    end
+    if (total == 0) begin
+      return fp ? OP_FCVT_F_I : OP_MUL;
+    end
+    pick = random.range(0, total - 1);
+    for (int i = 0; i < 11; i++) begin
+      if (pick < weight[i]) begin
+        return opcodes[i];
+      end
+      pick -= weight[i];
+    end
+    return opcodes[0];
+  endfunction
+
+  function automatic int random_limit();
+    int choices [12] = '{0, 1, 2, 3, 4, 6, 8, 12, 24, 25, 40, 63};
+    return choices[random.range(0, 11)];
+  endfunction
+
+  function automatic void push_group(int id0, int id1, int id2, int id3);
+    group_t group;
+    int ids [4];
+    ids[0] = id0;
+    ids[1] = id1;
+    ids[2] = id2;
+    ids[3] = id3;
+    group.valid = 0;
+    for (int s = 0; s < 4; s++) begin
+      group.id[s] = 0;
+      if (ids[s] >= 0) begin
+        group.valid[s] = 1;
+        group.id[s] = ids[s];
+      end
+    end
+    group_queue.push_back(group);
+  endfunction
+
+  // automatic groups of the balanced mix or of random traffic
+  function automatic void generate_group();
+    int classes [4];
+    bit used [4];
+    int ids [4];
+    int count;
+    if (free_tags() < 8) begin
+      return;
+    end
+    for (int s = 0; s < 4; s++) begin
+      classes[s] = 0;
+      used[s] = 0;
+      ids[s] = -1;
+    end
+    if (random.chance(external_rate)) begin
+      void'(new_external(random.range(external_delay_min, external_delay_max), 0));
+    end
+    if (generate_mode == GENERATE_BALANCED) begin
+      int fp_slot = random.range(0, 3);
+      for (int s = 0; s < 4; s++) begin
+        used[s] = 1;
+        classes[s] = balanced_phase ? (s != fp_slot) : (s == fp_slot);
+      end
+      balanced_phase = !balanced_phase;
+    end else begin
+      count = random.range(slots_min, slots_max);
+      for (int i = 0; i < count; i++) begin
+        int s = i;
+        if (scattered_slots) begin
+          s = random.range(0, 3);
+          while (used[s]) begin
+            s = (s + 1) % 4;
+          end
+        end
+        used[s] = 1;
+        classes[s] = random.chance(fp_rate);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (used[s]) begin
+        ids[s] = create_uop(choose_opcode(classes[s]), -1, -1, -1, -1);
+      end
+    end
+    if (random.chance(config_rate)) begin
+      int s = random.range(0, 3);
+      while (used[s] && s < 3) begin
+        s++;
+      end
+      if (!used[s]) begin
+        ids[s] = create_config(random.range(0, 3), random_limit(), random_limit(), random_limit(), random_limit());
+      end
+    end
+    push_group(ids[0], ids[1], ids[2], ids[3]);
+  endfunction
+
+  // SLOT ENCODING
+  function automatic bit [76:0] encode_slot(int id);
+    bit [76:0] slot;
+    slot = 77'({random.next(), random.next(), random.next()});
+    if (uop_config[id]) begin
+      slot[76] = 1;
+      slot[45:0] = uop_payload[id];
+      return slot;
+    end
+    slot[76] = 0;
+    slot[45:0] = uop_payload[id];
+    for (int k = 0; k < 3; k++) begin
+      if (k < uop_sources[id]) begin
+        slot[46 + 10*k +: 10] = {1'b1, uop_tag[id][k], rename_ready[uop_tag[id][k]]};
+      end else begin
+        slot[46 + 10*k + 9] = 0;
+      end
+    end
+    return slot;
+  endfunction
+
+  function automatic bit [76:0] encode_decoy();
+    bit [76:0] slot;
+    bit [11:0] opcode_high = choose_opcode(random.range(0, 1));
+    int id = DECOY_BASE + decoy_count;
+    decoy_count++;
+    slot = 77'({random.next(), random.next(), random.next()});
+    slot[76] = 0;
+    slot[45:0] = {opcode_high, id[21:10], 8'(random.next()), 1'b1, id[9:0], 3'd0};
+    for (int k = 0; k < 3; k++) begin
+      slot[46 + 10*k +: 10] = {k < int'(opcode_high[7:6]), 8'(random.range(0, PERMANENT_TAGS - 1)), 1'b1};
+    end
+    return slot;
+  endfunction
+
+  // STEERING POLICY TIMELINE
+  function automatic int policy_at(int cycle);
+    int result = 0;
+    for (int i = 0; i < policy_from.size(); i++) begin
+      if (policy_from[i] <= cycle) begin
+        result = i;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic int packed_limits(int limit0, int limit1, int limit2, int limit3);
+    return (limit3 << 24) | (limit2 << 16) | (limit1 << 8) | limit0;
+  endfunction
+
+  function automatic int limit_of(int index, int queue);
+    return (limit_value[index] >> (8*queue)) & 255;
+  endfunction
+
+  function automatic void record_policy(int from, int policy, bit [45:0] payload);
+    int limits [4];
+    for (int q = 0; q < 4; q++) begin
+      limits[q] = dorris_iq_model::clamp_limit(int'(payload[2 + 6*q +: 6]));
+    end
+    policy_from.push_back(from);
+    policy_value.push_back(policy);
+    limit_value.push_back(packed_limits(limits[0], limits[1], limits[2], limits[3]));
+  endfunction
+
+  // ISSUE CHECKS
+  function automatic bit killed_in(int cycle, bit [7:0] tag);
+    int i = ((cycle % 8) + 8) % 8;
+    return kill_plan_valid[i] && kill_plan_cycle[i] == cycle && kill_plan_tag[i] == tag;
+  endfunction
+
+  function automatic void record_writeback(int port, int cycle, int id);
+    int i = cycle % 256;
+    if (writeback_cycle[port][i] == cycle) begin
+      writeback_collisions++;
+      fail($sformatf("writeback collision on port %0d in cycle %0d (micro-op %0d)", port, cycle, id));
+    end
+    writeback_cycle[port][i] = cycle;
+  endfunction
+
+  function automatic void check_policy(int id, int port, int issue_cycle);
+    int first = policy_at(uop_taken_cycle[id] + 1);
+    int last = policy_at(issue_cycle - 4);
+    int fp = payload_fp(uop_payload[id]);
+    int queue = port / 2;
+    if (first != last) begin
+      return;
+    end
+    if (policy_value[first] == 2) begin
+      policy_checked++;
+      if (queue != 2*fp) begin
+        fail($sformatf("micro-op %0d came from queue %0d under the first-queue-only policy", id, queue));
+      end
+    end
+    if (policy_value[first] == 3) begin
+      policy_checked++;
+      if (queue != 2*fp + 1) begin
+        fail($sformatf("micro-op %0d came from queue %0d under the second-queue-only policy", id, queue));
+      end
+    end
+  endfunction
+
+  // micro-ops taken under a limit hold an entry in the two cycles around their issue at least
+  function automatic void check_limits();
+    for (int q = 0; q < 4; q++) begin
+      int index = policy_at(now - 1);
+      int from = policy_from[index];
+      int resident = 0;
+      int seen [$];
+      if (from > now - 20 || from < reset_start + reset_length + 2) begin
+        continue;
+      end
+      for (int c = now - 2; c <= now; c++) begin
+        foreach (issue_log_cycle[i]) begin
+          if (issue_log_cycle[i] == c && issue_log_port[i] / 2 == q && uop_taken_cycle[issue_log_uop[i]] > from) begin
+            bit known = 0;
+            foreach (seen[j]) begin
+              if (seen[j] == issue_log_uop[i]) begin
+                known = 1;
+              end
+            end
+            if (!known) begin
+              seen.push_back(issue_log_uop[i]);
+            end
+          end
+        end
+      end
+      resident = seen.size();
+      limit_checked++;
+      if (resident > limit_of(index, q)) begin
+        fail($sformatf("queue %0d held %0d micro-ops around cycle %0d under a limit of %0d", q, resident, now - 1, limit_of(index, q)));
+      end
+    end
+  endfunction
+
+  function automatic void process_issues();
+    bit [15:0] lanes_used = 0;
+    int offered_index = ((now - 3) % 8 + 8) % 8;
+    bit [15:0] offered = (now >= 3 && offer_history_cycle[offered_index] == now - 3) ? offer_history[offered_index] : 16'h0;
+    int issued = 0;
+
+    while (issue_log_cycle.size() > 0 && issue_log_cycle[0] < now - 8) begin
+      void'(issue_log_cycle.pop_front());
+      void'(issue_log_port.pop_front());
+      void'(issue_log_uop.pop_front());
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      bit [45:0] payload;
+      int id;
+      bit dropped = 0;
+      int q = p / 2;
+      if (!seen_iss_valid[p]) begin
+        if (seen_iss_lane[15*p +: 15] != 0) begin
+          fail($sformatf("iss_lane of idle port %0d is %h", p, seen_iss_lane[15*p +: 15]));
+        end
+        continue;
+      end
+      issued++;
+      payload = seen_iss_payload[46*p +: 46];
+      id = payload_id(payload);
+      if (id >= uop_count || uop_config[id] || uop_payload[id] != payload) begin
+        fail($sformatf("port %0d issued payload %h, which rename never dispatched", p, payload));
+        continue;
+      end
+      if (now < reset_start + 2 && resets_done > 0) begin
+        issues_in_reset++;
+      end
+      case (uop_state[id])
+        UOP_CREATED: fail($sformatf("port %0d issued micro-op %0d, which was never taken", p, id));
+        UOP_DONE: fail($sformatf("port %0d issued micro-op %0d again (first issue in cycle %0d)", p, id, uop_issue_cycle[id]));
+        UOP_DISCARDED: fail($sformatf("port %0d issued micro-op %0d, which reset discarded", p, id));
+        default: ;
+      endcase
+      if (uop_state[id] != UOP_TAKEN) begin
+        continue;
+      end
+      issue_log_cycle.push_back(now);
+      issue_log_port.push_back(p);
+      issue_log_uop.push_back(id);
+      uop_issues[id]++;
+      if (uop_issue_cycle[id] < 0) begin
+        uop_issue_cycle[id] = now;
+      end
+      uop_port[id] = p;
+
+      // port and timing
+      if (class_of_port(p) != payload_fp(payload)) begin
+        fail($sformatf("micro-op %0d of class %0d issued on port %0d", id, payload_fp(payload), p));
+      end
+      if (payload_unpipelined(payload) && p % 2 == 0) begin
+        fail($sformatf("unpipelined micro-op %0d issued on port %0d", id, p));
+      end
+      if (now < uop_taken_cycle[id] + 5) begin
+        fail($sformatf("micro-op %0d taken in %0d issued in %0d", id, uop_taken_cycle[id], now));
+      end
+      for (int k = 0; k < uop_sources[id]; k++) begin
+        string reason;
+        if (!woken_in_time(uop_tag[id][k], now, reason)) begin
+          fail($sformatf("micro-op %0d issued on port %0d before its source %0d was ready: %s", id, p, k, reason));
+        end
+      end
+      check_policy(id, p, now);
+
+      // lanes
+      for (int k = 0; k < 3; k++) begin
+        bit [4:0] field = seen_iss_lane[15*p + 5*k +: 5];
+        if (k < uop_sources[id]) begin
+          int lane = field[3:0];
+          if (!field[4]) begin
+            fail($sformatf("port %0d source %0d has no lane", p, k));
+            continue;
+          end
+          if (lanes_used[lane]) begin
+            fail($sformatf("lane %0d carries two sources", lane));
+          end
+          lanes_used[lane] = 1;
+          if (!offered[lane]) begin
+            fail($sformatf("port %0d source %0d uses lane %0d, not offered in cycle %0d", p, k, lane, now - 3));
+          end
+          if (!seen_rfr_valid[lane] || seen_rfr_tag[8*lane +: 8] != uop_tag[id][k]) begin
+            fail($sformatf("lane %0d request %0d/%h, port %0d source %0d reads tag %h", lane, seen_rfr_valid[lane],
+                           seen_rfr_tag[8*lane +: 8], p, k, uop_tag[id][k]));
+          end
+        end else if (field != 0) begin
+          fail($sformatf("port %0d source %0d is not a register source but iss_lane shows %h", p, k, field));
+        end
+      end
+
+      // execution units
+      for (int k = 0; k < uop_sources[id]; k++) begin
+        if (killed_in(now - 1, uop_tag[id][k])) begin
+          dropped = 1;
+          drops_after_kill++;
+        end else if (killed_in(now, uop_tag[id][k])) begin
+          dropped = 1;
+          drops_at_kill++;
+        end
+      end
+      if (payload_unpipelined(payload)) begin
+        if (divider_awaiting[q] || now < divider_busy_until[q]) begin
+          fail($sformatf("micro-op %0d issued to unit %0d, which is busy until %0d (awaiting a notice: %0d)", id, q,
+                         divider_busy_until[q], divider_awaiting[q]));
+        end
+      end
+      if (dropped) begin
+        continue;
+      end
+      uop_state[id] = UOP_DONE;
+      outstanding--;
+      if (payload_unpipelined(payload)) begin
+        unpipelined_waiting[payload_fp(payload)]--;
+      end
+      release_cycle.push_back(now + 2);
+      release_uop.push_back(id);
+      if (payload_unpipelined(payload)) begin
+        int notice = now + 2 + random.range(0, notice_extra);
+        int longest = now + 64 - notice;
+        divider_awaiting[q] = 1;
+        divider_notice_due[q] = 1;
+        divider_notice_cycle[q] = notice;
+        divider_notice_cycles[q] = random.range(notice_min, notice_max < longest ? notice_max : longest);
+        divider_uop[q] = id;
+      end else begin
+        int writeback = now + payload_latency(payload);
+        record_writeback(p, writeback, id);
+        if (payload[13]) begin
+          schedule_wakeup(payload[21:14], writeback - 2, 0);
+        end
+        for (int i = 0; i < 4; i++) begin
+          int notice = notice_history_cycle[q][i];
+          if (p % 2 == 1 && notice_history_cycles[q][i] == 10 && (now == notice + 1 || now == notice + 2) &&
+              payload_latency(payload) >= 5) begin
+            early_notice_neighbours++;
+          end
+        end
+      end
+    end
+
+    for (int lane = 0; lane < 16; lane++) begin
+      if (seen_rfr_valid[lane] && !lanes_used[lane]) begin
+        fail($sformatf("lane %0d requests tag %h for no issued source", lane, seen_rfr_tag[8*lane +: 8]));
+      end
+      if (!seen_rfr_valid[lane] && seen_rfr_tag[8*lane +: 8] != 0) begin
+        fail($sformatf("idle lane %0d shows tag %h", lane, seen_rfr_tag[8*lane +: 8]));
+      end
+    end
+    if (issued > peak_ipc) begin
+      peak_ipc = issued;
+    end
+  endfunction
+
+  // COMPARISON WITH THE SPECIFICATION MODEL
+  function automatic void compare_with_model();
+    bit mismatch = 0;
+    if (seen_disp_ready != model.disp_ready) begin
+      fail($sformatf("disp_ready is %0d, expected %0d", seen_disp_ready, model.disp_ready));
+      mismatch = 1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      bit port_mismatch = 0;
+      if (seen_iss_valid[p] != model.iss_valid[p]) begin
+        fail($sformatf("iss_valid[%0d] is %0d, expected %0d (payload %h, expected %h)", p, seen_iss_valid[p],
+                       model.iss_valid[p], seen_iss_payload[46*p +: 46], model.iss_payload[46*p +: 46]));
+        port_mismatch = 1;
+      end else if (model.iss_valid[p] && seen_iss_payload[46*p +: 46] != model.iss_payload[46*p +: 46]) begin
+        fail($sformatf("iss_payload of port %0d is %h, expected %h", p, seen_iss_payload[46*p +: 46],
+                       model.iss_payload[46*p +: 46]));
+        port_mismatch = 1;
+      end
+      if (seen_iss_lane[15*p +: 15] != model.iss_lane[15*p +: 15]) begin
+        fail($sformatf("iss_lane of port %0d is %h, expected %h", p, seen_iss_lane[15*p +: 15], model.iss_lane[15*p +: 15]));
+        port_mismatch = 1;
+      end
+      if (port_mismatch && errors <= 30) begin
+        $display("  %s", model.describe_port(p));
+      end
+      mismatch |= port_mismatch;
+    end
+    if (seen_rfr_valid != model.rfr_valid) begin
+      fail($sformatf("rfr_valid is %h, expected %h", seen_rfr_valid, model.rfr_valid));
+      mismatch = 1;
+    end
+    if (seen_rfr_tag != model.rfr_tag) begin
+      fail($sformatf("rfr_tag is %h, expected %h", seen_rfr_tag, model.rfr_tag));
+      mismatch = 1;
+    end
+    if (model.fault_count > 0 && errors == 0) begin
+      fail($sformatf("the specification model stopped: %s", model.fault_text));
+    end
+  endfunction
+
+  // RESET RULES
+  function automatic void check_reset_rules();
+    int k = reset_length;
+    int start = reset_start;
+    if (now >= start + 2 && now <= start + k + 1) begin
+      if (seen_disp_ready || seen_iss_valid != 0 || seen_iss_lane != 0 || seen_rfr_valid != 0 || seen_rfr_tag != 0) begin
+        fail($sformatf("reset from cycle %0d (%0d cycles): outputs not cleared (disp_ready %0d iss_valid %h rfr_valid %h)",
+                       start, k, seen_disp_ready, seen_iss_valid, seen_rfr_valid));
+      end
+    end
+    if (now == start + k + 2 && seen_disp_ready) begin
+      fail($sformatf("disp_ready high in cycle k+2 of the reset from cycle %0d", start));
+    end
+    if (now == start + k + 3 && !seen_disp_ready) begin
+      fail($sformatf("disp_ready low in cycle k+3 of the reset from cycle %0d", start));
+    end
+    if (now >= start + k + 2 && now < start + k + 8 && seen_iss_valid != 0) begin
+      fail($sformatf("issue in cycle %0d, before k+8 of the reset from cycle %0d", now, start));
+    end
+  endfunction
+
+  // micro-ops not issued by cycle 1 of a reset are gone, and their destinations read as ready again
+  function automatic void discard_in_flight();
+    for (int id = 0; id < uop_count; id++) begin
+      if (uop_state[id] != UOP_TAKEN) begin
+        continue;
+      end
+      uop_state[id] = UOP_DISCARDED;
+      outstanding--;
+      discarded_uops++;
+      if (payload_unpipelined(uop_payload[id])) begin
+        unpipelined_waiting[payload_fp(uop_payload[id])]--;
+      end
+      for (int k = 0; k < uop_sources[id]; k++) begin
+        tag_readers[uop_tag[id][k]]--;
+      end
+      if (uop_payload[id][13]) begin
+        int tag = uop_payload[id][21:14];
+        tag_state[tag] = TAG_FINAL;
+        tag_always_ready[tag] = 1;
+        rename_ready[tag] = 1;
+        tag_history[tag] = 0;
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (divider_uop[q] >= 0 && uop_state[divider_uop[q]] == UOP_DISCARDED) begin
+        divider_awaiting[q] = 0;
+        divider_notice_due[q] = 0;
+      end
+    end
+  endfunction
+
+  // INPUTS OF ONE CYCLE
+  bit drive_rst_n;
+  bit [3:0] drive_valid;
+  bit [307:0] drive_uop;
+  bit [15:0] drive_avail;
+  bit [5:0] drive_wake_valid;
+  bit [47:0] drive_wake_tag;
+  bit [3:0] drive_notice_valid;
+  bit [23:0] drive_notice_cycles;
+  bit drive_kill_valid;
+  bit [7:0] drive_kill_tag;
+  bit presenting_group;
+
+  function automatic void collect_execution_inputs();
+    int order [$];
+    int sent = 0;
+    int cancellable = 0;
+    wake_request_t keep [$];
+    int kill_index = now % 8;
+
+    // kill planned two cycles ago
+    drive_kill_valid = kill_plan_valid[kill_index] && kill_plan_cycle[kill_index] == now;
+    drive_kill_tag = drive_kill_valid ? kill_plan_tag[kill_index] : 8'(random.next());
+
+    // wakeups due, oldest first
+    drive_wake_valid = 0;
+    drive_wake_tag = 48'({random.next(), random.next()});
+    for (int i = 0; i < wake_queue.size(); i++) begin
+      if (wake_queue[i].due <= now) begin
+        int position = order.size();
+        while (position > 0 && wake_queue[order[position - 1]].due > wake_queue[i].due) begin
+          position--;
+        end
+        order.insert(position, i);
+      end
+    end
+    for (int i = 0; i < wake_queue.size(); i++) begin
+      bit chosen = 0;
+      foreach (order[j]) begin
+        if (order[j] == i && j < wake_width) begin
+          chosen = 1;
+        end
+      end
+      if (chosen && wake_queue[i].forced_kill && cancellable > 0) begin
+        chosen = 0;
+      end
+      if (!chosen) begin
+        keep.push_back(wake_queue[i]);
+        continue;
+      end
+      begin
+        int tag = wake_queue[i].tag;
+        bit kill_it = 0;
+        if (wake_queue[i].forced_kill) begin
+          kill_it = 1;
+        end else if (!wake_queue[i].never_kill && cancellable == 0 && kill_rate > 0 && random.chance(kill_rate)) begin
+          kill_it = 1;
+        end
+        drive_wake_valid[sent] = 1;
+        drive_wake_tag[8*sent +: 8] = tag[7:0];
+        sent++;
+        record_wakeup(tag, now);
+        tag_woken_at[tag] = now;
+        if (tag_state[tag] != TAG_PERMANENT) begin
+          tag_state[tag] = TAG_WOKEN;
+        end
+        if (kill_it) begin
+          int index = (now + 2) % 8;
+          cancellable++;
+          kill_plan_valid[index] = 1;
+          kill_plan_cycle[index] = now + 2;
+          kill_plan_tag[index] = tag[7:0];
+        end
+      end
+    end
+    wake_queue = keep;
+    if (cancellable > 1) begin
+      fail("the execution side sent two cancellable wakeups in one cycle");
+    end
+
+    // divider notices
+    drive_notice_valid = 0;
+    drive_notice_cycles = 24'(random.next());
+    for (int q = 0; q < 4; q++) begin
+      if (divider_notice_due[q] && divider_notice_cycle[q] == now) begin
+        int cycles_left = divider_notice_cycles[q];
+        int id = divider_uop[q];
+        drive_notice_valid[q] = 1;
+        drive_notice_cycles[6*q +: 6] = cycles_left[5:0];
+        divider_notice_due[q] = 0;
+        divider_awaiting[q] = 0;
+        divider_busy_until[q] = now + cycles_left;
+        for (int i = 3; i > 0; i--) begin
+          notice_history_cycle[q][i] = notice_history_cycle[q][i - 1];
+          notice_history_cycles[q][i] = notice_history_cycles[q][i - 1];
+        end
+        notice_history_cycle[q][0] = now;
+        notice_history_cycles[q][0] = cycles_left;
+        record_writeback(2*q + 1, now + cycles_left, id);
+        if (uop_payload[id][13]) begin
+          schedule_wakeup(uop_payload[id][21:14], now + cycles_left - 2, 0);
+        end
+      end
+    end
+
+    // read-lane offers
+    drive_avail = 0;
+    for (int lane = 0; lane < 16; lane++) begin
+      drive_avail[lane] = random.chance(offer_rate);
+    end
+    offer_history[now % 8] = drive_avail;
+    offer_history_cycle[now % 8] = now;
+  endfunction
+
+  function automatic void present_group();
+    group_t head;
+    bit [11:0] ready_bits = 0;
+    presenting_group = 0;
+    drive_valid = 0;
+    drive_uop = 308'({random.next(), random.next(), random.next(), random.next(), random.next(), random.next(),
+                      random.next(), random.next(), random.next(), random.next()});
+    if (group_queue.size() == 0 && generate_mode != GENERATE_NONE) begin
+      generate_group();
+    end
+    if ((!drive_rst_n || !seen_disp_ready) && decoy_rate > 0 && random.chance(decoy_rate)) begin
+      drive_valid = 4'(random.range(1, 15));
+      for (int s = 0; s < 4; s++) begin
+        drive_uop[77*s +: 77] = encode_decoy();
+      end
+      head_presented = 0;
+      return;
+    end
+    if (group_queue.size() == 0) begin
+      head_presented = 0;
+      return;
+    end
+    head = group_queue[0];
+    presenting_group = 1;
+    drive_valid = head.valid;
+    for (int s = 0; s < 4; s++) begin
+      if (head.valid[s]) begin
+        int id = head.id[s];
+        drive_uop[77*s +: 77] = encode_slot(id);
+        if (!uop_config[id]) begin
+          for (int k = 0; k < uop_sources[id]; k++) begin
+            ready_bits[3*s + k] = rename_ready[uop_tag[id][k]];
+          end
+        end
+      end
+    end
+    if (head_presented) begin
+      for (int i = 0; i < 12; i++) begin
+        if (ready_bits[i] && !head_ready_bits[i]) begin
+          held_wake_updates++;
+        end
+        if (!ready_bits[i] && head_ready_bits[i]) begin
+          held_kill_updates++;
+        end
+      end
+    end
+    head_presented = 1;
+    head_ready_bits = ready_bits;
+  endfunction
+
+  function automatic void accept_group();
+    group_t head;
+    if (!(drive_rst_n && seen_disp_ready && drive_valid != 0 && presenting_group)) begin
+      return;
+    end
+    head = group_queue.pop_front();
+    head_presented = 0;
+    for (int s = 0; s < 4; s++) begin
+      int id;
+      if (!head.valid[s]) begin
+        continue;
+      end
+      id = head.id[s];
+      uop_state[id] = UOP_TAKEN;
+      uop_taken_cycle[id] = now;
+      if (uop_config[id]) begin
+        uop_state[id] = UOP_DONE;
+        record_policy(now + 2, uop_payload[id][1:0], uop_payload[id]);
+        continue;
+      end
+      outstanding++;
+      if (now >= window_start && now < window_end) begin
+        window_uops++;
+      end
+    end
+  endfunction
+
+  // END OF CYCLE
+  function automatic void close_cycle();
+    if (drive_kill_valid) begin
+      int tag = drive_kill_tag;
+      if (tag_history[tag] > 0) begin
+        tag_kill[tag][tag_history[tag] - 1] = now;
+      end
+      tag_state[tag] = TAG_PENDING;
+      schedule_wakeup(tag, now + random.range(rewake_min, rewake_max), 0);
+    end
+    for (int w = 0; w < 6; w++) begin
+      if (drive_wake_valid[w]) begin
+        rename_ready[drive_wake_tag[8*w +: 8]] = 1;
+      end
+    end
+    if (drive_kill_valid) begin
+      rename_ready[drive_kill_tag] = 0;
+    end
+
+    while (release_cycle.size() > 0 && release_cycle[0] <= now) begin
+      int id = release_uop.pop_front();
+      void'(release_cycle.pop_front());
+      for (int k = 0; k < uop_sources[id]; k++) begin
+        tag_readers[uop_tag[id][k]]--;
+      end
+    end
+
+    if (resets_done > 0 && now == reset_start + 1) begin
+      discard_in_flight();
+    end
+
+    for (int tag = PERMANENT_TAGS; tag < 256; tag++) begin
+      if (tag_state[tag] == TAG_WOKEN && now >= tag_woken_at[tag] + 2) begin
+        tag_state[tag] = TAG_FINAL;
+      end
+      if (tag_state[tag] == TAG_FINAL && tag_readers[tag] == 0 && !tag_is_recent(tag)) begin
+        tag_state[tag] = TAG_FREE;
+      end
+    end
+  endfunction
+
+  // ONE CYCLE OF THE BENCH
+  function automatic void sample_outputs();
+    seen_disp_ready = disp_ready;
+    seen_iss_valid = iss_valid;
+    seen_iss_payload = iss_payload;
+    seen_iss_lane = iss_lane;
+    seen_rfr_valid = rfr_valid;
+    seen_rfr_tag = rfr_tag;
+  endfunction
+
+  function automatic void bench_cycle();
+    if (reset_request > 0) begin
+      reset_start = now;
+      reset_length = reset_request;
+      reset_request = 0;
+      resets_done++;
+      policy_from.push_back(now + 3);
+      policy_value.push_back(0);
+      limit_value.push_back(packed_limits(24, 24, 24, 24));
+      for (int q = 0; q < 4; q++) begin
+        if (divider_awaiting[q] || divider_busy_until[q] > now + reset_length + 2) begin
+          late_divide_writebacks++;
+        end
+      end
+    end
+    drive_rst_n = !(now >= reset_start && now < reset_start + reset_length);
+
+    if (now >= 2) begin
+      compare_with_model();
+      check_reset_rules();
+      process_issues();
+      check_limits();
+    end
+
+    collect_execution_inputs();
+    present_group();
+
+    rst_n = drive_rst_n;
+    disp_valid = drive_valid;
+    disp_uop = drive_uop;
+    rfg_avail = drive_avail;
+    wk_valid = drive_wake_valid;
+    wk_tag = drive_wake_tag;
+    dvn_valid = drive_notice_valid;
+    dvn_cycles = drive_notice_cycles;
+    kill_valid = drive_kill_valid;
+    kill_tag = drive_kill_tag;
+
+    accept_group();
+    model.step(drive_rst_n, drive_valid, drive_uop, drive_avail, drive_wake_valid, drive_wake_tag,
+               drive_notice_valid, drive_notice_cycles, drive_kill_valid, drive_kill_tag);
+    close_cycle();
+  endfunction
+
+  // MODEL STIMULUS RUN
+  function automatic int count_lines(string name);
+    int file;
+    int lines = 0;
+    string line;
+    file = $fopen(name, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 1) begin
+        lines++;
+      end
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  function automatic void load_model_files();
+    string stimulus_name = "tests/cases/model_stimulus.hex";
+    string expected_name = "tests/cases/model_expect.hex";
+    int stimulus_lines = count_lines(stimulus_name);
+    int expected_lines = count_lines(expected_name);
+    if (stimulus_lines != MODEL_LINES || expected_lines != MODEL_LINES) begin
+      fail($sformatf("%s has %0d lines and %s has %0d, %0d each expected (-1: missing)", stimulus_name, stimulus_lines,
+                     expected_name, expected_lines, MODEL_LINES));
+      return;
+    end
+    for (int c = 0; c < MODEL_LINES; c++) begin
+      expected[c] = '1;
+      stimulus[c] = 0;
+    end
+    $readmemh(stimulus_name, stimulus);
+    $readmemh(expected_name, expected);
+    for (int c = 0; c < MODEL_LINES; c++) begin
+      if (expected[c][643:641] != 0) begin
+        fail($sformatf("%s line %0d is not a 644-bit expectation", expected_name, c + 1));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void model_field(string field, int port, bit [367:0] got, bit [367:0] want);
+    model_mismatches++;
+    if (model_mismatches <= 20) begin
+      if (port >= 0) begin
+        fail($sformatf("model stimulus: %s of port %0d is %h, expected %h", field, port, got, want));
+      end else begin
+        fail($sformatf("model stimulus: %s is %h, expected %h", field, got, want));
+      end
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  function automatic void model_cycle();
+    bit [419:0] line;
+    bit [643:0] want;
+    if (now >= MODEL_LINES) begin
+      return;
+    end
+    if (now >= 8) begin
+      want = expected[now];
+      if (seen_disp_ready != want[640]) model_field("disp_ready", -1, 368'(seen_disp_ready), 368'(want[640]));
+      if (seen_iss_valid != want[639:632]) model_field("iss_valid", -1, 368'(seen_iss_valid), 368'(want[639:632]));
+      if (seen_iss_lane != want[631:512]) model_field("iss_lane", -1, 368'(seen_iss_lane), 368'(want[631:512]));
+      if (seen_rfr_valid != want[511:496]) model_field("rfr_valid", -1, 368'(seen_rfr_valid), 368'(want[511:496]));
+      if (seen_rfr_tag != want[495:368]) model_field("rfr_tag", -1, 368'(seen_rfr_tag), 368'(want[495:368]));
+      for (int p = 0; p < 8; p++) begin
+        if (want[632 + p] && seen_iss_payload[46*p +: 46] != want[46*p +: 46]) begin
+          model_field("iss_payload", p, 368'(seen_iss_payload[46*p +: 46]), 368'(want[46*p +: 46]));
+        end
+      end
+    end
+    line = stimulus[now];
+    rst_n = line[419];
+    disp_valid = line[418:415];
+    disp_uop = line[414:107];
+    rfg_avail = line[106:91];
+    wk_valid = line[90:85];
+    wk_tag = line[84:37];
+    dvn_valid = line[36:33];
+    dvn_cycles = line[32:9];
+    kill_valid = line[8];
+    kill_tag = line[7:0];
+  endfunction
+
+  // CYCLE LOOP
+  task automatic run_cycles();
+    forever begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      now++;
+      sample_outputs();
+      if (test_name == "model") begin
+        model_cycle();
+      end else begin
+        bench_cycle();
+      end
+      if (now >= max_cycles && !finished) begin
+        fail($sformatf("watchdog: the run did not end within %0d cycles", max_cycles));
+        finish_run();
+      end
+      if (errors > 0 && now >= first_error_cycle + 12 && !finished) begin
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void finish_run();
+    finished = 1;
+    if (test_name != "model") begin
+      $display("FIGURE writeback_collisions %0d", writeback_collisions);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first in cycle %0d", errors, first_error_cycle);
+    end
+    $finish;
+  endfunction
+
+  // wait until every taken micro-op has issued and the execution side is quiet
+  task automatic drain(int limit);
+    int waited = 0;
+    generate_mode = GENERATE_NONE;
+    decoy_rate = 0;
+    while (waited < limit) begin
+      bit quiet = group_queue.size() == 0 && outstanding == 0 && wake_queue.size() == 0;
+      for (int q = 0; q < 4; q++) begin
+        if (divider_notice_due[q]) begin
+          quiet = 0;
+        end
+      end
+      if (quiet) begin
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      int shown = 0;
+      fail($sformatf("%0d micro-ops still not issued %0d cycles after the end of traffic (%0d groups waiting, %0d wakeups, notices due %b%b%b%b)",
+                     outstanding, limit, group_queue.size(), wake_queue.size(), divider_notice_due[3], divider_notice_due[2],
+                     divider_notice_due[1], divider_notice_due[0]));
+      foreach (wake_queue[i]) begin
+        if (i < 4) begin
+          $display("  wakeup of tag %0d due in %0d", wake_queue[i].tag, wake_queue[i].due);
+        end
+      end
+      for (int id = 0; id < uop_count && shown < 8; id++) begin
+        if (uop_state[id] == UOP_TAKEN) begin
+          string sources = "";
+          for (int k = 0; k < uop_sources[id]; k++) begin
+            int tag = uop_tag[id][k];
+            int producer = tag_producer[tag];
+            sources = {sources, $sformatf(" tag %0d (state %0d, rename ready %0d, last wakeup %0d, producer %0d", tag,
+                                          tag_state[tag], rename_ready[tag],
+                                          tag_history[tag] > 0 ? tag_wake[tag][tag_history[tag] - 1] : -1, producer)};
+            if (producer >= 0) begin
+              sources = {sources, $sformatf(" in state %0d, payload %h, issued in %0d on port %0d)", uop_state[producer],
+                                            uop_payload[producer], uop_issue_cycle[producer], uop_port[producer])};
+            end else begin
+              sources = {sources, ")"};
+            end
+          end
+          fail($sformatf("micro-op %0d (payload %h) taken in cycle %0d, issued %0d times, never issued for good; sources%s",
+                         id, uop_payload[id], uop_taken_cycle[id], uop_issues[id], sources));
+          shown++;
+        end
+      end
+      for (int p = 0; p < 8; p++) begin
+        $display("  %s", model.describe_port(p));
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic request_reset(int length);
+    reset_request = length;
+    cycles(1);
+  endtask
+
+  function automatic void require(bit condition, string text);
+    if (!condition) begin
+      fail(text);
+    end
+  endfunction
+
+  // rotation of the lane hand-out in a cycle after the last reset
+  function automatic int rotation_at(int cycle);
+    return ((cycle - (reset_start + reset_length + 2)) % 4 + 4) % 4;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int start;
+    int length = 2000;
+    generate_mode = GENERATE_BALANCED;
+    dependency_rate = 150;
+    external_rate = 20;
+    external_delay_min = 2;
+    external_delay_max = 6;
+    kill_rate = 5;
+    offer_rate = 985;
+    cycles(200);
+    start = now + 1;
+    window_start = start;
+    window_end = start + length;
+    cycles(length + 1);
+    drain(400);
+    begin
+      real rate = real'(window_uops) / real'(length);
+      $display("FIGURE sustained_upc %0.4f", $floor(rate * 10000.0) / 10000.0);
+      require(rate >= 4.0, $sformatf("sustained rate %0.4f micro-ops a cycle over cycles %0d to %0d, 4.0 expected",
+                                     rate, start, start + length - 1));
+    end
+  endtask
+
+  task automatic test_peak();
+    int waiting_tag;
+    cycles(90);
+    waiting_tag = new_external(40, 0);
+    for (int g = 0; g < 8; g++) begin
+      int ids [4];
+      ids[0] = create_uop(OP_MUL, waiting_tag, random.range(0, 31), -1, 1);
+      ids[1] = create_uop(OP_FCVT_F_I, waiting_tag, -1, -1, 1);
+      ids[2] = create_uop(OP_MUL, waiting_tag, random.range(0, 31), -1, 1);
+      ids[3] = create_uop(OP_FCVT_I_F, waiting_tag, -1, -1, 1);
+      push_group(ids[0], ids[1], ids[2], ids[3]);
+    end
+    drain(300);
+    $display("FIGURE peak_ipc %0d", peak_ipc);
+    require(peak_ipc == 8, $sformatf("at most %0d issues in one cycle, 8 expected", peak_ipc));
+    generate_mode = GENERATE_RANDOM;
+    kill_rate = 20;
+    unpipelined_mix();
+    cycles(400);
+    drain(400);
+  endtask
+
+  function automatic void unpipelined_mix();
+    for (int i = 5; i < 9; i++) begin
+      int_weight[i] = 2;
+    end
+    fp_weight[9] = 3;
+    fp_weight[10] = 3;
+  endfunction
+
+  // an unobstructed group: every source ready, the block idle, lanes for every source
+  task automatic latency_group(bit [11:0] op0, bit [11:0] op1, bit [11:0] op2, bit [11:0] op3);
+    bit [11:0] ops [4];
+    int ids [4];
+    ops[0] = op0;
+    ops[1] = op1;
+    ops[2] = op2;
+    ops[3] = op3;
+    for (int s = 0; s < 4; s++) begin
+      ids[s] = -1;
+      if (ops[s] != 0) begin
+        ids[s] = create_uop(ops[s], random.range(0, 31), random.range(0, 31), random.range(0, 31), -1);
+        uop_measured[ids[s]] = 1;
+      end
+    end
+    push_group(ids[0], ids[1], ids[2], ids[3]);
+    drain(200);
+    cycles(70);
+    for (int s = 0; s < 4; s++) begin
+      if (ids[s] >= 0) begin
+        int latency = uop_issue_cycle[ids[s]] - uop_taken_cycle[ids[s]];
+        if (latency > longest_latency) begin
+          longest_latency = latency;
+        end
+        require(latency == 5, $sformatf("unobstructed micro-op %0d (opcode %h) took %0d cycles from dispatch to issue",
+                                        ids[s], ops[s], latency));
+      end
+    end
+  endtask
+
+  // wait until a group presented in the next cycle is selected after a hand-out with rotation r
+  task automatic align_rotation(int wanted);
+    while (rotation_at(now + 4) != wanted) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic test_latency();
+    bit [11:0] singles [12] = '{12'h080, 12'h081, 12'h082, 12'h180, 12'h840, 12'h881, 12'h842, 12'h980,
+                               12'h981, 12'hA80, 12'h800, 12'hC41};
+    cycles(90);
+    foreach (singles[i]) begin
+      align_rotation(0);
+      latency_group(singles[i], 0, 0, 0);
+    end
+    align_rotation(0);
+    latency_group(12'h480, 0, 0, 0);
+    align_rotation(0);
+    latency_group(12'hC80, 0, 0, 0);
+    align_rotation(0);
+    latency_group(OP_MUL, OP_MULH, 0, 0);
+    align_rotation(2);
+    latency_group(0, OP_FADD, 0, OP_FMUL);
+    align_rotation(0);
+    latency_group(12'h483, OP_MUL, 0, 0);
+    // queue order 3, 0, 1, 2 leaves queue 2 one lane a port, enough for one source
+    align_rotation(3);
+    latency_group(OP_MUL, OP_FCVT_F_I, OP_MUL, OP_FMV_F_X);
+    align_rotation(0);
+    latency_group(OP_FADD, OP_MUL, OP_FCVT_I_F, OP_MULH);
+    $display("FIGURE dispatch_to_issue_cycles %0d", longest_latency);
+    require(longest_latency > 0 && longest_latency <= 7, $sformatf("longest unobstructed latency %0d", longest_latency));
+    generate_mode = GENERATE_RANDOM;
+    slots_max = 2;
+    cycles(300);
+    drain(300);
+  endtask
+
+  task automatic test_wakeup();
+    int chain [10];
+    int chain_tag;
+    int start_tag;
+    // R5: a chain of latency-3 micro-ops issues every three cycles
+    cycles(90);
+    start_tag = new_external(30, 0);
+    chain_tag = start_tag;
+    for (int i = 0; i < 10; i++) begin
+      chain[i] = create_uop(OP_FCVT_F_I, chain_tag, -1, -1, 1);
+      chain_tag = uop_payload[chain[i]][21:14];
+    end
+    push_group(chain[0], chain[1], chain[2], -1);
+    push_group(chain[3], chain[4], chain[5], chain[6]);
+    push_group(chain[7], chain[8], chain[9], -1);
+    drain(200);
+    for (int i = 1; i < 10; i++) begin
+      require(uop_issue_cycle[chain[i]] == uop_issue_cycle[chain[i - 1]] + 3,
+              $sformatf("chain micro-op %0d issued in %0d, its producer in %0d", i, uop_issue_cycle[chain[i]],
+                        uop_issue_cycle[chain[i - 1]]));
+    end
+    chain_tag = random.range(0, 31);
+    for (int i = 0; i < 8; i++) begin
+      chain[i] = create_uop(OP_MUL, chain_tag, random.range(0, 31), -1, 1);
+      chain_tag = uop_payload[chain[i]][21:14];
+    end
+    push_group(chain[0], chain[1], chain[2], chain[3]);
+    push_group(chain[4], chain[5], chain[6], chain[7]);
+    drain(200);
+
+    // R3: dependents selected in W+1, W+2 and W+3 of a killed wakeup
+    for (int round = 0; round < 8; round++) begin
+      int killed = new_external(24 + round, 1);
+      int second = new_external(25 + round, 0);
+      int third = new_external(26 + round, 0);
+      int ids [8];
+      ids[0] = create_uop(OP_FCVT_F_I, killed, -1, -1, 1);
+      ids[1] = create_uop(OP_FADD, killed, second, -1, 1);
+      ids[2] = create_uop(OP_MUL, killed, random.range(0, 31), -1, 1);
+      ids[3] = create_uop(OP_MUL, second, killed, -1, 1);
+      ids[4] = create_uop(OP_FADD, third, killed, -1, 1);
+      ids[5] = create_uop(OP_MULH, killed, third, -1, 1);
+      ids[6] = create_uop(round % 2 ? OP_FDIV : OP_DIV, killed, random.range(0, 31), -1, 1);
+      ids[7] = create_uop(OP_FSQRT, killed, -1, -1, 1);
+      push_group(ids[0], ids[1], ids[2], ids[3]);
+      push_group(ids[4], ids[5], ids[6], ids[7]);
+      drain(300);
+    end
+
+    // R1: groups wait on the port and in the class buffers while their sources wake and die
+    generate_mode = GENERATE_RANDOM;
+    slots_min = 3;
+    fp_rate = 250;
+    dependency_rate = 600;
+    external_rate = 600;
+    external_delay_min = 1;
+    external_delay_max = 12;
+    kill_rate = 250;
+    rewake_max = 5;
+    unpipelined_mix();
+    push_group(create_config(0, 2, 3, 2, 3), -1, -1, -1);
+    cycles(700);
+    push_group(create_config(1, 24, 24, 1, 24), -1, -1, -1);
+    slots_min = 1;
+    slots_max = 2;
+    wake_width = 3;
+    offer_rate = 700;
+    cycles(700);
+    drain(600);
+    require(drops_at_kill > 0 && drops_after_kill > 0, $sformatf("drops in W+2: %0d, in W+3: %0d", drops_at_kill, drops_after_kill));
+    require(model.returns_first > 0 && model.returns_second > 0, "no held entry returned in both hold cycles");
+    require(model.kills_in_buffer > 0 && model.kills_in_dispatch > 0 && model.wakes_in_dispatch > 0,
+            $sformatf("dispatch-stage snoops: kills %0d (buffers %0d), wakeups %0d", model.kills_in_dispatch,
+                      model.kills_in_buffer, model.wakes_in_dispatch));
+    require(held_wake_updates > 0 && held_kill_updates > 0,
+            $sformatf("waiting groups updated by %0d wakeups and %0d kills", held_wake_updates, held_kill_updates));
+  endtask
+
+  task automatic test_calendar();
+    // R2: short notices among port-1 traffic of latency 5 and 6
+    cycles(80);
+    generate_mode = GENERATE_RANDOM;
+    slots_min = 2;
+    fp_rate = 600;
+    dependency_rate = 100;
+    external_rate = 50;
+    foreach (int_weight[i]) int_weight[i] = 4;
+    fp_weight = '{2, 2, 2, 2, 2, 12, 4, 4, 1, 6, 4};
+    notice_min = 10;
+    notice_max = 11;
+    notice_extra = 1;
+    cycles(900);
+    notice_min = 10;
+    notice_max = 63;
+    cycles(600);
+
+    // R6: resets while long divides run
+    for (int round = 0; round < 3; round++) begin
+      notice_min = 40;
+      notice_max = 63;
+      cycles(60);
+      request_reset(4 + round);
+      notice_min = 10;
+      notice_max = 30;
+      cycles(200);
+    end
+    drain(500);
+    require(early_notice_neighbours > 0, "no latency-5 or -6 micro-op selected in N or N+1 of a notice with R = 10 on its port");
+    require(model.notice_masks > 0, "no micro-op masked by a notice's writeback slot");
+    require(model.reset_masks > 0, "no micro-op masked by the reset hold of port 1");
+    require(model.unit_waits > 0, "no unpipelined micro-op waited for its unit");
+    require(late_divide_writebacks > 0, "no divide begun before a reset wrote back after it");
+  endtask
+
+  task automatic test_config();
+    cycles(80);
+    generate_mode = GENERATE_RANDOM;
+    dependency_rate = 400;
+    external_rate = 300;
+    external_delay_max = 30;
+    unpipelined_mix();
+    push_group(create_config(2, 0, 1, 24, 63), -1, -1, -1);
+    cycles(300);
+    push_group(-1, create_config(3, 24, 0, 63, 1), -1, -1);
+    cycles(300);
+    push_group(create_config(1, 5, 3, 24, 24), -1, -1, -1);
+    cycles(300);
+    push_group(-1, -1, -1, create_config(0, 24, 24, 24, 24));
+    external_delay_min = 30;
+    external_delay_max = 60;
+    cycles(150);
+    // lowered below the occupancy while traffic waits on slow sources
+    push_group(create_config(0, 2, 1, 2, 1), -1, -1, -1);
+    cycles(200);
+    external_delay_min = 2;
+    external_delay_max = 20;
+    push_group(create_config(3, 1, 1, 1, 1), create_uop(OP_MUL, -1, -1, -1, -1), create_config(2, 40, 0, 6, 25),
+               create_uop(OP_FADD, -1, -1, -1, -1));
+    cycles(200);
+    config_rate = 80;
+    cycles(900);
+    drain(600);
+    require(policy_checked > 100, $sformatf("only %0d micro-ops checked against a single-queue policy", policy_checked));
+    require(model.limit_blocks > 0, "no steering held back by a limit");
+  endtask
+
+  task automatic test_reset();
+    generate_mode = GENERATE_RANDOM;
+    decoy_rate = 300;
+    kill_rate = 60;
+    unpipelined_mix();
+    cycles(120);
+    for (int round = 0; round < 8; round++) begin
+      int length = (round < 5) ? 4 : 4 + round;
+      notice_min = (round % 2) ? 40 : 10;
+      decoy_rate = (round % 2) ? 0 : 300;
+      cycles(30 + 17 * round);
+      request_reset(length);
+      cycles(length + 2);
+      if (round == 2) begin
+        // another reset as soon as the block takes groups again
+        cycles(1);
+        request_reset(4);
+      end
+    end
+    cycles(200);
+    drain(500);
+    require(issues_in_reset > 0, "no micro-op issued in cycle 0 or 1 of a reset");
+    require(discarded_uops > 0, "no micro-op was discarded by a reset");
+  endtask
+
+  task automatic test_age();
+    cycles(80);
+    generate_mode = GENERATE_RANDOM;
+    fp_rate = 400;
+    dependency_rate = 500;
+    external_rate = 400;
+    external_delay_min = 1;
+    external_delay_max = 25;
+    kill_rate = 60;
+    int_weight = '{3, 3, 3, 3, 1, 6, 6, 6, 6};
+    fp_weight = '{3, 3, 3, 3, 3, 3, 1, 1, 2, 8, 8};
+    notice_min = 10;
+    notice_max = 14;
+    push_group(create_config(2, 4, 24, 5, 24), -1, -1, -1);
+    cycles(1200);
+    push_group(create_config(3, 24, 3, 24, 6), -1, -1, -1);
+    cycles(1200);
+    drain(600);
+    require(model.age_inversions > 0, "no entry reused below an older one");
+    require(model.older_higher_grants > 0 && model.older_lower_grants > 0,
+            "port 1 never chose between entries in both index orders");
+  endtask
+
+  task automatic test_random();
+    for (int round = 0; round < 3; round++) begin
+      default_settings();
+      generate_mode = GENERATE_RANDOM;
+      slots_min = random.range(1, 3);
+      fp_rate = random.range(200, 800);
+      dependency_rate = random.range(100, 700);
+      external_rate = random.range(0, 500);
+      external_delay_max = random.range(4, 40);
+      kill_rate = random.range(0, 200);
+      offer_rate = random.range(600, 1000);
+      wake_width = random.range(2, 6);
+      config_rate = random.range(0, 40);
+      decoy_rate = random.range(0, 300);
+      notice_extra = random.range(0, 1);
+      unpipelined_mix();
+      cycles(90);
+      cycles(random.range(400, 800));
+      request_reset(random.range(4, 7));
+    end
+    default_settings();
+    cycles(100);
+    drain(600);
+  endtask
+
+  task automatic run_script();
+    wait (now >= 0);
+    case (test_name)
+      "workload": test_workload();
+      "peak": test_peak();
+      "latency": test_latency();
+      "wakeup": test_wakeup();
+      "calendar": test_calendar();
+      "config": test_config();
+      "reset": test_reset();
+      "age": test_age();
+      "random": test_random();
+      "model": begin
+        while (now < MODEL_LINES) begin
+          cycles(1);
+        end
+        if (model_mismatches > 0) begin
+          $display("model stimulus: %0d mismatching fields in all", model_mismatches);
+        end
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  initial begin
+    rst_n = 0;
+    disp_valid = 0;
+    disp_uop = 0;
+    rfg_avail = 0;
+    wk_valid = 0;
+    wk_tag = 0;
+    dvn_valid = 0;
+    dvn_cycles = 0;
+    kill_valid = 0;
+    kill_tag = 0;
+    scan_en = 0;
+    scan_in = 0;
+    setup();
+    if (test_name == "reset") begin
+      reset_length = 4;
+    end
+    if (test_name == "model") begin
+      max_cycles = MODEL_LINES + 20;
+      load_model_files();
+    end
+    fork
+      run_clock();
+      run_cycles();
+      run_script();
+    join_none
+  end
+endmodule
