@@ -40,12 +40,10 @@ module issue_queue
   logic alloc_clk;
   logic [SOURCES-1:0] alloc_source_valid;
   logic [SOURCES-1:0][TAG_BITS-1:0] alloc_source_tag;
-  logic [SOURCES-1:0] alloc_source_ready;
-  payload_t alloc_payload;
   logic [SOURCES-1:0] alloc_ready_now;
+  payload_t alloc_payload;
   logic alloc_unpipelined;
   logic [1:0] alloc_latency_code;
-  logic [N-1:0] free;
   logic [N-1:0] alloc_select;
   logic [RAM_ADDRESS_BITS-1:0] alloc_index;
   logic [COUNT_BITS-1:0] waiting_first;
@@ -53,23 +51,18 @@ module issue_queue
   logic alloc_second;
 
   // entries
-  logic [N-1:0][1:0] state;
-  logic [N-1:0][1:0] state_next;
+  logic [N-1:0] free;
+  logic [N-1:0] waiting;
+  logic [N-1:0] held;
+  logic [N-1:0] held_second;
   logic [N-1:0][SOURCES-1:0] source_valid;
-  logic [N-1:0][SOURCES-1:0][TAG_BITS-1:0] source_tag;
-  logic [N-1:0][SOURCES-1:0] source_ready;
+  logic [N-1:0][SOURCES*TAG_BITS-1:0] source_tag;
   logic [N-1:0] bound_second;                    // bound to port 1
-  logic [N-1:0][1:0] latency_code;
   logic [N-1:0] unpipelined;
-  logic [N-1:0][N-1:0] older;                    // older[i][j]: entry j is older than entry i
-
-  // wakeup and kill
-  logic [N-1:0][SOURCES-1:0] wake_hit;
-  logic [N-1:0][SOURCES-1:0] kill_hit;
-  logic [N-1:0][SOURCES-1:0] ready_now;
+  logic [N-1:0][LATENCY_CODES-1:0] latency_onehot;
   logic [N-1:0] operands_ready;
   logic [N-1:0] killed;                          // a valid source matches the kill
-  logic [N-1:0] returned;                        // held entry sent back to waiting
+  logic [N-1:0][N-1:0] older;                    // older[i][j]: entry j is older than entry i
 
   // select
   logic [SIDES-1:0][SOURCES-1:0] budget_covers;
@@ -77,11 +70,11 @@ module issue_queue
   logic unit_free;
   logic [SIDES-1:0][N-1:0] eligible;
   logic [SIDES-1:0][N-1:0] grant;
-  logic [SIDES-1:0][RAM_ADDRESS_BITS-1:0] read_address;
   logic [SIDES-1:0][LATENCY_CODES-1:0] pipelined_grant;
   logic unit_grant;
   logic unit_release;
-  logic [SIDES-1:0] freeing;
+  logic freeing_first;
+  logic freeing_second;
 
   // ALLOCATION REGISTER
   always_ff @(posedge clk) begin
@@ -99,31 +92,35 @@ module issue_queue
     .gated_clk(alloc_clk)
   );
 
-  // Tags of sources that are not valid are stored as zero, so a lane that carries nothing shows tag 0.
   always_ff @(posedge alloc_clk) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      alloc_source_valid[k] <= transport_uop.sources[k].valid;
-      alloc_source_tag[k] <= transport_uop.sources[k].valid ? transport_uop.sources[k].tag : '0;
-    end
     alloc_payload <= transport_uop.payload;
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      alloc_source_ready[k] <= transport_uop.sources[k].ready;
-    end
-  end
+  for (genvar k = 0; k < SOURCES; k++) begin : alloc_source
+    logic stored_valid;
+    logic [TAG_BITS-1:0] stored_tag;
+    logic stored_ready;
+    logic [WAKEUPS-1:0] wake_match;
+    logic kill_match;
 
-  // allocation register snoop
-  always_comb begin
-    for (int k = 0; k < SOURCES; k++) begin
-      logic hit;
-      hit = 1'b0;
-      for (int w = 0; w < WAKEUPS; w++) begin
-        hit = hit | (wake_valid[w] && (wake_tag[w] == alloc_source_tag[k]));
-      end
-      alloc_ready_now[k] = (alloc_source_ready[k] || hit) && !(kill_valid && (kill_tag == alloc_source_tag[k]));
+    // A source that is not valid keeps tag 0, so a lane that carries nothing shows tag 0.
+    always_ff @(posedge alloc_clk) begin
+      stored_valid <= transport_uop.sources[k].valid;
+      stored_tag <= transport_uop.sources[k].valid ? transport_uop.sources[k].tag : '0;
     end
+
+    always_ff @(posedge clk) begin
+      stored_ready <= transport_uop.sources[k].ready;
+    end
+
+    for (genvar w = 0; w < WAKEUPS; w++) begin : wakeup
+      assign wake_match[w] = wake_valid[w] && (wake_tag[w] == stored_tag);
+    end
+
+    assign kill_match = kill_valid && (kill_tag == stored_tag);
+    assign alloc_ready_now[k] = (stored_ready || (|wake_match)) && !kill_match;
+    assign alloc_source_valid[k] = stored_valid;
+    assign alloc_source_tag[k] = stored_tag;
   end
 
   // ALLOCATION
@@ -136,7 +133,6 @@ module issue_queue
     found = 1'b0;
     alloc_index = '0;
     for (int e = 0; e < N; e++) begin
-      free[e] = state[e] == FREE;
       alloc_select[e] = alloc_valid && free[e] && !found;
       found = found || free[e];
       alloc_index = alloc_index | ({RAM_ADDRESS_BITS{alloc_select[e]}} & RAM_ADDRESS_BITS'(e));
@@ -148,7 +144,7 @@ module issue_queue
     waiting_first = '0;
     waiting_second = '0;
     for (int e = 0; e < N; e++) begin
-      if (state[e] == WAITING) begin
+      if (waiting[e]) begin
         if (bound_second[e]) begin
           waiting_second = waiting_second + 1'b1;
         end else begin
@@ -160,15 +156,35 @@ module issue_queue
 
   assign alloc_second = alloc_unpipelined || (waiting_second < waiting_first);
 
-  // ENTRY FIELDS
+  // REQUEST MASKS
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      budget_covers[0][k] = budget[0] > 2'(k);
+      budget_covers[1][k] = budget[1] > 2'(k);
+    end
+  end
+
+  // ENTRIES
   for (genvar e = 0; e < N; e++) begin : entry
+    localparam logic [N-1:0] SELF = N'(1) << e;
+
     logic field_clk;
     logic [SOURCES-1:0] stored_valid;
     logic [SOURCES-1:0][TAG_BITS-1:0] stored_tag;
     logic stored_second;
     logic [1:0] stored_latency;
     logic stored_unpipelined;
+    logic [1:0] state;
+    logic [1:0] state_next;
+    logic [SOURCES-1:0] ready;
+    logic [SOURCES-1:0] ready_now;
+    logic [SOURCES-1:0] kill_hit;
+    logic [N-1:0] older_row;                     // bit j: entry j is older than this one
+    logic [N-1:0] younger_row;                   // bit j: this entry is older than entry j
+    logic lanes_first;
+    logic lanes_second;
 
+    // fields written only at allocation
     clock_gate field_gate (
       .clk(clk),
       .enable(alloc_select[e]),
@@ -187,141 +203,138 @@ module issue_queue
     assign source_valid[e] = stored_valid;
     assign source_tag[e] = stored_tag;
     assign bound_second[e] = stored_second;
-    assign latency_code[e] = stored_latency;
     assign unpipelined[e] = stored_unpipelined;
-  end
+    assign latency_onehot[e] = LATENCY_CODES'(1) << stored_latency;
 
-  // WAKEUP AND KILL COMPARE
-  // A kill wins over a wakeup of the same tag in the same cycle.
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        wake_hit[e][k] = 1'b0;
-        for (int w = 0; w < WAKEUPS; w++) begin
-          wake_hit[e][k] = wake_hit[e][k] | (wake_valid[w] && (wake_tag[w] == source_tag[e][k]));
-        end
-        kill_hit[e][k] = kill_valid && (kill_tag == source_tag[e][k]);
-        ready_now[e][k] = (source_ready[e][k] || wake_hit[e][k]) && !kill_hit[e][k];
+    // wakeup and kill compare, a kill winning over a wakeup of the same tag
+    for (genvar k = 0; k < SOURCES; k++) begin : source
+      logic [WAKEUPS-1:0] wake_match;
+
+      for (genvar w = 0; w < WAKEUPS; w++) begin : wakeup
+        assign wake_match[w] = wake_valid[w] && (wake_tag[w] == stored_tag[k]);
       end
-      operands_ready[e] = &(~source_valid[e] | ready_now[e]);
-      killed[e] = |(source_valid[e] & kill_hit[e]);
-    end
-  end
 
-  // REQUEST MASKS
-  // Everything here comes from registers, so it settles while the tags are compared.
-  always_comb begin
-    for (int s = 0; s < SIDES; s++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        budget_covers[s][k] = budget[s] > 2'(k);
+      assign kill_hit[k] = kill_valid && (kill_tag == stored_tag[k]);
+      assign ready_now[k] = (ready[k] || (|wake_match)) && !kill_hit[k];
+    end
+
+    assign operands_ready[e] = &(~stored_valid | ready_now);
+    assign killed[e] = |(stored_valid & kill_hit);
+
+    // ready bits follow every wakeup and kill, whatever the state
+    always_ff @(posedge clk) begin
+      ready <= alloc_select[e] ? alloc_ready_now : ready_now;
+    end
+
+    // request masks, all from registers
+    assign lanes_first = &(~stored_valid | budget_covers[0]);
+    assign lanes_second = &(~stored_valid | budget_covers[1]);
+    assign eligible[0][e] = !rst_p && waiting[e] && !stored_second && lanes_first && slot_free[0][stored_latency];
+    assign eligible[1][e] = !rst_p && waiting[e] && stored_second && lanes_second
+                            && (stored_unpipelined ? unit_free : slot_free[1][stored_latency]);
+
+    // age select
+    assign grant[0][e] = eligible[0][e] && operands_ready[e]
+                         && !(|(eligible[0] & operands_ready & older_row & ~SELF));
+    assign grant[1][e] = eligible[1][e] && operands_ready[e]
+                         && !(|(eligible[1] & operands_ready & older_row & ~SELF));
+
+    // state
+    always_comb begin
+      case (state)
+        FREE: state_next = alloc_select[e] ? WAITING : FREE;
+        WAITING: state_next = (grant[0][e] || grant[1][e]) ? HELD_FIRST : WAITING;
+        HELD_FIRST: state_next = killed[e] ? WAITING : HELD_SECOND;
+        default: state_next = killed[e] ? WAITING : FREE;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_d) begin
+        state <= FREE;
+      end else begin
+        state <= state_next;
       end
     end
 
-    for (int e = 0; e < N; e++) begin
-      eligible[0][e] = !rst_p
-                       && (state[e] == WAITING)
-                       && !bound_second[e]
-                       && (&(~source_valid[e] | budget_covers[0]))
-                       && slot_free[0][latency_code[e]];
-      eligible[1][e] = !rst_p
-                       && (state[e] == WAITING)
-                       && bound_second[e]
-                       && (&(~source_valid[e] | budget_covers[1]))
-                       && (unpipelined[e] ? unit_free : slot_free[1][latency_code[e]]);
-    end
-  end
+    assign free[e] = state == FREE;
+    assign waiting[e] = state == WAITING;
+    assign held[e] = state[1];
+    assign held_second[e] = state == HELD_SECOND;
 
-  // AGE SELECT
-  always_comb begin
-    for (int s = 0; s < SIDES; s++) begin
-      for (int i = 0; i < N; i++) begin
-        logic blocked;
-        blocked = 1'b0;
-        for (int j = 0; j < N; j++) begin
-          if (j != i) begin
-            blocked = blocked | (eligible[s][j] && older[i][j] && operands_ready[j]);
-          end
-        end
-        grant[s][i] = eligible[s][i] && operands_ready[i] && !blocked;
+    // A new entry's row is set and its column cleared in every other row, so it is younger than
+    // every other entry whatever the entry it reuses held before. The diagonal bit is never read.
+    always_ff @(posedge clk) begin
+      if (alloc_select[e]) begin
+        older_row <= ~SELF;
+      end else begin
+        older_row <= older_row & ~alloc_select;
+      end
+    end
+
+    assign older[e] = older_row;
+
+    for (genvar j = 0; j < N; j++) begin : column
+      assign younger_row[j] = older[j][e];
+    end
+
+    // the age matrix is antisymmetric over occupied entries
+    always @(posedge clk) begin
+      if (!rst_p && !rst_d && !free[e]) begin
+        assert (((older_row ^ younger_row) | free | SELF) == '1);
       end
     end
   end
 
   // GRANTED ENTRY
-  always_comb begin
-    for (int s = 0; s < SIDES; s++) begin
-      grant_valid[s] = |grant[s];
-      read_address[s] = '0;
-      grant_source_valid[s] = '0;
-      grant_tag[s] = '0;
-      pipelined_grant[s] = '0;
+  for (genvar s = 0; s < SIDES; s++) begin : side
+    logic [RAM_ADDRESS_BITS-1:0] read_address;
+    logic [SOURCES-1:0] granted_valid;
+    logic [SOURCES*TAG_BITS-1:0] granted_tag;
+    logic [LATENCY_CODES-1:0] granted_latency;
+
+    always_comb begin
+      read_address = '0;
+      granted_valid = '0;
+      granted_tag = '0;
+      granted_latency = '0;
       for (int e = 0; e < N; e++) begin
-        read_address[s] = read_address[s] | ({RAM_ADDRESS_BITS{grant[s][e]}} & RAM_ADDRESS_BITS'(e));
-        grant_source_valid[s] = grant_source_valid[s] | ({SOURCES{grant[s][e]}} & source_valid[e]);
-        grant_tag[s] = grant_tag[s] | ({SOURCES*TAG_BITS{grant[s][e]}} & source_tag[e]);
-        for (int c = 0; c < LATENCY_CODES; c++) begin
-          pipelined_grant[s][c] = pipelined_grant[s][c] | (grant[s][e] && !unpipelined[e] && (latency_code[e] == 2'(c)));
-        end
+        read_address = read_address | ({RAM_ADDRESS_BITS{grant[s][e]}} & RAM_ADDRESS_BITS'(e));
+        granted_valid = granted_valid | ({SOURCES{grant[s][e]}} & source_valid[e]);
+        granted_tag = granted_tag | ({SOURCES*TAG_BITS{grant[s][e]}} & source_tag[e]);
+        granted_latency = granted_latency | ({LATENCY_CODES{grant[s][e] && !unpipelined[e]}} & latency_onehot[e]);
       end
     end
-    unit_grant = |(grant[1] & unpipelined);
+
+    assign grant_valid[s] = |grant[s];
+    assign grant_source_valid[s] = granted_valid;
+    assign grant_tag[s] = granted_tag;
+    assign pipelined_grant[s] = granted_latency;
+
+    payload_ram ram (
+      .clk(clk),
+      .write_enable(alloc_valid),
+      .write_address(alloc_index),
+      .write_data(alloc_payload),
+      .read_enable(grant_valid[s]),
+      .read_address(read_address),
+      .read_data(issue_payload[s])
+    );
   end
 
-  // ENTRY STATE
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      case (state[e])
-        FREE: state_next[e] = alloc_select[e] ? WAITING : FREE;
-        WAITING: state_next[e] = (grant[0][e] || grant[1][e]) ? HELD_FIRST : WAITING;
-        HELD_FIRST: state_next[e] = killed[e] ? WAITING : HELD_SECOND;
-        default: state_next[e] = killed[e] ? WAITING : FREE;
-      endcase
-      returned[e] = ((state[e] == HELD_FIRST) || (state[e] == HELD_SECOND)) && killed[e];
-    end
-    unit_release = |(returned & unpipelined);
-  end
+  assign unit_grant = |(grant[1] & unpipelined);
 
-  // each port has at most one entry in its second held cycle
-  always_comb begin
-    freeing = '0;
-    for (int e = 0; e < N; e++) begin
-      if ((state[e] == HELD_SECOND) && !killed[e]) begin
-        freeing[bound_second[e]] = 1'b1;
-      end
-    end
-  end
+  // HOLD AND FREE
+  // Each port has at most one entry in its second held cycle.
+  assign unit_release = |(held & killed & unpipelined);
+  assign freeing_first = |(held_second & ~killed & ~bound_second);
+  assign freeing_second = |(held_second & ~killed & bound_second);
 
   always_ff @(posedge clk) begin
     if (rst_d) begin
-      state <= {N{FREE}};
       freed_count <= '0;
     end else begin
-      state <= state_next;
-      freed_count <= {1'b0, freeing[0]} + {1'b0, freeing[1]};
-    end
-  end
-
-  // ready bits follow every wakeup and kill, whatever the state
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < N; e++) begin
-      source_ready[e] <= alloc_select[e] ? alloc_ready_now : ready_now[e];
-    end
-  end
-
-  // AGE MATRIX
-  // A new entry's row is set and its column cleared, so it is younger than every other entry whatever
-  // the entry it reuses held before. The diagonal has no flop.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < N; i++) begin
-      for (int j = 0; j < N; j++) begin
-        if (j != i) begin
-          if (alloc_select[i]) begin
-            older[i][j] <= 1'b1;
-          end else if (alloc_select[j]) begin
-            older[i][j] <= 1'b0;
-          end
-        end
-      end
+      freed_count <= {1'b0, freeing_first} + {1'b0, freeing_second};
     end
   end
 
@@ -338,33 +351,13 @@ module issue_queue
     .unit_free(unit_free)
   );
 
-  // PAYLOAD RAMS
-  for (genvar s = 0; s < SIDES; s++) begin : side
-    payload_ram ram (
-      .clk(clk),
-      .write_enable(alloc_valid),
-      .write_address(alloc_index),
-      .write_data(alloc_payload),
-      .read_enable(grant_valid[s]),
-      .read_address(read_address[s]),
-      .read_data(issue_payload[s])
-    );
-  end
-
   // ASSERTIONS
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_p && !rst_d) begin
       assert ((grant[0] & grant[1]) == '0);
       if (alloc_valid) begin
         assert (free != '0);
         assert (opcode_is_fp(alloc_payload.opcode) == (QUEUE >= Q_FP0));
-      end
-      for (int i = 0; i < N; i++) begin
-        for (int j = i + 1; j < N; j++) begin
-          if ((state[i] != FREE) && (state[j] != FREE)) begin
-            assert (older[i][j] != older[j][i]);
-          end
-        end
       end
     end
   end

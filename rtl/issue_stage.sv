@@ -16,9 +16,13 @@ module issue_stage
   output logic [LANES-1:0][TAG_BITS-1:0] rfr_tag
 );
 
-  logic [LANES-1:0][PORTS-1:0][SOURCES-1:0] lane_select;
+  logic [PORTS*SOURCES-1:0] granted_valid;
+  logic [PORTS*SOURCES*TAG_BITS-1:0] granted_tag;
   logic [LANES-1:0] request_valid;
   logic [LANES-1:0][TAG_BITS-1:0] request_tag;
+
+  assign granted_valid = grant_source_valid;
+  assign granted_tag = grant_tag;
 
   // ISSUE REGISTERS
   // Select is blocked while the first reset stage is high, so iss_valid clears without a reset term.
@@ -48,27 +52,23 @@ module issue_stage
 
   // LANE CROSSBAR
   // The selects come from registers, so the late grant passes one AND-OR level.
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        for (int k = 0; k < SOURCES; k++) begin
-          lane_select[l][p][k] = (budget[p] > 2'(k)) && (lane[p][k] == LANE_BITS'(l));
-        end
-      end
-    end
-  end
+  for (genvar l = 0; l < LANES; l++) begin : lane_request
+    logic [PORTS*SOURCES-1:0] select;
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      request_valid[l] = 1'b0;
-      request_tag[l] = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        for (int k = 0; k < SOURCES; k++) begin
-          request_valid[l] = request_valid[l] | (lane_select[l][p][k] && grant_source_valid[p][k]);
-          request_tag[l] = request_tag[l] | ({TAG_BITS{lane_select[l][p][k]}} & grant_tag[p][k]);
-        end
+    for (genvar p = 0; p < PORTS; p++) begin : port
+      for (genvar k = 0; k < SOURCES; k++) begin : source
+        assign select[SOURCES*p + k] = (budget[p] > 2'(k)) && (lane[p][k] == LANE_BITS'(l));
       end
     end
+
+    always_comb begin
+      request_tag[l] = '0;
+      for (int i = 0; i < PORTS*SOURCES; i++) begin
+        request_tag[l] = request_tag[l] | ({TAG_BITS{select[i]}} & granted_tag[i*TAG_BITS +: TAG_BITS]);
+      end
+    end
+
+    assign request_valid[l] = |(select & granted_valid);
   end
 
   // READ-REQUEST REGISTERS

@@ -27,7 +27,7 @@ module payload_ram
 
   // ASSERTIONS
   // The macro gives no defined result for a read of the word being written, so the queue must never ask for one.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (write_enable && read_enable) begin
       assert (write_address != read_address);
     end

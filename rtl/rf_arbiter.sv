@@ -61,9 +61,12 @@ module rf_arbiter
     for (int l = 0; l < LANES; l++) begin
       lanes_below[l] = count_ones(offered, l);
     end
-    offered_count = count_ones(offered, LANES);
+  end
 
-    for (int i = 0; i < LANES; i++) begin
+  assign offered_count = count_ones(offered, LANES);
+
+  for (genvar i = 0; i < LANES; i++) begin : position
+    always_comb begin
       position_lane[i] = '0;
       for (int l = 0; l < LANES; l++) begin
         if (offered[l] && (lanes_below[l] == COUNT_BITS'(i))) begin
@@ -74,22 +77,29 @@ module rf_arbiter
   end
 
   // PORT BUDGETS
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        assigned[p][k] = 1'b0;
-        lane_next[p][k] = '0;
-        for (int r = 0; r < QUEUES; r++) begin
-          int position;
-          position = sequence_position(p, k, r);
-          if ((rotation == 2'(r)) && (position < LANES)) begin
-            assigned[p][k] = COUNT_BITS'(position) < offered_count;
-            lane_next[p][k] = position_lane[position];
-          end
+  // Positions past the last lane never get one, so only the first LANES positions need a lane.
+  for (genvar p = 0; p < PORTS; p++) begin : port
+    for (genvar k = 0; k < SOURCES; k++) begin : source
+      logic [QUEUES-1:0] reached;
+      logic [QUEUES-1:0][LANE_BITS-1:0] reached_lane;
+
+      for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
+        localparam int POSITION = sequence_position(p, k, r);
+
+        if (POSITION < LANES) begin : within_lanes
+          assign reached[r] = COUNT_BITS'(POSITION) < offered_count;
+          assign reached_lane[r] = position_lane[POSITION];
+        end else begin : past_lanes
+          assign reached[r] = 1'b0;
+          assign reached_lane[r] = '0;
         end
       end
-      budget_next[p] = {1'b0, assigned[p][0]} + {1'b0, assigned[p][1]} + {1'b0, assigned[p][2]};
+
+      assign assigned[p][k] = reached[rotation];
+      assign lane_next[p][k] = reached_lane[rotation];
     end
+
+    assign budget_next[p] = {1'b0, assigned[p][0]} + {1'b0, assigned[p][1]} + {1'b0, assigned[p][2]};
   end
 
   always_ff @(posedge clk) begin
