@@ -26,15 +26,8 @@ module class_buffer
   logic [COUNT_BITS-1:0] count;
   logic [SLOTS-1:0][POINTER_BITS-1:0] slot_position;
   logic [2:0] group_count;
-  logic [DEPTH-1:0][SLOTS-1:0] write_select;
   logic [DEPTH-1:0] write;
-  uop_t [DEPTH-1:0] incoming;
   logic [DEPTH-1:0] entry_clk;
-  logic [DEPTH-1:0][SOURCES-1:0] source_valid;
-  logic [DEPTH-1:0][SOURCES-1:0][TAG_BITS-1:0] source_tag;
-  logic [DEPTH-1:0][SOURCES-1:0] source_ready;
-  logic [DEPTH-1:0][SOURCES-1:0] snooped_ready;
-  payload_t [DEPTH-1:0] payload;
   uop_t [DEPTH-1:0] entry_next;
   logic [DEPTH-1:0] oldest_select;
   logic [DEPTH-1:0] second_select;
@@ -52,26 +45,24 @@ module class_buffer
     group_count = offset;
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int j = 0; j < SLOTS; j++) begin
-        write_select[i][j] = group_member[j] && (slot_position[j] == POINTER_BITS'(i));
-      end
-      write[i] = |write_select[i];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      incoming[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        incoming[i] = incoming[i] | ({$bits(uop_t){write_select[i][j]}} & group_uop[j]);
-      end
-    end
-  end
-
-  // ENTRY DATA
+  // ENTRIES
+  // An entry's next state is also what steering reads, so a micro-op written this cycle can leave at once.
   for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic [SLOTS-1:0] write_select;
+    uop_t incoming;
+    source_t [SOURCES-1:0] sources;
+    payload_t payload;
+
+    always_comb begin
+      incoming = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        write_select[j] = group_member[j] && (slot_position[j] == POINTER_BITS'(i));
+        incoming = incoming | ({$bits(uop_t){write_select[j]}} & group_uop[j]);
+      end
+    end
+
+    assign write[i] = |write_select;
+
     clock_gate data_gate (
       .clk(clk),
       .enable(write[i]),
@@ -79,57 +70,39 @@ module class_buffer
       .gated_clk(entry_clk[i])
     );
 
-    logic [SOURCES-1:0] stored_valid;
-    logic [SOURCES-1:0][TAG_BITS-1:0] stored_tag;
-    payload_t stored_payload;
-
     always_ff @(posedge entry_clk[i]) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        stored_valid[k] <= incoming[i].sources[k].valid;
-        stored_tag[k] <= incoming[i].sources[k].tag;
-      end
-      stored_payload <= incoming[i].payload;
+      payload <= incoming.payload;
     end
 
-    assign source_valid[i] = stored_valid;
-    assign source_tag[i] = stored_tag;
-    assign payload[i] = stored_payload;
-
     for (genvar k = 0; k < SOURCES; k++) begin : source
+      logic stored_valid;
+      logic [TAG_BITS-1:0] stored_tag;
+      logic stored_ready;
+      logic snooped_ready;
+
+      always_ff @(posedge entry_clk[i]) begin
+        stored_valid <= incoming.sources[k].valid;
+        stored_tag <= incoming.sources[k].tag;
+      end
+
       dispatch_source_snoop snoop (
-        .tag(source_tag[i][k]),
-        .stored_ready(source_ready[i][k]),
+        .tag(stored_tag),
+        .stored_ready(stored_ready),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
         .kill_valid(kill_valid),
         .kill_tag(kill_tag),
-        .ready(snooped_ready[i][k])
+        .ready(snooped_ready)
       );
-    end
-  end
 
-  // NEXT ENTRY STATE
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        entry_next[i].sources[k].valid = source_valid[i][k];
-        entry_next[i].sources[k].tag = source_tag[i][k];
-        entry_next[i].sources[k].ready = snooped_ready[i][k];
+      always_ff @(posedge clk) begin
+        stored_ready <= write[i] ? incoming.sources[k].ready : snooped_ready;
       end
-      entry_next[i].payload = payload[i];
-      if (write[i]) begin
-        entry_next[i] = incoming[i];
-      end
-    end
-  end
 
-  // READY BITS
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        source_ready[i][k] <= entry_next[i].sources[k].ready;
-      end
+      assign sources[k] = {stored_valid, stored_tag, snooped_ready};
     end
+
+    assign entry_next[i] = write[i] ? incoming : {sources, payload};
   end
 
   // OLDEST TWO CANDIDATES

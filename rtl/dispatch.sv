@@ -28,10 +28,7 @@ module dispatch
   logic [SLOTS-1:0] slot_clk;
   logic [SLOTS-1:0] group_valid;
   logic [SLOTS-1:0] group_is_config;
-  logic [SLOTS-1:0][SOURCES-1:0] group_source_valid;
-  logic [SLOTS-1:0][SOURCES-1:0][TAG_BITS-1:0] group_source_tag;
-  logic [SLOTS-1:0][SOURCES-1:0] group_source_ready;
-  logic [SLOTS-1:0][SOURCES-1:0] group_snooped_ready;
+  source_t [SLOTS-1:0][SOURCES-1:0] group_sources;
   payload_t [SLOTS-1:0] group_payload;
   uop_t [SLOTS-1:0] group_uop;
   logic [CLASSES-1:0][SLOTS-1:0] group_member;
@@ -47,8 +44,6 @@ module dispatch
   logic [QUEUES-1:0][LIMIT_BITS-1:0] limit;
   logic [1:0] policy_next;
   logic [QUEUES-1:0][LIMIT_BITS-1:0] limit_next;
-  logic [CLASSES-1:0][2:0] port_count;
-  logic [CLASSES-1:0][4:0] demand;
   logic [CLASSES-1:0] room;
 
   // GROUP INPUT REGISTER
@@ -65,6 +60,9 @@ module dispatch
   end
 
   for (genvar j = 0; j < SLOTS; j++) begin : slot
+    logic is_config;
+    payload_t payload;
+
     clock_gate data_gate (
       .clk(clk),
       .enable(slot_taken[j]),
@@ -72,64 +70,55 @@ module dispatch
       .gated_clk(slot_clk[j])
     );
 
-    logic is_config;
-    logic [SOURCES-1:0] source_valid;
-    logic [SOURCES-1:0][TAG_BITS-1:0] source_tag;
-    payload_t payload;
-
     always_ff @(posedge slot_clk[j]) begin
       is_config <= port_slot[j].is_config;
-      for (int k = 0; k < SOURCES; k++) begin
-        source_valid[k] <= port_slot[j].sources[k].valid;
-        source_tag[k] <= port_slot[j].sources[k].tag;
-      end
       payload <= port_slot[j].payload;
     end
 
-    assign group_is_config[j] = is_config;
-    assign group_source_valid[j] = source_valid;
-    assign group_source_tag[j] = source_tag;
-    assign group_payload[j] = payload;
-
     for (genvar k = 0; k < SOURCES; k++) begin : source
+      logic stored_valid;
+      logic [TAG_BITS-1:0] stored_tag;
+      logic stored_ready;
+      logic snooped_ready;
+
+      always_ff @(posedge slot_clk[j]) begin
+        stored_valid <= port_slot[j].sources[k].valid;
+        stored_tag <= port_slot[j].sources[k].tag;
+      end
+
       dispatch_source_snoop snoop (
-        .tag(group_source_tag[j][k]),
-        .stored_ready(group_source_ready[j][k]),
+        .tag(stored_tag),
+        .stored_ready(stored_ready),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
         .kill_valid(kill_valid),
         .kill_tag(kill_tag),
-        .ready(group_snooped_ready[j][k])
+        .ready(snooped_ready)
       );
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < SLOTS; j++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        group_source_ready[j][k] <= slot_taken[j] ? port_slot[j].sources[k].ready : group_snooped_ready[j][k];
+      always_ff @(posedge clk) begin
+        stored_ready <= slot_taken[j] ? port_slot[j].sources[k].ready : snooped_ready;
       end
-    end
-  end
 
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      for (int k = 0; k < SOURCES; k++) begin
-        group_uop[j].sources[k].valid = group_source_valid[j][k];
-        group_uop[j].sources[k].tag = group_source_tag[j][k];
-        group_uop[j].sources[k].ready = group_snooped_ready[j][k];
-      end
-      group_uop[j].payload = group_payload[j];
+      assign group_sources[j][k] = {stored_valid, stored_tag, snooped_ready};
     end
+
+    assign group_is_config[j] = is_config;
+    assign group_payload[j] = payload;
+    assign group_uop[j] = {group_sources[j], payload};
   end
 
   // CLASS DECODE
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
+  for (genvar c = 0; c < CLASSES; c++) begin : class_decode
+    logic [SLOTS-1:0] member;
+
+    always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
-        group_member[c][j] = group_valid[j] && !group_is_config[j] && (opcode_is_fp(group_payload[j].opcode) == 1'(c));
+        member[j] = group_valid[j] && !group_is_config[j] && (opcode_is_fp(group_payload[j].opcode) == 1'(c));
       end
     end
+
+    assign group_member[c] = member;
   end
 
   // CLASS BUFFERS AND STEERING
@@ -220,24 +209,29 @@ module dispatch
   // READY TOWARD RENAME
   // The buffer's next occupancy is this cycle's candidates less those steered, so only the small
   // compare against the steered count waits for steering.
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      port_count[c] = 3'd0;
+  for (genvar c = 0; c < CLASSES; c++) begin : class_room
+    logic [2:0] port_count;
+    logic [4:0] demand;
+    logic [1:0] steered;
+
+    always_comb begin
+      port_count = 3'd0;
       for (int j = 0; j < SLOTS; j++) begin
         if (slot_taken[j] && !port_slot[j].is_config && (opcode_is_fp(port_slot[j].payload.opcode) == 1'(c))) begin
-          port_count[c] = port_count[c] + 3'd1;
+          port_count = port_count + 3'd1;
         end
       end
-      demand[c] = {1'b0, candidates[c]} + {2'b00, port_count[c]};
     end
-  end
 
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      case (steered_count[c])
-        2'd1: room[c] = demand[c] <= 5'(READY_BACKLOG + 1);
-        2'd2: room[c] = demand[c] <= 5'(READY_BACKLOG + 2);
-        default: room[c] = demand[c] <= 5'(READY_BACKLOG);
+    assign demand = {1'b0, candidates[c]} + {2'b00, port_count};
+
+    assign steered = steered_count[c];
+
+    always_comb begin
+      case (steered)
+        2'd1: room[c] = demand <= 5'(READY_BACKLOG + 1);
+        2'd2: room[c] = demand <= 5'(READY_BACKLOG + 2);
+        default: room[c] = demand <= 5'(READY_BACKLOG);
       endcase
     end
   end

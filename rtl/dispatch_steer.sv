@@ -5,7 +5,7 @@ module dispatch_steer
   input  logic clk,
   input  logic rst_d,
   input  logic [1:0] policy,
-  input  logic [1:0][LIMIT_BITS-1:0] limit,     // bit 0 is the first queue of the class
+  input  logic [1:0][LIMIT_BITS-1:0] limit,     // element 0 is the first queue of the class
   input  logic [1:0][1:0] freed_count,
   input  logic [3:0] candidates,                // buffered and D1 micro-ops of the class
   output logic [1:0] oldest_to,                 // queue taking the oldest candidate
@@ -15,25 +15,22 @@ module dispatch_steer
 
   logic [1:0][LIMIT_BITS-1:0] count;
   logic pointer;                                // alternating policy, 1 names the second queue
-  logic [1:0] eligible;
+  logic eligible_first;
+  logic eligible_second;
   logic first_not_above;
   logic prefer_first;
   logic takes_pair;
-  logic [1:0] oldest_choice;
+  logic oldest_first;
+  logic oldest_second;
   logic has_oldest;
   logic has_second;
   logic [1:0] added;
-  logic [1:0][LIMIT_BITS-1:0] raised;
   logic [1:0][LIMIT_BITS-1:0] count_next;
   logic pointer_next;
 
   // ELIGIBILITY
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      eligible[k] = count[k] < limit[k];
-    end
-  end
-
+  assign eligible_first = count[0] < limit[0];
+  assign eligible_second = count[1] < limit[1];
   assign first_not_above = count[0] <= count[1];
 
   // QUEUE FOR THE OLDEST
@@ -43,16 +40,16 @@ module dispatch_steer
   always_comb begin
     case (policy)
       POLICY_FIRST_ONLY: begin
-        oldest_choice[0] = eligible[0];
-        oldest_choice[1] = 1'b0;
+        oldest_first = eligible_first;
+        oldest_second = 1'b0;
       end
       POLICY_SECOND_ONLY: begin
-        oldest_choice[0] = 1'b0;
-        oldest_choice[1] = eligible[1];
+        oldest_first = 1'b0;
+        oldest_second = eligible_second;
       end
       default: begin
-        oldest_choice[0] = eligible[0] && (prefer_first || !eligible[1]);
-        oldest_choice[1] = eligible[1] && !(prefer_first && eligible[0]);
+        oldest_first = eligible_first && (prefer_first || !eligible_second);
+        oldest_second = eligible_second && !(prefer_first && eligible_first);
       end
     endcase
   end
@@ -60,18 +57,17 @@ module dispatch_steer
   // ROUTES
   assign has_oldest = candidates != 4'd0;
   assign has_second = candidates > 4'd1;
-  assign oldest_to = has_oldest ? oldest_choice : 2'b00;
-  assign second_to[0] = has_second && takes_pair && oldest_to[1] && eligible[0];
-  assign second_to[1] = has_second && takes_pair && oldest_to[0] && eligible[1];
+  assign oldest_to[0] = has_oldest && oldest_first;
+  assign oldest_to[1] = has_oldest && oldest_second;
+  assign second_to[0] = has_second && takes_pair && oldest_second && eligible_first;
+  assign second_to[1] = has_second && takes_pair && oldest_first && eligible_second;
   assign steered_count = {1'b0, |oldest_to} + {1'b0, |second_to};
 
   // QUEUE COUNTS
-  // Saturate at zero so that a free reported for an entry emptied by reset cannot wrap the count.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       added[k] = oldest_to[k] || second_to[k];
-      raised[k] = count[k] + LIMIT_BITS'(added[k]);
-      count_next[k] = (raised[k] < LIMIT_BITS'(freed_count[k])) ? '0 : raised[k] - LIMIT_BITS'(freed_count[k]);
+      count_next[k] = count[k] + LIMIT_BITS'(added[k]) - LIMIT_BITS'(freed_count[k]);
     end
   end
 

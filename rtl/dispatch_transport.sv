@@ -16,10 +16,7 @@ module dispatch_transport
 );
 
   logic data_clk;
-  logic [SOURCES-1:0] source_valid;
-  logic [SOURCES-1:0][TAG_BITS-1:0] source_tag;
-  logic [SOURCES-1:0] source_ready;
-  logic [SOURCES-1:0] snooped_ready;
+  source_t [SOURCES-1:0] sources;
   payload_t payload;
 
   // VALID
@@ -40,40 +37,40 @@ module dispatch_transport
   );
 
   always_ff @(posedge data_clk) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      source_valid[k] <= load_uop.sources[k].valid;
-      source_tag[k] <= load_uop.sources[k].tag;
-    end
     payload <= load_uop.payload;
   end
 
-  // READY BITS
+  // SOURCES
   for (genvar k = 0; k < SOURCES; k++) begin : source
+    logic stored_valid;
+    logic [TAG_BITS-1:0] stored_tag;
+    logic stored_ready;
+    logic snooped_ready;
+
+    always_ff @(posedge data_clk) begin
+      stored_valid <= load_uop.sources[k].valid;
+      stored_tag <= load_uop.sources[k].tag;
+    end
+
     dispatch_source_snoop snoop (
-      .tag(source_tag[k]),
-      .stored_ready(source_ready[k]),
+      .tag(stored_tag),
+      .stored_ready(stored_ready),
       .wake_valid(wake_valid),
       .wake_tag(wake_tag),
       .kill_valid(kill_valid),
       .kill_tag(kill_tag),
-      .ready(snooped_ready[k])
+      .ready(snooped_ready)
     );
+
+    always_ff @(posedge clk) begin
+      stored_ready <= load ? load_uop.sources[k].ready : snooped_ready;
+    end
+
+    assign sources[k] = {stored_valid, stored_tag, snooped_ready};
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      source_ready[k] <= load ? load_uop.sources[k].ready : snooped_ready[k];
-    end
-  end
-
-  // The queue captures the output at the end of D2, so the ready bits leave with this cycle's wakeups and kill applied.
-  always_comb begin
-    for (int k = 0; k < SOURCES; k++) begin
-      uop.sources[k].valid = source_valid[k];
-      uop.sources[k].tag = source_tag[k];
-      uop.sources[k].ready = snooped_ready[k];
-    end
-    uop.payload = payload;
-  end
+  // OUTPUT
+  // The queue captures the micro-op at the end of D2, so its ready bits leave with this cycle's snoop applied.
+  assign uop = {sources, payload};
 
 endmodule
