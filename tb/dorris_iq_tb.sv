@@ -144,6 +144,7 @@ class dorris_iq_model;
   int age_inversions;
   int older_higher_grants;
   int older_lower_grants;
+  int hold_outlasts_notice;
 
   function new();
     now = 0;
@@ -185,6 +186,7 @@ class dorris_iq_model;
     age_inversions = 0;
     older_higher_grants = 0;
     older_lower_grants = 0;
+    hold_outlasts_notice = 0;
     seen_cycle = -1;
     seen_wake_valid = 0;
     seen_kill_valid = 0;
@@ -607,6 +609,8 @@ class dorris_iq_model;
         awaiting[q] = 0;
         if (due > busy_until[q]) begin
           busy_until[q] = due;
+        end else if (!second_stage) begin
+          hold_outlasts_notice++;
         end
         take_slot(2*q + 1, due, SLOT_NOTICE);
       end
@@ -1089,6 +1093,7 @@ module dorris_iq_tb;
   int rewake_max;
   int offer_rate;
   int wake_width;
+  int notice_delay;
   int notice_extra;
   int notice_min;
   int notice_max;
@@ -1104,6 +1109,8 @@ module dorris_iq_tb;
   int early_notice_neighbours;
   int late_divide_writebacks;
   int notices_after_reset;
+  int short_reset_cycles;
+  int short_reset_offers;
   int issues_in_reset;
   int discarded_uops;
   int policy_checked;
@@ -1219,6 +1226,8 @@ module dorris_iq_tb;
     early_notice_neighbours = 0;
     late_divide_writebacks = 0;
     notices_after_reset = 0;
+    short_reset_cycles = 0;
+    short_reset_offers = 0;
     issues_in_reset = 0;
     discarded_uops = 0;
     policy_checked = 0;
@@ -1262,6 +1271,7 @@ module dorris_iq_tb;
     rewake_max = 8;
     offer_rate = 1000;
     wake_width = 6;
+    notice_delay = 2;
     notice_extra = 1;
     notice_min = 10;
     notice_max = 40;
@@ -1849,7 +1859,7 @@ module dorris_iq_tb;
       release_cycle.push_back(now + 2);
       release_uop.push_back(id);
       if (payload_unpipelined(payload)) begin
-        int notice = now + 2 + random.range(0, notice_extra);
+        int notice = now + notice_delay + random.range(0, notice_extra);
         int longest = now + 64 - notice;
         divider_awaiting[q] = 1;
         divider_notice_due[q] = 1;
@@ -2263,6 +2273,12 @@ module dorris_iq_tb;
     kill_valid = drive_kill_valid;
     kill_tag = drive_kill_tag;
 
+    if (reset_length == 4 && now >= reset_start && now <= reset_start + reset_length) begin
+      short_reset_cycles++;
+      if (drive_valid != 0) begin
+        short_reset_offers++;
+      end
+    end
     accept_group();
     model.step(drive_rst_n, drive_valid, drive_uop, drive_avail, drive_wake_valid, drive_wake_tag,
                drive_notice_valid, drive_notice_cycles, drive_kill_valid, drive_kill_tag);
@@ -2716,12 +2732,14 @@ module dorris_iq_tb;
       notice_max = 30;
       cycles(200);
     end
+    reset_under_divide(0);
     drain(500);
     require(early_notice_neighbours > 0, "no latency-5 or -6 micro-op selected in N or N+1 of a notice with R = 10 on its port");
     require(model.notice_masks > 0, "no micro-op masked by a notice's writeback slot");
     require(model.reset_masks > 0, "no micro-op masked by the reset hold of port 1");
     require(model.unit_waits > 0, "no unpipelined micro-op waited for its unit");
     require(late_divide_writebacks > 0, "no divide begun before a reset wrote back after it");
+    require(model.hold_outlasts_notice > 0, "no notice after a reset fell inside the reset hold");
   endtask
 
   task automatic test_config();
@@ -2756,6 +2774,41 @@ module dorris_iq_tb;
     require(model.limit_blocks > 0, "no steering held back by a limit");
   endtask
 
+  // a divide issued in the cycle before a minimum reset gives a short notice after it, and
+  // a second divide for the same unit waits behind the reset hold
+  task automatic reset_under_divide(bit fp);
+    int saved_mode = generate_mode;
+    int saved_decoys = decoy_rate;
+    bit [11:0] divide = fp ? OP_FDIV : OP_DIV;
+    int first;
+    int second;
+    int waited = 0;
+    drain(300);
+    notice_delay = 7;
+    notice_extra = 2;
+    notice_min = 10;
+    notice_max = 20;
+    first = create_uop(divide, random.range(0, 31), random.range(0, 31), -1, 1);
+    push_group(first, -1, -1, -1);
+    while (uop_issue_cycle[first] < 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    decoy_rate = 1000;
+    request_reset(4);
+    notice_delay = 2;
+    cycles(6);
+    decoy_rate = 0;
+    second = create_uop(divide, random.range(0, 31), random.range(0, 31), -1, 1);
+    push_group(second, -1, -1, -1);
+    drain(300);
+    require(uop_issue_cycle[second] >= reset_start + reset_length + 65,
+            $sformatf("divide %0d issued in %0d, inside the reset hold of the reset from %0d", second,
+                      uop_issue_cycle[second], reset_start));
+    generate_mode = saved_mode;
+    decoy_rate = saved_decoys;
+  endtask
+
   task automatic test_reset();
     generate_mode = GENERATE_RANDOM;
     decoy_rate = 300;
@@ -2765,11 +2818,22 @@ module dorris_iq_tb;
     notice_extra = 8;
     for (int round = 0; round < 8; round++) begin
       int length = (round < 5) ? 4 : 4 + round;
-      notice_min = (round % 2) ? 40 : 10;
       decoy_rate = (round % 2) ? 0 : 300;
+      notice_min = 10;
+      notice_max = 63;
       cycles(30 + 17 * round);
+      // divides issued just before the reset give short notices after it, under the longer reset hold
+      int_weight[5] = 20;
+      fp_weight[9] = 20;
+      notice_max = (round % 2) ? 63 : 20;
+      cycles(12);
       request_reset(length);
       cycles(length + 2);
+      if (round == 1 || round == 4) begin
+        int_weight[5] = 0;
+        fp_weight[9] = 0;
+        reset_under_divide(round == 4);
+      end
       if (round == 2) begin
         // another reset as soon as the block takes groups again
         cycles(1);
@@ -2780,6 +2844,10 @@ module dorris_iq_tb;
     drain(500);
     require(issues_in_reset > 0, "no micro-op issued in cycle 0 or 1 of a reset");
     require(notices_after_reset > 0, "no divide issued before a reset gave its notice after it");
+    require(model.hold_outlasts_notice > 0, "no notice after a reset fell inside the reset hold");
+    require(short_reset_cycles > 0 && short_reset_offers == short_reset_cycles,
+            $sformatf("groups offered in %0d of %0d cycles of minimum resets and their first cycles after",
+                      short_reset_offers, short_reset_cycles));
     require(discarded_uops > 0, "no micro-op was discarded by a reset");
   endtask
 
@@ -2872,6 +2940,8 @@ module dorris_iq_tb;
     setup();
     if (test_name == "reset") begin
       reset_length = 4;
+      generate_mode = GENERATE_RANDOM;
+      decoy_rate = 300;
     end
     if (test_name == "model") begin
       max_cycles = MODEL_LINES + 20;
