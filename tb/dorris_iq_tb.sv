@@ -140,7 +140,6 @@ class dorris_iq_model;
   int limit_blocks;
   int lane_masks;
   int slot_masks;
-  int buffer_peak;
   int age_inversions;
   int older_higher_grants;
   int older_lower_grants;
@@ -182,7 +181,6 @@ class dorris_iq_model;
     limit_blocks = 0;
     lane_masks = 0;
     slot_masks = 0;
-    buffer_peak = 0;
     age_inversions = 0;
     older_higher_grants = 0;
     older_lower_grants = 0;
@@ -763,9 +761,6 @@ class dorris_iq_model;
       for (int i = next_buffer_count[c]; i < 8; i++) begin
         next_buffer[c][i] = '0;
       end
-      if (next_buffer_count[c] > buffer_peak) begin
-        buffer_peak = next_buffer_count[c];
-      end
     end
     steer_valid = next_steer_valid;
     steer_uop = next_steer_uop;
@@ -913,13 +908,11 @@ module dorris_iq_tb;
 
   localparam bit [11:0] OP_MUL = 12'h080;
   localparam bit [11:0] OP_MULH = 12'h180;
-  localparam bit [11:0] OP_MADD = 12'h1C0;
   localparam bit [11:0] OP_DIV = 12'h480;
   localparam bit [11:0] OP_FCVT_F_I = 12'h840;
   localparam bit [11:0] OP_FCVT_I_F = 12'h842;
   localparam bit [11:0] OP_FADD = 12'h980;
   localparam bit [11:0] OP_FMUL = 12'hA80;
-  localparam bit [11:0] OP_FMADD = 12'hBC0;
   localparam bit [11:0] OP_FMV_F_X = 12'h800;
   localparam bit [11:0] OP_FDIV = 12'hC80;
   localparam bit [11:0] OP_FSQRT = 12'hC41;
@@ -1025,7 +1018,6 @@ module dorris_iq_tb;
   int uop_issue_cycle [MAX_UOPS];
   int uop_issues [MAX_UOPS];
   int uop_port [MAX_UOPS];
-  bit uop_measured [MAX_UOPS];
   int uop_count;
   int outstanding;
   int decoy_count;
@@ -1053,7 +1045,6 @@ module dorris_iq_tb;
   int generate_mode;
   int slots_min;
   int slots_max;
-  bit scattered_slots;
   int fp_rate;
   int dependency_rate;
   int dest_rate;
@@ -1247,7 +1238,6 @@ module dorris_iq_tb;
     generate_mode = GENERATE_NONE;
     slots_min = 1;
     slots_max = 4;
-    scattered_slots = 1;
     fp_rate = 500;
     dependency_rate = 300;
     dest_rate = 950;
@@ -1466,7 +1456,6 @@ module dorris_iq_tb;
     uop_issue_cycle[id] = -1;
     uop_issues[id] = 0;
     uop_port[id] = -1;
-    uop_measured[id] = 0;
     uop_count++;
     return id;
   endfunction
@@ -1487,7 +1476,6 @@ module dorris_iq_tb;
     uop_issue_cycle[id] = -1;
     uop_issues[id] = 0;
     uop_port[id] = -1;
-    uop_measured[id] = 0;
     uop_count++;
     return id;
   endfunction
@@ -1575,12 +1563,9 @@ module dorris_iq_tb;
     end else begin
       count = random.range(slots_min, slots_max);
       for (int i = 0; i < count; i++) begin
-        int s = i;
-        if (scattered_slots) begin
-          s = random.range(0, 3);
-          while (used[s]) begin
-            s = (s + 1) % 4;
-          end
+        int s = random.range(0, 3);
+        while (used[s]) begin
+          s = (s + 1) % 4;
         end
         used[s] = 1;
         classes[s] = random.chance(fp_rate);
@@ -2569,7 +2554,6 @@ module dorris_iq_tb;
       ids[s] = -1;
       if (ops[s] != 0) begin
         ids[s] = create_uop(ops[s], random.range(0, 31), random.range(0, 31), random.range(0, 31), -1);
-        uop_measured[ids[s]] = 1;
       end
     end
     push_group(ids[0], ids[1], ids[2], ids[3]);
@@ -2772,6 +2756,7 @@ module dorris_iq_tb;
     drain(600);
     require(policy_checked > 100, $sformatf("only %0d micro-ops checked against a single-queue policy", policy_checked));
     require(model.limit_blocks > 0, "no steering held back by a limit");
+    require(limit_checked > 100, $sformatf("queue occupancy checked against a limit in only %0d cycles", limit_checked));
   endtask
 
   // a divide issued in the cycle before a minimum reset gives a short notice after it, and
