@@ -2869,14 +2869,24 @@ module dorris_iq_tb;
       external_rate = random.range(0, 500);
       external_delay_max = random.range(4, 40);
       kill_rate = random.range(0, 200);
-      offer_rate = random.range(600, 1000);
+      offer_rate = (round == 1) ? random.range(100, 400) : random.range(600, 1000);
       wake_width = random.range(2, 6);
       config_rate = random.range(0, 40);
       decoy_rate = random.range(0, 300);
       notice_extra = random.range(0, 8);
       unpipelined_mix();
       cycles(90);
-      cycles(random.range(400, 800));
+      if (round == 1) begin
+        // lanes come and go in bursts, with stretches of none at all
+        for (int burst = 0; burst < 24; burst++) begin
+          int saved = offer_rate;
+          offer_rate = (burst % 3 == 0) ? 0 : ((burst % 3 == 1) ? 1000 : saved);
+          cycles(random.range(5, 25));
+          offer_rate = saved;
+        end
+      end else begin
+        cycles(random.range(400, 800));
+      end
       request_reset(random.range(4, 7));
     end
     default_settings();
