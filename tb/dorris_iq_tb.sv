@@ -1095,6 +1095,7 @@ module dorris_iq_tb;
   int window_start;
   int window_end;
   int window_uops;
+  int window_gaps;
   int drops_at_kill;
   int drops_after_kill;
   int early_notice_neighbours;
@@ -1212,6 +1213,7 @@ module dorris_iq_tb;
     window_start = 0;
     window_end = 0;
     window_uops = 0;
+    window_gaps = 0;
     drops_at_kill = 0;
     drops_after_kill = 0;
     early_notice_neighbours = 0;
@@ -2258,6 +2260,9 @@ module dorris_iq_tb;
     kill_valid = drive_kill_valid;
     kill_tag = drive_kill_tag;
 
+    if (now >= window_start && now < window_end && !presenting_group) begin
+      window_gaps++;
+    end
     if (reset_length == 4 && now >= reset_start && now <= reset_start + reset_length) begin
       short_reset_cycles++;
       if (drive_valid != 0) begin
@@ -2507,6 +2512,7 @@ module dorris_iq_tb;
     begin
       real rate = real'(window_uops) / real'(length);
       $display("FIGURE sustained_upc %0.4f", $floor(rate * 10000.0) / 10000.0);
+      require(window_gaps == 0, $sformatf("rename offered no group in %0d cycles of the window", window_gaps));
       require(rate >= 4.0, $sformatf("sustained rate %0.4f micro-ops a cycle over cycles %0d to %0d, 4.0 expected",
                                      rate, start, start + length - 1));
     end
