@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPTS = ROOT / "scripts"
+WORK = ROOT / "build/checks/test"
+
+CONTROL_OUTPUTS = ["disp_ready", "iss_valid", "iss_lane", "rfr_valid", "rfr_tag"]
+
+
+def cell(master, name, **pins):
+    connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+    return f"  {master}_ASAP7_75t_L {name} ({connections});\n"
+
+
+def module(ports, body):
+    names = ", ".join(name for _, _, name in ports)
+    declarations = "".join(f"  {kind} {width} {name};\n" for kind, width, name in ports)
+    return f"module dorris_iq ({names});\n{declarations}{body}endmodule\n"
+
+
+# SCAN NETLISTS
+# Two chains: chain 0 passes a buffer and an inverter and has free-running flops, chain 1 sits behind a
+# clock gate whose functional enable is tied low.
+def scan_netlist(fault=None):
+    ports = [("input", "", "clk"), ("input", "", "rst_n"), ("input", "", "scan_en"),
+             ("input", "[1:0]", "scan_in"), ("output", "[1:0]", "scan_out"), ("output", "", "disp_ready")]
+    body = "  wire [4:0] q;\n  wire si1, si3, low, gclk, ck, d0, d3;\n"
+    body += cell("TIELOx1", "tie", L="low")
+    body += cell("BUFx4", "clock_buffer", A="clk", Y="ck")
+    body += cell("ICGx1", "gate", CLK="clk", ENA="low", SE="scan_en", GCLK="gclk")
+    body += cell("BUFx2", "scan_buffer", A="scan_in[0]", Y="si1")
+    body += cell("NAND2xp5", "logic0", A="q[1]", B="rst_n", Y="d0")
+    body += cell("NOR2xp33", "logic3", A="q[4]", B="q[0]", Y="d3")
+    body += cell("SDFHx1", "flop0", CLK="ck", D="d0", SE="scan_en", SI="si1", QN="q[0]")
+    body += cell("SDFHx1", "flop1", CLK="ck", D="d0", SE="low" if fault == "enable" else "scan_en",
+                 SI="q[0]", QN="q[1]")
+    body += cell("INVx2", "scan_inverter", A="q[1]", Y="si3")
+    body += cell("SDFHx1", "flop2", CLK="ck", D="q[1]", SE="scan_en", SI="si3", QN="q[2]")
+    body += cell("SDFHx2", "flop3", CLK="gclk", D="d3", SE="scan_en", SI="scan_in[1]", QN="q[3]")
+    body += cell("SDFHx1", "flop4", CLK="gclk", D="q[3]", SE="scan_en", SI="low" if fault == "cut" else "q[3]",
+                 QN="q[4]")
+    body += "  assign scan_out[0] = q[2];\n"
+    body += cell("BUFx2", "out_buffer", A="q[4]", Y="scan_out[1]")
+    body += cell("INVx2", "ready", A="q[2]", Y="disp_ready")
+    return module(ports, body)
+
+
+# RESET NETLISTS
+# Each control flop stores 1 (output 0) in reset and afterwards through a NAND of a data input with a
+# reset flag, so it stays known while the data input is X. The fault leaves one flop without reset.
+def reset_netlist(fault=None):
+    ports = [("input", "", "clk"), ("input", "", "rst_n"), ("input", "", "scan_en"),
+             ("input", "[1:0]", "disp_valid"), ("output", "", "scan_out")]
+    ports += [("output", "[1:0]", name) for name in CONTROL_OUTPUTS]
+    body = "  wire reset, flag, flag_next, flag_stored;\n"
+    body += cell("DFFHQNx1", "reset_stage", CLK="clk", D="rst_n", QN="reset")
+    body += cell("OR2x2", "flag_logic", A="reset", B="flag_stored", Y="flag_next")
+    body += cell("DFFHQNx1", "flag_flop", CLK="clk", D="flag_next", QN="flag")
+    body += cell("INVx2", "flag_inverter", A="flag", Y="flag_stored")
+    body += cell("BUFx2", "scan_buffer", A="flag", Y="scan_out")
+    for name in CONTROL_OUTPUTS:
+        for bit in range(2):
+            net = f"{name}_{bit}"
+            body += f"  wire {net}_hold, {net}_next;\n"
+            if fault == "uninitialised" and name == "rfr_tag" and bit == 1:
+                body += cell("DFFHQNx1", f"{net}_flop", CLK="clk", D=f"{name}[{bit}]", QN=f"{name}[{bit}]")
+                continue
+            body += cell("NAND2xp5", f"{net}_hold_logic", A=f"disp_valid[{bit}]", B="flag", Y=f"{net}_hold")
+            body += cell("OR2x2", f"{net}_logic", A="reset", B=f"{net}_hold", Y=f"{net}_next")
+            body += cell("DFFHQNx1", f"{net}_flop", CLK="clk", D=f"{net}_next", QN=f"{name}[{bit}]")
+    return module(ports, body)
+
+
+def run(name, command, expect_pass, log):
+    started = time.time()
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    log.write_text(result.stdout + result.stderr)
+    passed = result.returncode == 0
+    ok = passed == expect_pass
+    verdict = "ok" if ok else "MISS"
+    outcome = "passed" if passed else f"failed (exit {result.returncode})"
+    last = (result.stdout.strip().splitlines() or [""])[-1]
+    print(f"{verdict:4} {name:32} {outcome:18} {time.time() - started:5.1f} s  {last}")
+    return ok
+
+
+def scan_cases(work):
+    cases = []
+    for fault in (None, "cut", "enable"):
+        path = work / f"scan_{fault or 'good'}.v"
+        path.write_text(scan_netlist(fault))
+        command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path), "--work", str(work / f"scan_{fault or 'good'}")]
+        cases.append((f"scan_shift {fault or 'good'}", command, fault is None))
+    missing = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(work / "absent.v"), "--work", str(work / "scan_absent")]
+    cases.append(("scan_shift missing netlist", missing, False))
+    return cases
+
+
+def reset_cases(work):
+    cases = []
+    for fault in (None, "uninitialised"):
+        path = work / f"reset_{fault or 'good'}.v"
+        path.write_text(reset_netlist(fault))
+        command = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(path),
+                   "--work", str(work / f"reset_{fault or 'good'}")]
+        cases.append((f"reset_xcheck {fault or 'good'}", command, fault is None))
+    missing = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(work / "absent.v"), "--work", str(work / "reset_absent")]
+    cases.append(("reset_xcheck missing netlist", missing, False))
+    return cases
+
+
+CASES = {"scan": scan_cases, "reset": reset_cases}
+
+
+def main():
+    arguments = argparse.ArgumentParser(description="Run each check on a good and a bad input.")
+    arguments.add_argument("only", nargs="*", choices=sorted(CASES), help="groups to run (default all)")
+    options = arguments.parse_args()
+    WORK.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for group in options.only or sorted(CASES):
+        for name, command, expect_pass in CASES[group](WORK):
+            log = WORK / (name.replace(" ", "_") + ".log")
+            if run(name, command, expect_pass, log):
+                passed += 1
+            else:
+                failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
