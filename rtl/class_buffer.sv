@@ -25,28 +25,35 @@ module class_buffer
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] count;
   logic [SLOTS-1:0][POINTER_BITS-1:0] slot_position;
+  logic [SLOTS-1:0] first_member;
+  logic [SLOTS-1:0] second_member;
   logic [2:0] group_count;
   logic [DEPTH-1:0] write;
   logic [DEPTH-1:0] entry_clk;
-  uop_t [DEPTH-1:0] entry_next;
+  uop_t [DEPTH-1:0] stored_uop;
   logic [DEPTH-1:0] oldest_select;
   logic [DEPTH-1:0] second_select;
+  uop_t buffered_oldest;
+  uop_t buffered_second;
+  uop_t group_first;
+  uop_t group_second;
 
-  // GROUP WRITE POSITIONS
+  // GROUP RANKS AND WRITE POSITIONS
   // The class's D1 micro-ops are written behind the buffered ones every cycle. Those steered
   // at once are passed by the head in the same cycle, so the write never waits for steering.
   always_comb begin
-    logic [2:0] offset;
-    offset = 3'd0;
+    logic [2:0] rank;
+    rank = 3'd0;
     for (int j = 0; j < SLOTS; j++) begin
-      slot_position[j] = tail + POINTER_BITS'(offset);
-      offset = offset + {2'b00, group_member[j]};
+      first_member[j] = group_member[j] && (rank == 3'd0);
+      second_member[j] = group_member[j] && (rank == 3'd1);
+      slot_position[j] = tail + POINTER_BITS'(rank);
+      rank = rank + {2'b00, group_member[j]};
     end
-    group_count = offset;
+    group_count = rank;
   end
 
   // ENTRIES
-  // An entry's next state is also what steering reads, so a micro-op written this cycle can leave at once.
   for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic [SLOTS-1:0] write_select;
     uop_t incoming;
@@ -102,7 +109,7 @@ module class_buffer
       assign sources[k] = {stored_valid, stored_tag, snooped_ready};
     end
 
-    assign entry_next[i] = write[i] ? incoming : {sources, payload};
+    assign stored_uop[i] = {sources, payload};
   end
 
   // OLDEST TWO CANDIDATES
@@ -114,13 +121,26 @@ module class_buffer
   end
 
   always_comb begin
-    oldest_uop = '0;
-    second_uop = '0;
+    buffered_oldest = '0;
+    buffered_second = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      oldest_uop = oldest_uop | ({$bits(uop_t){oldest_select[i]}} & entry_next[i]);
-      second_uop = second_uop | ({$bits(uop_t){second_select[i]}} & entry_next[i]);
+      buffered_oldest = buffered_oldest | ({$bits(uop_t){oldest_select[i]}} & stored_uop[i]);
+      buffered_second = buffered_second | ({$bits(uop_t){second_select[i]}} & stored_uop[i]);
     end
   end
+
+  always_comb begin
+    group_first = '0;
+    group_second = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      group_first = group_first | ({$bits(uop_t){first_member[j]}} & group_uop[j]);
+      group_second = group_second | ({$bits(uop_t){second_member[j]}} & group_uop[j]);
+    end
+  end
+
+  // The D1 group is read straight from its register, so the candidate path never runs through the buffer write.
+  assign oldest_uop = (count != '0) ? buffered_oldest : group_first;
+  assign second_uop = (count > COUNT_BITS'(1)) ? buffered_second : ((count == COUNT_BITS'(1)) ? group_first : group_second);
 
   // POINTERS AND COUNT
   assign candidates = count + COUNT_BITS'(group_count);

@@ -26,12 +26,13 @@ module dispatch
   logic accept;
   logic [SLOTS-1:0] slot_taken;
   logic [SLOTS-1:0] slot_clk;
-  logic [SLOTS-1:0] group_valid;
-  logic [SLOTS-1:0] group_is_config;
+  logic [CLASSES-1:0][SLOTS-1:0] port_member;
+  logic [SLOTS-1:0] port_config;
+  logic [CLASSES-1:0][SLOTS-1:0] group_member;
+  logic [SLOTS-1:0] group_config;
   source_t [SLOTS-1:0][SOURCES-1:0] group_sources;
   payload_t [SLOTS-1:0] group_payload;
   uop_t [SLOTS-1:0] group_uop;
-  logic [CLASSES-1:0][SLOTS-1:0] group_member;
   logic [CLASSES-1:0][3:0] candidates;
   uop_t [CLASSES-1:0] oldest_uop;
   uop_t [CLASSES-1:0] second_uop;
@@ -51,16 +52,7 @@ module dispatch
   assign accept = rst_n && disp_ready;
   assign slot_taken = accept ? disp_valid : '0;
 
-  always_ff @(posedge clk) begin
-    if (rst_d) begin
-      group_valid <= '0;
-    end else begin
-      group_valid <= slot_taken;
-    end
-  end
-
   for (genvar j = 0; j < SLOTS; j++) begin : slot
-    logic is_config;
     payload_t payload;
 
     clock_gate data_gate (
@@ -71,7 +63,6 @@ module dispatch
     );
 
     always_ff @(posedge slot_clk[j]) begin
-      is_config <= port_slot[j].is_config;
       payload <= port_slot[j].payload;
     end
 
@@ -103,22 +94,38 @@ module dispatch
       assign group_sources[j][k] = {stored_valid, stored_tag, snooped_ready};
     end
 
-    assign group_is_config[j] = is_config;
     assign group_payload[j] = payload;
     assign group_uop[j] = {group_sources[j], payload};
   end
 
   // CLASS DECODE
+  // Slots are decoded at the port and registered with the group, which keeps the decode out of the steering cycle.
   for (genvar c = 0; c < CLASSES; c++) begin : class_decode
     logic [SLOTS-1:0] member;
 
     always_comb begin
       for (int j = 0; j < SLOTS; j++) begin
-        member[j] = group_valid[j] && !group_is_config[j] && (opcode_is_fp(group_payload[j].opcode) == 1'(c));
+        member[j] = slot_taken[j] && !port_slot[j].is_config && (opcode_is_fp(port_slot[j].payload.opcode) == 1'(c));
       end
     end
 
-    assign group_member[c] = member;
+    assign port_member[c] = member;
+  end
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      port_config[j] = slot_taken[j] && port_slot[j].is_config;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_d) begin
+      group_member <= '0;
+      group_config <= '0;
+    end else begin
+      group_member <= port_member;
+      group_config <= port_config;
+    end
   end
 
   // CLASS BUFFERS AND STEERING
@@ -187,7 +194,7 @@ module dispatch
     policy_next = policy;
     limit_next = limit;
     for (int j = 0; j < SLOTS; j++) begin
-      if (group_valid[j] && group_is_config[j]) begin
+      if (group_config[j]) begin
         policy_next = config_policy(group_payload[j]);
         for (int q = 0; q < QUEUES; q++) begin
           limit_next[q] = clamp_limit(config_limit(group_payload[j], q));
@@ -210,16 +217,17 @@ module dispatch
   // The buffer's next occupancy is this cycle's candidates less those steered, so only the small
   // compare against the steered count waits for steering.
   for (genvar c = 0; c < CLASSES; c++) begin : class_room
+    logic [SLOTS-1:0] taken;
     logic [2:0] port_count;
     logic [4:0] demand;
     logic [1:0] steered;
 
+    assign taken = port_member[c];
+
     always_comb begin
       port_count = 3'd0;
       for (int j = 0; j < SLOTS; j++) begin
-        if (slot_taken[j] && !port_slot[j].is_config && (opcode_is_fp(port_slot[j].payload.opcode) == 1'(c))) begin
-          port_count = port_count + 3'd1;
-        end
+        port_count = port_count + {2'b00, taken[j]};
       end
     end
 
