@@ -325,7 +325,7 @@ A slot with kind 1 is a configuration packet. Its source fields are ignored.
    * - 25:20
      - limit of queue 3
 
-A limit of 0 is taken as 1, and a limit above N (the entries per queue, 24) is taken as N.
+A limit of 0 is taken as 1, and a limit above N (the entries per queue, 16) is taken as N.
 The packet takes effect from the cycle after it reaches D1 and applies to every steering decision
 from then on, whatever the age of the micro-op.
 Two packets in one group: the higher slot wins.
@@ -417,7 +417,7 @@ registers is updated each cycle with the wakeups and the kill, exactly as an ent
 Issue queue
 -----------
 
-Each queue has N = 24 entries. An entry holds its sources' valid bits, tags and ready bits,
+Each queue has N = 16 entries. An entry holds its sources' valid bits, tags and ready bits,
 its port binding, its latency code and unpipelined flag, and its state: free, waiting or held.
 
 **Allocation (D3).** The micro-op in queue q's transport register is written into the

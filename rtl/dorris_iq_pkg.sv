@@ -2,7 +2,7 @@
 package dorris_iq_pkg;
 
   // SIZES
-  localparam int ENTRIES = 24;              // entries per issue queue, 16 to 32
+  localparam int ENTRIES = 16;              // entries per issue queue, 16 to 32
   localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int QUEUES = 4;
   localparam int PORTS = 8;
