@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import subprocess
 import sys
 import time
@@ -76,9 +77,81 @@ def reset_netlist(fault=None):
     return module(ports, body)
 
 
-def run(name, command, expect_pass, log):
+# CLOCK TREE DATABASES
+# A row of flops and one RAM with a tree built by clock_tree_synthesis; the skewed copy hangs one flop
+# behind six more buffers.
+def tree_netlist():
+    lines = ["module dorris_iq (clk, din, dout);", "  input clk;", "  input din;", "  output dout;", "  wire [47:0] q;"]
+    previous = "din"
+    for index in range(48):
+        lines.append(f"  DFFHQNx1_ASAP7_75t_L flop{index} (.CLK(clk), .D({previous}), .QN(q[{index}]));")
+        previous = f"q[{index}]"
+    data = ", ".join(f"q[{index % 48}]" for index in range(46))
+    lines.append("  wire [45:0] rdata;")
+    lines.append(f"  fakeregfile_32x46 ram (.rdata_out(rdata), .raddr_in(q[4:0]), .ren_in(q[5]), .wdata_in({{{data}}}), "
+                 f".waddr_in(q[11:7]), .wen_in(q[12]), .wmask_in({{{data}}}), .rclk(clk), .wclk(clk));")
+    lines.append("  assign dout = q[47];")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+TREE_FLOW = """set kit $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/lef/fakeregfile_32x46.lef
+read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_liberty $kit/lib/NLDM/fakeregfile_32x46.lib
+read_verilog tree.v
+link_design dorris_iq
+initialize_floorplan -die_area {0 0 60 60} -core_area {2.16 2.16 57.84 57.84} -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    $inst setLocation [expr {40 * $dbu}] [expr {30 * $dbu}]
+  } else {
+    $inst setLocation [expr {int((4 + 4 * ($index % 8)) * $dbu)}] [expr {int((4 + 6.75 * ($index / 8)) * $dbu)}]
+    incr index
+  }
+  $inst setPlacementStatus PLACED
+}
+
+read_sdc tree.sdc
+source $kit/setRC.tcl
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx4_ASAP7_75t_L
+write_db tree_good.odb
+
+set sink [[$block findInst flop5] findITerm CLK]
+set net [$sink getNet]
+$sink disconnect
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set index 0} {$index < 6} {incr index} {
+  set buffer [odb::dbInst_create $block $master skew_buffer$index]
+  $buffer setLocation [expr {int((20 + 2 * $index) * $dbu)}] [expr {int(50 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block skew_net$index]
+  [$buffer findITerm Y] connect $net
+}
+$sink connect $net
+write_db tree_skewed.odb
+"""
+
+TREE_SDC = """create_clock -name core_clk -period 1250 [get_ports clk]
+set_input_delay 500 -clock core_clk [get_ports din]
+set_output_delay 400 -clock core_clk [get_ports dout]
+"""
+
+
+def run(name, command, expect_pass, log, environment=None):
     started = time.time()
-    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env={**os.environ, **(environment or {})})
     log.write_text(result.stdout + result.stderr)
     passed = result.returncode == 0
     ok = passed == expect_pass
@@ -114,7 +187,47 @@ def reset_cases(work):
     return cases
 
 
-CASES = {"scan": scan_cases, "reset": reset_cases}
+def clock_cases(work):
+    tree = work / "tree"
+    tree.mkdir(exist_ok=True)
+    (tree / "tree.v").write_text(tree_netlist())
+    (tree / "tree.sdc").write_text(TREE_SDC)
+    (tree / "tree.tcl").write_text(TREE_FLOW)
+    built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "tree.tcl"], cwd=tree,
+                           capture_output=True, text=True)
+    (tree / "tree.log").write_text(built.stdout + built.stderr)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "clock_report.tcl")]
+    cases = []
+    for name, expect_pass in (("good", True), ("skewed", False), ("absent", False)):
+        environment = {"CLOCK_DB": str(tree / f"tree_{name}.odb"), "CLOCK_SDC": str(tree / "tree.sdc")}
+        cases.append((f"clock_report {name}", command, expect_pass, environment))
+    return cases
+
+
+def vt_netlist(slvt):
+    ports = [("input", "", "a"), ("output", "", "y")]
+    body = "  wire [19:0] n;\n  assign n[0] = a;\n  assign y = n[19];\n"
+    for index in range(1, 20):
+        flavor = "SL" if index <= slvt else "L"
+        body += f"  INVx2_ASAP7_75t_{flavor} inverter{index} (.A(n[{index - 1}]), .Y(n[{index}]));\n"
+    return module(ports, body)
+
+
+def vt_cases(work):
+    cases = []
+    for name, slvt in (("good", 2), ("too much SLVT", 8)):
+        path = work / f"vt_{slvt}.v"
+        path.write_text(vt_netlist(slvt))
+        cases.append((f"vt_share {name}", [sys.executable, str(SCRIPTS / "vt_share.py"), str(path)], slvt == 2))
+    database = work / "tree/tree_good.odb"
+    if not database.exists():
+        clock_cases(work)
+    cases.append(("vt_share database", [sys.executable, str(SCRIPTS / "vt_share.py"), str(database)], True))
+    cases.append(("vt_share missing database", [sys.executable, str(SCRIPTS / "vt_share.py"), str(work / "absent.odb")], False))
+    return cases
+
+
+CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases}
 
 
 def main():
@@ -124,9 +237,9 @@ def main():
     WORK.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     for group in options.only or sorted(CASES):
-        for name, command, expect_pass in CASES[group](WORK):
+        for name, command, expect_pass, *environment in CASES[group](WORK):
             log = WORK / (name.replace(" ", "_") + ".log")
-            if run(name, command, expect_pass, log):
+            if run(name, command, expect_pass, log, *environment):
                 passed += 1
             else:
                 failed += 1

@@ -1,0 +1,201 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {message} {
+  puts "CLOCK REPORT FAIL: $message"
+  exit 2
+}
+
+set results build/flow/results/asap7/dorris_iq/base
+set db_file [setting CLOCK_DB $results/6_final.odb]
+set sdc_file [setting CLOCK_SDC constraints/func.sdc]
+set rc_file [setting CLOCK_RC build/tech/layer_rc.tcl]
+set max_skew [setting MAX_SKEW_PS 62]
+set max_insertion [setting MAX_INSERTION_PS 400]
+set max_port_offset_pct [setting MAX_PORT_OFFSET_PCT 5]
+set ram_master [setting RAM_MASTER fakeregfile_32x46]
+set kit $::env(FLOW_HOME)/platforms/asap7
+
+foreach file [list $db_file $sdc_file $rc_file] {
+  if {![file exists $file]} {
+    fail "$file is missing"
+  }
+}
+
+# DESIGN AND CORNERS
+# The kit's fast and slow views differ in a few arcs (STA-1111); neither arc is on a clock path.
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message STA 1212
+read_db $db_file
+define_corners slow fast
+foreach {corner code} {slow SS fast FF} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach file {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                  SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_[format $file $flavor $code]
+    }
+  }
+  read_liberty -corner $corner $kit/lib/NLDM/$ram_master.lib
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_file
+
+# PARASITICS
+# Extraction where the database is routed, placement estimate before that.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  set spef_file [file rootname [file tail $db_file]]_clock.spef
+  file mkdir build/checks
+  write_spef build/checks/$spef_file
+  read_spef build/checks/$spef_file
+  puts "parasitics: extracted from the routed database"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
+
+# SINKS
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $ram_master} {
+    lappend flop_pins $pin
+  }
+}
+set ram_pins {}
+foreach cell [get_cells -filter "ref_name == $ram_master" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in {rclk wclk}} {
+      lappend ram_pins $pin
+    }
+  }
+}
+set port_inputs [all_inputs -no_clocks]
+set port_registers {}
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  lappend port_registers [get_property [get_cells -of_objects $pin] full_name]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+    lappend port_registers [get_property [get_cells -of_objects $pin] full_name]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set period [get_property [lindex [all_clocks] 0] period]
+set max_port_offset [expr {$period * $max_port_offset_pct / 100.0}]
+puts "sinks: [llength $flop_pins] flop clock pins, [llength $ram_pins] RAM clock pins,\
+      [llength $port_registers] registers on port paths, period [format %.0f $period] ps"
+if {[llength $flop_pins] == 0} {
+  fail "no flop clock pins in $db_file"
+}
+
+# ARRIVALS
+# Late arrival of the rising clock edge, read for each corner from report_arrival.
+proc arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+set misses 0
+puts [format "%-6s %6s %9s %9s %9s %9s %10s %10s %10s" corner flops mean_ps min_ps max_ps skew_ps \
+        port_off_ps ram_min_ps ram_max_ps]
+foreach corner {slow fast} {
+  set arrivals {}
+  set unclocked {}
+  foreach pin $flop_pins {
+    set value [arrival $pin $corner]
+    if {$value eq ""} {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      dict set arrivals [get_property [get_cells -of_objects $pin] full_name] $value
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    fail "no flop has a clock arrival at the $corner corner"
+  }
+  set values [dict values $arrivals]
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  set lowest [tcl::mathfunc::min {*}$values]
+  set highest [tcl::mathfunc::max {*}$values]
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+  set skew [expr {$highest - $lowest}]
+
+  set port_offset 0.0
+  set worst_port ""
+  foreach register $port_registers {
+    if {[dict exists $arrivals $register]} {
+      set offset [expr {abs([dict get $arrivals $register] - $mean)}]
+      if {$offset > $port_offset} {
+        set port_offset $offset
+        set worst_port $register
+      }
+    }
+  }
+  set ram_offsets {}
+  foreach pin $ram_pins {
+    set value [arrival $pin $corner]
+    if {$value eq ""} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set offset [expr {$value - $mean}]
+    lappend ram_offsets $offset
+    if {abs($offset) > $port_offset} {
+      set port_offset [expr {abs($offset)}]
+      set worst_port [get_full_name $pin]
+    }
+  }
+  set ram_low [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::min {*}$ram_offsets]] : "none"}]
+  set ram_high [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::max {*}$ram_offsets]] : "none"}]
+  puts [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f %10.1f %10s %10s" $corner [llength $values] $mean $lowest \
+          $highest $skew $port_offset $ram_low $ram_high]
+
+  # BOUNDS
+  if {[llength $unclocked]} {
+    puts "  miss: [llength $unclocked] sinks have no clock arrival, first [lindex $unclocked 0]"
+    incr misses
+  }
+  if {$skew > $max_skew} {
+    puts "  miss: skew [format %.1f $skew] ps over the flops, bound $max_skew ps, latest $latest"
+    incr misses
+  }
+  if {$highest > $max_insertion} {
+    puts "  miss: insertion [format %.1f $highest] ps, bound $max_insertion ps"
+    incr misses
+  }
+  if {$port_offset > $max_port_offset} {
+    puts "  miss: $worst_port is [format %.1f $port_offset] ps from the mean,\
+          bound [format %.1f $max_port_offset] ps ($max_port_offset_pct% of the period)"
+    incr misses
+  }
+}
+
+if {$misses} {
+  puts "CLOCK REPORT FAIL ($misses misses)"
+  exit 1
+}
+puts "CLOCK REPORT PASS"
+exit 0
