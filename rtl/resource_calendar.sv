@@ -28,6 +28,7 @@ module resource_calendar
   logic [SECOND_TOP:SHORTEST] second_next;
   logic [NOTICE_BITS-1:0] busy_count;            // cycles until an unpipelined select may issue
   logic [NOTICE_BITS-1:0] busy_next;
+  logic [NOTICE_BITS-1:0] notice_count;          // busy count that the notice asks for
   logic awaiting;                                // unit took an op and has not given its notice
   logic awaiting_next;
 
@@ -70,13 +71,17 @@ module resource_calendar
   end
 
   // UNIT BUSY
+  // A notice never shortens the busy time, so the hold after reset stands against a notice of a
+  // divide begun before the reset.
   always_comb begin
-    if (notice_valid) begin
-      busy_next = notice_cycles - NOTICE_BITS'(SHORTEST);
-    end else if (busy_count != '0) begin
+    if (busy_count != '0) begin
       busy_next = busy_count - 1'b1;
     end else begin
       busy_next = '0;
+    end
+    notice_count = notice_cycles - NOTICE_BITS'(SHORTEST);
+    if (notice_valid && (notice_count > busy_next)) begin
+      busy_next = notice_count;
     end
     awaiting_next = unit_grant || (awaiting && !notice_valid && !unit_release);
   end
