@@ -72,6 +72,7 @@ module issue_stage
   end
 
   // READ-REQUEST REGISTERS
+  // No clock gate here: its enable would be the grant itself, which arrives last in the cycle.
   always_ff @(posedge clk) begin
     rfr_valid <= request_valid;
     rfr_tag <= request_tag;
