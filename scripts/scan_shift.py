@@ -147,6 +147,65 @@ def main():
     print(f"flops {len(flops)}, scan flops {len(scan_flops)}, on a chain {len(on_chain)}, "
           f"plain flops {len(plain)}, masters without Liberty {len(missing)}")
 
+    # SHIFT CONE
+    # Only the fan-in of scan_out is simulated. Scan flop D pins and clock gate ENA pins are tied low,
+    # since scan_en selects SI and opens every gate in shift; a flop or gate that misses scan_en then fails.
+    def is_cut(master, pin):
+        return (is_scan_flop(master) and pin == "D") or (master.startswith("ICG") and pin == "ENA")
+
+    kept = set()
+    needed = set()
+    stack = list(scan_out_bits)
+    while stack:
+        net = stack.pop()
+        if net in needed:
+            continue
+        needed.add(net)
+        source = driver.get(net)
+        if source is None:
+            continue
+        if source[0] == "assign":
+            stack.append(source[1])
+            continue
+        if source[0] in kept:
+            continue
+        kept.add(source[0])
+        master, name, pins = module.instances[source[0]]
+        for pin, bits in pins.items():
+            if direction[master].get(pin) == "input" and not is_cut(master, pin):
+                stack.extend(bits)
+
+    def text(bit):
+        if bit in ("0", "1", "x", "z"):
+            return f"1'b{bit}"
+        if bit.split("[")[0] in module.ports:
+            return bit
+        return "\\" + bit + " "
+
+    lines = [f"module {options.top} ({', '.join(module.ports)});"]
+    for port, (kind, msb, lsb) in module.ports.items():
+        lines.append(f"  {kind} {'' if msb is None else f'[{msb}:{lsb}] '}{port};")
+    wires = set()
+    for index in sorted(kept):
+        master, name, pins = module.instances[index]
+        connections = []
+        for pin, bits in pins.items():
+            if is_cut(master, pin):
+                bits = ["0"] * len(bits)
+            wires.update(bit for bit in bits if not text(bit).startswith(("1'b", bit)))
+            joined = ", ".join(text(bit) for bit in bits)
+            connections.append(f".{pin}({{{joined}}})" if len(bits) > 1 else f".{pin}({joined})")
+        lines.append(f"  {master} {text(name)} ({', '.join(connections)});")
+    for left, right in module.assigns:
+        if left in needed:
+            wires.update(bit for bit in (left, right) if not text(bit).startswith(("1'b", bit)))
+            lines.append(f"  assign {text(left)} = {text(right)};")
+    lines[1 + len(module.ports):1 + len(module.ports)] = [f"  wire {text(wire)};" for wire in sorted(wires)]
+    lines.append("endmodule")
+    cone = work / "shift_cone.v"
+    cone.write_text("\n".join(lines) + "\n")
+    print(f"shift cone: {len(kept)} of {len(module.instances)} instances, scan flop D and clock gate ENA tied low")
+
     # SIMULATION
     traced = [trace for trace in traces if trace[3] is None]
     results = {}
@@ -173,8 +232,9 @@ def main():
         build = work / "obj"
         command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                    "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", "-Mdir", str(build),
-                   "-j", str(options.threads), "-O1", "--x-assign", "fast", "--x-initial", "fast",
-                   "-CFLAGS", "-O1", *[str(path) for path in model_files], str(options.netlist), str(testbench)]
+                   "-j", str(options.threads), "--x-assign", "fast", "--x-initial", "fast",
+                   "-fno-dfg", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+                   *[str(path) for path in model_files], str(cone), str(testbench)]
         compiled = subprocess.run(command, capture_output=True, text=True)
         (work / "verilator.log").write_text(compiled.stdout + compiled.stderr)
         if compiled.returncode != 0:
