@@ -884,6 +884,7 @@ endclass
 
 
 module dorris_iq_tb;
+  localparam int N = dorris_iq_pkg::ENTRIES;
   localparam int MAX_UOPS = 65536;
   localparam int DECOY_BASE = 1 << 21;
   localparam int PERMANENT_TAGS = 32;
@@ -1232,7 +1233,7 @@ module dorris_iq_tb;
     model_mismatches = 0;
     policy_from.push_back(0);
     policy_value.push_back(0);
-    limit_value.push_back(packed_limits(24, 24, 24, 24));
+    limit_value.push_back(packed_limits(N, N, N, N));
     default_settings();
   endtask
 
@@ -1516,7 +1517,7 @@ module dorris_iq_tb;
   endfunction
 
   function automatic int random_limit();
-    int choices [12] = '{0, 1, 2, 3, 4, 6, 8, 12, 24, 25, 40, 63};
+    int choices [12] = '{0, 1, 2, 3, 4, 6, 8, 12, N, N + 1, 40, 63};
     return choices[random.range(0, 11)];
   endfunction
 
@@ -2230,7 +2231,7 @@ module dorris_iq_tb;
       resets_done++;
       policy_from.push_back(now + 3);
       policy_value.push_back(0);
-      limit_value.push_back(packed_limits(24, 24, 24, 24));
+      limit_value.push_back(packed_limits(N, N, N, N));
       for (int q = 0; q < 4; q++) begin
         if (divider_awaiting[q] || divider_busy_until[q] > now + reset_length + 2) begin
           late_divide_writebacks++;
@@ -2677,7 +2678,7 @@ module dorris_iq_tb;
     unpipelined_mix();
     push_group(create_config(0, 2, 3, 2, 3), -1, -1, -1);
     cycles(700);
-    push_group(create_config(1, 24, 24, 1, 24), -1, -1, -1);
+    push_group(create_config(1, N, N, 1, N), -1, -1, -1);
     slots_min = 1;
     slots_max = 2;
     wake_width = 3;
@@ -2739,13 +2740,13 @@ module dorris_iq_tb;
     external_rate = 300;
     external_delay_max = 30;
     unpipelined_mix();
-    push_group(create_config(2, 0, 1, 24, 63), -1, -1, -1);
+    push_group(create_config(2, 0, 1, N, 63), -1, -1, -1);
     cycles(300);
-    push_group(-1, create_config(3, 24, 0, 63, 1), -1, -1);
+    push_group(-1, create_config(3, N, 0, N + 1, 1), -1, -1);
     cycles(300);
-    push_group(create_config(1, 5, 3, 24, 24), -1, -1, -1);
+    push_group(create_config(1, 5, 3, N, 63), -1, -1, -1);
     cycles(300);
-    push_group(-1, -1, -1, create_config(0, 24, 24, 24, 24));
+    push_group(-1, -1, -1, create_config(0, N, N, N, N));
     external_delay_min = 30;
     external_delay_max = 60;
     cycles(150);
@@ -2855,9 +2856,9 @@ module dorris_iq_tb;
     fp_weight = '{3, 3, 3, 3, 3, 3, 1, 1, 2, 8, 8};
     notice_min = 10;
     notice_max = 14;
-    push_group(create_config(2, 4, 24, 5, 24), -1, -1, -1);
+    push_group(create_config(2, 4, N, 5, N), -1, -1, -1);
     cycles(1200);
-    push_group(create_config(3, 24, 3, 24, 6), -1, -1, -1);
+    push_group(create_config(3, N, 3, N, 6), -1, -1, -1);
     cycles(1200);
     drain(600);
     require(model.age_inversions > 0, "no entry reused below an older one");
