@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import subprocess
 import sys
 import time
@@ -227,7 +228,55 @@ def vt_cases(work):
     return cases
 
 
-CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases}
+# LAYER RC TABLES
+# Nets with random lengths per layer whose R and C follow the kit's estimate within 1% noise.
+ESTIMATE = {"M1": (70.4, 0.05), "M2": (46.2, 0.1845), "M3": (36.3, 0.1540), "M4": (20.3, 0.1894),
+            "M5": (19.3, 0.1716), "M6": (11.9, 0.1761), "M7": (12.5, 0.1470)}
+VIAS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2}
+
+
+def layer_rc_table():
+    generator = random.Random(5)
+    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *ESTIMATE, *VIAS])]
+    for index in range(400):
+        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in ESTIMATE}
+        lengths["M1"] = generator.uniform(0.0, 0.5)
+        vias = {via: float(generator.randint(0, 4)) for via in VIAS}
+        resistance = sum(ESTIMATE[layer][0] * length for layer, length in lengths.items())
+        resistance += sum(VIAS[via] * count for via, count in vias.items())
+        capacitance = sum(ESTIMATE[layer][1] * length for layer, length in lengths.items())
+        resistance *= generator.uniform(0.99, 1.01)
+        capacitance *= generator.uniform(0.99, 1.01)
+        values = [resistance, capacitance, *lengths.values(), *vias.values()]
+        lines.append("\t".join([f"net{index}", *(f"{value:.6g}" for value in values)]))
+    return "\n".join(lines) + "\n"
+
+
+def layer_rc_estimate(error_layer=None):
+    lines = []
+    for layer, (resistance, capacitance) in ESTIMATE.items():
+        scale = 1.10 if layer == error_layer else 1.0
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance * scale / 1000:.6E} -capacitance {capacitance:.6E}")
+    return "\n".join(lines) + "\n"
+
+
+def layer_rc_cases(work):
+    table = work / "layer_rc_nets.tsv"
+    table.write_text(layer_rc_table())
+    (work / "layer_rc_good.tcl").write_text(layer_rc_estimate())
+    (work / "layer_rc_error.tcl").write_text(layer_rc_estimate("M4"))
+    script = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(table), "--work", str(work / "layer_rc")]
+    fitted = work / "layer_rc_fit.tcl"
+    return [
+        ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
+        ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl")], False),
+        ("layer_rc fit read back", script + ["--estimate", str(fitted)], True),
+        ("layer_rc missing database", [sys.executable, str(SCRIPTS / "layer_rc.py"), str(work / "absent.odb"),
+                                       "--work", str(work / "layer_rc")], False),
+    ]
+
+
+CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases}
 
 
 def main():

@@ -1,0 +1,270 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+from netlist import CHECKS, KIT, RESULTS, ROOT, CheckError, require
+
+WIRE_LAYERS = [f"M{index}" for index in range(1, 8)]
+CUT_LAYERS = [f"V{index}" for index in range(1, 8)]
+CHECKED = [f"M{index}" for index in range(2, 8)]
+MIN_LAYER_LENGTH_UM = 500.0
+
+
+# ESTIMATE
+# set_layer_rc takes the Liberty's units per micron: kOhm and fF on ASAP7.
+def read_estimate(path):
+    layers = {}
+    for line in require(path, "layer RC file").read_text().splitlines():
+        match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            layers[match.group(1)] = (float(match.group(2)) * 1000.0, float(match.group(3)))
+    missing = [layer for layer in CHECKED if layer not in layers]
+    if missing:
+        raise CheckError(f"{path} sets no resistance and capacitance for {', '.join(missing)}")
+    return layers
+
+
+# EXTRACTION
+def extract(database, out):
+    script = Path(__file__).with_suffix(".tcl")
+    environment = {**os.environ, "LAYER_RC_DB": str(database), "LAYER_RC_OUT": str(out)}
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(script)],
+                            capture_output=True, text=True, env=environment)
+    (out / "openroad.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or not (out / "extracted.spef").is_file():
+        raise CheckError(f"extraction failed, see {out / 'openroad.log'}")
+
+
+def read_spef(path):
+    names = {}
+    totals = {}
+    net = None
+    section = None
+    scale_r = scale_c = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "*C_UNIT":
+                scale_c = float(fields[1]) * {"PF": 1000.0, "FF": 1.0}[fields[2].upper()]
+            elif fields[0] == "*R_UNIT":
+                scale_r = float(fields[1]) * {"OHM": 1.0, "KOHM": 1000.0}[fields[2].upper()]
+            elif fields[0] == "*NAME_MAP":
+                section = "names"
+            elif fields[0] == "*D_NET":
+                net = names.get(fields[1], fields[1]).replace("\\", "")
+                totals[net] = [0.0, float(fields[2]) * scale_c]
+                section = None
+            elif fields[0] == "*RES":
+                section = "res"
+            elif fields[0].startswith("*") and section == "names" and len(fields) == 2:
+                names[fields[0]] = fields[1]
+            elif fields[0] in ("*CONN", "*CAP", "*END"):
+                section = None
+            elif section == "res" and len(fields) >= 4:
+                totals[net][0] += float(fields[3]) * scale_r
+    if scale_c is None or scale_r is None:
+        raise CheckError(f"{path} gives no *C_UNIT or *R_UNIT")
+    return totals
+
+
+def read_def(path):
+    text = require(path, "DEF").read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    cuts = {}
+    vias_section = re.search(r"\nVIAS \d+ ;(.*?)\nEND VIAS", text, re.S)
+    for name, body in re.findall(r"-\s+(\S+)(.*?);", vias_section.group(1) if vias_section else "", re.S):
+        layer = re.search(r"\bV(\d)\b", body)
+        if layer:
+            cuts[name] = f"V{layer.group(1)}"
+    nets_section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    if nets_section is None:
+        raise CheckError(f"{path} has no NETS section")
+    nets = {}
+    clock_nets = 0
+    for statement in nets_section.group(1).split(";"):
+        tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        if "CLOCK" in tokens or "NONDEFAULTRULE" in tokens:
+            clock_nets += 1
+            continue
+        name = tokens[1].replace("\\", "")
+        lengths = dict.fromkeys(WIRE_LAYERS + CUT_LAYERS, 0.0)
+        layer = None
+        point = None
+        position = 2
+        while position < len(tokens):
+            token = tokens[position]
+            if token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer = tokens[position + 1]
+                point = None
+                position += 2
+                continue
+            if token == "+":
+                layer = None
+            elif layer is None:
+                pass
+            elif token == "(":
+                x, y = tokens[position + 1], tokens[position + 2]
+                x = point[0] if x == "*" else float(x)
+                y = point[1] if y == "*" else float(y)
+                if point is not None and layer in lengths:
+                    lengths[layer] += (abs(x - point[0]) + abs(y - point[1])) / units
+                point = (x, y)
+                position = tokens.index(")", position) + 1
+                continue
+            elif token in ("RECT", "VIRTUAL"):
+                closing = tokens.index(")", position)
+                if token == "VIRTUAL":
+                    point = (float(tokens[position + 2]), float(tokens[position + 3]))
+                position = closing + 1
+                continue
+            elif token in ("TAPER", "TAPERRULE", "STYLE", "MASK"):
+                position += 1 if token == "TAPER" else 2
+                continue
+            else:
+                digits = re.match(r"VIA(\d)\d", token)
+                cut = cuts.get(token) or (f"V{digits.group(1)}" if digits else None)
+                if cut is None:
+                    raise CheckError(f"{path}: via {token} has no known cut layer")
+                if cut in lengths:
+                    lengths[cut] += 1
+            position += 1
+        if any(lengths.values()):
+            nets[name] = lengths
+    return nets, clock_nets
+
+
+# LEAST SQUARES
+def solve(matrix, vector):
+    size = len(vector)
+    rows = [matrix[index][:] + [vector[index]] for index in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
+        if abs(rows[pivot][column]) < 1e-12:
+            raise CheckError("the fit is singular: some layer has no wire")
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for row in range(size):
+            if row != column:
+                factor = rows[row][column] / rows[column][column]
+                rows[row] = [a - factor * b for a, b in zip(rows[row], rows[column])]
+    return [rows[index][size] / rows[index][index] for index in range(size)]
+
+
+def fit(samples, terms, target):
+    normal = [[0.0] * len(terms) for _ in terms]
+    right = [0.0] * len(terms)
+    for sample in samples:
+        values = [sample[term] for term in terms]
+        for row, value in enumerate(values):
+            if value:
+                right[row] += value * sample[target]
+                for column, other in enumerate(values):
+                    normal[row][column] += value * other
+    return dict(zip(terms, solve(normal, right)))
+
+
+def main():
+    arguments = argparse.ArgumentParser(description="Per-layer R and C of the flow's estimate against OpenRCX.")
+    arguments.add_argument("database", nargs="?", default=str(RESULTS / "6_final.odb"))
+    arguments.add_argument("--estimate", help="set_layer_rc file in force (default: the flow's set-up, else the kit's)")
+    arguments.add_argument("--data", help="per-net table from an earlier run, in place of extraction")
+    arguments.add_argument("--bound-pct", type=float, default=5.0)
+    arguments.add_argument("--write", help="write the fitted values as set_layer_rc commands")
+    arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
+    options = arguments.parse_args()
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # ESTIMATE IN FORCE
+    estimate_path = Path(options.estimate) if options.estimate else ROOT / "build/tech/layer_rc.tcl"
+    if not options.estimate and not estimate_path.is_file():
+        estimate_path = KIT / "setRC.tcl"
+    estimate = read_estimate(estimate_path)
+    print(f"estimate: {estimate_path}")
+
+    # PER-NET TABLE
+    columns = ["net", "resistance_ohm", "capacitance_ff"] + WIRE_LAYERS + CUT_LAYERS
+    if options.data:
+        with open(require(options.data, "net table")) as handle:
+            samples = [{key: (value if key == "net" else float(value)) for key, value in row.items()}
+                       for row in csv.DictReader(handle, delimiter="\t")]
+        source = options.data
+    else:
+        require(options.database, "routed database")
+        extract(options.database, work)
+        parasitics = read_spef(work / "extracted.spef")
+        # Clock nets are left out: their wires follow non-default rules and set_wire_rc -clock.
+        wires, clock_nets = read_def(work / "routed.def")
+        print(f"clock and non-default nets left out: {clock_nets}")
+        samples = []
+        for net, lengths in wires.items():
+            if net in parasitics:
+                samples.append({"net": net, "resistance_ohm": parasitics[net][0],
+                                "capacitance_ff": parasitics[net][1], **lengths})
+        with open(work / "nets.tsv", "w", newline="") as handle:
+            writer = csv.DictWriter(handle, columns, delimiter="\t")
+            writer.writeheader()
+            writer.writerows(samples)
+        source = options.database
+    source = os.path.relpath(Path(source).resolve(), ROOT)
+    if not samples:
+        raise CheckError(f"no routed net with parasitics in {source}")
+
+    # FIT
+    # Net R is wire plus vias, net C is wire to ground and neighbours; both are fitted over every net.
+    used = [layer for layer in WIRE_LAYERS + CUT_LAYERS if any(sample[layer] for sample in samples)]
+    resistance = fit(samples, used, "resistance_ohm")
+    capacitance = fit(samples, used, "capacitance_ff")
+    totals = {layer: sum(sample[layer] for sample in samples) for layer in WIRE_LAYERS}
+    print(f"nets: {len(samples)} from {source}")
+
+    # REPORT
+    print(f"{'layer':5} {'wire um':>10} {'est ohm/um':>11} {'fit ohm/um':>11} {'R err %':>8} "
+          f"{'est fF/um':>10} {'fit fF/um':>10} {'C err %':>8}  result")
+    misses = 0
+    for layer in CHECKED:
+        if totals[layer] < MIN_LAYER_LENGTH_UM:
+            print(f"{layer:5} {totals[layer]:>10.0f}  too little wire to fit  FAIL")
+            misses += 1
+            continue
+        errors = []
+        for estimated, fitted in ((estimate[layer][0], resistance[layer]), (estimate[layer][1], capacitance[layer])):
+            errors.append(100.0 * (estimated - fitted) / fitted)
+        verdict = "pass" if all(abs(error) <= options.bound_pct for error in errors) else "FAIL"
+        misses += verdict != "pass"
+        print(f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
+              f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
+    vias = [f"{layer} {resistance[layer]:.1f}" for layer in CUT_LAYERS if layer in resistance]
+    print(f"via resistance fit, ohm: {', '.join(vias)}")
+
+    # FITTED SET-UP
+    if options.write:
+        lines = [f"# Written by scripts/layer_rc.py from OpenRCX extraction of {source}; do not edit"]
+        for layer in CHECKED:
+            if layer in resistance:
+                lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer] / 1000.0:.5E} "
+                             f"-capacitance {capacitance[layer]:.5E}")
+        Path(options.write).write_text("\n".join(lines) + "\n")
+        print(f"fitted values written to {options.write}")
+
+    if misses:
+        print(f"LAYER RC FAIL ({misses} layers off by more than {options.bound_pct:g}% or unfitted)")
+        return 1
+    print(f"LAYER RC PASS: every layer within {options.bound_pct:g}%")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"LAYER RC FAIL: {error}")
+        sys.exit(2)
