@@ -214,7 +214,7 @@ def main():
             writer.writeheader()
             writer.writerows(samples)
         source = options.database
-    source = os.path.relpath(Path(source).resolve(), ROOT)
+    source = os.path.relpath(os.path.abspath(source), ROOT)
     if not samples:
         raise CheckError(f"no routed net with parasitics in {source}")
 
