@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import random
 import subprocess
@@ -276,7 +277,37 @@ def layer_rc_cases(work):
     ]
 
 
-CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases}
+# STAGE REPORTS
+# Worst slack per stage in ps; a stage's report takes the form of the flow's report_metrics.
+STAGE_SLACK = {"3_detailed_place.rpt": 120.0, "4_cts_final.rpt": 80.0, "5_global_route.rpt": 45.0,
+               "5_detailed_route.rpt": 30.0, "6_finish.rpt": 28.0}
+
+
+def stage_reports(folder, slack, left_out=None):
+    folder.mkdir(parents=True, exist_ok=True)
+    for report in folder.glob("*.rpt"):
+        report.unlink()
+    for name, value in slack.items():
+        if name != left_out:
+            (folder / name).write_text(f"tns max 0.00\nwns max 0.00\nworst slack max {value:.2f}\n")
+    (folder / "report.json").write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_ns": 0.025}}))
+
+
+def stage_cases(work):
+    cases = []
+    shrunk = {**STAGE_SLACK, "4_cts_final.rpt": 20.0, "5_global_route.rpt": -30.0}
+    for name, slack, left_out, expect_pass in (("good", STAGE_SLACK, None, True),
+                                               ("missing global route", STAGE_SLACK, "5_global_route.rpt", False),
+                                               ("margin short", shrunk, None, False)):
+        folder = work / "stages" / name.replace(" ", "_")
+        stage_reports(folder, slack, left_out)
+        command = [sys.executable, str(SCRIPTS / "stage_margins.py"), "--reports", str(folder), "--logs", str(folder),
+                   "--signoff", str(folder / "report.json"), "--out", str(folder / "stage_margins.rst")]
+        cases.append((f"stage_margins {name}", command, expect_pass))
+    return cases
+
+
+CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases, "stages": stage_cases}
 
 
 def main():

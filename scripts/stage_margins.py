@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+REPORTS = ROOT / "build/flow/reports/asap7/dorris_iq/base"
+LOGS = ROOT / "build/flow/logs/asap7/dorris_iq/base"
+SIGNOFF = ROOT / "build/signoff/dorris_iq/report.json"
+
+# stage, report written by the flow, metrics file and key prefix, judged
+STAGES = [
+    ("placement", "3_detailed_place.rpt", "3_5_place_dp.json", "detailedplace", True),
+    ("clock tree", "4_cts_final.rpt", "4_1_cts.json", "cts", True),
+    ("global route", "5_global_route.rpt", "5_1_grt.json", "globalroute", True),
+    ("detailed route", "5_detailed_route.rpt", "5_2_route.json", "detailedroute", False),
+    ("final", "6_finish.rpt", "6_report.json", "finish", False),
+]
+
+
+def number(text):
+    value = float(text)
+    return value if math.isfinite(value) else None
+
+
+def from_report(path):
+    text = path.read_text()
+    slack = re.search(r"^worst slack max (\S+)", text, re.M)
+    total = re.search(r"^tns max (\S+)", text, re.M)
+    if not slack or not total:
+        return None
+    return number(slack.group(1)), number(total.group(1))
+
+
+def from_metrics(path, prefix):
+    metrics = json.loads(path.read_text())
+    slack = metrics.get(f"{prefix}__timing__setup__ws")
+    total = metrics.get(f"{prefix}__timing__setup__tns")
+    if not isinstance(slack, (int, float)) or not isinstance(total, (int, float)):
+        return None
+    return float(slack), float(total)
+
+
+def find_figure(tree, name):
+    if isinstance(tree, dict):
+        if name in tree and isinstance(tree[name], (int, float)):
+            return float(tree[name])
+        for value in tree.values():
+            found = find_figure(value, name)
+            if found is not None:
+                return found
+    elif isinstance(tree, list):
+        for value in tree:
+            found = find_figure(value, name)
+            if found is not None:
+                return found
+    return None
+
+
+def cell(value, digits=1):
+    return "n/a" if value is None else f"{value:.{digits}f}"
+
+
+def main():
+    arguments = argparse.ArgumentParser(description="Setup WNS and TNS per stage of the flow against sign-off.")
+    arguments.add_argument("--reports", default=str(REPORTS))
+    arguments.add_argument("--logs", default=str(LOGS))
+    arguments.add_argument("--signoff", default=str(SIGNOFF))
+    arguments.add_argument("--out", help="write the table here as reStructuredText")
+    options = arguments.parse_args()
+
+    # STAGES
+    rows = []
+    misses = []
+    for stage, report, metrics, prefix, judged in STAGES:
+        report_path = Path(options.reports) / report
+        metrics_path = Path(options.logs) / metrics
+        figures = None
+        if report_path.is_file():
+            figures, source = from_report(report_path), report_path
+        elif metrics_path.is_file():
+            figures, source = from_metrics(metrics_path, prefix), metrics_path
+        else:
+            misses.append(f"{stage}: neither {report_path} nor {metrics_path} exists")
+            rows.append([stage, None, None, judged, "missing"])
+            continue
+        if figures is None or figures[0] is None:
+            misses.append(f"{stage}: no setup worst slack and TNS in {source}")
+            rows.append([stage, None, None, judged, "unparsed"])
+            continue
+        rows.append([stage, figures[0], figures[1], judged, source.name])
+
+    # SIGN-OFF
+    signoff = Path(options.signoff)
+    if signoff.is_file():
+        report = json.loads(signoff.read_text())
+        slack = find_figure(report, "setup_slack_ns")
+        total = find_figure(report, "setup_tns_ns")
+        if slack is None:
+            misses.append(f"sign-off: no setup_slack_ns in {signoff}")
+            rows.append(["sign-off", None, None, False, "unparsed"])
+        else:
+            rows.append(["sign-off", slack * 1000.0, None if total is None else total * 1000.0, False, "report.json"])
+    else:
+        rows.append(["sign-off", None, None, False, "not run"])
+
+    # MARGINS
+    # A stage's margin is its worst setup slack. It must not be negative, and what the next stage loses
+    # must not exceed it.
+    table = []
+    for index, (stage, slack, total, judged, source) in enumerate(rows):
+        following = rows[index + 1][1] if index + 1 < len(rows) else None
+        lost = None if slack is None or following is None else slack - following
+        if not judged:
+            verdict = "shown"
+        elif lost is None:
+            verdict = "MISS"
+            misses.append(f"{stage}: the loss to the next stage is unknown")
+        elif slack >= max(lost, 0.0):
+            verdict = "covered"
+        else:
+            verdict = "MISS"
+            misses.append(f"{stage}: margin {slack:.1f} ps, next stage loses {lost:.1f} ps")
+        table.append([stage, cell(slack), cell(total), cell(lost), verdict, source])
+
+    header = ["stage", "WNS ps", "TNS ps", "lost to next ps", "margin", "source"]
+    widths = [max(len(str(row[column])) for row in table + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in table:
+        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    print("\n".join(lines))
+    for miss in misses:
+        print(f"miss: {miss}")
+
+    if options.out:
+        title = "Setup margin by stage"
+        document = [".. Written by scripts/stage_margins.py from the flow's reports and sign-off's report.json.", "",
+                    title, "=" * len(title), "",
+                    "WNS is the worst setup slack of a stage over the corners it times, and TNS its total negative",
+                    "slack. A stage's WNS is the margin it holds, and the loss is its WNS less that of the next",
+                    "stage. The margins held at placement, clock tree and global route must cover their losses.",
+                    "", *lines, ""]
+        Path(options.out).write_text("\n".join(document))
+        print(f"table written to {options.out}")
+
+    if misses:
+        print(f"STAGE MARGINS FAIL ({len(misses)} misses)")
+        return 1
+    print("STAGE MARGINS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
