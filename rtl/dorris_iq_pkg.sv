@@ -3,7 +3,6 @@ package dorris_iq_pkg;
 
   // SIZES
   localparam int ENTRIES = 16;              // entries per issue queue, 16 to 32
-  localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int QUEUES = 4;
   localparam int PORTS = 8;
   localparam int SLOTS = 4;
@@ -14,21 +13,15 @@ package dorris_iq_pkg;
   localparam int LANE_BITS = 4;
   localparam int CLASS_BUFFER_DEPTH = 8;
   localparam int NOTICE_BITS = 6;
-  localparam int CALENDAR_BITS = 64;
   localparam int RESET_HOLD_CYCLES = 64;
-  localparam int RAM_WORDS = 32;
   localparam int RAM_ADDRESS_BITS = 5;
   localparam int PAYLOAD_BITS = 46;
-  localparam int SOURCE_BITS = 10;
   localparam int SLOT_BITS = 77;
   localparam int LANE_FIELD_BITS = 5;
   localparam int LIMIT_BITS = 6;
 
   // QUEUE NUMBERS
-  localparam int Q_INT0 = 0;
-  localparam int Q_INT1 = 1;
-  localparam int Q_FP0 = 2;
-  localparam int Q_FP1 = 3;
+  localparam int Q_FP0 = 2;                 // first FP queue, queues 0 and 1 are integer
 
   // STEERING POLICIES
   localparam logic [1:0] POLICY_LEAST_LOADED = 2'd0;
@@ -64,6 +57,8 @@ package dorris_iq_pkg;
   } uop_t;
 
   // OPCODE FIELDS
+  // Each decode function takes the whole field and reads a few bits of it.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic opcode_is_fp(input logic [23:0] opcode);
     return opcode[23];
   endfunction
@@ -85,5 +80,7 @@ package dorris_iq_pkg;
   function automatic logic [LIMIT_BITS-1:0] config_limit(input payload_t payload, input int queue);
     return payload[2 + LIMIT_BITS*queue +: LIMIT_BITS];
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
