@@ -144,6 +144,7 @@ class dorris_iq_model;
   int older_higher_grants;
   int older_lower_grants;
   int hold_outlasts_notice;
+  int kill_blocks;
 
   function new();
     now = 0;
@@ -185,6 +186,7 @@ class dorris_iq_model;
     older_higher_grants = 0;
     older_lower_grants = 0;
     hold_outlasts_notice = 0;
+    kill_blocks = 0;
     seen_cycle = -1;
     seen_wake_valid = 0;
     seen_kill_valid = 0;
@@ -359,6 +361,25 @@ class dorris_iq_model;
     return 1;
   endfunction
 
+  // ready but for the kill of the last cycle
+  function bit ready_without_kill(model_uop_t u);
+    for (int k = 0; k < 3; k++) begin
+      bit woken = 0;
+      if (!u.source_valid[k] || u.source_ready[k]) begin
+        continue;
+      end
+      for (int w = 0; w < 6; w++) begin
+        if (wake_valid[w] && wake_tag[w] == u.source_tag[k]) begin
+          woken = 1;
+        end
+      end
+      if (!woken) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function bit killed_by_register(model_uop_t u);
     if (!kill_valid) begin
       return 0;
@@ -482,6 +503,9 @@ class dorris_iq_model;
           continue;
         end
         if (!all_ready(candidate.uop)) begin
+          if (killed_by_register(candidate.uop) && ready_without_kill(candidate.uop)) begin
+            kill_blocks++;
+          end
           continue;
         end
         if (lanes_needed(candidate.uop) > budget[p]) begin
@@ -2678,6 +2702,16 @@ module dorris_iq_tb;
     unpipelined_mix();
     push_group(create_config(0, 2, 3, 2, 3), -1, -1, -1);
     cycles(700);
+    // three-source micro-ops fill every buffer position while neighbouring tags are killed
+    int_weight[4] = 30;
+    fp_weight[6] = 15;
+    fp_weight[7] = 15;
+    dependency_rate = 800;
+    cycles(400);
+    int_weight[4] = 3;
+    fp_weight[6] = 3;
+    fp_weight[7] = 3;
+    dependency_rate = 600;
     push_group(create_config(1, N, N, 1, N), -1, -1, -1);
     slots_min = 1;
     slots_max = 2;
@@ -2687,6 +2721,7 @@ module dorris_iq_tb;
     drain(600);
     require(drops_at_kill > 0 && drops_after_kill > 0, $sformatf("drops in W+2: %0d, in W+3: %0d", drops_at_kill, drops_after_kill));
     require(model.returns_first > 0 && model.returns_second > 0, "no held entry returned in both hold cycles");
+    require(model.kill_blocks > 0, "no select held back by a kill in W+3");
     require(model.kills_in_buffer > 0 && model.kills_in_dispatch > 0 && model.wakes_in_dispatch > 0,
             $sformatf("dispatch-stage snoops: kills %0d (buffers %0d), wakeups %0d", model.kills_in_dispatch,
                       model.kills_in_buffer, model.wakes_in_dispatch));
