@@ -933,6 +933,7 @@ module dorris_iq_tb;
 
   localparam bit [11:0] OP_MUL = 12'h080;
   localparam bit [11:0] OP_MULH = 12'h180;
+  localparam bit [11:0] OP_MADD = 12'h1C0;
   localparam bit [11:0] OP_DIV = 12'h480;
   localparam bit [11:0] OP_FCVT_F_I = 12'h840;
   localparam bit [11:0] OP_FCVT_I_F = 12'h842;
@@ -1058,6 +1059,7 @@ module dorris_iq_tb;
   int tag_kill [256][HISTORY];
   int tag_history [256];
   int tag_producer [256];  // micro-op, or -1 for a tag woken from outside
+  int tag_rewake_at [256];  // cycle of the wakeup after a kill, or -1 for a random delay
   int recent [$];
   int tag_cursor;
   bit balanced_phase;
@@ -1205,6 +1207,7 @@ module dorris_iq_tb;
       tag_woken_at[tag] = -1000;
       tag_history[tag] = 0;
       tag_producer[tag] = -1;
+      tag_rewake_at[tag] = -1;
       for (int h = 0; h < HISTORY; h++) begin
         tag_wake[tag][h] = -1000;
         tag_kill[tag][h] = -1;
@@ -1424,6 +1427,28 @@ module dorris_iq_tb;
     request.forced_kill = forced_kill;
     request.never_kill = 0;
     wake_queue.push_back(request);
+    return tag;
+  endfunction
+
+  // an outside tag of the given low bit, so that neighbouring tags take turns in a test
+  function automatic int new_external_of_parity(int delay, bit forced_kill, bit parity);
+    int skipped [$];
+    int tag = new_external(delay, forced_kill);
+    while (tag >= 0 && tag[0] != parity) begin
+      skipped.push_back(tag);
+      tag = new_external(delay, forced_kill);
+    end
+    foreach (skipped[i]) begin
+      for (int j = 0; j < wake_queue.size(); j++) begin
+        if (wake_queue[j].tag == skipped[i]) begin
+          wake_queue.delete(j);
+          break;
+        end
+      end
+      tag_state[skipped[i]] = TAG_FINAL;
+      tag_always_ready[skipped[i]] = 1;
+      rename_ready[skipped[i]] = 1;
+    end
     return tag;
   endfunction
 
@@ -2204,7 +2229,12 @@ module dorris_iq_tb;
         tag_kill[tag][tag_history[tag] - 1] = now;
       end
       tag_state[tag] = TAG_PENDING;
-      schedule_wakeup(tag, now + random.range(rewake_min, rewake_max), 0);
+      if (tag_rewake_at[tag] > now) begin
+        schedule_wakeup(tag, tag_rewake_at[tag], 0);
+      end else begin
+        schedule_wakeup(tag, now + random.range(rewake_min, rewake_max), 0);
+      end
+      tag_rewake_at[tag] = -1;
     end
     for (int w = 0; w < 6; w++) begin
       if (drive_wake_valid[w]) begin
@@ -2689,6 +2719,33 @@ module dorris_iq_tb;
       drain(300);
     end
 
+    // R1: a killed source in every class-buffer position; the re-wakes follow the order in which the
+    // buffer drains, late enough that a source left ready by mistake issues early
+    push_group(create_config(0, 1, 1, 1, 1), -1, -1, -1);
+    for (int round = 0; round < 12; round++) begin
+      int fp = round / 6;
+      int position = (round / 2) % 3;
+      int blocker = new_external(30, 0);
+      int start = now;
+      int held [8];
+      bit [11:0] operation = fp ? FP_OPCODES[6 + round % 2] : OP_MADD;
+      push_group(create_uop(OP_MUL, blocker, 0, -1, 1), create_uop(OP_MUL, blocker, 1, -1, 1),
+                 create_uop(OP_FADD, blocker, 2, -1, 1), create_uop(OP_FADD, blocker, 3, -1, 1));
+      for (int i = 0; i < 8; i++) begin
+        int sources [3];
+        for (int k = 0; k < 3; k++) begin
+          sources[k] = random.range(0, 31);
+        end
+        sources[position] = new_external_of_parity(12 + i, 1, (i + round) % 2);
+        tag_rewake_at[sources[position]] = start + 40 + 10*i;
+        held[i] = create_uop(operation, sources[0], sources[1], sources[2], 1);
+      end
+      push_group(held[0], held[1], held[2], held[3]);
+      push_group(held[4], held[5], held[6], held[7]);
+      drain(300);
+    end
+    push_group(create_config(0, N, N, N, N), -1, -1, -1);
+
     // R1: groups wait on the port and in the class buffers while their sources wake and die
     generate_mode = GENERATE_RANDOM;
     slots_min = 3;
@@ -2701,13 +2758,13 @@ module dorris_iq_tb;
     rewake_max = 5;
     unpipelined_mix();
     push_group(create_config(0, 2, 3, 2, 3), -1, -1, -1);
-    cycles(700);
+    cycles(500);
     // three-source micro-ops fill every buffer position while neighbouring tags are killed
     int_weight[4] = 30;
     fp_weight[6] = 15;
     fp_weight[7] = 15;
     dependency_rate = 800;
-    cycles(400);
+    cycles(300);
     int_weight[4] = 3;
     fp_weight[6] = 3;
     fp_weight[7] = 3;
@@ -2717,7 +2774,7 @@ module dorris_iq_tb;
     slots_max = 2;
     wake_width = 3;
     offer_rate = 700;
-    cycles(700);
+    cycles(500);
     drain(600);
     require(drops_at_kill > 0 && drops_after_kill > 0, $sformatf("drops in W+2: %0d, in W+3: %0d", drops_at_kill, drops_after_kill));
     require(model.returns_first > 0 && model.returns_second > 0, "no held entry returned in both hold cycles");
