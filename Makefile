@@ -1,0 +1,100 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES = 8
+
+BUILD = $(CURDIR)/build
+TECH = $(BUILD)/tech
+WORK = $(BUILD)/flow
+KEYS = $(BUILD)/keys
+RESULTS = $(WORK)/results/asap7/dorris_iq/base
+REPORTS = $(WORK)/reports/asap7/dorris_iq/base
+LOGS = $(WORK)/logs/asap7/dorris_iq/base
+
+KIT = $(FLOW_HOME)/platforms/asap7
+VT = LVT RVT SLVT
+RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
+
+.PHONY: all techsetup synth floorplan place check check-bad-case clean
+all: place
+
+# CONTENT KEYS
+# A stage reruns when the content of its inputs changes, never on dates alone, because the
+# checkout is laid anew while build/ survives. key NAME, FILES, SECTIONS, TEXT rewrites
+# build/keys/NAME only when the digest of the files, of those sections of flow/config.mk
+# and of the text differs from the one stored there.
+define key
+$(shell mkdir -p $(KEYS); \
+        digest=$$( (cat $(2); awk -v sections=' $(3) ' '/^\# [A-Z]+$$/ { part = $$2 } index(sections, " " part " ")' flow/config.mk; \
+                    echo '$(4)') | sha256sum | cut -c1-32); \
+        [ "$$(cat $(KEYS)/$(1) 2>/dev/null)" = "$$digest" ] || echo $$digest > $(KEYS)/$(1))$(KEYS)/$(1)
+endef
+
+# TECHNOLOGY SET-UP
+KIT_FILES = $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl \
+            $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
+TECH_KEY := $(call key,tech,scripts/techsetup.py $(KIT_FILES) $(RC_FIT),,$(VT))
+
+techsetup: $(TECH)/tech.mk
+
+$(TECH)/tech.mk: $(TECH_KEY)
+	$(PYTHON) scripts/techsetup.py --kit $(KIT) --out $(TECH) --vt "$(VT)" $(if $(RC_FIT),--rc-fit $(RC_FIT))
+
+ifeq ($(filter clean techsetup,$(MAKECMDGOALS)),)
+include $(TECH)/tech.mk
+endif
+
+# FLOW
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) TECH_DIR=$(TECH) \
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+       MAKE_TRACKS=$(MAKE_TRACKS) FASTROUTE_TCL=$(FASTROUTE_TCL)
+
+orfs_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# SYNTHESIS
+RTL = $(sort $(wildcard rtl/*.sv))
+SYNTH_KEY := $(call key,synth,$(RTL) constraints/func.sdc $(TECH)/tech.mk,DESIGN SYNTHESIS)
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(SYNTH_KEY) $(TECH)/tech.mk
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
+
+# FLOORPLAN
+# The RAMs are placed by flow/floorplan.tcl, so the stock macro placer is not run.
+FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl scripts/scan_swap.tcl
+FLOORPLAN_KEY := $(call key,floorplan,$(FLOORPLAN_FILES),FLOORPLAN)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
+	$(ORFS) do-2_1_floorplan
+	cp $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# PLACEMENT
+PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl flow/report_place.tcl scripts/scan_stitch.tcl
+PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
+
+place: $(REPORTS)/3_place_paths.rpt
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_KEY)
+	$(ORFS) do-place
+
+$(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb
+	$(call orfs_run,flow/report_place.tcl,3_place_paths)
+
+# CHECKS
+check: $(RESULTS)/3_place.odb
+	$(call orfs_run,scripts/check_floorplan.py,3_check_floorplan)
+
+# The check must fail on a copy of the placed design with one wakeup pin moved to the left edge.
+check-bad-case: $(RESULTS)/3_place.odb
+	$(call orfs_run,scripts/move_pin.tcl,3_move_pin)
+	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_moved_pin.odb $(call orfs_run,scripts/check_floorplan.py,3_check_moved_pin)
+	grep -q "MISS pins off their edge" $(LOGS)/3_check_moved_pin.log
+
+clean:
+	rm -rf $(WORK) $(TECH) $(KEYS)

@@ -1,0 +1,60 @@
+# CORE CLOCK
+create_clock -name core_clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The payload RAM has a typical view only, so its delays carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# SCAN ENABLE
+# The flow sets SCAN_ENABLE_FREE so that one SDC serves it in both modes and shift paths get hold repair.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+  # Functional mode never shifts: scan_en is tied low at the tester and by the core in mission mode.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ELECTRICAL
+set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 3 [all_outputs]
+set_load 3 $data_inputs
+set_max_transition 320 [current_design]
+# The kit's Liberty gives no fanout limit; 32 keeps an x2 driver well inside its 92 fF table.
+set_max_fanout 32 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# dispatch
+set_input_delay {*}$outside -max 560 [get_ports {disp_valid* disp_uop*}]
+set_input_delay {*}$outside -min 0 [get_ports {disp_valid* disp_uop*}]
+set_output_delay {*}$outside -max 625 [get_ports disp_ready]
+set_output_delay {*}$outside -min 0 [get_ports disp_ready]
+
+# wakeup, divider notice and kill
+set_input_delay {*}$outside -max 680 [get_ports {wk_* dvn_* kill_*}]
+set_input_delay {*}$outside -min 0 [get_ports {wk_* dvn_* kill_*}]
+
+# register-file read grant and request
+set_input_delay {*}$outside -max 500 [get_ports rfg_*]
+set_input_delay {*}$outside -min 0 [get_ports rfg_*]
+set_output_delay {*}$outside -max 440 [get_ports rfr_*]
+set_output_delay {*}$outside -min 0 [get_ports rfr_*]
+
+# issue
+set_output_delay {*}$outside -max 440 [get_ports iss_*]
+set_output_delay {*}$outside -min 0 [get_ports iss_*]
+
+# reset and scan, half the period
+set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 625 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
