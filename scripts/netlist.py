@@ -202,15 +202,15 @@ def liberty_files():
     return files
 
 
+BRACE = re.compile(r"[{}]")
+
+
 def group_end(text, start):
     depth = 0
-    for position in range(text.index("{", start), len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return position + 1
+    for brace in BRACE.finditer(text, text.index("{", start)):
+        depth += 1 if brace.group() == "{" else -1
+        if depth == 0:
+            return brace.end()
     raise CheckError("Liberty: unbalanced braces")
 
 

@@ -79,11 +79,14 @@ def main():
     def function(master, pin):
         return cells[master][3][pin][1] if master in cells else None
 
+    flop_masters = {name for name, (_, _, body, _) in cells.items() if re.search(r"\bff\s*\(", body)}
+    scan_masters = {name for name in flop_masters if {"SI", "QN"} <= set(cells[name][3])}
+
     def is_flop(master):
-        return master in cells and re.search(r"\bff\s*\(", cells[master][2]) is not None
+        return master in flop_masters
 
     def is_scan_flop(master):
-        return is_flop(master) and "SI" in cells[master][3] and "QN" in cells[master][3]
+        return master in scan_masters
 
     # DRIVERS
     driver = {}
