@@ -1084,6 +1084,7 @@ module dorris_iq_tb;
   int fp_weight [11];
   int unpipelined_cap;
   int unpipelined_waiting [2];
+  int unlisted_rate;
 
   // EXECUTION SIDE
   wake_request_t wake_queue [$];
@@ -1277,6 +1278,7 @@ module dorris_iq_tb;
     config_rate = 0;
     decoy_rate = 0;
     unpipelined_cap = 3;
+    unlisted_rate = 0;
     for (int i = 0; i < 9; i++) begin
       int_weight[i] = (i < 5) ? 10 : 0;
     end
@@ -1539,6 +1541,16 @@ module dorris_iq_tb;
     int total = 0;
     int pick;
     bit crowded = unpipelined_waiting[fp] >= unpipelined_cap;
+    // encodings that no listed operation uses: integer latencies 5 and 6, and unpipelined
+    // operations with the ignored latency bits set
+    if (unlisted_rate > 0 && random.chance(unlisted_rate)) begin
+      bit [11:0] unlisted [3] = '{12'h280, 12'h380, 12'h780};
+      int pick_unlisted = random.range(0, crowded ? 1 : 2);
+      if (fp) begin
+        return crowded ? 12'hA80 : 12'hF80;
+      end
+      return unlisted[pick_unlisted];
+    end
     for (int i = 0; i < 11; i++) begin
       if (fp) begin
         weight[i] = fp_weight[i];
@@ -2973,6 +2985,7 @@ module dorris_iq_tb;
       config_rate = random.range(0, 40);
       decoy_rate = random.range(0, 300);
       notice_extra = random.range(0, 8);
+      unlisted_rate = 40;
       unpipelined_mix();
       cycles(90);
       if (round == 1) begin
