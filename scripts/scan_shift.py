@@ -82,12 +82,6 @@ def main():
     flop_masters = {name for name, (_, _, body, _) in cells.items() if re.search(r"\bff\s*\(", body)}
     scan_masters = {name for name in flop_masters if {"SI", "QN"} <= set(cells[name][3])}
 
-    def is_flop(master):
-        return master in flop_masters
-
-    def is_scan_flop(master):
-        return master in scan_masters
-
     # DRIVERS
     driver = {}
     for index, (master, name, pins) in enumerate(module.instances):
@@ -125,7 +119,7 @@ def main():
                 continue
             master, name, pins = module.instances[source[0]]
             inputs = [pin for pin, kind in direction[master].items() if kind == "input" and pins.get(pin)]
-            if is_scan_flop(master) and source[1] == "QN":
+            if master in scan_masters and source[1] == "QN":
                 flops += 1
                 inversions += 1
                 on_chain.add(name)
@@ -134,7 +128,7 @@ def main():
                 inversions += function(master, source[1]) != inputs[0]
                 net = pins[inputs[0]][0]
             else:
-                fault = f"chain passes through {master} {name}/{source[1]}"
+                fault = f"chain stops at {master} {name}/{source[1]}"
                 break
             if net is None:
                 fault = f"{name} has no SI"
@@ -143,9 +137,9 @@ def main():
             fault = f"begins at {net}"
         traces.append((chain, flops, inversions % 2, fault))
 
-    flops = [name for master, name, _ in module.instances if is_flop(master)]
-    plain = [name for master, name, _ in module.instances if is_flop(master) and not is_scan_flop(master)]
-    scan_flops = [name for master, name, _ in module.instances if is_scan_flop(master)]
+    flops = [name for master, name, _ in module.instances if master in flop_masters]
+    plain = [name for master, name, _ in module.instances if master in flop_masters - scan_masters]
+    scan_flops = [name for master, name, _ in module.instances if master in scan_masters]
     off_chain = [name for name in scan_flops if name not in on_chain]
     print(f"flops {len(flops)}, scan flops {len(scan_flops)}, on a chain {len(on_chain)}, "
           f"plain flops {len(plain)}, masters without Liberty {len(missing)}")
@@ -154,7 +148,7 @@ def main():
     # Only the fan-in of scan_out is simulated. Scan flop D pins and clock gate ENA pins are tied low,
     # since scan_en selects SI and opens every gate in shift; a flop or gate that misses scan_en then fails.
     def is_cut(master, pin):
-        return (is_scan_flop(master) and pin == "D") or (master.startswith("ICG") and pin == "ENA")
+        return (master in scan_masters and pin == "D") or (master.startswith("ICG") and pin == "ENA")
 
     kept = set()
     needed = set()
