@@ -25,6 +25,21 @@ def require(path, what):
 
 
 # VERILOG NETLIST
+def netlist_file(path, work):
+    """A Verilog netlist as given, or written by openroad from a database."""
+    path = require(path, "netlist" if not str(path).endswith(".odb") else "database")
+    if path.suffix != ".odb":
+        return path
+    work.mkdir(parents=True, exist_ok=True)
+    written = work / (path.stem + ".v")
+    environment = {**os.environ, "NETLIST_DB": str(path), "NETLIST_OUT": str(written)}
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/write_netlist.tcl")],
+                            capture_output=True, text=True, env=environment)
+    if result.returncode != 0 or not written.is_file():
+        raise CheckError(f"openroad could not write the netlist of {path}: {result.stderr.strip()[-300:]}")
+    return written
+
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
 

@@ -6,7 +6,8 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import CHECKS, HAND_MODELS, RESULTS, ROOT, CheckError, cell_models, read_netlist, require
+from netlist import (CHECKS, HAND_MODELS, RESULTS, ROOT, CheckError, cell_models, netlist_file, read_netlist,
+                     require)
 
 CONTROL_OUTPUTS = ["disp_ready", "iss_valid", "iss_lane", "rfr_valid", "rfr_tag"]
 HELD_INPUTS = {"clk": "clk", "rst_n": "rst_n", "scan_en": "1'b0"}
@@ -43,7 +44,7 @@ endmodule
 def main():
     arguments = argparse.ArgumentParser(description="Four-state reset check: no control output is X or Z "
                                                     "after reset while every data input is X.")
-    arguments.add_argument("netlist", nargs="?", default=str(RESULTS / "6_final.v"))
+    arguments.add_argument("netlist", nargs="?", default=str(RESULTS / "6_final.v"), help="Verilog netlist or .odb")
     arguments.add_argument("--rtl", action="store_true", help="simulate rtl/*.sv instead of a netlist")
     arguments.add_argument("--top", default="dorris_iq")
     arguments.add_argument("--reset-cycles", type=int, default=4)
@@ -65,11 +66,12 @@ def main():
         ports = {name: kind for kind, name in re.findall(r"\b(input|output)\b[^,;]*?(\w+)\s*(?:,|$)", header, re.M)}
         print(f"RTL: {len(sources)} files")
     else:
-        module = read_netlist(options.netlist, options.top)
+        netlist = netlist_file(options.netlist, work)
+        module = read_netlist(netlist, options.top)
         model_files, _ = cell_models(module, work)
-        sources = model_files + [Path(options.netlist)]
+        sources = model_files + [netlist]
         ports = {name: kind for name, (kind, _, _) in module.ports.items()}
-        print(f"netlist {options.netlist}: {len(module.instances)} instances")
+        print(f"netlist {netlist}: {len(module.instances)} instances")
     missing = [name for name in CONTROL_OUTPUTS + list(HELD_INPUTS) if name not in ports]
     if missing:
         raise CheckError(f"{options.top} has no port {', '.join(missing)}")

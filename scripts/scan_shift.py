@@ -6,7 +6,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import CHECKS, RESULTS, CheckError, cell_models, read_netlist
+from netlist import CHECKS, RESULTS, CheckError, cell_models, netlist_file, read_netlist
 
 TESTBENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
@@ -55,7 +55,7 @@ endmodule
 
 def main():
     arguments = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
-    arguments.add_argument("netlist", nargs="?", default=str(RESULTS / "6_final.v"))
+    arguments.add_argument("netlist", nargs="?", default=str(RESULTS / "6_final.v"), help="Verilog netlist or .odb")
     arguments.add_argument("--top", default="dorris_iq")
     arguments.add_argument("--period-ns", type=float, default=10.0)
     arguments.add_argument("--work", default=str(CHECKS / "scan_shift"))
@@ -65,7 +65,8 @@ def main():
 
     # NETLIST AND CELLS
     start = time.time()
-    module = read_netlist(options.netlist, options.top)
+    netlist = netlist_file(options.netlist, work)
+    module = read_netlist(netlist, options.top)
     for port in ("clk", "scan_en", "scan_in", "scan_out"):
         if port not in module.ports:
             raise CheckError(f"netlist has no port {port}")
@@ -74,7 +75,7 @@ def main():
     direction = {}
     for name, (_, _, body, pins) in cells.items():
         direction[name] = {pin: value[0] for pin, value in pins.items()}
-    print(f"netlist {options.netlist}: {len(module.instances)} instances")
+    print(f"netlist {netlist}: {len(module.instances)} instances")
 
     def function(master, pin):
         return cells[master][3][pin][1] if master in cells else None
