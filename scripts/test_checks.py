@@ -15,6 +15,20 @@ WORK = ROOT / "build/checks/test"
 CONTROL_OUTPUTS = ["disp_ready", "iss_valid", "iss_lane", "rfr_valid", "rfr_tag"]
 
 
+def run(name, command, expect_pass, log, environment=None):
+    started = time.time()
+    environment = {**os.environ, **(environment or {})}
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=environment)
+    log.write_text(result.stdout + result.stderr)
+    passed = result.returncode == 0
+    ok = passed == expect_pass
+    verdict = "ok" if ok else "MISS"
+    outcome = "passed" if passed else f"failed (exit {result.returncode})"
+    last = (result.stdout.strip().splitlines() or [""])[-1]
+    print(f"{verdict:4} {name:36} {outcome:18} {time.time() - started:5.1f} s  {last}")
+    return ok
+
+
 def cell(master, name, **pins):
     connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
     return f"  {master}_ASAP7_75t_L {name} ({connections});\n"
@@ -53,6 +67,20 @@ def scan_netlist(fault=None):
     return module(ports, body)
 
 
+def scan_cases(work):
+    cases = []
+    for fault in (None, "cut", "enable"):
+        path = work / f"scan_{fault or 'good'}.v"
+        path.write_text(scan_netlist(fault))
+        command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path),
+                   "--work", str(work / f"scan_{fault or 'good'}")]
+        cases.append((f"scan_shift {fault or 'good'}", command, fault is None))
+    missing = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(work / "absent.v"),
+               "--work", str(work / "scan_absent")]
+    cases.append(("scan_shift missing netlist", missing, False))
+    return cases
+
+
 # RESET NETLISTS
 # Each control flop stores 1 (output 0) in reset and afterwards through a NAND of a data input with a
 # reset flag, so it stays known while the data input is X. The fault leaves one flop without reset.
@@ -79,6 +107,20 @@ def reset_netlist(fault=None):
     return module(ports, body)
 
 
+def reset_cases(work):
+    cases = []
+    for fault in (None, "uninitialised"):
+        path = work / f"reset_{fault or 'good'}.v"
+        path.write_text(reset_netlist(fault))
+        command = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(path),
+                   "--work", str(work / f"reset_{fault or 'good'}")]
+        cases.append((f"reset_xcheck {fault or 'good'}", command, fault is None))
+    missing = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(work / "absent.v"),
+               "--work", str(work / "reset_absent")]
+    cases.append(("reset_xcheck missing netlist", missing, False))
+    return cases
+
+
 # CLOCK TREE DATABASES
 # A row of flops and one RAM with a tree built by clock_tree_synthesis; the skewed copy hangs one flop
 # behind six more buffers.
@@ -90,8 +132,9 @@ def tree_netlist():
         previous = f"q[{index}]"
     data = ", ".join(f"q[{index % 48}]" for index in range(46))
     lines.append("  wire [45:0] rdata;")
-    lines.append(f"  fakeregfile_32x46 ram (.rdata_out(rdata), .raddr_in(q[4:0]), .ren_in(q[5]), .wdata_in({{{data}}}), "
-                 f".waddr_in(q[11:7]), .wen_in(q[12]), .wmask_in({{{data}}}), .rclk(clk), .wclk(clk));")
+    lines.append(f"  fakeregfile_32x46 ram (.rdata_out(rdata), .raddr_in(q[4:0]), .ren_in(q[5]), "
+                 f".wdata_in({{{data}}}), .waddr_in(q[11:7]), .wen_in(q[12]), .wmask_in({{{data}}}), "
+                 f".rclk(clk), .wclk(clk));")
     lines.append("  assign dout = q[47];")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -151,44 +194,6 @@ set_output_delay 400 -clock core_clk [get_ports dout]
 """
 
 
-def run(name, command, expect_pass, log, environment=None):
-    started = time.time()
-    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env={**os.environ, **(environment or {})})
-    log.write_text(result.stdout + result.stderr)
-    passed = result.returncode == 0
-    ok = passed == expect_pass
-    verdict = "ok" if ok else "MISS"
-    outcome = "passed" if passed else f"failed (exit {result.returncode})"
-    last = (result.stdout.strip().splitlines() or [""])[-1]
-    print(f"{verdict:4} {name:32} {outcome:18} {time.time() - started:5.1f} s  {last}")
-    return ok
-
-
-def scan_cases(work):
-    cases = []
-    for fault in (None, "cut", "enable"):
-        path = work / f"scan_{fault or 'good'}.v"
-        path.write_text(scan_netlist(fault))
-        command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path), "--work", str(work / f"scan_{fault or 'good'}")]
-        cases.append((f"scan_shift {fault or 'good'}", command, fault is None))
-    missing = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(work / "absent.v"), "--work", str(work / "scan_absent")]
-    cases.append(("scan_shift missing netlist", missing, False))
-    return cases
-
-
-def reset_cases(work):
-    cases = []
-    for fault in (None, "uninitialised"):
-        path = work / f"reset_{fault or 'good'}.v"
-        path.write_text(reset_netlist(fault))
-        command = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(path),
-                   "--work", str(work / f"reset_{fault or 'good'}")]
-        cases.append((f"reset_xcheck {fault or 'good'}", command, fault is None))
-    missing = [sys.executable, str(SCRIPTS / "reset_xcheck.py"), str(work / "absent.v"), "--work", str(work / "reset_absent")]
-    cases.append(("reset_xcheck missing netlist", missing, False))
-    return cases
-
-
 def clock_cases(work):
     tree = work / "tree"
     tree.mkdir(exist_ok=True)
@@ -206,6 +211,7 @@ def clock_cases(work):
     return cases
 
 
+# VT NETLISTS
 def vt_netlist(slvt):
     ports = [("input", "", "a"), ("output", "", "y")]
     body = "  wire [19:0] n;\n  assign n[0] = a;\n  assign y = n[19];\n"
@@ -225,7 +231,8 @@ def vt_cases(work):
     if not database.exists():
         clock_cases(work)
     cases.append(("vt_share database", [sys.executable, str(SCRIPTS / "vt_share.py"), str(database)], True))
-    cases.append(("vt_share missing database", [sys.executable, str(SCRIPTS / "vt_share.py"), str(work / "absent.odb")], False))
+    missing = [sys.executable, str(SCRIPTS / "vt_share.py"), str(work / "absent.odb")]
+    cases.append(("vt_share missing database", missing, False))
     return cases
 
 
@@ -257,7 +264,8 @@ def layer_rc_estimate(error_layer=None):
     lines = []
     for layer, (resistance, capacitance) in ESTIMATE.items():
         scale = 1.10 if layer == error_layer else 1.0
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance * scale / 1000:.6E} -capacitance {capacitance:.6E}")
+        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance * scale / 1000:.6E} "
+                     f"-capacitance {capacitance:.6E}")
     return "\n".join(lines) + "\n"
 
 
@@ -307,13 +315,17 @@ def stage_cases(work):
     return cases
 
 
-CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases, "stages": stage_cases}
+CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
+         "stages": stage_cases}
 
 
 def main():
     arguments = argparse.ArgumentParser(description="Run each check on a good and a bad input.")
-    arguments.add_argument("only", nargs="*", choices=sorted(CASES), help="groups to run (default all)")
+    arguments.add_argument("only", nargs="*", help=f"groups to run, of {', '.join(CASES)} (default all)")
     options = arguments.parse_args()
+    unknown = set(options.only) - set(CASES)
+    if unknown:
+        arguments.error(f"unknown group {', '.join(sorted(unknown))}")
     WORK.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
     for group in options.only or sorted(CASES):

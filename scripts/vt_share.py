@@ -15,7 +15,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 def lef_sizes():
     sizes = {}
     for path in KIT.glob("lef/asap7sc7p5t_28_*.lef"):
-        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", path.read_text(), re.S):
+        text = path.read_text()
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
             sizes[name] = float(width) * float(height)
     return sizes
 
@@ -45,7 +46,8 @@ def masters_of_database(path):
 
 def main():
     arguments = argparse.ArgumentParser(description="Share of SLVT, LVT and RVT standard cells by count and area.")
-    arguments.add_argument("design", nargs="?", default=str(RESULTS / "6_final.odb"), help="netlist (.v) or database (.odb)")
+    arguments.add_argument("design", nargs="?", default=str(RESULTS / "6_final.odb"),
+                           help="netlist (.v) or database (.odb)")
     arguments.add_argument("--max-slvt-pct", type=float, default=28.0)
     options = arguments.parse_args()
 
