@@ -1944,7 +1944,7 @@ module dorris_iq_tb;
     end
   endfunction
 
-  // COMPARISON WITH THE SPECIFICATION MODEL
+  // COMPARISON WITH THE CYCLE MODEL
   function automatic void compare_with_model();
     bit mismatch = 0;
     if (seen_disp_ready != model.disp_ready) begin
@@ -1980,7 +1980,7 @@ module dorris_iq_tb;
       mismatch = 1;
     end
     if (model.fault_count > 0 && errors == 0) begin
-      fail($sformatf("the specification model stopped: %s", model.fault_text));
+      fail($sformatf("the cycle model stopped: %s", model.fault_text));
     end
   endfunction
 
