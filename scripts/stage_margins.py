@@ -44,22 +44,6 @@ def from_metrics(path, prefix):
     return float(slack), float(total)
 
 
-def find_figure(tree, name):
-    if isinstance(tree, dict):
-        if name in tree and isinstance(tree[name], (int, float)):
-            return float(tree[name])
-        for value in tree.values():
-            found = find_figure(value, name)
-            if found is not None:
-                return found
-    elif isinstance(tree, list):
-        for value in tree:
-            found = find_figure(value, name)
-            if found is not None:
-                return found
-    return None
-
-
 def cell(value, digits=1):
     return "n/a" if value is None else f"{value:.{digits}f}"
 
@@ -97,9 +81,12 @@ def main():
     signoff = Path(options.signoff)
     if signoff.is_file():
         report = json.loads(signoff.read_text())
-        slack = find_figure(report, "setup_slack_ns")
-        total = find_figure(report, "setup_tns_ns")
-        if slack is None:
+        figures = report.get("figures", {})
+        slack = figures.get("setup_slack_ns")
+        total = figures.get("setup_tns_ns")
+        if slack is None and "slack" in report.get("not_run", []):
+            rows.append(["sign-off", None, None, False, "slack not run"])
+        elif not isinstance(slack, (int, float)):
             misses.append(f"sign-off: no setup_slack_ns in {signoff}")
             rows.append(["sign-off", None, None, False, "unparsed"])
         else:
