@@ -103,6 +103,17 @@ if {[llength $flop_pins] == 0} {
   fail "no flop clock pins in $db_file"
 }
 
+# A database before the tree has thousands of clock pins on one net.
+set max_sinks [setting MAX_LEAF_SINKS 200]
+set sinks_on_net [dict create]
+foreach pin $flop_pins {
+  dict incr sinks_on_net [get_full_name [get_nets -of_objects $pin]]
+}
+set largest [tcl::mathfunc::max {*}[dict values $sinks_on_net]]
+if {$largest > $max_sinks} {
+  fail "a clock net drives $largest flops (more than $max_sinks): no tree is built in $db_file"
+}
+
 # ARRIVALS
 # Late arrival of the rising clock edge, read for each corner from report_arrival.
 proc arrival {pin corner} {

@@ -122,8 +122,8 @@ def reset_cases(work):
 
 
 # CLOCK TREE DATABASES
-# A row of flops and one RAM with a tree built by clock_tree_synthesis; the skewed copy hangs one flop
-# behind six more buffers.
+# A row of flops and one RAM, placed, then with a tree built by clock_tree_synthesis; the skewed copy
+# hangs one flop behind six more buffers.
 def tree_netlist():
     lines = ["module dorris_iq (clk, din, dout);", "  input clk;", "  input din;", "  output dout;", "  wire [47:0] q;"]
     previous = "din"
@@ -169,6 +169,7 @@ foreach inst [$block getInsts] {
 
 read_sdc tree.sdc
 source $kit/setRC.tcl
+write_db tree_placed.odb
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx4_ASAP7_75t_L
 write_db tree_good.odb
 
@@ -205,8 +206,9 @@ def clock_cases(work):
     (tree / "tree.log").write_text(built.stdout + built.stderr)
     command = ["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "clock_report.tcl")]
     cases = []
-    for name, expect_pass in (("good", True), ("skewed", False), ("absent", False)):
-        environment = {"CLOCK_DB": str(tree / f"tree_{name}.odb"), "CLOCK_SDC": str(tree / "tree.sdc")}
+    for name, expect_pass in (("good", True), ("skewed", False), ("placed", False), ("absent", False)):
+        environment = {"CLOCK_DB": str(tree / f"tree_{name}.odb"), "CLOCK_SDC": str(tree / "tree.sdc"),
+                       "MAX_LEAF_SINKS": "30"}
         cases.append((f"clock_report {name}", command, expect_pass, environment))
     return cases
 
