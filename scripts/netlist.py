@@ -26,7 +26,6 @@ def require(path, what):
 
 # VERILOG NETLIST
 def netlist_file(path, work):
-    """A Verilog netlist as given, or written by openroad from a database."""
     path = require(path, "netlist" if not str(path).endswith(".odb") else "database")
     if path.suffix != ".odb":
         return path
@@ -230,7 +229,6 @@ def group_end(text, start):
 
 
 def read_liberty(masters):
-    """Cells of the kit that are named in masters: {name: (file, header, text, pins)}."""
     found = {}
     for path in liberty_files():
         opener = gzip.open if path.suffix == ".gz" else open
@@ -263,7 +261,6 @@ def hand_modules():
 
 # CELL MODELS
 def cell_models(module, work):
-    """Write Verilog models of every master in the netlist; return the files to compile."""
     masters = {master for master, _, _ in module.instances}
     hand = hand_modules()
     cells = read_liberty(masters)
