@@ -127,6 +127,8 @@ proc arrival {pin corner} {
 }
 
 set misses 0
+puts "arrivals: late, rising edge; skew is their spread over the flops, port_off the largest distance of a\
+      port register or RAM clock pin from the flops' mean"
 puts [format "%-6s %6s %9s %9s %9s %9s %10s %10s %10s" corner flops mean_ps min_ps max_ps skew_ps \
         port_off_ps ram_min_ps ram_max_ps]
 foreach corner {slow fast} {
