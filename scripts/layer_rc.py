@@ -23,6 +23,9 @@ def read_estimate(path):
         match = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
         if match:
             layers[match.group(1)] = (float(match.group(2)) * 1000.0, float(match.group(3)))
+        match = re.match(r"\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
+        if match:
+            layers["signal"] = (float(match.group(1)) * 1000.0, float(match.group(2)))
     missing = [layer for layer in CHECKED if layer not in layers]
     if missing:
         raise CheckError(f"{path} sets no resistance and capacitance for {', '.join(missing)}")
@@ -244,6 +247,17 @@ def main():
               f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
     vias = [f"{layer} {resistance[layer]:.1f}" for layer in CUT_LAYERS if layer in resistance]
     print(f"via resistance fit, ohm: {', '.join(vias)}")
+
+    # PLACEMENT AVERAGE
+    # Placement reads one set_wire_rc for every layer; it is shown against the fit weighted by routed length.
+    fitted = [layer for layer in CHECKED if layer in resistance]
+    length = sum(totals[layer] for layer in fitted)
+    if "signal" in estimate and length > 0:
+        mean_r = sum(resistance[layer] * totals[layer] for layer in fitted) / length
+        mean_c = sum(capacitance[layer] * totals[layer] for layer in fitted) / length
+        print(f"set_wire_rc -signal: {estimate['signal'][0]:.2f} ohm/um against {mean_r:.2f} "
+              f"({100.0 * (estimate['signal'][0] - mean_r) / mean_r:+.1f}%), {estimate['signal'][1]:.4f} fF/um "
+              f"against {mean_c:.4f} ({100.0 * (estimate['signal'][1] - mean_c) / mean_c:+.1f}%), shown and not judged")
 
     # FITTED SET-UP
     if options.write:
