@@ -75,15 +75,16 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl flow/report_place.tcl scripts/scan_stitch.tcl
+PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl scripts/scan_stitch.tcl
 PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
+PLACE_REPORT_KEY := $(call key,place_report,flow/report_place.tcl constraints/func.sdc,)
 
 place: $(REPORTS)/3_place_paths.rpt
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_KEY)
 	$(ORFS) do-place
 
-$(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb
+$(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb $(PLACE_REPORT_KEY)
 	$(call orfs_run,flow/report_place.tcl,3_place_paths)
 
 # CHECKS
