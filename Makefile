@@ -52,15 +52,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 orfs_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # SYNTHESIS
+# Yosys reruns on the RTL, the set-up and the clock period; a change elsewhere in the SDC only
+# renews the synthesized database and its constraints.
 RTL = $(sort $(wildcard rtl/*.sv))
-SYNTH_KEY := $(call key,synth,$(RTL) constraints/func.sdc $(TECH)/tech.mk,DESIGN SYNTHESIS)
+CLOCK_PERIOD = $(shell grep -o -- '-period [0-9.]*' constraints/func.sdc)
+YOSYS_KEY := $(call key,yosys,$(RTL) $(TECH)/tech.mk,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
+SDC_KEY := $(call key,sdc,constraints/func.sdc,,)
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(SYNTH_KEY) $(TECH)/tech.mk
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+$(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) $(TECH)/tech.mk
+	$(ORFS) do-yosys-canonicalize do-yosys
 	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_KEY)
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
 # FLOORPLAN
 # The RAMs are placed by flow/floorplan.tcl, so the stock macro placer is not run.

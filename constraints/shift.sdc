@@ -19,7 +19,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # ELECTRICAL
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 set_load 3 $data_inputs
 set_max_transition 320 [current_design]
