@@ -215,33 +215,42 @@ module dispatch
 
   // READY TOWARD RENAME
   // The buffer's next occupancy is this cycle's candidates less those steered, so only the small
-  // compare against the steered count waits for steering.
+  // compare against the steered count waits for steering. Room is worked out both for the group on
+  // the port and for no group, and the transfer picks one last, because rst_n arrives late.
   for (genvar c = 0; c < CLASSES; c++) begin : class_room
-    logic [SLOTS-1:0] taken;
+    logic [SLOTS-1:0] offered;
     logic [2:0] port_count;
     logic [4:0] demand;
-    logic [1:0] steered;
+    logic [4:0] limit_now;
+    logic room_taken;
+    logic room_idle;
 
-    assign taken = port_member[c];
+    always_comb begin
+      for (int j = 0; j < SLOTS; j++) begin
+        offered[j] = disp_valid[j] && !port_slot[j].is_config && (opcode_is_fp(port_slot[j].payload.opcode) == 1'(c));
+      end
+    end
 
     always_comb begin
       port_count = 3'd0;
       for (int j = 0; j < SLOTS; j++) begin
-        port_count = port_count + {2'b00, taken[j]};
+        port_count = port_count + {2'b00, offered[j]};
       end
     end
 
     assign demand = {1'b0, candidates[c]} + {2'b00, port_count};
 
-    assign steered = steered_count[c];
-
     always_comb begin
-      case (steered)
-        2'd1: room[c] = demand <= 5'(READY_BACKLOG + 1);
-        2'd2: room[c] = demand <= 5'(READY_BACKLOG + 2);
-        default: room[c] = demand <= 5'(READY_BACKLOG);
+      case (steered_count[c])
+        2'd1: limit_now = 5'(READY_BACKLOG + 1);
+        2'd2: limit_now = 5'(READY_BACKLOG + 2);
+        default: limit_now = 5'(READY_BACKLOG);
       endcase
     end
+
+    assign room_taken = demand <= limit_now;
+    assign room_idle = {1'b0, candidates[c]} <= limit_now;
+    assign room[c] = accept ? room_taken : room_idle;
   end
 
   always_ff @(posedge clk) begin
