@@ -14,7 +14,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
-.PHONY: all techsetup synth floorplan place check check-bad-case clean
+.PHONY: all techsetup synth floorplan place check check-bad-case test test-function test-model test-scripts test-flow clean
 all: place
 
 # CONTENT KEYS
@@ -104,6 +104,27 @@ check-bad-case: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/move_pin.tcl,3_move_pin)
 	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_moved_pin.odb $(call orfs_run,scripts/check_floorplan.py,3_check_moved_pin)
 	grep -q "MISS pins off their edge" $(LOGS)/3_check_moved_pin.log
+
+# TESTS
+# The repository's test command. Each part fails on its own miss, and make stops at the first.
+SIGNOFF_OUT = $(BUILD)/signoff
+
+test: test-function test-model test-scripts test-flow
+
+test-function:
+	signoff run signoff/dorris_iq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
+
+test-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/generate_traces.py
+	git diff --exit-code --stat -- tests/cases
+
+test-scripts:
+	$(PYTHON) scripts/test_checks.py
+
+test-flow: place
+	signoff run signoff/dorris_iq.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+	$(MAKE) --no-print-directory check check-bad-case
 
 clean:
 	rm -rf $(WORK) $(TECH) $(KEYS)
