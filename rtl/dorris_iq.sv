@@ -124,8 +124,6 @@ module dorris_iq
   // ISSUE STAGE
   issue_stage issue_stage (
     .clk(clk),
-    .rst_p(rst_p),
-    .scan_en(scan_en),
     .grant_valid(grant_valid),
     .grant_source_valid(grant_source_valid),
     .grant_tag(grant_tag),

@@ -3,8 +3,6 @@ module issue_stage
   import dorris_iq_pkg::*;
 (
   input  logic clk,
-  input  logic rst_p,
-  input  logic scan_en,
   input  logic [PORTS-1:0] grant_valid,
   input  logic [PORTS-1:0][SOURCES-1:0] grant_source_valid,
   input  logic [PORTS-1:0][SOURCES-1:0][TAG_BITS-1:0] grant_tag,   // zero for sources that are not valid
@@ -30,18 +28,12 @@ module issue_stage
     iss_valid <= grant_valid;
   end
 
+  // The lane fields load every cycle. A clock gate would need the grant as its enable, and the
+  // grant arrives too late for the gate's setup.
   for (genvar p = 0; p < PORTS; p++) begin : port
-    logic lane_clk;
     logic [SOURCES-1:0][LANE_FIELD_BITS-1:0] lane_field;
 
-    clock_gate lane_gate (
-      .clk(clk),
-      .enable(grant_valid[p] || iss_valid[p] || rst_p),
-      .test_enable(scan_en),
-      .gated_clk(lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
+    always_ff @(posedge clk) begin
       for (int k = 0; k < SOURCES; k++) begin
         lane_field[k] <= {grant_source_valid[p][k], lane[p][k] & {LANE_BITS{grant_source_valid[p][k]}}};
       end
