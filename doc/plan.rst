@@ -20,7 +20,7 @@ Function
   packet that sets the steering policy and the queue limits.
 - Each micro-op is steered to one of the two queues of its class (integer or FP), at most one
   micro-op per queue per cycle.
-- Four queues (INT0, INT1, FP0, FP1) hold N = 24 entries each. Tags, ready bits, state and an age
+- Four queues (INT0, INT1, FP0, FP1) hold N = 16 entries each. Tags, ready bits, state and an age
   matrix are in flops. The payload is in two 32x46 RAMs per queue, one per issue port.
 - Each queue grants the oldest ready entry on each of its two ports.
 - A resource calendar per queue keeps a writeback-slot shift register per port and the busy state
@@ -295,75 +295,45 @@ at points on its M9 straps at a stated bump pitch, not over every strap.
 Sizes and margins
 -----------------
 
-**Entries and cells.** The count per queue at N = 24 is about 11,500 cells.
+**Entries and cells.** We estimated about 11,500 cells per queue at N = 24 (504 tag comparators
+of 8 bits, 1,800 flops, select and control), and about 60,000 cells for the block. The first
+synthesis at N = 24 measured 79,241 cells with 8,662 flops, because dispatch's snoop comparators
+and the queues came out larger than estimated. N is set in 16 to 32 to come nearest 50,000 cells,
+so we set N = 16. The record of that run has the figures by module.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of one queue
-     - count
+   * - synthesis
      - cells
-   * - entry flops (3 x 10 source bits, state, binding, latency)
-     - 24 x 36 = 864
-     - 864
-   * - age matrix flops
-     - 24 x 24 = 576
-     - 576
-   * - calendar, steer and transport register flops
-     - about 360
-     - 360
-   * - 8-bit tag comparators (3 sources x 6 wakeups and the kill)
-     - 24 x 3 x 7 = 504
-     - about 6,000
-   * - select, age masking, ready, allocation and control
-     -
-     - about 3,700
+     - flops
+     - cell area (um2)
+   * - N = 24
+     - 79,241
+     - 8,662
+     - 10,926
+   * - N = 16
+     - 60,921
+     - 6,266
+     - 8,350
 
-Four queues come to about 46,000 cells. Dispatch, with about 590 snoop comparators on its
-buffers and stages, adds about 9,000, and the issue stage with the lane hand-out and crossbar
-about 5,000. That gives about 60,000 cells and 9,500 flops at N = 24, with about 1,600 flops in
-dispatch and 500 in the issue stage and input registers. The queue's count scales with N and the
-age and select logic with N squared, so about 50,000 cells is reached near N = 20. The first
-synthesis measures the count, and N is then set between 16 and 32 to come nearest 50,000.
-The specification's cell ceiling is twice that estimate. A change of N changes the interface
-specification and the model trace, which is regenerated from its generator.
+At N = 16 each queue maps to about 8,100 cells, dispatch to about 16,000, the issue stage to
+3,000 and the lane arbiter to 1,000. The count is 22% over the 50,000 target, which the
+comparators that the wakeup and kill snoop requires account for, and within the specification's
+ceiling of 100,000. The 16 scan chains hold 391 or 392 flops each. A change of N changes the
+interface specification and the model trace, which is regenerated from its generator.
 
-At N = 20 there are about 8,200 flops, so the 16 scan chains hold about 510 flops each
-(about 600 at N = 24).
+**Area and outline.** The outline is set so that the synthesized cell area plus the RAMs is 46% of
+the L's core area. The RAMs take 8 x 6.08 x 16.8 = 817 um2. The L is its box less the upper-right
+quarter, with a core margin m = 2.16 um all round, so with a box of side s the core area is
+0.75 s^2 - 4 m s + 4 m^2, and::
 
-**Area and outline.** With scan flops at 0.36 um2 (``SDFHx1``), comparators at about 1.6 um2 and
-other cells at about 0.11 um2, the block at N = 20 comes to:
+    0.75 s^2 - 4 m s + 4 m^2 = (cell area + RAM area) / 0.46
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - count
-     - area (um2)
-   * - scan flops
-     - about 8,200
-     - 3,000
-   * - tag comparators
-     - about 2,300
-     - 3,700
-   * - other cells
-     - about 14,500
-     - 1,600
-   * - payload RAMs
-     - 8
-     - 820
-   * - total
-     -
-     - 9,100
-
-At 46% utilization the L's core is about 19,800 um2. The L is three quarters of its box, so the box
-is about 26,400 um2, a square of about 162 um. The outline rule at RTL freeze, with the
-synthesized cell area in um2, is::
-
-    side = sqrt(4/3 x (cell area + RAM area) / 0.46)
-
-Scan insertion, the clock tree and repair add 8 to 24% of cell area after the outline is set,
-which takes utilization to between 49% and 56%.
+At N = 16, (8,350 + 817) / 0.46 = 19,930 um2 of core, which gives s = 168.48 um on the 2.16 um
+grid. The bounding box is 28,385 um2 and the L's die 21,289 um2.
+Scan, the clock tree and repair add 8 to 24% of cell area after the outline is set. After
+placement with scan flops and repair the L stands at 49.9%.
 
 **Loop timing at SS.** The select cycle starts at the registered wakeups and ends at two endpoints,
 the RAM read address and the ``rfr_*`` registers. It compares each tag with every source of the
