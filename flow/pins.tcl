@@ -1,6 +1,8 @@
 source $::env(PROJECT_DIR)/flow/plan.tcl
 
-# Pins on a vertical edge are on M4, on a horizontal edge on M5, each centred on a track.
+# Pins on a vertical edge are on M4, on a horizontal edge on M5, each centred on a track and
+# reaching into the die from its edge. place_pin -force_to_die_boundary is not used: it moves
+# a pin on a notch edge out to the bounding box of the L.
 set ::pin_track_pitch 0.048
 set ::pin_track_offset 0.012
 set ::pin_length 0.24
@@ -34,16 +36,17 @@ proc place_along {edge position from to names} {
       utl::error FLW 902 "no port $name"
     }
     set along [snap_to_track [expr {$from + ($index + 0.5) * $step}]]
+    set inward [expr {$edge in {left bottom} ? $::pin_length / 2 : -$::pin_length / 2}]
     if {$edge in {left notch_vertical}} {
       set layer M4
-      set location [list $position $along]
+      set location [list [expr {$position + $inward}] $along]
       set size [list $::pin_length $::pin_width]
     } else {
       set layer M5
-      set location [list $along $position]
+      set location [list $along [expr {$position + $inward}]]
       set size [list $::pin_width $::pin_length]
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
 }

@@ -1,0 +1,2 @@
+# SCAN CHAINS
+source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl

@@ -1,0 +1,124 @@
+# DESIGN
+# Timed in mode func as sign-off reads it: scan_en held at 0, slow corner, ideal clocks.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set scene slow
+set report [open $::env(REPORTS_DIR)/3_place_paths.rpt w]
+
+proc section {title} {
+  puts $::report "\n==== $title"
+}
+
+proc captured {args} {
+  sta::redirect_string_begin
+  {*}$args
+  puts $::report [sta::redirect_string_end]
+}
+
+proc checks {args} {
+  captured report_checks -path_delay max -scenes $::scene -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 {*}$args
+}
+
+proc pins_of {cells pattern} {
+  set found {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[string match $pattern [get_property $pin lib_pin_name]]} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+proc register_cells {pins} {
+  set found {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[llength [pins_of [list $cell] CLK]] > 0 && [llength [pins_of [list $cell] SI]] > 0} {
+      lappend found $cell
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# SUMMARY
+section "summary"
+captured report_worst_slack -max -digits 1
+captured report_tns -max -digits 1
+captured report_worst_slack -min -digits 1
+captured report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+section "worst path"
+checks -group_path_count 1
+
+# RAM ADDRESS
+section "worst paths to the RAM read addresses"
+set rams [get_cells -filter "ref_name == fakeregfile_32x46" *]
+checks -to [pins_of $rams raddr_in*] -group_path_count 3
+section "worst paths to the RAM write ports"
+checks -to [concat [pins_of $rams waddr_in*] [pins_of $rams wdata_in*] [pins_of $rams wen_in]] -group_path_count 1
+
+# READ REQUEST REGISTERS
+section "worst paths to the rfr_* registers"
+set starts [get_fanin -to [get_ports rfr_*] -startpoints_only -flat]
+set request_registers [register_cells $starts]
+checks -to [pins_of $request_registers D] -group_path_count 3
+
+# WAKEUP TREE
+# The registered wakeup tags fan out to every source of every entry. Each tag bit's tree is
+# measured through buffers and inverters down to its loads.
+section "wakeup tag registers and their trees"
+set wake_ends [get_fanout -from [get_ports wk_tag*] -endpoints_only -flat]
+set wake_registers [register_cells $wake_ends]
+puts $report "register buffers levels loads"
+set worst_levels 0
+foreach cell $wake_registers {
+  set inst [sta::sta_to_db_inst $cell]
+  set net [[$inst findITerm QN] getNet]
+  set frontier [list $net]
+  set buffers 0
+  set levels 0
+  set loads 0
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+          incr buffers
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          incr loads
+        }
+      }
+    }
+    if {[llength $next] > 0} {
+      incr levels
+    }
+    set frontier $next
+  }
+  set worst_levels [expr {max($worst_levels, $levels)}]
+  puts $report "[get_full_name $cell] $buffers $levels $loads"
+}
+section "worst paths from the wakeup tag registers"
+checks -from [pins_of $wake_registers CLK] -group_path_count 3
+
+close $report
+utl::info FLW 941 "placed paths written to $::env(REPORTS_DIR)/3_place_paths.rpt"

@@ -1,0 +1,147 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == $output} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set count [llength $flops]
+
+# CHAIN HEADS AND TAILS
+# The head of chain i is the net that scan_in[i] reaches through its port buffers and that feeds
+# an SI pin, its tail the pin that drives scan_out[i] through its buffers: a buffer input or the
+# port itself.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head "NULL"
+  for {set depth 0} {$depth < 8 && $head eq "NULL" && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [[signal_iterm [$iterm getInst] 1] getNet]
+      }
+    }
+    set net $next
+  }
+  if {$head eq "NULL"} {
+    utl::error FLW 931 "scan_in\[$chain\] reaches no SI pin"
+  }
+  lappend heads $head
+
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set tail $bterm
+  set driver [net_driver [$bterm getNet]]
+  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set tail [signal_iterm [$driver getInst] 0]
+    set driver [net_driver [$tail getNet]]
+  }
+  if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 932 "scan_out\[$chain\] is not driven by a scan flop"
+  }
+  lappend tails $tail
+}
+
+# ORDER BY LOCATION
+# Flops are taken in bands of rows, alternately left to right and right to left, and the
+# sequence is cut into equal chains, so each chain covers a compact patch of the core.
+set band [expr {10.8 * $dbu}]
+set keyed {}
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  set row [expr {int($y / $band)}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  lappend keyed [list $row $along [$flop getName] $flop]
+}
+set ordered {}
+foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] {
+  lappend ordered [lindex $item 3]
+}
+
+# A chain must not end on a port register, whose D the crossing checks trace to an input.
+proc is_port_register {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[signal_iterm [$driver getInst] 0] getNet]
+  }
+  return 0
+}
+
+# STITCH
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report "chain length inverting first last"
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set end [expr {($chain + 1) * $count / $chains}]
+  set members [lrange $ordered $start [expr {$end - 1}]]
+  set start $end
+
+  set last [expr {[llength $members] - 1}]
+  set swap $last
+  while {$swap > 0 && [is_port_register [lindex $members $swap]]} {
+    incr swap -1
+  }
+  if {$swap != $last} {
+    set moved [lindex $members $swap]
+    lset members $swap [lindex $members $last]
+    lset members $last $moved
+  }
+
+  set previous [lindex $heads $chain]
+  foreach flop $members {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set tail [lindex $tails $chain]
+  $tail disconnect
+  $tail connect $previous
+
+  set length [llength $members]
+  puts $report [format "%d %d %s %s %s" $chain $length [expr {$length % 2 ? "odd" : "even"}] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+  set order [open $::env(REPORTS_DIR)/scan_chain_$chain.txt w]
+  foreach flop $members {
+    puts $order [$flop getName]
+  }
+  close $order
+}
+close $report
+utl::info FLW 933 "$count scan flops stitched into $chains chains by location"
