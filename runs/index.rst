@@ -1,0 +1,63 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis, N = 24
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,926 cells and 659 RAM
+     - first_synthesis
+   * - placement 1, N = 24
+     - detailed placement
+     - -133.1
+     - -19,091
+     - -0.8
+     -
+     -
+     - 12,614
+     - trial_placement
+   * - synthesis, N = 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,350 cells and 659 RAM
+     - first_synthesis
+   * - placement 2, N = 16
+     - detailed placement
+     - -49.1
+     - -65.3
+     - -4.5
+     -
+     -
+     -
+     - trial_placement
+   * - placement 3, N = 16
+     - detailed placement
+     - -41.8
+     - -643.2
+     - +1.5
+     -
+     -
+     -
+     - trial_placement
+
+Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
+before the tree. Areas are standard-cell areas from the flow's reports.
