@@ -1,0 +1,56 @@
+# Dorris-IQ
+
+Dorris-IQ is the complex-integer and floating-point scheduler of our server core. It takes four
+renamed micro-ops a cycle from rename, holds them in four issue queues of 16 entries (two integer
+multiply/divide, two FP) until their sources are ready and their unit and writeback slot are free,
+and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
+32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
+
+![Placed Dorris-IQ on its L outline (placement 3)](runs/pictures/trial_placement.png)
+
+**Status: not signed off.** The full-size design is synthesized, scanned, floorplanned on the L
+and placed at 1.25 ns, with the testbench, coverage and mutants passing. The clock tree, routing,
+GDS and the full `signoff run` have not been completed on the N = 16 design yet, so no figure below
+comes from sign-off's extraction, and every open item stands in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -41.8 ps, TNS -643 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 3 |
+| sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
+| peak issue | 8 a cycle | 8 | bench `test=peak` |
+| writeback collisions | 0 | 0 in every run | bench |
+| dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
+| cells | about 50,000 (ceiling 100,000) | 60,921 synthesized at N = 16 | synthesis, N = 16 |
+| starting utilization | 46% | 46% at the outline (box 168.48 um), 49.9% placed | placement 3 |
+| SLVT share | at most 28% of cells | 19.8% placed | placement 3, `scripts/vt_share.py` |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
+| static IR drop | at most 3% per rail | not measured yet | |
+| layer RC against OpenRCX | within 5% on M2 to M7 | not measured on this design yet | |
+| setup margin per stage | covers the next stage's loss | placement only | |
+
+Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, the flow through placement, the early sign-off run and the floorplan check |
+| `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
+| `make signoff` | the whole flow to GDS and the full `signoff run`, then the project's own scripts |
+
+`build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
+changes.
+
+Tools the project needs, as installed on the build machine: the `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
+Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with floorplan, clocking and the derived sizes and margins
+- `doc/interface.rst`: ports, registers and cycle rules
+- `doc/design_review.rst`: the plan review's findings and what covers each
+- `runs/`: the table of runs and a record of each run that decided something
+- `signoff/pending`: what is not met yet, with its figure and cause
