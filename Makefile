@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PYTHON ?= python3
 NUM_CORES = 8
 
