@@ -101,7 +101,8 @@ R1 to R10 are serious and R11 to R13 minor.
        registered budget, SLVT on the loop's shared tail, RAM clock pins on the register tree, and
        the select cycle budgeted at both endpoints.
      - Trial placement run at SS with scan flops, clock gates, OCV and uncertainty, reporting the
-       worst paths to the RAM address and to ``rfr_*``
+       worst paths to the RAM address and to ``rfr_*`` (placement 3 at N = 16: +52.8 ps and
+       -22.2 ps, the trial placement record)
    * - R10
      - A configuration packet set both integer limits to 0, which the field can encode. No
        integer micro-op was steered again and dispatch stalled for good.
