@@ -67,6 +67,19 @@ def scan_netlist(fault=None):
     return module(ports, body)
 
 
+SCAN_DATABASE = """set kit $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+read_verilog scan_good.v
+link_design dorris_iq
+write_db scan_good.odb
+"""
+
+
 def scan_cases(work):
     cases = []
     for fault in (None, "cut", "enable"):
@@ -75,6 +88,11 @@ def scan_cases(work):
         command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path),
                    "--work", str(work / f"scan_{fault or 'good'}")]
         cases.append((f"scan_shift {fault or 'good'}", command, fault is None))
+    (work / "scan_database.tcl").write_text(SCAN_DATABASE)
+    subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scan_database.tcl"], cwd=work, capture_output=True)
+    command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(work / "scan_good.odb"),
+               "--work", str(work / "scan_database")]
+    cases.append(("scan_shift good database", command, True))
     missing = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(work / "absent.v"),
                "--work", str(work / "scan_absent")]
     cases.append(("scan_shift missing netlist", missing, False))
