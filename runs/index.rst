@@ -58,6 +58,15 @@ Runs
      -
      -
      - trial_placement
+   * - placement 4, N = 16
+     - detailed placement
+     - -22.6
+     - -445.9
+     - -0.4
+     -
+     -
+     -
+     - trial_placement
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree. Areas are standard-cell areas from the flow's reports.

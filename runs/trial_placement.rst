@@ -30,6 +30,11 @@ Results
      - -41.8
      - -643.2
      - ``rst_n`` to ``disp_ready``
+   * - placement 4 (both RTL changes below)
+     - 16
+     - -22.6
+     - -445.9
+     - select loop to ``rfr_*``
 
 At N = 24 the select loop missed by 133 ps, which with the cell count led to N = 16
 (the first synthesis record). At N = 16 placed WNS is within the 5% of the period that a trial
@@ -69,5 +74,10 @@ stages (about 150 ps) without changing the function.
 on the ``iss_lane`` registers as the worst endpoints (-124 ps before repair), because their enable
 was the grant. The registers now load every cycle, which gives the same outputs.
 
-Not run here: the clock tree and routing, which give the figures that sign-off reads. Utilization
-after placement 3 is 49.9% over the L and 47.8% to 52.0% by region (``check_floorplan.py``).
+Placement 4 carries both RTL changes. Its worst endpoint is the select loop to ``rfr_*`` at
+-22.6 ps, and the RAM read address has +33.4 ps. Hold at the fast corner is -0.4 ps before the
+tree's hold repair. Utilization is 49.4% over the L and 45.5% to 53.8% by region
+(``check_floorplan.py``), and SLVT is 20.9% of the cells (``vt_share.py``).
+The picture in runs/pictures is of placement 4.
+
+Not run here: the clock tree and routing, which give the figures that sign-off reads.

@@ -6,7 +6,7 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Placed Dorris-IQ on its L outline (placement 3)](runs/pictures/trial_placement.png)
+![Placed Dorris-IQ on its L outline (placement 4)](runs/pictures/trial_placement.png)
 
 **Status: not signed off.** The full-size design is synthesized, scanned, floorplanned on the L
 and placed at 1.25 ns, with the testbench, coverage and mutants passing. The clock tree, routing,
@@ -17,14 +17,14 @@ comes from sign-off's extraction, and every open item stands in `signoff/pending
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -41.8 ps, TNS -643 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 3 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -22.6 ps, TNS -446 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 4 |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
 | cells | about 50,000 (ceiling 100,000) | 60,921 synthesized at N = 16 | synthesis, N = 16 |
-| starting utilization | 46% | 46% at the outline (box 168.48 um), 49.9% placed | placement 3 |
-| SLVT share | at most 28% of cells | 19.8% placed | placement 3, `scripts/vt_share.py` |
+| starting utilization | 46% | 46% at the outline (box 168.48 um), 49.4% placed | placement 4 |
+| SLVT share | at most 28% of cells | 20.9% placed | placement 4, `scripts/vt_share.py` |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
 | static IR drop | at most 3% per rail | not measured yet | |
 | layer RC against OpenRCX | within 5% on M2 to M7 | not measured on this design yet | |
@@ -38,14 +38,27 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
-| `make signoff` | the whole flow to GDS and the full `signoff run`, then the project's own scripts |
 
+The clock tree, routing, GDS and the full sign-off run are not yet stages of the Makefile.
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
 changes.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
 Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
+
+## Known weaknesses
+
+- One mutant survives the bench: bit 4 of the queue's count of waiting entries bound to port 1.
+  That bit is set only when all 16 entries wait on port 1, so the queue is full and no allocation
+  reads the count. The bench still catches the required share of mutants.
+- Synthesis counts 60,921 cells at N = 16, 22% over the 50,000 target, with N already at the
+  bottom of its range. Storing one triangle of the age matrix would save 480 flops.
+- The select loop to the `rfr_*` registers is the worst placed path. One wakeup register drives
+  the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
+- CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
+  is unchanged. A run that is stopped part-way through a stage can leave that stage's output newer
+  than its key, so such a folder must be removed by hand.
 
 ## Documents
 
