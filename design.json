@@ -7,6 +7,7 @@
     "rtl/resource_calendar.sv",
     "rtl/issue_queue.sv",
     "rtl/dispatch_source_snoop.sv",
+    "rtl/dispatch_source.sv",
     "rtl/dispatch_transport.sv",
     "rtl/dispatch_steer.sv",
     "rtl/class_buffer.sv",

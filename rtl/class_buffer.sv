@@ -82,31 +82,17 @@ module class_buffer
     end
 
     for (genvar k = 0; k < SOURCES; k++) begin : source
-      logic stored_valid;
-      logic [TAG_BITS-1:0] stored_tag;
-      logic stored_ready;
-      logic snooped_ready;
-
-      always_ff @(posedge entry_clk[i]) begin
-        stored_valid <= incoming.sources[k].valid;
-        stored_tag <= incoming.sources[k].tag;
-      end
-
-      dispatch_source_snoop snoop (
-        .tag(stored_tag),
-        .stored_ready(stored_ready),
+      dispatch_source snooped (
+        .clk(clk),
+        .data_clk(entry_clk[i]),
+        .load(write[i]),
+        .incoming(incoming.sources[k]),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
         .kill_valid(kill_valid),
         .kill_tag(kill_tag),
-        .ready(snooped_ready)
+        .source(sources[k])
       );
-
-      always_ff @(posedge clk) begin
-        stored_ready <= write[i] ? incoming.sources[k].ready : snooped_ready;
-      end
-
-      assign sources[k] = {stored_valid, stored_tag, snooped_ready};
     end
 
     assign stored_uop[i] = {sources, payload};

@@ -67,31 +67,17 @@ module dispatch
     end
 
     for (genvar k = 0; k < SOURCES; k++) begin : source
-      logic stored_valid;
-      logic [TAG_BITS-1:0] stored_tag;
-      logic stored_ready;
-      logic snooped_ready;
-
-      always_ff @(posedge slot_clk[j]) begin
-        stored_valid <= port_slot[j].sources[k].valid;
-        stored_tag <= port_slot[j].sources[k].tag;
-      end
-
-      dispatch_source_snoop snoop (
-        .tag(stored_tag),
-        .stored_ready(stored_ready),
+      dispatch_source snooped (
+        .clk(clk),
+        .data_clk(slot_clk[j]),
+        .load(slot_taken[j]),
+        .incoming(port_slot[j].sources[k]),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
         .kill_valid(kill_valid),
         .kill_tag(kill_tag),
-        .ready(snooped_ready)
+        .source(group_sources[j][k])
       );
-
-      always_ff @(posedge clk) begin
-        stored_ready <= slot_taken[j] ? port_slot[j].sources[k].ready : snooped_ready;
-      end
-
-      assign group_sources[j][k] = {stored_valid, stored_tag, snooped_ready};
     end
 
     assign group_payload[j] = payload;

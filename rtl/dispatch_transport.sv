@@ -42,31 +42,17 @@ module dispatch_transport
 
   // SOURCES
   for (genvar k = 0; k < SOURCES; k++) begin : source
-    logic stored_valid;
-    logic [TAG_BITS-1:0] stored_tag;
-    logic stored_ready;
-    logic snooped_ready;
-
-    always_ff @(posedge data_clk) begin
-      stored_valid <= load_uop.sources[k].valid;
-      stored_tag <= load_uop.sources[k].tag;
-    end
-
-    dispatch_source_snoop snoop (
-      .tag(stored_tag),
-      .stored_ready(stored_ready),
+    dispatch_source snooped (
+      .clk(clk),
+      .data_clk(data_clk),
+      .load(load),
+      .incoming(load_uop.sources[k]),
       .wake_valid(wake_valid),
       .wake_tag(wake_tag),
       .kill_valid(kill_valid),
       .kill_tag(kill_tag),
-      .ready(snooped_ready)
+      .source(sources[k])
     );
-
-    always_ff @(posedge clk) begin
-      stored_ready <= load ? load_uop.sources[k].ready : snooped_ready;
-    end
-
-    assign sources[k] = {stored_valid, stored_tag, snooped_ready};
   end
 
   // OUTPUT
