@@ -80,4 +80,7 @@ tree's hold repair. Utilization is 49.4% over the L and 45.5% to 53.8% by region
 (``check_floorplan.py``), and SLVT is 20.9% of the cells (``vt_share.py``).
 The picture in runs/pictures is of placement 4.
 
+After placement 4 the dispatch source registers were folded into one module with the same
+function (the bench, coverage and mutants pass on it). The flow has not been rerun on that RTL.
+
 Not run here: the clock tree and routing, which give the figures that sign-off reads.
