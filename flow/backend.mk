@@ -1,0 +1,33 @@
+# CLOCK TREE
+export RAM_MASTER = fakeregfile_32x46
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# The builder's own non-default rule on the root nets can stop repair_timing with ODB-0445, so
+# the trunk rule is assigned before global routing instead (flow/global_route.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+                  -buf_list {$(CTS_BUF_LIST)}
+
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export SETUP_REPAIR_ITERATIONS = 200
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+
+# DETAILED ROUTE
+# Plain fill after routing, since decap cells placed there can break spacing to the routed
+# wires. The platform appends its decap cells to the list, hence the override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
+
+# ECO
+# The scripted round (flow/eco.tcl) starts from this variant's final database.
+export ECO_FROM = base

@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 956 "clock net [$net getName] has no driver"
+}
+
+# REGISTER LEAVES
+# Nets of the tree below the clock port, through buffers only, that clock flops directly.
+# Branches behind a clock gate are left out, since the RAM clocks are not gated.
+set leaves {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    set driver "NULL"
+    set flops 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match BUF* $master]} {
+        # the builder's dummy loads drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        incr flops
+      }
+    }
+    if {$flops > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves $driver
+    }
+  }
+  set frontier $next
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 953 "the clock tree has no buffered register leaf"
+}
+
+# RAM CLOCKS
+# Each RAM clock pin gets a buffer of its own, a copy of the nearest register leaf's buffer fed
+# from the net above that leaf's parent, so the RAM is clocked near the flops' mean arrival.
+# A pin's 25 fF is about the load of a leaf. Fed at the leaves' own level, the RAMs at the far
+# end of the upper arm came 56 ps after the mean, close to the 5% of the period allowed for a
+# register on a port path.
+set index 0
+foreach entry $::ram_clock_pins {
+  lassign $entry name pin
+  set ram [$block findInst $name]
+  set iterm [$ram findITerm $pin]
+  lassign [center [$iterm getBBox]] pin_x pin_y
+
+  set nearest "NULL"
+  set best 0
+  foreach leaf $leaves {
+    lassign [center [$leaf getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_ram_$index"]
+  set net [odb::dbNet_create $block "clknet_ram_$index"]
+  $net setSigType CLOCK
+  set parent [[net_driver [[$nearest findITerm A] getNet]] getInst]
+  [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Start the buffer 4 um outside the RAM edge that holds the pin; legalisation moves it onto a site.
+  set box [$ram getBBox]
+  set gap [expr {4 * $dbu}]
+  set edges [list \
+    [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}] $pin_y] \
+    [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+    [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [[$buffer getMaster] getHeight]}]] \
+    [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+  $buffer setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 954 "$name/$pin clocked by [$buffer getName] beside [$nearest getName], [expr {$best / $dbu}] um away"
+  incr index
+}
+global_connect
+
+# CONSTRAINTS
+# Port budgets count from the built tree's mean arrival, so the SDC is read again now.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired against the slow corner and hold against the fast one, both loaded. Each
+# setup move retimes the wakeup fan-out cones, some ten seconds a move, so the setup round
+# stops after a bounded number of moves and global routing repairs the rest.
+repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set report $::env(REPORTS_DIR)/4_clock_tree.rpt
+report_clock_latency -scenes slow > $report
+report_clock_latency -scenes fast >> $report
+report_clock_skew -setup -scenes slow >> $report
+report_clock_skew -hold -scenes fast >> $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -scenes slow -format end -group_path_count 5 >> $report
+report_checks -path_delay min -scenes fast -format end -group_path_count 5 >> $report
+set file [open $report a]
+foreach corner {slow fast} {
+  puts $file [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+}
+close $file
+utl::info FLW 955 "clock tree figures written to $report"
