@@ -11,13 +11,15 @@ REPORTS = ROOT / "build/flow/reports/asap7/dorris_iq/base"
 LOGS = ROOT / "build/flow/logs/asap7/dorris_iq/base"
 SIGNOFF = ROOT / "build/signoff/dorris_iq/report.json"
 
-# stage, report written by the flow, metrics file and key prefix, judged
+# stage, reports written by the flow, metrics file and key prefix, judged
+# Where a stage writes more than one report, the newest holds its last figures: the flow's own clock
+# tree and final reports are written after the stock ones, with repair and per-corner parasitics.
 STAGES = [
-    ("placement", "3_detailed_place.rpt", "3_5_place_dp.json", "detailedplace", True),
-    ("clock tree", "4_cts_final.rpt", "4_1_cts.json", "cts", True),
-    ("global route", "5_global_route.rpt", "5_1_grt.json", "globalroute", True),
-    ("detailed route", "5_detailed_route.rpt", "5_2_route.json", "detailedroute", False),
-    ("final", "6_finish.rpt", "6_report.json", "finish", False),
+    ("placement", ["3_detailed_place.rpt"], "3_5_place_dp.json", "detailedplace", True),
+    ("clock tree", ["4_cts_final.rpt", "4_clock_tree.rpt"], "4_1_cts.json", "cts", True),
+    ("global route", ["5_global_route.rpt"], "5_1_grt.json", "globalroute", True),
+    ("detailed route", ["5_detailed_route.rpt", "5_route.rpt"], "5_2_route.json", "detailedroute", False),
+    ("final", ["6_finish.rpt", "6_final_timing.rpt"], "6_report.json", "finish", False),
 ]
 
 
@@ -59,16 +61,18 @@ def main():
     # STAGES
     rows = []
     misses = []
-    for stage, report, metrics, prefix, judged in STAGES:
-        report_path = Path(options.reports) / report
+    for stage, reports, metrics, prefix, judged in STAGES:
+        report_paths = [Path(options.reports) / report for report in reports]
+        existing = [path for path in report_paths if path.is_file()]
         metrics_path = Path(options.logs) / metrics
         figures = None
-        if report_path.is_file():
+        if existing:
+            report_path = max(existing, key=lambda path: path.stat().st_mtime)
             figures, source = from_report(report_path), report_path
         elif metrics_path.is_file():
             figures, source = from_metrics(metrics_path, prefix), metrics_path
         else:
-            misses.append(f"{stage}: neither {report_path} nor {metrics_path} exists")
+            misses.append(f"{stage}: none of {', '.join(reports)} in {options.reports}, nor {metrics_path}")
             rows.append([stage, None, None, judged, "missing"])
             continue
         if figures is None or figures[0] is None:

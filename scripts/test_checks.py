@@ -306,8 +306,10 @@ def layer_rc_cases(work):
 
 
 # STAGE REPORTS
-# Worst slack per stage in ps; a stage's report takes the form of the flow's report_metrics.
-STAGE_SLACK = {"3_detailed_place.rpt": 120.0, "4_cts_final.rpt": 80.0, "5_global_route.rpt": 45.0,
+# Worst slack per stage in ps; a stage's report takes the form of the flow's report_metrics. The clock
+# tree's stock report is older than the flow's own and holds the slack before repair, which must be
+# passed over.
+STAGE_SLACK = {"3_detailed_place.rpt": 120.0, "4_clock_tree.rpt": 80.0, "5_global_route.rpt": 45.0,
                "5_detailed_route.rpt": 30.0, "6_finish.rpt": 28.0}
 
 
@@ -315,6 +317,9 @@ def stage_reports(folder, slack, left_out=None):
     folder.mkdir(parents=True, exist_ok=True)
     for report in folder.glob("*.rpt"):
         report.unlink()
+    stale = folder / "4_cts_final.rpt"
+    stale.write_text("tns max -90000.00\nwns max -500.00\nworst slack max -500.00\n")
+    os.utime(stale, (time.time() - 3600, time.time() - 3600))
     for name, value in slack.items():
         if name != left_out:
             (folder / name).write_text(f"tns max 0.00\nwns max 0.00\nworst slack max {value:.2f}\n")
@@ -323,7 +328,7 @@ def stage_reports(folder, slack, left_out=None):
 
 def stage_cases(work):
     cases = []
-    shrunk = {**STAGE_SLACK, "4_cts_final.rpt": 20.0, "5_global_route.rpt": -30.0}
+    shrunk = {**STAGE_SLACK, "4_clock_tree.rpt": 20.0, "5_global_route.rpt": -30.0}
     for name, slack, left_out, expect_pass in (("good", STAGE_SLACK, None, True),
                                                ("missing global route", STAGE_SLACK, "5_global_route.rpt", False),
                                                ("margin short", shrunk, None, False)):
