@@ -115,52 +115,56 @@ if {$largest > $max_sinks} {
 }
 
 # ARRIVALS
-# Late arrival of the rising clock edge, read for each corner from report_arrival.
+# Early and late arrival of the rising clock edge, read for each corner from report_arrival. Insertion
+# and skew use the late arrival. The mean, as the port budgets take it, is that of the midpoints of
+# early and late, and port registers and RAM clock pins are measured from it by their own midpoints.
 proc arrival {pin corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner -digits 3 $pin
   set text [sta::redirect_string_end]
-  if {[regexp {\(\S+ \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
-    return $late
+  if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [list $early $late]
   }
   return ""
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 set misses 0
-puts "arrivals: late, rising edge; skew is their spread over the flops, port_off the largest distance of a\
-      port register or RAM clock pin from the flops' mean"
-puts [format "%-6s %6s %9s %9s %9s %9s %10s %10s %10s" corner flops mean_ps min_ps max_ps skew_ps \
+puts "late_*, skew: late arrivals at the flops; mid_mean: mean of their early-late midpoints;\
+      port_off, ram_*: midpoints of port registers and RAM clock pins less mid_mean"
+puts [format "%-6s %6s %9s %11s %11s %8s %11s %10s %10s" corner flops mid_mean late_min_ps late_max_ps skew_ps \
         port_off_ps ram_min_ps ram_max_ps]
 foreach corner {slow fast} {
-  set arrivals {}
+  set late {}
+  set middle {}
   set unclocked {}
   foreach pin $flop_pins {
     set value [arrival $pin $corner]
     if {$value eq ""} {
       lappend unclocked [get_full_name $pin]
     } else {
-      dict set arrivals [get_property [get_cells -of_objects $pin] full_name] $value
+      set register [get_property [get_cells -of_objects $pin] full_name]
+      dict set late $register [lindex $value 1]
+      dict set middle $register [mean $value]
     }
   }
-  if {[dict size $arrivals] == 0} {
+  if {[dict size $late] == 0} {
     fail "no flop has a clock arrival at the $corner corner"
   }
-  set values [dict values $arrivals]
-  set sum 0.0
-  foreach value $values {
-    set sum [expr {$sum + $value}]
-  }
-  set mean [expr {$sum / [llength $values]}]
-  set lowest [tcl::mathfunc::min {*}$values]
-  set highest [tcl::mathfunc::max {*}$values]
-  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+  set mean [mean [dict values $middle]]
+  set lowest [tcl::mathfunc::min {*}[dict values $late]]
+  set highest [tcl::mathfunc::max {*}[dict values $late]]
+  set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $late] 0]
   set skew [expr {$highest - $lowest}]
 
   set port_offset 0.0
   set worst_port ""
   foreach register $port_registers {
-    if {[dict exists $arrivals $register]} {
-      set offset [expr {abs([dict get $arrivals $register] - $mean)}]
+    if {[dict exists $middle $register]} {
+      set offset [expr {abs([dict get $middle $register] - $mean)}]
       if {$offset > $port_offset} {
         set port_offset $offset
         set worst_port $register
@@ -174,7 +178,7 @@ foreach corner {slow fast} {
       lappend unclocked [get_full_name $pin]
       continue
     }
-    set offset [expr {$value - $mean}]
+    set offset [expr {[mean $value] - $mean}]
     lappend ram_offsets $offset
     if {abs($offset) > $port_offset} {
       set port_offset [expr {abs($offset)}]
@@ -183,7 +187,7 @@ foreach corner {slow fast} {
   }
   set ram_low [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::min {*}$ram_offsets]] : "none"}]
   set ram_high [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::max {*}$ram_offsets]] : "none"}]
-  puts [format "%-6s %6d %9.1f %9.1f %9.1f %9.1f %10.1f %10s %10s" $corner [llength $values] $mean $lowest \
+  puts [format "%-6s %6d %9.1f %11.1f %11.1f %8.1f %11.1f %10s %10s" $corner [dict size $late] $mean $lowest \
           $highest $skew $port_offset $ram_low $ram_high]
 
   # BOUNDS
