@@ -115,6 +115,9 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
+# The flow's own clock tree report was written before this hook, so it is written again with the
+# repaired figures.
+report_metrics 4 "cts final"
 set report $::env(REPORTS_DIR)/4_clock_tree.rpt
 report_clock_latency -scenes slow > $report
 report_clock_latency -scenes fast >> $report
