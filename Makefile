@@ -39,6 +39,7 @@ techsetup: $(TECH)/tech.mk
 
 $(TECH)/tech.mk: $(TECH_KEY)
 	$(PYTHON) scripts/techsetup.py --kit $(KIT) --out $(TECH) --vt "$(VT)" $(if $(RC_FIT),--rc-fit $(RC_FIT))
+	touch $@
 
 ifeq ($(filter clean techsetup,$(MAKECMDGOALS)),)
 include $(TECH)/tech.mk
@@ -62,7 +63,7 @@ SDC_KEY := $(call key,sdc,constraints/func.sdc,,)
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) $(TECH)/tech.mk
+$(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) | $(TECH)/tech.mk
 	$(ORFS) do-yosys-canonicalize do-yosys
 	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
 
@@ -73,7 +74,8 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_KEY)
 
 # FLOORPLAN
 # The RAMs are placed by flow/floorplan.tcl, so the stock macro placer is not run.
-FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl scripts/scan_swap.tcl
+FLOORPLAN_FILES = flow/floorplan.tcl flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl \
+                  scripts/scan_swap.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl $(TECH)/make_tracks.tcl $(TECH)/fastroute.tcl
 FLOORPLAN_KEY := $(call key,floorplan,$(FLOORPLAN_FILES),FLOORPLAN)
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -84,7 +86,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl scripts/scan_stitch.tcl
+PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl scripts/scan_stitch.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
 PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
 PLACE_REPORT_KEY := $(call key,place_report,flow/report_place.tcl constraints/func.sdc,)
 

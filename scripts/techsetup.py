@@ -106,8 +106,15 @@ def digest(paths):
     return hasher.hexdigest()[:16]
 
 
+# A file is rewritten only when its content changes, so that stages keyed on it keep their results.
+def write_text(path, text):
+    path = Path(path)
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 def write_list(path, names):
-    Path(path).write_text("".join(f"{name}\n" for name in names))
+    write_text(path, "".join(f"{name}\n" for name in names))
 
 
 def main():
@@ -217,7 +224,7 @@ def main():
     lines.append(f"set_wire_rc -signal -resistance {float(signal['-resistance']):.5E} -capacitance {float(signal['-capacitance']):.5E}")
     # The kit estimates clock wires at M2-like resistance, while the tree is routed on M4 and up.
     lines.append("set_wire_rc -clock -layer M5")
-    (args.out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
+    write_text(args.out / "layer_rc.tcl", "\n".join(lines) + "\n")
 
     # TRACKS
     tracks = []
@@ -228,7 +235,7 @@ def main():
     for name in ["M1"] + SIGNAL_LAYERS + SUPPLY_LAYERS:
         if not any(line.split()[1] == name for line in tracks):
             sys.exit(f"techsetup: the kit gives no tracks on {name}")
-    (args.out / "make_tracks.tcl").write_text("\n".join(tracks) + "\n")
+    write_text(args.out / "make_tracks.tcl", "\n".join(tracks) + "\n")
 
     # ROUTING LAYERS
     route = [
@@ -236,7 +243,7 @@ def main():
         f"set_routing_layers -signal {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}",
         f"set_routing_layers -clock {CLOCK_LAYERS[0]}-{CLOCK_LAYERS[-1]}",
     ]
-    (args.out / "fastroute.tcl").write_text("\n".join(route) + "\n")
+    write_text(args.out / "fastroute.tcl", "\n".join(route) + "\n")
 
     # MAKE SETTINGS
     out = args.out.resolve()
@@ -262,7 +269,7 @@ def main():
         "TECH_KIT_DIGEST": digest(sources + [setrc]),
     }
     text = "".join(f"export {key} = {value}\n" for key, value in settings.items())
-    (args.out / "tech.mk").write_text(text)
+    write_text(args.out / "tech.mk", text)
 
     print(f"techsetup: {len(vts)} flavours {' '.join(vts)}, {len(every_cell)} cells, {len(barred)} barred")
     print(f"techsetup: layer RC from {'the fit for ' + ' '.join(sorted(fitted)) if fitted else 'the kit'}")
