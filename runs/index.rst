@@ -67,6 +67,15 @@ Runs
      -
      -
      - trial_placement
+   * - placement 5, N = 16 (RTL fold)
+     - detailed placement
+     - -27.8
+     - -768.9
+     - -0.5
+     -
+     -
+     -
+     - trial_placement
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree. Areas are standard-cell areas from the flow's reports.

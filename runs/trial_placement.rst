@@ -81,6 +81,11 @@ tree's hold repair. Utilization is 49.4% over the L and 45.5% to 53.8% by region
 The picture in runs/pictures is of placement 4.
 
 After placement 4 the dispatch source registers were folded into one module with the same
-function (the bench, coverage and mutants pass on it). The flow has not been rerun on that RTL.
+function (the bench, coverage and mutants pass on it). Placement 5 is that RTL: WNS -27.8 ps,
+TNS -768.9 ps, hold -0.5 ps, utilization 49.0% over the L. Its worst endpoint is ``iss_lane[8]``
+from the registered kill tag, an x1 scan flop driving 21 fF at 270 ps slew, and the loop to
+``rfr_*`` is at -19.1 ps with 303 ps in the wakeup buffer tree (each of the 48 tag bits fans out
+to 277 loads). The wakeup registers sit about 43 um from the inside corner. Synthesis gave SLVT
+to 29.4% of cells, over the 28% limit, which placement's resizing brought to about 21%.
 
 Not run here: the clock tree and routing, which give the figures that sign-off reads.

@@ -17,7 +17,7 @@ comes from sign-off's extraction, and every open item stands in `signoff/pending
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -22.6 ps, TNS -446 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 4 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -27.8 ps, TNS -769 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 5 |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak` |
 | writeback collisions | 0 | 0 in every run | bench |
