@@ -45,6 +45,7 @@
       "+test=peak",
       "+test=latency",
       "+test=wakeup",
+      "+test=burst",
       "+test=calendar",
       "+test=config",
       "+test=reset",

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 through it cycle by cycle and recomputing its budgets. Each finding below has a failing case that
 the plan as first written allowed, the fix now in the plan and the interface specification, and
 the testbench run or flow run that covers it. Testbench runs are named by their ``test=`` argument.
-R1 to R10 are serious and R11 to R13 minor.
+R1 to R10 and R14 are serious, and R11 to R13 minor.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,19 @@ R1 to R10 are serious and R11 to R13 minor.
      - The bound and ``dispatch_to_issue_cycles`` apply to an unobstructed micro-op, which the
        interface specification defines.
      - ``test=latency``
+   * - R14
+     - Eight latency-3 micro-ops, one on each issue port (the lanes allow six of them two sources),
+       are selected in one cycle with their writeback slots free. All eight wakeups fall due two
+       cycles later on six buses. The plan let the execution units delay only a second cancellable
+       wakeup, so two results had no bus and their dependents could wait for good.
+     - serious
+     - The execution units send at most six wakeups a cycle and queue the rest for later cycles
+       without loss. A late wakeup is safe, because dependents are selected only from W+1 of the
+       cycle W it is sent in and read the value from the register file. A kill comes in W+2 of the
+       actual send, and the limit of one cancellable wakeup a cycle counts the cycle of sending.
+     - ``test=burst`` (eight issues in one cycle, six wakeups sent when due and two one cycle
+       later, no dependent issued before W+2 of the wakeup sent, and a late wakeup killed in its
+       W+2 with its dependent issued again after the re-wakeup)
 
 ``test=model`` runs the RTL against the reference model's 4,000-cycle trace, which mixes every
 class and latency, divides, configuration packets, kills, lane withdrawals and one reset in

@@ -454,15 +454,24 @@ entry is granted, a RAM word is never written and read in the same cycle.
 Wakeup and kill
 ---------------
 
-A wakeup of tag T on ``wk_*`` in cycle W tells that T's value is on the bypass network in W+2.
-Sources of T become ready in the block's compare in W+1, so a dependent micro-op can be
-selected in W+1 and be on ``iss_*`` in W+2.
+The execution side sends a wakeup of tag T on ``wk_*`` in cycle W only when T's value can be read
+by any micro-op issued in W+2 or later. A wakeup is normally sent two cycles before T's writeback,
+so the value is on the bypass network in W+2. Sources of T become ready in the block's compare in
+W+1, so a dependent micro-op can be selected in W+1 and be on ``iss_*`` in W+2.
 
-The execution units may cancel a wakeup by a kill of the same tag on ``kill_*`` in exactly W+2.
-At most one wakeup per cycle is cancellable. The kill is applied in W+3: every source with that tag,
-in the queues, the class buffers and the dispatch stages, loses its ready bit, and select in W+3
-ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and return to waiting.
-The execution units drop every micro-op issued in W+2 or W+3 that reads a killed tag.
+Every port can write back a result in the same cycle, so up to eight wakeups can fall due together,
+but there are six wakeup buses. The execution units send at most six wakeups a cycle and queue the
+rest for later cycles, and none is lost. A late wakeup is always safe, because its dependents are
+selected no earlier than W+1 of the cycle W in which it is actually sent, and the value is then
+read from the register file.
+
+The execution units may cancel a wakeup by a kill of the same tag on ``kill_*`` in exactly W+2,
+where W is the cycle in which the wakeup was actually sent. At most one of the wakeups sent in a
+cycle is cancellable, whatever cycle they fell due in. The kill is applied in W+3: every source
+with that tag, in the queues, the class buffers and the dispatch stages, loses its ready bit, and
+select in W+3 ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and
+return to waiting. The execution units drop every micro-op issued in W+2 or W+3 that reads a
+killed tag.
 
 Resource calendar
 -----------------

@@ -936,6 +936,7 @@ module dorris_iq_tb;
   localparam bit [11:0] OP_MADD = 12'h1C0;
   localparam bit [11:0] OP_DIV = 12'h480;
   localparam bit [11:0] OP_FCVT_F_I = 12'h840;
+  localparam bit [11:0] OP_FMIN = 12'h881;
   localparam bit [11:0] OP_FCVT_I_F = 12'h842;
   localparam bit [11:0] OP_FADD = 12'h980;
   localparam bit [11:0] OP_FMUL = 12'hA80;
@@ -1043,6 +1044,7 @@ module dorris_iq_tb;
   int uop_taken_cycle [MAX_UOPS];
   int uop_issue_cycle [MAX_UOPS];
   int uop_issues [MAX_UOPS];
+  int uop_last_issue [MAX_UOPS];
   int uop_port [MAX_UOPS];
   int uop_count;
   int outstanding;
@@ -1509,6 +1511,7 @@ module dorris_iq_tb;
     uop_taken_cycle[id] = -1;
     uop_issue_cycle[id] = -1;
     uop_issues[id] = 0;
+    uop_last_issue[id] = -1;
     uop_port[id] = -1;
     uop_count++;
     return id;
@@ -1529,6 +1532,7 @@ module dorris_iq_tb;
     uop_taken_cycle[id] = -1;
     uop_issue_cycle[id] = -1;
     uop_issues[id] = 0;
+    uop_last_issue[id] = -1;
     uop_port[id] = -1;
     uop_count++;
     return id;
@@ -1833,6 +1837,7 @@ module dorris_iq_tb;
       issue_log_port.push_back(p);
       issue_log_uop.push_back(id);
       uop_issues[id]++;
+      uop_last_issue[id] = now;
       if (uop_issue_cycle[id] < 0) begin
         uop_issue_cycle[id] = now;
       end
@@ -2798,6 +2803,162 @@ module dorris_iq_tb;
             $sformatf("waiting groups updated by %0d wakeups and %0d kills", held_wake_updates, held_kill_updates));
   endtask
 
+  // eight latency-3 results fall due in one cycle, two more than there are wakeup buses
+  task automatic test_burst();
+    int on_time_total = 0;
+    int late_total = 0;
+    int longest_delay = 0;
+    int closest_gap = 1000;
+    int kills = 0;
+    int reissues = 0;
+    cycles(90);
+    for (int round = 0; round < 8; round++) begin
+      int producers [8];
+      int dependents [8];
+      int last_queue = 2 + random.range(0, 1);
+      int delay = 30;
+      int start_tag;
+      int issue_cycle;
+      int due;
+      int together = 0;
+      int on_time = 0;
+      int late = 0;
+      int waited = 0;
+      int returns_before = model.returns_first + model.returns_second;
+      int marked [$];
+      bit [7:0] ports_used = 0;
+      bit kill_late = round >= 4;
+      bit kill_on_time = round >= 4 && round % 2 == 1;
+      string killed_text = "";
+
+      // producers
+      // Sixteen lanes cannot carry eight two-source micro-ops, because the first queue in the
+      // hand-out takes three lanes a port and the last one only one. The start wakeup is timed so
+      // that select sees an FP queue last, and only that queue gets one-source micro-ops.
+      tag_cursor = random.range(0, 255 - PERMANENT_TAGS);
+      while (rotation_at(now + delay) != (last_queue + 1) % 4) begin
+        delay++;
+      end
+      start_tag = new_external(delay, 0);
+      for (int g = 0; g < 2; g++) begin
+        int ids [4];
+        for (int q = 0; q < 4; q++) begin
+          bit [11:0] operation = (q < 2) ? INT_OPCODES[random.range(0, 2)] : ((q == last_queue) ? OP_FCVT_F_I : OP_FMIN);
+          ids[q] = create_uop(operation, start_tag, random.range(0, PERMANENT_TAGS - 1), -1, 1);
+          producers[2*q + g] = ids[q];
+        end
+        push_group(ids[0], ids[1], ids[2], ids[3]);
+      end
+
+      // one dependent each
+      for (int g = 0; g < 2; g++) begin
+        int ids [4];
+        for (int q = 0; q < 4; q++) begin
+          int tag = uop_payload[producers[2*q + g]][21:14];
+          bit [11:0] operation = (q < 2) ? OP_MUL : ((g == 0) ? OP_FADD : OP_FCVT_I_F);
+          ids[q] = create_uop(operation, tag, random.range(0, PERMANENT_TAGS - 1), -1, 1);
+          dependents[2*q + g] = ids[q];
+        end
+        push_group(ids[0], ids[1], ids[2], ids[3]);
+      end
+
+      while (waited < 200) begin
+        bit all_issued = 1;
+        foreach (producers[p]) begin
+          if (uop_issue_cycle[producers[p]] < 0) begin
+            all_issued = 0;
+          end
+        end
+        if (all_issued) begin
+          break;
+        end
+        cycles(1);
+        waited++;
+      end
+
+      // cancellable wakeups
+      // The wakeups are sent in queue order, so the last producer wakeup queued is one of the two
+      // sent late. Marking the first as well puts two cancellable wakeups in one due cycle.
+      foreach (wake_queue[i]) begin
+        foreach (producers[p]) begin
+          if (wake_queue[i].tag == 32'(uop_payload[producers[p]][21:14])) begin
+            marked.push_back(i);
+          end
+        end
+      end
+      if (kill_late && marked.size() > 0) begin
+        wake_queue[marked[marked.size() - 1]].forced_kill = 1;
+      end
+      if (kill_on_time && marked.size() > 0) begin
+        wake_queue[marked[0]].forced_kill = 1;
+      end
+      drain(300);
+
+      // checks
+      issue_cycle = uop_issue_cycle[producers[0]];
+      due = issue_cycle + payload_latency(uop_payload[producers[0]]) - 2;
+      foreach (producers[p]) begin
+        int id = producers[p];
+        int dependent = dependents[p];
+        int tag = uop_payload[id][21:14];
+        int sent = (tag_history[tag] > 0) ? tag_wake[tag][0] : -1;
+        int gap = uop_issue_cycle[dependent] - sent;
+        require(uop_issue_cycle[id] == issue_cycle, $sformatf("burst %0d: producer %0d issued in %0d, the first in %0d",
+                                                             round, id, uop_issue_cycle[id], issue_cycle));
+        if (uop_issue_cycle[id] == issue_cycle) begin
+          together++;
+          ports_used[uop_port[id]] = 1;
+        end
+        if (sent == due) begin
+          on_time++;
+        end else if (sent > due) begin
+          late++;
+          if (sent - due > longest_delay) begin
+            longest_delay = sent - due;
+          end
+        end else begin
+          fail($sformatf("burst %0d: wakeup of tag %0d sent in %0d, due in %0d", round, tag, sent, due));
+        end
+        require(uop_state[dependent] == UOP_DONE, $sformatf("burst %0d: dependent %0d of tag %0d never issued", round, dependent, tag));
+        require(gap >= 2, $sformatf("burst %0d: dependent %0d issued in %0d, %0d cycles after the wakeup of tag %0d",
+                                    round, dependent, uop_issue_cycle[dependent], gap, tag));
+        if (gap < closest_gap) begin
+          closest_gap = gap;
+        end
+        if (tag_kill[tag][0] >= 0) begin
+          int rewake = (tag_history[tag] > 1) ? tag_wake[tag][1] : -1;
+          kills++;
+          require(tag_kill[tag][0] == sent + 2, $sformatf("burst %0d: tag %0d woken in %0d and killed in %0d", round, tag,
+                                                          sent, tag_kill[tag][0]));
+          require(rewake > tag_kill[tag][0], $sformatf("burst %0d: killed tag %0d was never woken again", round, tag));
+          require(uop_issues[dependent] >= 2 && uop_last_issue[dependent] >= rewake + 2,
+                  $sformatf("burst %0d: dependent %0d of killed tag %0d issued %0d times, last in %0d, re-wakeup in %0d",
+                            round, dependent, tag, uop_issues[dependent], uop_last_issue[dependent], rewake));
+          if (uop_issues[dependent] >= 2) begin
+            reissues++;
+          end
+          killed_text = {killed_text, $sformatf(", tag %0d sent in %0d (%0d late) killed in %0d, its dependent issued in %0d and %0d (re-wakeup in %0d)",
+                                                tag, sent, sent - due, tag_kill[tag][0], uop_issue_cycle[dependent],
+                                                uop_last_issue[dependent], rewake)};
+        end
+      end
+      require(ports_used == 8'hFF, $sformatf("burst %0d: producers issued on ports %b", round, ports_used));
+      require(on_time == 6 && late == 2, $sformatf("burst %0d: %0d wakeups sent in the due cycle %0d and %0d later, 6 and 2 expected",
+                                                   round, on_time, due, late));
+      if (kill_late) begin
+        require(model.returns_first + model.returns_second > returns_before,
+                $sformatf("burst %0d: no dependent returned to waiting after a kill", round));
+      end
+      on_time_total += on_time;
+      late_total += late;
+      $display("burst %0d: %0d issues in cycle %0d, wakeups due in %0d, %0d sent then and %0d later%s", round,
+               together, issue_cycle, due, on_time, late, killed_text);
+    end
+    $display("burst: %0d wakeups sent when due, %0d late by at most %0d cycles, dependents issued from %0d cycles after the wakeup sent, %0d killed wakeups, %0d dependents issued again",
+             on_time_total, late_total, longest_delay, closest_gap, kills, reissues);
+    require(kills == 6 && reissues == kills, $sformatf("%0d wakeups killed and %0d dependents issued again, 6 each expected", kills, reissues));
+  endtask
+
   task automatic test_calendar();
     // R2: short notices among port-1 traffic of latency 5 and 6
     cycles(80);
@@ -3013,6 +3174,7 @@ module dorris_iq_tb;
       "peak": test_peak();
       "latency": test_latency();
       "wakeup": test_wakeup();
+      "burst": test_burst();
       "calendar": test_calendar();
       "config": test_config();
       "reset": test_reset();
