@@ -1,4 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
 export FLOW_HOME
 PYTHON ?= python3
 NUM_CORES = 8
@@ -15,7 +17,8 @@ KIT = $(FLOW_HOME)/platforms/asap7
 VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
-.PHONY: all techsetup synth floorplan place check check-bad-case test test-function test-model test-scripts test-flow clean
+.PHONY: all techsetup synth floorplan place cts grt route final eco signoff own-checks check check-bad-case \
+        test test-function test-model test-scripts test-flow clean
 all: place
 
 # CONTENT KEYS
@@ -25,7 +28,8 @@ all: place
 # and of the text differs from the one stored there.
 define key
 $(shell mkdir -p $(KEYS); \
-        digest=$$( (cat $(2); awk -v sections=' $(3) ' '/^\# [A-Z]+$$/ { part = $$2 } index(sections, " " part " ")' flow/config.mk; \
+        digest=$$( (cat $(2) /dev/null; awk -v sections=' $(3) ' '/^\# [A-Z]+( [A-Z]+)*$$/ { part = $$2 } index(sections, " " part " ")' \
+                      flow/config.mk flow/backend.mk; \
                     echo '$(4)') | sha256sum | cut -c1-32); \
         [ "$$(cat $(KEYS)/$(1) 2>/dev/null)" = "$$digest" ] || echo $$digest > $(KEYS)/$(1))$(KEYS)/$(1)
 endef
@@ -97,6 +101,86 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_KEY)
 
 $(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb $(PLACE_REPORT_KEY)
 	$(call orfs_run,flow/report_place.tcl,3_place_paths)
+
+# CLOCK TREE
+CTS_KEY := $(call key,cts,flow/cts.tcl flow/post_cts.tcl constraints/func.sdc $(TECH)/layer_rc.tcl,CLOCK)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_KEY)
+	$(ORFS) do-cts
+
+# ROUTING
+GRT_KEY := $(call key,grt,flow/global_route.tcl $(TECH)/fastroute.tcl,GLOBAL)
+ROUTE_KEY := $(call key,route,,DETAILED)
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_KEY)
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_KEY)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING
+# The routed variant is finished without a GDS. The ECO round reads its database and SPEF and
+# writes the final database and GDS in a variant of its own, also when it has nothing to repair.
+ECO_RESULTS = $(WORK)/results/asap7/dorris_iq/eco
+FINAL_KEY := $(call key,final,flow/final.tcl flow/final_timing.tcl,FINISHING)
+ECO_KEY := $(call key,eco,flow/eco.tcl,ECO)
+
+final: $(RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_KEY)
+	$(ORFS) do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# SIGN-OFF
+# The level is judged first, and the project's own checks run whatever its verdict. make fails
+# on a FAIL or on any own check that misses.
+signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+# OWN CHECKS
+# What the sign-off command does not measure, on the final database and netlist.
+CHECKS = $(BUILD)/checks
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+OWN_CHECKS = check-scan check-reset check-clock check-vt check-rc check-margins check-layout
+
+own-checks: $(OWN_CHECKS)
+
+$(OWN_CHECKS): | $(CHECKS)
+$(CHECKS):
+	mkdir -p $@
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --work $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/scan_shift.log
+
+check-reset:
+	$(PYTHON) scripts/reset_xcheck.py $(FINAL_ODB) --work $(CHECKS)/reset_xcheck 2>&1 | tee $(CHECKS)/reset_xcheck.log
+
+check-clock:
+	CLOCK_DB=$(FINAL_ODB) openroad -exit -no_splash scripts/clock_report.tcl 2>&1 \
+	  | tee $(CHECKS)/clock_report.log
+
+check-vt:
+	$(PYTHON) scripts/vt_share.py $(FINAL_ODB) 2>&1 | tee $(CHECKS)/vt_share.log
+
+check-rc:
+	$(PYTHON) scripts/layer_rc.py $(FINAL_ODB) --work $(CHECKS)/layer_rc 2>&1 | tee $(CHECKS)/layer_rc.log
+
+check-margins:
+	$(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/full/report.json --out $(CHECKS)/stage_margins.rst 2>&1 \
+	  | tee $(CHECKS)/stage_margins.log
+
+check-layout:
+	CHECK_ODB=$(FINAL_ODB) $(call orfs_run,scripts/check_floorplan.py,7_check_layout)
 
 # CHECKS
 check: $(RESULTS)/3_place.odb

@@ -55,3 +55,5 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 export SCAN_CHAINS = 16
+# BACKEND
+include $(PROJECT_DIR)/flow/backend.mk

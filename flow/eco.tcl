@@ -1,0 +1,130 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The connections of every signal net, to tell afterwards which nets the repair touched.
+proc net_connections {block} {
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+proc timing_summary {stage} {
+  utl::info FLW 981 [format "%s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d slew, %d capacitance violations" \
+    $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::total_negative_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# DESIGN
+# The routed database of the variant named by ECO_FROM, written anew as this variant's filled
+# database, from which the final report and the GDS are made.
+load_design ../$::env(ECO_FROM)/6_final.odb ../$::env(ECO_FROM)/6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted per corner: the flow's own SPEF unless sign-off's are named.
+set source_spef $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.spef
+foreach corner {slow fast} {
+  set name ECO_SPEF_[string toupper $corner]
+  read_spef -corner $corner [expr {[env_var_exists_and_non_empty $name] ? $::env($name) : $source_spef}]
+}
+timing_summary "routed"
+
+set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+  utl::info FLW 982 "nothing to repair, the routed database is kept as it is"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# REPAIR
+# Pin swaps and buffer removal would leave routed wires on the wrong pins, so neither is used.
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set connections [net_connections $block]
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+
+# LEGALISATION
+# Cells the repair left alone are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net whose pins changed or moved loses its wires and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $placed $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_connections $block] {
+  if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+    dict set rerouted $name 1
+  }
+}
+foreach name [dict keys $rerouted] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 984 "nets are left unrouted after the ECO"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,5 @@
+# SUPPLY LAYERS
+# The kit's M8 and M9 carry no resistance, which stops the drop analysis with PSM-0021.
+# The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
