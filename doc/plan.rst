@@ -143,7 +143,11 @@ two cycles before its value is on the bypass network. The two cycles are the wak
 and the RAM's output register in front of ``iss_*``. A dependent selected in W+1 is on ``iss_*`` in
 W+2, when the value arrives. A wakeup can be cancelled by a kill of its tag in exactly W+2. At most one wakeup a cycle
 may be cancellable, so one kill port serves, and the execution units delay a second cancellable
-wakeup by a cycle, which is always safe. A selected entry stays held for two cycles and is freed
+wakeup by a cycle, which is always safe. All eight ports can write back in one cycle, so up to
+eight wakeups can fall due together on six buses. The execution units queue the excess and send it
+in later cycles without loss, and a late wakeup only delays its dependents, which then read the
+register file. A kill always comes two cycles after the cycle in which its wakeup was actually
+sent. A selected entry stays held for two cycles and is freed
 only then, so every dependent selected on the cancelled wakeup is still held when the kill is
 applied in W+3 and returns to waiting at its old age.
 
