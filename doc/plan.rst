@@ -336,6 +336,12 @@ quarter, with a core margin m = 2.16 um all round, so with a box of side s the c
 
 At N = 16, (8,350 + 817) / 0.46 = 19,930 um2 of core, which gives s = 168.48 um on the 2.16 um
 grid. The bounding box is 28,385 um2 and the L's die 21,289 um2.
+
+**RTL freeze.** The RTL is frozen at commit 958e139 (the dispatch source registers folded into one
+module). From then on an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit. The frozen RTL synthesizes to 59,761 cells and 8,198 um2, which with the
+RAMs is 45.4% of the 19,852 um2 core of the 168.48 um box. The same equation on the 2.16 um grid
+gives the same box, so the outline set from the earlier 8,350 um2 stands.
 Scan, the clock tree and repair add 8 to 24% of cell area after the outline is set. After
 placement with scan flops and repair the L stands at 49.9%.
 
