@@ -176,7 +176,8 @@ check-rc:
 	$(PYTHON) scripts/layer_rc.py $(FINAL_ODB) --work $(CHECKS)/layer_rc 2>&1 | tee $(CHECKS)/layer_rc.log
 
 check-margins:
-	$(PYTHON) scripts/stage_margins.py --signoff $(SIGNOFF_OUT)/full/report.json --out $(CHECKS)/stage_margins.rst 2>&1 \
+	$(PYTHON) scripts/stage_margins.py --final-reports $(WORK)/reports/asap7/dorris_iq/eco \
+	  --signoff $(SIGNOFF_OUT)/full/report.json --out $(CHECKS)/stage_margins.rst 2>&1 \
 	  | tee $(CHECKS)/stage_margins.log
 
 check-layout:

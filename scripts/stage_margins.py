@@ -14,11 +14,14 @@ SIGNOFF = ROOT / "build/signoff/dorris_iq/report.json"
 # stage, reports written by the flow, metrics file and key prefix, judged
 # Where a stage writes more than one report, the newest holds its last figures: the flow's own clock
 # tree and final reports are written after the stock ones, with repair and per-corner parasitics.
+# The flow times the detailed route only once it is extracted, in the routed variant's final report. The
+# final stage is the ECO round's, whose reports can lie in a folder of their own.
 STAGES = [
     ("placement", ["3_detailed_place.rpt"], "3_5_place_dp.json", "detailedplace", True),
     ("clock tree", ["4_cts_final.rpt", "4_clock_tree.rpt"], "4_1_cts.json", "cts", True),
     ("global route", ["5_global_route.rpt"], "5_1_grt.json", "globalroute", True),
-    ("detailed route", ["5_detailed_route.rpt", "5_route.rpt"], "5_2_route.json", "detailedroute", False),
+    ("detailed route", ["5_detailed_route.rpt", "5_route.rpt", "6_final_timing.rpt"], "5_2_route.json",
+     "detailedroute", False),
     ("final", ["6_finish.rpt", "6_final_timing.rpt"], "6_report.json", "finish", False),
 ]
 
@@ -54,6 +57,7 @@ def main():
     arguments = argparse.ArgumentParser(description="Setup WNS and TNS per stage of the flow against sign-off.")
     arguments.add_argument("--reports", default=str(REPORTS))
     arguments.add_argument("--logs", default=str(LOGS))
+    arguments.add_argument("--final-reports", help="reports of the final stage (default: --reports)")
     arguments.add_argument("--signoff", default=str(SIGNOFF))
     arguments.add_argument("--out", help="write the table here as reStructuredText")
     options = arguments.parse_args()
@@ -62,7 +66,8 @@ def main():
     rows = []
     misses = []
     for stage, reports, metrics, prefix, judged in STAGES:
-        report_paths = [Path(options.reports) / report for report in reports]
+        folder = options.final_reports if stage == "final" and options.final_reports else options.reports
+        report_paths = [Path(folder) / report for report in reports]
         existing = [path for path in report_paths if path.is_file()]
         metrics_path = Path(options.logs) / metrics
         figures = None

@@ -38,10 +38,12 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
+| `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
+| `make signoff` | everything above, then `signoff run` on the level and the project's own checks on the final database |
+| `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
-The clock tree, routing, GDS and the full sign-off run are not yet stages of the Makefile.
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
-changes.
+changes. On 8 threads the flow takes about 40 minutes to placement and about two hours to the GDS.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
