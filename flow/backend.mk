@@ -25,6 +25,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # FINISHING
+# Static drop is judged by sign-off from the bump sites, so the flow's own analysis, fed over every
+# top strap, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 
