@@ -116,7 +116,7 @@ foreach name [dict keys $rerouted] {
 utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 984 "nets are left unrouted after the ECO"
