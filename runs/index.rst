@@ -77,5 +77,42 @@ Runs
      -
      - trial_placement
 
+   * - first full pass, clock tree
+     - clock tree with repair
+     - +0.16
+     - 0
+     - +14.8
+     -
+     -
+     - 10,116
+     - first_full_pass
+   * - first full pass, global route
+     - global route with repair
+     - +0.13
+     - 0
+     - +11.3
+     - none
+     -
+     - 10,132
+     - first_full_pass
+   * - first full pass, detailed route
+     - stopped in the router's second iteration
+     -
+     -
+     -
+     -
+     - 38,204 after the first iteration
+     -
+     - first_full_pass
+   * - global route trial, more adjustment on M2 and M3
+     - global route, no repair
+     -
+     -
+     -
+     - none
+     -
+     -
+     - first_full_pass
+
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
-before the tree. Areas are standard-cell areas from the flow's reports.
+before the tree and estimated parasitics up to global route. Areas are standard-cell areas from the flow's reports.

@@ -1,0 +1,151 @@
+First full pass at 1.25 ns
+==========================
+
+Run: ``make eco`` and then ``signoff run`` on the frozen RTL (commit 958e139), N = 16, on 8 threads.
+Setup is at the slow corner and hold at the fast corner, in mode ``func``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - cell area (um2)
+     - source
+   * - placement (ideal clock)
+     - -27.8
+     - -768.9
+     - -0.5
+     - 9,414
+     - ``3_place_paths.rpt``
+   * - clock tree, after repair
+     - +0.16
+     - 0
+     - +14.8
+     - 10,116
+     - ``4_clock_tree.rpt``
+   * - global route, after repair
+     - +0.13
+     - 0
+     - +11.3
+     - 10,132
+     - ``5_global_route.rpt``
+
+The placed worst path runs from the kill tag register through the tag compare and select to
+``iss_lane[8]``. The kill register is an x1 scan flop driving 21 fF, so its output slews 270 ps.
+Once the tree is built the worst slack reads -55.3 ps with propagated clocks, on ``rfr_tag``, and
+the bounded setup repair after the tree (75 cells resized, 54 of them to a faster Vt) closes it::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -55.270 |     -486.6 |    -4039.5 |    154 | issue_stage.rfr_tag\[85\]$_DFF_P_/D
+    final |       2 |      75 |        2 |      0 |     0 |    +0.0% |    0.111 |        0.0 |        0.0 |      0 | issue_stage.rfr_tag\[90\]$_DFF_P_/D
+
+Hold repair at the fast corner added 5,229 buffers after the tree, nearly all on the scan shift
+paths between neighbouring flops. Cell area grew 7.5% from placement to the tree.
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl`` on the tree's database (placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival (ps)
+     - latest (ps)
+     - skew over the flops (ps)
+     - port registers off the mean (ps)
+     - RAM clock pins off the mean (ps)
+   * - slow
+     - 298.6
+     - 355.5
+     - 73.9
+     - 37.7
+     - -37.7 to -13.9
+   * - fast
+     - 175.2
+     - 212.8
+     - 53.0
+     - 25.6
+     - -25.6 to -3.4
+
+Skew at the slow corner is over the project's own bound of 62 ps. The latest flop is in the lane
+arbiter at the inside corner. Port registers and RAM clock pins stay within the 62.5 ps (5% of the
+period) that sign-off allows a register on a port path.
+
+Global route
+------------
+
+Global routing on M2 to M7 ends with no overflow. Usage after the layer adjustment is 47.5% on M2,
+47.2% on M3, 28.1% on M4, 17.7% on M5, 6.5% on M6 and 1.0% on M7, and the estimated wire length
+is 630,185 um. The repair after global route resized 231 cells and left 10 nets over the slew limit.
+
+Detailed route
+--------------
+
+The first attempt ran the router's full schedule on 8 threads and was stopped during its second
+iteration. The initial iteration took 55 minutes (7 hours of CPU, 22 GB at its peak) and left
+38,204 violations. The second had reached half the die after 43 minutes, with 30,757 left::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     M7
+    EOL                  0   1929      0    586      0    835      0     31      0      1      0
+    Metal Spacing      205    923      0   1765      0   1801      0    615      0     18      1
+    Recheck             10   2330      0   1516      0    530      0    111      0      8      1
+    Rect Only            0    390      0    414      0   1352      0   1283      0     42      0
+    Short                0   3361    115    868     22    575     53    250      2      6      0
+    eolKeepOut           0   9794      0   1987      0   3294      0    180      0      3      0
+
+Most violations are end-of-line keep-outs and shorts on M2, where the pins are reached, and on M3.
+Global route had left M2 and M3 at 47% usage and M6 and M7 nearly empty, since one adjustment of
+0.25 is set on every layer. At that rate the full schedule would not reach a routed database in
+time for a sign-off run on the same day, so the pass was restarted from the global route with the
+router stopped after its initial iteration, on 14 threads. Its GDS keeps the violations that are
+left.
+
+The restarted router on 14 threads was no faster: its initial iteration took 45 minutes (9 hours
+of CPU, 23.6 GB at its peak) and again left 38,204 violations. The bound of one iteration turned
+out to let the router run its second iteration as well, which the first attempt had needed about
+85 minutes for. The routed database therefore did not reach sign-off in this pass.
+
+**Global route trial.** To move wiring off M2 and M3, the tree's database was routed globally once
+more with adjustments of 0.55 on M2, 0.40 on M3 and 0.15 on M4 to M7 in place of 0.25 everywhere.
+Nothing else was changed and no repair was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand at 0.25 everywhere
+     - demand with the trial adjustments
+   * - M2
+     - 251,768 (47.5%)
+     - 153,721 (52.4%)
+   * - M3
+     - 341,581 (47.2%)
+     - 282,340 (51.1%)
+   * - M4
+     - 154,528 (28.1%)
+     - 230,303 (37.7%)
+   * - M5
+     - 97,065 (17.7%)
+     - 147,780 (24.2%)
+   * - M6
+     - 23,898 (6.5%)
+     - 37,203 (8.8%)
+
+Both end with no overflow and the same wire length (630,185 and 631,965 um). M2 carries 39% less
+wire and M3 17% less, which is where the router's violations lie. The next pass routes with
+these adjustments. Whether the router then converges faster is not measured yet.
+
+Not run in this pass
+--------------------
+
+The ECO round, the GDS, the full ``signoff run`` in modes ``func`` and ``shift``, the static drop,
+the layer RC correlation and the stage margin table after global route all wait for a routed
+database. Scan shift and the four-state reset check were run on the global route's netlist
+(67,406 instances), where all 16 chains shift 200 or 201 checked bits with no error and every
+control output is known two cycles after reset.

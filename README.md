@@ -8,27 +8,31 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 
 ![Placed Dorris-IQ on its L outline (placement 4)](runs/pictures/trial_placement.png)
 
-**Status: not signed off.** The full-size design is synthesized, scanned, floorplanned on the L
-and placed at 1.25 ns, with the testbench, coverage and mutants passing. The clock tree, routing,
-GDS and the full `signoff run` have not been completed on the N = 16 design yet, so no figure below
-comes from sign-off's extraction, and every open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
+reason from a report, a review finding or a failing test. The full-size design is
+synthesized, scanned, placed on the L, and has its clock tree and global route at 1.25 ns with
+setup and hold met on estimated parasitics. Detailed routing did not finish in the first full pass,
+so there is no GDS yet, no figure below comes from sign-off's extraction, and every open item
+stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | placed setup WNS -27.8 ps, TNS -769 ps (ideal clock, 5% OCV, 40 ps uncertainty) | placement 5 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | setup +0.13 ps, hold +11.3 ps after global route (estimated parasitics, 5% OCV, 40/8 ps uncertainty); placed -27.8 ps on ideal clocks | first full pass |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
-| peak issue | 8 a cycle | 8 | bench `test=peak` |
+| peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
-| cells | about 50,000 (ceiling 100,000) | 60,921 synthesized at N = 16 | synthesis, N = 16 |
-| starting utilization | 46% | 46% at the outline (box 168.48 um), 49.4% placed | placement 4 |
-| SLVT share | at most 28% of cells | 20.9% placed | placement 4, `scripts/vt_share.py` |
+| cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
+| starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2 | first full pass |
+| SLVT share | at most 28% of cells | 17.9% after the clock tree | first full pass, `scripts/vt_share.py` |
+| clock skew | own bound 62 ps | 73.9 ps at SS, insertion 298.6 ps mean | first full pass, `scripts/clock_report.tcl` |
+| scan | 16 chains shift | 16 of 16 chains shift with no error on the global route's netlist | first full pass, `scripts/scan_shift.py` |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
 | static IR drop | at most 3% per rail | not measured yet | |
 | layer RC against OpenRCX | within 5% on M2 to M7 | not measured on this design yet | |
-| setup margin per stage | covers the next stage's loss | placement only | |
+| setup margin per stage | covers the next stage's loss | placement -27.8, clock tree +0.16, global route +0.13 ps | first full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -56,8 +60,16 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   reads the count. The bench still catches the required share of mutants.
 - Synthesis counts 60,921 cells at N = 16, 22% over the 50,000 target, with N already at the
   bottom of its range. Storing one triangle of the age matrix would save 480 flops.
-- The select loop to the `rfr_*` registers is the worst placed path. One wakeup register drives
-  the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
+- The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
+  drives the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
+  Repair after the tree and after global route closes it with 0.1 ps to spare.
+- Detailed routing is the long pole. Its initial iteration takes 45 to 55 minutes on 8 or 14
+  threads and leaves about 38,000 violations, mostly end-of-line keep-outs and shorts on M2 and
+  M3. A global route trial with more adjustment on M2 and M3 moves 39% of M2's wire upward, and
+  is the next change to the route.
+- Clock skew at the slow corner is 73.9 ps, over the project's own bound of 62 ps.
+- The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
+  outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
   is unchanged. A run that is stopped part-way through a stage can leave that stage's output newer
   than its key, so such a folder must be removed by hand.
