@@ -20,9 +20,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # DETAILED ROUTE
-# The first pass stops the router after its initial iteration, which takes about an hour on
-# 14 threads, so that a routed database reaches sign-off within a working day. Its GDS keeps the
-# router's remaining violations.
+# The first pass bounds the router to its initial iteration and one repair iteration, about 45 and
+# 85 minutes here, so that a routed database reaches sign-off. Its GDS keeps the router's
+# remaining violations.
 export DETAILED_ROUTE_END_ITERATION = 1
 # Plain fill after routing, since decap cells placed there can break spacing to the routed
 # wires. The platform appends its decap cells to the list, hence the override.
