@@ -113,6 +113,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_KEY)
 # ROUTING
 GRT_KEY := $(call key,grt,flow/global_route.tcl $(TECH)/fastroute.tcl,GLOBAL)
 ROUTE_KEY := $(call key,route,,DETAILED)
+FILL_KEY := $(call key,fill,,FILL)
 
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
@@ -120,8 +121,11 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_KEY)
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_KEY)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_KEY)
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FILL_KEY)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING
 # The routed variant is finished without a GDS. The ECO round reads its database and SPEF and

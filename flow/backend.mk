@@ -24,9 +24,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # 85 minutes here, so that a routed database reaches sign-off. Its GDS keeps the router's
 # remaining violations.
 export DETAILED_ROUTE_END_ITERATION = 1
+
+# FILL
 # Plain fill after routing, since decap cells placed there can break spacing to the routed
-# wires. The platform appends its decap cells to the list, hence the override.
-override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# wires. The platform appends its decap cells to the list, hence the override. Rows hold cells of
+# all three Vt flavours, and each flavour's implant needs fillers of its own (DPL-0050).
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # FINISHING
 # Static drop is judged by sign-off from the bump sites, so the flow's own analysis, fed over every
