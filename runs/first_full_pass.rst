@@ -1,7 +1,7 @@
 First full pass at 1.25 ns
 ==========================
 
-Run: ``make eco`` and then ``signoff run`` on the frozen RTL (commit 958e139), N = 16, on 8 threads.
+Run: ``make eco`` on the frozen RTL (commit 958e139), N = 16, on 8 threads.
 Setup is at the slow corner and hold at the fast corner, in mode ``func``.
 
 Stages
@@ -34,6 +34,12 @@ Stages
      - +11.3
      - 10,132
      - ``5_global_route.rpt``
+   * - detailed route, extracted
+     - -31.6
+     - -1,490
+     - +2.5
+     - 10,132
+     - ``6_final_timing.rpt``
 
 The placed worst path runs from the kill tag register through the tag compare and select to
 ``iss_lane[8]``. The kill register is an x1 scan flop driving 21 fF, so its output slews 270 ps.
@@ -106,10 +112,23 @@ time for a sign-off run on the same day, so the pass was restarted from the glob
 router stopped after its initial iteration, on 14 threads. Its GDS keeps the violations that are
 left.
 
-The restarted router on 14 threads was no faster: its initial iteration took 45 minutes (9 hours
-of CPU, 23.6 GB at its peak) and again left 38,204 violations. The bound of one iteration turned
-out to let the router run its second iteration as well, which the first attempt had needed about
-85 minutes for. The routed database therefore did not reach sign-off in this pass.
+The restarted router on 14 threads was hardly faster: its initial iteration took 45 minutes
+(9 hours of CPU) and again left 38,204 violations. The bound runs one repair iteration after it,
+which took another 64 minutes and left 12,589 violations, with every net routed (27.2 GB at the
+peak, 508,777 um of wire and 844,660 vias)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0    538      0    164      0    647      0     10      0      1
+    Metal Spacing      119    181      0    761      0    892      0     94      0      7
+    Rect Only            0    411      0    305      0    957      0    702      0     15
+    Short                0    458     15    230      2    135      1     11      0      3
+    eolKeepOut           0   2453      0    565      0   2271      0     55      0      7
+
+The fill after it stopped at once with DPL-0050 (no fillers for SLVTN), since the fill list named
+only the LVT fillers. The list now holds the fillers of all three flavours, and routing and fill
+are separate stages of the Makefile, so a change of fill no longer routes again. The final report
+then stopped with ODB-1111 when the flow's clean-up before the DEF tried to delete the 30 reserved
+obstructions that OpenROAD draws over the die's notch. These are now kept.
 
 **Global route trial.** To move wiring off M2 and M3, the tree's database was routed globally once
 more with adjustments of 0.55 on M2, 0.40 on M3 and 0.15 on M4 to M7 in place of 0.25 everywhere.
@@ -141,11 +160,31 @@ Both end with no overflow and the same wire length (630,185 and 631,965 um). M2 
 wire and M3 17% less, which is where the router's violations lie. The next pass routes with
 these adjustments. Whether the router then converges faster is not measured yet.
 
+**Routed timing.** Extracted with OpenRCX and read for each corner, the routed database misses
+setup by 31.6 ps (TNS -1,490 ps) where global route had shown +0.13 ps. Hold holds with 2.5 ps.
+Every worst endpoint is a ``rfr_*`` register at the end of the select loop::
+
+    issue_stage.rfr_valid[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1463.47 1495.01  -31.55 (VIOLATED)
+    issue_stage.rfr_tag[78]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1469.57 1497.22  -27.65 (VIOLATED)
+    issue_stage.rfr_tag[41]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1466.70 1494.19  -27.48 (VIOLATED)
+
+``scripts/stage_margins.py`` on these reports::
+
+    stage           WNS ps  TNS ps   lost to next ps  margin
+    placement       -27.8   -768.9   -27.9            MISS
+    clock tree      0.2     0.0      0.0              covered
+    global route    0.1     0.0      31.7             MISS
+    detailed route  -31.6   -1490.0  0.0              shown
+
+The global route's estimate is about 32 ps optimistic on the loop, so the repair before routing
+stops with no margin for what routing costs. The layer RC fit against OpenRCX and a setup margin
+for the repairs at the tree and at global route are the next changes to the flow. The ECO round
+was started on this database and had not ended when the pass was closed.
+
 Not run in this pass
 --------------------
 
-The ECO round, the GDS, the full ``signoff run`` in modes ``func`` and ``shift``, the static drop,
-the layer RC correlation and the stage margin table after global route all wait for a routed
-database. Scan shift and the four-state reset check were run on the global route's netlist
+The ECO round's result, the GDS, the full ``signoff run`` in modes ``func`` and ``shift``, the
+static drop and the layer RC correlation were not reached. Scan shift and the four-state reset check were run on the global route's netlist
 (67,406 instances), where all 16 chains shift 200 or 201 checked bits with no error and every
 control output is known two cycles after reset.

@@ -95,7 +95,7 @@ Runs
      -
      - 10,132
      - first_full_pass
-   * - first full pass, detailed route
+   * - first full pass, detailed route (8 threads)
      - stopped in the router's second iteration
      -
      -
@@ -103,6 +103,15 @@ Runs
      -
      - 38,204 after the first iteration
      -
+     - first_full_pass
+   * - first full pass, detailed route (14 threads, two iterations)
+     - routed and extracted
+     - -31.6
+     - -1,490
+     - +2.5
+     -
+     - 12,589
+     - 10,132
      - first_full_pass
    * - global route trial, more adjustment on M2 and M3
      - global route, no repair
@@ -115,4 +124,4 @@ Runs
      - first_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
-before the tree and estimated parasitics up to global route. Areas are standard-cell areas from the flow's reports.
+before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

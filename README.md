@@ -10,16 +10,17 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
 reason from a report, a review finding or a failing test. The full-size design is
-synthesized, scanned, placed on the L, and has its clock tree and global route at 1.25 ns with
-setup and hold met on estimated parasitics. Detailed routing did not finish in the first full pass,
-so there is no GDS yet, no figure below comes from sign-off's extraction, and every open item
+synthesized, scanned, placed on the L, and routed at 1.25 ns in a first full pass. Global route met
+setup and hold on estimated parasitics. The router was bounded to two iterations and left 12,589
+violations, and the extracted routed database misses setup by 31.6 ps. The ECO round, the GDS and
+the sign-off run were not reached, so no figure below comes from sign-off, and every open item
 stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | setup +0.13 ps, hold +11.3 ps after global route (estimated parasitics, 5% OCV, 40/8 ps uncertainty); placed -27.8 ps on ideal clocks | first full pass |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | routed and extracted: setup -31.6 ps (TNS -1,490 ps), hold +2.5 ps; global route +0.13 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty) | first full pass |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
@@ -32,7 +33,7 @@ stands in `signoff/pending`.
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
 | static IR drop | at most 3% per rail | not measured yet | |
 | layer RC against OpenRCX | within 5% on M2 to M7 | not measured on this design yet | |
-| setup margin per stage | covers the next stage's loss | placement -27.8, clock tree +0.16, global route +0.13 ps | first full pass, `scripts/stage_margins.py` |
+| setup margin per stage | covers the next stage's loss | placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; global route's margin misses the 31.7 ps that routing costs | first full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -65,8 +66,11 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   Repair after the tree and after global route closes it with 0.1 ps to spare.
 - Detailed routing is the long pole. Its initial iteration takes 45 to 55 minutes on 8 or 14
   threads and leaves about 38,000 violations, mostly end-of-line keep-outs and shorts on M2 and
-  M3. A global route trial with more adjustment on M2 and M3 moves 39% of M2's wire upward, and
-  is the next change to the route.
+  M3, and one more iteration takes 64 minutes and leaves 12,589. The flow bounds the router to
+  these two iterations for now. A global route trial with more adjustment on M2 and M3 moves 39%
+  of M2's wire upward, and is the next change to the route.
+- Global route's parasitic estimate is about 32 ps optimistic on the select loop, so the repairs
+  before routing leave no margin for it.
 - Clock skew at the slow corner is 73.9 ps, over the project's own bound of 62 ps.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
