@@ -181,6 +181,11 @@ stops with no margin for what routing costs. The layer RC fit against OpenRCX an
 for the repairs at the tree and at global route are the next changes to the flow. The ECO round
 was started on this database and had not ended when the pass was closed.
 
+.. figure:: pictures/first_full_pass.png
+
+   The routed database of the first full pass, before the ECO round, with the RAMs at the outer
+   ends of both arms and the pins along the notch and the left edge.
+
 Not run in this pass
 --------------------
 

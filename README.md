@@ -6,7 +6,7 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Placed Dorris-IQ on its L outline (placement 4)](runs/pictures/trial_placement.png)
+![Routed Dorris-IQ on its L outline (first full pass, two router iterations)](runs/pictures/first_full_pass.png)
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
 reason from a report, a review finding or a failing test. The full-size design is
