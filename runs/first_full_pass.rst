@@ -181,6 +181,24 @@ stops with no margin for what routing costs. The layer RC fit against OpenRCX an
 for the repairs at the tree and at global route are the next changes to the flow. The ECO round
 was started on this database and had not ended when the pass was closed.
 
+**Layer RC.** ``scripts/layer_rc.py`` on the routed database fits each layer's resistance and
+capacitance per micron to the OpenRCX extraction of 64,414 nets, and compares the fit with the
+values that placement and global route use::
+
+    layer    wire um  est ohm/um  fit ohm/um  R err %  est fF/um  fit fF/um  C err %  result
+    M2        107272       46.23       29.73     55.5     0.1845     0.1705      8.2  FAIL
+    M3        194994       36.33       31.30     16.1     0.1540     0.1604     -4.0  FAIL
+    M4        113202       20.31       18.00     12.8     0.1894     0.1829      3.6  FAIL
+    M5         50814       19.30       18.98      1.7     0.1716     0.1440     19.1  FAIL
+    M6         16214       11.86       11.86     -0.0     0.1761     0.1744      1.0  pass
+    M7          2280       12.53       12.50      0.3     0.1470     0.1539     -4.5  pass
+    LAYER RC FAIL (4 layers off by more than 5% or unfitted)
+
+The estimate puts too much resistance on M2 to M4 and too much capacitance on M2 and M5, yet
+global route was 32 ps optimistic on the loop. The layer values alone therefore do not explain
+the loss, and the via resistance and detours of the detailed route are the next to compare. The
+fit has not been written back to the set-up.
+
 .. figure:: pictures/first_full_pass.png
 
    The routed database of the first full pass, before the ECO round, with the RAMs at the outer
@@ -189,7 +207,7 @@ was started on this database and had not ended when the pass was closed.
 Not run in this pass
 --------------------
 
-The ECO round's result, the GDS, the full ``signoff run`` in modes ``func`` and ``shift``, the
-static drop and the layer RC correlation were not reached. Scan shift and the four-state reset check were run on the global route's netlist
+The ECO round's result, the GDS, the full ``signoff run`` in modes ``func`` and ``shift`` and the
+static drop were not reached. Scan shift and the four-state reset check were run on the global route's netlist
 (67,406 instances), where all 16 chains shift 200 or 201 checked bits with no error and every
 control output is known two cycles after reset.

@@ -32,7 +32,7 @@ stands in `signoff/pending`.
 | scan | 16 chains shift | 16 of 16 chains shift with no error on the global route's netlist | first full pass, `scripts/scan_shift.py` |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
 | static IR drop | at most 3% per rail | not measured yet | |
-| layer RC against OpenRCX | within 5% on M2 to M7 | not measured on this design yet | |
+| layer RC against OpenRCX | within 5% on M2 to M7 | M6 and M7 within 5%; M2 to M5 off by up to 55.5% in R and 19.1% in C | first full pass, `scripts/layer_rc.py` |
 | setup margin per stage | covers the next stage's loss | placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; global route's margin misses the 31.7 ps that routing costs | first full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
