@@ -12,7 +12,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Global route's estimate was 32 ps optimistic on the select loop in the first full pass: the
+# routed path lost 27 ps of wire delay on the kill and wakeup tag fan-out and 3 ps of clock. The
+# repairs after the tree and after global route aim 35 ps above zero; the ECO round aims at zero.
+export SETUP_SLACK_MARGIN = 35
 export SETUP_REPAIR_ITERATIONS = 200
 
 # GLOBAL ROUTE
@@ -20,10 +23,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # DETAILED ROUTE
-# The first pass bounds the router to its initial iteration and one repair iteration, about 45 and
-# 85 minutes here, so that a routed database reaches sign-off. Its GDS keeps the router's
-# remaining violations.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The first pass bounded the router to its initial iteration and one repair iteration (45 and
+# 64 minutes, 12,589 violations left), a quarter of them at the lower RAMs' pins, which stood off
+# their M4 tracks. With the pins on track and less wire on M2 and M3, the router gets four
+# iterations. Its GDS keeps whatever violations are left; remove the bound once it converges.
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # FILL
 # Plain fill after routing, since decap cells placed there can break spacing to the routed

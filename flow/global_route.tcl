@@ -1,6 +1,15 @@
+# LAYER ADJUSTMENT
+# The set-up's 0.25 on every layer left M2 and M3 at 47% usage with M6 and M7 nearly empty, and
+# the router's violations lay on M2 and M3. These shares move 39% of M2's wire and 17% of M3's
+# upward at the same wire length and with no overflow (global route trial of the first full
+# pass). They are set here, not in the set-up, so that the placer does not read them.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.15
+
 # CLOCK TRUNK
 # Nets of the tree that clock no register or RAM directly get double width and spacing.
-# Routing layers and their adjustment come from the technology set-up, stored at the floorplan.
+# Routing layers come from the technology set-up, stored at the floorplan.
 create_ndr -name clock_trunk -spacing *2 -width *2
 set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunk 0

@@ -51,3 +51,50 @@ foreach inst $rams {
   $inst setPlacementStatus FIRM
   utl::info FLW 914 "RAM [$inst getName] of issue port $port at ($x, $y) $orientation"
 }
+
+# PIN TRACKS
+# Every RAM signal pin's centre must lie on a track of its layer, across the layer's direction,
+# or the router finds no access to it (DRT-0419) and leaves violations at the pin edge.
+proc ram_pins_off_track {block inst} {
+  set off {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          dict set layers [$layer getName] $layer
+        }
+      }
+    }
+    if {[dict size $layers] != 1} {
+      lappend off "[[$iterm getMTerm] getName] (pins on [dict size $layers] routing layers)"
+      continue
+    }
+    set layer [lindex [dict values $layers] 0]
+    set rect [$iterm getBBox]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      set tracks [$grid getGridY]
+    } else {
+      set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      set tracks [$grid getGridX]
+    }
+    if {[lsearch -exact -integer -sorted $tracks $centre] < 0} {
+      lappend off "[[$iterm getMTerm] getName] ([$layer getName] at $centre)"
+    }
+  }
+  return $off
+}
+
+foreach inst $rams {
+  set off [ram_pins_off_track $block $inst]
+  if {[llength $off] > 0} {
+    utl::error FLW 915 "RAM [$inst getName]: [llength $off] pins off their tracks, first [lindex $off 0]"
+  }
+}
+utl::info FLW 916 "all signal pins of the [llength $rams] RAMs lie on their tracks"

@@ -13,8 +13,10 @@ set ::plan_margin $::env(CORE_MARGIN_UM)
 # Each arm holds its two queues' four RAMs in one line along its notch edge, from the core's
 # outer edge inward, set back from the notch edge by a channel that takes the pins' wires.
 # The channel equals the row halo, so no sliver of row is left beside a RAM. Origins keep the
-# RAM pins on their tracks: a multiple of 2.16 in y for R0 (pins on M4), 0.216 plus a multiple
-# of 0.432 in x for R90 (pins on M5), so the RAMs of a line stand 17.28 and 16.848 apart.
+# RAM pins, small squares on M4 in every orientation, on the tracks of M4 (horizontal, pitch
+# 0.048) and of M5 above them (vertical, pitch 0.048): in R0 a multiple of 2.16 in y; in R90 a
+# multiple of 0.048 in y and 0.216 plus a multiple of 0.432 in x. So the RAMs of a line stand
+# 17.28 and 16.848 apart. flow/macros.tcl stops the floorplan if a pin is off its track.
 set ::ram_width 6.08
 set ::ram_height 16.8
 set ::ram_channel $::env(RAM_CHANNEL_UM)
@@ -25,7 +27,7 @@ set ::upper_ram_top [expr {2.16 * floor(($::plan_height - $::plan_margin - $::ra
 set ::upper_ram_pitch 17.28
 
 # lower-right arm: queues 1 and 3, pin edge south
-set ::lower_ram_y [expr {0.27 * ceil(($::plan_notch_y - $::plan_margin - $::ram_channel - $::ram_width) / 0.27)}]
+set ::lower_ram_y [expr {0.048 * ceil(($::plan_notch_y - $::plan_margin - $::ram_channel - $::ram_width) / 0.048)}]
 set ::lower_ram_right [expr {0.216 + 0.432 * floor(($::plan_width - $::plan_margin - $::ram_height - 0.216) / 0.432)}]
 set ::lower_ram_pitch 16.848
 

@@ -179,6 +179,8 @@ def main():
     arguments.add_argument("database", nargs="?", default=str(RESULTS / "6_final.odb"))
     arguments.add_argument("--estimate", help="set_layer_rc file in force (default: the flow's set-up, else the kit's)")
     arguments.add_argument("--data", help="per-net table from an earlier run, in place of extraction")
+    arguments.add_argument("--data-source", help="the routed database that the --data table was extracted from, "
+                           "named in the written fit")
     arguments.add_argument("--bound-pct", type=float, default=5.0)
     arguments.add_argument("--write", help="write the fitted values as set_layer_rc commands")
     arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
@@ -200,6 +202,8 @@ def main():
             samples = [{key: (value if key == "net" else float(value)) for key, value in row.items()}
                        for row in csv.DictReader(handle, delimiter="\t")]
         source = options.data
+        if options.data_source:
+            source = options.data_source
     else:
         require(options.database, "routed database")
         extract(options.database, work)
@@ -217,7 +221,8 @@ def main():
             writer.writeheader()
             writer.writerows(samples)
         source = options.database
-    source = os.path.relpath(os.path.abspath(source), ROOT)
+    if not options.data_source:
+        source = os.path.relpath(os.path.abspath(source), ROOT)
     if not samples:
         raise CheckError(f"no routed net with parasitics in {source}")
 

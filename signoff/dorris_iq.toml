@@ -4,13 +4,14 @@ patience = 4
 
 [vars]
 flow = "build/flow"                   # the flow's work tree
+variant = "eco"                       # the variant whose final database and GDS are judged
 
 # The final database and GDS are the ECO round's, which keeps the routed database as it is
-# when nothing is left to repair.
+# when nothing is left to repair. -D variant=base judges the routed database before the round.
 [files]
 synth = "$flow/results/asap7/dorris_iq/base/1_synth.v"
-odb = "$flow/results/asap7/dorris_iq/eco/6_final.odb"
-gds = "$flow/results/asap7/dorris_iq/eco/6_final.gds"
+odb = "$flow/results/asap7/dorris_iq/$variant/6_final.odb"
+gds = "$flow/results/asap7/dorris_iq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
