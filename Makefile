@@ -147,7 +147,12 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
 # SIGN-OFF
 # The level is judged first, and the project's own checks run whatever its verdict. make fails
 # on a FAIL or on any own check that misses.
-signoff: $(ECO_RESULTS)/6_final.gds
+RAM_VIEW = $(BUILD)/views/fakeregfile_32x46.lib
+
+$(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
+	$(PYTHON) scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib $@
+
+signoff: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
 	status=0; signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
@@ -203,7 +208,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 test: test-function test-model test-scripts test-flow
 
-test-function:
+test-function: $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 test-model:
@@ -214,7 +219,7 @@ test-model:
 test-scripts:
 	$(PYTHON) scripts/test_checks.py
 
-test-flow: place
+test-flow: place $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 	$(MAKE) --no-print-directory check check-bad-case
 

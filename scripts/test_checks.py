@@ -340,8 +340,23 @@ def stage_cases(work):
     return cases
 
 
+# RAM POWER VIEW
+# The view is written from the kit's Liberty. Fed its own output, or a library without the RAM, the
+# writer must stop.
+def ram_view_cases(work):
+    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+    script = [sys.executable, str(SCRIPTS / "ram_power_view.py")]
+    view = work / "ram_view.lib"
+    return [
+        ("ram_view kit view", script + [str(kit / "fakeregfile_32x46.lib"), str(view)], True),
+        ("ram_view written view", script + [str(view), str(work / "ram_view_again.lib")], False),
+        ("ram_view no RAM", script + [str(kit / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"),
+                                      str(work / "ram_view_flops.lib")], False),
+    ]
+
+
 CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
-         "stages": stage_cases}
+         "stages": stage_cases, "ram_view": ram_view_cases}
 
 
 def main():

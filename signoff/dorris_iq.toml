@@ -21,9 +21,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's view without its internal power (scripts/ram_power_view.py). Its tables charge some
+# 4.4 mW a RAM at 800 MHz, on top of the specification's 1.5 mW that [power] adds, so each RAM now
+# draws the stated 1.5 mW and 0.129 mW of Liberty leakage.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+lib = "build/views/fakeregfile_32x46.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
