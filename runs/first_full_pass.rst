@@ -204,10 +204,68 @@ fit has not been written back to the set-up.
    The routed database of the first full pass, before the ECO round, with the RAMs at the outer
    ends of both arms and the pins along the notch and the left edge.
 
+Sign-off run on the routed database
+-----------------------------------
+
+The ECO round could not be started on this database in the same session, so the routed database
+and its GDS (streamed from the base variant) were judged as they stand, with
+``signoff run signoff/dorris_iq.toml -D variant=base -j 6`` on a copy of the results. Both modes
+were timed, and the run took 40 minutes. Its verdict is SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, size, sdc, constrained, exceptions, goals
+     - pass
+   * - gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power,
+       corners, parasitics, clocks
+     - every item passes; each fails only on its stale pending row
+   * - slack
+     - setup -31.5 ps at SS in ``func`` (131 of 13,072 endpoints, TNS -1.49 ns), the same path
+       and figure as the flow's own extraction; hold +5.4 ps at FF; ``shift`` passes
+   * - electrical
+     - 39 pins over the 320 ps slew limit at SS (worst 392 ps), in both modes
+   * - routing
+     - 37 of 40 rule items fail on the router's remaining violations (12,185 markers)
+   * - drc
+     - 18 of 21 rule items fail (1,028 markers), most of them M4 and M5 bends, spacing and
+       width within 20 um of the inside corner
+   * - lvs
+     - 509 shorts, all at the router's remaining violations
+   * - ir
+     - 12.2% on VDD and 9.7% on VSS, worst at the RAM ``queue[2].issue_queue.side[0]``
+   * - record
+     - no row in ``runs/signoff.csv``, since the run was not recorded
+
+Power on the workload came to 73.1 mW, of which 47.5 mW is the RAMs'. Sign-off adds the stated
+1.5 mW a RAM to the power of the kit's view, whose tables charge about 1.3 pJ a clock edge, so each
+RAM drew some 6 mW. The RAM is now judged with a view without those tables
+(``scripts/ram_power_view.py``), so that it draws the specification's 1.5 mW and its leakage.
+
+The drop was worst at the RAMs and rose from 1 to 2% near the bumps of the lower arm to 5.4% in
+the upper arm beside the notch. A grid study on this database is the next step.
+
+Lower RAM pins
+--------------
+
+The router warned for every signal pin of the four turned RAMs in the lower arm (608 in all)::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term queue\[1\].issue_queue.side\[0\].ram.macro/rdata_out[0]
+
+The RAM's pins are small squares on M4 in every orientation. Turned, they stand in a row along
+x, and their centres must still lie on an M4 track in y. The line's origin was a multiple of
+0.27 um (73.98), which put every centre 12 nm off its track, and 2,986 of the 12,589 violations
+after the second router iteration lay in the 4 um strip at the pin edge (M4 end-of-line keep-out,
+spacing and bends). The line now starts on a multiple of 0.048 um (73.872), and the floorplan stops
+with FLW-0915 when any RAM pin is off its track. The check was seen to fail on this database::
+
+    [ERROR FLW-0915] RAM queue\[1\].issue_queue.side\[0\].ram.macro: 152 pins off their tracks, first rdata_out[0] (M4 at 73992)
+
 Not run in this pass
 --------------------
 
-The ECO round's result, the GDS, the full ``signoff run`` in modes ``func`` and ``shift`` and the
-static drop were not reached. Scan shift and the four-state reset check were run on the global route's netlist
+The ECO round was not run on this database. Scan shift and the four-state reset check were run on the global route's netlist
 (67,406 instances), where all 16 chains shift 200 or 201 checked bits with no error and every
 control output is known two cycles after reset.
