@@ -415,7 +415,10 @@ taken at 1.5 mW, 12 mW for the eight, drawn through their M4 rails. We expect th
 20 mW on the workload's activity, so the RAMs are about a third of the power and the drop near
 them sets the strap pitch. The drop is judged on the activity of the testbench's workload run.
 The 3% is the block's share, counted from its M9 feed points, since the chip grid's own drop adds
-to it.
+to it. The chip's bumps lie on a 50 um lattice for each rail, with VDD and VSS 25 um apart along a
+row, and each bump is taken as a 16 um pad that lands on every M9 strap of its rail under it. The
+first pass showed that a RAM's current must not funnel through the one core strap that crosses it,
+so each RAM carries its own M6 and M7 straps up to the M8 and M9 mesh.
 
 **Vt mix.** LVT is the base. SLVT goes on the loop's shared tail, some 13,000 cells or about 24% of
 the block, under the specification's 28%. RVT is used where slack allows, to cut leakage in 128
