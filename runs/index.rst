@@ -122,6 +122,51 @@ Runs
      -
      -
      - first_full_pass
+   * - first full pass, sign-off run on the routed database
+     - sign-off (FAIL)
+     - -31.5
+     - -1,490
+     - +5.4
+     -
+     - 12,185 router and 1,028 deck markers
+     - 9,245
+     - first_full_pass
+   * - grid study on the first pass's database
+     - sign-off ``ir`` only
+     -
+     -
+     -
+     -
+     -
+     -
+     - grid_study
+   * - second full pass, placement
+     - detailed placement
+     - -55.3
+     - -5,089
+     - +0.3
+     -
+     -
+     - 9,435
+     - second_full_pass
+   * - second full pass, clock tree
+     - clock tree with repair
+     - +38.9
+     - 0
+     - +14.6
+     -
+     -
+     - 10,146
+     - second_full_pass
+   * - second full pass, global route
+     - global route with repair
+     - +35.5
+     - 0
+     - +14.8
+     - none
+     -
+     - 10,163
+     - second_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

@@ -9,31 +9,35 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 ![Routed Dorris-IQ on its L outline (first full pass, two router iterations)](runs/pictures/first_full_pass.png)
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
-reason from a report, a review finding or a failing test. The full-size design is
-synthesized, scanned, placed on the L, and routed at 1.25 ns in a first full pass. Global route met
-setup and hold on estimated parasitics. The router was bounded to two iterations and left 12,589
-violations, and the extracted routed database misses setup by 31.6 ps. The ECO round, the GDS and
-the sign-off run were not reached, so no figure below comes from sign-off, and every open item
-stands in `signoff/pending`.
+reason from a report, a review finding or a failing test. The full-size design has been routed
+once (first full pass), with two router iterations and 12,589 violations left, and that GDS was
+judged by `signoff run` in modes `func` and `shift`: SIGNOFF FAIL, on setup (-31.5 ps), slew,
+the router's and the deck's markers, 509 shorts and the static drop. Every other check passes on
+it, and every miss stands in `signoff/pending`. A second pass, with the RAM pins on their tracks,
+less wire on M2 and M3, a 35 ps repair margin and the fitted layer RC, met +35.5 ps at global
+route and has not finished detailed routing. The supply grid has since been
+rebuilt (M8/M9 mesh, RAM straps, bump map), which a study on the first pass's database puts at
+1.21% and 1.25% of drop; no flow pass has used it yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | routed and extracted: setup -31.6 ps (TNS -1,490 ps), hold +2.5 ps; global route +0.13 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty) | first full pass |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | first pass, routed, by sign-off: setup -31.5 ps (TNS -1.49 ns), hold +5.4 ps; second pass at global route +35.5 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty) | first and second full pass |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
 | cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
-| starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2 | first full pass |
-| SLVT share | at most 28% of cells | 17.9% after the clock tree | first full pass, `scripts/vt_share.py` |
-| clock skew | own bound 62 ps | 73.9 ps at SS, insertion 298.6 ps mean | first full pass, `scripts/clock_report.tcl` |
-| scan | 16 chains shift | 16 of 16 chains shift with no error on the global route's netlist | first full pass, `scripts/scan_shift.py` |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | early sign-off run on placement 3 |
-| static IR drop | at most 3% per rail | not measured yet | |
-| layer RC against OpenRCX | within 5% on M2 to M7 | M6 and M7 within 5%; M2 to M5 off by up to 55.5% in R and 19.1% in C | first full pass, `scripts/layer_rc.py` |
-| setup margin per stage | covers the next stage's loss | placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; global route's margin misses the 31.7 ps that routing costs | first full pass, `scripts/stage_margins.py` |
+| starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2; 52.7% over the L when routed | first full pass, `scripts/check_floorplan.py` |
+| SLVT share | at most 28% of cells | 18.1% on the routed database | first full pass, `scripts/vt_share.py` |
+| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the second pass's tree 57.6 ps on the placement estimate | first and second full pass, `scripts/clock_report.tcl` |
+| scan | 16 chains shift | 16 of 16 chains shift with no error on the routed netlist | first full pass, `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | first full pass, `scripts/reset_xcheck.py` |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | sign-off run of the first full pass |
+| static IR drop | at most 3% per rail | 3.91% on VDD and 2.97% on VSS with the first pass's grid and the RAMs at their stated power; 1.21% and 1.25% with the new grid on the same database | grid study |
+| layer RC against OpenRCX | within 5% on M2 to M7 | M6 and M7 within 5%; M2 to M5 off by up to 55.5% in R and 19.1% in C before the fit; the fit is in the set-up from the second pass on | first full pass, `scripts/layer_rc.py` |
+| setup margin per stage | covers the next stage's loss | first pass: placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; second pass: -55.3, +38.9, +35.5 ps, not routed yet | first and second full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -48,7 +52,9 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
-changes. On 8 threads the flow takes about 40 minutes to placement and about two hours to the GDS.
+changes. On 8 threads the flow takes about 40 minutes to placement, about 80 to global route, and
+some four hours to the GDS, most of it in the router. `signoff run signoff/dorris_iq.toml -D variant=base`
+judges the routed database before the ECO round.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus
@@ -63,15 +69,23 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   bottom of its range. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
   drives the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
-  Repair after the tree and after global route closes it with 0.1 ps to spare.
-- Detailed routing is the long pole. Its initial iteration takes 45 to 55 minutes on 8 or 14
-  threads and leaves about 38,000 violations, mostly end-of-line keep-outs and shorts on M2 and
-  M3, and one more iteration takes 64 minutes and leaves 12,589. The flow bounds the router to
-  these two iterations for now. A global route trial with more adjustment on M2 and M3 moves 39%
-  of M2's wire upward, and is the next change to the route.
-- Global route's parasitic estimate is about 32 ps optimistic on the select loop, so the repairs
-  before routing leave no margin for it.
-- Clock skew at the slow corner is 73.9 ps, over the project's own bound of 62 ps.
+  Global route's estimate was 32 ps optimistic on it in the first pass, mostly the wire delay of
+  the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
+  margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
+- Detailed routing is the long pole. The router's initial iteration takes about an hour on 8
+  threads, and the second one over an hour. With the RAM pins on track and less wire on M2 and
+  M3 the initial iteration left 30,520 violations against 38,204, most of them end-of-line
+  keep-outs on M2 and M4. The flow bounds the router to four iterations for now.
+- Placement is chaotic: the second pass placed 27 ps worse than the first with almost the same
+  inputs, and the repair after the tree had to find 94 ps.
+- Clock skew at the slow corner is 76.2 ps on the first pass's routed database, over the
+  project's own bound of 62 ps. The second pass's tree reads 57.6 ps before routing.
+- The new supply grid adds M6 and M7 straps over the RAMs. Its straps have not been checked
+  against the deck on a routed database, and its drop figures come from the first pass's
+  database with the grid rebuilt and the signal wires left as they were.
+- Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
+  charges some 4.4 mW a RAM, so the level uses a view without internal power
+  (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
