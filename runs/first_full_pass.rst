@@ -263,9 +263,32 @@ with FLW-0915 when any RAM pin is off its track. The check was seen to fail on t
 
     [ERROR FLW-0915] RAM queue\[1\].issue_queue.side\[0\].ram.macro: 152 pins off their tracks, first rdata_out[0] (M4 at 73992)
 
+Own checks on the routed database
+---------------------------------
+
+``make -k check-scan check-reset check-clock check-vt check-layout`` with ``FINAL_ODB`` set to the
+routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/scan_shift.py``
+     - pass: 16 chains of 391 or 392 flops shift 200 or 201 checked bits with no error
+   * - ``scripts/reset_xcheck.py``
+     - pass: every control output known two cycles after reset
+   * - ``scripts/clock_report.tcl``
+     - fail: skew 76.2 ps at SS over the flops against 62 ps, mean insertion 281.6 ps, port
+       registers 39.6 ps off the mean; 55.9 ps at FF
+   * - ``scripts/vt_share.py``
+     - pass: SLVT is 18.1% of 65,004 cells
+   * - ``scripts/check_floorplan.py``
+     - pass: 52.7% over the L, 51.1% in the upper-left arm, 47.2% in the lower-right arm and
+       59.4% in the lower-left corner
+
 Not run in this pass
 --------------------
 
-The ECO round was not run on this database. Scan shift and the four-state reset check were run on the global route's netlist
-(67,406 instances), where all 16 chains shift 200 or 201 checked bits with no error and every
-control output is known two cycles after reset.
+The ECO round was not run on this database, and the stage margin table was not made again for
+the sign-off run, since its stage reports were overwritten by the second pass.
