@@ -167,6 +167,24 @@ Runs
      -
      - 10,163
      - second_full_pass
+   * - second full pass, detailed route
+     - two of four router iterations
+     -
+     -
+     -
+     -
+     - 30,520 after the first iteration, 10,015 after the second
+     -
+     - second_full_pass
+   * - third full pass (new grid), global route
+     - global route with repair
+     - +35.3
+     - 0
+     - +14.9
+     - none
+     -
+     - 10,147
+     - third_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

@@ -136,3 +136,14 @@ left 30,520 violations against 38,204 in the first pass. End-of-line keep-outs o
     Rect Only            0    345      0    445      0   1178      0   1260      0     21      0      0
     Short                0   1278     39    233     15    627     48    370      7     12      1      1
     eolKeepOut           0   7237      0    820      0   3171      0    259      0     39      0      3
+
+The second iteration took 88 minutes (11 h of CPU, 24.6 GB at its peak) and left 10,015
+violations, against 12,589 after the same two iterations in the first pass. M4 now holds the
+most, with end-of-line keep-outs still near the inside corner::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    EOL                  0    304      0     64      0    644      0     12      0      0      0
+    Metal Spacing      108    123      0    515      0    937      0     91      0      6      0
+    Rect Only            0    441      0    325      0    858      0    786      0     36      0
+    Short                0    212      2     66      0     82      1     10      0      1      0
+    eolKeepOut           0   1488      0    202      0   2077      0     59      0      0      0
