@@ -139,7 +139,7 @@ left 30,520 violations against 38,204 in the first pass. End-of-line keep-outs o
 
 The second iteration took 88 minutes (11 h of CPU, 24.6 GB at its peak) and left 10,015
 violations, against 12,589 after the same two iterations in the first pass. M4 now holds the
-most, with end-of-line keep-outs still near the inside corner::
+most, mainly end-of-line keep-outs::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
     EOL                  0    304      0     64      0    644      0     12      0      0      0
