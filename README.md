@@ -17,7 +17,7 @@ it, and every miss stands in `signoff/pending`. A second pass, with the RAM pins
 less wire on M2 and M3, a 35 ps repair margin and the fitted layer RC, met +35.5 ps at global
 route and has not finished detailed routing. The supply grid has since been
 rebuilt (M8/M9 mesh, RAM straps, bump map), which a study on the first pass's database puts at
-1.21% and 1.25% of drop; no flow pass has used it yet.
+1.21% and 1.25% of drop. A third pass with it reached global route at +35.3 ps with no overflow.
 
 ## Targets and results
 
