@@ -73,9 +73,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
 - Detailed routing is the long pole. The router's initial iteration takes about an hour on 8
-  threads, and the second one over an hour. With the RAM pins on track and less wire on M2 and
-  M3 the initial iteration left 30,520 violations against 38,204, most of them end-of-line
-  keep-outs on M2 and M4. The flow bounds the router to four iterations for now.
+  threads, and the second one an hour and a half. With the RAM pins on track and less wire on M2
+  and M3, the two left 30,520 and then 10,015 violations (38,204 and 12,589 in the first pass),
+  most of them end-of-line keep-outs on M2 and M4. The flow bounds the router to four iterations
+  for now.
 - Placement is chaotic: the second pass placed 27 ps worse than the first with almost the same
   inputs, and the repair after the tree had to find 94 ps.
 - Clock skew at the slow corner is 76.2 ps on the first pass's routed database, over the
