@@ -287,8 +287,26 @@ routed database:
      - pass: 52.7% over the L, 51.1% in the upper-left arm, 47.2% in the lower-right arm and
        59.4% in the lower-left corner
 
+ECO round, repair only
+----------------------
+
+The ECO round has not yet completed on any database, so its repair was tried on this routed
+database with the flow's SPEF, using a copy of ``flow/eco.tcl`` that stops before the incremental
+route. Slew repair buffered the 3 nets whose 39 loads break the limit. Setup repair took the
+131 failing endpoints from -31.5 ps to +0.007 ps::
+
+    final |       0 |     121 |        8 |      0 |     0 |    +0.0% |    0.007 |        0.0 |        0.0 |      0 | issue_stage.rfr_tag\[79\]$_DFF_P_/D
+
+Hold repair to the 15 ps margin then added 390 buffers, since routing had left hold at +2.5 ps
+at the fast corner. In all, 503 cells were new, resized or moved and 1,060 nets would be routed
+again::
+
+    [INFO FLW-0983] 503 cells new, resized or moved, 1060 nets routed again
+
+The incremental route, the fill and the GDS of the round were not run.
+
 Not run in this pass
 --------------------
 
-The ECO round was not run on this database, and the stage margin table was not made again for
+The ECO round's incremental route was not run on this database, and the stage margin table was not made again for
 the sign-off run, since its stage reports were overwritten by the second pass.
