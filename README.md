@@ -87,6 +87,8 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
   (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
+- The ECO round has not yet run to its end on any database. Its repair alone, on the first
+  pass's routed database, took setup from -31.5 to +0.007 ps and left 1,060 nets to route again.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
