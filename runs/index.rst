@@ -168,12 +168,12 @@ Runs
      - 10,163
      - second_full_pass
    * - second full pass, detailed route
-     - two of four router iterations
+     - three of four router iterations, then stopped
      -
      -
      -
      -
-     - 30,520 after the first iteration, 10,015 after the second
+     - 30,520, 10,015 and 9,284 after the first three iterations
      -
      - second_full_pass
    * - third full pass (new grid), global route

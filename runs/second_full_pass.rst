@@ -147,3 +147,18 @@ most, mainly end-of-line keep-outs::
     Rect Only            0    441      0    325      0    858      0    786      0     36      0
     Short                0    212      2     66      0     82      1     10      0      1      0
     eolKeepOut           0   1488      0    202      0   2077      0     59      0      0      0
+
+The third iteration took 63 minutes and left 9,284, only 7% fewer. End-of-line keep-outs on M4
+(2,074) and the one-rectangle rule on M2 to M5 (2,291) hardly moved between the second and third
+iterations, so the router is stalling on them rather than converging. Where they lie has not been
+mapped yet::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    EOL                  0    275      0     49      0    638      0      4      0      0      0
+    Metal Spacing      109    102      0    404      0    916      0     73      0      5      0
+    Rect Only            0    436      0    294      0    859      0    675      0     27      0
+    Short                0    180      3     63      1     67      0      2      0      2      0
+    eolKeepOut           0   1382      0    173      0   2074      0     21      0      0      0
+
+The fourth iteration, the fill, the extraction and the ECO round did not run before the pass was
+stopped, so this pass has no routed timing and no sign-off run.

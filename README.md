@@ -15,7 +15,7 @@ judged by `signoff run` in modes `func` and `shift`: SIGNOFF FAIL, on setup (-31
 the router's and the deck's markers, 509 shorts and the static drop. Every other check passes on
 it, and every miss stands in `signoff/pending`. A second pass, with the RAM pins on their tracks,
 less wire on M2 and M3, a 35 ps repair margin and the fitted layer RC, met +35.5 ps at global
-route and has not finished detailed routing. The supply grid has since been
+route, and its router stalled near 9,300 violations after three iterations. The supply grid has since been
 rebuilt (M8/M9 mesh, RAM straps, bump map), which a study on the first pass's database puts at
 1.21% and 1.25% of drop. A third pass with it reached global route at +35.3 ps with no overflow.
 
@@ -74,9 +74,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
 - Detailed routing is the long pole. The router's initial iteration takes about an hour on 8
   threads, and the second one an hour and a half. With the RAM pins on track and less wire on M2
-  and M3, the two left 30,520 and then 10,015 violations (38,204 and 12,589 in the first pass),
-  most of them end-of-line keep-outs on M2 and M4. The flow bounds the router to four iterations
-  for now.
+  and M3, the first three left 30,520, 10,015 and 9,284 violations (38,204 and 12,589 after two
+  in the first pass). The third iteration hardly moved the end-of-line keep-outs on M4 and the
+  one-rectangle markers on M2 to M5, so the router stalls on them, for causes not yet mapped.
+  The flow bounds the router to four iterations for now.
 - Placement is chaotic: the second pass placed 27 ps worse than the first with almost the same
   inputs, and the repair after the tree had to find 94 ps.
 - Clock skew at the slow corner is 76.2 ps on the first pass's routed database, over the
