@@ -4,6 +4,9 @@ SHELL = /bin/bash
 export FLOW_HOME
 PYTHON ?= python3
 NUM_CORES = 8
+# The router alone takes most of the machine (two do not fit in memory together); its thread
+# count is pinned, since its result depends on it.
+ROUTE_CORES = 12
 
 BUILD = $(CURDIR)/build
 TECH = $(BUILD)/tech
@@ -122,7 +125,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_KEY)
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_KEY)
-	$(ORFS) do-5_2_route
+	$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) do-5_2_route
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FILL_KEY)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

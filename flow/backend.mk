@@ -23,11 +23,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # DETAILED ROUTE
-# The first pass bounded the router to its initial iteration and one repair iteration (45 and
-# 64 minutes, 12,589 violations left), a quarter of them at the lower RAMs' pins, which stood off
-# their M4 tracks. With the pins on track and less wire on M2 and M3, the router gets four
-# iterations. Its GDS keeps whatever violations are left; remove the bound once it converges.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The router runs to convergence, with no iteration bound, on a thread count that make pins
+# (ROUTE_CORES), so that a rerun repeats. It writes its markers after every iteration
+# (5_route_drc.rpt-N), which scripts/route_markers.py maps on the floorplan.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 
 # FILL
 # Plain fill after routing, since decap cells placed there can break spacing to the routed

@@ -8,9 +8,14 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # CLOCK TRUNK
-# Nets of the tree that clock no register or RAM directly get double width and spacing.
-# Routing layers come from the technology set-up, stored at the floorplan.
-create_ndr -name clock_trunk -spacing *2 -width *2
+# Nets of the tree that clock no register or RAM directly get double spacing, at the default
+# width. Routing layers come from the technology set-up, stored at the floorplan. The kit's width
+# tables on M2 to M7 hold only the default width and widths of five tracks and more (M4 and M5:
+# 0.024, 0.12, ...), and every routing layer takes rectangles only, so a doubled width (0.048 on
+# M4) is off the table, and every joint with a via or pin at the default width leaves a
+# non-rectangular shape. In the first full pass the trunk nets carried 1,903 of the router's
+# 2,390 one-rectangle markers and 3,171 of its 12,589 markers in all (runs/route_markers.rst).
+create_ndr -name clock_trunk -spacing *2
 set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunk 0
 foreach net [sta::find_all_clk_nets] {
@@ -26,7 +31,7 @@ foreach net [sta::find_all_clk_nets] {
     incr trunk
   }
 }
-utl::info FLW 961 "$trunk clock trunk nets routed at double width and spacing"
+utl::info FLW 961 "$trunk clock trunk nets routed at double spacing"
 
 # REPAIR EFFORT
 # The flow repairs setup and hold in one call after global routing. Setup is bounded as after

@@ -355,8 +355,38 @@ def ram_view_cases(work):
     ]
 
 
+# ROUTER MARKERS
+# Two markers on the clock test's database. A marker whose box the map cannot read, or a missing
+# report, must stop it.
+MARKERS = """violation type: Short
+\tsrcs: net:din net:dout
+\tbbox = (1.0000, 1.0000) - (1.0500, 1.0180) on Layer M2
+violation type: Rect Only
+\tsrcs: net:clk
+\tbbox = (2.0000, 2.0000) - (2.0240, 2.0480) on Layer M4
+"""
+
+
+def marker_cases(work):
+    database = work / "tree" / "tree_good.odb"
+    if not database.exists():
+        clock_cases(work)
+    good, bad = work / "markers_good.rpt", work / "markers_bad.rpt"
+    good.write_text(MARKERS)
+    bad.write_text(MARKERS.replace("bbox = (2.0000, 2.0000)", "bbox = (2.0000 2.0000)"))
+    command = ["openroad", "-python", "-no_splash", "-exit", str(SCRIPTS / "route_markers.py")]
+    cases = []
+    for name, report, expect_pass in (("good", good, True), ("unparsed", bad, False),
+                                      ("absent", work / "absent.rpt", False)):
+        environment = {"MARKER_ODB": str(database), "MARKER_REPORT": str(report),
+                       "MARKER_OUT": str(work / f"markers_{name}")}
+        cases.append((f"route_markers {name}", command, expect_pass, environment))
+    return cases
+
+
 CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
-         "stages": stage_cases, "ram_view": ram_view_cases}
+         "stages": stage_cases, "ram_view": ram_view_cases,
+         "route_markers": marker_cases}
 
 
 def main():

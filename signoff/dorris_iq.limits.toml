@@ -74,3 +74,8 @@ max = 0
 [[goal]]
 figure = "bench_max_dispatch_to_issue_cycles"
 max = 7
+
+# Outline at RTL freeze: 46% starting utilization of the L's core, bounding box 168.48 um square
+[[goal]]
+figure = "die_area_um2"
+max = 28386
