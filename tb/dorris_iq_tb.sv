@@ -1113,6 +1113,7 @@ module dorris_iq_tb;
   int rewake_min;
   int rewake_max;
   int offer_rate;
+  bit [15:0] offer_lanes;  // lanes that may be offered at all
   int wake_width;
   int notice_delay;
   int notice_extra;
@@ -1294,6 +1295,7 @@ module dorris_iq_tb;
     rewake_min = 1;
     rewake_max = 8;
     offer_rate = 1000;
+    offer_lanes = '1;
     wake_width = 6;
     notice_delay = 2;
     notice_extra = 1;
@@ -2154,7 +2156,7 @@ module dorris_iq_tb;
     // read-lane offers
     drive_avail = 0;
     for (int lane = 0; lane < 16; lane++) begin
-      drive_avail[lane] = random.chance(offer_rate);
+      drive_avail[lane] = random.chance(offer_rate) && offer_lanes[lane];
     end
     offer_history[now % 8] = drive_avail;
     offer_history_cycle[now % 8] = now;
@@ -2679,6 +2681,11 @@ module dorris_iq_tb;
     latency_group(OP_MUL, OP_FCVT_F_I, OP_MUL, OP_FMV_F_X);
     align_rotation(0);
     latency_group(OP_FADD, OP_MUL, OP_FCVT_I_F, OP_MULH);
+    // lane 15 offered alone goes to the first position in the hand-out
+    offer_lanes = 16'h8000;
+    align_rotation(2);
+    latency_group(OP_FCVT_F_I, 0, 0, 0);
+    offer_lanes = '1;
     $display("FIGURE dispatch_to_issue_cycles %0d", longest_latency);
     require(longest_latency > 0 && longest_latency <= 7, $sformatf("longest unobstructed latency %0d", longest_latency));
     generate_mode = GENERATE_RANDOM;
@@ -3167,6 +3174,11 @@ module dorris_iq_tb;
     drain(600);
   endtask
 
+  // The mutants check may report bit 4 of pin A of an adder in a queue's count of waiting entries
+  // bound to port 1 (waiting_second in the issue queue) stuck at 0. No test can catch it. The count
+  // loop gives each entry its own adder, and pin A of entry e's adder holds the count over entries
+  // 0 to e-1, at most 15, so that bit is 0 in every state and the mutant changes no net. The check
+  // proves this when its proof finishes in time, and then draws another mutant in its place.
   task automatic run_script();
     wait (now >= 0);
     case (test_name)

@@ -62,9 +62,14 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Known weaknesses
 
-- One mutant survives the bench: bit 4 of the queue's count of waiting entries bound to port 1.
-  That bit is set only when all 16 entries wait on port 1, so the queue is full and no allocation
-  reads the count. The bench still catches the required share of mutants.
+- The mutants check can report a survivor that no input can expose: bit 4 of pin A of an adder
+  in a queue's count of waiting entries bound to port 1 (`waiting_second` in the issue queue),
+  stuck at 0. The count loop gives each entry its own adder, and pin A of entry e's adder holds
+  the count over entries 0 to e-1, at most 15, so the bit is 0 in every state. When the check's
+  own proof of this finishes in time, it draws a lane hand-out mutant in its place, which
+  `test=latency` catches by offering lane 15 alone. When the proof is cut off under load, the
+  mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
+  bench's test list.
 - Synthesis counts 60,921 cells at N = 16, 22% over the 50,000 target, with N already at the
   bottom of its range. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
