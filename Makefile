@@ -144,7 +144,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_KEY)
 	$(ORFS) do-finish
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF

@@ -43,5 +43,9 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 
 # ECO
-# The scripted round (flow/eco.tcl) starts from this variant's final database.
+# The scripted round (flow/eco.tcl) starts from this variant's final database. It times the
+# extracted parasitics rather than an estimate, so its repair aims close to zero: 5 ps of setup,
+# and 3 ps of hold on top of the 8 ps uncertainty.
 export ECO_FROM = base
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 3

@@ -59,8 +59,9 @@ set connections [net_connections $block]
 
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
+  -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
 
 # LEGALISATION
 # Cells the repair left alone are locked, so only new and resized cells move.
@@ -116,7 +117,7 @@ foreach name [dict keys $rerouted] {
 utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets routed again"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} {
   utl::error FLW 984 "nets are left unrouted after the ECO"
