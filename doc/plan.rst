@@ -300,10 +300,10 @@ Sizes and margins
 -----------------
 
 **Entries and cells.** We estimated about 11,500 cells per queue at N = 24 (504 tag comparators
-of 8 bits, 1,800 flops, select and control), and about 60,000 cells for the block. The first
-synthesis at N = 24 measured 79,241 cells with 8,662 flops, because dispatch's snoop comparators
-and the queues came out larger than estimated. N is set in 16 to 32 to come nearest 50,000 cells,
-so we set N = 16. The record of that run has the figures by module.
+of 8 bits, 1,800 flops, select and control), about 9,000 for dispatch and 5,000 for the issue
+stage with the lane arbiter, so about 60,000 cells for the block. The first synthesis at N = 24
+measured 79,241 cells with 8,662 flops. N is set in 16 to 32 to come nearest 50,000 cells, so we
+set N = 16.
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +320,73 @@ so we set N = 16. The record of that run has the figures by module.
      - 60,921
      - 6,266
      - 8,350
+   * - N = 16, frozen RTL
+     - 59,761
+     - 6,266
+     - 8,198
 
-At N = 16 each queue maps to about 8,100 cells, dispatch to about 16,000, the issue stage to
-3,000 and the lane arbiter to 1,000. The count is 22% over the 50,000 target, which the
-comparators that the wakeup and kill snoop requires account for, and within the specification's
-ceiling of 100,000. The 16 scan chains hold 391 or 392 flops each. A change of N changes the
-interface specification and the model trace, which is regenerated from its generator.
+The planned size is therefore about 59,800 cells at N = 16, the eight RAMs and 92 clock gates
+included. That is 20% over the 50,000 target and within the specification's ceiling of 100,000.
+By unit, Yosys on the frozen RTL with its hierarchy kept (mapped to the SS LVT cells, without the
+flow's buffering) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan at N = 24
+     - synthesis at N = 24
+     - frozen RTL at N = 16
+     - flops at N = 16
+   * - issue queue with its calendar (each)
+     - 11,500
+     - 11,700
+     - 7,878 to 8,180
+     - 966
+   * - of which the calendar
+     -
+     -
+     - 327
+     - 71
+   * - dispatch
+     - 9,000
+     - 14,300
+     - 16,396
+     - 1,913
+   * - issue stage and lane arbiter
+     - 5,000
+     - not counted
+     - 2,949 and 954
+     - 272 and 130
+   * - port registers and reset
+     -
+     -
+     - 191
+     - 93
+   * - buffers added by the flow's synthesis
+     - none
+     - not counted
+     - 7,636
+     -
+   * - block
+     - 60,000
+     - 79,241
+     - 59,761
+     - 6,266
+
+Two things outgrew the estimate. Dispatch came out at nearly twice its 9,000 cells. Its 72 snooped
+sources (the D1 group, both class buffers and the transport registers) each carry seven 8-bit
+comparators and their ready logic, about 120 cells a source, and each class buffer adds about
+2,900 cells of age-ordered shifting and selection of eight micro-ops. The estimate had assumed a
+cheaper comparator and had not counted the buffers' shifting. The second is buffering, which the
+estimate left out. The flow's synthesis adds 7,636 buffers, most of them on the tag compare:
+about 1,900 on the fan-out of the wakeup and kill registers, each bit of which reaches about 280
+comparator inputs, and about 2,400 on the stored source tags, each of which feeds seven
+comparators. The queues came out as estimated, and the issue stage and arbiter below their
+estimate. The units sum to 52,447 cells and 6,272 flops. The flat netlist maps the same logic
+about 300 cells smaller and has six flops fewer. The 16 scan chains hold 391 or 392 flops each.
+A change of N changes the interface specification and the model trace, which is regenerated from
+its generator.
 
 **Area and outline.** The outline is set so that the synthesized cell area plus the RAMs is 46% of
 the L's core area. The RAMs take 8 x 6.08 x 16.8 = 817 um2. The L is its box less the upper-right

@@ -1,0 +1,551 @@
+Dorris-IQ flow
+==============
+
+Dorris-IQ is built flat in ASAP7 with OpenROAD-flow-scripts. The project's Makefile runs the
+ORFS stages one by one with ``flow/config.mk`` and ``flow/backend.mk``, and our own scripts
+come in through the ORFS hooks. Each stage reruns when the content of its inputs changes. A
+script run at build time writes the technology set-up from the installed kit into
+``build/tech``, and every stage reads its cell lists, layers and layer RC from there.
+
+Runs are named by their records in ``runs/``, and setup figures are at the slow corner in mode
+``func``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - make target
+     - ORFS steps
+     - our scripts
+   * - technology set-up
+     - ``techsetup``
+     -
+     - ``scripts/techsetup.py``
+   * - synthesis
+     - ``synth``
+     - Yosys with ``read_slang``, ``do-1_synth``
+     -
+   * - floorplan
+     - ``floorplan``
+     - floorplan, tap cells, supply grid
+     - ``flow/pins.tcl``, ``flow/floorplan.tcl`` (scan swap, RAMs), ``flow/tapcell.tcl``, ``flow/pdn.tcl``
+   * - placement
+     - ``place``
+     - global placement, resizing, detailed placement
+     - ``flow/global_place.tcl`` (scan stitching), ``flow/detail_place.tcl``, ``flow/report_place.tcl``
+   * - clock tree
+     - ``cts``
+     - clock tree synthesis
+     - ``flow/cts.tcl``, ``flow/post_cts.tcl`` (RAM clocks, repair)
+   * - global route
+     - ``grt``
+     - global route and repair
+     - ``flow/global_route.tcl``
+   * - detailed route and fill
+     - ``route``
+     - detailed route, fill
+     -
+   * - finishing
+     - ``final``
+     - final report
+     - ``flow/final.tcl``, ``flow/final_timing.tcl``
+   * - ECO round and GDS
+     - ``eco``
+     - final report and GDS of variant ``eco``
+     - ``flow/eco.tcl``
+   * - sign-off
+     - ``signoff``
+     -
+     - ``signoff run`` and the own checks
+
+Synthesis maps to the SS libraries of all three flavours and keeps no hierarchy. Scan flops are
+swapped in at the floorplan and stitched after global placement. The routed variant ``base`` is
+finished without a GDS. The ECO round reads its database and SPEF and writes the final database
+and GDS in variant ``eco``, also when it has nothing to repair.
+
+Technology set-up
+-----------------
+
+``scripts/techsetup.py`` reads the kit's ``config.mk``, the SS Liberty files, ``setRC.tcl`` and
+``make_tracks.tcl``, and writes the lists and settings below. It stops when a dont-use pattern
+matches no cell of the kit, when a chosen cell is also barred or missing from the kit's LEF, or
+when a layer has no tracks or no RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - set-up
+     - kit or ORFS default
+   * - Vt flavours
+     - LVT, RVT, SLVT, with LVT primary (606 cells)
+     - RVT alone
+   * - dont-use
+     - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``ICG*``, ``SDFL*``, ``DFFHQx4_*``, ``DFFLQ*``,
+       ``DFFLQN*``, ``DFFASRHQN*``, ``DHL*``, ``DLL*`` (267 cells)
+     - ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*`` (243 cells)
+   * - scan flops
+     - ``SDFHx1`` to ``SDFHx4``, LVT
+     - barred
+   * - clock cells
+     - ``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f``, LVT (``CKINVDCx10`` and ``CKINVDCx20`` are
+       listed but not given to the tree builder)
+     - the builder's own choice
+   * - hold buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx2`` of the primary flavour
+   * - tie cells
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - the same cells of the primary flavour
+   * - fillers
+     - ``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to ``DECAPx10`` of each flavour; the flow
+       overrides this with the fillers alone (below)
+     - the same list
+   * - tap cell
+     - ``TAPCELL_ASAP7_75t_L``
+     - the same cell of the primary flavour
+   * - routing layers
+     - signal M2 to M7, clock M4 to M7, adjustment 0.25 on M2 to M7; M8 and M9 carry supply only
+     - the same
+   * - tracks
+     - the kit's ``make_tracks.tcl`` without its ``Pad`` line
+     - the kit's file
+   * - layer RC
+     - M2 to M7 from ``flow/layer_rc_fit.tcl`` when it exists, else the kit's; M1, vias and the
+       signal wire RC from the kit; M8 and M9 resistance added; clock wires estimated on M5
+     - the kit's ``setRC.tcl``
+
+The dont-use list keeps every bar of the kit's stock list but one. The kit bars ``SDF*``, and the
+set-up narrows that to ``SDFL*``, which frees the twelve ``SDFH`` scan flops (four drives in three
+flavours). Every flop is swapped to ``SDFH`` and the repairs must be able to size it. The clock
+gates stay barred, since they are instantiated only through the ``clock_gate`` wrapper. The
+project's own bars add 36 cells: the ``DFFHQx4`` cells, which have no scan twin, falling-edge
+flops, the flop with asynchronous set and reset, and latches.
+
+The set-up is therefore not purely a removal of cells or a tightening of rules. It differs from
+the kit in three ways:
+
+- it frees the ``SDFH`` scan flops from the kit's stock dont-use list;
+- it replaces the kit's RC estimate on M2 to M7 with the fit, and estimates clock wires on M5
+  in place of the kit's clock wire of 51.4 ohm/um;
+- it gives M8 and M9 the resistance of the extraction rules, which the kit's RC file leaves out
+  and the flow's own drop analysis needs.
+
+The first is a flow default of the kit and the other two are estimates used inside the flow. None
+of them touches the technology LEF, the DRC and LVS decks or the OpenRCX rules, so the
+kit's decks apply unchanged. Global route later lowers the adjustment on M4 to M7 below the
+set-up's 0.25 (below), which is also a flow setting and not a rule.
+
+Settings by stage
+-----------------
+
+Each table lists what departs from the ORFS defaults or the kit's settings, with the reason and
+the run that showed it. Where no run shows the reason, the table says so.
+
+**Synthesis**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - ``SYNTH_HDL_FRONTEND``
+     - ``slang`` (Yosys reader)
+     - the RTL is SystemVerilog with a package
+     - every synthesis
+   * - ``CORNER``
+     - ``WC`` (``BC``)
+     - map against the SS libraries at which the block closes
+     - first synthesis
+   * - ``ADDER_MAP_FILE``, ``SYNTH_ARGS``
+     - empty, ``-noabc`` (kit adder map, none)
+     - no run records the reason
+     -
+   * - ``SCAN_ENABLE_FREE``
+     - 1 (project variable)
+     - the flow leaves ``scan_en`` free in ``constraints/func.sdc``, so one SDC serves the flow
+       and the shift paths get hold repair; sign-off and the placed-path report hold it at 0
+     - first full pass: 5,229 hold buffers after the tree, nearly all on shift paths
+   * - scan swap (``scripts/scan_swap.tcl``)
+     - every ``DFFHQN`` replaced by the ``SDFH`` of its drive and flavour as a new instance
+     - ``scan_replace`` crashes on this kit; no run record holds the crash
+     - first full pass: 6,266 of 6,266 flops on a chain
+
+**Floorplan**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - ``DIE_AREA``, ``CORE_AREA``
+     - L polygons of a 168.48 um box, core margin 2.16 um (rectangles)
+     - cell area plus RAMs at 46% of the L's core, the register file in the notch
+     - first synthesis; the frozen RTL gives 45.4%
+   * - ``FOOTPRINT_TCL``
+     - ``flow/pins.tcl`` (``place_pins``)
+     - pins by edge from the plan, on M4 on vertical and M5 on horizontal edges, on track;
+       ``place_pin -force_to_die_boundary`` would move a notch pin out to the bounding box
+     - trial placement, placement 3; first full pass: 0 of 1,095 pins off their edge
+   * - ``POST_FLOORPLAN_TCL``
+     - scan swap, then ``flow/macros.tcl`` (macro placer)
+     - each RAM next to its issue port's pins, found by tracing ``rdata_out[0]`` to
+       ``iss_payload``; every RAM pin centred on its M4 and M5 tracks, or FLW-0915 stops the
+       floorplan
+     - first full pass: 608 lower RAM pins 12 nm off track (DRT-0419), 2,986 of 12,589
+       router violations in their strip
+   * - ``MACRO_ROWS_HALO_X``, ``_Y``
+     - 2.16 um (2 um)
+     - the RAM channel equals the halo, so no sliver of row is left beside a RAM
+     - no run record
+   * - ``PDN_TCL``
+     - ``flow/pdn.tcl`` (kit grid M1, M2, M5, M6)
+     - M1 and M2 rails, M5 to M7 straps every 10.8 um, M8 and M9 mesh 2.0 um wide every
+       6.48 um, each RAM with its own M6 and M7 straps every 3.84 um
+     - grid study: 3.91% and 2.97% with the first pass's grid, 1.21% and 1.25% with this one
+
+**Placement**
+
+Placement density (0.60) and timing- and routability-driven global placement are the kit's and
+ORFS's defaults and are stated only for clarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``scripts/scan_stitch.tcl``
+     - 16 chains of equal length stitched by location, in bands of 10.8 um taken in alternate
+       directions; no chain ends on a port register
+     - first full pass: 16 of 16 chains shift on the routed netlist
+   * - ``POST_DETAIL_PLACE_TCL``
+     - ``flow/detail_place.tcl``
+     - the ORFS detailed placement step reads the kit's ``setRC.tcl`` over the set-up's RC,
+       which is read again here
+     - no run record
+   * - placed-path report
+     - ``flow/report_place.tcl``
+     - timed as sign-off reads mode ``func``, with ``scan_en`` at 0; RAM address,
+       ``rfr_*`` and wakeup tree sections
+     - trial placement
+
+**Clock tree**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - clock wire RC (``flow/cts.tcl``)
+     - M5 (kit clock wire 51.4 ohm/um)
+     - the tree is routed on M4 to M7, and the kit's value against 19 ohm/um on M5 makes the
+       builder insert far more delay than it needs
+     - no run record
+   * - RAM clock pins (``flow/cts.tcl``, ``flow/post_cts.tcl``)
+     - taken off the net before the tree, each on its own copy of the nearest leaf buffer after it
+     - the builder puts macros on a tree of their own, clocked well before the flops that
+       launch into them
+     - first full pass: RAM clock pins 13.9 to 37.7 ps before the flops' mean arrival at SS
+   * - ``CTS_ARGS``
+     - sink clustering, clock net repair, balanced levels, ``-apply_ndr none``, the set-up's buffers
+     - the builder's own rule on the root nets can stop ``repair_timing`` with ODB-0445; the
+       trunk rule is set at global route instead
+     - no run record
+   * - ``SKIP_CTS_REPAIR_TIMING``
+     - 1 (0)
+     - repair runs in ``flow/post_cts.tcl``, after the SDC is read again against the built tree,
+       since the port budgets count from its mean arrival
+     - first full pass
+   * - ``SETUP_SLACK_MARGIN``
+     - 35 ps (0)
+     - global route's estimate was 31.7 ps optimistic on the select loop
+     - first full pass; second pass +38.9 ps at the tree
+   * - ``HOLD_SLACK_MARGIN``
+     - 15 ps (0)
+     - no run records the choice; in the first pass hold fell from +11.3 ps at global route to
+       +2.5 ps routed
+     - first full pass
+   * - ``SETUP_REPAIR_ITERATIONS``
+     - 200 (project variable)
+     - each setup move retimes the wakeup fan-out cones, some ten seconds a move
+     - second full pass: 998 cells resized in 18 minutes
+
+**Global route**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - layer adjustment (``flow/global_route.tcl``)
+     - 0.55 on M2, 0.40 on M3, 0.15 on M4 to M7 (0.25 everywhere)
+     - 0.25 everywhere left M2 and M3 at 47% usage with M6 and M7 nearly empty, and the router's
+       violations lay on M2 and M3; set after placement so that the placer does not read it
+     - first full pass, global route trial: 39% less wire on M2 and 17% less on M3, no
+       overflow; second pass: 30,520 violations after the router's first iteration against 38,204
+   * - clock trunk rule
+     - double spacing at the default width on tree nets that clock no register or RAM directly
+     - a doubled width is off the kit's width tables and leaves non-rectangular joints at vias
+       and pins
+     - route markers: with doubled width, 1,903 of the 2,390 one-rectangle markers lay on trunk
+       nets; the spacing-only rule has not been routed yet
+   * - ``GLOBAL_ROUTE_ARGS``
+     - 50 congestion iterations, report every 10 (30, every 5)
+     - no run records the reason
+     -
+   * - repair after global route
+     - bounded setup repair, then full hold repair
+     - the flow's single repair call is split so that setup stays bounded as after the tree
+     - first full pass: 231 cells resized, 10 nets left over the slew limit
+
+**Detailed route and fill**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - ``DETAILED_ROUTE_ARGS``
+     - markers written after every iteration, no iteration bound (64)
+     - ``scripts/route_markers.py`` maps each iteration's markers on the floorplan
+     - first pass bounded to two iterations (12,589 left), second pass stalled at 9,284 after
+       three; an unbounded run has not been made
+   * - ``ROUTE_CORES``
+     - 12 threads for the router alone
+     - the router's result depends on its thread count, so a rerun must use the same count, and
+       two routers do not fit in the machine's memory together
+     - first and second full pass: 22 to 27.2 GB at the peak on 8 and 14 threads; no run
+       compares thread counts
+   * - ``FILL_CELLS``
+     - ``FILLERxp5`` and ``FILLER`` of all three flavours (the set-up's list with decaps)
+     - each flavour's implant needs fillers of its own, and decaps placed after routing can break
+       spacing to the routed wires
+     - first full pass: DPL-0050 with the LVT fillers alone
+
+**Finishing and ECO round**
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value (default)
+     - reason
+     - run
+   * - ``PWR_NETS_VOLTAGES``, ``GND_NETS_VOLTAGES``
+     - empty (the flow's drop analysis)
+     - sign-off judges the static drop from the bump sites, and the flow's analysis would feed
+       every top strap
+     - grid study
+   * - ``flow/final.tcl``
+     - M8 and M9 resistance; the reserved obstructions over the notch kept
+     - PSM-0021 without the resistance; the flow's clean-up before the DEF stopped with
+       ODB-1111 on the 30 obstructions that OpenROAD draws over the notch
+     - first full pass
+   * - ``flow/final_timing.tcl``
+     - the extracted SPEF read for each corner
+     - the stock report reads it once; per corner it matches sign-off
+     - first full pass: -31.6 ps here, -31.5 ps by sign-off
+   * - ECO round (``flow/eco.tcl``)
+     - repair on the routed database from variant ``base``, aimed at zero, without pin swaps,
+       buffer removal or gate cloning; unchanged cells locked, only nets whose pins changed or
+       moved routed again
+     - routed wires must stay on the pins they reach
+     - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells and 1,060 nets
+       to route again; the incremental route has not been run
+
+**Sign-off**
+
+``make signoff`` runs ``signoff run signoff/dorris_iq.toml`` on the final database of the ECO
+round, then the project's own checks. ``-D variant=base`` judges the routed database before the
+round. The RAM is judged with the kit's Liberty view without its internal power
+(``scripts/ram_power_view.py``), because that view charged about 4.4 mW a RAM on top of the
+stated 1.5 mW, and each RAM drew 5.94 mW in the first pass (grid study).
+
+Layer RC correlation
+--------------------
+
+``scripts/layer_rc.py`` extracts the routed database with OpenRCX and the kit's rules, fits each
+layer's resistance and capacitance per micron over the signal nets (clock and non-default nets
+left out), and compares the fit with the values that global route uses. The target is 5% on M2
+to M7, in R and in C.
+
+The before-fit figures come from the first full pass (``base/6_final.odb``, 64,414 nets),
+against the kit's values. The fit was then written to ``flow/layer_rc_fit.tcl`` and the set-up
+uses it from the second pass on. No routed database has been built with it yet, since the second
+pass stopped in the router and the third at global route. The after-fit error is therefore not
+measured. Against the first pass's own extraction the fit agrees by construction, which is no
+measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire (um)
+     - R before (ohm/um)
+     - R extracted (ohm/um)
+     - R error before
+     - C before (fF/um)
+     - C extracted (fF/um)
+     - C error before
+     - error after the fit
+   * - M2
+     - 107,272
+     - 46.23
+     - 29.73
+     - 55.5%
+     - 0.1845
+     - 0.1705
+     - 8.2%
+     - not measured
+   * - M3
+     - 194,994
+     - 36.33
+     - 31.30
+     - 16.1%
+     - 0.1540
+     - 0.1604
+     - -4.0%
+     - not measured
+   * - M4
+     - 113,202
+     - 20.31
+     - 18.00
+     - 12.8%
+     - 0.1894
+     - 0.1829
+     - 3.6%
+     - not measured
+   * - M5
+     - 50,814
+     - 19.30
+     - 18.98
+     - 1.7%
+     - 0.1716
+     - 0.1440
+     - 19.1%
+     - not measured
+   * - M6
+     - 16,214
+     - 11.86
+     - 11.86
+     - 0.0%
+     - 0.1761
+     - 0.1744
+     - 1.0%
+     - not measured
+   * - M7
+     - 2,280
+     - 12.53
+     - 12.50
+     - 0.3%
+     - 0.1470
+     - 0.1539
+     - -4.5%
+     - not measured
+
+Before the fit M2 to M5 missed the target and M6 and M7 met it. Three more figures from the same
+check are worth knowing on the next block:
+
+- Placement estimates every wire with the single signal RC of the kit, 32.32 ohm/um and
+  0.1733 fF/um, against 25.81 ohm/um and 0.1666 fF/um extracted over all layers (+25.2% and
+  +4.0%). The check shows this and does not judge it, and the fit does not change it.
+- The via resistances fit 1.7 to 4.9% above the kit's (V1 17.5, V2 17.7, V3 17.8, V4 12.3,
+  V5 12.3 and V6 8.6 ohm). The set-up keeps the kit's.
+- The estimate was pessimistic in R on M2 to M4, yet global route was 31.7 ps optimistic on the
+  select loop. The layer values do not explain that loss, and the fit makes the estimate more
+  optimistic still. Via resistance and the detours of the detailed route are the next to compare.
+
+Setup margin per stage
+----------------------
+
+A stage's margin is its worst setup slack after its own repair. The margin held at placement,
+the clock tree and global route must cover what the next stage loses. Placement runs with ideal
+clocks and before the tree's repair, so its figure is a starting point rather than a held
+margin. ``scripts/stage_margins.py`` makes the same table from the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first pass WNS (ps)
+     - loss to next (ps)
+     - second pass WNS (ps)
+     - loss to next (ps)
+     - release run
+   * - placement
+     - -27.8
+     - -28.0
+     - -55.3
+     - -94.2
+     - not yet run
+   * - clock tree
+     - +0.16
+     - 0.03
+     - +38.9
+     - 3.4
+     - not yet run
+   * - global route
+     - +0.13
+     - 31.7
+     - +35.5
+     - not measured
+     - not yet run
+   * - detailed route, extracted
+     - -31.6
+     - -0.1
+     - not reached
+     -
+     - not yet run
+   * - sign-off
+     - -31.5
+     -
+     - not run
+     -
+     - not yet run
+
+A negative loss is a gain. The figures come from the records of the first and second full
+passes. The third pass, with the new supply grid, placed at -33.7 ps and held +33.3 ps at the
+tree and +35.3 ps at global route, and was not routed.
+
+The first pass held no margin before routing, and routing took 31.7 ps, all on the select loop
+into the ``rfr_*`` registers. The flow now repairs to 35 ps before routing. On the next block we
+hold these margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin to hold (ps)
+     - basis
+   * - placement
+     - none
+     - The placed WNS moved between -27.8, -33.7 and -55.3 ps on nearly the same inputs, and the
+       repair after the tree closed up to 94 ps of it. A placed WNS worse than about -55 ps has
+       not been tried.
+   * - clock tree
+     - 35
+     - The loss to global route was at most 3.4 ps so far.
+   * - global route
+     - 35
+     - Routing took 31.7 ps in the first pass. Whether 35 ps covers routing with the fitted RC
+       is not measured.
+   * - detailed route
+     - 0
+     - The flow's per-corner extraction reads within 0.1 ps of sign-off, and the ECO round
+       repairs to zero on the routed database.

@@ -1,0 +1,385 @@
+Dorris-IQ integration notes
+===========================
+
+Dorris-IQ is a flat ASAP7 block on an L-shaped outline. The integer register file of the core
+takes the missing upper-right quarter, and the block's issue ports, read requests and grants
+face it across the two inside edges of the L. One copy sits in each of the chip's 128 cores.
+The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
+M9 that the chip feeds from bumps.
+
+The block is not signed off yet. Its only routed database is that of the first full pass, judged
+by sign-off before its ECO round, and the figures below come from it unless another run is named.
+Runs are named by their records in ``runs/``. What still misses is listed at the end.
+
+Outline and abutment
+--------------------
+
+The die is the 168.48 um square less its upper-right quarter, 21,289 um2, with its origin at the
+lower-left corner. The core is inset by 2.16 um on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x (um)
+     - y (um)
+   * - lower left
+     - 0
+     - 0
+   * - lower right
+     - 168.48
+     - 0
+   * - notch, lower
+     - 168.48
+     - 84.24
+   * - inside corner
+     - 84.24
+     - 84.24
+   * - notch, upper
+     - 84.24
+     - 168.48
+   * - upper left
+     - 0
+     - 168.48
+
+The register file abuts the block in the notch, from x = 84.24 to 168.48 um and y = 84.24 to
+168.48 um. Nothing of the block enters it: no row, cell, signal wire (floorplan check on the first
+pass's routed database) and no supply shape (third pass's database, the present grid). The block's
+database carries 30 reserved obstructions over the notch on every layer, which OpenROAD draws for
+a polygon die. Signals use M1 to M7 and the supply mesh M8 and M9 over the whole L, which leaves
+no layer for chip signals over the block.
+
+.. figure:: ../runs/pictures/units.png
+   :width: 600
+
+   Units of the first full pass's routed database, drawn by ``scripts/unit_picture.py`` with the
+   supply grid hidden.
+
+Legend of the picture:
+
+- blue, green, purple and cyan: issue queues 0 to 3 (INT0, INT1, FP0, FP1)
+- red: the four resource calendars
+- orange: dispatch
+- pink: read-lane arbiter
+- olive: issue stage
+- brown: the port registers of the wakeups, notices, kill and reset
+- light grey: logic that drives several units at once (wakeup, kill and scan enable fan-out)
+- dark grey: clock tree
+- dark slate: the eight payload RAMs
+- black: pins, drawn 3 um long so that they show
+
+A register, clock gate or RAM takes its unit from its instance name. Synthesis gives the logic
+between registers numbered names, so a logic cell is coloured by the registers it drives first.
+Logic whose nearest registers are the issue stage's (``iss_lane`` and ``rfr_*``) is therefore
+olive even where it sits inside a queue.
+
+Pins
+----
+
+Every signal pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer (pitch
+0.048 um, offset 0.012 um), and reaches into the die from its edge. Pins on vertical edges are on
+M4 and pins on horizontal edges on M5. Within each group the pins are spread evenly in the order
+given, from the low coordinate up. Positions are those of the first pass's routed database, and
+``flow/pins.tcl`` places them from the outline and the RAM line, so they hold while those stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span (um)
+   * - ``disp_valid[i]`` and ``disp_uop`` slot i, slots 0 to 3, then ``disp_ready``
+     - left, x = 0
+     - M4
+     - y 2.11 to 80.14
+   * - ``rst_n``, ``clk``
+     - left
+     - M4
+     - y 81.74 and 82.70
+   * - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 15
+     - left
+     - M4
+     - y 86.45 to 101.83
+   * - ``dvn_*`` of queues 0 and 1, ``wk_*`` 0 to 2, ``kill_*``, ``wk_*`` 3 to 5, ``dvn_*`` of
+       queues 2 and 3
+     - bottom, y = 0
+     - M5
+     - x 75.60 to 92.90
+   * - read lanes 0 to 7 (``rfg_avail``, ``rfr_valid``, ``rfr_tag`` of each lane)
+     - vertical notch edge, x = 84.24
+     - M4
+     - y 86.30 to 96.17
+   * - issue ports 1, 0, 5, 4 (``iss_valid``, ``iss_payload``, ``iss_lane`` of each)
+     - vertical notch edge
+     - M4
+     - y 97.34 to 113.88, 114.62 to 131.16, 131.90 to 148.44, 149.18 to 165.72
+   * - read lanes 8 to 15
+     - horizontal notch edge, y = 84.24
+     - M5
+     - x 86.30 to 97.66
+   * - issue ports 3, 2, 7, 6
+     - horizontal notch edge
+     - M5
+     - x 98.83 to 115.37, 115.68 to 132.22, 132.53 to 149.06, 149.38 to 165.91
+
+Each issue port lies along its own RAM, which stands about 4.3 um behind the notch edge (2.16 um
+inside the core edge). The read lanes
+start 2 um from the inside corner on both edges. ``VDD`` and ``VSS`` are pins on their M9 straps.
+
+Clocking
+--------
+
+``clk`` carries ``core_clk`` (1.25 ns) in mode ``func`` and ``scan_clk`` (10 ns) in mode
+``shift``. There is one clock domain and no crossing. The block's tree drives every flop, clock
+gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival (ps)
+     - earliest and latest late arrival (ps)
+     - skew over the flops (ps)
+     - port registers off the mean (ps)
+     - RAM clock pins off the mean (ps)
+   * - SS
+     - 281.6
+     - 264.1 to 340.2
+     - 76.2
+     - 39.6
+     - -39.6 to -12.9
+   * - FF
+     - 160.4
+     - 145.1 to 201.0
+     - 55.9
+     - 25.2
+     - -25.2 to -2.3
+
+These are the first pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
+mean arrival is taken midway between early and late arrival. The skew at SS is over the project's
+own bound of 62 ps. The second pass's tree read 280.8 ps and 57.6 ps of skew at SS on the placement
+estimate, and it was not routed.
+
+Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
+SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
+each port at that mean arrival, about 282 ps after the edge at ``clk`` at SS and 160 ps at FF.
+The port registers lie within 39.6 ps of the mean, inside the 62.5 ps (5% of the period) that
+sign-off allows a register on a port path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports (mode ``func``)
+     - external delay (ps)
+     - left inside the block (ps)
+   * - ``disp_*`` in
+     - 560
+     - 650
+   * - ``wk_*``, ``dvn_*``, ``kill_*`` in
+     - 680
+     - 530
+   * - ``rfg_*`` in
+     - 500
+     - 710
+   * - ``iss_*``, ``rfr_*`` out
+     - 440
+     - 770
+   * - ``disp_ready`` out, ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 625
+     - 585
+
+In mode ``shift`` every port has 5,000 ps on each side. Minimum delays are zero. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every port is loaded with 3 fF. The block limits transition
+to 320 ps and fanout to 32.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it must be held low for at least four cycles. The
+block has no synchronizer on it, so the chip must deliver it timed to ``clk`` within the 625 ps
+input budget. It passes through two registers. The first stage clears ``disp_ready`` and every
+valid output, and the second clears the control state. With ``rst_n`` low in cycles 0 to k-1,
+``disp_ready`` is first high in cycle k+3. The cycle-by-cycle rules, the 64-cycle calendar hold
+after a reset of the block alone, and what happens to micro-ops in flight are in the Dorris-IQ
+interface specification, section Reset. On the first pass's routed netlist every control output
+is known two cycles after reset (``scripts/reset_xcheck.py``).
+
+Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
+
+Scan
+----
+
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,266
+flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
+constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock on ``clk``
+     - ``scan_en``
+   * - ``func``
+     - ``core_clk``, 1.25 ns
+     - 0, held by case analysis
+   * - ``shift``
+     - ``scan_clk``, 10 ns
+     - 1, held by case analysis
+
+``scan_en`` is therefore timed only in shift. Its change before an at-speed capture is not
+timed.
+
+The chains are stitched after global placement by location, in bands of 10.8 um taken in
+alternate directions, and cut into 16 parts of equal length. No chain ends on a port register.
+The order inside each chain changes with every placement, so the tester must take it from the
+chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
+reports). The lengths follow from the flop count alone. The scan flops have only an inverted
+output, so a chain inverts once per flop. The chains of 391 flops invert and those of 392 do
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 5, 8, 10, 13
+     - 391
+     - inverted
+   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+     - 392
+     - true
+
+On the first pass's routed netlist all 16 chains shifted 200 or 201 checked bits with no error
+(``scripts/scan_shift.py``).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its grid has M1 and M2
+rails, straps on M5 to M7 every 10.8 um, and a mesh on M8 and M9 of 2.0 um straps every 6.48 um
+(``VDD`` at x = 7.20 um plus multiples of 6.48, ``VSS`` at x = 3.96 um plus multiples of 6.48 on
+M9). Each RAM has its own M6 and M7 straps up to the mesh.
+
+The chip feeds the mesh from bumps on a 50 um lattice for each rail. Rows lie at y = 10, 60, 110
+and 160 um, with ``VDD`` at x = 26, 76 and 126 um and ``VSS`` at x = 51, 101 and 151 um, wherever a
+16 um pad fits inside the L: 10 ``VDD`` and 8 ``VSS`` bumps. A pad lands on every M9 strap of its
+rail that it covers. Sign-off takes each bump as points 4 um apart along those straps.
+
+Static drop is judged by sign-off at TT, 0.7 V, on the activity of the testbench's workload, with
+each RAM at the specification's 1.5 mW plus its 0.129 mW of Liberty leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - RAM power (mW)
+     - VDD drop
+     - VSS drop
+     - run
+   * - first pass grid
+     - 5.94 (the kit's view)
+     - 12.17%
+     - 9.75%
+     - first full pass, sign-off; grid study, ``run_0``
+   * - first pass grid
+     - 1.63
+     - 3.91%
+     - 2.97%
+     - grid study, ``run_2``
+   * - present grid and bump map
+     - 1.63
+     - 1.21%
+     - 1.25%
+     - grid study, ``run_4``
+
+The present grid has not been through a routed flow pass. Its figures come from the first pass's
+database with the grid rebuilt and the signal wires left as they were. The RAM power rests on the
+RAM's typical-only view, so every figure in this table is an estimate.
+
+The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
+hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
+be shared between the levels. With the present grid the block takes 1.21% and 1.25%, which leaves
+1.75% on the worse rail for the levels above it if the chip holds the total at 3%.
+
+Sign-off put the first pass at 73.1 mW on the workload, 47.5 mW of it in the RAMs with the kit's
+view. With each RAM at 1.63 mW that comes to about 39 mW. This is a derived estimate, and no run
+has measured power with the present RAM view.
+
+Views
+-----
+
+The hand-off views are written by ``make views``, which is being written and has not produced
+any view yet. None of the views below exists or is checked. The GDS of the first pass's routed
+database exists and is the one sign-off judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner or mode
+   * - LEF abstract
+     -
+   * - Liberty, slow
+     - SS, 0.63 V, 100 C, mode ``func``
+   * - Liberty, fast
+     - FF, 0.77 V, 25 C, mode ``func``
+   * - Verilog netlists
+     -
+   * - SPEF
+     - slow and fast
+   * - SDC
+     - ``func`` and ``shift``
+   * - GDS
+     -
+
+The flow's own extraction writes one SPEF today, which both corners read. The mode SDCs
+(``constraints/func.sdc`` and ``constraints/shift.sdc``) source the sign-off command's
+``sdc.tcl`` for ``at_mean_arrival``, so they read only where that command is installed.
+
+The payload RAM has a typical view only. Both corners time it from that view with twice the
+derate (0.90 and 1.10), so these figures are estimates:
+
+- ``iss_payload`` comes from the RAM's own output register, about 240 ps after its clock
+  (218 ps typical plus 10%), against 770 ps inside the block;
+- the RAM's 50 ps setup on the select cycle's read address;
+- the RAM arcs in both Liberty views;
+- the RAM power and the drop near the RAMs above.
+
+Not signed off
+--------------
+
+Every miss stands in ``signoff/pending`` with its figure. On the first pass's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup
+     - -31.5 ps at SS in ``func`` on 131 of 13,072 endpoints (TNS -1.49 ns), all at the ``rfr_*``
+       registers; the ECO round's repair reaches +0.007 ps and its incremental route has not run
+   * - slew
+     - 39 pins over 320 ps at SS (worst 392 ps)
+   * - routing
+     - 12,185 router markers after two iterations
+   * - DRC
+     - 1,028 deck markers in 18 rules, most near the inside corner
+   * - LVS
+     - 509 shorts, all at the router's remaining markers
+   * - static drop
+     - 3.91% on VDD and 2.97% on VSS with the first pass grid; the present grid has not been
+       through a flow pass
+   * - clock skew (own bound)
+     - 76.2 ps at SS against 62 ps
+   * - layer RC (own target)
+     - M2 to M5 off by up to 55.5% in R and 19.1% in C before the fit; not measured after it
+   * - setup margin per stage (own target)
+     - global route held +0.13 ps and routing took 31.7 ps
+   * - sign-off record
+     - the run was judged before its ECO round and not recorded
+
+Hold met at the fast corner with +5.4 ps. Every other check passed on that database. The second
+and third passes have no routed timing and no sign-off run.
