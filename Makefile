@@ -20,7 +20,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
-.PHONY: all techsetup synth floorplan place cts grt route final eco signoff own-checks check check-bad-case \
+.PHONY: all techsetup synth floorplan place cts grt route final eco views signoff own-checks check check-bad-case \
         test test-function test-model test-scripts test-flow clean
 all: place
 
@@ -148,15 +148,17 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF
-# The level is judged first, and the project's own checks run whatever its verdict. make fails
-# on a FAIL or on any own check that misses.
+# The hand-off views are built and read back first, then the level is judged, and the project's
+# own checks run whatever its verdict. make fails on a FAIL or on any own check or read-back that
+# misses.
 RAM_VIEW = $(BUILD)/views/fakeregfile_32x46.lib
 
 $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
 	$(PYTHON) scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib $@
 
 signoff: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
-	status=0; signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	status=0; $(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # OWN CHECKS
@@ -194,6 +196,52 @@ check-margins:
 
 check-layout:
 	CHECK_ODB=$(FINAL_ODB) $(call orfs_run,scripts/check_floorplan.py,7_check_layout)
+
+# HAND-OFF VIEWS
+# Built from the final database, the netlist and the GDS beside it. FINAL_ODB can name another
+# final database. Each corner's model is written in a session of its own, and the block's own
+# port timing, which the read-back holds the model to, in another.
+VIEWS = $(BUILD)/views
+VIEWS_CHECK = $(CHECKS)/views
+VIEW_CORNERS = slow fast
+FINAL_GDS = $(FINAL_ODB:.odb=.gds)
+VIEWS_KEY := $(call key,views,flow/views.tcl flow/views_abstract.py scripts/views_block.tcl constraints/func.sdc,,$(FINAL_ODB))
+VIEW_FILES = $(VIEWS)/dorris_iq.gds $(VIEWS)/dorris_iq.v $(VIEWS)/dorris_iq.lef \
+             $(VIEWS)/dorris_iq_func.sdc $(VIEWS)/dorris_iq_shift.sdc \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dorris_iq_func_$(corner).lib $(VIEWS_CHECK)/ports_$(corner).tsv)
+
+views_run = VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_SDC=$(VIEWS_CHECK)/func_model.sdc \
+            $(ORFS) $(if $(2),CORNERS=$(2) VIEWS_CORNER=$(2)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(3)
+
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/views_readback.py --views $(VIEWS) --reference $(VIEWS_CHECK) 2>&1 | tee $(VIEWS_CHECK)/readback.log
+	$(PYTHON) scripts/test_checks.py views
+
+$(VIEWS)/dorris_iq.gds: $(FINAL_GDS) | $(VIEWS_CHECK)
+	cp $< $@
+
+$(VIEWS)/dorris_iq.v: $(FINAL_GDS) | $(VIEWS_CHECK)
+	cp $(FINAL_ODB:.odb=.v) $@
+
+$(VIEWS)/dorris_iq_%.sdc: constraints/%.sdc | $(VIEWS_CHECK)
+	cp $< $@
+
+# write_timing_model counts the clock port's driving cell into every arc, so the models are
+# written from the SDC without set_driving_cell.
+$(VIEWS_CHECK)/func_model.sdc: $(VIEWS_KEY) | $(VIEWS_CHECK)
+	sed '/set_driving_cell/d' constraints/func.sdc > $@
+
+$(VIEWS)/dorris_iq.lef: $(FINAL_GDS) $(VIEWS_KEY) | $(VIEWS_CHECK)
+	$(call views_run,flow/views_abstract.py,,8_views_abstract)
+
+$(VIEWS)/dorris_iq_func_%.lib: $(FINAL_GDS) $(VIEWS_CHECK)/func_model.sdc
+	$(call views_run,flow/views.tcl,$*,8_views_$*)
+
+$(VIEWS_CHECK)/ports_%.tsv: $(VIEWS)/dorris_iq_func_%.lib
+	$(call views_run,scripts/views_block.tcl,$*,8_views_block_$*)
+
+$(VIEWS_CHECK):
+	mkdir -p $@ $(VIEWS)
 
 # CHECKS
 check: $(RESULTS)/3_place.odb

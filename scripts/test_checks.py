@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import random
+import re
 import subprocess
 import sys
 import time
@@ -384,21 +385,82 @@ def marker_cases(work):
     return cases
 
 
+# HAND-OFF VIEWS
+# The views of make views, read back as built, with one pin moved 2.16 um along its edge in the
+# abstract, and with the setup arc of one input cut from the slow model.
+VIEWS = ROOT / "build/views"
+VIEWS_REFERENCE = ROOT / "build/checks/views"
+
+
+def views_copy(work, name, replaced):
+    folder = work / f"views_{name}"
+    folder.mkdir(exist_ok=True)
+    for path in VIEWS.iterdir():
+        target = folder / path.name
+        target.unlink(missing_ok=True)
+        if path.name in replaced:
+            target.write_text(replaced[path.name])
+        else:
+            target.symlink_to(path)
+    return folder
+
+
+def moved_pin(text, pin):
+    block = re.search(rf"  PIN {re.escape(pin)}\n.*?  END {re.escape(pin)}\n", text, flags=re.S)
+    shape = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", block.group(0))
+    x0, y0, x1, y1 = (float(value) for value in shape.groups())
+    moved = block.group(0).replace(shape.group(0), f"RECT  {x0 + 2.16:g} {y0:g} {x1 + 2.16:g} {y1:g} ;")
+    return text.replace(block.group(0), moved)
+
+
+def cut_arc(text, pin, kind):
+    start = text.index(f'pin("{pin}")')
+    begin = text.rindex("timing() {", start, text.index(f"timing_type : {kind};", start))
+    depth = 0
+    for end in range(text.index("{", begin), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return text[:begin] + text[end + 1:]
+    raise ValueError(f"the {kind} arc of {pin} does not close")
+
+
+def views_cases(work):
+    for name in ("dorris_iq.lef", "dorris_iq_func_slow.lib"):
+        if not (VIEWS / name).is_file():
+            sys.exit(f"views: {VIEWS / name} is missing, make views builds it")
+    lef = (VIEWS / "dorris_iq.lef").read_text()
+    library = (VIEWS / "dorris_iq_func_slow.lib").read_text()
+    folders = {"good": VIEWS,
+               "moved pin": views_copy(work, "moved_pin", {"dorris_iq.lef": moved_pin(lef, "wk_valid[0]")}),
+               "cut arc": views_copy(work, "cut_arc",
+                                     {"dorris_iq_func_slow.lib": cut_arc(library, "disp_uop[0]", "setup_rising")})}
+    cases = []
+    for name, folder in folders.items():
+        command = [sys.executable, str(SCRIPTS / "views_readback.py"), "--views", str(folder),
+                   "--reference", str(VIEWS_REFERENCE), "--work", str(work / f"views_{name.replace(' ', '_')}_readback")]
+        cases.append((f"views_readback {name}", command, name == "good"))
+    return cases
+
+
 CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
          "stages": stage_cases, "ram_view": ram_view_cases,
-         "route_markers": marker_cases}
+         "route_markers": marker_cases, "views": views_cases}
+
+# The views exist only after a routed build, so make views runs their group and the default set
+# leaves it out.
+DEFAULT = sorted(set(CASES) - {"views"})
 
 
 def main():
     arguments = argparse.ArgumentParser(description="Run each check on a good and a bad input.")
-    arguments.add_argument("only", nargs="*", help=f"groups to run, of {', '.join(CASES)} (default all)")
+    arguments.add_argument("only", nargs="*", help=f"groups to run, of {', '.join(CASES)} (default all but views)")
     options = arguments.parse_args()
     unknown = set(options.only) - set(CASES)
     if unknown:
         arguments.error(f"unknown group {', '.join(sorted(unknown))}")
     WORK.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    for group in options.only or sorted(CASES):
+    for group in options.only or DEFAULT:
         for name, command, expect_pass, *environment in CASES[group](WORK):
             log = WORK / (name.replace(" ", "_") + ".log")
             if run(name, command, expect_pass, log, *environment):
