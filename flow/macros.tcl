@@ -25,8 +25,7 @@ proc ram_issue_port {inst} {
 }
 
 # RAMS
-# Queue q's RAMs stand along its issue pins: in the upper-left arm with the pin edge west (R0),
-# in the lower-right arm with the pin edge south (R90).
+# Queue q's RAMs stand along its issue pins, upright with the pin edge west (R0).
 set rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {

@@ -16,8 +16,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 
 # The mesh spreads each bump's current, so it is as wide as the deck allows: 2.0 um is the
 # maximum width on M8 and M9, and 1.24 um clears the 1.0 um spacing of wide metal. The offset
-# puts one strap of each rail over the upright RAMs' column (x 75.24 and 78.48 um) and, on M8,
-# over the turned RAMs' row.
+# puts one M9 strap of each rail over the upper RAMs' column (x 75.24 and 78.48 um).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.8
 
@@ -29,10 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# RAM GRIDS
-# The RAMs' supply rails run along their long side on M4: upright RAMs take M5 straps across
-# them, turned RAMs take M6. Each RAM also carries its own M6 and M7 straps up to the mesh, so
-# that its current no longer funnels through the one core M6 or M7 strap that crosses it.
+# RAM GRID
+# The RAMs' supply rails run along their long side on M4 and take M5 straps across them. Each
+# RAM also carries its own M6 and M7 straps up to the mesh, so that its current no longer
+# funnels through the one core M6 or M7 strap that crosses it.
 define_pdn_grid -name ram_upright -voltage_domains CORE -macro -cells fakeregfile_32x46 -orient {R0 R180 MX MY} \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid ram_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 0.6
@@ -43,10 +42,3 @@ add_pdn_connect -grid ram_upright -layers {M5 M6}
 add_pdn_connect -grid ram_upright -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid ram_upright -layers {M7 M8}
 
-define_pdn_grid -name ram_turned -voltage_domains CORE -macro -cells fakeregfile_32x46 -orient {R90 R270 MXR90 MYR90} \
-  -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid ram_turned -layer M6 -width 0.288 -spacing 0.096 -pitch 1.92 -offset 0.6
-add_pdn_stripe -grid ram_turned -layer M7 -width 0.288 -spacing 0.096 -pitch 3.84 -offset 0.6
-add_pdn_connect -grid ram_turned -layers {M4 M6}
-add_pdn_connect -grid ram_turned -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid ram_turned -layers {M7 M8}

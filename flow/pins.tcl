@@ -108,7 +108,7 @@ place_along bottom $bottom [expr {$::plan_notch_x - $execution_span / 2}] [expr 
 
 # NOTCH EDGES
 # Read lanes 0 to 7 take the vertical edge and 8 to 15 the horizontal one, both at the inside
-# corner. Each issue port lies along its own RAM, which stands in the column behind the channel.
+# corner. Each issue port lies along its own RAM, which stands behind the channel.
 place_along notch_vertical $::plan_notch_x [expr {$::plan_notch_y + $edge_gap}] [expr {[lindex [ram_span upper 3] 0] - 1.0}] [lane_pins 0 8]
 place_along notch_horizontal $::plan_notch_y [expr {$::plan_notch_x + $edge_gap}] [expr {[lindex [ram_span lower 3] 0] - 1.0}] [lane_pins 8 8]
 

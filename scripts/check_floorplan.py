@@ -236,8 +236,8 @@ for line in wrong_pins[:10]:
     print(f"     {line}")
 
 # RAMS
-# Each RAM's signal pins must face the logic: west in the upper-left arm, south in the lower-right arm,
-# and the RAM must serve an issue port of its arm.
+# Each RAM's signal pins must face the queues at the inside corner, west in both arms, since the
+# kit RAM's pins can be reached only on a vertical edge. The RAM must serve an issue port of its arm.
 def ram_port(inst):
     net = inst.findITerm("rdata_out[0]").getNet()
     for _ in range(4):
@@ -279,7 +279,7 @@ for inst in rams:
     elif ys and max(ys) - min(ys) < dbu and abs(max(ys) - box.yMax()) < dbu:
         side = "north"
     region = region_of((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-    wanted = {"upper-left arm": "west", "lower-right arm": "south"}.get(region, "an arm")
+    wanted = {"upper-left arm": "west", "lower-right arm": "west"}.get(region, "an arm")
     port = ram_port(inst)
     port_arm = None if port is None else ("upper-left arm" if port % 4 in (0, 1) else "lower-right arm")
     placed = inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER")
