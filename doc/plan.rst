@@ -284,8 +284,14 @@ Utilization is checked per region as well as over the L.
      - bottom
 
 Each queue's two RAMs (6.08 x 16.8 um, signal pins on one edge in M4) stand next to their ports'
-``iss_*`` pins, oriented so that the pin edge faces the queue. Their read data drives the ports
-directly. M1 to M4 are blocked over the RAMs, and the floorplan keeps a halo around them.
+``iss_*`` pins, upright with the pin edge west, toward the queues at the inside corner. Their read
+data drives the ports directly. In the upper arm the four RAMs form a column behind the vertical
+notch edge. In the lower arm they form a row behind the horizontal notch edge, 16.848 um apart,
+so that the pins' wires have 10.8 um west of each RAM. The RAM pins are 0.024 um squares at a
+0.096 um pitch, and each needs about 0.083 um of M4 along its track for the layer's minimum area.
+On a vertical edge every pin has a track of its own. Turned onto a horizontal edge, the pins
+share one track and cannot be reached without spacing errors, which the fourth full pass showed.
+M1 to M4 are blocked over the RAMs, and the floorplan keeps a halo around them.
 
 The six wakeup buses fan out from the inside corner to 288 comparator inputs per tag bit (96 entries
 of three sources), about 600 fF with wire. Their buffer trees are the first thing we look at after

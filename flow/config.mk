@@ -51,7 +51,10 @@ export RAM_CHANNEL_UM = $(MACRO_ROWS_HALO_X)
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer packed the cells towards the inside corner and left the outer edges bare,
+# and the router's end-of-line markers on M2 and M3 gathered in the corner (runs/route_markers.rst).
+# A target near the core's mean cell density (about 0.52 after the tree) spreads them out.
+export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 export SCAN_CHAINS = 16
