@@ -185,6 +185,24 @@ Runs
      -
      - 10,147
      - third_full_pass
+   * - fourth full pass (trunk rule at default width), global route
+     - global route with repair
+     - +35.1
+     - 0
+     -
+     - none
+     -
+     - 10,160
+     - fourth_full_pass
+   * - fourth full pass, detailed route
+     - two router iterations, stopped in the third
+     -
+     -
+     -
+     -
+     - 23,206 and 6,254 after the first two iterations
+     -
+     - fourth_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

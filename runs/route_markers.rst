@@ -60,10 +60,20 @@ Causes and fixes
   one-rectangle markers lie on trunk nets. The rule now doubles the spacing only.
 - RAM pin edges. These are the lower RAMs' pins, 12 nm off their M4 tracks in the first pass.
   The second pass put them on track, and every pin of the eight RAMs is on its track in the third
-  pass's database (M4 track in y, M5 track in x).
+  pass's database (M4 track in y, M5 track in x). That was not enough: the fourth pass's map
+  below still has 2,812 markers on the turned RAMs' pin row, since turned pins share one M4
+  track and cannot meet the layer's minimum area and spacing together.
 - Straps. The M2 to M5 via stacks under each M5 strap put M3 and M4 pads between the M3 tracks
   (the strap centre lies 0.4 of an M3 pitch off track). They are a twentieth of the markers and
   are left as they are for now.
 - Inside corner and the rest. End-of-line keep-outs on M2 and M3 where cells are densest, and
   the corner is the densest region (59.4% in the first pass). Fewer hold buffers there are the
   next lever.
+
+Fourth full pass
+----------------
+
+After the router's second iteration (``5_route_drc.rpt-1.rpt``), with the trunk rule at default
+width: 6,254 markers, of which 231 on the trunk (no one-rectangle marker), 2,813 at the RAM pins,
+449 at the straps, 381 in the corner and 2,351 in the rest. The fourth pass's record has the
+table, the picture and the cause of the RAM markers.
