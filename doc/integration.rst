@@ -79,8 +79,9 @@ Pins
 Every signal pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer (pitch
 0.048 um, offset 0.012 um), and reaches into the die from its edge. Pins on vertical edges are on
 M4 and pins on horizontal edges on M5. Within each group the pins are spread evenly in the order
-given, from the low coordinate up. Positions are those of the first pass's routed database, and
-``flow/pins.tcl`` places them from the outline and the RAM line, so they hold while those stay.
+given, from the low coordinate up. Positions are those of the fifth placement's floorplan, with
+the lower RAMs upright, and ``flow/pins.tcl`` places them from the outline and the RAM lines, so
+they hold while those stay.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +122,11 @@ given, from the low coordinate up. Positions are those of the first pass's route
    * - issue ports 3, 2, 7, 6
      - horizontal notch edge
      - M5
-     - x 98.83 to 115.37, 115.68 to 132.22, 132.53 to 149.06, 149.38 to 165.91
+     - x 99.08 to 115.60, 115.93 to 132.44, 132.78 to 149.29, 149.63 to 166.14
 
-Each issue port lies along its own RAM, which stands about 4.3 um behind the notch edge (2.16 um
-inside the core edge). The read lanes
+Each issue port lies along its own RAM, which stands upright with its pin edge west, about 4.3 um
+behind the vertical notch edge in the upper arm and 4.8 um behind the horizontal one in the lower
+arm. In the lower arm a port's pins span its RAM and the 10.8 um gap west of it. The read lanes
 start 2 um from the inside corner on both edges. ``VDD`` and ``VSS`` are pins on their M9 straps.
 
 Clocking
