@@ -50,11 +50,15 @@ if {[llength $leaves] == 0} {
 }
 
 # RAM CLOCKS
-# Each RAM clock pin gets a buffer of its own, a copy of the nearest register leaf's buffer fed
-# from the net above that leaf's parent, so the RAM is clocked near the flops' mean arrival.
-# A pin's 25 fF is about the load of a leaf. Fed at the leaves' own level, the RAMs at the far
-# end of the upper arm came 56 ps after the mean, close to the 5% of the period allowed for a
-# register on a port path.
+# Each RAM clock pin gets a buffer of its own, a copy of the nearest register leaf's buffer, so
+# the RAM is clocked near the flops' mean arrival. A pin's 25 fF is about the load of a leaf. Fed
+# at the leaves' own level, the RAMs at the far end of the upper arm came 56 ps after the mean,
+# close to the 5% of the period allowed for a register on a port path, so they are fed one level
+# higher, from the tree buffer above that leaf's parent.
+# That buffer's own net is not loaded with them: hung on it, eight RAM buffers spread along the
+# lower arm made its flops 20 ps later than the rest. They hang on a feed buffer instead, a copy
+# of that tree buffer beside it on the same input net.
+set feeds [dict create]
 set index 0
 foreach entry $::ram_clock_pins {
   lassign $entry name pin
@@ -73,11 +77,24 @@ foreach entry $::ram_clock_pins {
     }
   }
 
+  set parent [[net_driver [[$nearest findITerm A] getNet]] getInst]
+  set trunk [[net_driver [[$parent findITerm A] getNet]] getInst]
+  if {![dict exists $feeds [$trunk getName]]} {
+    set feed [odb::dbInst_create $block [$trunk getMaster] "clkbuf_ram_feed_[dict size $feeds]"]
+    set feed_net [odb::dbNet_create $block "clknet_ram_feed_[dict size $feeds]"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$trunk findITerm A] getNet]
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation {*}[$trunk getLocation]
+    $feed setPlacementStatus PLACED
+    dict set feeds [$trunk getName] $feed_net
+    utl::info FLW 957 "[$feed getName] feeds RAM clock buffers beside [$trunk getName]"
+  }
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_ram_$index"]
   set net [odb::dbNet_create $block "clknet_ram_$index"]
   $net setSigType CLOCK
-  set parent [[net_driver [[$nearest findITerm A] getNet]] getInst]
-  [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+  [$buffer findITerm A] connect [dict get $feeds [$trunk getName]]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
 
@@ -96,6 +113,12 @@ foreach entry $::ram_clock_pins {
   incr index
 }
 global_connect
+
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. They are stitched again so that
+# neighbours on a chain share a clock leaf, since a shift path between leaves needs hold buffers
+# for their skew.
+source $::env(PROJECT_DIR)/scripts/scan_reorder.tcl
 
 # CONSTRAINTS
 # Port budgets count from the built tree's mean arrival, so the SDC is read again now.

@@ -100,6 +100,93 @@ def scan_cases(work):
     return cases
 
 
+# SCAN REORDER
+# Two chains of six flops, stitched so that every link changes clock leaf. After the reorder the
+# chains must still shift; a chain whose scan_out no scan flop drives must stop the reorder.
+def reorder_netlist(fault=None):
+    ports = [("input", "", "clk"), ("input", "", "scan_en"), ("input", "", "din"),
+             ("input", "[1:0]", "scan_in"), ("output", "[1:0]", "scan_out")]
+    body = "  wire [11:0] q;\n  wire ck, ck0, ck1, ck2, head0, head1, stray;\n"
+    body += cell("BUFx4", "clock_root", A="clk", Y="ck")
+    for leaf in range(3):
+        body += cell("BUFx4", f"clock_leaf{leaf}", A="ck", Y=f"ck{leaf}")
+    for chain in range(2):
+        body += cell("BUFx2", f"scan_in_buffer{chain}", A=f"scan_in[{chain}]", Y=f"head{chain}")
+    for index in range(12):
+        previous = f"head{index // 6}" if index % 6 == 0 else f"q[{index - 1}]"
+        body += cell("SDFHx1", f"flop{index}", CLK=f"ck{index % 3}", D="din" if index == 0 else f"q[{index - 1}]",
+                     SE="scan_en", SI=previous, QN=f"q[{index}]")
+    body += cell("BUFx2", "scan_out_buffer0", A="q[5]", Y="scan_out[0]")
+    if fault == "no tail":
+        body += cell("INVx2", "stray_logic", A="din", Y="stray")
+        body += cell("BUFx2", "scan_out_buffer1", A="stray", Y="scan_out[1]")
+    else:
+        body += cell("BUFx2", "scan_out_buffer1", A="q[11]", Y="scan_out[1]")
+    return module(ports, body)
+
+
+REORDER_DATABASE = """set kit $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+read_verilog $::env(REORDER_NETLIST)
+link_design dorris_iq
+initialize_floorplan -die_area {0 0 40 30} -core_area {2.16 2.16 37.84 27.84} -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+place_pins -hor_layers M4 -ver_layers M5
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^flop(\\d+)$} $name -> index]} {
+    set x [expr {5 + 5 * ($index % 6)}]
+    set y [expr {$index < 6 ? 8 : 20}]
+  } elseif {[regexp {^clock_leaf(\\d+)$} $name -> index]} {
+    set x [expr {8 + 10 * $index}]
+    set y 14
+  } else {
+    set x 4
+    set y 14
+  }
+  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+write_db $::env(REORDER_OUT)
+"""
+
+REORDER_RUN = """read_db $::env(REORDER_DB)
+source $::env(REORDER_SCRIPT)
+write_db $::env(REORDER_OUT)
+"""
+
+
+def reorder_cases(work):
+    folder = work / "reorder"
+    folder.mkdir(exist_ok=True)
+    (folder / "database.tcl").write_text(REORDER_DATABASE)
+    (folder / "reorder.tcl").write_text(REORDER_RUN)
+    cases = []
+    for fault in (None, "no tail"):
+        name = (fault or "good").replace(" ", "_")
+        netlist = folder / f"{name}.v"
+        netlist.write_text(reorder_netlist(fault))
+        environment = {**os.environ, "REORDER_NETLIST": str(netlist), "REORDER_OUT": str(folder / f"{name}.odb")}
+        built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "database.tcl"], cwd=folder,
+                               capture_output=True, text=True, env=environment)
+        (folder / f"{name}_database.log").write_text(built.stdout + built.stderr)
+        command = ["openroad", "-no_init", "-no_splash", "-exit", str(folder / "reorder.tcl")]
+        environment = {"REORDER_DB": str(folder / f"{name}.odb"), "REORDER_OUT": str(folder / f"{name}_reordered.odb"),
+                       "REORDER_SCRIPT": str(SCRIPTS / "scan_reorder.tcl"), "SCAN_CHAINS": "2",
+                       "REPORTS_DIR": str(folder)}
+        cases.append((f"scan_reorder {fault or 'good'}", command, fault is None, environment))
+    command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(folder / "good_reordered.odb"),
+               "--work", str(folder / "shift")]
+    cases.append(("scan_shift reordered database", command, True))
+    return cases
+
+
 # RESET NETLISTS
 # Each control flop stores 1 (output 0) in reset and afterwards through a NAND of a data input with a
 # reset flag, so it stays known while the data input is X. The fault leaves one flop without reset.
@@ -442,7 +529,7 @@ def views_cases(work):
     return cases
 
 
-CASES = {"scan": scan_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
+CASES = {"scan": scan_cases, "reorder": reorder_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
          "stages": stage_cases, "ram_view": ram_view_cases,
          "route_markers": marker_cases, "views": views_cases}
 
