@@ -6,7 +6,7 @@ PYTHON ?= python3
 NUM_CORES = 8
 # The router alone takes most of the machine (two do not fit in memory together); its thread
 # count is pinned, since its result depends on it.
-ROUTE_CORES = 12
+ROUTE_CORES = 14
 
 BUILD = $(CURDIR)/build
 TECH = $(BUILD)/tech
