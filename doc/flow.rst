@@ -201,6 +201,12 @@ the run that showed it. Where no run shows the reason, the table says so.
        floorplan
      - first full pass: 608 lower RAM pins 12 nm off track (DRT-0419), 2,986 of 12,589
        router violations in their strip
+   * - RAM orientation (``flow/plan.tcl``)
+     - every RAM upright, pin edge west; the lower arm's four in a row 16.848 um apart
+     - the RAM pins are 0.024 um squares 0.096 um apart on M4, and each needs about 0.083 um of
+       M4 for the layer's minimum area, which a turned RAM's pins, sharing one track, cannot have
+     - fourth full pass: 2,812 of 6,254 router markers after the second iteration on the turned
+       RAMs' pin row, one at the upright RAMs
    * - ``MACRO_ROWS_HALO_X``, ``_Y``
      - 2.16 um (2 um)
      - the RAM channel equals the halo, so no sliver of row is left beside a RAM
@@ -213,8 +219,8 @@ the run that showed it. Where no run shows the reason, the table says so.
 
 **Placement**
 
-Placement density (0.60) and timing- and routability-driven global placement are the kit's and
-ORFS's defaults and are stated only for clarity.
+Timing- and routability-driven global placement are the ORFS defaults and are stated only for
+clarity. Placement on 8 threads repeats to the byte (fifth full pass).
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +229,12 @@ ORFS's defaults and are stated only for clarity.
      - value (default)
      - reason
      - run
+   * - ``PLACE_DENSITY``
+     - 0.52 (0.60)
+     - near the core's mean cell density, so that the inside corner does not gather the cells
+       and the router's end-of-line markers
+     - route markers: 1,386 of 12,589 first-pass markers within 15 um of the corner; fifth
+       pass: placement at -74.2 ps, repaired to +37.9 ps after the tree
    * - ``POST_GLOBAL_PLACE_TCL``
      - ``scripts/scan_stitch.tcl``
      - 16 chains of equal length stitched by location, in bands of 10.8 um taken in alternate
@@ -259,10 +271,20 @@ ORFS's defaults and are stated only for clarity.
        launch into them
      - first full pass: RAM clock pins 13.9 to 37.7 ps before the flops' mean arrival at SS
    * - ``CTS_ARGS``
-     - sink clustering, clock net repair, balanced levels, ``-apply_ndr none``, the set-up's buffers
-     - the builder's own rule on the root nets can stop ``repair_timing`` with ODB-0445; the
-       trunk rule is set at global route instead
-     - no run record
+     - sink clustering within 25 um (50), clock net repair, balanced levels, ``-apply_ndr none``,
+       the set-up's buffers
+     - clusters of up to 32 flops make the register tree one level shallower, so the free flops
+       arrive within 6 ps of the gated ones; the builder's own rule on the root nets can stop
+       ``repair_timing`` with ODB-0445, so the trunk rule is set at global route instead
+     - clock tree study: skew 71.9 to 49.7 ps on the third pass's placement; fifth pass 84.0 ps
+   * - scan reorder (``scripts/scan_reorder.tcl``)
+     - each chain restitched after the tree, flops grouped by clock leaf and leaves by parent
+     - links between flops of different leaves carried nearly all the hold buffers on shift paths
+     - clock tree study: hold buffers 5,068 to 2,159, 530 of them on shift links (3,652)
+   * - RAM clock feed (``flow/post_cts.tcl``)
+     - the RAM clock buffers hang on a copy of the level-2 tree buffer above their leaf
+     - hung on the tree buffer's own net, they lengthened it to 106 um and made its flops 20 ps late
+     - clock tree study
    * - ``SKIP_CTS_REPAIR_TIMING``
      - 1 (0)
      - repair runs in ``flow/post_cts.tcl``, after the SDC is read again against the built tree,
@@ -302,7 +324,7 @@ ORFS's defaults and are stated only for clarity.
      - a doubled width is off the kit's width tables and leaves non-rectangular joints at vias
        and pins
      - route markers: with doubled width, 1,903 of the 2,390 one-rectangle markers lay on trunk
-       nets; the spacing-only rule has not been routed yet
+       nets; fourth pass with the spacing-only rule: none after two iterations
    * - ``GLOBAL_ROUTE_ARGS``
      - 50 congestion iterations, report every 10 (30, every 5)
      - no run records the reason
@@ -325,9 +347,9 @@ ORFS's defaults and are stated only for clarity.
      - markers written after every iteration, no iteration bound (64)
      - ``scripts/route_markers.py`` maps each iteration's markers on the floorplan
      - first pass bounded to two iterations (12,589 left), second pass stalled at 9,284 after
-       three; an unbounded run has not been made
+       three; fourth pass 6,254 after two, stopped on the turned RAMs' markers
    * - ``ROUTE_CORES``
-     - 12 threads for the router alone
+     - 14 threads for the router alone (the ECO round's router too)
      - the router's result depends on its thread count, so a rerun must use the same count, and
        two routers do not fit in the machine's memory together
      - first and second full pass: 22 to 27.2 GB at the peak on 8 and 14 threads; no run
@@ -362,9 +384,9 @@ ORFS's defaults and are stated only for clarity.
      - the stock report reads it once; per corner it matches sign-off
      - first full pass: -31.6 ps here, -31.5 ps by sign-off
    * - ECO round (``flow/eco.tcl``)
-     - repair on the routed database from variant ``base``, aimed at zero, without pin swaps,
-       buffer removal or gate cloning; unchanged cells locked, only nets whose pins changed or
-       moved routed again
+     - repair on the routed database from variant ``base`` with its extracted parasitics, to
+       5 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning;
+       unchanged cells locked, only nets whose pins changed or moved routed again
      - routed wires must stay on the pins they reach
      - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells and 1,060 nets
        to route again; the incremental route has not been run
@@ -535,9 +557,9 @@ hold these margins.
      - basis
    * - placement
      - none
-     - The placed WNS moved between -27.8, -33.7 and -55.3 ps on nearly the same inputs, and the
-       repair after the tree closed up to 94 ps of it. A placed WNS worse than about -55 ps has
-       not been tried.
+     - The placed WNS was -27.8, -55.3, -33.7 and -74.2 ps as the grid, the RAMs and the density
+       changed; a rerun on the same inputs repeats to the byte. The repair after the tree closed
+       up to 112 ps of it (fifth pass).
    * - clock tree
      - 35
      - The loss to global route was at most 3.4 ps so far.
