@@ -6,18 +6,23 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Routed Dorris-IQ on its L outline (first full pass, two router iterations)](runs/pictures/first_full_pass.png)
+![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (first full pass, routed)](runs/pictures/units.png)
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
 reason from a report, a review finding or a failing test. The full-size design has been routed
-once (first full pass), with two router iterations and 12,589 violations left, and that GDS was
-judged by `signoff run` in modes `func` and `shift`: SIGNOFF FAIL, on setup (-31.5 ps), slew,
-the router's and the deck's markers, 509 shorts and the static drop. Every other check passes on
-it, and every miss stands in `signoff/pending`. A second pass, with the RAM pins on their tracks,
-less wire on M2 and M3, a 35 ps repair margin and the fitted layer RC, met +35.5 ps at global
-route, and its router stalled near 9,300 violations after three iterations. The supply grid has since been
-rebuilt (M8/M9 mesh, RAM straps, bump map), which a study on the first pass's database puts at
-1.21% and 1.25% of drop. A third pass with it reached global route at +35.3 ps with no overflow.
+once to a GDS (first full pass, two router iterations, 12,589 violations left), and `signoff run`
+judged it SIGNOFF FAIL in modes `func` and `shift`, on setup (-31.5 ps), slew, the router's and
+the deck's markers, shorts and the static drop. Every miss stands in `signoff/pending`.
+
+The router did not converge in any pass so far, and the map of its markers
+(`scripts/route_markers.py`, runs/route_markers.rst) found two systematic causes. The clock
+trunk rule doubled the wire width to a width the kit's tables do not allow (3,171 markers in the
+first pass). It now doubles only the spacing, and the fourth pass routed with no one-rectangle
+marker. The four turned RAMs of the lower arm had pins that cannot be reached cleanly (2,812 of
+the fourth pass's 6,254 markers after two iterations). Every RAM now stands upright. The fifth
+pass carries both fixes, a spread placement and scan chains reordered by clock leaf (2,180 hold
+buffers after the tree, against 5,068), and reached global route at +35.8 ps with no overflow.
+Its routing, ECO round and sign-off run are the open work.
 
 ## Targets and results
 
@@ -70,23 +75,28 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   `test=latency` catches by offering lane 15 alone. When the proof is cut off under load, the
   mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
   bench's test list.
-- Synthesis counts 60,921 cells at N = 16, 22% over the 50,000 target, with N already at the
-  bottom of its range. Storing one triangle of the age matrix would save 480 flops.
+- Synthesis counts 59,761 cells at N = 16, 20% over the 50,000 target, with N already at the
+  bottom of its range. Dispatch (about 16,400 cells against 9,000 planned) and the flow's 7,600
+  buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
   drives the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
   Global route's estimate was 32 ps optimistic on it in the first pass, mostly the wire delay of
   the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
-- Detailed routing is the long pole. The router's initial iteration takes about an hour on 8
-  threads, and the second one an hour and a half. With the RAM pins on track and less wire on M2
-  and M3, the first three left 30,520, 10,015 and 9,284 violations (38,204 and 12,589 after two
-  in the first pass). The third iteration hardly moved the end-of-line keep-outs on M4 and the
-  one-rectangle markers on M2 to M5, so the router stalls on them, for causes not yet mapped.
-  The flow bounds the router to four iterations for now.
-- Placement is chaotic: the second pass placed 27 ps worse than the first with almost the same
-  inputs, and the repair after the tree had to find 94 ps.
-- Clock skew at the slow corner is 76.2 ps on the first pass's routed database, over the
-  project's own bound of 62 ps. The second pass's tree reads 57.6 ps before routing.
+- Detailed routing is the long pole: an iteration takes 40 to 60 minutes on 14 threads. No pass
+  has yet routed to zero violations, and the fifth pass, with both systematic causes removed,
+  was still in the router at the last landing.
+- The end-of-line markers on M2 and M3 gather near the inside corner and beside the M2 to M5
+  via stacks under the M5 straps (449 after the fourth pass's second iteration), whose M3 and
+  M4 pads lie between the M3 tracks. The spread placement of the fifth pass aims at the first
+  group; the via stacks are unchanged.
+- Placement at density 0.52 reads -74.2 ps on the select loop (-33.7 ps at 0.60), and the repair
+  after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
+  same inputs and thread count.
+- Clock skew at the slow corner misses the project's own bound of 62 ps: 76.2 ps on the first
+  pass's routed database, and 84.0 ps on the fifth pass's tree before routing, with the latest
+  flops in queue 3 at the outer end of the lower arm. The same tree settings gave 49.7 ps on the
+  third pass's placement.
 - The new supply grid adds M6 and M7 straps over the RAMs. Its straps have not been checked
   against the deck on a routed database, and its drop figures come from the first pass's
   database with the grid rebuilt and the signal wires left as they were.
