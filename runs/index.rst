@@ -203,6 +203,51 @@ Runs
      - 23,206 and 6,254 after the first two iterations
      -
      - fourth_full_pass
+   * - placement trial at density 0.52 (turned RAMs)
+     - detailed placement
+     - -49.6
+     - -3,318
+     - +0.8
+     -
+     -
+     - 9,505
+     - fifth_full_pass
+   * - fifth full pass (upright RAMs, density 0.52), placement
+     - detailed placement
+     - -74.2
+     - -5,253
+     - +0.3
+     -
+     -
+     - 9,527
+     - fifth_full_pass
+   * - fifth full pass, clock tree
+     - clock tree with repair, chains reordered
+     - +34.0
+     - 0
+     - +5.9
+     -
+     -
+     - 9,989
+     - fifth_full_pass
+   * - fifth full pass, global route
+     - global route with repair
+     - +35.8
+     - 0
+     -
+     - none
+     -
+     - 10,004
+     - fifth_full_pass
+   * - fifth full pass, detailed route
+     - in the router at the last landing
+     -
+     -
+     -
+     -
+     - 18,856 after the first iteration
+     -
+     - fifth_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

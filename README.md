@@ -28,21 +28,21 @@ Its routing, ECO round and sign-off run are the open work.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | first pass, routed, by sign-off: setup -31.5 ps (TNS -1.49 ns), hold +5.4 ps; second pass at global route +35.5 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty) | first and second full pass |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | first pass, routed, by sign-off: setup -31.5 ps (TNS -1.49 ns), hold +5.4 ps; fifth pass at global route +35.8 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty), not routed yet | first and fifth full pass |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
 | cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
 | starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2; 52.7% over the L when routed | first full pass, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 18.1% on the routed database | first full pass, `scripts/vt_share.py` |
-| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the second pass's tree 57.6 ps on the placement estimate | first and second full pass, `scripts/clock_report.tcl` |
-| scan | 16 chains shift | 16 of 16 chains shift with no error on the routed netlist | first full pass, `scripts/scan_shift.py` |
+| SLVT share | at most 28% of cells | 18.1% on the first pass's routed database; 19.5% at the fifth pass's global route | first and fifth full pass, `scripts/vt_share.py` |
+| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the fifth pass's tree 84.0 ps on the placement estimate (38.9 ps in a trial tree with clusters of 16, not in the flow) | first and fifth full pass, `scripts/clock_report.tcl` |
+| scan | 16 chains shift | 16 of 16 chains shift with no error on the routed netlist; 16 of 16 after the reorder by clock leaf, at the fifth pass's global route | first and fifth full pass, `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | first full pass, `scripts/reset_xcheck.py` |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | sign-off run of the first full pass |
 | static IR drop | at most 3% per rail | 3.91% on VDD and 2.97% on VSS with the first pass's grid and the RAMs at their stated power; 1.21% and 1.25% with the new grid on the same database | grid study |
 | layer RC against OpenRCX | within 5% on M2 to M7 | M6 and M7 within 5%; M2 to M5 off by up to 55.5% in R and 19.1% in C before the fit; the fit is in the set-up from the second pass on | first full pass, `scripts/layer_rc.py` |
-| setup margin per stage | covers the next stage's loss | first pass: placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; second pass: -55.3, +38.9, +35.5 ps, not routed yet | first and second full pass, `scripts/stage_margins.py` |
+| setup margin per stage | covers the next stage's loss | first pass: placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; fifth pass: -74.2, +34.0, +35.8 ps, not routed yet | first and fifth full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -54,6 +54,7 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
 | `make signoff` | everything above, then `signoff run` on the level and the project's own checks on the final database |
+| `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
