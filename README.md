@@ -53,7 +53,7 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 | `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
-| `make signoff` | everything above, then `signoff run` on the level and the project's own checks on the final database |
+| `make signoff` | everything above, then the hand-off views, `signoff run` on the level and the project's own checks on the final database |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
@@ -116,6 +116,9 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 - `doc/plan.rst`: the specification, with floorplan, clocking and the derived sizes and margins
 - `doc/interface.rst`: ports, registers and cycle rules
+- `doc/flow.rst`: the flow by stage, its settings and reasons, the layer RC correlation and the
+  per-stage setup margins, for the next block
+- `doc/integration.rst`: outline, pins, clocking, reset, scan, power and views for chip integration
 - `doc/design_review.rst`: the plan review's findings and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure and cause
