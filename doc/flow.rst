@@ -296,8 +296,9 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - first full pass; second pass +38.9 ps at the tree
    * - ``HOLD_SLACK_MARGIN``
      - 15 ps (0)
-     - no run records the choice; in the first pass hold fell from +11.3 ps at global route to
-       +2.5 ps routed
+     - covers the hold that routing costs: in the first pass hold fell from +11.3 ps at global
+       route to +2.5 ps routed, and sign-off read +5.4 ps; the ECO round repairs to 3 ps on the
+       extracted parasitics
      - first full pass
    * - ``SETUP_REPAIR_ITERATIONS``
      - 200 (project variable)

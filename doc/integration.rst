@@ -52,8 +52,8 @@ no layer for chip signals over the block.
 .. figure:: ../runs/pictures/units.png
    :width: 600
 
-   Units of the first full pass's routed database, drawn by ``scripts/unit_picture.py`` with the
-   supply grid hidden.
+   Units of the fifth full pass's global route database (upright RAMs), drawn by
+   ``scripts/unit_picture.py`` with the supply grid hidden.
 
 Legend of the picture:
 

@@ -6,7 +6,7 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (first full pass, routed)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (fifth full pass, global route)](runs/pictures/units.png)
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
 reason from a report, a review finding or a failing test. The full-size design has been routed
