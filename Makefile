@@ -206,7 +206,7 @@ VIEWS = $(BUILD)/views
 VIEWS_CHECK = $(CHECKS)/views
 VIEW_CORNERS = slow fast
 FINAL_GDS = $(FINAL_ODB:.odb=.gds)
-VIEWS_KEY := $(call key,views,flow/views.tcl flow/views_abstract.py scripts/views_block.tcl constraints/func.sdc,,$(FINAL_ODB))
+VIEWS_KEY := $(call key,views,flow/views.tcl flow/views_load.tcl flow/views_abstract.py scripts/views_block.tcl constraints/func.sdc,,$(FINAL_ODB))
 VIEW_FILES = $(VIEWS)/dorris_iq.gds $(VIEWS)/dorris_iq.v $(VIEWS)/dorris_iq.lef \
              $(VIEWS)/dorris_iq_func.sdc $(VIEWS)/dorris_iq_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dorris_iq_func_$(corner).lib $(VIEWS_CHECK)/ports_$(corner).tsv)

@@ -1,14 +1,4 @@
-# DESIGN
-set corner $::env(VIEWS_CORNER)
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $library
-}
-read_db $::env(VIEWS_ODB)
-# Mode func, with scan_en held low
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+source $::env(PROJECT_DIR)/flow/views_load.tcl
 read_spef $::env(VIEWS_DIR)/dorris_iq_$corner.spef
 
 # PORT TIMING
