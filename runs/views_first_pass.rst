@@ -1,9 +1,8 @@
 Hand-off views from the first pass
 ==================================
 
-Run: ``make views FINAL_ODB=.../base/6_final.odb NUM_CORES=2`` with the flow of commit a64c775
-and the shared design load of ``flow/views_load.tcl``, on the first full pass's final database
-(routed with 12,589 violations, not signed off). No ECO round's database exists yet, so the views
+Run: ``make views FINAL_ODB=.../base/6_final.odb NUM_CORES=2`` with the view scripts of commit
+eeb8e08, on the first full pass's final database (routed with 12,589 violations, not signed off). No ECO round's database exists yet, so the views
 have not been built from one. The run took 12 minutes on 2 threads.
 
 .. list-table::
