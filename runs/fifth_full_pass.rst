@@ -83,3 +83,66 @@ Global route
 Global route repaired to +35.8 ps with no overflow. Wire grew to 662,191 um (638,528 in the
 fourth pass) with the spread placement, and M2 and M3 read 59.9% and 57.2% after the layer
 adjustments.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - time (14 threads)
+     - violations
+     - fourth pass (12 threads)
+   * - 0
+     - 45 min
+     - 18,856
+     - 23,206 (38 min)
+   * - 1
+     - 65 min
+     - 3,309
+     - 6,254 (61 min)
+
+The session's landing stopped the router in its third iteration, so the pass has no routed
+database yet. Iteration 0 shared the machine with a CI run for ten minutes.
+
+``scripts/route_markers.py`` on ``5_route_drc.rpt-1.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - markers
+     - fourth pass
+   * - clock trunk
+     - 179
+     - 231
+   * - clock leaves
+     - 25
+     - 28
+   * - RAM pin edges
+     - 3
+     - 2,813
+   * - I/O pin edges
+     - 7
+     - 1
+   * - supply straps and via stacks
+     - 338
+     - 449
+   * - inside corner
+     - 567
+     - 381
+   * - rest
+     - 2,190
+     - 2,351
+
+.. image:: pictures/route_markers_pass5.png
+   :width: 600
+
+The upright RAMs cleared their pin markers (3, from 2,813). The largest group left is the
+end-of-line keep-out on M2 (1,299, spread over the L), and the densest spot is the corner region
+between the inside corner and the first lower RAM, where the read-lane pins of the horizontal
+notch edge and the issue stage meet. The spread placement did not thin it: 567 markers against
+381. The M3 spacing beside the M2 to M5 via stacks (242) is the next group. Both are the next
+things to treat, with a density screen or cell padding in that corner and the via stacks' pads on
+the M3 tracks.

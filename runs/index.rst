@@ -240,12 +240,12 @@ Runs
      - 10,004
      - fifth_full_pass
    * - fifth full pass, detailed route
-     - in the router at the last landing
+     - two router iterations, stopped in the third by the landing
      -
      -
      -
      -
-     - 18,856 after the first iteration
+     - 18,856 and 3,309 after the first two iterations
      -
      - fifth_full_pass
 

@@ -22,7 +22,9 @@ marker. The four turned RAMs of the lower arm had pins that cannot be reached cl
 the fourth pass's 6,254 markers after two iterations). Every RAM now stands upright. The fifth
 pass carries both fixes, a spread placement and scan chains reordered by clock leaf (2,180 hold
 buffers after the tree, against 5,068), and reached global route at +35.8 ps with no overflow.
-Its routing, ECO round and sign-off run are the open work.
+Its router's first two iterations left 18,856 and 3,309 violations (fourth pass 23,206 and
+6,254; second pass 30,520 and 10,015), with 3 at the RAM pins. The landing stopped it in its
+third iteration, so routing to zero, the ECO round and the sign-off run are the open work.
 
 ## Targets and results
 
@@ -84,13 +86,14 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   Global route's estimate was 32 ps optimistic on it in the first pass, mostly the wire delay of
   the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
-- Detailed routing is the long pole: an iteration takes 40 to 60 minutes on 14 threads. No pass
-  has yet routed to zero violations, and the fifth pass, with both systematic causes removed,
-  was still in the router at the last landing.
+- Detailed routing is the long pole: an iteration takes 45 to 65 minutes on 14 threads. No pass
+  has yet routed to zero violations. The fifth pass, with both systematic causes removed, left
+  3,309 after two iterations, most of them end-of-line keep-outs on M2, and the densest spot is
+  the corner between the inside corner and the first lower RAM (567 markers).
 - The end-of-line markers on M2 and M3 gather near the inside corner and beside the M2 to M5
-  via stacks under the M5 straps (449 after the fourth pass's second iteration), whose M3 and
-  M4 pads lie between the M3 tracks. The spread placement of the fifth pass aims at the first
-  group; the via stacks are unchanged.
+  via stacks under the M5 straps (338 after the fifth pass's second iteration), whose M3 and
+  M4 pads lie between the M3 tracks. The spread placement of the fifth pass did not thin the
+  corner group, and the via stacks are unchanged.
 - Placement at density 0.52 reads -74.2 ps on the select loop (-33.7 ps at 0.60), and the repair
   after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
   same inputs and thread count.
