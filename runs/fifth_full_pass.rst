@@ -102,9 +102,14 @@ Detailed route
      - 65 min
      - 3,309
      - 6,254 (61 min)
+   * - 2
+     - 40 min
+     - 2,875
+     -
 
-The session's landing stopped the router in its third iteration, so the pass has no routed
-database yet. Iteration 0 shared the machine with a CI run for ten minutes.
+The third iteration removed only 13% (M2 end-of-line keep-outs 1,152, M3 spacing 266), so the
+router is slowing on the groups below. The session's landing stopped it in its fourth
+iteration, so the pass has no routed database yet. Iteration 0 shared the machine with a CI run for ten minutes.
 
 ``scripts/route_markers.py`` on ``5_route_drc.rpt-1.rpt``:
 

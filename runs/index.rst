@@ -240,12 +240,12 @@ Runs
      - 10,004
      - fifth_full_pass
    * - fifth full pass, detailed route
-     - two router iterations, stopped in the third by the landing
+     - three router iterations, stopped in the fourth by the landing
      -
      -
      -
      -
-     - 18,856 and 3,309 after the first two iterations
+     - 18,856, 3,309 and 2,875 after the first three iterations
      -
      - fifth_full_pass
 

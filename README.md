@@ -22,9 +22,10 @@ marker. The four turned RAMs of the lower arm had pins that cannot be reached cl
 the fourth pass's 6,254 markers after two iterations). Every RAM now stands upright. The fifth
 pass carries both fixes, a spread placement and scan chains reordered by clock leaf (2,180 hold
 buffers after the tree, against 5,068), and reached global route at +35.8 ps with no overflow.
-Its router's first two iterations left 18,856 and 3,309 violations (fourth pass 23,206 and
-6,254; second pass 30,520 and 10,015), with 3 at the RAM pins. The landing stopped it in its
-third iteration, so routing to zero, the ECO round and the sign-off run are the open work.
+Its router's first three iterations left 18,856, 3,309 and 2,875 violations (fourth pass 23,206
+and 6,254 after two; second pass 30,520, 10,015 and 9,284), with 3 at the RAM pins. The landing
+stopped it in its fourth iteration, so routing to zero, the ECO round and the sign-off run are
+the open work.
 
 ## Targets and results
 
@@ -88,7 +89,7 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
 - Detailed routing is the long pole: an iteration takes 45 to 65 minutes on 14 threads. No pass
   has yet routed to zero violations. The fifth pass, with both systematic causes removed, left
-  3,309 after two iterations, most of them end-of-line keep-outs on M2, and the densest spot is
+  3,309 after two iterations and 2,875 after three, most of them end-of-line keep-outs on M2, and the densest spot is
   the corner between the inside corner and the first lower RAM (567 markers).
 - The end-of-line markers on M2 and M3 gather near the inside corner and beside the M2 to M5
   via stacks under the M5 straps (338 after the fifth pass's second iteration), whose M3 and
