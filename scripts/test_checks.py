@@ -68,13 +68,16 @@ def scan_netlist(fault=None):
     return module(ports, body)
 
 
-SCAN_DATABASE = """set kit $::env(FLOW_HOME)/platforms/asap7
+# The kit's technology, cells and the Liberty that both small databases below read.
+KIT_LOAD = """set kit $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+"""
+
+SCAN_DATABASE = KIT_LOAD + """read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 read_verilog scan_good.v
 link_design dorris_iq
 write_db scan_good.odb
@@ -125,13 +128,7 @@ def reorder_netlist(fault=None):
     return module(ports, body)
 
 
-REORDER_DATABASE = """set kit $::env(FLOW_HOME)/platforms/asap7
-suppress_message STA 1212
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-read_verilog $::env(REORDER_NETLIST)
+REORDER_DATABASE = KIT_LOAD + """read_verilog $::env(REORDER_NETLIST)
 link_design dorris_iq
 initialize_floorplan -die_area {0 0 40 30} -core_area {2.16 2.16 37.84 27.84} -site asap7sc7p5t
 source $kit/openRoad/make_tracks.tcl
