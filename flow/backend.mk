@@ -10,8 +10,13 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # clusters of up to 32 flops, so the register tree is one level shallower and needs one delay
 # buffer less to match the clock gates' branches: the mean arrival of the free flops came within
 # 6 ps of the gated flops', against 19 ps.
+# Clusters hold at most 16 flops. With 32, the builder's H-tree stopped after three levels on the
+# fifth pass's spread placement, and one level-3 buffer drove 21 leaves over 95 um at the outer
+# end of the lower arm, 31 to 38 ps of wire to its far leaves (84.0 ps of skew). With 16 it takes
+# a fourth level and read 53.3 ps in a trial tree, 38.9 ps with the trunk flops on leaves
+# (runs/clock_skew_fifth_pass.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
-                  -sink_clustering_max_diameter 25 -buf_list {$(CTS_BUF_LIST)}
+                  -sink_clustering_max_diameter 25 -sink_clustering_size 16 -buf_list {$(CTS_BUF_LIST)}
 
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

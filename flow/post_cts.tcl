@@ -16,14 +16,18 @@ proc net_driver {net} {
 
 # REGISTER LEAVES
 # Nets of the tree below the clock port, through buffers only, that clock flops directly.
-# Branches behind a clock gate are left out, since the RAM clocks are not gated.
+# Branches behind a clock gate are left out, since the RAM clocks are not gated. A net that
+# clocks flops and also drives buffers belongs to the trunk: the builder leaves a flop there
+# when it makes a cluster of one.
 set leaves {}
+set trunk_flops {}
 set frontier [list [[$block findBTerm clk] getNet]]
 while {[llength $frontier] > 0} {
   set next {}
   foreach net $frontier {
     set driver "NULL"
-    set flops 0
+    set flops {}
+    set buffers 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -34,19 +38,52 @@ while {[llength $frontier] > 0} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend next $output
+          incr buffers
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        incr flops
+        lappend flops $iterm
       }
     }
-    if {$flops > 0 && $driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {[llength $flops] == 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    if {$buffers == 0} {
       lappend leaves $driver
+    } else {
+      lappend trunk_flops {*}$flops
     }
   }
   set frontier $next
 }
 if {[llength $leaves] == 0} {
   utl::error FLW 953 "the clock tree has no buffered register leaf"
+}
+
+proc nearest_leaf {leaves x y} {
+  set nearest "NULL"
+  set best 0
+  foreach leaf $leaves {
+    lassign [center [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  return [list $nearest $best]
+}
+
+# TRUNK FLOPS
+# A flop on a trunk net is clocked a level or more before the leaves' flops: in the fifth pass
+# two such flops came 22 ps before every other flop and set the skew (runs/clock_skew_fifth_pass.rst).
+# Each is hung on the nearest leaf net instead.
+foreach iterm $trunk_flops {
+  lassign [center [$iterm getBBox]] x y
+  lassign [nearest_leaf $leaves $x $y] leaf distance
+  set from [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [[$leaf findITerm Y] getNet]
+  utl::info FLW 958 "[[$iterm getInst] getName] moved from trunk net $from to [[[$leaf findITerm Y] getNet] getName], [expr {$distance / $dbu}] um away"
 }
 
 # RAM CLOCKS
@@ -66,16 +103,7 @@ foreach entry $::ram_clock_pins {
   set iterm [$ram findITerm $pin]
   lassign [center [$iterm getBBox]] pin_x pin_y
 
-  set nearest "NULL"
-  set best 0
-  foreach leaf $leaves {
-    lassign [center [$leaf getBBox]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "NULL" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
+  lassign [nearest_leaf $leaves $pin_x $pin_y] nearest best
 
   set parent [[net_driver [[$nearest findITerm A] getNet]] getInst]
   set trunk [[net_driver [[$parent findITerm A] getNet]] getInst]
