@@ -2,32 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 
-proc reorder_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc reorder_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc reorder_pin {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == $output} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc reorder_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 proc reorder_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -107,7 +82,7 @@ proc chain_length {start flops finish} {
   set total 0
   set here $start
   foreach flop $flops {
-    set next [reorder_center $flop]
+    set next [scan_center $flop]
     set total [expr {$total + [reorder_distance $here $next]}]
     set here $next
   }
@@ -133,25 +108,10 @@ proc leaf_changes {flops} {
 set heads {}
 set head_points {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set bterm [$block findBTerm "scan_in\[$chain\]"]
-  if {$bterm eq "NULL"} {
+  if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL"} {
     utl::error FLW 934 "no port scan_in\[$chain\]"
   }
-  set net [$bterm getNet]
-  set head "NULL"
-  set point [reorder_center [lindex [$bterm getBPins] 0]]
-  for {set depth 0} {$depth < 8 && $head eq "NULL" && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set head $net
-      } elseif {[$iterm isInputSignal] && [reorder_buffer [$iterm getInst]]} {
-        set next [[reorder_pin [$iterm getInst] 1] getNet]
-        set point [reorder_center [$iterm getInst]]
-      }
-    }
-    set net $next
-  }
+  lassign [scan_chain_head $chain] head point
   if {$head eq "NULL"} {
     utl::error FLW 934 "scan_in\[$chain\] reaches no SI pin"
   }
@@ -168,12 +128,7 @@ proc trace_chain {chain head} {
   if {$bterm eq "NULL"} {
     utl::error FLW 935 "no port scan_out\[$chain\]"
   }
-  set tail $bterm
-  set driver [reorder_driver [$bterm getNet]]
-  while {$driver ne "NULL" && [reorder_buffer [$driver getInst]]} {
-    set tail [reorder_pin [$driver getInst] 0]
-    set driver [reorder_driver [$tail getNet]]
-  }
+  lassign [scan_chain_tail $chain] tail driver
   if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 935 "the tail of chain $chain is not found: scan_out\[$chain\] is not driven by a scan flop"
   }
@@ -187,7 +142,7 @@ proc trace_chain {chain head} {
     if {$net eq $head} {
       break
     }
-    set driver [expr {$net eq "NULL" ? "NULL" : [reorder_driver $net]}]
+    set driver [expr {$net eq "NULL" ? "NULL" : [scan_net_driver $net]}]
     if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"
         || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       utl::error FLW 936 "chain $chain stops at [$flop getName]/SI, which no scan flop drives directly"
@@ -213,7 +168,7 @@ foreach inst [$block getInsts] {
   }
   incr scan_flops
   set net [[$inst findITerm CLK] getNet]
-  set driver [expr {$net eq "NULL" ? "NULL" : [reorder_driver $net]}]
+  set driver [expr {$net eq "NULL" ? "NULL" : [scan_net_driver $net]}]
   set leaf [expr {$driver eq "NULL" ? "unclocked" : [[$driver getInst] getName]}]
   dict set ::leaf_of $inst $leaf
   if {[dict exists $parent_of $leaf]} {
@@ -223,7 +178,7 @@ foreach inst [$block getInsts] {
   if {$driver ne "NULL"} {
     set leaf_inst [$driver getInst]
     set input [$leaf_inst findITerm [expr {[string match ICG* [[$leaf_inst getMaster] getName]] ? "CLK" : "A"}]]
-    set above [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [reorder_driver [$input getNet]]}]
+    set above [expr {$input eq "NULL" || [$input getNet] eq "NULL" ? "NULL" : [scan_net_driver [$input getNet]]}]
     if {$above ne "NULL"} {
       set parent [[$above getInst] getName]
     }
@@ -252,13 +207,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   incr on_chains [llength $members]
   set start [lindex $head_points $chain]
   if {[string match *dbBTerm $tail]} {
-    set finish [reorder_center [lindex [$tail getBPins] 0]]
+    set finish [scan_center [lindex [$tail getBPins] 0]]
   } else {
-    set finish [reorder_center [$tail getInst]]
+    set finish [scan_center [$tail getInst]]
   }
 
   set last [lindex $members end]
-  set last_point [reorder_center $last]
+  set last_point [scan_center $last]
   set last_leaf [dict get $::leaf_of $last]
   set last_family [dict get $parent_of $last_leaf]
   set flops_of [dict create $last_leaf {}]
@@ -270,7 +225,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set leaf_point [dict create]
   set leaves_of [dict create]
   dict for {leaf flops} $flops_of {
-    dict set leaf_point $leaf [centroid [lmap flop [expr {[llength $flops] ? $flops : [list $last]}] {reorder_center $flop}]]
+    dict set leaf_point $leaf [centroid [lmap flop [expr {[llength $flops] ? $flops : [list $last]}] {scan_center $flop}]]
     dict lappend leaves_of [dict get $parent_of $leaf] $leaf
   }
   set family_point [dict create]
@@ -307,10 +262,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     for {set step 0} {$step < [llength $leaves]} {incr step} {
       set leaf [lindex $leaves $step]
       set next [expr {$step + 1 < [llength $leaves] ? [dict get $leaf_point [lindex $leaves $step+1]] : $toward}]
-      set points [lmap flop [dict get $flops_of $leaf] {list $flop {*}[reorder_center $flop]}]
+      set points [lmap flop [dict get $flops_of $leaf] {list $flop {*}[scan_center $flop]}]
       lappend order {*}[short_path $points $here $next]
       if {[llength $order] > 0} {
-        set here [reorder_center [lindex $order end]]
+        set here [scan_center [lindex $order end]]
       }
     }
   }

@@ -2,27 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
 
-proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
-}
-
-proc signal_iterm {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == $output} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # SCAN FLOPS
 set flops {}
@@ -40,31 +20,12 @@ set count [llength $flops]
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set head "NULL"
-  for {set depth 0} {$depth < 8 && $head eq "NULL" && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set head $net
-      } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-        set next [[signal_iterm [$iterm getInst] 1] getNet]
-      }
-    }
-    set net $next
-  }
+  set head [lindex [scan_chain_head $chain] 0]
   if {$head eq "NULL"} {
     utl::error FLW 931 "scan_in\[$chain\] reaches no SI pin"
   }
   lappend heads $head
-
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set tail $bterm
-  set driver [net_driver [$bterm getNet]]
-  while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-    set tail [signal_iterm [$driver getInst] 0]
-    set driver [net_driver [$tail getNet]]
-  }
+  lassign [scan_chain_tail $chain] tail driver
   if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 932 "scan_out\[$chain\] is not driven by a scan flop"
   }
@@ -94,11 +55,11 @@ proc is_port_register {flop} {
     if {[llength [$net getBTerms]] > 0} {
       return 1
     }
-    set driver [net_driver $net]
+    set driver [scan_net_driver $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    set net [[signal_iterm [$driver getInst] 0] getNet]
+    set net [[scan_signal_iterm [$driver getInst] 0] getNet]
   }
   return 0
 }

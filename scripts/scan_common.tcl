@@ -1,0 +1,71 @@
+# Procedures that scan stitching (scripts/scan_stitch.tcl, at placement) and the reorder by clock
+# leaf (scripts/scan_reorder.tcl, after the tree) share.
+
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc scan_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == $output} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc scan_center {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The head of chain i is the net that scan_in[i] reaches through its port buffers and that feeds
+# an SI pin. Returns the net and the centre of the last cell or pin before it, or NULL and a
+# point when no SI pin is reached.
+proc scan_chain_head {chain} {
+  set bterm [[ord::get_db_block] findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    return [list "NULL" {0 0}]
+  }
+  set net [$bterm getNet]
+  set head "NULL"
+  set point [scan_center [lindex [$bterm getBPins] 0]]
+  for {set depth 0} {$depth < 8 && $head eq "NULL" && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[$iterm isInputSignal] && [scan_is_buffer [$iterm getInst]]} {
+        set next [[scan_signal_iterm [$iterm getInst] 1] getNet]
+        set point [scan_center [$iterm getInst]]
+      }
+    }
+    set net $next
+  }
+  return [list $head $point]
+}
+
+# The tail of chain i is the pin that drives scan_out[i] through its buffers: a buffer input or
+# the port itself. Returns the tail and the driver that feeds it (NULL when there is none).
+proc scan_chain_tail {chain} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    return [list "NULL" "NULL"]
+  }
+  set tail $bterm
+  set driver [scan_net_driver [$bterm getNet]]
+  while {$driver ne "NULL" && [scan_is_buffer [$driver getInst]]} {
+    set tail [scan_signal_iterm [$driver getInst] 0]
+    set driver [scan_net_driver [$tail getNet]]
+  }
+  return [list $tail $driver]
+}
