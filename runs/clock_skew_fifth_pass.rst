@@ -164,11 +164,12 @@ where the present settings met the bound.
 Unchecked
 ---------
 
-- Neither change is in the flow yet. The figures come from trials before timing repair, and the what-if rows come
-  from edits that were timed but not legalized.
-- Setup and hold repair, the scan reorder, global route and routed skew were not run with the new settings.
-  Leaves of 16 flops give the reorder more leaf changes (158 leaves against 100), so the number of hold buffers on
-  scan links may rise.
+- The figures come from trials before timing repair, and the what-if rows come from edits that were timed but
+  not legalized. Both changes are in the flow from commit 468898a on, and the sixth pass built its tree with them
+  on this placement: 39.0 ps at SS and 28.1 ps at FF after repair (runs/sixth_full_pass.rst).
+- Routed skew was not measured with the new settings. Repair, the scan reorder and global route ran in the
+  sixth pass. Leaves of 16 flops gave the reorder more leaf changes (1,094 against 1,022), and the repair still
+  needed fewer hold buffers (2,107 against 2,180).
 - The area and clock power of the 66 extra BUFx16f were not measured.
 - Only two placements were tried. The builder's skew has moved by some 15 ps between placements before, so the
   23 ps left to the bound may be smaller on the next one.

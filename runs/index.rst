@@ -248,6 +248,24 @@ Runs
      - 18,856, 3,309 and 2,875 after the first three iterations
      -
      - fifth_full_pass
+   * - sixth full pass (leaves of 16), clock tree
+     - clock tree with repair, on the fifth pass's placement
+     - +35.3
+     - 0
+     - +14.9
+     -
+     -
+     - 9,997
+     - sixth_full_pass
+   * - sixth full pass, global route
+     - global route with repair
+     - +31.8
+     - 0
+     - +9.7
+     - none
+     -
+     - 10,013
+     - sixth_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
