@@ -69,3 +69,24 @@ proc scan_chain_tail {chain} {
   }
   return [list $tail $driver]
 }
+
+# Writes the chain reports: one line a chain in scan_chains.txt (length, whether the chain
+# inverts, first and last flop), and each chain's flops in order in scan_chain_N.txt. orders
+# holds each chain's flops from head to tail.
+proc scan_write_chains {orders} {
+  set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+  puts $report "chain length inverting first last"
+  set chain 0
+  foreach order $orders {
+    set length [llength $order]
+    puts $report [format "%d %d %s %s %s" $chain $length [expr {$length % 2 ? "odd" : "even"}] \
+      [[lindex $order 0] getName] [[lindex $order end] getName]]
+    set file [open $::env(REPORTS_DIR)/scan_chain_$chain.txt w]
+    foreach flop $order {
+      puts $file [$flop getName]
+    }
+    close $file
+    incr chain
+  }
+  close $report
+}

@@ -310,20 +310,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # CHAIN REPORTS
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report "chain length inverting first last"
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set order [lindex $orders $chain]
-  set length [llength $order]
-  puts $report [format "%d %d %s %s %s" $chain $length [expr {$length % 2 ? "odd" : "even"}] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
-  set file [open $::env(REPORTS_DIR)/scan_chain_$chain.txt w]
-  foreach flop $order {
-    puts $file [$flop getName]
-  }
-  close $file
-}
-close $report
+scan_write_chains $orders
 
 set report [open $::env(REPORTS_DIR)/4_scan_reorder.rpt w]
 puts $report [format "%5s %6s %6s %14s %13s %13s %12s" chain flops leaves changes_before changes_after length_before length_after]

@@ -65,8 +65,7 @@ proc is_port_register {flop} {
 }
 
 # STITCH
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report "chain length inverting first last"
+set orders {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $chains}]
@@ -95,14 +94,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $tail disconnect
   $tail connect $previous
 
-  set length [llength $members]
-  puts $report [format "%d %d %s %s %s" $chain $length [expr {$length % 2 ? "odd" : "even"}] \
-    [[lindex $members 0] getName] [[lindex $members end] getName]]
-  set order [open $::env(REPORTS_DIR)/scan_chain_$chain.txt w]
-  foreach flop $members {
-    puts $order [$flop getName]
-  }
-  close $order
+  lappend orders $members
 }
-close $report
+scan_write_chains $orders
 utl::info FLW 933 "$count scan flops stitched into $chains chains by location"
