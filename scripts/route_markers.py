@@ -23,7 +23,9 @@ import subprocess
 import sys
 
 import odb
-from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_load import load  # noqa: E402
 
 RAM_REACH = 1.0
 IO_REACH = 1.5
@@ -53,15 +55,7 @@ if headers != len(markers):
     sys.exit(f"ROUTE MARKERS FAIL: {headers} markers in {report}, {len(markers)} parsed")
 
 # GEOMETRY
-tech = Tech()
-design = Design(tech)
-design.readDb(database)
-block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
-
-
-def box_um(box):
-    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+tech, design, block, dbu, box_um = load(database)
 
 
 die = box_um(block.getDieArea())

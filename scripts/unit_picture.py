@@ -60,17 +60,10 @@ def unit_of(name):
 
 # GEOMETRY AND UNITS FROM THE DATABASE (run inside openroad -python)
 def extract(database, out):
-    from openroad import Design, Tech
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    from odb_load import load
 
-    # The design keeps no reference to its technology, which must outlive it.
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(database)
-    block = design.getBlock()
-    dbu = block.getDbUnitsPerMicron()
-
-    def box_um(box):
-        return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+    tech, design, block, dbu, box_um = load(database)
 
     labels = {}
     clock_cells = set()
