@@ -271,12 +271,20 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        launch into them
      - first full pass: RAM clock pins 13.9 to 37.7 ps before the flops' mean arrival at SS
    * - ``CTS_ARGS``
-     - sink clustering within 25 um (50), clock net repair, balanced levels, ``-apply_ndr none``,
-       the set-up's buffers
-     - clusters of up to 32 flops make the register tree one level shallower, so the free flops
-       arrive within 6 ps of the gated ones; the builder's own rule on the root nets can stop
+     - sink clustering within 25 um (50) and of at most 16 flops, clock net repair, balanced
+       levels, ``-apply_ndr none``, the set-up's buffers
+     - a diameter of 25 um brings the free flops within 6 ps of the gated ones; with clusters of
+       up to 32 the H-tree stopped after three levels on a spread placement, and one level-3
+       buffer drove 21 leaves over 95 um; the builder's own rule on the root nets can stop
        ``repair_timing`` with ODB-0445, so the trunk rule is set at global route instead
      - clock tree study: skew 71.9 to 49.7 ps on the third pass's placement; fifth pass 84.0 ps
+       with clusters of 32, sixth pass 39.0 ps with 16 (placement estimate)
+   * - trunk flops (``flow/post_cts.tcl``)
+     - a flop that the builder leaves on a net that also drives tree buffers hangs on the nearest
+       leaf net
+     - such a flop is clocked a level early: in the fifth pass two of them came 22 ps before
+       every other flop
+     - clock skew of the fifth pass; sixth pass: the same two flops moved 9 and 13 um
    * - scan reorder (``scripts/scan_reorder.tcl``)
      - each chain restitched after the tree, flops grouped by clock leaf and leaves by parent
      - links between flops of different leaves carried nearly all the hold buffers on shift paths
