@@ -4,8 +4,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
-# The builder's own non-default rule on the root nets can stop repair_timing with ODB-0445, so
-# the trunk rule is assigned before global routing instead (flow/global_route.tcl).
+# The builder's own non-default rule on the root nets can stop repair_timing with ODB-0445, and a
+# spacing rule on the trunk made the router 2.3 times slower (flow/global_route.tcl), so the tree
+# takes the default rule.
 # Register sinks are clustered within 25 um rather than the builder's own 50 um. It then takes
 # clusters of up to 32 flops, so the register tree is one level shallower and needs one delay
 # buffer less to match the clock gates' branches: the mean arrival of the free flops came within

@@ -7,31 +7,13 @@ set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.15
 
-# CLOCK TRUNK
-# Nets of the tree that clock no register or RAM directly get double spacing, at the default
-# width. Routing layers come from the technology set-up, stored at the floorplan. The kit's width
-# tables on M2 to M7 hold only the default width and widths of five tracks and more (M4 and M5:
-# 0.024, 0.12, ...), and every routing layer takes rectangles only, so a doubled width (0.048 on
-# M4) is off the table, and every joint with a via or pin at the default width leaves a
-# non-rectangular shape. In the first full pass the trunk nets carried 1,903 of the router's
-# 2,390 one-rectangle markers and 3,171 of its 12,589 markers in all (runs/route_markers.rst).
-create_ndr -name clock_trunk -spacing *2
-set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-set trunk 0
-foreach net [sta::find_all_clk_nets] {
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]])} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0} {
-    $net setNonDefaultRule $rule
-    incr trunk
-  }
-}
-utl::info FLW 961 "$trunk clock trunk nets routed at double spacing"
+# CLOCK NETS
+# The clock nets take the default rule. A trunk rule of double width put every joint off the kit's
+# width tables (3,171 of the first pass's 12,589 router markers), and the double spacing that
+# replaced it made the router 2.3 times slower: on a 25 x 25 um window of the sixth pass, its
+# first two iterations took 19.0 CPU minutes with the rule on 239 trunk nets and 8.1 without it,
+# and left 16 and 10 violations (runs/router_time.rst). The sign-off clock checks judge the tree
+# as routed.
 
 # REPAIR EFFORT
 # The flow repairs setup and hold in one call after global routing. Setup is bounded as after

@@ -93,7 +93,11 @@ clock_nets, trunk_nets = set(), set()
 for net in block.getNets():
     if net.getSigType() == "CLOCK":
         clock_nets.add(net.getName())
-        if net.getNonDefaultRule() is not None:
+        # A trunk net clocks no register or RAM directly.
+        sinks = [it for it in net.getITerms()
+                 if it.getInst().getMaster().isBlock()
+                 or (it.getMTerm().getName() == "CLK" and not it.getInst().getMaster().getName().startswith("ICG"))]
+        if not sinks:
             trunk_nets.add(net.getName())
 
 
