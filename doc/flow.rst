@@ -276,7 +276,7 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - a diameter of 25 um brings the free flops within 6 ps of the gated ones; with clusters of
        up to 32 the H-tree stopped after three levels on a spread placement, and one level-3
        buffer drove 21 leaves over 95 um; the builder's own rule on the root nets can stop
-       ``repair_timing`` with ODB-0445, so the trunk rule is set at global route instead
+       ``repair_timing`` with ODB-0445, and the tree routes with the default rule
      - clock tree study: skew 71.9 to 49.7 ps on the third pass's placement; fifth pass 84.0 ps
        with clusters of 32, sixth pass 39.0 ps with 16 (placement estimate)
    * - trunk flops (``flow/post_cts.tcl``)
@@ -328,12 +328,13 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        violations lay on M2 and M3; set after placement so that the placer does not read it
      - first full pass, global route trial: 39% less wire on M2 and 17% less on M3, no
        overflow; second pass: 30,520 violations after the router's first iteration against 38,204
-   * - clock trunk rule
-     - double spacing at the default width on tree nets that clock no register or RAM directly
+   * - clock nets
+     - the default rule (the stock tree gives its root nets double spacing)
      - a doubled width is off the kit's width tables and leaves non-rectangular joints at vias
-       and pins
+       and pins; double spacing on the trunk made the router 1.8 to 2.3 times slower
      - route markers: with doubled width, 1,903 of the 2,390 one-rectangle markers lay on trunk
-       nets; fourth pass with the spacing-only rule: none after two iterations
+       nets; router time: a window of the sixth pass took 7.9 against 14.2 CPU minutes for two
+       iterations without the spacing rule, with 10 violations left against 16
    * - ``GLOBAL_ROUTE_ARGS``
      - 50 congestion iterations, report every 10 (30, every 5)
      - no run records the reason

@@ -14,18 +14,19 @@ once to a GDS (first full pass, two router iterations, 12,589 violations left), 
 judged it SIGNOFF FAIL in modes `func` and `shift`, on setup (-31.5 ps), slew, the router's and
 the deck's markers, shorts and the static drop. Every miss stands in `signoff/pending`.
 
-The router did not converge in any pass so far, and the map of its markers
-(`scripts/route_markers.py`, runs/route_markers.rst) found two systematic causes. The clock
-trunk rule doubled the wire width to a width the kit's tables do not allow (3,171 markers in the
-first pass). It now doubles only the spacing, and the fourth pass routed with no one-rectangle
-marker. The four turned RAMs of the lower arm had pins that cannot be reached cleanly (2,812 of
-the fourth pass's 6,254 markers after two iterations). Every RAM now stands upright. The fifth
-pass carries both fixes, a spread placement and scan chains reordered by clock leaf (2,180 hold
-buffers after the tree, against 5,068), and reached global route at +35.8 ps with no overflow.
-Its router's first three iterations left 18,856, 3,309 and 2,875 violations (fourth pass 23,206
-and 6,254 after two; second pass 30,520, 10,015 and 9,284), with 3 at the RAM pins. The landing
-stopped it in its fourth iteration, so routing to zero, the ECO round and the sign-off run are
-the open work.
+The router did not converge in any pass so far. The map of its markers
+(`scripts/route_markers.py`, runs/route_markers.rst) found two systematic causes of markers: the
+clock trunk rule doubled the wire width off the kit's width tables (3,171 markers in the first
+pass), and the turned RAMs of the lower arm had pins that cannot be reached cleanly (2,812 of the
+fourth pass's 6,254 markers after two iterations). The trunk rule was cut to double spacing and
+every RAM stands upright. The fifth pass carries both fixes; its router's first three iterations
+left 18,856, 3,309 and 2,875 violations, at 47, 58 and 40 minutes an iteration on 14 threads.
+A profile and trials on a 25 x 25 um window of the block (runs/router_time.rst) then found the
+cause of that time: the trunk's spacing rule made the router 1.8 to 2.3 times slower and left
+more violations, so the clock nets now take the default rule. The clock tree now builds leaves
+of at most 16 flops and takes the flops that the builder left on its trunk onto leaves, which
+brings skew from 84.0 to 39.0 ps at SS on the same placement (sixth pass). Routing to zero, the
+ECO round and the sign-off run are the open work.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ the open work.
 | cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
 | starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2; 52.7% over the L when routed | first full pass, `scripts/check_floorplan.py` |
 | SLVT share | at most 28% of cells | 18.1% on the first pass's routed database; 19.5% at the fifth pass's global route | first and fifth full pass, `scripts/vt_share.py` |
-| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the fifth pass's tree 84.0 ps on the placement estimate (38.9 ps in a trial tree with clusters of 16, not in the flow) | first and fifth full pass, `scripts/clock_report.tcl` |
+| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the fifth pass's tree 84.0 ps on the placement estimate; the sixth pass's tree (leaves of 16, trunk flops on leaves) 39.0 ps at SS and 28.1 ps at FF on the placement estimate, not routed yet | first, fifth and sixth full pass (commit 468898a), `scripts/clock_report.tcl` |
 | scan | 16 chains shift | 16 of 16 chains shift with no error on the routed netlist; 16 of 16 after the reorder by clock leaf, at the fifth pass's global route | first and fifth full pass, `scripts/scan_shift.py` |
 | reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | first full pass, `scripts/reset_xcheck.py` |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | sign-off run of the first full pass |
@@ -87,10 +88,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   Global route's estimate was 32 ps optimistic on it in the first pass, mostly the wire delay of
   the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
   margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
-- Detailed routing is the long pole: an iteration takes 45 to 65 minutes on 14 threads. No pass
-  has yet routed to zero violations. The fifth pass, with both systematic causes removed, left
-  3,309 after two iterations and 2,875 after three, most of them end-of-line keep-outs on M2, and the densest spot is
-  the corner between the inside corner and the first lower RAM (567 markers).
+- Detailed routing is the long pole: an iteration took 40 to 58 minutes on 14 threads in the
+  fifth pass, and no pass has yet routed to zero violations. The fifth pass left 3,309 after two
+  iterations and 2,875 after three, most of them end-of-line keep-outs on M2. Some 20% of the
+  router's time went to spacing lookups, and the clock trunk's spacing rule made it 1.8 to 2.3
+  times slower on a window of the block; why a rule on 239 nets costs every worker that much was
+  not traced into the router's code. The supply shapes cost 5 to 20% each in the same trials.
 - The end-of-line markers on M2 and M3 gather near the inside corner and beside the M2 to M5
   via stacks under the M5 straps (338 after the fifth pass's second iteration), whose M3 and
   M4 pads lie between the M3 tracks. The spread placement of the fifth pass did not thin the
@@ -98,10 +101,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - Placement at density 0.52 reads -74.2 ps on the select loop (-33.7 ps at 0.60), and the repair
   after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
   same inputs and thread count.
-- Clock skew at the slow corner misses the project's own bound of 62 ps: 76.2 ps on the first
-  pass's routed database, and 84.0 ps on the fifth pass's tree before routing, with the latest
-  flops in queue 3 at the outer end of the lower arm. The same tree settings gave 49.7 ps on the
-  third pass's placement.
+- Clock skew at the slow corner missed the project's own bound of 62 ps on the first pass's
+  routed database (76.2 ps) and on the fifth pass's tree (84.0 ps), where one level-3 buffer
+  drove 21 leaves over 95 um and two flops hung on the trunk. The sixth pass's tree reads 39.0 ps
+  on the placement estimate; routed skew with it is not measured yet.
 - The new supply grid adds M6 and M7 straps over the RAMs. Its straps have not been checked
   against the deck on a routed database, and its drop figures come from the first pass's
   database with the grid rebuilt and the signal wires left as they were.
