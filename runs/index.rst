@@ -266,6 +266,24 @@ Runs
      -
      - 10,013
      - sixth_full_pass
+   * - seventh full pass (clock nets on the default rule), global route
+     - global route with repair, on the sixth pass's tree
+     - +36.4
+     - 0
+     - +14.7
+     - none
+     -
+     -
+     - seventh_full_pass
+   * - seventh full pass, detailed route
+     - routed to 0 violations in 7 iterations, 23 minutes on 14 threads
+     -
+     -
+     -
+     -
+     - 16,511, 2,874, 2,448, 53, 1, 1, 0
+     -
+     - seventh_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
