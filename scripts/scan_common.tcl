@@ -54,18 +54,31 @@ proc scan_chain_head {chain} {
   return [list $head $point]
 }
 
-# The tail of chain i is the pin that drives scan_out[i] through its buffers: a buffer input or
-# the port itself. Returns the tail and the driver that feeds it (NULL when there is none).
+# The tail of chain i is the pin where the chain's last flop joins the path to scan_out[i]: the
+# port itself, or the input of the buffer nearest the port whose net serves that path alone. A
+# buffer whose output also feeds other pins is shared with the function (placement buffers the
+# first flops' QN nets while they still drive the scan ports), so the tail stops below it and a
+# restitch never moves the function's loads. Returns the tail and the driver of the chain's last
+# link, found through every buffer (NULL when there is none).
 proc scan_chain_tail {chain} {
   set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   if {$bterm eq "NULL"} {
     return [list "NULL" "NULL"]
   }
   set tail $bterm
+  set shared 0
   set driver [scan_net_driver [$bterm getNet]]
   while {$driver ne "NULL" && [scan_is_buffer [$driver getInst]]} {
-    set tail [scan_signal_iterm [$driver getInst] 0]
-    set driver [scan_net_driver [$tail getNet]]
+    set output [$driver getNet]
+    set loads [expr {[llength [$output getITerms]] - 1 + [llength [$output getBTerms]]}]
+    if {$loads > 1} {
+      set shared 1
+    }
+    set input [scan_signal_iterm [$driver getInst] 0]
+    if {!$shared} {
+      set tail $input
+    }
+    set driver [scan_net_driver [$input getNet]]
   }
   return [list $tail $driver]
 }
