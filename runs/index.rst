@@ -284,6 +284,15 @@ Runs
      - 16,511, 2,874, 2,448, 53, 1, 1, 0
      -
      - seventh_full_pass
+   * - seventh full pass, sign-off
+     - ECO round (nothing to repair), GDS, views, sign-off run, own checks
+     - +14.3
+     - 0
+     - +2.5
+     -
+     - 0 router markers; deck passes on 58 windows
+     - 9,108
+     - seventh_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
