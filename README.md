@@ -6,47 +6,48 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (fifth full pass, global route)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (seventh full pass, routed, commit 45f1d9f)](runs/pictures/units.png)
 
 **Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
-reason from a report, a review finding or a failing test. The full-size design has been routed
-once to a GDS (first full pass, two router iterations, 12,589 violations left), and `signoff run`
-judged it SIGNOFF FAIL in modes `func` and `shift`, on setup (-31.5 ps), slew, the router's and
-the deck's markers, shorts and the static drop. Every miss stands in `signoff/pending`.
+reason from a report, a review finding or a failing test. The seventh full pass (flow of commit
+45f1d9f) routed to zero violations in 23 minutes and was judged by `signoff run`: setup +14.3 ps
+and hold +2.5 ps, no electrical, router, deck or layout-to-netlist miss, routed skew 54.5 ps, so
+the physical classes pass. The level still fails on its function: the scan stitch had rewired a
+placement buffer shared by a scan port and 27 functional pins, so 175 registers of dispatch's
+integer class differ from the synthesised netlist and the bench fails on the final netlist, and
+power and the static drop could not be run. The stitch is fixed (commit b0592a7), and the pass
+that carries the fix is not signed off yet. Layer C against OpenRCX and the placement stage's
+margin also miss. Every miss stands in `signoff/pending`.
 
-The router did not converge in any pass so far. The map of its markers
+The router had not converged in any earlier pass. The map of its markers
 (`scripts/route_markers.py`, runs/route_markers.rst) found two systematic causes of markers: the
-clock trunk rule doubled the wire width off the kit's width tables (3,171 markers in the first
-pass), and the turned RAMs of the lower arm had pins that cannot be reached cleanly (2,812 of the
-fourth pass's 6,254 markers after two iterations). The trunk rule was cut to double spacing and
-every RAM stands upright. The fifth pass carries both fixes; its router's first three iterations
-left 18,856, 3,309 and 2,875 violations, at 47, 58 and 40 minutes an iteration on 14 threads.
-A profile and trials on a 25 x 25 um window of the block (runs/router_time.rst) then found the
-cause of that time: the trunk's spacing rule made the router 1.8 to 2.3 times slower and left
-more violations, so the clock nets now take the default rule. The clock tree now builds leaves
-of at most 16 flops and takes the flops that the builder left on its trunk onto leaves, which
-brings skew from 84.0 to 39.0 ps at SS on the same placement (sixth pass). Routing to zero, the
-ECO round and the sign-off run are the open work.
+clock trunk rule doubled the wire width off the kit's width tables, and the turned RAMs of the
+lower arm had pins that cannot be reached cleanly. A profile and trials on a 25 x 25 um window of
+the block (runs/router_time.rst) then found the cause of the router's time: the trunk's spacing
+rule made it 1.8 to 2.3 times slower on the window, and on the whole block an iteration fell from
+47 to 7 minutes once the clock nets took the default rule. The clock tree now builds leaves of at
+most 16 flops and takes the flops that the builder left on its trunk onto leaves (84.0 to 39.0 ps
+of skew at the tree, sixth pass).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | first pass, routed, by sign-off: setup -31.5 ps (TNS -1.49 ns), hold +5.4 ps; fifth pass at global route +35.8 ps on estimated parasitics (5% OCV, 40/8 ps uncertainty), not routed yet | first and fifth full pass |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +14.3 ps, hold +2.5 ps, no slew, capacitance or fanout miss (5% OCV, 40/8 ps uncertainty); the first pass read -31.5 ps | seventh full pass, commit 45f1d9f |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
 | cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
 | starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2; 52.7% over the L when routed | first full pass, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 18.1% on the first pass's routed database; 19.5% at the fifth pass's global route | first and fifth full pass, `scripts/vt_share.py` |
-| clock skew | own bound 62 ps | 76.2 ps at SS routed and extracted, insertion 281.6 ps mean; the fifth pass's tree 84.0 ps on the placement estimate; the sixth pass's tree (leaves of 16, trunk flops on leaves) 39.0 ps at SS and 28.1 ps at FF on the placement estimate, not routed yet | first, fifth and sixth full pass (commit 468898a), `scripts/clock_report.tcl` |
-| scan | 16 chains shift | 16 of 16 chains shift with no error on the routed netlist; 16 of 16 after the reorder by clock leaf, at the fifth pass's global route | first and fifth full pass, `scripts/scan_shift.py` |
-| reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | first full pass, `scripts/reset_xcheck.py` |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions` pass | sign-off run of the first full pass |
-| static IR drop | at most 3% per rail | 3.91% on VDD and 2.97% on VSS with the first pass's grid and the RAMs at their stated power; 1.21% and 1.25% with the new grid on the same database | grid study |
-| layer RC against OpenRCX | within 5% on M2 to M7 | M6 and M7 within 5%; M2 to M5 off by up to 55.5% in R and 19.1% in C before the fit; the fit is in the set-up from the second pass on | first full pass, `scripts/layer_rc.py` |
-| setup margin per stage | covers the next stage's loss | first pass: placement -27.8, clock tree +0.16, global route +0.13, detailed route -31.6 ps; fifth pass: -74.2, +34.0, +35.8 ps, not routed yet | first and fifth full pass, `scripts/stage_margins.py` |
+| SLVT share | at most 28% of cells | 19.8% on the routed database | seventh full pass, `scripts/vt_share.py` |
+| clock skew | own bound 62 ps | 54.5 ps at SS and 39.7 ps at FF, routed and extracted, mean arrival 306.2 ps at SS; the first pass read 76.2 ps | seventh full pass, `scripts/clock_report.tcl` |
+| scan | 16 chains shift | 16 of 16 chains shift, 6,266 flops, on the routed netlist; the stitch had moved 27 functional pins there (see the status) | seventh full pass, `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | seventh full pass, `scripts/reset_xcheck.py` |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | sign-off run of the seventh full pass |
+| static IR drop | at most 3% per rail | not run on the seventh pass (its workload fails on the final netlist); 1.21% and 1.25% with the new grid on the first pass's database | grid study |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1% on every layer with the fit; C off by +13.5% (M2), +11.7% (M3), -9.5% (M5), +5.5% (M6), -7.4% (M7) | seventh full pass, `scripts/layer_rc.py` |
+| setup margin per stage | covers the next stage's loss | placement -74.2 (ideal clocks, no repair), clock tree +35.3, global route +36.4, routed +14.3, sign-off +14.3 ps: global route's margin covered the 22.1 ps that routing lost, placement holds none | seventh full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -62,8 +63,8 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
-changes. On 8 threads the flow takes about 40 minutes to placement, about 80 to global route, and
-some four hours to the GDS, most of it in the router. `signoff run signoff/dorris_iq.toml -D variant=base`
+changes. On 8 threads (the router on 14) the flow takes about 40 minutes to placement, about 80 to
+global route, 45 more to the routed database and 20 to the GDS; `signoff run` takes 26 minutes. `signoff run signoff/dorris_iq.toml -D variant=base`
 judges the routed database before the ECO round.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
@@ -84,35 +85,33 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   bottom of its range. Dispatch (about 16,400 cells against 9,000 planned) and the flow's 7,600
   buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
-  drives the comparators of all four queues and dispatch, and its buffer tree takes about 200 ps.
-  Global route's estimate was 32 ps optimistic on it in the first pass, mostly the wire delay of
-  the kill and wakeup tag fan-out, so the repairs before routing now aim 35 ps above zero. That
-  margin costs about 900 Vt swaps after the tree, and whether it covers routing is not measured.
-- Detailed routing is the long pole: an iteration took 40 to 58 minutes on 14 threads in the
-  fifth pass, and no pass has yet routed to zero violations. The fifth pass left 3,309 after two
-  iterations and 2,875 after three, most of them end-of-line keep-outs on M2. Some 20% of the
-  router's time went to spacing lookups, and the clock trunk's spacing rule made it 1.8 to 2.3
-  times slower on a window of the block; why a rule on 239 nets costs every worker that much was
-  not traced into the router's code. The supply shapes cost 5 to 20% each in the same trials.
-- The end-of-line markers on M2 and M3 gather near the inside corner and beside the M2 to M5
-  via stacks under the M5 straps (338 after the fifth pass's second iteration), whose M3 and
-  M4 pads lie between the M3 tracks. The spread placement of the fifth pass did not thin the
-  corner group, and the via stacks are unchanged.
+  drives the comparators of all four queues and dispatch, and its buffer tree took 211 ps on the
+  routed seventh pass. The loop closes there at +14.3 ps, so the RTL stays as frozen; a register
+  copy per queue would take most of the tree off the loop.
+- Some 20% of the router's time went to spacing lookups, and the clock trunk's spacing rule made
+  it 1.8 to 2.3 times slower on a window of the block and about six times slower on the whole
+  block; why a rule on 239 nets costs every worker that much was not traced into the router's
+  code. The supply shapes cost 5 to 20% each in the window trials and were left as they are.
 - Placement at density 0.52 reads -74.2 ps on the select loop (-33.7 ps at 0.60), and the repair
   after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
   same inputs and thread count.
-- Clock skew at the slow corner missed the project's own bound of 62 ps on the first pass's
-  routed database (76.2 ps) and on the fifth pass's tree (84.0 ps), where one level-3 buffer
-  drove 21 leaves over 95 um and two flops hung on the trunk. The sixth pass's tree reads 39.0 ps
-  on the placement estimate; routed skew with it is not measured yet.
-- The new supply grid adds M6 and M7 straps over the RAMs. Its straps have not been checked
-  against the deck on a routed database, and its drop figures come from the first pass's
-  database with the grid rebuilt and the signal wires left as they were.
+- Clock skew met the project's own bound on the seventh pass (54.5 ps at SS), with leaves of 16
+  flops; it missed on the first pass (76.2 ps) and the fifth pass's tree (84.0 ps).
+- The new supply grid adds M6 and M7 straps over the RAMs. The deck passed on the seventh pass's
+  58 windows; the static drop with it has only been measured on the first pass's database with
+  the grid rebuilt.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
   (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
-- The ECO round has not yet run to its end on any database. Its repair alone, on the first
-  pass's routed database, took setup from -31.5 to +0.007 ps and left 1,060 nets to route again.
+- The ECO round ran to its end on the seventh pass, which it left as routed since nothing was
+  left to repair; its repair and incremental route have not been exercised on a database that
+  needs them.
+- The scan stitch walked from each scan port through every buffer to find a chain's tail, and
+  rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
+  gate-level runs caught it; no test of the project's own scripts covers a shared buffer at a
+  chain tail.
+- Layer C from the fit misses OpenRCX by up to 13.5% (M2) on the seventh pass's routing, while R
+  matches within 0.1%: the fit came from the first pass's routing.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
