@@ -419,10 +419,10 @@ to M7, in R and in C.
 
 The before-fit figures come from the first full pass (``base/6_final.odb``, 64,414 nets),
 against the kit's values. The fit was then written to ``flow/layer_rc_fit.tcl`` and the set-up
-uses it from the second pass on. No routed database has been built with it yet, since the second
-pass stopped in the router and the third at global route. The after-fit error is therefore not
-measured. Against the first pass's own extraction the fit agrees by construction, which is no
-measurement.
+uses it from the second pass on. The after-fit error comes from the seventh full pass
+(``eco/6_final.odb``, 62,283 nets), the first routed pass that used the fit: R against C, in the
+last column. R now agrees within 0.1% on every layer, and C misses on five layers, since the
+extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ measurement.
      - 0.1845
      - 0.1705
      - 8.2%
-     - not measured
+     - R -0.1%, C +13.5%
    * - M3
      - 194,994
      - 36.33
@@ -453,7 +453,7 @@ measurement.
      - 0.1540
      - 0.1604
      - -4.0%
-     - not measured
+     - R 0.0%, C +11.7%
    * - M4
      - 113,202
      - 20.31
@@ -462,7 +462,7 @@ measurement.
      - 0.1894
      - 0.1829
      - 3.6%
-     - not measured
+     - R 0.0%, C +4.0%
    * - M5
      - 50,814
      - 19.30
@@ -471,7 +471,7 @@ measurement.
      - 0.1716
      - 0.1440
      - 19.1%
-     - not measured
+     - R 0.0%, C -9.5%
    * - M6
      - 16,214
      - 11.86
@@ -480,7 +480,7 @@ measurement.
      - 0.1761
      - 0.1744
      - 1.0%
-     - not measured
+     - R 0.0%, C +5.5%
    * - M7
      - 2,280
      - 12.53
@@ -489,9 +489,11 @@ measurement.
      - 0.1470
      - 0.1539
      - -4.5%
-     - not measured
+     - R 0.0%, C -7.4%
 
-Before the fit M2 to M5 missed the target and M6 and M7 met it. Three more figures from the same
+Before the fit M2 to M5 missed the target and M6 and M7 met it. After it, every layer meets it
+in R, and M2, M3, M5, M6 and M7 miss it in C (seventh pass); a fit from one pass's routing does
+not carry C over to a routing with other neighbours. Three more figures from the same
 check are worth knowing on the next block:
 
 - Placement estimates every wire with the single signal RC of the kit, 32.32 ohm/um and
@@ -517,42 +519,44 @@ margin. ``scripts/stage_margins.py`` makes the same table from the flow's report
    * - stage
      - first pass WNS (ps)
      - loss to next (ps)
-     - second pass WNS (ps)
+     - seventh pass WNS (ps)
      - loss to next (ps)
      - release run
    * - placement
      - -27.8
      - -28.0
-     - -55.3
-     - -94.2
+     - -74.2
+     - -109.5
      - not yet run
    * - clock tree
      - +0.16
      - 0.03
-     - +38.9
-     - 3.4
+     - +35.3
+     - -1.1
      - not yet run
    * - global route
      - +0.13
      - 31.7
-     - +35.5
-     - not measured
+     - +36.4
+     - 22.1
      - not yet run
    * - detailed route, extracted
      - -31.6
      - -0.1
-     - not reached
-     -
+     - +14.3
+     - 0.0
      - not yet run
    * - sign-off
      - -31.5
      -
-     - not run
+     - +14.3
      -
      - not yet run
 
-A negative loss is a gain. The figures come from the records of the first and second full
-passes. The third pass, with the new supply grid, placed at -33.7 ps and held +33.3 ps at the
+A negative loss is a gain. The figures come from the records of the first and seventh full
+passes (the seventh with ``scripts/stage_margins.py``; its sign-off run failed on the function,
+not on timing). The second pass placed at -55.3 ps and held +38.9 ps at the tree and +35.5 ps at
+global route, and was not routed. The third pass, with the new supply grid, placed at -33.7 ps and held +33.3 ps at the
 tree and +35.3 ps at global route, and was not routed.
 
 The first pass held no margin before routing, and routing took 31.7 ps, all on the select loop
@@ -572,11 +576,11 @@ hold these margins.
        up to 112 ps of it (fifth pass).
    * - clock tree
      - 35
-     - The loss to global route was at most 3.4 ps so far.
+     - The loss to global route was at most 3.4 ps so far (seventh pass: a gain of 1.1 ps).
    * - global route
      - 35
-     - Routing took 31.7 ps in the first pass. Whether 35 ps covers routing with the fitted RC
-       is not measured.
+     - Routing took 31.7 ps in the first pass and 22.1 ps in the seventh, with the fitted RC,
+       so 35 ps covered it with 14.3 ps to spare.
    * - detailed route
      - 0
      - The flow's per-corner extraction reads within 0.1 ps of sign-off, and the ECO round
