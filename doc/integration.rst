@@ -7,9 +7,11 @@ face it across the two inside edges of the L. One copy sits in each of the chip'
 The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
 M9 that the chip feeds from bumps.
 
-The block is not signed off yet. Its only routed database is that of the first full pass, judged
-by sign-off before its ECO round, and the figures below come from it unless another run is named.
-Runs are named by their records in ``runs/``. What still misses is listed at the end.
+The block is not signed off yet. Its latest routed database is that of the seventh full pass,
+finished by the ECO round and judged by sign-off, and the figures below come from it unless
+another run is named. That pass fails on its function (a scan stitching fault, fixed in the flow
+since), so its timing and layout figures stand and its netlist must not be used. Runs are named by
+their records in ``runs/``. What still misses is listed at the end.
 
 Outline and abutment
 --------------------
@@ -146,27 +148,26 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 281.6
-     - 264.1 to 340.2
-     - 76.2
-     - 39.6
-     - -39.6 to -12.9
+     - 306.2
+     - 303.2 to 357.6
+     - 54.5
+     - 41.8
+     - -41.8 to -25.7
    * - FF
-     - 160.4
-     - 145.1 to 201.0
-     - 55.9
-     - 25.2
-     - -25.2 to -2.3
+     - 171.8
+     - 168.0 to 207.7
+     - 39.7
+     - 25.5
+     - -25.5 to -10.4
 
-These are the first pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
-mean arrival is taken midway between early and late arrival. The skew at SS is over the project's
-own bound of 62 ps. The second pass's tree read 280.8 ps and 57.6 ps of skew at SS on the placement
-estimate, and it was not routed.
+These are the seventh pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
+mean arrival is taken midway between early and late arrival. The skew is within the project's own
+bound of 62 ps; the first pass read 76.2 ps at SS with clusters of 32 flops.
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 282 ps after the edge at ``clk`` at SS and 160 ps at FF.
-The port registers lie within 39.6 ps of the mean, inside the 62.5 ps (5% of the period) that
+each port at that mean arrival, about 306 ps after the edge at ``clk`` at SS and 172 ps at FF.
+The port registers lie within 41.8 ps of the mean, inside the 62.5 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -204,7 +205,7 @@ input budget. It passes through two registers. The first stage clears ``disp_rea
 valid output, and the second clears the control state. With ``rst_n`` low in cycles 0 to k-1,
 ``disp_ready`` is first high in cycle k+3. The cycle-by-cycle rules, the 64-cycle calendar hold
 after a reset of the block alone, and what happens to micro-ops in flight are in the Dorris-IQ
-interface specification, section Reset. On the first pass's routed netlist every control output
+interface specification, section Reset. On the seventh pass's routed netlist every control output
 is known two cycles after reset (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -254,7 +255,7 @@ not.
      - 392
      - true
 
-On the first pass's routed netlist all 16 chains shifted 200 or 201 checked bits with no error
+On the seventh pass's routed netlist all 16 chains shifted with no error, 6,266 flops
 (``scripts/scan_shift.py``).
 
 Power
@@ -313,9 +314,13 @@ has measured power with the present RAM view.
 Views
 -----
 
-The hand-off views are written by ``make views``, which is being written and has not produced
-any view yet. None of the views below exists or is checked. The GDS of the first pass's routed
-database exists and is the one sign-off judged.
+The hand-off views are written by ``make views`` from the final database into ``build/views``,
+one OpenROAD session a corner. They were last built from the seventh pass's final database,
+whose netlist fails on its function, so they serve to check the views and not to integrate. The
+read-back placed the LEF and Liberty in a small top, matched the LEF's 1,097 pins to the netlist's
+ports, and matched 1,529 port arcs to the block's own timing within 1.34 ps at SS and 1.01 ps at
+FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
+one clock-to-output arc serves hold as well as setup.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +342,7 @@ database exists and is the one sign-off judged.
    * - GDS
      -
 
-The flow's own extraction writes one SPEF today, which both corners read. The mode SDCs
+OpenRCX writes one SPEF a corner from the kit's single set of rules. The mode SDCs
 (``constraints/func.sdc`` and ``constraints/shift.sdc``) source the sign-off command's
 ``sdc.tcl`` for ``at_mean_arrival``, so they read only where that command is installed.
 
@@ -353,35 +358,26 @@ derate (0.90 and 1.10), so these figures are estimates:
 Not signed off
 --------------
 
-Every miss stands in ``signoff/pending`` with its figure. On the first pass's routed database:
+Every miss stands in ``signoff/pending`` with its figure. On the seventh pass's final database:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - figure
-   * - setup
-     - -31.5 ps at SS in ``func`` on 131 of 13,072 endpoints (TNS -1.49 ns), all at the ``rfr_*``
-       registers; the ECO round's repair reaches +0.007 ps and its incremental route has not run
-   * - slew
-     - 39 pins over 320 ps at SS (worst 392 ps)
-   * - routing
-     - 12,185 router markers after two iterations
-   * - DRC
-     - 1,028 deck markers in 18 rules, most near the inside corner
-   * - LVS
-     - 509 shorts, all at the router's remaining markers
-   * - static drop
-     - 3.91% on VDD and 2.97% on VSS with the first pass grid; the present grid has not been
-       through a flow pass
-   * - clock skew (own bound)
-     - 76.2 ps at SS against 62 ps
+   * - function (gatesim, equiv, rtl)
+     - 175 registers of dispatch's integer class differ from the synthesised netlist: the scan
+       stitch rewired a placement buffer shared with 27 functional pins; fixed in the flow and not
+       yet signed off on a pass with the fix
+   * - power and static drop
+     - not run, since the workload fails on that netlist; the present grid read 1.21% on VDD and
+       1.25% on VSS on the first pass's database rebuilt (grid study)
    * - layer RC (own target)
-     - M2 to M5 off by up to 55.5% in R and 19.1% in C before the fit; not measured after it
+     - R within 0.1%; C off by up to 13.5% (M2) against OpenRCX
    * - setup margin per stage (own target)
-     - global route held +0.13 ps and routing took 31.7 ps
-   * - sign-off record
-     - the run was judged before its ECO round and not recorded
+     - placement holds none (-74.2 ps, ideal clocks); global route's 36.4 ps covered the 22.1 ps
+       that routing lost
 
-Hold met at the fast corner with +5.4 ps. Every other check passed on that database. The second
-and third passes have no routed timing and no sign-off run.
+Setup (+14.3 ps), hold (+2.5 ps), slew, capacitance and fanout, routing (no router marker), the
+deck's judged rules on 58 windows, the layout trace against the netlist and clock skew (54.5 ps)
+passed on that database.
