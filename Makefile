@@ -149,9 +149,9 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF
-# The hand-off views are built and read back first, then the level is judged, and the project's
-# own checks run whatever its verdict. make fails on a FAIL or on any own check or read-back that
-# misses.
+# The hand-off views are built and read back first, then the level is judged and its figures
+# written to runs/signoff.csv (commit that file with the run), and the project's own checks run
+# whatever its verdict. make fails on a FAIL or on any own check or read-back that misses.
 RAM_VIEW = $(BUILD)/views/fakeregfile_32x46.lib
 
 $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
@@ -159,7 +159,7 @@ $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
 
 signoff: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
 	status=0; $(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run signoff/dorris_iq.toml -j 8 --record --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # OWN CHECKS
