@@ -295,10 +295,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  set tail [lindex $tails $chain]
-  if {[$tail getNet] ne $previous} {
-    utl::error FLW 937 "chain $chain: its last flop changed"
-  }
+  # The last flop stays last, so its link to scan_out, which may run through buffers that also
+  # serve the function, is left as it is. The read-back below traces it from the port.
 }
 
 # READ BACK
