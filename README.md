@@ -63,7 +63,9 @@ Setup figures are at the slow corner in mode `func`. Bench figures come from `si
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
-changes. On 8 threads (the router on 14) the flow takes about 40 minutes to placement, about 80 to
+changes. Run the targets of one build folder one at a time: `make views` depends on the
+ECO round's GDS, and a second make started while the round is still
+writing its report runs that report twice over the same files. On 8 threads (the router on 14) the flow takes about 40 minutes to placement, about 80 to
 global route, 45 more to the routed database and 20 to the GDS; `signoff run` takes 26 minutes. `signoff run signoff/dorris_iq.toml -D variant=base`
 judges the routed database before the ECO round.
 
