@@ -419,10 +419,10 @@ to M7, in R and in C.
 
 The before-fit figures come from the first full pass (``base/6_final.odb``, 64,414 nets),
 against the kit's values. The fit was then written to ``flow/layer_rc_fit.tcl`` and the set-up
-uses it from the second pass on. The after-fit error comes from the seventh full pass
-(``eco/6_final.odb``, 62,283 nets), the first routed pass that used the fit: R against C, in the
-last column. R now agrees within 0.1% on every layer, and C misses on five layers, since the
-extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
+uses it from the second pass on. The after-fit error comes from the eighth full pass
+(``eco/6_final.odb``, the signed-off database), in the last column. R now agrees within 0.1% on
+every layer, and C misses on four layers, since the extracted C per micron moved with the
+routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 2 points.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1845
      - 0.1705
      - 8.2%
-     - R -0.1%, C +13.5%
+     - R -0.1%, C +12.3%
    * - M3
      - 194,994
      - 36.33
@@ -453,7 +453,7 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1540
      - 0.1604
      - -4.0%
-     - R 0.0%, C +11.7%
+     - R 0.0%, C +10.5%
    * - M4
      - 113,202
      - 20.31
@@ -462,7 +462,7 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1894
      - 0.1829
      - 3.6%
-     - R 0.0%, C +4.0%
+     - R 0.0%, C +4.4%
    * - M5
      - 50,814
      - 19.30
@@ -471,7 +471,7 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1716
      - 0.1440
      - 19.1%
-     - R 0.0%, C -9.5%
+     - R 0.0%, C -11.5%
    * - M6
      - 16,214
      - 11.86
@@ -480,7 +480,7 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1761
      - 0.1744
      - 1.0%
-     - R 0.0%, C +5.5%
+     - R 0.0%, C +5.7%
    * - M7
      - 2,280
      - 12.53
@@ -489,11 +489,11 @@ extracted C per micron moved with the routing (M2 from 0.1705 to 0.1502 fF/um).
      - 0.1470
      - 0.1539
      - -4.5%
-     - R 0.0%, C -7.4%
+     - R +0.1%, C +3.6%
 
 Before the fit M2 to M5 missed the target and M6 and M7 met it. After it, every layer meets it
-in R, and M2, M3, M5, M6 and M7 miss it in C (seventh pass); a fit from one pass's routing does
-not carry C over to a routing with other neighbours. Three more figures from the same
+in R, and M2, M3, M5 and M6 miss it in C (eighth pass); a fit from one pass's routing does not
+carry C over to a routing with other neighbours. Three more figures from the same
 check are worth knowing on the next block:
 
 - Placement estimates every wire with the single signal RC of the kit, 32.32 ohm/um and
@@ -519,43 +519,43 @@ margin. ``scripts/stage_margins.py`` makes the same table from the flow's report
    * - stage
      - first pass WNS (ps)
      - loss to next (ps)
-     - seventh pass WNS (ps)
+     - eighth pass WNS (ps)
      - loss to next (ps)
      - release run
    * - placement
      - -27.8
      - -28.0
-     - -74.2
-     - -109.5
+     - -53.1
+     - -90.5
      - not yet run
    * - clock tree
      - +0.16
      - 0.03
-     - +35.3
-     - -1.1
+     - +37.4
+     - 1.4
      - not yet run
    * - global route
      - +0.13
      - 31.7
-     - +36.4
-     - 22.1
+     - +36.0
+     - 23.8
      - not yet run
    * - detailed route, extracted
      - -31.6
      - -0.1
-     - +14.3
+     - +12.2
      - 0.0
      - not yet run
    * - sign-off
      - -31.5
      -
-     - +14.3
+     - +12.2
      -
      - not yet run
 
-A negative loss is a gain. The figures come from the records of the first and seventh full
-passes (the seventh with ``scripts/stage_margins.py``; its sign-off run failed on the function,
-not on timing). The second pass placed at -55.3 ps and held +38.9 ps at the tree and +35.5 ps at
+A negative loss is a gain. The figures come from the records of the first and eighth full
+passes (the eighth, signed off, with ``scripts/stage_margins.py``). The seventh pass read -74.2,
++35.3, +36.4 and +14.3 ps, and routing took 22.1 ps. The second pass placed at -55.3 ps and held +38.9 ps at the tree and +35.5 ps at
 global route, and was not routed. The third pass, with the new supply grid, placed at -33.7 ps and held +33.3 ps at the
 tree and +35.3 ps at global route, and was not routed.
 
@@ -576,11 +576,11 @@ hold these margins.
        up to 112 ps of it (fifth pass).
    * - clock tree
      - 35
-     - The loss to global route was at most 3.4 ps so far (seventh pass: a gain of 1.1 ps).
+     - The loss to global route was at most 3.4 ps so far (eighth pass: 1.4 ps).
    * - global route
      - 35
-     - Routing took 31.7 ps in the first pass and 22.1 ps in the seventh, with the fitted RC,
-       so 35 ps covered it with 14.3 ps to spare.
+     - Routing took 31.7 ps in the first pass, and 22.1 and 23.8 ps in the seventh and eighth,
+       with the fitted RC, so 35 ps covered it with 12 to 14 ps to spare.
    * - detailed route
      - 0
      - The flow's per-corner extraction reads within 0.1 ps of sign-off, and the ECO round

@@ -7,11 +7,10 @@ face it across the two inside edges of the L. One copy sits in each of the chip'
 The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
 M9 that the chip feeds from bumps.
 
-The block is not signed off yet. Its latest routed database is that of the seventh full pass,
-finished by the ECO round and judged by sign-off, and the figures below come from it unless
-another run is named. That pass fails on its function (a scan stitching fault, fixed in the flow
-since), so its timing and layout figures stand and its netlist must not be used. Runs are named by
-their records in ``runs/``. What still misses is listed at the end.
+The block is signed off (SIGNOFF PASS) on the eighth full pass, finished by the ECO round, and the
+figures below come from it unless another run is named. The release run from a fresh clone has
+not been made yet. Runs are named by their records in ``runs/``. What still misses among the
+project's own checks is listed at the end.
 
 Outline and abutment
 --------------------
@@ -148,26 +147,26 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 306.2
-     - 303.2 to 357.6
-     - 54.5
-     - 41.8
-     - -41.8 to -25.7
+     - 309.4
+     - 302.3 to 357.7
+     - 55.4
+     - 39.3
+     - -39.3 to -19.5
    * - FF
-     - 171.8
-     - 168.0 to 207.7
-     - 39.7
-     - 25.5
-     - -25.5 to -10.4
+     - 173.3
+     - 165.3 to 206.6
+     - 41.3
+     - 23.6
+     - -23.6 to -5.4
 
-These are the seventh pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
+These are the eighth pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
 mean arrival is taken midway between early and late arrival. The skew is within the project's own
 bound of 62 ps; the first pass read 76.2 ps at SS with clusters of 32 flops.
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 306 ps after the edge at ``clk`` at SS and 172 ps at FF.
-The port registers lie within 41.8 ps of the mean, inside the 62.5 ps (5% of the period) that
+each port at that mean arrival, about 309 ps after the edge at ``clk`` at SS and 173 ps at FF.
+The port registers lie within 39.3 ps of the mean, inside the 62.5 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -205,7 +204,7 @@ input budget. It passes through two registers. The first stage clears ``disp_rea
 valid output, and the second clears the control state. With ``rst_n`` low in cycles 0 to k-1,
 ``disp_ready`` is first high in cycle k+3. The cycle-by-cycle rules, the 64-cycle calendar hold
 after a reset of the block alone, and what happens to micro-ops in flight are in the Dorris-IQ
-interface specification, section Reset. On the seventh pass's routed netlist every control output
+interface specification, section Reset. On the eighth pass's routed netlist every control output
 is known two cycles after reset (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -255,7 +254,7 @@ not.
      - 392
      - true
 
-On the seventh pass's routed netlist all 16 chains shifted with no error, 6,266 flops
+On the eighth pass's routed netlist all 16 chains shifted with no error, 6,266 flops
 (``scripts/scan_shift.py``).
 
 Power
@@ -315,11 +314,10 @@ Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. They were last built from the seventh pass's final database,
-whose netlist fails on its function, so they serve to check the views and not to integrate. The
-read-back placed the LEF and Liberty in a small top, matched the LEF's 1,097 pins to the netlist's
-ports, and matched 1,529 port arcs to the block's own timing within 1.34 ps at SS and 1.01 ps at
-FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
+one OpenROAD session a corner. They were last built from the eighth pass's final database, the
+signed-off one. The read-back placed the LEF and Liberty in a small top, matched the LEF's 1,097
+pins to the netlist's ports, and matched 1,529 port arcs to the block's own timing within 1.17 ps
+at SS and 0.92 ps at FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
 one clock-to-output arc serves hold as well as setup.
 
 .. list-table::
@@ -358,26 +356,21 @@ derate (0.90 and 1.10), so these figures are estimates:
 Not signed off
 --------------
 
-Every miss stands in ``signoff/pending`` with its figure. On the seventh pass's final database:
+Sign-off passes every check on the eighth pass's final database: setup +12.2 ps at SS and hold
++5.9 ps at FF in ``func``, the function against the RTL and the synthesised netlist, routing, the
+deck, the layout trace, 38.5 mW on the workload and 1.40% of static drop. Two of the project's own
+checks miss and stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - figure
-   * - function (gatesim, equiv, rtl)
-     - 175 registers of dispatch's integer class differ from the synthesised netlist: the scan
-       stitch rewired a placement buffer shared with 27 functional pins; fixed in the flow and not
-       yet signed off on a pass with the fix
-   * - power and static drop
-     - not run, since the workload fails on that netlist; the present grid read 1.21% on VDD and
-       1.25% on VSS on the first pass's database rebuilt (grid study)
    * - layer RC (own target)
-     - R within 0.1%; C off by up to 13.5% (M2) against OpenRCX
+     - R within 0.1%; C off by up to 12.3% (M2) against OpenRCX
    * - setup margin per stage (own target)
-     - placement holds none (-74.2 ps, ideal clocks); global route's 36.4 ps covered the 22.1 ps
+     - placement holds none (-53.1 ps, ideal clocks); global route's 36.0 ps covered the 23.8 ps
        that routing lost
 
-Setup (+14.3 ps), hold (+2.5 ps), slew, capacitance and fanout, routing (no router marker), the
-deck's judged rules on 58 windows, the layout trace against the netlist and clock skew (54.5 ps)
-passed on that database.
+The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
+near it) are estimates.

@@ -293,6 +293,15 @@ Runs
      - 0 router markers; deck passes on 58 windows
      - 9,108
      - seventh_full_pass
+   * - eighth full pass (scan stitch fix), routed and signed off
+     - clock tree, global route, routed to 0 violations in 26 minutes, ECO round, GDS, sign-off
+     - +12.2
+     - 0
+     - +5.9
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 9,109
+     - eighth_full_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

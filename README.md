@@ -6,18 +6,20 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (seventh full pass, routed, commit 45f1d9f)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline: the four queues, dispatch, the issue stage and arbiter, the RAMs and the pin edges (eighth full pass, routed, commit f18cbaa)](runs/pictures/units.png)
 
-**Status: not signed off.** The RTL is frozen at commit 958e139, and any later RTL change needs a
-reason from a report, a review finding or a failing test. The seventh full pass (flow of commit
-45f1d9f) routed to zero violations in 23 minutes and was judged by `signoff run`: setup +14.3 ps
-and hold +2.5 ps, no electrical, router, deck or layout-to-netlist miss, routed skew 54.5 ps, so
-the physical classes pass. The level still fails on its function: the scan stitch had rewired a
-placement buffer shared by a scan port and 27 functional pins, so 175 registers of dispatch's
-integer class differ from the synthesised netlist and the bench fails on the final netlist, and
-power and the static drop could not be run. The stitch is fixed (commit b0592a7), and the pass
-that carries the fix is not signed off yet. Layer C against OpenRCX and the placement stage's
-margin also miss. Every miss stands in `signoff/pending`.
+**Status: SIGNOFF PASS on the eighth full pass** (flow of commit f18cbaa, record
+runs/eighth_full_pass.rst, figures in runs/signoff.csv): setup +12.2 ps at SS and hold +5.9 ps
+at FF in `func`, no electrical, router, deck or layout-to-netlist miss, the function equal to
+the RTL and the synthesised netlist, 38.5 mW on the workload and 1.40% of static drop. The RTL is
+frozen at commit 958e139. Two of the project's own checks still miss and stand in
+`signoff/pending`: layer C against OpenRCX (up to 12.3% off on M2) and the placement stage's
+margin (-53.1 ps with ideal clocks). The release run (`make signoff` from a fresh clone) and
+release 1.0 have not been made yet.
+
+The seventh pass had failed on its function: the scan stitch rewired a placement buffer shared
+by a scan port and 27 functional pins, and sign-off's equivalence and gate-level runs caught it.
+The stitch now stops a chain's tail below any buffer shared with the function.
 
 The router had not converged in any earlier pass. The map of its markers
 (`scripts/route_markers.py`, runs/route_markers.rst) found two systematic causes of markers: the
@@ -33,21 +35,21 @@ of skew at the tree, sixth pass).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +14.3 ps, hold +2.5 ps, no slew, capacitance or fanout miss (5% OCV, 40/8 ps uncertainty); the first pass read -31.5 ps | seventh full pass, commit 45f1d9f |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +12.2 ps at SS, hold +5.9 ps at FF, no slew, capacitance or fanout miss (5% OCV, 40/8 ps uncertainty) | eighth full pass, commit f18cbaa |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | bench `test=workload` |
 | peak issue | 8 a cycle | 8 | bench `test=peak`, `test=burst` |
 | writeback collisions | 0 | 0 in every run | bench |
 | dispatch to issue | at most 7 cycles | 5 | bench `test=latency` |
 | cells | about 50,000 (ceiling 100,000) | 59,761 synthesized from the frozen RTL | first full pass |
 | starting utilization | 46% | 45.4% at the outline (box 168.48 um) from the frozen RTL's 8,198 um2; 52.7% over the L when routed | first full pass, `scripts/check_floorplan.py` |
-| SLVT share | at most 28% of cells | 19.8% on the routed database | seventh full pass, `scripts/vt_share.py` |
-| clock skew | own bound 62 ps | 54.5 ps at SS and 39.7 ps at FF, routed and extracted, mean arrival 306.2 ps at SS; the first pass read 76.2 ps | seventh full pass, `scripts/clock_report.tcl` |
-| scan | 16 chains shift | 16 of 16 chains shift, 6,266 flops, on the routed netlist; the stitch had moved 27 functional pins there (see the status) | seventh full pass, `scripts/scan_shift.py` |
-| reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | seventh full pass, `scripts/reset_xcheck.py` |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | sign-off run of the seventh full pass |
-| static IR drop | at most 3% per rail | not run on the seventh pass (its workload fails on the final netlist); 1.21% and 1.25% with the new grid on the first pass's database | grid study |
-| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1% on every layer with the fit; C off by +13.5% (M2), +11.7% (M3), -9.5% (M5), +5.5% (M6), -7.4% (M7) | seventh full pass, `scripts/layer_rc.py` |
-| setup margin per stage | covers the next stage's loss | placement -74.2 (ideal clocks, no repair), clock tree +35.3, global route +36.4, routed +14.3, sign-off +14.3 ps: global route's margin covered the 22.1 ps that routing lost, placement holds none | seventh full pass, `scripts/stage_margins.py` |
+| SLVT share | at most 28% of cells | 19.7% on the routed database | eighth full pass, `scripts/vt_share.py` |
+| clock skew | own bound 62 ps | 55.4 ps at SS and 41.3 ps at FF, routed and extracted, mean arrival 309.4 ps at SS (sign-off's own figure 50.7 ps) | eighth full pass, `scripts/clock_report.tcl` |
+| scan | 16 chains shift | 16 of 16 chains shift, 6,266 flops, on the routed netlist | eighth full pass, `scripts/scan_shift.py` |
+| reset | no control output unknown after reset | every control output known two cycles after reset on the routed netlist | eighth full pass, `scripts/reset_xcheck.py` |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | sign-off run of the eighth full pass |
+| static IR drop | at most 3% per rail | 1.40% (9.8 mV) with 1.5 mW per RAM at the bump sites | eighth full pass, sign-off |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1% on every layer with the fit; C off by +12.3% (M2), +10.5% (M3), -11.5% (M5), +5.7% (M6); M4 and M7 within 5% | eighth full pass, `scripts/layer_rc.py` |
+| setup margin per stage | covers the next stage's loss | placement -53.1 (ideal clocks, no repair), clock tree +37.4, global route +36.0, routed +12.2, sign-off +12.2 ps: global route's margin covered the 23.8 ps that routing lost, placement holds none | eighth full pass, `scripts/stage_margins.py` |
 
 Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
 
@@ -88,7 +90,7 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. One wakeup register
   drives the comparators of all four queues and dispatch, and its buffer tree took 211 ps on the
-  routed seventh pass. The loop closes there at +14.3 ps, so the RTL stays as frozen; a register
+  routed seventh pass. The loop closes there (+14.3 ps; +12.2 ps on the eighth pass), so the RTL stays as frozen; a register
   copy per queue would take most of the tree off the loop.
 - Some 20% of the router's time went to spacing lookups, and the clock trunk's spacing rule made
   it 1.8 to 2.3 times slower on a window of the block and about six times slower on the whole
@@ -97,22 +99,21 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - Placement at density 0.52 reads -74.2 ps on the select loop (-33.7 ps at 0.60), and the repair
   after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
   same inputs and thread count.
-- Clock skew met the project's own bound on the seventh pass (54.5 ps at SS), with leaves of 16
+- Clock skew met the project's own bound on the seventh and eighth passes (54.5 and 55.4 ps at SS), with leaves of 16
   flops; it missed on the first pass (76.2 ps) and the fifth pass's tree (84.0 ps).
-- The new supply grid adds M6 and M7 straps over the RAMs. The deck passed on the seventh pass's
-  58 windows; the static drop with it has only been measured on the first pass's database with
-  the grid rebuilt.
+- The new supply grid adds M6 and M7 straps over the RAMs. On the eighth pass the deck passed and
+  the static drop read 1.40%, with the RAMs at their stated 1.5 mW, which is an estimate.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
   (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
-- The ECO round ran to its end on the seventh pass, which it left as routed since nothing was
+- The ECO round ran to its end on the seventh and eighth passes, which it left as routed since nothing was
   left to repair; its repair and incremental route have not been exercised on a database that
   needs them.
 - The scan stitch walked from each scan port through every buffer to find a chain's tail, and
   rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
   gate-level runs caught it; no test of the project's own scripts covers a shared buffer at a
   chain tail.
-- Layer C from the fit misses OpenRCX by up to 13.5% (M2) on the seventh pass's routing, while R
+- Layer C from the fit misses OpenRCX by up to 12.3% (M2) on the eighth pass's routing, while R
   matches within 0.1%: the fit came from the first pass's routing.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
