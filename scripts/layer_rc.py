@@ -178,7 +178,9 @@ def main():
     arguments = argparse.ArgumentParser(description="Per-layer R and C of the flow's estimate against OpenRCX.")
     arguments.add_argument("database", nargs="?", default=str(RESULTS / "6_final.odb"))
     arguments.add_argument("--estimate", help="set_layer_rc file in force (default: the flow's set-up, else the kit's)")
-    arguments.add_argument("--data", help="per-net table from an earlier run, in place of extraction")
+    arguments.add_argument("--data", action="append",
+                           help="per-net table from an earlier run, in place of extraction; given more than once, "
+                           "the tables of several routed passes are fitted together")
     arguments.add_argument("--data-source", help="the routed database that the --data table was extracted from, "
                            "named in the written fit")
     arguments.add_argument("--bound-pct", type=float, default=5.0)
@@ -198,10 +200,12 @@ def main():
     # PER-NET TABLE
     columns = ["net", "resistance_ohm", "capacitance_ff"] + WIRE_LAYERS + CUT_LAYERS
     if options.data:
-        with open(require(options.data, "net table")) as handle:
-            samples = [{key: (value if key == "net" else float(value)) for key, value in row.items()}
-                       for row in csv.DictReader(handle, delimiter="\t")]
-        source = options.data
+        samples = []
+        for table in options.data:
+            with open(require(table, "net table")) as handle:
+                samples += [{key: (value if key == "net" else float(value)) for key, value in row.items()}
+                            for row in csv.DictReader(handle, delimiter="\t")]
+        source = " and ".join(options.data)
         if options.data_source:
             source = options.data_source
     else:
@@ -254,12 +258,15 @@ def main():
     print(f"via resistance fit, ohm: {', '.join(vias)}")
 
     # PLACEMENT AVERAGE
-    # Placement reads one set_wire_rc for every layer; it is shown against the fit weighted by routed length.
+    # Placement and the clock tree read one set_wire_rc for every layer; it is shown against the fit
+    # weighted by routed length, and written with the fit.
     fitted = [layer for layer in CHECKED if layer in resistance]
     length = sum(totals[layer] for layer in fitted)
-    if "signal" in estimate and length > 0:
+    mean_r = mean_c = None
+    if length > 0:
         mean_r = sum(resistance[layer] * totals[layer] for layer in fitted) / length
         mean_c = sum(capacitance[layer] * totals[layer] for layer in fitted) / length
+    if "signal" in estimate and mean_r is not None:
         print(f"set_wire_rc -signal: {estimate['signal'][0]:.2f} ohm/um against {mean_r:.2f} "
               f"({100.0 * (estimate['signal'][0] - mean_r) / mean_r:+.1f}%), {estimate['signal'][1]:.4f} fF/um "
               f"against {mean_c:.4f} ({100.0 * (estimate['signal'][1] - mean_c) / mean_c:+.1f}%), shown and not judged")
@@ -271,6 +278,8 @@ def main():
             if layer in resistance:
                 lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer] / 1000.0:.5E} "
                              f"-capacitance {capacitance[layer]:.5E}")
+        if mean_r is not None:
+            lines.append(f"set_wire_rc -signal -resistance {mean_r / 1000.0:.5E} -capacitance {mean_c:.5E}")
         Path(options.write).write_text("\n".join(lines) + "\n")
         print(f"fitted values written to {options.write}")
 
