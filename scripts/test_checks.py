@@ -103,12 +103,17 @@ def scan_cases(work):
     return cases
 
 
-# SCAN REORDER
+# SCAN REORDER AND STITCH
 # Two chains of six flops, stitched so that every link changes clock leaf. After the reorder the
 # chains must still shift; a chain whose scan_out no scan flop drives must stop the reorder.
+# In the shared-tail netlist the last flop of chain 1 reaches scan_out[1] through a buffer that
+# also drives the output dout, as placement leaves it when it buffers a flop's QN net: the stitch
+# must leave dout on that flop.
 def reorder_netlist(fault=None):
     ports = [("input", "", "clk"), ("input", "", "scan_en"), ("input", "", "din"),
              ("input", "[1:0]", "scan_in"), ("output", "[1:0]", "scan_out")]
+    if fault == "shared tail":
+        ports.append(("output", "", "dout"))
     body = "  wire [11:0] q;\n  wire ck, ck0, ck1, ck2, head0, head1, stray;\n"
     body += cell("BUFx4", "clock_root", A="clk", Y="ck")
     for leaf in range(3):
@@ -123,6 +128,11 @@ def reorder_netlist(fault=None):
     if fault == "no tail":
         body += cell("INVx2", "stray_logic", A="din", Y="stray")
         body += cell("BUFx2", "scan_out_buffer1", A="stray", Y="scan_out[1]")
+    elif fault == "shared tail":
+        body += "  wire tail;\n"
+        body += cell("BUFx2", "tail_shared", A="q[11]", Y="tail")
+        body += cell("BUFx2", "scan_out_buffer1", A="tail", Y="scan_out[1]")
+        body += cell("BUFx2", "function_buffer", A="tail", Y="dout")
     else:
         body += cell("BUFx2", "scan_out_buffer1", A="q[11]", Y="scan_out[1]")
     return module(ports, body)
@@ -153,8 +163,117 @@ foreach inst [$block getInsts] {
 write_db $::env(REORDER_OUT)
 """
 
-REORDER_RUN = """read_db $::env(REORDER_DB)
+# Every input pin other than SI, and every output port other than scan_out, is traced back
+# through buffers to the first cell that is not a buffer, or to an input port, before and after
+# the script; buffers that serve only scan_out are left out. The comparison's variables carry a
+# prefix, since the scripts under test run at global level. Any difference means the script
+# moved a functional load. STITCH_BREAK moves tail_shared onto flop0 after the stitch, as the
+# stitch of the seventh full pass did to a placement buffer, so that the comparison is seen to fail.
+REORDER_RUN = """proc trace_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc trace_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc trace_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return "unconnected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    if {![trace_is_buffer $inst]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[trace_input $inst] getNet]
+  }
+  return "loop"
+}
+proc trace_scan_only {inst} {
+  if {![trace_is_buffer $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![trace_scan_only [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc function_sources {} {
+  set block [ord::get_db_block]
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {[trace_scan_only $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend sources "[$inst getName]/[[$iterm getMTerm] getName] <- [trace_source [$iterm getNet]]"
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match {scan_out*} [$bterm getName]]} {
+      lappend sources "port [$bterm getName] <- [trace_source [$bterm getNet]]"
+    }
+  }
+  return [lsort $sources]
+}
+
+read_db $::env(REORDER_DB)
+set trace_before [function_sources]
 source $::env(REORDER_SCRIPT)
+if {[info exists ::env(STITCH_BREAK)]} {
+  set trace_block [ord::get_db_block]
+  set trace_pin [[$trace_block findInst tail_shared] findITerm A]
+  $trace_pin disconnect
+  $trace_pin connect [[[$trace_block findInst flop0] findITerm QN] getNet]
+}
+set trace_after [function_sources]
+set trace_moved 0
+foreach trace_line $trace_before {
+  if {[lsearch -exact $trace_after $trace_line] < 0} {
+    puts "functional load moved: was $trace_line"
+    incr trace_moved
+  }
+}
+if {$trace_moved > 0 || [llength $trace_before] != [llength $trace_after]} {
+  puts "FUNCTION MOVED: $trace_moved of [llength $trace_before] functional loads changed source"
+  exit 1
+}
+puts "function kept: [llength $trace_before] functional loads keep their sources"
 write_db $::env(REORDER_OUT)
 """
 
@@ -181,6 +300,26 @@ def reorder_cases(work):
     command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(folder / "good_reordered.odb"),
                "--work", str(folder / "shift")]
     cases.append(("scan_shift reordered database", command, True))
+
+    # STITCH OVER A SHARED TAIL
+    netlist = folder / "shared_tail.v"
+    netlist.write_text(reorder_netlist("shared tail"))
+    environment = {**os.environ, "REORDER_NETLIST": str(netlist), "REORDER_OUT": str(folder / "shared_tail.odb")}
+    built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "database.tcl"], cwd=folder,
+                           capture_output=True, text=True, env=environment)
+    (folder / "shared_tail_database.log").write_text(built.stdout + built.stderr)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", str(folder / "reorder.tcl")]
+    for name, broken in (("stitch shared tail", False), ("stitch shared tail moved", True)):
+        stem = name.replace(" ", "_")
+        environment = {"REORDER_DB": str(folder / "shared_tail.odb"), "REORDER_OUT": str(folder / f"{stem}.odb"),
+                       "REORDER_SCRIPT": str(SCRIPTS / "scan_stitch.tcl"), "SCAN_CHAINS": "2",
+                       "REPORTS_DIR": str(folder)}
+        if broken:
+            environment["STITCH_BREAK"] = "1"
+        cases.append((f"scan_{name}", command, not broken, environment))
+    command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(folder / "stitch_shared_tail.odb"),
+               "--work", str(folder / "shift_shared_tail")]
+    cases.append(("scan_shift stitched shared tail", command, True))
     return cases
 
 

@@ -111,8 +111,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   needs them.
 - The scan stitch walked from each scan port through every buffer to find a chain's tail, and
   rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
-  gate-level runs caught it; no test of the project's own scripts covers a shared buffer at a
-  chain tail.
+  gate-level runs caught it. `make test-scripts` now stitches a small netlist whose chain tail
+  runs through a buffer shared with an output, and traces every functional pin to its source
+  before and after the stitch and the reorder; the stitch as it was before the fix fails it
+  (three loads moved), and so does the test's own broken case.
 - Layer C from the fit misses OpenRCX by up to 12.3% (M2) on the eighth pass's routing, while R
   matches within 0.1%: the fit came from the first pass's routing.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
