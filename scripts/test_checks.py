@@ -169,6 +169,8 @@ write_db $::env(REORDER_OUT)
 # prefix, since the scripts under test run at global level. Any difference means the script
 # moved a functional load. STITCH_BREAK moves tail_shared onto flop0 after the stitch, as the
 # stitch of the seventh full pass did to a placement buffer, so that the comparison is seen to fail.
+# The tracing procedures are written apart from scripts/scan_common.tcl on purpose, since they
+# check the scripts that use those procedures.
 REORDER_RUN = """proc trace_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
