@@ -2,6 +2,7 @@
 import argparse
 import csv
 import os
+import random
 import re
 import subprocess
 import sys
@@ -184,6 +185,8 @@ def main():
     arguments.add_argument("--data-source", help="the routed database that the --data table was extracted from, "
                            "named in the written fit")
     arguments.add_argument("--bound-pct", type=float, default=5.0)
+    arguments.add_argument("--bootstrap", type=int, default=0, metavar="N",
+                           help="also show each layer's C fit spread over N resamples of the nets (seed 1)")
     arguments.add_argument("--write", help="write the fitted values as set_layer_rc commands")
     arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
     options = arguments.parse_args()
@@ -254,6 +257,22 @@ def main():
         misses += verdict != "pass"
         print(f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
               f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
+    # SPREAD OF THE FIT
+    # The nets are drawn again with replacement and C is fitted on each draw; the standard deviation
+    # of a layer's C over the draws shows how far the fit itself can move on that layer. Shown, not judged.
+    if options.bootstrap > 1:
+        draws = random.Random(1)
+        spread = {layer: [] for layer in CHECKED if layer in capacitance}
+        for _ in range(options.bootstrap):
+            drawn = fit([draws.choice(samples) for _ in samples], used, "capacitance_ff")
+            for layer in spread:
+                spread[layer].append(drawn[layer])
+        parts = []
+        for layer, values in spread.items():
+            mean = sum(values) / len(values)
+            deviation = (sum((value - mean) ** 2 for value in values) / (len(values) - 1)) ** 0.5
+            parts.append(f"{layer} {100.0 * deviation / mean:.1f}%")
+        print(f"C fit spread over {options.bootstrap} draws of the nets, shown and not judged: {', '.join(parts)}")
     vias = [f"{layer} {resistance[layer]:.1f}" for layer in CUT_LAYERS if layer in resistance]
     print(f"via resistance fit, ohm: {', '.join(vias)}")
 
