@@ -23,9 +23,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 # Global route's estimate was 32 ps optimistic on the select loop in the first full pass: the
-# routed path lost 27 ps of wire delay on the kill and wakeup tag fan-out and 3 ps of clock. The
-# repairs after the tree and after global route aim 35 ps above zero; the ECO round aims at zero.
-export SETUP_SLACK_MARGIN = 35
+# routed path lost 27 ps of wire delay on the kill and wakeup tag fan-out and 3 ps of clock. With
+# the first layer RC fit, 35 ps held that loss (23.8 ps in the eighth pass). With the refit from the
+# seventh and eighth passes' routing, whose C on M2 and M3 is some 11% lower, the first release
+# attempt held +34.6 ps at global route and read -14.5 ps routed, a loss of 49 ps. The repairs
+# after the tree and after global route therefore aim 55 ps above zero: that loss and 6 ps.
+export SETUP_SLACK_MARGIN = 55
+# The same attempt's routed database had 4 slew violations where global route's estimate had
+# none; repair_design keeps 10% below each slew limit.
+export SLEW_MARGIN = 10
 export SETUP_REPAIR_ITERATIONS = 200
 
 # GLOBAL ROUTE
@@ -54,8 +60,9 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 
 # ECO
 # The scripted round (flow/eco.tcl) starts from this variant's final database. It times the
-# extracted parasitics rather than an estimate, so its repair aims close to zero: 5 ps of setup,
-# and 3 ps of hold on top of the 8 ps uncertainty.
+# extracted parasitics rather than an estimate, so its repair aims close to zero: 12 ps of setup,
+# since the round routes the whole design again and the new wires move the slack, and 3 ps of hold
+# on top of the 8 ps uncertainty.
 export ECO_FROM = base
-export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_MARGIN = 12
 export ECO_HOLD_MARGIN = 3

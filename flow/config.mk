@@ -59,8 +59,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 export SCAN_CHAINS = 16
 # Setup repair at placement (flow/detail_place.tcl) aims 10 ps above zero with ideal clocks. The
-# tree's own repair aims 35 ps above zero, so placement needs little margin of its own; the 10 ps
-# leave room for the legalizer's moves after the repair and the scan stitch's added input loads.
+# tree's own repair aims higher (SETUP_SLACK_MARGIN, flow/backend.mk), so placement needs little
+# margin of its own; the 10 ps leave room for the legalizer's moves after the repair.
 # Without it, placement held -53.1 ps in the eighth pass.
 export PLACE_SETUP_MARGIN = 10
 # BACKEND

@@ -6,15 +6,14 @@ estimate_parasitics -placement
 # SETUP REPAIR
 # Placement holds a setup margin of its own (PLACE_SETUP_MARGIN, flow/config.mk), with ideal clocks
 # and the set-up's layer RC, so that the tree and its repair start from a met design. The moves are
-# bounded like the tree's repair, then legalized. The repair comes before the scan stitch, so that
-# the stitch meets the same kind of netlist as without it: repair_design's buffers and resized cells.
+# bounded like the tree's repair, then legalized. The chains were stitched after global placement
+# (flow/global_place.tcl), so the repair already sees the scan inputs' loads; the chains are not
+# stitched again here.
 repair_timing_helper -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 detailed_placement
 optimize_mirroring
 utl::info FLW 959 "Placement violations after setup repair [check_placement -verbose]."
 
-# SCAN CHAINS
-source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
 # REPORTS

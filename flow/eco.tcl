@@ -114,9 +114,28 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets routed again"
-
+utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets changed"
 global_route -end_incremental
+
+# The first release attempt's incremental route of only the changed nets stopped with DRT-1231, a
+# pin without an access point, on the scan enable of a flop that the repair had not touched. Every
+# signal wire is therefore destroyed, and the router takes the whole design again on global
+# route's guides: the changed nets' new ones and the others' from the routed database.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[llength $changed] == 0 && [dict size $rerouted] == 0} {
+    break
+  }
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 985 "$destroyed signal wires destroyed, the design is routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
 if {![design_is_routed]} {
