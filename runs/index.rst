@@ -302,6 +302,15 @@ Runs
      - 0 router markers, 0 judged deck markers
      - 9,109
      - eighth_full_pass
+   * - first release attempt (commit e72d797), routed
+     - routed to 0 violations in 30 minutes; the ECO round stopped with DRT-1231 in its incremental route
+     - -14.5
+     - -171.0
+     - +8.3
+     - none
+     - 0 router markers before the ECO round
+     -
+     - first_release_attempt
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
