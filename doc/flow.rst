@@ -62,7 +62,7 @@ Stages
      - ``signoff run`` and the own checks
 
 Synthesis maps to the SS libraries of all three flavours and keeps no hierarchy. Scan flops are
-swapped in at the floorplan and stitched after global placement. The routed variant ``base`` is
+swapped in at the floorplan, stitched once after global placement and reordered after the tree. The routed variant ``base`` is
 finished without a GDS. The ECO round reads its database and SPEF and writes the final database
 and GDS in variant ``eco``, also when it has nothing to repair.
 
@@ -114,8 +114,8 @@ when a layer has no tracks or no RC.
      - the kit's ``make_tracks.tcl`` without its ``Pad`` line
      - the kit's file
    * - layer RC
-     - M2 to M7 from ``flow/layer_rc_fit.tcl`` when it exists, else the kit's; M1, vias and the
-       signal wire RC from the kit; M8 and M9 resistance added; clock wires estimated on M5
+     - M2 to M7 and placement's signal wire RC from ``flow/layer_rc_fit.tcl`` when it exists, else
+       the kit's; M1 and vias from the kit; M8 and M9 resistance added; clock wires estimated on M5
      - the kit's ``setRC.tcl``
 
 The dont-use list keeps every bar of the kit's stock list but one. The kit bars ``SDF*``, and the
@@ -129,8 +129,8 @@ The set-up is therefore not purely a removal of cells or a tightening of rules. 
 the kit in three ways:
 
 - it frees the ``SDFH`` scan flops from the kit's stock dont-use list;
-- it replaces the kit's RC estimate on M2 to M7 with the fit, and estimates clock wires on M5
-  in place of the kit's clock wire of 51.4 ohm/um;
+- it replaces the kit's RC estimate on M2 to M7, and placement's single signal wire RC, with the
+  fit, and estimates clock wires on M5 in place of the kit's clock wire of 51.4 ohm/um;
 - it gives M8 and M9 the resistance of the extraction rules, which the kit's RC file leaves out
   and the flow's own drop analysis needs.
 
@@ -243,8 +243,14 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
    * - ``POST_DETAIL_PLACE_TCL``
      - ``flow/detail_place.tcl``
      - the ORFS detailed placement step reads the kit's ``setRC.tcl`` over the set-up's RC,
-       which is read again here
-     - no run record
+       which is read again here; then setup repair with ideal clocks, legalisation and the
+       stage's report written again
+     - no run record for the RC; the repair below
+   * - ``PLACE_SETUP_MARGIN``
+     - 10 ps (project variable; no repair at placement by default)
+     - the tree's repair starts from a met design; the 10 ps leave room for the legaliser's moves
+     - eighth pass -53.1 ps at placement without it (kit's RC); first release attempt +10.3 ps
+       with it, after 4 resizes
    * - placed-path report
      - ``flow/report_place.tcl``
      - timed as sign-off reads mode ``func``, with ``scan_en`` at 0; RAM address,
@@ -299,9 +305,17 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        since the port budgets count from its mean arrival
      - first full pass
    * - ``SETUP_SLACK_MARGIN``
-     - 35 ps (0)
-     - global route's estimate was 31.7 ps optimistic on the select loop
-     - first full pass; second pass +38.9 ps at the tree
+     - 55 ps (0)
+     - routing lost 31.7 ps against global route in the first pass and 23.8 ps in the eighth
+       with the first fit (35 ps held then); with the refit, whose C on M2 and M3 is some 11%
+       lower, it lost 49 ps, so the margin is that loss and 6 ps
+     - first full pass; eighth pass; first release attempt: +34.6 ps at global route, -14.5 ps
+       routed
+   * - ``SLEW_MARGIN``
+     - 10% (0)
+     - ``repair_design`` keeps 10% below each slew limit, since global route's estimate showed none
+       of the routed slew violations
+     - first release attempt: 4 slew violations on the routed database
    * - ``HOLD_SLACK_MARGIN``
      - 15 ps (0)
      - covers the hold that routing costs: in the first pass hold fell from +11.3 ps at global
@@ -395,11 +409,14 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - first full pass: -31.6 ps here, -31.5 ps by sign-off
    * - ECO round (``flow/eco.tcl``)
      - repair on the routed database from variant ``base`` with its extracted parasitics, to
-       5 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning;
-       unchanged cells locked, only nets whose pins changed or moved routed again
-     - routed wires must stay on the pins they reach
-     - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells and 1,060 nets
-       to route again; the incremental route has not been run
+       12 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning;
+       unchanged cells locked; then every signal wire destroyed and the whole design routed
+       again on global route's guides
+     - routed wires must stay on the pins they reach; an incremental route of only the changed
+       nets stopped with DRT-1231 on a pin that the repair had not touched, and new wires move
+       the slack by some ps
+     - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells; first release
+       attempt: -14.5 to +5.0 ps with 100 moves, then DRT-1231 in the incremental route
 
 **Sign-off**
 
