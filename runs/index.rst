@@ -311,6 +311,24 @@ Runs
      - 0 router markers before the ECO round
      -
      - first_release_attempt
+   * - release run (commit 8bcd5c9, tag v1.0), routed
+     - placement, clock tree and global route with repair; routed to 0 violations in 28 minutes
+     - -5.1
+     - -8.4
+     - +8.9
+     - none
+     - 0 router markers
+     -
+     - release_run
+   * - release run, ECO round and sign-off
+     - ECO repair and full reroute (0 violations in 8 iterations), GDS, views, sign-off, own checks
+     - +6.1
+     - 0
+     - +9.0
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 8,974
+     - release_run
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
