@@ -435,11 +435,13 @@ left out), and compares the fit with the values that global route uses. The targ
 to M7, in R and in C.
 
 The before-fit figures come from the first full pass (``base/6_final.odb``, 64,414 nets),
-against the kit's values. The fit was then written to ``flow/layer_rc_fit.tcl`` and the set-up
-uses it from the second pass on. The after-fit error comes from the eighth full pass
-(``eco/6_final.odb``, the signed-off database), in the last column. R now agrees within 0.1% on
-every layer, and C misses on four layers, since the extracted C per micron moved with the
-routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 2 points.
+against the kit's values. The first fit came from that pass's routing and served the second to
+eighth passes; on the eighth pass's routing it missed C by up to 12.3% (M2), since the extracted C
+per micron moved with the routing (M2 from 0.1705 to 0.1518 fF/um). The fit in
+``flow/layer_rc_fit.tcl`` now comes from the seventh and eighth passes' routing together
+(commit e72d797), and ``--bootstrap 20`` over their nets moved each layer's C by 0.5 to 0.9% on M2
+to M5, 1.8% on M6 and 3.0% on M7. The after-fit error in the last column comes from the release
+run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +463,7 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1845
      - 0.1705
      - 8.2%
-     - R -0.1%, C +12.3%
+     - R 0.0%, C -3.6%
    * - M3
      - 194,994
      - 36.33
@@ -470,7 +472,7 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1540
      - 0.1604
      - -4.0%
-     - R 0.0%, C +10.5%
+     - R 0.0%, C -1.1%
    * - M4
      - 113,202
      - 20.31
@@ -479,7 +481,7 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1894
      - 0.1829
      - 3.6%
-     - R 0.0%, C +4.4%
+     - R 0.0%, C +2.2%
    * - M5
      - 50,814
      - 19.30
@@ -488,7 +490,7 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1716
      - 0.1440
      - 19.1%
-     - R 0.0%, C -11.5%
+     - R 0.0%, C +1.5%
    * - M6
      - 16,214
      - 11.86
@@ -497,7 +499,7 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1761
      - 0.1744
      - 1.0%
-     - R 0.0%, C +5.7%
+     - R 0.0%, C +1.4%
    * - M7
      - 2,280
      - 12.53
@@ -506,29 +508,34 @@ routing (M2 from 0.1705 to 0.1518 fF/um). The seventh pass read the same within 
      - 0.1470
      - 0.1539
      - -4.5%
-     - R +0.1%, C +3.6%
+     - R 0.0%, C -8.3% (miss)
 
-Before the fit M2 to M5 missed the target and M6 and M7 met it. After it, every layer meets it
-in R, and M2, M3, M5 and M6 miss it in C (eighth pass); a fit from one pass's routing does not
-carry C over to a routing with other neighbours. Three more figures from the same
+Before the fit M2 to M5 missed the target and M6 and M7 met it. With the pooled fit every layer
+meets it in R, and M2 to M6 meet it in C (release run); M7 misses by 8.3%. M7 carries 3,919 um,
+0.7% of the wire, and its C per micron moved 6% between the seventh and eighth passes, so a fit
+from its few microns does not carry to the next routing. Three more figures from the same
 check are worth knowing on the next block:
 
-- Placement estimates every wire with the single signal RC of the kit, 32.32 ohm/um and
-  0.1733 fF/um, against 25.81 ohm/um and 0.1666 fF/um extracted over all layers (+25.2% and
-  +4.0%). The check shows this and does not judge it, and the fit does not change it.
+- Placement estimates every wire with a single signal RC. The kit's, 32.32 ohm/um and
+  0.1733 fF/um, was 25.2% and 4.0% above extraction over all layers on the first pass; the fit
+  now sets it (24.73 ohm/um and 0.1574 fF/um), and the release run extracted 24.81 ohm/um and
+  0.1575 fF/um (-0.3% and -0.1%). The check shows this figure and does not judge it.
 - The via resistances fit 1.7 to 4.9% above the kit's (V1 17.5, V2 17.7, V3 17.8, V4 12.3,
   V5 12.3 and V6 8.6 ohm). The set-up keeps the kit's.
 - The estimate was pessimistic in R on M2 to M4, yet global route was 31.7 ps optimistic on the
-  select loop. The layer values do not explain that loss, and the fit makes the estimate more
-  optimistic still. Via resistance and the detours of the detailed route are the next to compare.
+  select loop in the first pass, and 60.5 ps in the release run with the layer values within
+  3.6%. On the release run's worst path, 53 of the 67 ps that the data path lost lie in the wire
+  delay of three buffers that drive 7 to 26 sinks of the wakeup tag fan-out (the release run's
+  record), so the loss is in the length and topology that the detailed router gives those nets,
+  or their coupling, and not in the per-micron values. Via resistance is the next to compare.
 
 Setup margin per stage
 ----------------------
 
 A stage's margin is its worst setup slack after its own repair. The margin held at placement,
 the clock tree and global route must cover what the next stage loses. Placement runs with ideal
-clocks and before the tree's repair, so its figure is a starting point rather than a held
-margin. ``scripts/stage_margins.py`` makes the same table from the flow's reports.
+clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and sign-off's
+``report.json``; the release run's columns are its output on that run.
 
 .. list-table::
    :header-rows: 1
@@ -538,47 +545,63 @@ margin. ``scripts/stage_margins.py`` makes the same table from the flow's report
      - loss to next (ps)
      - eighth pass WNS (ps)
      - loss to next (ps)
-     - release run
+     - release run WNS (ps)
+     - loss to next (ps)
    * - placement
      - -27.8
      - -28.0
      - -53.1
      - -90.5
-     - not yet run
+     - +10.7
+     - -41.4
    * - clock tree
      - +0.16
      - 0.03
      - +37.4
      - 1.4
-     - not yet run
+     - +52.0
+     - -3.4
    * - global route
      - +0.13
      - 31.7
      - +36.0
      - 23.8
-     - not yet run
+     - +55.4
+     - 60.5 (miss)
    * - detailed route, extracted
      - -31.6
      - -0.1
      - +12.2
      - 0.0
-     - not yet run
+     - -5.1
+     - -11.1
+   * - after the ECO round
+     - 
+     - 
+     - +12.2 (nothing to repair)
+     - 0.0
+     - +6.0
+     - 0.0
    * - sign-off
      - -31.5
      -
      - +12.2
      -
-     - not yet run
+     - +6.1
+     -
 
-A negative loss is a gain. The figures come from the records of the first and eighth full
-passes (the eighth, signed off, with ``scripts/stage_margins.py``). The seventh pass read -74.2,
-+35.3, +36.4 and +14.3 ps, and routing took 22.1 ps. The second pass placed at -55.3 ps and held +38.9 ps at the tree and +35.5 ps at
-global route, and was not routed. The third pass, with the new supply grid, placed at -33.7 ps and held +33.3 ps at the
-tree and +35.3 ps at global route, and was not routed.
+A negative loss is a gain. The first and eighth pass figures come from their records (the
+eighth with ``scripts/stage_margins.py``). The seventh pass read -74.2, +35.3, +36.4 and +14.3 ps,
+and routing took 22.1 ps. The first release attempt (commit e72d797) held +10.3, +35.0 and +34.6 ps
+and read -14.5 ps routed, a loss of 49 ps, before its ECO round stopped.
 
-The first pass held no margin before routing, and routing took 31.7 ps, all on the select loop
-into the ``rfr_*`` registers. The flow now repairs to 35 ps before routing. On the next block we
-hold these margins.
+Placement now repairs to 10 ps and the tree's repair gains from there, so placement and the tree
+hold their margins. Global route does not: with the first fit, 35 ps covered routing's 22 to 24 ps;
+with the pooled fit, routing took 49 ps from 34.6 and 60.5 ps from 55.4, so a higher margin at
+global route bought only 9.4 ps routed. The repairs speed up what the estimate shows as critical,
+and the estimate misses the wire delay of the wakeup tag fan-out (the release run's record). The
+ECO round then closed the 5.1 ps on the routed database, and its full reroute gave back 6.7 ps of
+the 17.9 ps it repaired. On the next block we hold these margins.
 
 .. list-table::
    :header-rows: 1
@@ -587,18 +610,20 @@ hold these margins.
      - margin to hold (ps)
      - basis
    * - placement
-     - none
-     - The placed WNS was -27.8, -55.3, -33.7 and -74.2 ps as the grid, the RAMs and the density
-       changed; a rerun on the same inputs repeats to the byte. The repair after the tree closed
-       up to 112 ps of it (fifth pass).
+     - 10
+     - The release run placed at +10.7 ps after 8 resizes, and the tree's repair gained 41.4 ps
+       from there; without the repair, placement read -27.8 to -74.2 ps as the grid, the RAMs and
+       the density changed. A rerun on the same inputs repeats to the byte.
    * - clock tree
-     - 35
-     - The loss to global route was at most 3.4 ps so far (eighth pass: 1.4 ps).
+     - as at global route
+     - The loss to global route was at most 3.4 ps so far, and a gain of 3.4 ps in the release
+       run.
    * - global route
-     - 35
-     - Routing took 31.7 ps in the first pass, and 22.1 and 23.8 ps in the seventh and eighth,
-       with the fitted RC, so 35 ps covered it with 12 to 14 ps to spare.
+     - 55, and an ECO round on the routed database
+     - Routing took 49 and 60.5 ps on the pooled fit, more as the margin rose, so no margin here
+       is enough alone on a block whose critical path runs through a wide fan-out. Budget one ECO
+       round with a full reroute (34 minutes here), or take the fan-out off the path in the RTL.
    * - detailed route
-     - 0
-     - The flow's per-corner extraction reads within 0.1 ps of sign-off, and the ECO round
-       repairs to zero on the routed database.
+     - 12 in the ECO round
+     - The flow's per-corner extraction reads within 0.1 ps of sign-off; the ECO round's full
+       reroute moved the slack by 6.7 ps against its repair.
