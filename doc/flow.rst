@@ -250,7 +250,7 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - 10 ps (project variable; no repair at placement by default)
      - the tree's repair starts from a met design; the 10 ps leave room for the legaliser's moves
      - eighth pass -53.1 ps at placement without it (kit's RC); first release attempt +10.3 ps
-       with it, after 4 resizes
+       with it, after 4 resizes; release run +10.7 ps after 8
    * - placed-path report
      - ``flow/report_place.tcl``
      - timed as sign-off reads mode ``func``, with ``scan_en`` at 0; RAM address,
@@ -310,7 +310,7 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        with the first fit (35 ps held then); with the refit, whose C on M2 and M3 is some 11%
        lower, it lost 49 ps, so the margin is that loss and 6 ps
      - first full pass; eighth pass; first release attempt: +34.6 ps at global route, -14.5 ps
-       routed
+       routed; release run: +55.4 ps at global route, -5.1 ps routed (the loss rose to 60.5 ps)
    * - ``SLEW_MARGIN``
      - 10% (0)
      - ``repair_design`` keeps 10% below each slew limit, since global route's estimate showed none
@@ -416,7 +416,8 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        nets stopped with DRT-1231 on a pin that the repair had not touched, and new wires move
        the slack by some ps
      - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells; first release
-       attempt: -14.5 to +5.0 ps with 100 moves, then DRT-1231 in the incremental route
+       attempt: -14.5 to +5.0 ps with 100 moves, then DRT-1231 in the incremental route; release
+       run: -5.1 to +12.8 ps with 43 moves, full reroute to 0 violations, +6.05 ps after it
 
 **Sign-off**
 

@@ -7,10 +7,10 @@ face it across the two inside edges of the L. One copy sits in each of the chip'
 The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
 M9 that the chip feeds from bumps.
 
-The block is signed off (SIGNOFF PASS) on the eighth full pass, finished by the ECO round, and the
-figures below come from it unless another run is named. The release run from a fresh clone has
-not been made yet. Runs are named by their records in ``runs/``. What still misses among the
-project's own checks is listed at the end.
+This is release 1.0 (tag ``v1.0``, commit 8bcd5c9). The block is signed off (SIGNOFF PASS) on the
+release run, ``make signoff`` from a fresh clone of that commit, finished by the ECO round, and the
+figures below come from it unless another run is named. Runs are named by their records in
+``runs/``. What still misses among the project's own checks is listed at the end.
 
 Outline and abutment
 --------------------
@@ -147,26 +147,26 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 309.4
-     - 302.3 to 357.7
-     - 55.4
-     - 39.3
-     - -39.3 to -19.5
+     - 317.0
+     - 316.9 to 364.6
+     - 47.7
+     - 33.3
+     - -33.3 to -18.6
    * - FF
-     - 173.3
-     - 165.3 to 206.6
-     - 41.3
-     - 23.6
-     - -23.6 to -5.4
+     - 177.3
+     - 171.6 to 210.9
+     - 39.3
+     - 17.1
+     - -17.1 to -5.0
 
-These are the eighth pass's routed and extracted figures from ``scripts/clock_report.tcl``. The
+These are the release run's routed and extracted figures from ``scripts/clock_report.tcl``. The
 mean arrival is taken midway between early and late arrival. The skew is within the project's own
 bound of 62 ps; the first pass read 76.2 ps at SS with clusters of 32 flops.
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 309 ps after the edge at ``clk`` at SS and 173 ps at FF.
-The port registers lie within 39.3 ps of the mean, inside the 62.5 ps (5% of the period) that
+each port at that mean arrival, about 317 ps after the edge at ``clk`` at SS and 177 ps at FF.
+The port registers lie within 33.3 ps of the mean, inside the 62.5 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -204,7 +204,7 @@ input budget. It passes through two registers. The first stage clears ``disp_rea
 valid output, and the second clears the control state. With ``rst_n`` low in cycles 0 to k-1,
 ``disp_ready`` is first high in cycle k+3. The cycle-by-cycle rules, the 64-cycle calendar hold
 after a reset of the block alone, and what happens to micro-ops in flight are in the Dorris-IQ
-interface specification, section Reset. On the eighth pass's routed netlist every control output
+interface specification, section Reset. On the release run's final netlist every control output
 is known two cycles after reset (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -254,7 +254,7 @@ not.
      - 392
      - true
 
-On the eighth pass's routed netlist all 16 chains shifted with no error, 6,266 flops
+On the release run's final netlist all 16 chains shifted with no error, 6,266 flops
 (``scripts/scan_shift.py``).
 
 Power
@@ -296,28 +296,34 @@ each RAM at the specification's 1.5 mW plus its 0.129 mW of Liberty leakage.
      - 1.21%
      - 1.25%
      - grid study, ``run_4``
+   * - present grid and bump map
+     - 1.63
+     - 1.16%
+     - 1.19%
+     - release run, sign-off
 
-The present grid has not been through a routed flow pass. Its figures come from the first pass's
-database with the grid rebuilt and the signal wires left as they were. The RAM power rests on the
-RAM's typical-only view, so every figure in this table is an estimate.
+The grid study's figures come from the first pass's database with the grid rebuilt and the signal
+wires left as they were; the release run's from its own routed database. The RAM power rests on
+the RAM's typical-only view, so every figure in this table is an estimate.
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. With the present grid the block takes 1.21% and 1.25%, which leaves
-1.75% on the worse rail for the levels above it if the chip holds the total at 3%.
+be shared between the levels. In the release run the block takes 1.16% and 1.19%, which leaves
+1.81% on the worse rail for the levels above it if the chip holds the total at 3%.
 
-Sign-off put the first pass at 73.1 mW on the workload, 47.5 mW of it in the RAMs with the kit's
-view. With each RAM at 1.63 mW that comes to about 39 mW. This is a derived estimate, and no run
-has measured power with the present RAM view.
+Sign-off put the release run at 38.37 mW on the workload at TT: 13.05 mW in the RAMs, 5.06 mW in
+the clock and 1.21 mW of leakage. The RAM share rests on the specification's 1.5 mW a RAM and the
+RAM's typical-only view, so the total is an estimate. The first pass, with the kit's RAM view, read
+73.1 mW, 47.5 mW of it in the RAMs.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. They were last built from the eighth pass's final database, the
+one OpenROAD session a corner. The release run built them from its final database, the
 signed-off one. The read-back placed the LEF and Liberty in a small top, matched the LEF's 1,097
-pins to the netlist's ports, and matched 1,529 port arcs to the block's own timing within 1.17 ps
-at SS and 0.92 ps at FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
+pins to the netlist's ports, and matched 1,529 port arcs to the block's own timing within 1.26 ps
+at SS and 0.97 ps at FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
 one clock-to-output arc serves hold as well as setup.
 
 .. list-table::
@@ -356,9 +362,9 @@ derate (0.90 and 1.10), so these figures are estimates:
 Not signed off
 --------------
 
-Sign-off passes every check on the eighth pass's final database: setup +12.2 ps at SS and hold
-+5.9 ps at FF in ``func``, the function against the RTL and the synthesised netlist, routing, the
-deck, the layout trace, 38.5 mW on the workload and 1.40% of static drop. Two of the project's own
+Sign-off passes every check on the release run's final database: setup +6.1 ps at SS and hold
++9.0 ps at FF in ``func``, the function against the RTL and the synthesised netlist, routing, the
+deck, the layout trace, 38.37 mW on the workload and 1.19% of static drop. Two of the project's own
 checks miss and stand in ``signoff/pending``:
 
 .. list-table::
@@ -367,10 +373,10 @@ checks miss and stand in ``signoff/pending``:
    * - check
      - figure
    * - layer RC (own target)
-     - R within 0.1%; C off by up to 12.3% (M2) against OpenRCX
+     - R within 0.1%; C within 3.6% on M2 to M6, M7 8.3% below the fit (0.7% of the wire)
    * - setup margin per stage (own target)
-     - placement holds none (-53.1 ps, ideal clocks); global route's 36.0 ps covered the 23.8 ps
-       that routing lost
+     - global route held 55.4 ps and routing lost 60.5 ps on the wakeup tag fan-out; the ECO round
+       closed setup on the routed database (+6.1 ps at sign-off)
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.

@@ -138,7 +138,7 @@ Own checks and views
 --------------------
 
 - ``make views``: read back, 1,097 LEF pins against the netlist's ports, 1,529 port arcs within 2 ps of the
-  block's own timing at SS and FF (largest 0.97 ps at FF); fails on a moved pin and on a cut arc.
+  block's own timing at SS and FF (largest 1.26 ps at SS, 0.97 ps at FF); fails on a moved pin and on a cut arc.
 - ``scripts/scan_shift.py``: 16 of 16 chains shift, 6,266 flops, chains of 391 and 392.
 - ``scripts/reset_xcheck.py``: every control output known two cycles after reset.
 - ``scripts/clock_report.tcl`` (routed, extracted): skew 47.7 ps at SS and 39.3 ps at FF (bound 62), mean arrival
