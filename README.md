@@ -54,7 +54,7 @@ of skew at the tree, sixth pass).
 | layer RC against OpenRCX | within 5% on M2 to M7 | **missed on M7**: R within 0.1% on every layer; C within 3.6% on M2 to M6, M7 -8.3% (0.7% of the wire) | release run, commit 8bcd5c9, `scripts/layer_rc.py` |
 | setup margin per stage | covers the next stage's loss | **missed at global route**: placement +10.7, clock tree +52.0, global route +55.4, routed -5.1, after the ECO round +6.0, sign-off +6.1 ps; routing lost 60.5 ps | release run, commit 8bcd5c9, `scripts/stage_margins.py` |
 
-Setup figures are at the slow corner in mode `func`. Bench figures come from `signoff run --only bench`.
+Setup figures are at the slow corner in mode `func`. Bench figures come from the release run's sign-off (its `bench` check, commit 8bcd5c9), recorded in runs/signoff.csv.
 
 ## Using the repository
 
