@@ -59,6 +59,11 @@ net had a preferred access point in the routed database. Disconnecting and conne
 were each tried on the routed database and kept the access points; the cause was not found before the machine was
 replaced.
 
+Later, the round of commit e72d797 (incremental route of the changed nets only) was run again on the release run's
+routed database, on 8 threads in a scratch folder. Its repair there changed 40 cells and 101 nets, and the
+incremental route reached 0 violations in 4 iterations (646, 14, 6, 0) without DRT-1231. So the error was not
+reproduced: it depends on which cells and nets a repair changes. The slack after that route was not measured.
+
 Fixes in the next run (commit 8bcd5c9)
 --------------------------------------
 
