@@ -121,7 +121,9 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   and the cause was not found. The round now destroys every signal wire after its repair and
   routes the whole design again on global route's guides: in the release run that took 8 router
   iterations to 0 violations and moved setup from the repair's +12.8 ps to +6.05 ps. The round
-  therefore costs a full detailed route whenever it repairs anything.
+  therefore costs a full detailed route whenever it repairs anything. The incremental round, run
+  again on the release run's routed database, routed clean in 4 iterations, so the error was not
+  reproduced.
 - The scan stitch walked from each scan port through every buffer to find a chain's tail, and
   rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
   gate-level runs caught it. `make test-scripts` now stitches a small netlist whose chain tail
