@@ -20,7 +20,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
-.PHONY: all techsetup synth floorplan place cts grt route final eco views signoff own-checks check check-bad-case \
+.PHONY: all techsetup synth floorplan place cts grt route final eco views signoff record own-checks check check-bad-case \
         test test-function test-model test-scripts test-flow clean
 all: place
 
@@ -149,9 +149,11 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # SIGN-OFF
-# The hand-off views are built and read back first, then the level is judged and its figures
-# written to runs/signoff.csv (commit that file with the run), and the project's own checks run
-# whatever its verdict. make fails on a FAIL or on any own check or read-back that misses.
+# The hand-off views are built and read back first, then the level is judged, and the project's
+# own checks run whatever its verdict. make fails on a FAIL or on any own check or read-back that
+# misses. Sign-off compares the run's figures with runs/signoff.csv. make record judges the same
+# database again and writes its figures there instead: it is run on purpose, after a change that
+# moves them, and the file is committed with the run's record.
 RAM_VIEW = $(BUILD)/views/fakeregfile_32x46.lib
 
 $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
@@ -159,14 +161,19 @@ $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
 
 signoff: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
 	status=0; $(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/dorris_iq.toml -j 8 --record --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+record: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
+	signoff run signoff/dorris_iq.toml -j 8 --record --out $(SIGNOFF_OUT)/record
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the final database and netlist.
 CHECKS = $(BUILD)/checks
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 OWN_CHECKS = check-scan check-reset check-clock check-vt check-rc check-margins check-layout
+# The margin table takes sign-off's slack from make signoff's run, or from make record's when named.
+SIGNOFF_REPORT = $(SIGNOFF_OUT)/full/report.json
 
 own-checks: $(OWN_CHECKS)
 
@@ -192,7 +199,7 @@ check-rc:
 
 check-margins:
 	$(PYTHON) scripts/stage_margins.py --final-reports $(WORK)/reports/asap7/dorris_iq/eco \
-	  --signoff $(SIGNOFF_OUT)/full/report.json --out $(CHECKS)/stage_margins.rst 2>&1 \
+	  --signoff $(SIGNOFF_REPORT) --out $(CHECKS)/stage_margins.rst 2>&1 \
 	  | tee $(CHECKS)/stage_margins.log
 
 check-layout:

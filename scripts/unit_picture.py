@@ -40,7 +40,24 @@ COLOURS = {
     "ram": 0x2b3a4a,
     "pins": 0x000000,
     "outline": 0x000000,
+    "legend": 0x000000,
 }
+
+LEGEND = [
+    ("queue0", "Issue queue 0 (INT0)"),
+    ("queue1", "Issue queue 1 (INT1)"),
+    ("queue2", "Issue queue 2 (FP0)"),
+    ("queue3", "Issue queue 3 (FP1)"),
+    ("calendar", "Resource calendars"),
+    ("dispatch", "Dispatch"),
+    ("arbiter", "Read-lane arbiter"),
+    ("issue_stage", "Issue stage"),
+    ("port_registers", "Port registers"),
+    ("shared", "Shared fan-out"),
+    ("clock", "Clock tree"),
+    ("ram", "Payload RAMs"),
+    ("pins", "Pins"),
+]
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 PIN_LENGTH = 3.0
@@ -167,6 +184,46 @@ def stretch(box):
     return (cx - PIN_WIDTH / 2, cy - PIN_LENGTH / 2, cx + PIN_WIDTH / 2, cy + PIN_LENGTH / 2)
 
 
+def legend_area(kdb, die):
+    free = [polygon for polygon in (kdb.Region(die.bbox()) - kdb.Region(die)).merged().each() if polygon.is_box()]
+    if free:
+        area = max(free, key=lambda polygon: polygon.area()).bbox()
+        if area.width() >= die.bbox().width() / 3 and area.height() >= die.bbox().height() / 3:
+            return area
+    box = die.bbox()
+    space = box.height() // 20
+    return kdb.Box(box.right + space, box.bottom, box.right + space + box.height() // 2, box.top)
+
+
+# The legend is drawn as geometry in the free corner of the L so that it scales with the picture.
+def draw_legend(kdb, layout, top, layers, die):
+    area = legend_area(kdb, die)
+    font = kdb.TextGenerator.default_generator()
+    cap = font.dheight() - font.dline_width()
+    advance = font.dwidth()
+    longest = max(len(label) for _, label in LEGEND)
+
+    margin = min(area.width(), area.height()) * 0.06
+    pitch = (area.height() - 2 * margin) / len(LEGEND)
+    swatch = 0.75 * pitch
+    gap = 0.4 * pitch
+    height = min(0.6 * pitch, cap * (area.width() - 2 * margin - swatch - gap) / (advance * longest))
+    magnification = height / cap * layout.dbu
+    width = swatch + gap + advance * longest * height / cap
+
+    left = area.left + (area.width() - width) / 2
+    upper = area.top - margin
+    for row, (unit, label) in enumerate(LEGEND):
+        middle = upper - (row + 0.5) * pitch
+        if unit == "pins":
+            sample = kdb.Box(int(left), int(middle - swatch / 6), int(left + swatch), int(middle + swatch / 6))
+        else:
+            sample = kdb.Box(int(left), int(middle - swatch / 2), int(left + swatch), int(middle + swatch / 2))
+        top.shapes(layers[unit]).insert(sample)
+        glyphs = font.text(label, layout.dbu, magnification).moved(int(left + swatch + gap), int(middle - height / 2))
+        top.shapes(layers["legend"]).insert(glyphs)
+
+
 def render(geometry, picture):
     import klayout.db as kdb
     import klayout.lay as klay
@@ -183,7 +240,9 @@ def render(geometry, picture):
         top.shapes(layers["ram"]).insert(kdb.DBox(*box))
     for box in geometry["pins"]:
         top.shapes(layers["pins"]).insert(kdb.DBox(*stretch(box)))
-    top.shapes(layers["outline"]).insert(kdb.DPolygon([kdb.DPoint(x, y) for x, y in geometry["outline"]]))
+    die = kdb.DPolygon([kdb.DPoint(x, y) for x, y in geometry["outline"]])
+    top.shapes(layers["outline"]).insert(die)
+    draw_legend(kdb, layout, top, layers, die.to_itype(layout.dbu))
 
     view = klay.LayoutView()
     view.set_config("background-color", "#ffffff")
