@@ -75,13 +75,14 @@ set request_registers [register_cells $starts]
 checks -to [pins_of $request_registers D] -group_path_count 3
 
 # WAKEUP TREE
-# The registered wakeup tags fan out to every source of every entry. Each tag bit's tree is
-# measured through buffers and inverters down to its loads.
-section "wakeup tag registers and their trees"
-set wake_ends [get_fanout -from [get_ports wk_tag*] -endpoints_only -flat]
+# The registered wakeup and kill tags fan out to every source of their own queue, or to
+# dispatch's snoop. Each register's tree is measured through buffers and inverters down to its
+# loads, and the register's place is given beside the centre of those loads (um).
+section "wakeup and kill tag registers and their trees"
+set wake_ends [get_fanout -from [get_ports {wk_tag* kill_tag*}] -endpoints_only -flat]
 set wake_registers [register_cells $wake_ends]
-puts $report "register buffers levels loads"
-set worst_levels 0
+set micron [$block getDbUnitsPerMicron]
+puts $report "register buffers levels loads x y loads_x loads_y distance"
 foreach cell $wake_registers {
   set inst [sta::sta_to_db_inst $cell]
   set net [[$inst findITerm QN] getNet]
@@ -89,6 +90,8 @@ foreach cell $wake_registers {
   set buffers 0
   set levels 0
   set loads 0
+  set sum_x 0.0
+  set sum_y 0.0
   while {[llength $frontier] > 0} {
     set next {}
     foreach net $frontier {
@@ -106,6 +109,9 @@ foreach cell $wake_registers {
           }
         } else {
           incr loads
+          lassign [$load getLocation] load_x load_y
+          set sum_x [expr {$sum_x + $load_x}]
+          set sum_y [expr {$sum_y + $load_y}]
         }
       }
     }
@@ -114,8 +120,13 @@ foreach cell $wake_registers {
     }
     set frontier $next
   }
-  set worst_levels [expr {max($worst_levels, $levels)}]
-  puts $report "[get_full_name $cell] $buffers $levels $loads"
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $micron}]
+  set y [expr {double($y) / $micron}]
+  set centre_x [expr {$loads > 0 ? $sum_x / $loads / $micron : $x}]
+  set centre_y [expr {$loads > 0 ? $sum_y / $loads / $micron : $y}]
+  puts $report [format "%s %d %d %d %.1f %.1f %.1f %.1f %.1f" [get_full_name $cell] $buffers $levels $loads \
+    $x $y $centre_x $centre_y [expr {hypot($x - $centre_x, $y - $centre_y)}]]
 }
 section "worst paths from the wakeup tag registers"
 checks -from [pins_of $wake_registers CLK] -group_path_count 3

@@ -24,12 +24,15 @@ module dorris_iq
   output logic [15:0] scan_out
 );
 
+  localparam int DISPATCH_SNOOP = QUEUES;
+  localparam int SNOOPS = QUEUES + 1;
+
   logic rst_p;                                   // first reset stage
   logic rst_d;                                   // second reset stage
-  logic [WAKEUPS-1:0] wake_valid;
-  logic [WAKEUPS-1:0][TAG_BITS-1:0] wake_tag;
-  logic registered_kill_valid;
-  logic [TAG_BITS-1:0] registered_kill_tag;
+  logic [SNOOPS-1:0][WAKEUPS-1:0] wake_valid;    // one copy per queue, then dispatch's
+  logic [SNOOPS-1:0][WAKEUPS-1:0][TAG_BITS-1:0] wake_tag;
+  logic [SNOOPS-1:0] registered_kill_valid;
+  logic [SNOOPS-1:0][TAG_BITS-1:0] registered_kill_tag;
   logic [QUEUES-1:0] notice_valid;
   logic [QUEUES-1:0][NOTICE_BITS-1:0] notice_cycles;
   logic [QUEUES-1:0][1:0] freed_count;
@@ -48,22 +51,38 @@ module dorris_iq
   end
 
   // EXECUTION-SIDE PORT REGISTERS
-  // These sit at the inside corner, next to the wakeup, notice and kill pins.
+  // Each queue and dispatch's snoop take their own copy of the wakeup and kill registers, loaded
+  // from the ports, so that the long wire to the far arm lies on the port path rather than in the
+  // select loop. The copies are equal by construction, and keep stops synthesis merging them.
+  for (genvar copy = 0; copy < SNOOPS; copy++) begin : snoop
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst_p) begin
+        wake_valid[copy] <= '0;
+        registered_kill_valid[copy] <= 1'b0;
+      end else begin
+        wake_valid[copy] <= wk_valid;
+        registered_kill_valid[copy] <= kill_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      wake_tag[copy] <= wk_tag;
+      registered_kill_tag[copy] <= kill_tag;
+    end
+  end
+
+  // Each notice goes to one queue's calendar only.
   always_ff @(posedge clk) begin
     if (rst_p) begin
-      wake_valid <= '0;
-      registered_kill_valid <= 1'b0;
       notice_valid <= '0;
     end else begin
-      wake_valid <= wk_valid;
-      registered_kill_valid <= kill_valid;
       notice_valid <= dvn_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    wake_tag <= wk_tag;
-    registered_kill_tag <= kill_tag;
     notice_cycles <= dvn_cycles;
   end
 
@@ -77,10 +96,10 @@ module dorris_iq
     .disp_valid(disp_valid),
     .disp_uop(disp_uop),
     .disp_ready(disp_ready),
-    .wake_valid(wake_valid),
-    .wake_tag(wake_tag),
-    .kill_valid(registered_kill_valid),
-    .kill_tag(registered_kill_tag),
+    .wake_valid(wake_valid[DISPATCH_SNOOP]),
+    .wake_tag(wake_tag[DISPATCH_SNOOP]),
+    .kill_valid(registered_kill_valid[DISPATCH_SNOOP]),
+    .kill_tag(registered_kill_tag[DISPATCH_SNOOP]),
     .freed_count(freed_count),
     .transport_valid(transport_valid),
     .transport_uop(transport_uop)
@@ -95,10 +114,10 @@ module dorris_iq
       .rst_p(rst_p),
       .rst_d(rst_d),
       .scan_en(scan_en),
-      .wake_valid(wake_valid),
-      .wake_tag(wake_tag),
-      .kill_valid(registered_kill_valid),
-      .kill_tag(registered_kill_tag),
+      .wake_valid(wake_valid[q]),
+      .wake_tag(wake_tag[q]),
+      .kill_valid(registered_kill_valid[q]),
+      .kill_tag(registered_kill_tag[q]),
       .transport_valid(transport_valid[q]),
       .transport_uop(transport_uop[q]),
       .freed_count(freed_count[q]),
