@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import csv
 import os
 import random
@@ -14,6 +15,12 @@ WIRE_LAYERS = [f"M{index}" for index in range(1, 8)]
 CUT_LAYERS = [f"V{index}" for index in range(1, 8)]
 CHECKED = [f"M{index}" for index in range(2, 8)]
 MIN_LAYER_LENGTH_UM = 500.0
+
+# M7's C per micron follows its coupling to M7 wires of other nets on the adjacent tracks (ASAP7
+# M7 pitch 0.064 um). A wire counts as a neighbour within one and a half pitches, centre to centre.
+NEIGHBOUR_LAYER = "M7"
+NEIGHBOUR_COLUMN = "M7_neighbour_um"
+NEIGHBOUR_DISTANCE_UM = 0.096
 
 
 # ESTIMATE
@@ -31,6 +38,22 @@ def read_estimate(path):
     if missing:
         raise CheckError(f"{path} sets no resistance and capacitance for {', '.join(missing)}")
     return layers
+
+
+# Sources named in a fit written here, by layer, else the whole file as the source.
+def read_sources(path):
+    sources = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"#\s+((?:M\d|signal)(?:\s+(?:M\d|signal))*):\s+(.*)$", line)
+        if match:
+            sources.update(dict.fromkeys(match.group(1).split(), match.group(2)))
+            continue
+        match = re.match(r"#\s+Written by scripts/layer_rc\.py from OpenRCX extraction of (.*); do not edit$", line)
+        if match and "the routed databases below" not in match.group(1):
+            sources.update(dict.fromkeys(CHECKED + ["signal"], match.group(1)))
+    for name in CHECKED + ["signal"]:
+        sources.setdefault(name, os.path.relpath(os.path.abspath(path), ROOT))
+    return sources
 
 
 # EXTRACTION
@@ -91,15 +114,16 @@ def read_def(path):
     if nets_section is None:
         raise CheckError(f"{path} has no NETS section")
     nets = {}
+    segments = []
     clock_nets = 0
     for statement in nets_section.group(1).split(";"):
         tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
         if len(tokens) < 2 or tokens[0] != "-":
             continue
-        if "CLOCK" in tokens or "NONDEFAULTRULE" in tokens:
-            clock_nets += 1
-            continue
         name = tokens[1].replace("\\", "")
+        # Clock nets stay out of the fit but their M7 wires are still neighbours of signal wires.
+        clock = "CLOCK" in tokens or "NONDEFAULTRULE" in tokens
+        clock_nets += clock
         lengths = dict.fromkeys(WIRE_LAYERS + CUT_LAYERS, 0.0)
         layer = None
         point = None
@@ -121,6 +145,8 @@ def read_def(path):
                 y = point[1] if y == "*" else float(y)
                 if point is not None and layer in lengths:
                     lengths[layer] += (abs(x - point[0]) + abs(y - point[1])) / units
+                    if layer == NEIGHBOUR_LAYER and (x, y) != point:
+                        segments.append((name, point[0] / units, point[1] / units, x / units, y / units))
                 point = (x, y)
                 position = tokens.index(")", position) + 1
                 continue
@@ -141,9 +167,46 @@ def read_def(path):
                 if cut in lengths:
                     lengths[cut] += 1
             position += 1
-        if any(lengths.values()):
+        if any(lengths.values()) and not clock:
             nets[name] = lengths
+    for name, length in neighbour_lengths(segments).items():
+        if name in nets:
+            nets[name][NEIGHBOUR_COLUMN] = length
+    for lengths in nets.values():
+        lengths.setdefault(NEIGHBOUR_COLUMN, 0.0)
     return nets, clock_nets
+
+
+# M7 NEIGHBOURS
+# Each net's length of M7 that has another net's M7 beside it, counted on each side, so that a wire
+# between two neighbours over its whole length counts twice its length.
+def neighbour_lengths(segments):
+    lines = {True: [], False: []}
+    for name, x0, y0, x1, y1 in segments:
+        vertical = x0 == x1
+        across, start, end = (x0, y0, y1) if vertical else (y0, x0, x1)
+        lines[vertical].append((across, min(start, end), max(start, end), name))
+    totals = {}
+    for group in lines.values():
+        group.sort()
+        positions = [line[0] for line in group]
+        for across, start, end, name in group:
+            sides = {-1: [], 1: []}
+            first = bisect.bisect_left(positions, across - NEIGHBOUR_DISTANCE_UM)
+            last = bisect.bisect_right(positions, across + NEIGHBOUR_DISTANCE_UM)
+            for other_across, other_start, other_end, other in group[first:last]:
+                if other != name and other_across != across and other_start < end and other_end > start:
+                    sides[1 if other_across > across else -1].append((max(start, other_start), min(end, other_end)))
+            covered = 0.0
+            for spans in sides.values():
+                reach = start
+                for low, high in sorted(spans):
+                    low = max(low, reach)
+                    if high > low:
+                        covered += high - low
+                        reach = high
+            totals[name] = totals.get(name, 0.0) + covered
+    return totals
 
 
 # LEAST SQUARES
@@ -188,6 +251,9 @@ def main():
     arguments.add_argument("--bootstrap", type=int, default=0, metavar="N",
                            help="also show each layer's C fit spread over N resamples of the nets (seed 1)")
     arguments.add_argument("--write", help="write the fitted values as set_layer_rc commands")
+    arguments.add_argument("--refit", nargs="+", metavar="LAYER", choices=CHECKED,
+                           help="write only these layers from this data, and the other layers and set_wire_rc "
+                           "-signal as they are in the estimate in force")
     arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
     options = arguments.parse_args()
     work = Path(options.work)
@@ -201,7 +267,7 @@ def main():
     print(f"estimate: {estimate_path}")
 
     # PER-NET TABLE
-    columns = ["net", "resistance_ohm", "capacitance_ff"] + WIRE_LAYERS + CUT_LAYERS
+    columns = ["net", "resistance_ohm", "capacitance_ff"] + WIRE_LAYERS + CUT_LAYERS + [NEIGHBOUR_COLUMN]
     if options.data:
         samples = []
         for table in options.data:
@@ -257,16 +323,45 @@ def main():
         misses += verdict != "pass"
         print(f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
               f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
+    # M7 ENVIRONMENT
+    # C is fitted again with M7's neighbour length as a term of its own, and M7's value is taken at
+    # the share of neighbours that its wires have in this data. The pooled fit above stays the judge.
+    environment = None
+    neighbours = all(NEIGHBOUR_COLUMN in sample for sample in samples)
+    if not neighbours:
+        print(f"M7 environment: the table has no {NEIGHBOUR_COLUMN} column, so it is not shown")
+    elif totals[NEIGHBOUR_LAYER] > 0:
+        share = sum(sample[NEIGHBOUR_COLUMN] for sample in samples) / totals[NEIGHBOUR_LAYER]
+        alone = split = 0.0
+        if share > 0:
+            split_fit = fit(samples, used + [NEIGHBOUR_COLUMN], "capacitance_ff")
+            alone, split = split_fit[NEIGHBOUR_LAYER], split_fit[NEIGHBOUR_COLUMN]
+        else:
+            alone = capacitance[NEIGHBOUR_LAYER]
+        environment = alone + split * share
+        error = 100.0 * (estimate[NEIGHBOUR_LAYER][1] - environment) / environment
+        print(f"M7 environment: {share:.3f} neighbours per micron; C {alone:.4f} fF/um alone and {split:+.4f} "
+              f"per micron of neighbour, {environment:.4f} at this share (estimate {error:+.1f}%), shown and not judged")
+
     # SPREAD OF THE FIT
     # The nets are drawn again with replacement and C is fitted on each draw; the standard deviation
     # of a layer's C over the draws shows how far the fit itself can move on that layer. Shown, not judged.
     if options.bootstrap > 1:
         draws = random.Random(1)
         spread = {layer: [] for layer in CHECKED if layer in capacitance}
+        if environment is not None and split:
+            spread["M7 at its neighbour share"] = []
         for _ in range(options.bootstrap):
-            drawn = fit([draws.choice(samples) for _ in samples], used, "capacitance_ff")
-            for layer in spread:
-                spread[layer].append(drawn[layer])
+            drawn_samples = [draws.choice(samples) for _ in samples]
+            drawn = fit(drawn_samples, used, "capacitance_ff")
+            for layer in CHECKED:
+                if layer in spread:
+                    spread[layer].append(drawn[layer])
+            if "M7 at its neighbour share" in spread:
+                drawn = fit(drawn_samples, used + [NEIGHBOUR_COLUMN], "capacitance_ff")
+                drawn_share = (sum(sample[NEIGHBOUR_COLUMN] for sample in drawn_samples)
+                               / sum(sample[NEIGHBOUR_LAYER] for sample in drawn_samples))
+                spread["M7 at its neighbour share"].append(drawn[NEIGHBOUR_LAYER] + drawn[NEIGHBOUR_COLUMN] * drawn_share)
         parts = []
         for layer, values in spread.items():
             mean = sum(values) / len(values)
@@ -291,14 +386,40 @@ def main():
               f"against {mean_c:.4f} ({100.0 * (estimate['signal'][1] - mean_c) / mean_c:+.1f}%), shown and not judged")
 
     # FITTED SET-UP
+    # M7 is written at its environment, never from the pooled fit, which trades its few microns
+    # against the V6 vias that end every M7 wire.
     if options.write:
-        lines = [f"# Written by scripts/layer_rc.py from OpenRCX extraction of {source}; do not edit"]
+        refit = options.refit or CHECKED + ["signal"]
+        if NEIGHBOUR_LAYER in refit and environment is None:
+            raise CheckError(f"M7's C at its neighbour share cannot be fitted from {source}: "
+                             f"no {NEIGHBOUR_COLUMN} column or no M7 wire")
+        kept = read_sources(estimate_path)
+        values = {}
         for layer in CHECKED:
-            if layer in resistance:
-                lines.append(f"set_layer_rc -layer {layer} -resistance {resistance[layer] / 1000.0:.5E} "
-                             f"-capacitance {capacitance[layer]:.5E}")
-        if mean_r is not None:
-            lines.append(f"set_wire_rc -signal -resistance {mean_r / 1000.0:.5E} -capacitance {mean_c:.5E}")
+            if layer not in refit:
+                values[layer] = estimate[layer]
+            elif layer in resistance:
+                values[layer] = (resistance[layer], environment if layer == NEIGHBOUR_LAYER else capacitance[layer])
+        signal = (mean_r, mean_c) if mean_r is not None else None
+        if options.refit:
+            if "signal" not in estimate:
+                raise CheckError(f"{estimate_path} sets no set_wire_rc -signal to keep")
+            signal = estimate["signal"]
+        names = {}
+        for layer in [layer for layer in CHECKED if layer in values] + ["signal"]:
+            if layer not in refit:
+                origin = kept[layer]
+            elif layer == NEIGHBOUR_LAYER:
+                origin = f"{source}, C at its {share:.3f} M7 neighbours per micron"
+            else:
+                origin = source
+            names.setdefault(origin, []).append(layer)
+        lines = ["# Written by scripts/layer_rc.py from OpenRCX extraction of the routed databases below; do not edit"]
+        lines += [f"# {' '.join(layers)}: {origin}" for origin, layers in names.items()]
+        for layer, (layer_r, layer_c) in values.items():
+            lines.append(f"set_layer_rc -layer {layer} -resistance {layer_r / 1000.0:.5E} -capacitance {layer_c:.5E}")
+        if signal is not None:
+            lines.append(f"set_wire_rc -signal -resistance {signal[0] / 1000.0:.5E} -capacitance {signal[1]:.5E}")
         Path(options.write).write_text("\n".join(lines) + "\n")
         print(f"fitted values written to {options.write}")
 

@@ -483,25 +483,30 @@ def vt_cases(work):
 
 
 # LAYER RC TABLES
-# Nets with random lengths per layer whose R and C follow the kit's estimate within 1% noise.
+# Nets with random lengths per layer whose R and C follow the kit's estimate within 1% noise. M7
+# has neighbours on half its length on average, and the estimate's M7 C holds at that share.
 ESTIMATE = {"M1": (70.4, 0.05), "M2": (46.2, 0.1845), "M3": (36.3, 0.1540), "M4": (20.3, 0.1894),
             "M5": (19.3, 0.1716), "M6": (11.9, 0.1761), "M7": (12.5, 0.1470)}
 VIAS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2, "V7": 8.2}
+M7_NEIGHBOUR_C = 0.05
 
 
-def layer_rc_table():
+def layer_rc_table(neighbours=True):
     generator = random.Random(5)
-    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *ESTIMATE, *VIAS])]
+    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *ESTIMATE, *VIAS]
+                       + (["M7_neighbour_um"] if neighbours else []))]
     for index in range(400):
         lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in ESTIMATE}
         lengths["M1"] = generator.uniform(0.0, 0.5)
         vias = {via: float(generator.randint(0, 4)) for via in VIAS}
+        beside = lengths["M7"] * generator.uniform(0.0, 1.0)
         resistance = sum(ESTIMATE[layer][0] * length for layer, length in lengths.items())
         resistance += sum(VIAS[via] * count for via, count in vias.items())
         capacitance = sum(ESTIMATE[layer][1] * length for layer, length in lengths.items())
+        capacitance += M7_NEIGHBOUR_C * (beside - 0.5 * lengths["M7"])
         resistance *= generator.uniform(0.99, 1.01)
         capacitance *= generator.uniform(0.99, 1.01)
-        values = [resistance, capacitance, *lengths.values(), *vias.values()]
+        values = [resistance, capacitance, *lengths.values(), *vias.values()] + ([beside] if neighbours else [])
         lines.append("\t".join([f"net{index}", *(f"{value:.6g}" for value in values)]))
     return "\n".join(lines) + "\n"
 
@@ -512,20 +517,32 @@ def layer_rc_estimate(error_layer=None):
         scale = 1.10 if layer == error_layer else 1.0
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance * scale / 1000:.6E} "
                      f"-capacitance {capacitance:.6E}")
+    lines.append("set_wire_rc -signal -resistance 2.5E-02 -capacitance 1.6E-01")
     return "\n".join(lines) + "\n"
 
 
 def layer_rc_cases(work):
     table = work / "layer_rc_nets.tsv"
     table.write_text(layer_rc_table())
+    bare = work / "layer_rc_nets_bare.tsv"
+    bare.write_text(layer_rc_table(neighbours=False))
     (work / "layer_rc_good.tcl").write_text(layer_rc_estimate())
     (work / "layer_rc_error.tcl").write_text(layer_rc_estimate("M4"))
+    (work / "layer_rc_m7_error.tcl").write_text(layer_rc_estimate("M7"))
     script = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(table), "--work", str(work / "layer_rc")]
     fitted = work / "layer_rc_fit.tcl"
+    refitted = work / "layer_rc_m7_refit.tcl"
     return [
         ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
         ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl")], False),
         ("layer_rc fit read back", script + ["--estimate", str(fitted)], True),
+        ("layer_rc M7 10% off, refit", script + ["--estimate", str(work / "layer_rc_m7_error.tcl"),
+                                                 "--refit", "M7", "--write", str(refitted)], False),
+        ("layer_rc M7 refit read back", script + ["--estimate", str(refitted)], True),
+        ("layer_rc M7 refit without neighbours", [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(bare),
+                                                  "--work", str(work / "layer_rc"), "--estimate",
+                                                  str(work / "layer_rc_good.tcl"), "--refit", "M7",
+                                                  "--write", str(work / "layer_rc_bare_fit.tcl")], False),
         ("layer_rc missing database", [sys.executable, str(SCRIPTS / "layer_rc.py"), str(work / "absent.odb"),
                                        "--work", str(work / "layer_rc")], False),
     ]
