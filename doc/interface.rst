@@ -2,8 +2,9 @@ Dorris-IQ interface
 ===================
 
 Dorris-IQ has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
-Every input is captured in a register at the port, and every output comes from a register
-(``iss_payload`` from the payload RAM's own read register).
+Every input is captured in a register with no logic in front of it, and every output comes from a
+register (``iss_payload`` from the payload RAM's own read register). The wakeup and kill inputs are
+captured in five equal registers, one for each queue and one for dispatch.
 Cycles are counted in ``clk`` periods, and "cycle t" means the period that ends with rising edge t+1.
 A signal "in cycle t" is the value that is sampled at the end of cycle t.
 

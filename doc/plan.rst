@@ -252,13 +252,12 @@ cell area plus the RAMs is 46% of the L's core area.
      - INT1 and FP1, their RAMs and ``iss_*`` registers along the horizontal notch edge
    * - lower-left corner
      - dispatch with its input registers on the left edge, transport registers toward both arms,
-       wakeup, notice and kill registers at the inside corner, read-lane arbiter and ``rfr_*`` and
-       ``rfg_*`` registers at the inside corner
+       notice registers and dispatch's copy of the wakeup and kill registers near the bottom pins,
+       read-lane arbiter and ``rfr_*`` and ``rfg_*`` registers at the inside corner
 
 The entry arrays and select logic of all four queues are packed toward the inside corner and run
-across it into the lower-left quadrant. The loop's wakeup registers, read-request registers and
-lane arbiter sit there, and the arms alone would start near 56% utilization while the corner sat
-near 18%. The outer ends of the arms take the dispatch transport and the less critical control.
+across it into the lower-left quadrant. The loop's read-request registers and lane arbiter sit
+there, and the arms alone would start near 56% utilization while the corner sat near 18%. The outer ends of the arms take the dispatch transport and the less critical control.
 Utilization is checked per region as well as over the L.
 
 .. list-table::
@@ -293,9 +292,16 @@ On a vertical edge every pin has a track of its own. Turned onto a horizontal ed
 share one track and cannot be reached without spacing errors, which the fourth full pass showed.
 M1 to M4 are blocked over the RAMs, and the floorplan keeps a halo around them.
 
-The six wakeup buses fan out from the inside corner to 288 comparator inputs per tag bit (96 entries
-of three sources), about 600 fF with wire. Their buffer trees are the first thing we look at after
-placement.
+Each queue and dispatch's snoop has its own copy of the wakeup and kill registers (six valid bits
+and tags, the kill's valid bit and tag), loaded from the ports in the same cycle, so the copies
+always hold the same value. A queue's copy drives 51 compare inputs (the 48 sources of its 16
+entries and the three of its allocation stage) and dispatch's copy its 72 snooped sources, and
+each copy is placed by its own compare array. The wire
+from the bottom pins to the far copies lies on the port path, which has the 530 ps that the input
+budget leaves. With one register per tag bit, as in release 1.0, each bit drove 276 comparator
+inputs across the L through three levels of buffers, and that tree was the worst path of the
+routed block. The copies add 252 flops. The placement report lists every copy with its buffers,
+its loads and its distance from their centre.
 
 Signals route on M2 to M7, and M1 carries only cell pins and rails. The supply grid has M1 and M2
 rails, straps on M8 and M9 over the whole L, via stacks down to the rails and onto the RAMs' M4
@@ -390,7 +396,7 @@ about 1,900 on the fan-out of the wakeup and kill registers, each bit of which r
 comparator inputs, and about 2,400 on the stored source tags, each of which feeds seven
 comparators. The queues came out as estimated, and the issue stage and arbiter below their
 estimate. The units sum to 52,447 cells and 6,272 flops. The flat netlist maps the same logic
-about 300 cells smaller and has six flops fewer. The 16 scan chains hold 391 or 392 flops each.
+about 300 cells smaller and has six flops fewer. The 16 scan chains held 391 or 392 flops each at the freeze.
 A change of N changes the interface specification and the model trace, which is regenerated from
 its generator.
 
@@ -409,6 +415,14 @@ module). From then on an RTL change needs a reason from a report, a review findi
 test, named in its commit. The frozen RTL synthesizes to 59,761 cells and 8,198 um2, which with the
 RAMs is 45.4% of the 19,852 um2 core of the 168.48 um box. The same equation on the 2.16 um grid
 gives the same box, so the outline set from the earlier 8,350 um2 stands.
+
+After the freeze one change was made, for a reason from the release 1.0 run's reports: each queue
+and dispatch's snoop got its own copy of the wakeup and kill registers (commit b4bf2c2), since
+53 of the 67 ps that routing lost on the worst path lay on the wires of the single registers'
+fan-out tree. It adds 252 flops to the port registers (345 there, 6,518 in all) and leaves the cell count at 59,757, because the
+flow's synthesis needs fewer buffers on the smaller trees. The logic is then 8,269 um2, which with
+the RAMs is 45.8% of the core, so the outline stands. The 16 chains hold 407 or 408 flops.
+
 Scan, the clock tree and repair add 8 to 24% of cell area after the outline is set. After
 placement with scan flops and repair the L stands at 49.9%.
 
@@ -434,7 +448,7 @@ on each port.
      - about 1,100
    * - data path with wakeup registers at the bottom edge, LVT, x1 and larger cells
      - about 1,185
-   * - wakeup and kill registers at the inside corner
+   * - wakeup and kill registers at the inside corner (since replaced by a copy per queue)
      - about -40
    * - lane crossbar driven from the registered budget
      - about -50
@@ -447,7 +461,12 @@ on each port.
 
 The endpoint at the RAM address has a similar margin if the RAM clock pins hang on the register
 tree. The platform bars the ``xp`` cells, so the estimate uses x1 and larger. The trial placement
-replaces these figures, and the RTL changes where it misses.
+replaces these figures, and the RTL changes where it misses. In release 1.0 the routed loop met
+timing by 6 ps only after the ECO round, and the wakeup registers' fan-out tree took the largest
+share of what routing lost, so each queue now has its own copy of those registers (above). The loop
+then starts from a register next to its compare array. On the first placement with the copies the
+worst path from a wakeup register to ``rfr_*`` has one buffer after the register and +51.3 ps, and
+the block's worst path at placement reads +48.7 ps against +10.7 ps in release 1.0.
 
 **Port budgets.** An input leaves the period less its external delay and the setup uncertainty
 inside the block. An output has the period less its external delay and the uncertainty from the
@@ -472,10 +491,10 @@ clock edge.
      - 440
      - 770
 
-Every port is registered. The 530 ps of the wakeup inputs is why their registers stand at the
-inside corner, at most about 175 um from the farthest entry. ``iss_payload`` comes from the RAM's
-own output, 218 ps after the clock in the typical view, which sign-off derates by 10% to about
-240 ps against 770 ps. The RAM's setup is 50 ps.
+Every port is registered. The 530 ps of the wakeup inputs carry the wire from the bottom pins to the
+farthest copy of the wakeup registers, queue 2's in the upper-left arm, some 175 um of wire away.
+``iss_payload`` comes from the RAM's own output, 218 ps after the clock in the typical view, which
+sign-off derates by 10% to about 240 ps against 770 ps. The RAM's setup is 50 ps.
 
 **IR drop.** The specification allows 3% static drop on each rail, about 19 mV at 0.63 V. Each RAM is
 taken at 1.5 mW, 12 mW for the eight, drawn through their M4 rails. We expect the logic near

@@ -78,8 +78,8 @@ checks -to [pins_of $request_registers D] -group_path_count 3
 # The registered wakeup and kill tags fan out to every source of their own queue, or to
 # dispatch's snoop. Each register's tree is measured through buffers and inverters down to its
 # loads, and the register's place is given beside the centre of those loads (um).
-section "wakeup and kill tag registers and their trees"
-set wake_ends [get_fanout -from [get_ports {wk_tag* kill_tag*}] -endpoints_only -flat]
+section "wakeup and kill registers and their trees"
+set wake_ends [get_fanout -from [get_ports {wk_* kill_*}] -endpoints_only -flat]
 set wake_registers [register_cells $wake_ends]
 set micron [$block getDbUnitsPerMicron]
 puts $report "register buffers levels loads x y loads_x loads_y distance"
@@ -128,7 +128,7 @@ foreach cell $wake_registers {
   puts $report [format "%s %d %d %d %.1f %.1f %.1f %.1f %.1f" [get_full_name $cell] $buffers $levels $loads \
     $x $y $centre_x $centre_y [expr {hypot($x - $centre_x, $y - $centre_y)}]]
 }
-section "worst paths from the wakeup tag registers"
+section "worst paths from the wakeup and kill registers"
 checks -from [pins_of $wake_registers CLK] -group_path_count 3
 
 close $report
