@@ -149,3 +149,62 @@ R1 to R10 and R14 are serious, and R11 to R13 minor.
 ``test=model`` runs the RTL against the reference model's 4,000-cycle trace, which mixes every
 class and latency, divides, configuration packets, kills, lane withdrawals and one reset in
 mid-traffic.
+
+Wakeup register copies
+----------------------
+
+The copy of the wakeup and kill registers for each queue and for dispatch's snoop (commit b4bf2c2,
+after release 1.0) changes the plan, so it was reviewed the same way, against the requirements,
+the plan and the interface specification, with the first placement of the change. No serious
+fault was found. R15 to R19 are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - The placement report traced the copies from ``wk_tag*`` and ``kill_tag*`` only, so the 35
+       valid-bit copies, which feed the same compares, were missing from its table and its worst
+       paths.
+     - minor
+     - The report traces every ``wk_*`` and ``kill_*`` input, 315 registers.
+     - Placement report of the candidate pass
+   * - R16
+     - The plan gave 48 compare inputs a queue copy and 264 a tag bit before the change. The
+       allocation stage's three sources also compare against the queue's copy, so a queue's copy
+       drives 51 and a tag bit drove 276.
+     - minor
+     - Counts corrected in the plan.
+     - Load column of the placement report (52 and 73 with the next flop's scan input)
+   * - R17
+     - Figures that the change moves were left as they were: chains of 391 or 392 flops (now 407 or
+       408), 93 port flops (now 345), 45.4% at the outline (now 45.8%), the loop budget's row for
+       registers at the inside corner, and the interface's "captured at the port".
+     - minor
+     - Figures and sentences updated in the plan and the interface specification.
+     - Synthesis and chain reports of the candidate pass, ``scripts/scan_shift.py``
+   * - R18
+     - The placement figures of the change named no run.
+     - minor
+     - The candidate pass has a run record and a row in the runs table; the +10.7 ps of release
+       1.0's placement is where its repair stopped (10 ps target), not its unrepaired slack.
+     - Runs table
+   * - R19
+     - The copies of queue 1 and queue 3 sit 19 and 21 um from the centre of their loads on
+       average, pulled toward the pins, and nothing in the flow holds a copy by its loads.
+     - minor
+     - None needed at placement: the worst path from a copy reads +51.3 ps there, and the routed
+       pass shows whether the wire left on the loop is small. The copies are not bounded.
+     - Routed worst paths from the copies in the candidate pass's record
+
+The review also worked through reset (every valid copy is cleared by the first reset stage),
+scan (copies differ only while shifting, and capture reloads them from the ports), the kill rule
+within each copy, one-cycle agreement between a queue and dispatch (each cycle is compared by one
+copy only), equivalence (register names pair one to one) and mutants: nine faults planted in a
+single copy, each caught by the bench, and no copy seen to differ from another in any bench run
+after the first clock edge.
