@@ -52,12 +52,12 @@ to +6.05 ps), within the 12 ps that the round aims at.
 Routing loss
 ------------
 
-Routing lost 60.5 ps against global route's estimate; the repair to 55 ps bought 9.4 ps against the first
-release attempt (-14.5 to -5.1 ps routed), so the loss grows with the margin. One path was timed both ways on
-the routed variant's database (``base/6_final.odb``): global route rerun with the flow's layer adjustments and
-``estimate_parasitics -global_routing``, then the routed SPEF. The path from ``wake_tag[5]`` through the wakeup
-tag fan-out and the select logic to ``issue_stage.rfr_tag[78]``, the routed worst, read +59.2 ps on the estimate
-and -5.1 ps extracted, a loss of 64.3 ps:
+Routing lost 60.5 ps against global route's estimate; the repair to 55 ps bought 9.4 ps against the first release
+attempt (-14.5 to -5.1 ps routed), so the loss grows with the margin. One path was timed both ways on the routed
+variant's database (``base/6_final.odb``): ``estimate_parasitics -global_routing`` on the route guides that the
+database keeps (global route run again on a routed database routes no net, GRT-0014), then the routed SPEF. The
+path from ``wake_tag[5]`` through the wakeup tag fan-out and the select logic to ``issue_stage.rfr_tag[78]``, the
+routed worst, read +59.2 ps on the estimate and -5.1 ps extracted, a loss of 64.3 ps:
 
 .. list-table::
    :header-rows: 1
