@@ -60,9 +60,12 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 
 # ECO
 # The scripted round (flow/eco.tcl) starts from this variant's final database. It times the
-# extracted parasitics rather than an estimate, so its repair aims close to zero: 12 ps of setup,
-# since the round routes the whole design again and the new wires move the slack, and 3 ps of hold
-# on top of the 8 ps uncertainty.
+# extracted parasitics rather than an estimate, so its repair aims close to zero. The round routes
+# again only the nets that it changed, and the repair's figure leaves out their new wires. On the
+# release 1.0 run's database the worst setup slack fell by 9.9 ps, from the repair's +12.8 ps to
+# +2.9 ps in the final report (run record "Incremental ECO round", section "Timing"). Setup repair
+# therefore keeps aiming 12 ps above zero. Hold repair aims 3 ps above zero, on top of the 8 ps
+# uncertainty.
 export ECO_FROM = base
 export ECO_SETUP_MARGIN = 12
 export ECO_HOLD_MARGIN = 3

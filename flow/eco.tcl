@@ -114,33 +114,55 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 983 "[llength $changed] cells new, resized or moved, [dict size $rerouted] nets changed"
+utl::info FLW 983 "[llength $changed] cells new, resized or moved,\
+  [dict size $rerouted] nets lose their wires and are routed again"
 global_route -end_incremental
 
-# The first release attempt's incremental route of only the changed nets stopped with DRT-1231, a
-# pin without an access point, on the scan enable of a flop that the repair had not touched. Every
-# signal wire is therefore destroyed, and the router takes the whole design again on global
-# route's guides: the changed nets' new ones and the others' from the routed database.
-set destroyed 0
+# Only the changed nets are routed again, so the other wires stay as the routed database has
+# them. A failed route stops the round, which never falls back to routing the whole design.
+set drc_report $::env(REPORTS_DIR)/7_eco_route_drc.rpt
+file delete $drc_report
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set errors [regexp -all -inline -line {^\[ERROR .*$} $route_log]
+  set cause [expr {[llength $errors] ? [join $errors {, }] : $message}]
+  utl::error FLW 986 "the incremental route of [dict size $rerouted] nets failed: $cause"
+}
+
+# ROUTE CHECKS
+set unrouted {}
 foreach net [$block getNets] {
-  if {[llength $changed] == 0 && [dict size $rerouted] == 0} {
-    break
-  }
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend unrouted [$net getName]
   }
 }
-utl::info FLW 985 "$destroyed signal wires destroyed, the design is routed again"
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+if {[llength $unrouted] > 0} {
+  utl::error FLW 984 "[llength $unrouted] nets are left unrouted after the ECO: [lrange $unrouted 0 19]"
+}
+
+if {![file exists $drc_report]} {
+  utl::error FLW 987 "the router wrote no violation report to $drc_report"
+}
+set violations 0
+set violating {}
+set report [open $drc_report]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      dict set violating [regsub {^net:} $source {}] 1
+    }
+  }
+}
+close $report
+if {$violations > 0} {
+  utl::error FLW 988 "$violations routing violations are left after the ECO, on [lrange [dict keys $violating] 0 19]"
+}
+utl::info FLW 989 "[dict size $rerouted] nets routed again, no violations and no unrouted nets left"
 check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 984 "nets are left unrouted after the ECO"
-}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
