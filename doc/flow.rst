@@ -410,19 +410,23 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
    * - ECO round (``flow/eco.tcl``)
      - repair on the routed database from variant ``base`` with its extracted parasitics, to
        12 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning;
-       unchanged cells locked; then every signal wire destroyed and the whole design routed
-       again on global route's guides
-     - routed wires must stay on the pins they reach; an incremental route of only the changed
-       nets stopped with DRT-1231 on a pin that the repair had not touched, and new wires move
-       the slack by some ps
-     - first full pass, repair only: -31.5 to +0.007 ps with 503 changed cells; first release
-       attempt: -14.5 to +5.0 ps with 100 moves, then DRT-1231 in the incremental route; release
-       run: -5.1 to +12.8 ps with 43 moves, full reroute to 0 violations, +6.05 ps after it
+       unchanged cells locked; the wires of the changed nets destroyed and only those nets
+       routed again; the round stops, naming the pin or net, if the router fails, a net is left
+       unrouted or a violation is left, and never routes the whole design
+     - routed wires must stay on the pins they reach, and a round that routes the whole design
+       again (release 1.0) moves every wire and leaves no path for a later metal-only change
+     - first release attempt: DRT-1231 in the incremental route, not seen again in five attempts
+       to reproduce it (``eco_incremental``); release run: full reroute, +12.8 to +6.05 ps;
+       first pass with the register copies: -7.4 ps, 23 cells and 74 nets, 0 violations after
+       four iterations, +12.1 ps after the route and +12.1 ps by sign-off
 
 **Sign-off**
 
 ``make signoff`` runs ``signoff run signoff/dorris_iq.toml`` on the final database of the ECO
-round, then the project's own checks. ``-D variant=base`` judges the routed database before the
+round, then the project's own checks. Sign-off compares its figures with ``runs/signoff.csv``
+within 2%. ``make record`` runs it with ``--record`` and writes that file instead, after a change
+that moves the figures, so that a release run from a clean clone is compared with the development
+run of the same design. ``-D variant=base`` judges the routed database before the
 round. The RAM is judged with the kit's Liberty view without its internal power
 (``scripts/ram_power_view.py``), because that view charged about 4.4 mW a RAM on top of the
 stated 1.5 mW, and each RAM drew 5.94 mW in the first pass (grid study).
@@ -441,21 +445,24 @@ eighth passes; on the eighth pass's routing it missed C by up to 12.3% (M2), sin
 per micron moved with the routing (M2 from 0.1705 to 0.1518 fF/um). The fit in
 ``flow/layer_rc_fit.tcl`` now comes from the seventh and eighth passes' routing together
 (commit e72d797), and ``--bootstrap 20`` over their nets moved each layer's C by 0.5 to 0.9% on M2
-to M5, 1.8% on M6 and 3.0% on M7. The after-fit error in the last column comes from the release
-run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
+to M5, 1.8% on M6 and 3.0% on M7. The wire and before-fit columns are the first pass's. The
+after-fit errors come from the release run (``eco/6_final.odb``, 60,850 nets), the first pass
+routed with this fit, and from the first pass with the register copies, routed with M7 at its
+neighbour share (below).
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - wire (um)
+     - wire, first pass (um)
      - R before (ohm/um)
      - R extracted (ohm/um)
      - R error before
      - C before (fF/um)
      - C extracted (fF/um)
      - C error before
-     - error after the fit
+     - error after the fit, release run
+     - error, copies pass
    * - M2
      - 107,272
      - 46.23
@@ -465,6 +472,7 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1705
      - 8.2%
      - R 0.0%, C -3.6%
+     - R 0.0%, C -0.4%
    * - M3
      - 194,994
      - 36.33
@@ -474,6 +482,7 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1604
      - -4.0%
      - R 0.0%, C -1.1%
+     - R 0.0%, C -2.0%
    * - M4
      - 113,202
      - 20.31
@@ -483,6 +492,7 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1829
      - 3.6%
      - R 0.0%, C +2.2%
+     - R 0.0%, C -0.3%
    * - M5
      - 50,814
      - 19.30
@@ -492,6 +502,7 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1440
      - 19.1%
      - R 0.0%, C +1.5%
+     - R 0.0%, C -0.2%
    * - M6
      - 16,214
      - 11.86
@@ -501,6 +512,7 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1744
      - 1.0%
      - R 0.0%, C +1.4%
+     - R 0.0%, C +1.5%
    * - M7
      - 2,280
      - 12.53
@@ -510,11 +522,21 @@ run (``eco/6_final.odb``, 60,850 nets), the first pass routed with this fit.
      - 0.1539
      - -4.5%
      - R 0.0%, C -8.3% (miss)
+     - R +0.1%, C +14.9% (miss)
 
 Before the fit M2 to M5 missed the target and M6 and M7 met it. With the pooled fit every layer
-meets it in R, and M2 to M6 meet it in C (release run); M7 misses by 8.3%. M7 carries 3,919 um,
-0.7% of the wire, and its C per micron moved 6% between the seventh and eighth passes, so a fit
-from its few microns does not carry to the next routing. Three more figures from the same
+meets it in R, and M2 to M6 meet it in C, on the release run and on the first pass with the
+register copies (``copies_pass``, within 2.0%). M7 does not. Its C per micron follows the share of
+its wires that have another net's M7 on the adjacent track: on the release run's routing a lone
+M7 wire had 0.154 fF/um and each micron of neighbour added 0.060 fF, while the M8 straps above
+cover 62% of every M7 wire alike and move nothing (``layer_rc_m7``). The pooled fit also traded
+M7's few microns against the V6 vias that end every M7 wire. M7 was therefore set at the release
+routing's 0.473 neighbours per micron, 0.1750 fF/um, which read within 1.3% on both of that run's
+routings. The copies pass, routed with that value, had 2,183 um of M7 at 0.339 neighbours per
+micron, and M7 read 0.1522 fF/um pooled and 0.1569 at its share, so the set-up is 14.9% high. M7
+carries under 1% of the wire, where the router places a few long vertical nets near the corner of
+the RAM row and column, and how it bundles them sets the C. Three fits of M7 have missed, and the
+row stays open. Three more figures from the same
 check are worth knowing on the next block:
 
 - Placement estimates every wire with a single signal RC. The kit's, 32.32 ohm/um and
@@ -527,8 +549,14 @@ check are worth knowing on the next block:
   select loop in the first pass, and 60.5 ps in the release run with the layer values within
   3.6%. On the release run's worst path, 53 of the 67 ps that the data path lost lie in the wire
   delay of three buffers that drive 7 to 26 sinks of the wakeup tag fan-out (the release run's
-  record), so the loss is in the length and topology that the detailed router gives those nets,
-  or their coupling, and not in the per-micron values. Via resistance is the next to compare.
+  record). A net-by-net comparison of the estimate from the stored guides with the routed SPEF
+  (``scripts/route_loss.tcl``, ``route_loss_release``) puts 45% of the loss in the resistance to
+  the sink, 32% in routed C above the layer RC and 23% in input slew. Routed wires are 10 to 19%
+  shorter than their guides but carry 1.4 to 2.5 times their vias. The vias hold 11.9% of the
+  design's C (0.001 to 0.133 fF a via from V1 to V6), and the estimate carries none of it:
+  ``set_layer_rc -via -capacitance`` leaves its parasitics unchanged (``via_capacitance``). So
+  the per-micron values meet OpenRCX on the wire alone, and the estimate of a net with many
+  sinks and vias is low in C and in R.
 
 Setup margin per stage
 ----------------------
