@@ -23,3 +23,10 @@ proc repair_timing_helper {args} {
   flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args
   flow_repair_timing_helper -hold {*}$args
 }
+
+# VIA CAPACITANCE
+# The estimate carries no via C, which set_layer_rc -via leaves out, and vias hold some 12% of a
+# routed net's C. Routing then lost 60 ps against global route on nets with many sinks. Each
+# layer's C here takes the via C of its cuts per micron of wire, fitted on a routed database
+# (runs/via_capacitance.rst), so that global route's repair sees that C.
+source $::env(PROJECT_DIR)/flow/via_capacitance_fit.tcl
