@@ -357,6 +357,13 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - bounded setup repair, then full hold repair
      - the flow's single repair call is split so that setup stays bounded as after the tree
      - first full pass: 231 cells resized, 10 nets left over the slew limit
+   * - via C (``flow/via_capacitance_fit.tcl``, written by ``scripts/via_capacitance.py``)
+     - each layer's C raised by the via C of its cuts per micron of wire, 6 to 21% (the set-up's
+       wire C)
+     - the estimate carries no via C, and ``set_layer_rc -via -capacitance`` changes nothing;
+       vias hold 11.8% of a routed net's C, so routing lost about 60 ps on nets with many sinks
+     - ``via_capacitance_pass``: on the same tree, +58.5 ps at global route and +36.1 ps routed,
+       against +55.1 and -7.4 ps without it
 
 **Detailed route and fill**
 

@@ -7,10 +7,11 @@ face it across the two inside edges of the L. One copy sits in each of the chip'
 The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
 M9 that the chip feeds from bumps.
 
-This is release 1.0 (tag ``v1.0``, commit 8bcd5c9). The block is signed off (SIGNOFF PASS) on the
+These notes describe release 1.0 (commit 8bcd5c9). The block is signed off (SIGNOFF PASS) on the
 release run, ``make signoff`` from a fresh clone of that commit, finished by the ECO round, and the
 figures below come from it unless another run is named. Runs are named by their records in
-``runs/``. What still misses among the project's own checks is listed at the end.
+``runs/``. What still misses among the project's own checks is listed at the end, and what the
+design in development changes at the boundary follows it.
 
 Outline and abutment
 --------------------
@@ -380,3 +381,18 @@ checks miss and stand in ``signoff/pending``:
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
+
+After release 1.0
+-----------------
+
+Release 1.1 is not made yet. Its design differs from 1.0 at the boundary in these ways, as built by
+the first pass with the register copies (``copies_pass``):
+
+- Each queue and dispatch has its own copy of the wakeup and kill registers, so every ``wk_*`` and
+  ``kill_*`` pin feeds five flops across the L through its input buffer and its repair buffers.
+  Sign-off found no slew, capacitance or fanout miss at any corner, and the block's worst hold
+  path at FF (+8.7 ps) lies inside the block, not on an input.
+- The block has 6,518 flops, so the 16 chains hold 407 or 408 flops, and 16 of 16 shift on the
+  pass's final netlist.
+- Sign-off's port skew is 24.4 ps at SS (bound 62.5), with setup +12.1 ps and hold +8.7 ps.
+- The pins, the outline, the supply grid and the views' contents are unchanged.

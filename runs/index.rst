@@ -311,7 +311,7 @@ Runs
      - 0 router markers before the ECO round
      -
      - first_release_attempt
-   * - release run (commit 8bcd5c9, tag v1.0), routed
+   * - release 1.0 run (commit 8bcd5c9), routed
      - placement, clock tree and global route with repair; routed to 0 violations in 28 minutes
      - -5.1
      - -8.4
@@ -320,7 +320,7 @@ Runs
      - 0 router markers
      -
      - release_run
-   * - release run, ECO round and sign-off
+   * - release 1.0 run, ECO round and sign-off
      - ECO repair and full reroute (0 violations in 8 iterations), GDS, views, sign-off, own checks
      - +6.1
      - 0
@@ -329,6 +329,43 @@ Runs
      - 0 router markers, 0 judged deck markers
      - 8,974
      - release_run
+   * - first pass with the register copies (commit 99564cf), placement
+     - synthesis (6,518 flops, 59,757 cells), placement with no repair needed
+     - +48.7
+     - 0
+     - -6.5
+     -
+     -
+     -
+     - copies_pass
+   * - first pass with the register copies, routed
+     - clock tree and global route with repair to 55 ps; routed to 0 violations in 7 iterations
+     - -7.4
+     - -14.9
+     - +8.6
+     - none
+     - 0 router markers
+     -
+     - copies_pass
+   * - first pass with the register copies, ECO round and sign-off
+     - incremental ECO round (23 cells, 74 nets), GDS, views, ``make record``, own checks
+     - +12.1
+     - 0
+     - +8.7
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 9,073
+     - copies_pass
+   * - second pass with the register copies (via C at global route), routed
+     - the first pass's tree; global route with via C and repair to 55 ps; routed to 0 violations
+       in 5 iterations
+     - +36.1
+     - 0
+     - +8.5
+     - none
+     - 0 router markers
+     -
+     - via_capacitance_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
