@@ -571,73 +571,74 @@ Setup margin per stage
 A stage's margin is its worst setup slack after its own repair. The margin held at placement,
 the clock tree and global route must cover what the next stage loses. Placement runs with ideal
 clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and sign-off's
-``report.json``; the release run's columns are its output on that run.
+``report.json``; each pass's columns are its output on that pass.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - first pass WNS (ps)
+     - release 1.0 run WNS (ps)
      - loss to next (ps)
-     - eighth pass WNS (ps)
+     - copies pass WNS (ps)
      - loss to next (ps)
-     - release run WNS (ps)
+     - via C pass WNS (ps)
      - loss to next (ps)
    * - placement
-     - -27.8
-     - -28.0
-     - -53.1
-     - -90.5
      - +10.7
      - -41.4
+     - +48.7
+     - -6.2
+     - +48.7
+     - -6.2
    * - clock tree
-     - +0.16
-     - 0.03
-     - +37.4
-     - 1.4
      - +52.0
      - -3.4
+     - +54.9
+     - -0.2
+     - +54.9
+     - -3.6
    * - global route
-     - +0.13
-     - 31.7
-     - +36.0
-     - 23.8
      - +55.4
      - 60.5 (miss)
+     - +55.1
+     - 62.5 (miss)
+     - +58.5
+     - 22.3
    * - detailed route, extracted
-     - -31.6
-     - -0.1
-     - +12.2
-     - 0.0
      - -5.1
      - -11.1
+     - -7.4
+     - -19.5
+     - +36.1
+     - VIA_ROUTED_LOSS
    * - after the ECO round
-     - 
-     - 
-     - +12.2 (nothing to repair)
-     - 0.0
      - +6.0
      - 0.0
+     - +12.1
+     - 0.0
+     - VIA_FINAL
+     - VIA_FINAL_LOSS
    * - sign-off
-     - -31.5
-     -
-     - +12.2
-     -
      - +6.1
      -
+     - +12.1
+     -
+     - VIA_SIGNOFF
+     -
 
-A negative loss is a gain. The first and eighth pass figures come from their records (the
-eighth with ``scripts/stage_margins.py``). The seventh pass read -74.2, +35.3, +36.4 and +14.3 ps,
-and routing took 22.1 ps. The first release attempt (commit e72d797) held +10.3, +35.0 and +34.6 ps
-and read -14.5 ps routed, a loss of 49 ps, before its ECO round stopped.
+A negative loss is a gain. The copies pass is the first pass with the wakeup register copies, and
+the via C pass runs global route on its tree with each layer's C raised by its via C (both in
+``runs/``). The first pass read -27.8, +0.16, +0.13 and -31.6 ps, the eighth pass -53.1, +37.4,
++36.0 and +12.2 ps, and the first release attempt (commit e72d797) +10.3, +35.0, +34.6 and -14.5 ps.
 
-Placement now repairs to 10 ps and the tree's repair gains from there, so placement and the tree
-hold their margins. Global route does not: with the first fit, 35 ps covered routing's 22 to 24 ps;
-with the pooled fit, routing took 49 ps from 34.6 and 60.5 ps from 55.4, so a higher margin at
-global route bought only 9.4 ps routed. The repairs speed up what the estimate shows as critical,
-and the estimate misses the wire delay of the wakeup tag fan-out (the release run's record). The
-ECO round then closed the 5.1 ps on the routed database, and its full reroute gave back 6.7 ps of
-the 17.9 ps it repaired. On the next block we hold these margins.
+Placement and the tree hold their margins on every pass. Global route did not until the via C
+went into its estimate: with the wire C alone, routing took 49, 60.5 and 62.5 ps, more as the
+margin rose, and the register copies, which took the wakeup fan-out off the loop's longest
+wires, did not change it. The loss lay on every net with many sinks and vias. With the via C,
+global route's repair resized 1,311 cells against 193 on the same tree, and routing took 22.3 ps
+of the 58.5 held. What is left is resistance to the sink on the same nets, which a per-micron C
+does not carry (``scripts/route_loss.tcl`` on that pass: routed C 1.04 times the estimate's at the
+routed length, against 1.15 without the via C). On the next block we hold these margins.
 
 .. list-table::
    :header-rows: 1
@@ -647,19 +648,19 @@ the 17.9 ps it repaired. On the next block we hold these margins.
      - basis
    * - placement
      - 10
-     - The release run placed at +10.7 ps after 8 resizes, and the tree's repair gained 41.4 ps
-       from there; without the repair, placement read -27.8 to -74.2 ps as the grid, the RAMs and
-       the density changed. A rerun on the same inputs repeats to the byte.
+     - The repair aims at 10 ps with ideal clocks, and the tree's repair gained 6 to 41 ps from
+       there. Without the register copies, placement read -27.8 to -74.2 ps before the repair as
+       the grid, the RAMs and the density changed; with them, +48.7 ps. A rerun on the same
+       inputs repeats to the byte.
    * - clock tree
      - as at global route
-     - The loss to global route was at most 3.4 ps so far, and a gain of 3.4 ps in the release
-       run.
+     - The loss to global route was at most 3.4 ps, and a gain of 0.2 to 3.6 ps in the last
+       three passes.
    * - global route
-     - 55, and an ECO round on the routed database
-     - Routing took 49 and 60.5 ps on the pooled fit, more as the margin rose, so no margin here
-       is enough alone on a block whose critical path runs through a wide fan-out. Budget one ECO
-       round with a full reroute (34 minutes here), or take the fan-out off the path in the RTL.
+     - 35 with via C in the estimate, and no less than the measured routing loss and 10 ps
+     - With via C the loss was 22.3 ps, with the wire C alone 49 to 62.5 ps. Fit the via C on the
+       block's own routing, then set the margin from one routed pass.
    * - detailed route
      - 12 in the ECO round
-     - The flow's per-corner extraction reads within 0.1 ps of sign-off; the ECO round's full
-       reroute moved the slack by 6.7 ps against its repair.
+     - The flow's per-corner extraction reads within 0.1 ps of sign-off. The incremental round
+       kept its repair's target on the copies pass (74 nets routed again).

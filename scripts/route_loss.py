@@ -450,24 +450,22 @@ def main():
                      "L_ratio", "C/um_ratio", "cc_share", "detour", "via_ratio", "R_ratio"]
     mean_loss = sum(stage["loss"] for stage in stages) / path_total
 
+    def grouped(key):
+        rows = []
+        for label in sorted({net[key] for net in nets.values()}):
+            members = [net for net in nets.values() if net[key] == label]
+            rows.append(group_row(label, members,
+                                  sum(net["loss_sum"] for net in members) / path_total))
+        rows.sort(key=lambda row: float(row[2]), reverse=True)
+        return rows
+
     lines += ["", "LOSS BY NET CLASS (stage loss summed over the paths, per path; ps, fF)", ""]
-    rows = []
-    for label in sorted({net["class"] for net in nets.values()}):
-        members = [net for net in nets.values() if net["class"] == label]
-        rows.append(group_row(label, members,
-                              sum(net["loss_sum"] for net in members) / path_total))
-    rows.sort(key=lambda row: float(row[2]), reverse=True)
+    rows = grouped("class")
     rows.append(group_row("all", list(nets.values()), mean_loss))
     lines += table(["class"] + group_headers, rows)
 
     lines += ["", "LOSS BY CAUSE (each net's main cause; ps, fF)", ""]
-    rows = []
-    for label in sorted({net["cause"] for net in nets.values()}):
-        members = [net for net in nets.values() if net["cause"] == label]
-        rows.append(group_row(label, members,
-                              sum(net["loss_sum"] for net in members) / path_total))
-    rows.sort(key=lambda row: float(row[2]), reverse=True)
-    lines += table(["cause"] + group_headers, rows)
+    lines += table(["cause"] + group_headers, grouped("cause"))
     lines += ["", "A net's cause is R to the sink when its wire delay carries at least half of its "
               "stage loss and the resistance to the sink grew more than its wire C. Otherwise a "
               "wire C gain under 1 fF (or 5%) leaves the input slew when that grew by more than "

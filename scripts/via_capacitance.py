@@ -5,6 +5,9 @@ import os
 import sys
 from pathlib import Path
 
+from layer_rc import solve
+from netlist import CheckError
+
 WIRES = [f"M{index}" for index in range(1, 8)]
 CUTS = [f"V{index}" for index in range(1, 8)]
 ROOT = Path(__file__).resolve().parent.parent
@@ -26,22 +29,6 @@ def read_setup(path):
     if missing:
         fail(f"{path} sets no resistance and capacitance for {', '.join(missing)}")
     return wire_c
-
-
-# LEAST SQUARES
-def solve(matrix, vector):
-    size = len(vector)
-    rows = [matrix[index][:] + [vector[index]] for index in range(size)]
-    for column in range(size):
-        pivot = max(range(column, size), key=lambda row: abs(rows[row][column]))
-        if abs(rows[pivot][column]) < 1e-12:
-            fail("the via fit is singular: some cut layer has no via")
-        rows[column], rows[pivot] = rows[pivot], rows[column]
-        for row in range(size):
-            if row != column:
-                factor = rows[row][column] / rows[column][column]
-                rows[row] = [a - factor * b for a, b in zip(rows[row], rows[column])]
-    return [rows[index][size] / rows[index][index] for index in range(size)]
 
 
 def main():
@@ -69,7 +56,10 @@ def main():
     used = [cut for cut in CUTS if any(float(row[cut]) for row in rows)]
     normal = [[sum(float(row[a]) * float(row[b]) for row in rows) for b in used] for a in used]
     right = [sum(float(row[a]) * value for row, value in zip(rows, residual)) for a in used]
-    via_c = dict(zip(used, solve(normal, right)))
+    try:
+        via_c = dict(zip(used, solve(normal, right)))
+    except CheckError as error:
+        fail(str(error))
     total = sum(float(row["capacitance_ff"]) for row in rows)
     on_vias = sum(via_c[cut] * sum(float(row[cut]) for row in rows) for cut in used)
     print(f"nets {len(rows)}, C {total:.0f} fF, on vias {on_vias:.0f} fF ({100.0 * on_vias / total:.1f}%)")
