@@ -540,7 +540,8 @@ cover 62% of every M7 wire alike and move nothing (``layer_rc_m7``). The pooled 
 M7's few microns against the V6 vias that end every M7 wire. M7 was therefore set at the release
 routing's 0.473 neighbours per micron, 0.1750 fF/um, which read within 1.3% on both of that run's
 routings. The copies pass, routed with that value, had 2,183 um of M7 at 0.339 neighbours per
-micron, and M7 read 0.1522 fF/um pooled and 0.1569 at its share, so the set-up is 14.9% high. M7
+micron, and M7 read 0.1522 fF/um pooled and 0.1569 at its share, so the set-up is 14.9% high. The
+via C pass, routed again from the same tree, had 0.377 neighbours per micron and read +10.7%. M7
 carries under 1% of the wire, where the router places a few long vertical nets near the corner of
 the RAM row and column, and how it bundles them sets the C. Three fits of M7 have missed, and the
 row stays open. Three more figures from the same
@@ -610,20 +611,20 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - -7.4
      - -19.5
      - +36.1
-     - VIA_ROUTED_LOSS
+     - -0.1
    * - after the ECO round
      - +6.0
      - 0.0
      - +12.1
      - 0.0
-     - VIA_FINAL
-     - VIA_FINAL_LOSS
+     - +36.2
+     - 0.0
    * - sign-off
      - +6.1
      -
      - +12.1
      -
-     - VIA_SIGNOFF
+     - +36.2
      -
 
 A negative loss is a gain. The copies pass is the first pass with the wakeup register copies, and
