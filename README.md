@@ -6,53 +6,55 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (first pass with the wakeup register copies, final database, commit 99564cf)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (via C pass, final database, commit 672f762)](runs/pictures/units.png)
 
 **Status: release 1.0 is signed off; release 1.1 is not made yet.** Release 1.0 is `make signoff`
 from a fresh clone of commit 8bcd5c9 (record runs/release_run.rst). Since then each queue and
 dispatch's snoop has its own copy of the wakeup and kill registers (commit b4bf2c2, from the
-release run's routed worst path), M7's capacitance is set at its neighbour share, and the ECO round
-routes only the nets it changes. The first full pass with these changes (runs/copies_pass.rst,
-commit 99564cf, in a development build folder) gave SIGNOFF PASS in `func` and `shift`: setup
-+12.1 ps at SS and hold +8.7 ps at FF, equal to the ECO round's own figures, with 74 nets routed
-again in the round. Its figures are the record in runs/signoff.csv, which sign-off now compares
-against. Three of the project's own checks miss on it and stand in `signoff/pending`: routing lost
-62.5 ps against the 55.1 ps held at global route, M7's C is 14.9% off OpenRCX, and clock skew is
-72.3 ps at SS against our bound of 62. The release run of 1.1 is `make signoff` from a fresh clone,
-still to be started.
+release run's routed worst path), M7's capacitance is set at its neighbour share, the ECO round
+routes only the nets it changes, and global route's estimate carries the via C that it lacked
+(commit 672f762). The second pass with these changes (runs/via_capacitance_pass.rst, on the first
+pass's clock tree, in a development build folder) gave SIGNOFF PASS in `func` and `shift`: setup
++36.2 ps at SS and hold +8.5 ps at FF, equal to the ECO round's own figures, and the stage margins
+pass, with 22.3 ps lost to routing against the 58.5 ps held at global route. Its figures are the
+record in runs/signoff.csv, which sign-off now compares against. Two of the project's own checks
+miss on it and stand in `signoff/pending`: M7's C is 10.7% off OpenRCX after three fits, and clock
+skew is 77.5 ps at SS against our bound of 62. The release run of 1.1 is `make signoff` from a
+fresh clone of the release commit, still to be started.
 
 ## Releases
 
 | release | commit | run record | verdict | open |
 |---|---|---|---|---|
 | 1.0 | 8bcd5c9 | runs/release_run.rst | SIGNOFF PASS in `func` and `shift`; `make signoff` exit 2 | layer C on M7 (-8.3%), margin at global route (55.4 ps held, 60.5 ps lost), ECO round reroutes the whole design |
-| 1.1 | not made | | | the release run; the three own-check misses of the first pass with the register copies |
+| 1.1 | not made | | | the release run; M7's C and clock skew, as on the via C pass |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | first pass with the register copies (commit 99564cf) | release 1.0 (commit 8bcd5c9) |
+| target | specification | via C pass (commit 672f762) | release 1.0 (commit 8bcd5c9) |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +12.1 ps at SS, hold +8.7 ps at FF, no slew, capacitance or fanout miss | setup +6.1 ps, hold +9.0 ps |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +36.2 ps at SS, hold +8.5 ps at FF, no slew, capacitance or fanout miss | setup +6.1 ps, hold +9.0 ps |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | 4.0 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 |
 | dispatch to issue | at most 7 cycles | 5 | 5 |
 | cells | about 50,000 (ceiling 100,000) | 59,749 synthesized, 52,192 routed without buffers and ties | 59,753 synthesized |
-| starting utilization | 46% | 45.8% at the outline (box 168.48 um); 52.2% over the L when routed (arms 52.5% and 52.6%, corner 51.6%) | 45.4%; 51.7% routed |
-| SLVT share | at most 28% of cells | 18.6% | 19.9% |
-| clock skew | own bound 62 ps | **missed**: 72.3 ps at SS, 42.6 ps at FF, routed and extracted (sign-off's port skew 24.4 ps) | 47.7 ps at SS |
+| starting utilization | 46% | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.6% and 52.8%, corner 51.7%) | 45.4%; 51.7% routed |
+| SLVT share | at most 28% of cells | 20.1% | 19.9% |
+| clock skew | own bound 62 ps | **missed**: 77.5 ps at SS, 47.2 ps at FF, routed and extracted (sign-off's port skew 35.5 ps) | 47.7 ps at SS |
 | scan | 16 chains shift | 16 of 16, 6,518 flops, chains of 407 or 408 | 16 of 16, 6,266 flops |
 | reset | no control output unknown after reset | every control output known two cycles after reset | the same |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
-| static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.41% (9.87 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) | 1.16%, 1.19% |
-| layer RC against OpenRCX | within 5% on M2 to M7 | **missed on M7**: R within 0.1%; C within 2.0% on M2 to M6, M7 +14.9% (0.4% of the wire) | M7 -8.3% |
-| setup margin per stage | covers the next stage's loss | **missed at global route**: placement +48.7, clock tree +54.9, global route +55.1, routed -7.4, after the ECO round +12.1, sign-off +12.1 ps; routing lost 62.5 ps | 60.5 ps lost |
+| static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.41% (9.89 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) | 1.16%, 1.19% |
+| layer RC against OpenRCX | within 5% on M2 to M7 | **missed on M7**: R within 0.1%; C within 2.0% on M2 to M6, M7 +10.7% (0.4% of the wire) | M7 -8.3% |
+| setup margin per stage | covers the next stage's loss | placement +48.7, clock tree +54.9, global route +58.5, routed +36.1, after the ECO round +36.2, sign-off +36.2 ps; routing lost 22.3 ps | **missed**: 60.5 ps lost against 55.4 |
 
-Setup figures are at the slow corner in mode `func`. The first pass's figures come from its
+Setup figures are at the slow corner in mode `func`. The via C pass's figures come from its
 `make record` run and own checks; bench figures from sign-off's `bench` check, recorded in
-runs/signoff.csv.
+runs/signoff.csv. The first pass with the register copies, without the via C, is in
+runs/copies_pass.rst (routed -7.4 ps, 62.5 ps lost to routing).
 
 ## Using the repository
 
@@ -91,20 +93,26 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   own proof of this finishes in time, it draws a lane hand-out mutant in its place, which
   `test=latency` catches by offering lane 15 alone. When the proof is cut off under load, the
   mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
-  bench's test list. In the release 1.0 run the proof finished and the bench caught 30 of 30; in
-  the first pass with the register copies it was cut off, and the bench caught 29 of 30.
+  bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
+  caught 30 of 30; in the first pass with the register copies it was cut off, and the bench
+  caught 29 of 30.
 - Synthesis counts 59,749 cells at N = 16 with the register copies (59,753 in release 1.0), 20%
-  over the 50,000 target, with N already at the bottom of its range. Dispatch (about 16,400 cells against 9,000 planned) and the flow's 7,600
-  buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
+  over the 50,000 target, with N already at the bottom of its range. Dispatch (about 16,400 cells
+  against 9,000 planned) and the flow's 7,600 buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
 - The select loop to the `rfr_*` registers is the worst path at every stage. In release 1.0 one
   wakeup register drove the comparators of all four queues and dispatch. Each queue and dispatch's
   snoop now has its own copy, placed within 27 um of its loads, and placement needs no repair
-  (+48.7 ps, against +10.7 ps after repair in release 1.0). Routing still loses as much against
-  global route's estimate (62.5 ps against the 55.1 held), and the routed worst path still starts
-  at a copy, since one queue's entries span some 100 um. The loss lies on every net with many
-  sinks: the estimate carries no via C, which is 11.9% of the design's C, and under-counts the
-  resistance to the sink (runs/route_loss_release.rst, runs/via_capacitance.rst). The ECO round
-  closes setup on the routed database (-7.4 to +12.1 ps).
+  (+48.7 ps, against +10.7 ps after repair in release 1.0). With the copies alone routing still
+  lost 62.5 ps against global route's estimate, spread over every net with many sinks: the
+  estimate carried no via C, which is 11.8% of the design's C (runs/route_loss_release.rst,
+  runs/via_capacitance.rst). With the via C folded into global route's layer C the loss fell to
+  22.3 ps. What is left is resistance to the sink on the same nets, which the estimate does not
+  carry, and the routed worst path still starts at a copy, since one queue's entries span some
+  100 um.
+- The via C values come from the release 1.0 run's extraction and global route alone uses them;
+  placement and the tree keep the wire C. They are not judged by `scripts/layer_rc.py`, which
+  judges the wire C per layer, so a change of routing style needs a new fit by
+  `scripts/via_capacitance.py`.
 - Some 20% of the router's time went to spacing lookups, and the clock trunk's spacing rule made
   it 1.8 to 2.3 times slower on a window of the block and about six times slower on the whole
   block; why a rule on 239 nets costs every worker that much was not traced into the router's
@@ -114,12 +122,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   same inputs and thread count.
 - Clock skew met the project's own bound on the seventh and eighth passes and release 1.0 (54.5,
   55.4 and 47.7 ps at SS), with leaves of 16 flops. It missed on the first pass (76.2 ps), the
-  fifth pass's tree (84.0 ps) and the first pass with the register copies (72.3 ps), where the
-  latest flops sit behind dispatch's queue 3 transport clock gate, which the tree builder
-  balanced with three delay buffers ahead of the gate.
-- The new supply grid adds M6 and M7 straps over the RAMs. In release 1.0 and in the first pass
-  with the register copies the deck passed and the static drop read 1.19% and 1.41%, with the
-  RAMs at their stated 1.5 mW, which is an estimate.
+  fifth pass's tree (84.0 ps) and both passes with the register copies (72.3 and 77.5 ps on the
+  same tree). On the first of them the latest flops sat behind dispatch's queue 3 transport clock
+  gate, which the tree builder balanced with three delay buffers ahead of the gate; the cause on
+  the via C pass, whose latest flop is in queue 3's calendar, is not traced.
+- The new supply grid adds M6 and M7 straps over the RAMs. In release 1.0 and in the via C pass
+  the deck passed and the static drop read 1.19% and 1.41%, with the RAMs at their stated 1.5 mW,
+  which is an estimate.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
   (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
@@ -127,8 +136,8 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   without an access point, on a flop the repair had not touched) in the first release attempt.
   Five attempts on the release 1.0 database did not reproduce it, and the cause was not found
   (runs/eco_incremental.rst). The round again routes only what it changes, and stops naming the
-  pin if the router fails; it never falls back to a full route. In the first pass with the
-  register copies it routed 74 nets to 0 violations in four iterations.
+  pin if the router fails; it never falls back to a full route. In the passes with the register
+  copies it routed 74 and 2 nets to 0 violations, and sign-off's setup equalled its own figure.
 - The scan stitch walked from each scan port through every buffer to find a chain's tail, and
   rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
   gate-level runs caught it. `make test-scripts` now stitches a small netlist whose chain tail
@@ -136,9 +145,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   before and after the stitch and the reorder; the stitch as it was before the fix fails it
   (three loads moved), and so does the test's own broken case.
 - M7's C per micron follows the share of its wires that have another net's M7 beside them, which
-  moves from one routing to the next (0.47 neighbours per micron in release 1.0, 0.34 in the first
-  pass with the register copies). M7 carries under 1% of the wire. Two pooled fits and one at the
-  release routing's share have missed (-8.3% and +14.9%), so the row stays with its cause.
+  moves from one routing to the next (0.47 neighbours per micron in release 1.0, 0.34 and 0.38 in
+  the two passes with the register copies). M7 carries under 1% of the wire. Two pooled fits and
+  one at the release routing's share have missed (-8.3%, then +14.9% and +10.7%), so the row
+  stays with its cause.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
