@@ -386,13 +386,14 @@ After release 1.0
 -----------------
 
 Release 1.1 is not made yet. Its design differs from 1.0 at the boundary in these ways, as built by
-the first pass with the register copies (``copies_pass``):
+the second pass with the register copies (``via_capacitance_pass``):
 
 - Each queue and dispatch has its own copy of the wakeup and kill registers, so every ``wk_*`` and
   ``kill_*`` pin feeds five flops across the L through its input buffer and its repair buffers.
   Sign-off found no slew, capacitance or fanout miss at any corner, and the block's worst hold
-  path at FF (+8.7 ps) lies inside the block, not on an input.
+  path at FF (+8.5 ps) lies inside the block, not on an input.
 - The block has 6,518 flops, so the 16 chains hold 407 or 408 flops, and 16 of 16 shift on the
   pass's final netlist.
-- Sign-off's port skew is 24.4 ps at SS (bound 62.5), with setup +12.1 ps and hold +8.7 ps.
+- Sign-off's port skew is 35.5 ps at SS (bound 62.5), with setup +36.2 ps and hold +8.5 ps. The
+  block's own clock skew is 77.5 ps at SS, over the bound of 62 ps in the plan.
 - The pins, the outline, the supply grid and the views' contents are unchanged.

@@ -366,6 +366,15 @@ Runs
      - 0 router markers
      -
      - via_capacitance_pass
+   * - second pass with the register copies, ECO round and sign-off
+     - incremental ECO round (1 cell, 2 nets), GDS, views, ``make record``, own checks
+     - +36.2
+     - 0
+     - +8.5
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 9,089
+     - via_capacitance_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
