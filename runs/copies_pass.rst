@@ -128,11 +128,6 @@ the layer RC 33%, input slew 23%. Routed wires are 18% shorter than their guides
 per micron and 1.67 times the vias. The estimate has no via C at all (runs/via_capacitance.rst), so the loss
 lies on every net with many sinks and vias, and a copy per queue cannot remove it.
 
-Layer RC
---------
-
-See below, from ``scripts/layer_rc.py`` on the final database.
-
 ECO round
 ---------
 
@@ -149,3 +144,37 @@ The round of commit 99564cf, on 14 threads::
 The router left 572, 17, 1 and 0 violations in four iterations, with no DRT-1231. The final report of the ECO
 variant reads setup +12.1 ps and hold +8.7 ps, so the 74 new wires did not move the slack against the repair's
 12 ps target.
+
+Sign-off and own checks
+-----------------------
+
+``make views`` read back 1,529 port arcs within 1.40 ps at SS and 1.13 ps at FF. ``make record``::
+
+    SIGNOFF PASS dorris_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It read setup +12.1 ps at SS (``queue[0]`` stored tag to ``rfr_tag[8]``), hold +8.7 ps at FF, 38.57 mW, 1.33% and
+1.41% of static drop, port skew 24.4 ps at SS, and mutants 29 of 30 with the unreachable survivor of the README
+standing, since its proof was cut off under load. Its figures were the record until the via C pass replaced them.
+
+.. list-table:: Own checks on the final database
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/scan_shift.py``, ``scripts/reset_xcheck.py``
+     - pass: 16 of 16 chains, 6,518 flops; every control output known after reset
+   * - ``scripts/vt_share.py``
+     - pass: SLVT 18.6% of cells
+   * - ``scripts/check_floorplan.py``
+     - pass: 52.2% on the L
+   * - ``scripts/clock_report.tcl``
+     - FAIL: 72.3 ps of skew at SS against 62 (42.6 ps at FF); the latest flops sit behind dispatch's queue 3
+       transport clock gate, whose branch has three delay buffers ahead of the gate and two buffer levels
+       after it (393.9 ps against a mean of 327.8)
+   * - ``scripts/layer_rc.py``
+     - FAIL on M7 alone: C within 2.0% on M2 to M6, M7 +14.9% on 2,183 um at 0.339 neighbours per micron
+       (0.1569 fF/um at that share against the set-up's 0.1750, which came from 0.473 on release 1.0's routing)
+   * - ``scripts/stage_margins.py``
+     - FAIL at global route: 55.1 ps held, 62.5 ps lost
+
+The routing loss led to the via C pass (``via_capacitance_pass``), which starts from this pass's tree.
