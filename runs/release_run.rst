@@ -1,7 +1,7 @@
 Release run: release 1.0
 ========================
 
-Run: ``make signoff`` from a fresh clone of commit 8bcd5c9 (tag ``v1.0``), in an empty build folder on a machine
+Run: ``make signoff`` from a fresh clone of commit 8bcd5c9, in an empty build folder on a machine
 with no earlier build, with an empty HOME: router and ECO round on 14 threads, the rest on 8. It started at 12:21
 and ended at 15:42 (201 minutes, 18.4 CPU hours). Sign-off gave SIGNOFF PASS in ``func`` and ``shift``. Of the
 project's own checks, two missed, so ``make signoff`` ended with exit status 2: layer RC on M7 and the margin held
