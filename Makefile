@@ -106,7 +106,7 @@ $(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb $(PLACE_REPORT_KEY)
 	$(call orfs_run,flow/report_place.tcl,3_place_paths)
 
 # CLOCK TREE
-CTS_KEY := $(call key,cts,flow/cts.tcl flow/post_cts.tcl scripts/scan_reorder.tcl scripts/scan_common.tcl constraints/func.sdc \
+CTS_KEY := $(call key,cts,flow/cts.tcl flow/post_cts.tcl flow/clock_trim.tcl scripts/scan_reorder.tcl scripts/scan_common.tcl constraints/func.sdc \
                          $(TECH)/layer_rc.tcl,CLOCK)
 
 cts: $(RESULTS)/4_cts.odb

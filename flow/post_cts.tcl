@@ -148,6 +148,11 @@ global_connect
 # for their skew.
 source $::env(PROJECT_DIR)/scripts/scan_reorder.tcl
 
+# GATE BRANCHES
+# Trimmed before the SDC is read again, since the port budgets take the mean arrival of the
+# trimmed tree and an input delay with a reference pin can't be replaced.
+source $::env(PROJECT_DIR)/flow/clock_trim.tcl
+
 # CONSTRAINTS
 # Port budgets count from the built tree's mean arrival, so the SDC is read again now.
 set ::clock_tree_built 1
