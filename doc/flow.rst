@@ -39,7 +39,7 @@ Stages
    * - clock tree
      - ``cts``
      - clock tree synthesis
-     - ``flow/cts.tcl``, ``flow/post_cts.tcl`` (RAM clocks, repair)
+     - ``flow/cts.tcl``, ``flow/post_cts.tcl`` (RAM clocks, repair), ``flow/clock_trim.tcl``
    * - global route
      - ``grt``
      - global route and repair
@@ -299,6 +299,15 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - the RAM clock buffers hang on a copy of the level-2 tree buffer above their leaf
      - hung on the tree buffer's own net, they lengthened it to 106 um and made its flops 20 ps late
      - clock tree study
+   * - gate branch trim (``flow/clock_trim.tcl``)
+     - each clock gate's branch moved a stage at a time, in four rounds, toward the free flops' mean
+       arrival at SS plus 10 ps: a ``BUFx4`` of its own ahead of an early gate, a late gate hung on
+       the input net of its driver
+     - the builder balances gates only in whole delay buffers from its own estimate, and put 0 to
+       4 ahead of each gate; the gates alone spread over 72 ps; routing delays the register
+       tree's long trunk some 20 ps more than the gates' short branches
+     - clock trim study: 71.9 to 48.5 ps on the via C pass's tree (placement estimate); release
+       1.1: 52.2 ps routed, against 77.5 ps on the same placement without the trim
    * - ``SKIP_CTS_REPAIR_TIMING``
      - 1 (0)
      - repair runs in ``flow/post_cts.tcl``, after the SDC is read again against the built tree,
@@ -455,7 +464,7 @@ per micron moved with the routing (M2 from 0.1705 to 0.1518 fF/um). The fit in
 to M5, 1.8% on M6 and 3.0% on M7. The wire and before-fit columns are the first pass's. The
 after-fit errors come from the release run (``eco/6_final.odb``, 60,850 nets), the first pass
 routed with this fit, and from the first pass with the register copies, routed with M7 at its
-neighbour share (below).
+neighbour share (below), and from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -468,8 +477,9 @@ neighbour share (below).
      - C before (fF/um)
      - C extracted (fF/um)
      - C error before
-     - error after the fit, release run
+     - error after the fit, release 1.0 run
      - error, copies pass
+     - error, release 1.1
    * - M2
      - 107,272
      - 46.23
@@ -480,6 +490,7 @@ neighbour share (below).
      - 8.2%
      - R 0.0%, C -3.6%
      - R 0.0%, C -0.4%
+     - R +0.1%, C -0.6%
    * - M3
      - 194,994
      - 36.33
@@ -490,6 +501,7 @@ neighbour share (below).
      - -4.0%
      - R 0.0%, C -1.1%
      - R 0.0%, C -2.0%
+     - R 0.0%, C -1.6%
    * - M4
      - 113,202
      - 20.31
@@ -500,6 +512,7 @@ neighbour share (below).
      - 3.6%
      - R 0.0%, C +2.2%
      - R 0.0%, C -0.3%
+     - R 0.0%, C -1.2%
    * - M5
      - 50,814
      - 19.30
@@ -510,6 +523,7 @@ neighbour share (below).
      - 19.1%
      - R 0.0%, C +1.5%
      - R 0.0%, C -0.2%
+     - R 0.0%, C +1.2%
    * - M6
      - 16,214
      - 11.86
@@ -520,6 +534,7 @@ neighbour share (below).
      - 1.0%
      - R 0.0%, C +1.4%
      - R 0.0%, C +1.5%
+     - R 0.0%, C +0.7%
    * - M7
      - 2,280
      - 12.53
@@ -530,6 +545,7 @@ neighbour share (below).
      - -4.5%
      - R 0.0%, C -8.3% (miss)
      - R +0.1%, C +14.9% (miss)
+     - R 0.0%, C +4.6%
 
 Before the fit M2 to M5 missed the target and M6 and M7 met it. With the pooled fit every layer
 meets it in R, and M2 to M6 meet it in C, on the release run and on the first pass with the
@@ -541,11 +557,13 @@ M7's few microns against the V6 vias that end every M7 wire. M7 was therefore se
 routing's 0.473 neighbours per micron, 0.1750 fF/um, which read within 1.3% on both of that run's
 routings. The copies pass, routed with that value, had 2,183 um of M7 at 0.339 neighbours per
 micron, and M7 read 0.1522 fF/um pooled and 0.1569 at its share, so the set-up is 14.9% high. The
-via C pass, routed again from the same tree, had 0.377 neighbours per micron and read +10.7%. M7
-carries under 1% of the wire, where the router places a few long vertical nets near the corner of
-the RAM row and column, and how it bundles them sets the C. Three fits of M7 have missed, and the
-row stays open. Three more figures from the same
-check are worth knowing on the next block:
+via C pass, routed again from the same tree, had 0.377 neighbours per micron and read +10.7%, and
+the first release run of 1.1 repeated it. Release 1.1, with the clock trim, had 2,571 um of M7 at
+0.500 neighbours per micron and read +4.6%, inside the target. M7 carries under 1% of the wire,
+where the router places a few long vertical nets near the corner of the RAM row and column, and
+how it bundles them sets the C. A value fitted at one share therefore meets the target only on
+routings near that share: it passes in release 1.1 and would miss again at the development passes'
+shares. Three more figures from the same check are worth knowing on the next block:
 
 - Placement estimates every wire with a single signal RC. The kit's, 32.32 ohm/um and
   0.1733 fF/um, was 25.2% and 4.0% above extraction over all layers on the first pass; the fit
@@ -584,6 +602,8 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - loss to next (ps)
      - via C pass WNS (ps)
      - loss to next (ps)
+     - release 1.1 run WNS (ps)
+     - loss to next (ps)
    * - placement
      - +10.7
      - -41.4
@@ -591,6 +611,8 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - -6.2
      - +48.7
      - -6.2
+     - +48.7
+     - -5.8
    * - clock tree
      - +52.0
      - -3.4
@@ -598,6 +620,8 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - -0.2
      - +54.9
      - -3.6
+     - +54.5
+     - 10.2
    * - global route
      - +55.4
      - 60.5 (miss)
@@ -605,6 +629,8 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - 62.5 (miss)
      - +58.5
      - 22.3
+     - +44.3
+     - 5.7
    * - detailed route, extracted
      - -5.1
      - -11.1
@@ -612,12 +638,16 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      - -19.5
      - +36.1
      - -0.1
+     - +38.6
+     - 0.0
    * - after the ECO round
      - +6.0
      - 0.0
      - +12.1
      - 0.0
      - +36.2
+     - 0.0
+     - +38.6
      - 0.0
    * - sign-off
      - +6.1
@@ -626,10 +656,14 @@ clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and
      -
      - +36.2
      -
+     - +38.6
+     -
 
 A negative loss is a gain. The copies pass is the first pass with the wakeup register copies, and
 the via C pass runs global route on its tree with each layer's C raised by its via C (both in
-``runs/``). The first pass read -27.8, +0.16, +0.13 and -31.6 ps, the eighth pass -53.1, +37.4,
+``runs/``); release 1.1 adds the clock gate trim. Its global route stopped at +44.3 ps on the test
+enable of a clock gate, which the flow times with ``scan_en`` free and sign-off does not time in
+``func``. The first pass read -27.8, +0.16, +0.13 and -31.6 ps, the eighth pass -53.1, +37.4,
 +36.0 and +12.2 ps, and the first release attempt (commit e72d797) +10.3, +35.0, +34.6 and -14.5 ps.
 
 Placement and the tree hold their margins on every pass. Global route did not until the via C
@@ -655,8 +689,9 @@ routed length, against 1.15 without the via C). On the next block we hold these 
        inputs repeats to the byte.
    * - clock tree
      - as at global route
-     - The loss to global route was at most 3.4 ps, and a gain of 0.2 to 3.6 ps in the last
-       three passes.
+     - The loss to global route was at most 3.4 ps, and a gain of 0.2 to 3.6 ps in the three
+       passes before release 1.1; there it lost 10.2 ps, on a clock gate's test enable that the
+       trim clocks a stage earlier and that sign-off does not time in ``func``.
    * - global route
      - 35 with via C in the estimate, and no less than the measured routing loss and 10 ps
      - With via C the loss was 22.3 ps, with the wire C alone 49 to 62.5 ps. Fit the via C on the

@@ -7,11 +7,11 @@ face it across the two inside edges of the L. One copy sits in each of the chip'
 The block has one clock port, one synchronous reset, 16 scan chains and a supply mesh on M8 and
 M9 that the chip feeds from bumps.
 
-These notes describe release 1.0 (commit 8bcd5c9). The block is signed off (SIGNOFF PASS) on the
-release run, ``make signoff`` from a fresh clone of that commit, finished by the ECO round, and the
-figures below come from it unless another run is named. Runs are named by their records in
-``runs/``. What still misses among the project's own checks is listed at the end, and what the
-design in development changes at the boundary follows it.
+These notes describe release 1.1 (commit 562e883). The block is signed off (SIGNOFF PASS) on the
+release run, ``make signoff`` from a fresh clone of that commit, finished by the ECO round
+(``release_1_1``), and the figures below come from it unless another run is named. Runs are named
+by their records in ``runs/``. What changed at the boundary since release 1.0 is listed at the
+end.
 
 Outline and abutment
 --------------------
@@ -148,26 +148,27 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 317.0
-     - 316.9 to 364.6
-     - 47.7
-     - 33.3
-     - -33.3 to -18.6
+     - 334.7
+     - 333.2 to 385.4
+     - 52.2
+     - 29.8
+     - -29.8 to -16.1
    * - FF
-     - 177.3
-     - 171.6 to 210.9
-     - 39.3
-     - 17.1
-     - -17.1 to -5.0
+     - 191.5
+     - 188.6 to 230.0
+     - 41.4
+     - 19.6
+     - -19.6 to -7.9
 
 These are the release run's routed and extracted figures from ``scripts/clock_report.tcl``. The
 mean arrival is taken midway between early and late arrival. The skew is within the project's own
-bound of 62 ps; the first pass read 76.2 ps at SS with clusters of 32 flops.
+bound of 62 ps once each clock gate's branch is trimmed toward the register tree; the same
+placement without the trim read 77.5 ps at SS (``release_1_1_first_run``, ``clock_trim``).
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 317 ps after the edge at ``clk`` at SS and 177 ps at FF.
-The port registers lie within 33.3 ps of the mean, inside the 62.5 ps (5% of the period) that
+each port at that mean arrival, about 335 ps after the edge at ``clk`` at SS and 192 ps at FF
+(317 and 177 ps in release 1.0). The port registers lie within 29.8 ps of the mean, inside the 62.5 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -214,7 +215,7 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
-is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,266
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,518
 flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
 constrained.
 
@@ -239,7 +240,7 @@ alternate directions, and cut into 16 parts of equal length. No chain ends on a 
 The order inside each chain changes with every placement, so the tester must take it from the
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
-output, so a chain inverts once per flop. The chains of 391 flops invert and those of 392 do
+output, so a chain inverts once per flop. The chains of 407 flops invert and those of 408 do
 not.
 
 .. list-table::
@@ -248,14 +249,14 @@ not.
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5, 8, 10, 13
-     - 391
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
+     - 407
      - inverted
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-     - 392
+   * - 2, 5, 7, 10, 13, 15
+     - 408
      - true
 
-On the release run's final netlist all 16 chains shifted with no error, 6,266 flops
+On the release run's final netlist all 16 chains shifted with no error, 6,518 flops
 (``scripts/scan_shift.py``).
 
 Power
@@ -301,19 +302,24 @@ each RAM at the specification's 1.5 mW plus its 0.129 mW of Liberty leakage.
      - 1.63
      - 1.16%
      - 1.19%
-     - release run, sign-off
+     - release 1.0 run, sign-off
+   * - present grid and bump map
+     - 1.63
+     - 1.33%
+     - 1.42%
+     - release 1.1 run, sign-off
 
 The grid study's figures come from the first pass's database with the grid rebuilt and the signal
-wires left as they were; the release run's from its own routed database. The RAM power rests on
+wires left as they were; the release runs' from their own routed databases. The RAM power rests on
 the RAM's typical-only view, so every figure in this table is an estimate.
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. In the release run the block takes 1.16% and 1.19%, which leaves
-1.81% on the worse rail for the levels above it if the chip holds the total at 3%.
+be shared between the levels. In the release run the block takes 1.33% and 1.42%, which leaves
+1.58% on the worse rail for the levels above it if the chip holds the total at 3%.
 
-Sign-off put the release run at 38.37 mW on the workload at TT: 13.05 mW in the RAMs, 5.06 mW in
-the clock and 1.21 mW of leakage. The RAM share rests on the specification's 1.5 mW a RAM and the
+Sign-off put the release run at 38.81 mW on the workload at TT: 13.05 mW in the RAMs, 5.50 mW in
+the clock and 1.22 mW of leakage. The RAM share rests on the specification's 1.5 mW a RAM and the
 RAM's typical-only view, so the total is an estimate. The first pass, with the kit's RAM view, read
 73.1 mW, 47.5 mW of it in the RAMs.
 
@@ -323,8 +329,8 @@ Views
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
 one OpenROAD session a corner. The release run built them from its final database, the
 signed-off one. The read-back placed the LEF and Liberty in a small top, matched the LEF's 1,097
-pins to the netlist's ports, and matched 1,529 port arcs to the block's own timing within 1.26 ps
-at SS and 0.97 ps at FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
+pins to the netlist's ports, and matched 1,529 port arcs to the block's own timing within 1.39 ps
+at SS and 1.25 ps at FF (tolerance 2 ps); it fails on a moved pin and on a cut arc. The timing models have no OCV, and
 one clock-to-output arc serves hold as well as setup.
 
 .. list-table::
@@ -360,40 +366,30 @@ derate (0.90 and 1.10), so these figures are estimates:
 - the RAM arcs in both Liberty views;
 - the RAM power and the drop near the RAMs above.
 
-Not signed off
---------------
+Sign-off and own checks
+-----------------------
 
-Sign-off passes every check on the release run's final database: setup +6.1 ps at SS and hold
-+9.0 ps at FF in ``func``, the function against the RTL and the synthesised netlist, routing, the
-deck, the layout trace, 38.37 mW on the workload and 1.19% of static drop. Two of the project's own
-checks miss and stand in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - figure
-   * - layer RC (own target)
-     - R within 0.1%; C within 3.6% on M2 to M6, M7 8.3% below the fit (0.7% of the wire)
-   * - setup margin per stage (own target)
-     - global route held 55.4 ps and routing lost 60.5 ps on the wakeup tag fan-out; the ECO round
-       closed setup on the routed database (+6.1 ps at sign-off)
+Sign-off passes every check on the release run's final database: setup +38.6 ps at SS and hold
++7.5 ps at FF in ``func``, the function against the RTL and the synthesised netlist, routing, the
+deck, the layout trace, 38.81 mW on the workload and 1.42% of static drop. Every one of the
+project's own checks passes on it (scan shift, reset, clock skew and insertion, SLVT share, layer
+RC, per-stage margins, utilization on the L), and ``signoff/pending`` is empty.
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
 
-After release 1.0
+Since release 1.0
 -----------------
 
-Release 1.1 is not made yet. Its design differs from 1.0 at the boundary in these ways, as built by
-the second pass with the register copies (``via_capacitance_pass``):
+Release 1.1 differs from 1.0 (commit 8bcd5c9, ``release_run``) at the boundary in these ways:
 
 - Each queue and dispatch has its own copy of the wakeup and kill registers, so every ``wk_*`` and
   ``kill_*`` pin feeds five flops across the L through its input buffer and its repair buffers.
-  Sign-off found no slew, capacitance or fanout miss at any corner, and the block's worst hold
-  path at FF (+8.5 ps) lies inside the block, not on an input.
-- The block has 6,518 flops, so the 16 chains hold 407 or 408 flops, and 16 of 16 shift on the
-  pass's final netlist.
-- Sign-off's port skew is 35.5 ps at SS (bound 62.5), with setup +36.2 ps and hold +8.5 ps. The
-  block's own clock skew is 77.5 ps at SS, over the bound of 62 ps in the plan.
+  Sign-off found no slew, capacitance or fanout miss at any corner. The block's worst hold path at
+  FF (+7.5 ps, +9.0 ps in 1.0) runs from ``wk_tag[33]`` into the wakeup register ``wake_tag[81]``, so the chip's
+  minimum delay on the wakeup inputs must stay at the budget's zero or above.
+- The block has 6,518 flops (6,266 in 1.0), so the 16 chains hold 407 or 408 flops.
+- The mean register arrival is 334.7 ps at SS and 191.5 ps at FF (317.0 and 177.3 ps in 1.0),
+  since the clock trim brings the gated flops up to the register tree's arrival. The chip's
+  registers across each port follow it. Sign-off's port skew is 24.3 ps at SS (bound 62.5).
 - The pins, the outline, the supply grid and the views' contents are unchanged.

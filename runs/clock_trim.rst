@@ -81,9 +81,51 @@ class buffer entries 4 and 5 (372.6 to 373.1 ps), whose 73 flops spread over 118
 target and the spread is inside the branch. With this pass's routing shifts (free flops +18.4 ps, gated
 -2.0 ps) the routed skew would be some 45 ps; the release run gives the routed figure.
 
+Routed
+------
+
+The trim went into the flow at commit 562e883, whose release run (runs/release_1_1.rst) built it on the same
+placement, in the tree stage before timing repair. It added 96 buffers and moved 14 gate clock pins up a
+stage (the trial: 96 and 13), and its registers read 308.4 to 373.1 ps after four rounds. ``scripts/clock_report.tcl`` on that
+run's routed, extracted database (``base/6_final.odb``, before the ECO round):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival (ps)
+     - earliest / latest flop (ps)
+     - skew (ps)
+     - port registers off the mean (ps)
+     - RAM clock pins off the mean (ps)
+   * - SS
+     - 334.7
+     - 333.2 / 385.4
+     - 52.2
+     - 29.8
+     - -29.8 to -16.1
+   * - FF
+     - 191.5
+     - 188.6 / 230.0
+     - 41.4
+     - 19.6
+     - -19.6 to -7.9
+
+against 77.5 ps at SS and 47.2 ps at FF on the same placement without the trim (runs/release_1_1_first_run.rst).
+The routed skew came 3.7 ps above the trial's estimate, and 7 ps above the 45 ps expected from the routing
+shifts of the pass without the trim. The mean arrival moved 18.5 ps later at SS, so the RAM clock pins, which
+hang on the register tree, now lie 16 to 30 ps before it (12.0 ps before to 1.1 ps after without the trim),
+inside the 62.5 ps allowed for a register on a port path.
+
+The tree stage's hold repair inserted 901 buffers, against 925 without the trim, and global route's 82 against
+191. The tree stage's setup repair ended at +54.9 ps (+55.3 ps without the trim); global route's repair stopped
+at +44.3 ps, short of its 55 ps target, on the test enable of ``dispatch.queue[3].transport``'s clock gate,
+whose clock the trim moved a stage earlier. In mode ``func`` sign-off holds ``scan_en`` at 0 and does not time
+that pin; the flow leaves ``scan_en`` free so that shift paths get hold repair.
+
 Not shown here
 --------------
 
-- Setup and hold after the trim come from the flow's repair in the tree stage and were not read in the trial.
 - The 20.4 ps routing shift was measured on one routing; another routing can move the free flops by a
   different amount.
+- The trim was run on one placement.

@@ -375,6 +375,35 @@ Runs
      - 0 router markers, 0 judged deck markers
      - 9,089
      - via_capacitance_pass
+   * - clock trim trial on the via C pass's tree
+     - ``flow/clock_trim.tcl`` on ``4_cts.odb`` in a session of its own, no repair; skew 71.9 to 48.5 ps
+       (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_trim
+   * - release 1.1, first release run (commit ed11f0c)
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS; clock skew 77.5 ps and M7's C +10.7% miss
+     - +36.2
+     - 0
+     - +8.5
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 9,089
+     - release_1_1_first_run
+   * - release 1.1 (commit 562e883)
+     - ``make signoff`` from a fresh clone, with the clock trim; SIGNOFF PASS; every own check passes,
+       clock skew 52.2 ps
+     - +38.6
+     - 0
+     - +7.5
+     - none
+     - 0 router markers, 0 judged deck markers
+     - 9,091
+     - release_1_1
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

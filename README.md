@@ -6,55 +6,54 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (via C pass, final database, commit 672f762)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.1 run, final database, commit 562e883)](runs/pictures/units.png)
 
-**Status: release 1.0 is signed off; release 1.1 is not made yet.** Release 1.0 is `make signoff`
-from a fresh clone of commit 8bcd5c9 (record runs/release_run.rst). Since then each queue and
+**Status: release 1.1 is signed off.** Release 1.1 is `make signoff` from a fresh clone of commit
+562e883 (record runs/release_1_1.rst): SIGNOFF PASS in `func` and `shift`, setup +38.6 ps at SS
+and hold +7.5 ps at FF, and every one of the project's own checks passes, so `make signoff` ended
+with exit status 0. Since release 1.0 (commit 8bcd5c9, runs/release_run.rst) each queue and
 dispatch's snoop has its own copy of the wakeup and kill registers (commit b4bf2c2, from the
-release run's routed worst path), M7's capacitance is set at its neighbour share, the ECO round
-routes only the nets it changes, and global route's estimate carries the via C that it lacked
-(commit 672f762). The second pass with these changes (runs/via_capacitance_pass.rst, on the first
-pass's clock tree, in a development build folder) gave SIGNOFF PASS in `func` and `shift`: setup
-+36.2 ps at SS and hold +8.5 ps at FF, equal to the ECO round's own figures, and the stage margins
-pass, with 22.3 ps lost to routing against the 58.5 ps held at global route. Its figures are the
-record in runs/signoff.csv, which sign-off now compares against. Two of the project's own checks
-miss on it and stand in `signoff/pending`: M7's C is 10.7% off OpenRCX after three fits, and clock
-skew is 77.5 ps at SS against our bound of 62. The release run of 1.1 is `make signoff` from a
-fresh clone of the release commit, still to be started.
+release run's routed worst path), global route's estimate carries the via C that it lacked, M7's
+capacitance is set at its neighbour share, the ECO round routes only the nets it changes (commit
+672f762), and each clock gate's branch is trimmed toward the register tree after the tree is built
+(commit 562e883). The first release run of 1.1, from commit ed11f0c without the trim, also gave
+SIGNOFF PASS but missed two own checks: clock skew (77.5 ps at SS against our bound of 62) and
+M7's C (+10.7%) (runs/release_1_1_first_run.rst).
 
 ## Releases
 
 | release | commit | run record | verdict | open |
 |---|---|---|---|---|
 | 1.0 | 8bcd5c9 | runs/release_run.rst | SIGNOFF PASS in `func` and `shift`; `make signoff` exit 2 | layer C on M7 (-8.3%), margin at global route (55.4 ps held, 60.5 ps lost), ECO round reroutes the whole design |
-| 1.1 | not made | | | the release run; M7's C and clock skew, as on the via C pass |
+| 1.1 | 562e883 | runs/release_1_1.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | nothing in `signoff/pending`; M7's C passes at this routing's neighbour share and missed at another (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | via C pass (commit 672f762) | release 1.0 (commit 8bcd5c9) |
+| target | specification | release 1.1 (commit 562e883) | release 1.0 (commit 8bcd5c9) |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +36.2 ps at SS, hold +8.5 ps at FF, no slew, capacitance or fanout miss | setup +6.1 ps, hold +9.0 ps |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +38.6 ps at SS, hold +7.5 ps at FF, no slew, capacitance or fanout miss | setup +6.1 ps, hold +9.0 ps |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | 4.0 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 |
 | dispatch to issue | at most 7 cycles | 5 | 5 |
 | cells | about 50,000 (ceiling 100,000) | 59,749 synthesized, 52,192 routed without buffers and ties | 59,753 synthesized |
-| starting utilization | 46% | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.6% and 52.8%, corner 51.7%) | 45.4%; 51.7% routed |
-| SLVT share | at most 28% of cells | 20.1% | 19.9% |
-| clock skew | own bound 62 ps | **missed**: 77.5 ps at SS, 47.2 ps at FF, routed and extracted (sign-off's port skew 35.5 ps) | 47.7 ps at SS |
+| starting utilization | 46% | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.5% and 52.7%, corner 51.9%) | 45.4%; 51.7% routed |
+| SLVT share | at most 28% of cells | 20.5% | 19.9% |
+| clock skew | own bound 62 ps | 52.2 ps at SS, 41.4 ps at FF, routed and extracted (sign-off's port skew 24.3 ps) | 47.7 ps at SS |
 | scan | 16 chains shift | 16 of 16, 6,518 flops, chains of 407 or 408 | 16 of 16, 6,266 flops |
 | reset | no control output unknown after reset | every control output known two cycles after reset | the same |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
-| static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.41% (9.89 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) | 1.16%, 1.19% |
-| layer RC against OpenRCX | within 5% on M2 to M7 | **missed on M7**: R within 0.1%; C within 2.0% on M2 to M6, M7 +10.7% (0.4% of the wire) | M7 -8.3% |
-| setup margin per stage | covers the next stage's loss | placement +48.7, clock tree +54.9, global route +58.5, routed +36.1, after the ECO round +36.2, sign-off +36.2 ps; routing lost 22.3 ps | **missed**: 60.5 ps lost against 55.4 |
+| static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.42% (9.94 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) | 1.16%, 1.19% |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 1.6% on M2 to M6, M7 +4.6% (0.5% of the wire) | **missed on M7**: -8.3% |
+| setup margin per stage | covers the next stage's loss | placement +48.7, clock tree +54.5, global route +44.3, routed +38.6, after the ECO round +38.6, sign-off +38.6 ps; routing lost 5.7 ps | **missed**: 60.5 ps lost against 55.4 |
 
-Setup figures are at the slow corner in mode `func`. The via C pass's figures come from its
-`make record` run and own checks; bench figures from sign-off's `bench` check, recorded in
-runs/signoff.csv. The first pass with the register copies, without the via C, is in
-runs/copies_pass.rst (routed -7.4 ps, 62.5 ps lost to routing).
+Setup figures are at the slow corner in mode `func`. Release 1.1's figures come from its run's
+sign-off report and own checks; bench figures from sign-off's `bench` check. The development
+passes that led to it are in runs/copies_pass.rst (register copies alone: routed -7.4 ps, 62.5 ps
+lost to routing) and runs/via_capacitance_pass.rst (with the via C: +36.2 ps, 22.3 ps lost, clock
+skew 77.5 ps).
 
 ## Using the repository
 
@@ -94,8 +93,8 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   `test=latency` catches by offering lane 15 alone. When the proof is cut off under load, the
   mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
-  caught 30 of 30; in the first pass with the register copies it was cut off, and the bench
-  caught 29 of 30.
+  caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
+  which shared the machine, it was cut off, and the bench caught 29 of 30.
 - Synthesis counts 59,749 cells at N = 16 with the register copies (59,753 in release 1.0), 20%
   over the 50,000 target, with N already at the bottom of its range. Dispatch (about 16,400 cells
   against 9,000 planned) and the flow's 7,600 buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
@@ -106,7 +105,7 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   lost 62.5 ps against global route's estimate, spread over every net with many sinks: the
   estimate carried no via C, which is 11.8% of the design's C (runs/route_loss_release.rst,
   runs/via_capacitance.rst). With the via C folded into global route's layer C the loss fell to
-  22.3 ps. What is left is resistance to the sink on the same nets, which the estimate does not
+  22.3 ps on the via C pass and 5.7 ps in release 1.1, whose global route held less (+44.3 ps). What is left is resistance to the sink on the same nets, which the estimate does not
   carry, and the routed worst path still starts at a copy, since one queue's entries span some
   100 um.
 - The via C values come from the release 1.0 run's extraction and global route alone uses them;
@@ -121,13 +120,16 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   after the tree takes it to +37.9 ps with 845 Vt swaps. Placement repeats to the byte on the
   same inputs and thread count.
 - Clock skew met the project's own bound on the seventh and eighth passes and release 1.0 (54.5,
-  55.4 and 47.7 ps at SS), with leaves of 16 flops. It missed on the first pass (76.2 ps), the
-  fifth pass's tree (84.0 ps) and both passes with the register copies (72.3 and 77.5 ps on the
-  same tree). On the first of them the latest flops sat behind dispatch's queue 3 transport clock
-  gate, which the tree builder balanced with three delay buffers ahead of the gate; the cause on
-  the via C pass, whose latest flop is in queue 3's calendar, is not traced.
-- The new supply grid adds M6 and M7 straps over the RAMs. In release 1.0 and in the via C pass
-  the deck passed and the static drop read 1.19% and 1.41%, with the RAMs at their stated 1.5 mW,
+  55.4 and 47.7 ps at SS), with leaves of 16 flops, and missed on the first pass (76.2 ps), the
+  fifth pass's tree (84.0 ps) and both passes with the register copies (72.3 and 77.5 ps). The
+  tree builder balances a clock gate's branch only in whole delay buffers from its own estimate,
+  and routing delays the register tree's long trunk some 20 ps more than the gates' short
+  branches (runs/clock_trim.rst). `flow/clock_trim.tcl` now moves each gate's branch toward the
+  free flops' mean arrival plus half that difference, and release 1.1 read 52.2 ps. The trim
+  judges the placement estimate only, and its 10 ps allowance comes from one routing; the latest
+  flops are now gated flops whose branch spreads over 118 um in dispatch's class buffers.
+- The new supply grid adds M6 and M7 straps over the RAMs. In release 1.0 and in release 1.1
+  the deck passed and the static drop read 1.19% and 1.42%, with the RAMs at their stated 1.5 mW,
   which is an estimate.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
@@ -146,9 +148,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   (three loads moved), and so does the test's own broken case.
 - M7's C per micron follows the share of its wires that have another net's M7 beside them, which
   moves from one routing to the next (0.47 neighbours per micron in release 1.0, 0.34 and 0.38 in
-  the two passes with the register copies). M7 carries under 1% of the wire. Two pooled fits and
-  one at the release routing's share have missed (-8.3%, then +14.9% and +10.7%), so the row
-  stays with its cause.
+  the two development passes with the register copies, 0.50 in release 1.1). M7 carries under 1%
+  of the wire. Its C is fitted at release 1.0's share: release 1.1 reads +4.6% and passes, but the
+  first release run of 1.1, on the same placement without the clock trim, read +10.7% at 0.38. A
+  routing with fewer M7 neighbours can miss the 5% again.
 - The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
   outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
