@@ -98,6 +98,10 @@ Sign-off
 The mutant that survived is the one of the README's known weaknesses, whose proof of equivalence was cut off
 with the other release run on the machine.
 
+After the run, ``make record`` in the same clone and build folder ran sign-off again on this final database
+(SIGNOFF PASS, 28 passed, record not applicable) and wrote ``runs/signoff.csv``, which now holds this run's
+figures for the next release run to compare against.
+
 Own checks and views
 --------------------
 
