@@ -3,9 +3,9 @@ Clock gate branches against the register tree
 
 The second pass with the register copies (via C pass, commit 672f762) missed the project's own skew bound of
 62 ps: ``scripts/clock_report.tcl`` read 77.5 ps at SS on its routed, extracted database, and 71.9 ps on its
-``4_cts.odb`` with the placement estimate. We traced the clock path of every flop in both databases at SS
-(late arrival, mode ``func``), grouped the flops by the clock gate nearest them, and compared each flop's
-estimate with its routed arrival.
+``4_cts.odb`` with the placement estimate. The clock path of every flop in both databases was traced at SS
+(late arrival, mode ``func``), the flops grouped by the clock gate nearest them, and each flop's estimate
+compared with its routed arrival.
 
 Cause
 -----
