@@ -129,3 +129,5 @@ Not shown here
 - The 20.4 ps routing shift was measured on one routing; another routing can move the free flops by a
   different amount.
 - The trim was run on one placement.
+- The flop-by-flop trace and the trial ran from session scripts that are not kept in the repository; the
+  routed figures come from ``scripts/clock_report.tcl``, and the trim's rounds from the tree stage's log.
