@@ -62,7 +62,10 @@ module issue_queue
   logic [N-1:0][LATENCY_CODES-1:0] latency_onehot;
   logic [N-1:0] operands_ready;
   logic [N-1:0] killed;                          // a valid source matches the kill
-  logic [N-1:0][N-1:0] older;                    // older[i][j]: entry j is older than entry i
+  // Bits on and above the diagonal are constants that nothing reads.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [N-1:0][N-1:0] older_stored;             // [i][j], j < i: entry j is older than entry i
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // select
   logic [SIDES-1:0][SOURCES-1:0] budget_covers;
@@ -180,7 +183,6 @@ module issue_queue
     logic [SOURCES-1:0] ready_now;
     logic [SOURCES-1:0] kill_hit;
     logic [N-1:0] older_row;                     // bit j: entry j is older than this one
-    logic [N-1:0] younger_row;                   // bit j: this entry is older than entry j
     logic lanes_first;
     logic lanes_second;
 
@@ -262,26 +264,28 @@ module issue_queue
     assign held[e] = state[1];
     assign held_second[e] = state == HELD_SECOND;
 
-    // A new entry's row is set and its column cleared in every other row, so it is younger than
-    // every other entry whatever the entry it reuses held before. The diagonal bit is never read.
-    always_ff @(posedge clk) begin
-      if (alloc_select[e]) begin
-        older_row <= ~SELF;
-      end else begin
-        older_row <= older_row & ~alloc_select;
-      end
-    end
+    // AGE ROW
+    // Only the pairs below the diagonal are stored. A new entry's stored bits are set and its
+    // column below the diagonal cleared, so it is younger than every other entry whatever the
+    // entry it reuses held before. A pair above the diagonal reads as the complement of its
+    // mirror, which is exact while both entries are occupied, and select reads no other pair.
+    for (genvar j = 0; j < N; j++) begin : age
+      if (j < e) begin : stored
+        always_ff @(posedge clk) begin
+          if (alloc_select[e]) begin
+            older_stored[e][j] <= 1'b1;
+          end else if (alloc_select[j]) begin
+            older_stored[e][j] <= 1'b0;
+          end
+        end
 
-    assign older[e] = older_row;
-
-    for (genvar j = 0; j < N; j++) begin : column
-      assign younger_row[j] = older[j][e];
-    end
-
-    // the age matrix is antisymmetric over occupied entries
-    always @(posedge clk) begin
-      if (!rst_p && !rst_d && !free[e]) begin
-        assert (((older_row ^ younger_row) | free | SELF) == '1);
+        assign older_row[j] = older_stored[e][j];
+      end else if (j > e) begin : mirrored
+        assign older_stored[e][j] = 1'b0;
+        assign older_row[j] = !older_stored[j][e];
+      end else begin : diagonal
+        assign older_stored[e][j] = 1'b0;
+        assign older_row[j] = 1'b0;
       end
     end
   end
