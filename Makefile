@@ -21,7 +21,7 @@ VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
 .PHONY: all techsetup synth floorplan place cts grt route final eco views signoff record own-checks check check-bad-case \
-        test test-function test-model test-scripts test-flow clean
+        lockstep lockstep-mutant test test-function test-model test-scripts test-lockstep test-flow clean
 all: place
 
 # CONTENT KEYS
@@ -261,11 +261,28 @@ check-bad-case: $(RESULTS)/3_place.odb
 	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_moved_pin.odb $(call orfs_run,scripts/check_floorplan.py,3_check_moved_pin)
 	grep -q "MISS pins off their edge" $(LOGS)/3_check_moved_pin.log
 
+# LOCKSTEP WITH RELEASE 1.1
+# Release 1.1's RTL, read from its commit, runs beside the working tree's on random traffic, and
+# the two must agree on every output in every cycle. The cycle counts are per mix, and
+# LOCKSTEP_MIXES (comma-separated) narrows the run. lockstep-mutant must see each named mutation of
+# the working tree's copy reported.
+LOCKSTEP_CYCLES = 400000
+LOCKSTEP_MUTANT_CYCLES = 200000
+LOCKSTEP_SEED = 1
+LOCKSTEP_MIXES =
+lockstep_run = $(PYTHON) scripts/lockstep.py $(1) --seed $(LOCKSTEP_SEED) $(if $(LOCKSTEP_MIXES),--mixes $(LOCKSTEP_MIXES))
+
+lockstep:
+	$(call lockstep_run,run) --cycles $(LOCKSTEP_CYCLES)
+
+lockstep-mutant:
+	$(call lockstep_run,mutants) --cycles $(LOCKSTEP_MUTANT_CYCLES)
+
 # TESTS
 # The repository's test command. Each part fails on its own miss, and make stops at the first.
 SIGNOFF_OUT = $(BUILD)/signoff
 
-test: test-function test-model test-scripts test-flow
+test: test-function test-model test-scripts test-lockstep test-flow
 
 test-function: $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
@@ -277,6 +294,9 @@ test-model:
 
 test-scripts:
 	$(PYTHON) scripts/test_checks.py
+
+test-lockstep:
+	$(call lockstep_run,run) --cycles 20000
 
 test-flow: place $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

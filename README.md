@@ -59,12 +59,14 @@ skew 77.5 ps).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, the flow through placement, the early sign-off run and the floorplan check |
+| `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.1, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
 | `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
+| `make lockstep` | release 1.1's RTL, read from commit 562e883 with its names prefixed, and the working tree's RTL in one Verilator model on random traffic in eight mixes (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of release 1.1 is never reached. It needs the clone's history, so a shallow clone cannot run it |
+| `make lockstep-mutant` | the same run on each of seven mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
