@@ -20,14 +20,18 @@ module class_buffer
   localparam int DEPTH = CLASS_BUFFER_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int BANKS = SLOTS;                 // write banks, entry i in bank i mod BANKS
+  localparam int BANK_BITS = $clog2(BANKS);
 
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] count;
-  logic [SLOTS-1:0][POINTER_BITS-1:0] slot_position;
+  logic [SLOTS-1:0][BANK_BITS-1:0] slot_bank;
   logic [SLOTS-1:0] first_member;
   logic [SLOTS-1:0] second_member;
   logic [2:0] group_count;
+  logic [BANKS-1:0][SLOTS-1:0] bank_select;
+  uop_t [BANKS-1:0] bank_uop;
   logic [DEPTH-1:0] write;
   logic [DEPTH-1:0] entry_clk;
   uop_t [DEPTH-1:0] stored_uop;
@@ -47,28 +51,34 @@ module class_buffer
     for (int j = 0; j < SLOTS; j++) begin
       first_member[j] = group_member[j] && (rank == 3'd0);
       second_member[j] = group_member[j] && (rank == 3'd1);
-      slot_position[j] = tail + POINTER_BITS'(rank);
+      slot_bank[j] = tail[BANK_BITS-1:0] + BANK_BITS'(rank);
       rank = rank + {2'b00, group_member[j]};
     end
     group_count = rank;
   end
 
+  // WRITE BANKS
+  // The group's micro-ops take consecutive positions, so no two of them fall in one bank.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_uop[b] = '0;
+      for (int j = 0; j < SLOTS; j++) begin
+        bank_select[b][j] = group_member[j] && (slot_bank[j] == BANK_BITS'(b));
+        bank_uop[b] = bank_uop[b] | ({$bits(uop_t){bank_select[b][j]}} & group_uop[j]);
+      end
+    end
+  end
+
   // ENTRIES
   for (genvar i = 0; i < DEPTH; i++) begin : entry
-    logic [SLOTS-1:0] write_select;
+    logic [POINTER_BITS-1:0] offset;            // distance from the tail
     uop_t incoming;
     source_t [SOURCES-1:0] sources;
     payload_t payload;
 
-    always_comb begin
-      incoming = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        write_select[j] = group_member[j] && (slot_position[j] == POINTER_BITS'(i));
-        incoming = incoming | ({$bits(uop_t){write_select[j]}} & group_uop[j]);
-      end
-    end
-
-    assign write[i] = |write_select;
+    assign offset = POINTER_BITS'(i) - tail;
+    assign write[i] = offset < group_count;
+    assign incoming = bank_uop[i % BANKS];
 
     clock_gate data_gate (
       .clk(clk),
