@@ -1,4 +1,4 @@
-// In-order steering buffer of one class, holding micro-ops that wait for a queue.
+// In-order steering buffer of one class, and the pick of the micro-op each of its queues takes.
 module class_buffer
   import dorris_iq_pkg::*;
 (
@@ -12,9 +12,9 @@ module class_buffer
   input  logic kill_valid,
   input  logic [TAG_BITS-1:0] kill_tag,
   input  logic [1:0] steered_count,             // candidates leaving from the front
+  input  logic [1:0] oldest_to,                 // queue taking the oldest candidate
   output logic [3:0] candidates,                // buffered and D1 micro-ops of the class
-  output uop_t oldest_uop,
-  output uop_t second_uop
+  output uop_t [1:0] load_uop                   // micro-op for each queue of the class
 );
 
   localparam int DEPTH = CLASS_BUFFER_DEPTH;
@@ -35,12 +35,10 @@ module class_buffer
   logic [DEPTH-1:0] write;
   logic [DEPTH-1:0] entry_clk;
   uop_t [DEPTH-1:0] stored_uop;
-  logic [DEPTH-1:0] oldest_select;
-  logic [DEPTH-1:0] second_select;
-  uop_t buffered_oldest;
-  uop_t buffered_second;
-  uop_t group_first;
-  uop_t group_second;
+  logic [POINTER_BITS-2:0] even_index;
+  logic [POINTER_BITS-2:0] odd_index;
+  uop_t even_uop;
+  uop_t odd_uop;
 
   // GROUP RANKS AND WRITE POSITIONS
   // The class's D1 micro-ops are written behind the buffered ones every cycle. Those steered
@@ -109,34 +107,62 @@ module class_buffer
   end
 
   // OLDEST TWO CANDIDATES
+  // The oldest two buffered micro-ops sit at head and head+1, one in an even entry and one in an odd one.
+  assign even_index = head[POINTER_BITS-1:1] + (POINTER_BITS-1)'(head[0]);
+  assign odd_index = head[POINTER_BITS-1:1];
+
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      oldest_select[i] = head == POINTER_BITS'(i);
-      second_select[i] = (head + POINTER_BITS'(1)) == POINTER_BITS'(i);
+    even_uop = '0;
+    odd_uop = '0;
+    for (int i = 0; i < DEPTH / 2; i++) begin
+      even_uop = even_uop | ({$bits(uop_t){even_index == (POINTER_BITS-1)'(i)}} & stored_uop[2*i]);
+      odd_uop = odd_uop | ({$bits(uop_t){odd_index == (POINTER_BITS-1)'(i)}} & stored_uop[2*i+1]);
     end
   end
 
-  always_comb begin
-    buffered_oldest = '0;
-    buffered_second = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      buffered_oldest = buffered_oldest | ({$bits(uop_t){oldest_select[i]}} & stored_uop[i]);
-      buffered_second = buffered_second | ({$bits(uop_t){second_select[i]}} & stored_uop[i]);
+  // TRANSPORT LOADS
+  // Each queue picks its micro-op straight from the even read, the odd read and the D1 slots. The
+  // D1 group is read from its register, so the candidate path never runs through the buffer write.
+  for (genvar k = 0; k < 2; k++) begin : queue
+    logic pick_even;
+    logic pick_odd;
+    logic pick_first;
+    logic pick_second;
+    logic [SLOTS-1:0] pick_slot;
+
+    always_comb begin
+      if (count == '0) begin
+        pick_even = 1'b0;
+        pick_odd = 1'b0;
+        pick_first = oldest_to[k];
+        pick_second = !oldest_to[k];
+      end else if (oldest_to[k]) begin
+        pick_even = !head[0];
+        pick_odd = head[0];
+        pick_first = 1'b0;
+        pick_second = 1'b0;
+      end else if (count == COUNT_BITS'(1)) begin
+        pick_even = 1'b0;
+        pick_odd = 1'b0;
+        pick_first = 1'b1;
+        pick_second = 1'b0;
+      end else begin
+        pick_even = head[0];
+        pick_odd = !head[0];
+        pick_first = 1'b0;
+        pick_second = 1'b0;
+      end
+    end
+
+    assign pick_slot = ({SLOTS{pick_first}} & first_member) | ({SLOTS{pick_second}} & second_member);
+
+    always_comb begin
+      load_uop[k] = ({$bits(uop_t){pick_even}} & even_uop) | ({$bits(uop_t){pick_odd}} & odd_uop);
+      for (int j = 0; j < SLOTS; j++) begin
+        load_uop[k] = load_uop[k] | ({$bits(uop_t){pick_slot[j]}} & group_uop[j]);
+      end
     end
   end
-
-  always_comb begin
-    group_first = '0;
-    group_second = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      group_first = group_first | ({$bits(uop_t){first_member[j]}} & group_uop[j]);
-      group_second = group_second | ({$bits(uop_t){second_member[j]}} & group_uop[j]);
-    end
-  end
-
-  // The D1 group is read straight from its register, so the candidate path never runs through the buffer write.
-  assign oldest_uop = (count != '0) ? buffered_oldest : group_first;
-  assign second_uop = (count > COUNT_BITS'(1)) ? buffered_second : ((count == COUNT_BITS'(1)) ? group_first : group_second);
 
   // POINTERS AND COUNT
   assign candidates = count + COUNT_BITS'(group_count);

@@ -34,8 +34,6 @@ module dispatch
   payload_t [SLOTS-1:0] group_payload;
   uop_t [SLOTS-1:0] group_uop;
   logic [CLASSES-1:0][3:0] candidates;
-  uop_t [CLASSES-1:0] oldest_uop;
-  uop_t [CLASSES-1:0] second_uop;
   logic [CLASSES-1:0][1:0] oldest_to;
   logic [CLASSES-1:0][1:0] second_to;
   logic [CLASSES-1:0][1:0] steered_count;
@@ -127,9 +125,9 @@ module dispatch
       .kill_valid(kill_valid),
       .kill_tag(kill_tag),
       .steered_count(steered_count[c]),
+      .oldest_to(oldest_to[c]),
       .candidates(candidates[c]),
-      .oldest_uop(oldest_uop[c]),
-      .second_uop(second_uop[c])
+      .load_uop(load_uop[2*c +: 2])
     );
 
     dispatch_steer steer (
@@ -148,7 +146,6 @@ module dispatch
   // TRANSPORT REGISTERS
   for (genvar q = 0; q < QUEUES; q++) begin : queue
     assign load[q] = oldest_to[q/2][q%2] || second_to[q/2][q%2];
-    assign load_uop[q] = oldest_to[q/2][q%2] ? oldest_uop[q/2] : second_uop[q/2];
 
     dispatch_transport transport (
       .clk(clk),

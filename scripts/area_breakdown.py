@@ -226,7 +226,7 @@ def class_buffer_breakdown(design):
         return "write selection" if "payload" in unit.flop_name(cell_name) else "pointers and count"
 
     def label_output(port):
-        return "oldest and second select" if port in ("oldest_uop", "second_uop") else "pointers and count"
+        return "oldest and second select" if port in ("oldest_uop", "second_uop", "load_uop") else "pointers and count"
 
     def instance_label(cell_name):
         kind = module_of(unit, cell_name)
