@@ -153,10 +153,6 @@ module dispatch
       .scan_en(scan_en),
       .load(load[q]),
       .load_uop(load_uop[q]),
-      .wake_valid(wake_valid),
-      .wake_tag(wake_tag),
-      .kill_valid(kill_valid),
-      .kill_tag(kill_tag),
       .valid(transport_valid[q]),
       .uop(transport_uop[q])
     );

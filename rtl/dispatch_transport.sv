@@ -7,17 +7,11 @@ module dispatch_transport
   input  logic scan_en,
   input  logic load,
   input  uop_t load_uop,
-  input  logic [WAKEUPS-1:0] wake_valid,
-  input  logic [WAKEUPS-1:0][TAG_BITS-1:0] wake_tag,
-  input  logic kill_valid,
-  input  logic [TAG_BITS-1:0] kill_tag,
   output logic valid,
   output uop_t uop
 );
 
   logic data_clk;
-  source_t [SOURCES-1:0] sources;
-  payload_t payload;
 
   // VALID
   always_ff @(posedge clk) begin
@@ -29,6 +23,8 @@ module dispatch_transport
   end
 
   // DATA FIELDS
+  // The ready bits are held as loaded. The queue applies this cycle's wakeups and kill as it
+  // captures the micro-op, so they need no snoop here and stay behind the gate.
   clock_gate data_gate (
     .clk(clk),
     .enable(load),
@@ -37,26 +33,7 @@ module dispatch_transport
   );
 
   always_ff @(posedge data_clk) begin
-    payload <= load_uop.payload;
+    uop <= load_uop;
   end
-
-  // SOURCES
-  for (genvar k = 0; k < SOURCES; k++) begin : source
-    dispatch_source snooped (
-      .clk(clk),
-      .data_clk(data_clk),
-      .load(load),
-      .incoming(load_uop.sources[k]),
-      .wake_valid(wake_valid),
-      .wake_tag(wake_tag),
-      .kill_valid(kill_valid),
-      .kill_tag(kill_tag),
-      .source(sources[k])
-    );
-  end
-
-  // OUTPUT
-  // The queue captures the micro-op at the end of D2, so its ready bits leave with this cycle's snoop applied.
-  assign uop = {sources, payload};
 
 endmodule

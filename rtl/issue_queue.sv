@@ -103,6 +103,9 @@ module issue_queue
     logic stored_valid;
     logic [TAG_BITS-1:0] stored_tag;
     logic stored_ready;
+    logic [WAKEUPS-1:0] incoming_wake_match;
+    logic incoming_kill_match;
+    logic incoming_ready;
     logic [WAKEUPS-1:0] wake_match;
     logic kill_match;
 
@@ -112,8 +115,17 @@ module issue_queue
       stored_tag <= transport_uop.sources[k].valid ? transport_uop.sources[k].tag : '0;
     end
 
+    // Dispatch holds the ready bits as steered, so this cycle's wakeups and kill are applied
+    // here, on the tag as it arrives.
+    for (genvar w = 0; w < WAKEUPS; w++) begin : incoming_wakeup
+      assign incoming_wake_match[w] = wake_valid[w] && (wake_tag[w] == transport_uop.sources[k].tag);
+    end
+
+    assign incoming_kill_match = kill_valid && (kill_tag == transport_uop.sources[k].tag);
+    assign incoming_ready = (transport_uop.sources[k].ready || (|incoming_wake_match)) && !incoming_kill_match;
+
     always_ff @(posedge clk) begin
-      stored_ready <= transport_uop.sources[k].ready;
+      stored_ready <= incoming_ready;
     end
 
     for (genvar w = 0; w < WAKEUPS; w++) begin : wakeup
