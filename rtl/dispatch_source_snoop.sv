@@ -15,13 +15,14 @@ module dispatch_source_snoop
   logic kill_match;
 
   // TAG COMPARE
+  // The compares are written as reduced XORs, which ABC maps with fewer inverters than ==.
   always_comb begin
     for (int w = 0; w < WAKEUPS; w++) begin
-      wake_match[w] = wake_valid[w] && (wake_tag[w] == tag);
+      wake_match[w] = wake_valid[w] && !(|(wake_tag[w] ^ tag));
     end
   end
 
-  assign kill_match = kill_valid && (kill_tag == tag);
+  assign kill_match = kill_valid && !(|(kill_tag ^ tag));
 
   // A kill of the tag wins over a wakeup of the same tag in the same cycle.
   assign ready = (stored_ready || (|wake_match)) && !kill_match;
