@@ -52,6 +52,7 @@ module dispatch
 
   for (genvar j = 0; j < SLOTS; j++) begin : slot
     payload_t payload;
+    source_t [SOURCES-1:0] stored_sources;
 
     clock_gate data_gate (
       .clk(clk),
@@ -62,20 +63,24 @@ module dispatch
 
     always_ff @(posedge slot_clk[j]) begin
       payload <= port_slot[j].payload;
+      stored_sources <= port_slot[j].sources;
     end
 
+    // The group is read only in the cycle after it is taken, so its ready bits need no hold.
     for (genvar k = 0; k < SOURCES; k++) begin : source
-      dispatch_source snooped (
-        .clk(clk),
-        .data_clk(slot_clk[j]),
-        .load(slot_taken[j]),
-        .incoming(port_slot[j].sources[k]),
+      logic ready;
+
+      dispatch_source_snoop snoop (
+        .tag(stored_sources[k].tag),
+        .stored_ready(stored_sources[k].ready),
         .wake_valid(wake_valid),
         .wake_tag(wake_tag),
         .kill_valid(kill_valid),
         .kill_tag(kill_tag),
-        .source(group_sources[j][k])
+        .ready(ready)
       );
+
+      assign group_sources[j][k] = {stored_sources[k].valid, stored_sources[k].tag, ready};
     end
 
     assign group_payload[j] = payload;
