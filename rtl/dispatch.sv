@@ -41,6 +41,7 @@ module dispatch
   uop_t [QUEUES-1:0] load_uop;
   logic [1:0] policy;
   logic [QUEUES-1:0][LIMIT_BITS-1:0] limit;
+  payload_t config_payload;
   logic [1:0] policy_next;
   logic [QUEUES-1:0][LIMIT_BITS-1:0] limit_next;
   logic [CLASSES-1:0] room;
@@ -174,15 +175,23 @@ module dispatch
     return requested;
   endfunction
 
+  // The highest packet of the group wins, so its fields are picked before the limits are clamped.
+  always_comb begin
+    config_payload = group_payload[0];
+    for (int j = 1; j < SLOTS; j++) begin
+      if (group_config[j]) begin
+        config_payload = group_payload[j];
+      end
+    end
+  end
+
   always_comb begin
     policy_next = policy;
     limit_next = limit;
-    for (int j = 0; j < SLOTS; j++) begin
-      if (group_config[j]) begin
-        policy_next = config_policy(group_payload[j]);
-        for (int q = 0; q < QUEUES; q++) begin
-          limit_next[q] = clamp_limit(config_limit(group_payload[j], q));
-        end
+    if (group_config != '0) begin
+      policy_next = config_policy(config_payload);
+      for (int q = 0; q < QUEUES; q++) begin
+        limit_next[q] = clamp_limit(config_limit(config_payload, q));
       end
     end
   end
