@@ -44,12 +44,13 @@ Units
      - contents
    * - dispatch
      - ``dispatch``
-     - group input register, class decode, one in-order buffer of eight per class, configuration
-       packets, steering with per-queue counts, steer and transport registers, wakeup and kill snoop
-       on every stage and buffer entry
+     - group input register, class decode, one in-order buffer of eight per class written through
+       four banks and read as one even and one odd entry, configuration packets, steering with
+       per-queue counts, steer registers, wakeup and kill snoop on the D1 group and every buffer entry
    * - issue queue (x4)
      - ``issue_queue``
-     - N entries of tags, ready bits, state, latency and port binding, N x N age matrix,
+     - allocation register that applies the wakeups and kill of D2 to the arriving micro-op,
+       N entries of tags, ready bits, state, latency and port binding, N x N age matrix,
        oldest-ready select per port, two payload RAMs
    * - resource calendar (x4)
      - ``resource_calendar``
@@ -230,8 +231,11 @@ every flop. We gate:
 - per dispatch stage, the port register, the steer registers and the transport registers
 - per issue port, the ``iss_lane`` and ``rfr_*`` registers
 
-Ready bits of entries, buffers and dispatch stages change in any cycle through wakeups and kills,
-so they are never behind a stage gate.
+Ready bits of queue entries and class buffer entries change in any cycle through wakeups and kills,
+so they are never behind a stage gate. The D1 group register and the steer registers are read only
+in the cycle after they load, so their ready bits load behind the stage gate with the rest of the
+micro-op. The D1 group's are snooped as they are read, and a steer register's as its queue takes
+the micro-op.
 
 Floorplan
 ---------
@@ -294,9 +298,9 @@ M1 to M4 are blocked over the RAMs, and the floorplan keeps a halo around them.
 
 Each queue and dispatch's snoop has its own copy of the wakeup and kill registers (six valid bits
 and tags, the kill's valid bit and tag), loaded from the ports in the same cycle, so the copies
-always hold the same value. A queue's copy drives 51 compare inputs (the 48 sources of its 16
-entries and the three of its allocation stage) and dispatch's copy its 72 snooped sources, and
-each copy is placed by its own compare array. The wire
+always hold the same value. A queue's copy drives 54 compare inputs (the 48 sources of its 16
+entries, the three of its allocation stage and the three that arrive from its steer register) and
+dispatch's copy its 60 snooped sources, and each copy is placed by its own compare array. The wire
 from the bottom pins to the far copies lies on the port path, which has the 530 ps that the input
 budget leaves. With one register per tag bit, as in release 1.0, each bit drove 276 comparator
 inputs across the L through three levels of buffers, and that tree was the worst path of the
@@ -399,6 +403,28 @@ estimate. The units sum to 52,447 cells and 6,272 flops. The flat netlist maps t
 about 300 cells smaller and has six flops fewer. The 16 scan chains held 391 or 392 flops each at the freeze.
 A change of N changes the interface specification and the model trace, which is regenerated from
 its generator.
+
+The cell breakdown of release 1.1 showed where dispatch's 16,716 cells went, and after the release
+we reworked it. In the same per-module mapping it now takes about 12,700 cells with its 1,913
+flops unchanged.
+
+- Each class buffer is written through four banks, one for each position mod 4. A class's D1
+  micro-ops take consecutive positions, so a bank takes at most one of them and one 4-to-1 select
+  serves two entries.
+- The two oldest buffered micro-ops always sit in one even and one odd entry, so each class reads
+  them with two 4-to-1 selects. Each queue's steer register picks its micro-op straight from these
+  two reads and the D1 slots.
+- The steer registers hold their ready bits as loaded, and each queue applies the wakeups and kill
+  of D2 as its allocation register takes the micro-op. This moves the compares of 12 sources from
+  dispatch into the queues and leaves the block's size as it was.
+- The D1 group register loads its ready bits behind its gate and snoops them as they are read, the
+  configuration clamps the winning packet's limits once, and the snoop writes its tag compares as
+  reduced XORs.
+
+The 60 sources that dispatch still snoops are most of what is left, at about 119 cells a source
+with 10 flops. The per-module mapping also counts an inverter on most flop outputs that leave a
+module, which a flat mapping shares or absorbs, so the flat netlist holds fewer cells than the
+breakdown shows.
 
 **Area and outline.** The outline is set so that the synthesized cell area plus the RAMs is 46% of
 the L's core area. The RAMs take 8 x 6.08 x 16.8 = 817 um2. The L is its box less the upper-right
