@@ -93,7 +93,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-PLACE_FILES = flow/global_place.tcl flow/detail_place.tcl scripts/scan_stitch.tcl scripts/scan_common.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
+PLACE_FILES = flow/global_place.tcl flow/spare_cells.tcl flow/detail_place.tcl scripts/scan_stitch.tcl scripts/scan_common.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
 PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
 PLACE_REPORT_KEY := $(call key,place_report,flow/report_place.tcl constraints/func.sdc,)
 
@@ -255,11 +255,15 @@ $(VIEWS_CHECK):
 check: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/check_floorplan.py,3_check_floorplan)
 
-# The check must fail on a copy of the placed design with one wakeup pin moved to the left edge.
+# The check must fail on a copy of the placed design with one wakeup pin moved to the left edge,
+# and on one with a spare NAND2's input taken off its tie cell.
 check-bad-case: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/move_pin.tcl,3_move_pin)
 	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_moved_pin.odb $(call orfs_run,scripts/check_floorplan.py,3_check_moved_pin)
 	grep -q "MISS pins off their edge" $(LOGS)/3_check_moved_pin.log
+	$(call orfs_run,scripts/untie_spare.tcl,3_untie_spare)
+	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_untied_spare.odb $(call orfs_run,scripts/check_floorplan.py,3_check_untied_spare)
+	grep -q "MISS spare inputs on their tie cells" $(LOGS)/3_check_untied_spare.log
 
 # LOCKSTEP WITH RELEASE 1.1
 # Release 1.1's RTL, read from its commit, runs beside the working tree's on random traffic, and

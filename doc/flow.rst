@@ -35,7 +35,8 @@ Stages
    * - placement
      - ``place``
      - global placement, resizing, detailed placement
-     - ``flow/global_place.tcl`` (scan stitching), ``flow/detail_place.tcl``, ``flow/report_place.tcl``
+     - ``flow/global_place.tcl`` (scan stitching, ``flow/spare_cells.tcl``), ``flow/detail_place.tcl``,
+       ``flow/report_place.tcl``
    * - clock tree
      - ``cts``
      - clock tree synthesis
@@ -236,10 +237,16 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - route markers: 1,386 of 12,589 first-pass markers within 15 um of the corner; fifth
        pass: placement at -74.2 ps, repaired to +37.9 ps after the tree
    * - ``POST_GLOBAL_PLACE_TCL``
-     - ``scripts/scan_stitch.tcl``
+     - ``flow/global_place.tcl``: ``scripts/scan_stitch.tcl``, then ``flow/spare_cells.tcl``
      - 16 chains of equal length stitched by location, in bands of 10.8 um taken in alternate
        directions; no chain ends on a port register
      - first full pass: 16 of 16 chains shift on the routed netlist
+   * - ``SPARE_GROUPS``
+     - 36 (project variable)
+     - groups of eleven tied spare cells for a metal-only fix, inserted after the stitch and shared
+       out over the units by cell area (integration notes, section Spare cells)
+     - spare cells at placement: 396 cells placed legally, placement +50.8 ps against +48.7 ps in
+       release 1.1
    * - ``POST_DETAIL_PLACE_TCL``
      - ``flow/detail_place.tcl``
      - the ORFS detailed placement step reads the kit's ``setRC.tcl`` over the set-up's RC,

@@ -259,6 +259,149 @@ not.
 On the release run's final netlist all 16 chains shifted with no error, 6,518 flops
 (``scripts/scan_shift.py``).
 
+Spare cells
+-----------
+
+Since release 1.1 the base layout carries spare cells, so that a later functional fix can be made
+in metal alone. Release 1.1 itself has none. The figures below come from a placement with them
+(``make place``, then ``make check`` and the early sign-off run on ``3_place.odb``). The tree,
+routing and sign-off have not yet been run with them.
+
+``flow/spare_cells.tcl`` inserts 36 groups of eleven cells after the chains are stitched at global
+placement, and the flow's detailed placement legalises them with the rest. Every cell is LVT, the
+flavour of the flops and tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - in the block
+     - area (um2)
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 72
+     - 6.30
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 72
+     - 6.30
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 72
+     - 4.20
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 72
+     - 5.25
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 36
+     - 13.12
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 36
+     - 1.57
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 36
+     - 1.57
+   * - total
+     - 11
+     - 396
+     - 38.32
+
+The units have no fences, so each unit's region is taken from its placed cells after global
+placement. A cell belongs to a unit as in the unit picture above, except that each queue's
+calendar is a unit of its own. The groups are shared out in proportion to the units' cell area,
+at least one a unit (``SPARE_GROUPS`` in ``flow/config.mk`` sets the total). Within a unit they
+are spread by cutting its cells into parts of equal area, one group in a dense spot of each part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cell area (um2)
+     - groups
+     - cells
+   * - issue queue 0
+     - 1,140.6
+     - 4
+     - 44
+   * - issue queue 1
+     - 1,154.7
+     - 4
+     - 44
+   * - issue queue 2
+     - 1,151.9
+     - 4
+     - 44
+   * - issue queue 3
+     - 1,170.1
+     - 5
+     - 55
+   * - calendar of each queue
+     - 64.0 to 68.1
+     - 1 each
+     - 11 each
+   * - dispatch
+     - 2,369.8
+     - 10
+     - 110
+   * - read-lane arbiter
+     - 138.5
+     - 1
+     - 11
+   * - issue stage
+     - 829.6
+     - 3
+     - 33
+   * - port registers
+     - 140.7
+     - 1
+     - 11
+
+Naming and counting:
+
+- Every spare is named ``spare_<unit>_<group>_<cell>``, with a copy number where a group has two,
+  for example ``spare_queue2_3_nand2_1`` or ``spare_dispatch_7_flop``. The group's tie net is
+  ``spare_<unit>_<group>_low``.
+- The project's checks count cells named ``spare_*`` apart from the logic and say so: the scan
+  shift (the 36 spare flops must be on no chain), the SLVT share (spares neither dilute nor add
+  to it), clock skew and insertion (a spare flop must be clocked but counts in no figure), the
+  floorplan check and the unit picture.
+
+Tying:
+
+- The gates' inputs and the flop's ``D``, ``SI`` and ``SE`` are on the group's ``TIELO``. Every
+  output is open. The ``TIEHI`` drives nothing and gives a fix a constant one.
+- The spare flop's ``CLK`` is on the clock net, so the tree takes it as a sink and it reaches a
+  fix already clocked from a balanced leaf. A flop with its clock tied also passed the early
+  run, but a fix would then need a new clock wire from a leaf.
+- The spare flops are on no chain, so the 16 chains keep their 6,518 flops and lengths.
+- Gates and tie cells are dont_touch, so no repair resizes or removes them. The flops are not,
+  since a dont_touch sink stops the tree builder.
+
+A metal-only fix uses them in this way:
+
+- The nearest group of the unit that the fix touches is found in the final database by name.
+- Each pin that the fix uses is taken off the group's ``TIELO`` net and put on the fix's net, and
+  the output is joined to its loads. Pins that stay unused keep their tie. OpenROAD refuses to
+  rewire a dont_touch cell (ODB-0370), so the fix clears the flag on the cells it uses.
+- A spare that the fix takes into the logic is renamed without the ``spare_`` prefix, so that the
+  checks count it with the logic again. A spare flop must then join a chain, by rewiring its
+  ``SI`` and ``SE`` and its neighbours' links, which is metal too.
+- Only the changed nets are routed again, as in the ECO round. Sign-off's ``frozen`` check can hold
+  the layout to the released one, with ``spare*`` listed as the exception.
+
+On the placed database every spare is placed legally, and detailed placement moved none more than
+1.9 um from where it was put, so each group lies within 5.3 by 1.4 um. The floorplan check finds
+every input on its tie cell, every flop clock on the clock net, no output loaded and no spare on a
+chain. The spares take 38.3 um2, 0.45% of the logic's placed cell area. Placement held +50.8 ps
+with ideal clocks (+48.7 ps in release 1.1). The early sign-off run gave SIGNOFF PARTIAL with lock,
+placement, exceptions, constrained and sdc passed. It timed 28,466 endpoints, as many as release
+1.1's record, so the spare flops add none. The run is recorded in ``spare_cells``.
+
 Power
 -----
 

@@ -58,6 +58,9 @@ export PLACE_DENSITY = 0.52
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
 export SCAN_CHAINS = 16
+# Groups of eleven spare cells for a metal-only fix, spread over the units in proportion to their
+# cell area (flow/spare_cells.tcl).
+export SPARE_GROUPS = 36
 # Setup repair at placement (flow/detail_place.tcl) aims 10 ps above zero with ideal clocks. The
 # tree's own repair aims higher (SETUP_SLACK_MARGIN, flow/backend.mk), so placement needs little
 # margin of its own; the 10 ps leave room for the legalizer's moves after the repair.

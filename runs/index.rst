@@ -404,6 +404,16 @@ Runs
      - 0 router markers, 0 judged deck markers
      - 9,091
      - release_1_1
+   * - spare cells at placement
+     - ``make place`` with 396 spare cells in 36 groups, ``make check``, the early sign-off run
+       (SIGNOFF PARTIAL, 5 of 5 passed)
+     - +50.8
+     - 0
+     - -6.7
+     -
+     -
+     - 9,496 (38 of it spares)
+     - spare_cells
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

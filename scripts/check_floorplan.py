@@ -14,6 +14,7 @@ SYNTH_AREA_TOLERANCE = 0.05
 CHAIN_SPREAD_MAX = 2
 CORNER_REACH = 0.25
 EXECUTION_REACH = 0.15
+SPARE_PREFIX = "spare_"
 
 misses = []
 
@@ -347,7 +348,8 @@ def scan_reach(net):
     return pins, ports
 
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(SPARE_PREFIX)]
 plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith(("DFFHQ", "DFFL", "DFFASR"))]
 measured("registers without scan", len(plain), not plain, " ".join(plain[:5]))
 chains = int(os.environ.get("SCAN_CHAINS", "16"))
@@ -381,6 +383,51 @@ measured("scan chains", f"{chains - len(broken)} of {chains} run from scan_in to
 measured("scan flops on no chain", f"{len(missing)} of {len(flops)}", not missing, " ".join(missing[:3]))
 measured("scan flops on two chains", len(twice), not twice)
 measured("chain lengths", f"{min(lengths)} to {max(lengths)}", spread <= CHAIN_SPREAD_MAX, f"spread at most {CHAIN_SPREAD_MAX}")
+
+# SPARE CELLS
+# Spares are counted apart from the logic above. Each input but a flop's clock must be on a net
+# that a spare tie cell drives, a flop's clock on a clock net, and no output may drive anything
+# but spare inputs. No spare may be on a chain.
+spares = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX)]
+kinds = {}
+for inst in spares:
+    kind = inst.getMaster().getName().split("_")[0]
+    kinds[kind] = kinds.get(kind, 0) + 1
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares) / dbu / dbu
+measured("spare cells", f"{len(spares)}, {spare_area:.1f} um2", bool(spares),
+         " ".join(f"{kind}:{count}" for kind, count in sorted(kinds.items())))
+
+
+def is_spare_tie(iterm):
+    inst = iterm.getInst()
+    return inst.getName().startswith(SPARE_PREFIX) and inst.getMaster().getName().startswith("TIE")
+
+
+untied = []
+unclocked = []
+loaded = []
+for inst in spares:
+    tie = inst.getMaster().getName().startswith("TIE")
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        if iterm.isOutputSignal():
+            sinks = [] if net is None else [other for other in net.getITerms() if other.isInputSignal()]
+            ports = [] if net is None else list(net.getBTerms())
+            if ports or (sinks and not tie) or any(not other.getInst().getName().startswith(SPARE_PREFIX) for other in sinks):
+                loaded.append(pin)
+        elif iterm.getMTerm().getName() == "CLK":
+            if net is None or net.getSigType() != "CLOCK":
+                unclocked.append(pin)
+        elif net is None or not any(other.isOutputSignal() and is_spare_tie(other) for other in net.getITerms()):
+            untied.append(pin)
+spare_chained = [inst.getName() for inst in spares if inst.getName() in seen]
+measured("spare inputs on their tie cells", f"{len(untied)} not", not untied, " ".join(untied[:3]))
+measured("spare flop clocks on a clock net", f"{len(unclocked)} not", not unclocked, " ".join(unclocked[:3]))
+measured("spare outputs open", f"{len(loaded)} loaded", not loaded, " ".join(loaded[:3]))
+measured("spare flops on a chain", len(spare_chained), not spare_chained, " ".join(spare_chained[:3]))
 
 # VERDICT
 if misses:

@@ -70,9 +70,18 @@ if {$routed} {
 }
 
 # SINKS
+# Spare flops (flow/spare_cells.tcl) hang on the tree but launch and capture nothing, so they are
+# counted apart: each must have a clock arrival, and none counts in the mean, skew or insertion.
 set flop_pins {}
+set spare_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $ram_master} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq $ram_master} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    lappend spare_pins $pin
+  } else {
     lappend flop_pins $pin
   }
 }
@@ -98,7 +107,8 @@ set port_registers [lsort -unique $port_registers]
 set period [get_property [lindex [all_clocks] 0] period]
 set max_port_offset [expr {$period * $max_port_offset_pct / 100.0}]
 puts "sinks: [llength $flop_pins] flop clock pins, [llength $ram_pins] RAM clock pins,\
-      [llength $port_registers] registers on port paths, period [format %.0f $period] ps"
+      [llength $port_registers] registers on port paths, period [format %.0f $period] ps;\
+      [llength $spare_pins] spare flop clock pins counted apart"
 if {[llength $flop_pins] == 0} {
   fail "no flop clock pins in $db_file"
 }
@@ -185,10 +195,23 @@ foreach corner {slow fast} {
       set worst_port [get_full_name $pin]
     }
   }
+  set spare_late {}
+  foreach pin $spare_pins {
+    set value [arrival $pin $corner]
+    if {$value eq ""} {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      lappend spare_late [lindex $value 1]
+    }
+  }
   set ram_low [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::min {*}$ram_offsets]] : "none"}]
   set ram_high [expr {[llength $ram_offsets] ? [format %.1f [tcl::mathfunc::max {*}$ram_offsets]] : "none"}]
   puts [format "%-6s %6d %9.1f %11.1f %11.1f %8.1f %11.1f %10s %10s" $corner [dict size $late] $mean $lowest \
           $highest $skew $port_offset $ram_low $ram_high]
+  if {[llength $spare_late]} {
+    puts [format "  spare flops: %d, late arrival %.1f to %.1f ps" [llength $spare_late] \
+            [tcl::mathfunc::min {*}$spare_late] [tcl::mathfunc::max {*}$spare_late]]
+  }
 
   # BOUNDS
   if {[llength $unclocked]} {

@@ -9,6 +9,10 @@ KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7
 RESULTS = ROOT / "build/flow/results/asap7/dorris_iq/base"
 CHECKS = ROOT / "build/checks"
 
+# Spare cells for a metal-only fix carry this prefix (flow/spare_cells.tcl), and the checks count
+# them apart from the logic.
+SPARE_PREFIX = "spare_"
+
 # Cells modelled by hand: yosys can't read the clock gate's Liberty, and the RAM has none with a function.
 HAND_MODELS = [ROOT / "sim/asap7_cells.v", ROOT / "macros/fakeregfile_32x46.v"]
 

@@ -158,12 +158,17 @@ proc trace_chain {chain head} {
 # CLOCK LEAVES
 # The leaf of a flop is the cell that drives its clock net: a tree buffer, or a clock gate that
 # the builder left unbuffered. The parent of a leaf is the cell that drives the leaf's own clock
-# input.
+# input. Spare flops (flow/spare_cells.tcl) are on no chain and are counted apart.
 set ::leaf_of [dict create]
 set parent_of [dict create]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr scan_flops
@@ -317,5 +322,5 @@ foreach line $summary {
 }
 close $report
 utl::info FLW 939 [format "%d of %d scan flops reordered by clock leaf: %d leaf changes along the chains, %d before;\
-  %.0f um of chain links, %.0f before" $on_chains $scan_flops $changes_after $changes_before \
-  [expr {$total_after / double($dbu)}] [expr {$total_before / double($dbu)}]]
+  %.0f um of chain links, %.0f before; %d spare flops left off the chains" $on_chains $scan_flops $changes_after $changes_before \
+  [expr {$total_after / double($dbu)}] [expr {$total_before / double($dbu)}] $spare_flops]

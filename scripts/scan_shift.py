@@ -6,7 +6,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import CHECKS, RESULTS, CheckError, cell_models, netlist_file, read_netlist
+from netlist import CHECKS, RESULTS, SPARE_PREFIX, CheckError, cell_models, netlist_file, read_netlist
 
 TESTBENCH = """`timescale 1ns/1ps
 module scan_shift_tb;
@@ -138,12 +138,21 @@ def main():
             fault = f"begins at {net}"
         traces.append((chain, flops, inversions % 2, fault))
 
-    flops = [name for master, name, _ in module.instances if master in flop_masters]
-    plain = [name for master, name, _ in module.instances if master in flop_masters - scan_masters]
-    scan_flops = [name for master, name, _ in module.instances if master in scan_masters]
+    # SPARE FLOPS
+    # Spare flops are counted apart and must be on no chain. Every other flop must be a scan flop on
+    # a chain.
+    spare_flops = [name for master, name, _ in module.instances
+                   if master in flop_masters and name.startswith(SPARE_PREFIX)]
+    logic = [(master, name) for master, name, _ in module.instances
+             if master in flop_masters and not name.startswith(SPARE_PREFIX)]
+    flops = [name for _, name in logic]
+    plain = [name for master, name in logic if master not in scan_masters]
+    scan_flops = [name for master, name in logic if master in scan_masters]
     off_chain = [name for name in scan_flops if name not in on_chain]
-    print(f"flops {len(flops)}, scan flops {len(scan_flops)}, on a chain {len(on_chain)}, "
+    spare_on_chain = sorted(on_chain.intersection(spare_flops))
+    print(f"flops {len(flops)}, scan flops {len(scan_flops)}, on a chain {len(on_chain) - len(spare_on_chain)}, "
           f"plain flops {len(plain)}, masters without Liberty {len(missing)}")
+    print(f"spare flops {len(spare_flops)} ({SPARE_PREFIX}*), counted apart, on a chain {len(spare_on_chain)}")
 
     # SHIFT CONE
     # Only the fan-in of scan_out is simulated. Scan flop D pins and clock gate ENA pins are tied low,
@@ -266,8 +275,11 @@ def main():
     if plain:
         failed += 1
         print(f"FAIL: {len(plain)} flops without scan, first {plain[0]}")
+    if spare_on_chain:
+        failed += 1
+        print(f"FAIL: {len(spare_on_chain)} spare flops on a chain, first {spare_on_chain[0]}")
     print(f"scan shift: {len(traces) - sum(1 for trace in traces if trace[3])} chains traced, "
-          f"{len(flops)} flops, {time.time() - start:.0f} s")
+          f"{len(flops)} flops and {len(spare_flops)} spare flops, {time.time() - start:.0f} s")
     if failed:
         print(f"SCAN SHIFT FAIL ({failed} misses)")
         return 1

@@ -43,11 +43,13 @@ def module(ports, body):
 
 # SCAN NETLISTS
 # Two chains: chain 0 passes a buffer and an inverter and has free-running flops, chain 1 sits behind a
-# clock gate whose functional enable is tied low.
+# clock gate whose functional enable is tied low. A spare group, tied to its own TIELO with its outputs
+# open, is on no chain. The faults stitch the spare flop into chain 1 so that the chain still shifts,
+# or leave a flop without the spare prefix off every chain.
 def scan_netlist(fault=None):
     ports = [("input", "", "clk"), ("input", "", "rst_n"), ("input", "", "scan_en"),
              ("input", "[1:0]", "scan_in"), ("output", "[1:0]", "scan_out"), ("output", "", "disp_ready")]
-    body = "  wire [4:0] q;\n  wire si1, si3, low, gclk, ck, d0, d3;\n"
+    body = "  wire [4:0] q;\n  wire si1, si3, low, gclk, ck, d0, d3, spare_low, spare_q;\n"
     body += cell("TIELOx1", "tie", L="low")
     body += cell("BUFx4", "clock_buffer", A="clk", Y="ck")
     body += cell("ICGx1", "gate", CLK="clk", ENA="low", SE="scan_en", GCLK="gclk")
@@ -60,8 +62,15 @@ def scan_netlist(fault=None):
     body += cell("INVx2", "scan_inverter", A="q[1]", Y="si3")
     body += cell("SDFHx1", "flop2", CLK="ck", D="q[1]", SE="scan_en", SI="si3", QN="q[2]")
     body += cell("SDFHx2", "flop3", CLK="gclk", D="d3", SE="scan_en", SI="scan_in[1]", QN="q[3]")
-    body += cell("SDFHx1", "flop4", CLK="gclk", D="q[3]", SE="scan_en", SI="low" if fault == "cut" else "q[3]",
-                 QN="q[4]")
+    body += cell("SDFHx1", "flop4", CLK="gclk", D="q[3]", SE="scan_en",
+                 SI={"cut": "low", "spare on chain": "spare_q"}.get(fault, "q[3]"), QN="q[4]")
+    body += cell("TIELOx1", "spare_tielo", L="spare_low")
+    body += cell("NAND2x1", "spare_nand2", A="spare_low", B="spare_low", Y="")
+    chained = fault == "spare on chain"
+    body += cell("SDFHx1", "spare_flop", CLK="ck", D="spare_low", SE="scan_en" if chained else "spare_low",
+                 SI="q[3]" if chained else "spare_low", QN="spare_q" if chained else "")
+    if fault == "stray flop":
+        body += cell("SDFHx1", "stray_flop", CLK="ck", D="spare_low", SE="spare_low", SI="spare_low", QN="")
     body += "  assign scan_out[0] = q[2];\n"
     body += cell("BUFx2", "out_buffer", A="q[4]", Y="scan_out[1]")
     body += cell("INVx2", "ready", A="q[2]", Y="disp_ready")
@@ -86,11 +95,11 @@ write_db scan_good.odb
 
 def scan_cases(work):
     cases = []
-    for fault in (None, "cut", "enable"):
-        path = work / f"scan_{fault or 'good'}.v"
+    for fault in (None, "cut", "enable", "spare on chain", "stray flop"):
+        stem = f"scan_{(fault or 'good').replace(' ', '_')}"
+        path = work / f"{stem}.v"
         path.write_text(scan_netlist(fault))
-        command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path),
-                   "--work", str(work / f"scan_{fault or 'good'}")]
+        command = [sys.executable, str(SCRIPTS / "scan_shift.py"), str(path), "--work", str(work / stem)]
         cases.append((f"scan_shift {fault or 'good'}", command, fault is None))
     (work / "scan_database.tcl").write_text(SCAN_DATABASE)
     subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scan_database.tcl"], cwd=work, capture_output=True)
@@ -433,6 +442,26 @@ $sink connect $net
 write_db tree_skewed.odb
 """
 
+# A spare flop on the leaf net of flop0, its D on a spare TIELO, and the same flop with its clock
+# pin taken off the net.
+TREE_SPARE = """read_db tree_good.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] spare_tielo]
+set low [odb::dbNet_create $block spare_low]
+[$tie findITerm L] connect $low
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] spare_flop]
+[$flop findITerm D] connect $low
+[$flop findITerm CLK] connect [[[$block findInst flop0] findITerm CLK] getNet]
+foreach inst [list $tie $flop] {
+  $inst setLocation [expr {int(10 * $dbu)}] [expr {int(55 * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+write_db tree_spare.odb
+[$flop findITerm CLK] disconnect
+write_db tree_spare_unclocked.odb
+"""
+
 TREE_SDC = """create_clock -name core_clk -period 1250 [get_ports clk]
 set_input_delay 500 -clock core_clk [get_ports din]
 set_output_delay 400 -clock core_clk [get_ports dout]
@@ -448,9 +477,14 @@ def clock_cases(work):
     built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "tree.tcl"], cwd=tree,
                            capture_output=True, text=True)
     (tree / "tree.log").write_text(built.stdout + built.stderr)
+    (tree / "spare.tcl").write_text(TREE_SPARE)
+    built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "spare.tcl"], cwd=tree,
+                           capture_output=True, text=True)
+    (tree / "spare.log").write_text(built.stdout + built.stderr)
     command = ["openroad", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "clock_report.tcl")]
     cases = []
-    for name, expect_pass in (("good", True), ("skewed", False), ("placed", False), ("absent", False)):
+    for name, expect_pass in (("good", True), ("skewed", False), ("placed", False), ("absent", False),
+                              ("spare", True), ("spare_unclocked", False)):
         environment = {"CLOCK_DB": str(tree / f"tree_{name}.odb"), "CLOCK_SDC": str(tree / "tree.sdc"),
                        "MAX_LEAF_SINKS": "30"}
         cases.append((f"clock_report {name}", command, expect_pass, environment))
@@ -458,20 +492,27 @@ def clock_cases(work):
 
 
 # VT NETLISTS
-def vt_netlist(slvt):
+# Spare LVT inverters on their own TIELO must not dilute the logic's SLVT share: 8 SLVT inverters of
+# 19 fail with 40 spares beside them, though they would make 13% of all cells.
+def vt_netlist(slvt, spares=0):
     ports = [("input", "", "a"), ("output", "", "y")]
-    body = "  wire [19:0] n;\n  assign n[0] = a;\n  assign y = n[19];\n"
+    body = "  wire [19:0] n;\n  wire spare_low;\n  assign n[0] = a;\n  assign y = n[19];\n"
     for index in range(1, 20):
         flavor = "SL" if index <= slvt else "L"
         body += f"  INVx2_ASAP7_75t_{flavor} inverter{index} (.A(n[{index - 1}]), .Y(n[{index}]));\n"
+    if spares:
+        body += cell("TIELOx1", "spare_tielo", L="spare_low")
+    for index in range(spares):
+        body += cell("INVx2", f"spare_inverter{index}", A="spare_low", Y="")
     return module(ports, body)
 
 
 def vt_cases(work):
     cases = []
-    for name, slvt in (("good", 2), ("too much SLVT", 8)):
-        path = work / f"vt_{slvt}.v"
-        path.write_text(vt_netlist(slvt))
+    for name, slvt, spares in (("good", 2, 0), ("too much SLVT", 8, 0), ("good with spares", 2, 10),
+                               ("too much SLVT with spares", 8, 40)):
+        path = work / f"vt_{slvt}_{spares}.v"
+        path.write_text(vt_netlist(slvt, spares))
         cases.append((f"vt_share {name}", [sys.executable, str(SCRIPTS / "vt_share.py"), str(path)], slvt == 2))
     database = work / "tree/tree_good.odb"
     if not database.exists():

@@ -24,6 +24,8 @@ UNITS = [
     ("issue_stage", re.compile(r"^issue_stage\.")),
     ("port_registers", re.compile(r"^[A-Za-z_]+(\[\d+\])?\$_")),
 ]
+# Spare cells (flow/spare_cells.tcl) are drawn and counted apart from every unit.
+SPARE_PREFIX = "spare_"
 
 COLOURS = {
     "queue0": 0x1f77b4,
@@ -36,6 +38,7 @@ COLOURS = {
     "issue_stage": 0xbcbd22,
     "port_registers": 0x8c564b,
     "shared": 0xc8c8c8,
+    "spare": 0xffd700,
     "clock": 0x606060,
     "ram": 0x2b3a4a,
     "pins": 0x000000,
@@ -54,6 +57,7 @@ LEGEND = [
     ("issue_stage", "Issue stage"),
     ("port_registers", "Port registers"),
     ("shared", "Shared fan-out"),
+    ("spare", "Spare cells"),
     ("clock", "Clock tree"),
     ("ram", "Payload RAMs"),
     ("pins", "Pins"),
@@ -155,7 +159,9 @@ def extract(database, out):
 
     groups = collections.defaultdict(list)
     for name, box in cells.items():
-        if name in clock_cells:
+        if name.startswith(SPARE_PREFIX):
+            groups["spare"].append(box)
+        elif name in clock_cells:
             groups["clock"].append(box)
         else:
             groups[labels.get(name, "shared")].append(box)

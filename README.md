@@ -60,7 +60,7 @@ skew 77.5 ps).
 | command | what it does |
 |---|---|
 | `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.1, the flow through placement, the early sign-off run and the floorplan check |
-| `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid and placement into `build/flow` |
+| `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid, placement and its spare cells into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
 | `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
@@ -166,7 +166,8 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - `doc/interface.rst`: ports, registers and cycle rules
 - `doc/flow.rst`: the flow by stage, its settings and reasons, the layer RC correlation and the
   per-stage setup margins, for the next block
-- `doc/integration.rst`: outline, pins, clocking, reset, scan, power and views for chip integration
+- `doc/integration.rst`: outline, pins, clocking, reset, scan, spare cells, power and views for chip
+  integration
 - `doc/design_review.rst`: the plan review's findings and what covers each
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure and cause
