@@ -15,11 +15,13 @@ over the units by cell area: 4, 4, 4 and 5 groups in queues 0 to 3, one in each 
 dispatch, one in the read-lane arbiter, 3 in the issue stage and one among the port registers. The
 integration notes, section Spare cells, give the table by cell and by unit.
 
-In the first placement 10 of the 36 groups sat where another unit's cells were the majority within
-3 um. The calendars, the issue stage and the port registers lie in islands, so the centre of a part
-fell between them, and the cell nearest it could be an outlier in another unit's region. Around the calendars' four groups only 1 or
-2 of the 69 to 140 cells within 3 um belonged to their calendar. In the second placement every group
-but one had its own unit's cells as the majority within 3 um of its centre:
+Each group's surroundings were counted as the cells whose centres lie within 3 um of the group's
+centre in x and in y, by the units of the unit picture with each calendar apart. In the first
+placement 10 of the 36 groups sat where another unit's cells were the majority. The calendars, the
+issue stage and the port registers lie in islands, so the centre of a part fell between them, and
+the cell nearest it could be an outlier in another unit's region. Around the calendars' four groups
+only 1 or 2 of 69 to 140 cells belonged to their calendar. In the second placement every group but
+one had its own unit's cells as the majority:
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ but one had its own unit's cells as the majority within 3 um of its centre:
      - 1 to 2 of 69 to 140
      - 93 to 115 of 109 to 118
    * - issue stage, 3 groups
-     - 1, 2 and 112
+     - 1 of 134, 2 of 107 and 112 of 112
      - 104 to 142 of 105 to 142
    * - port registers
      - 3 of 131
@@ -62,13 +64,13 @@ Placement
      -
    * - placement violations (``check_placement -verbose``)
      - none
-     - none
+     -
    * - utilization on the L
      - 49.7%
      -
    * - floorplan check
      - passed, with the spare section
-     - passed
+     -
    * - early sign-off run
      - SIGNOFF PARTIAL: lock, placement, exceptions, constrained and sdc passed; 28,466 timed
        endpoints
@@ -76,21 +78,21 @@ Placement
 
 The first placement held +47.9 ps and moved no spare more than 2.07 um. The check's bad case, a copy
 of the second placement with pin A of ``spare_dispatch_8_nand2_0`` moved from its tie cell onto a
-scan flop's output, failed with ``MISS spare inputs on their tie cells``. The flop's dont_touch flag
-had to be cleared first, since odb refuses to rewire a dont_touch instance (ODB-0370).
+scan flop's output, failed with ``MISS spare inputs on their tie cells``. The NAND2's dont_touch flag
+had to be cleared first, since OpenROAD refuses to rewire a dont_touch instance (ODB-0370).
 
 ``scripts/scan_shift.py`` on the second placement's database shifted all 16 chains with 6,518 flops
 and counted the 36 spare flops apart, none on a chain. ``scripts/vt_share.py`` read 19.3% SLVT over
-the logic's 57,537 cells and counted the 396 spares apart, all LVT.
+the logic's 57,537 cells and counted the 396 spares apart, all LVT. ``scripts/reset_xcheck.py`` on
+the same netlist found every control output known after reset.
 
 Spare flop clocks
 -----------------
 
 The spare flops' ``CLK`` is on the clock net. On a copy of a trial placement with every spare flop's
 clock on its group's ``TIELO`` instead, the early run also passed (constrained 19 of 19, 28,466 timed
-endpoints). The clock net was kept,
-because a flop on the tree reaches a fix already clocked from a balanced leaf, while a tied one would
-need a new clock wire from a leaf in metal.
+endpoints). The clock net was kept, because a flop on the tree reaches a fix already clocked from a
+balanced leaf, while a tied one would need a new clock wire from a leaf in metal.
 
 Not shown here
 --------------
