@@ -65,14 +65,17 @@ orfs_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 # renews the synthesized database and its constraints.
 RTL = $(sort $(wildcard rtl/*.sv))
 CLOCK_PERIOD = $(shell grep -o -- '-period [0-9.]*' constraints/func.sdc)
-YOSYS_KEY := $(call key,yosys,$(RTL) $(TECH)/tech.mk,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
+YOSYS_KEY := $(call key,yosys,$(RTL) $(TECH)/tech.mk scripts/synthesis_buffers.py,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
 SDC_KEY := $(call key,sdc,constraints/func.sdc,,)
 
 synth: $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) | $(TECH)/tech.mk
 	$(ORFS) do-yosys-canonicalize do-yosys
-	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_summary.txt
+	$(PYTHON) scripts/synthesis_buffers.py $(RESULTS)/1_2_yosys.v --report $(REPORTS)/synthesis_buffers.txt \
+	  --liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz)
+	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | \
+	  cat - $(REPORTS)/synthesis_buffers.txt | tee $(REPORTS)/synth_summary.txt
 
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC_KEY)
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc

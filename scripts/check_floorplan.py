@@ -131,10 +131,20 @@ if os.path.exists(stat):
         found = re.match(r"\s*\d+\s+([\d.]+)\s+fakeregfile_32x46\s*$", line)
         if found:
             rams_in_stat = float(found.group(1))
+# Synthesis reports its area before ABC's buffers are taken out (scripts/synthesis_buffers.py).
+taken_out = None
+buffers = os.path.join(os.environ["REPORTS_DIR"], "synthesis_buffers.txt")
+if os.path.exists(buffers):
+    for line in open(buffers):
+        found = re.search(r"area taken out ([\d.]+) um2", line)
+        if found:
+            taken_out = float(found.group(1))
 if synthesized is None:
     measured("synthesized cell area", "not found", False, f"in {stat}")
+elif taken_out is None:
+    measured("area of the synthesis buffers taken out", "not found", False, f"in {buffers}")
 else:
-    logic = synthesized - rams_in_stat
+    logic = synthesized - rams_in_stat - taken_out
     off = abs(logic - configured) / configured
     measured("synthesized cell area against the outline's", f"{logic:.0f} against {configured:.0f} um2",
              off <= SYNTH_AREA_TOLERANCE, f"within {100 * SYNTH_AREA_TOLERANCE:.0f}%")
