@@ -109,8 +109,9 @@ $(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb $(PLACE_REPORT_KEY)
 	$(call orfs_run,flow/report_place.tcl,3_place_paths)
 
 # CLOCK TREE
+SHIFT_FILES = flow/shift_hold.tcl constraints/shift.sdc
 CTS_KEY := $(call key,cts,flow/cts.tcl flow/post_cts.tcl flow/clock_trim.tcl scripts/scan_reorder.tcl scripts/scan_common.tcl constraints/func.sdc \
-                         $(TECH)/layer_rc.tcl,CLOCK)
+                         $(SHIFT_FILES) $(TECH)/layer_rc.tcl,CLOCK)
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -118,7 +119,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_KEY)
 	$(ORFS) do-cts
 
 # ROUTING
-GRT_KEY := $(call key,grt,flow/global_route.tcl flow/via_capacitance_fit.tcl $(TECH)/fastroute.tcl,GLOBAL)
+GRT_KEY := $(call key,grt,flow/global_route.tcl flow/via_capacitance_fit.tcl $(SHIFT_FILES) $(TECH)/fastroute.tcl,GLOBAL)
 ROUTE_KEY := $(call key,route,,DETAILED)
 FILL_KEY := $(call key,fill,,FILL)
 
@@ -139,7 +140,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(FILL_KEY)
 # writes the final database and GDS in a variant of its own, also when it has nothing to repair.
 ECO_RESULTS = $(WORK)/results/asap7/dorris_iq/eco
 FINAL_KEY := $(call key,final,flow/final.tcl flow/final_timing.tcl,FINISHING)
-ECO_KEY := $(call key,eco,flow/eco.tcl,ECO)
+ECO_KEY := $(call key,eco,flow/eco.tcl $(SHIFT_FILES),ECO)
 
 final: $(RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds

@@ -14,11 +14,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
 # SCAN ENABLE
-# The flow sets SCAN_ENABLE_FREE so that one SDC serves it in both modes and shift paths get hold repair.
-if {![info exists ::env(SCAN_ENABLE_FREE)]} {
-  # Functional mode never shifts: scan_en is tied low at the tester and by the core in mission mode.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode never shifts: scan_en is tied low at the tester and by the core in mission mode.
+# The flow reads this file as sign-off does, and repairs mode shift's hold in a pass of its own.
+set_case_analysis 0 [get_ports scan_en]
 
 # ELECTRICAL
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]

@@ -167,11 +167,6 @@ the run that showed it. Where no run shows the reason, the table says so.
      - empty, ``-noabc`` (kit adder map, none)
      - no run records the reason
      -
-   * - ``SCAN_ENABLE_FREE``
-     - 1 (project variable)
-     - the flow leaves ``scan_en`` free in ``constraints/func.sdc``, so one SDC serves the flow
-       and the shift paths get hold repair; sign-off and the placed-path report hold it at 0
-     - first full pass: 5,229 hold buffers after the tree, nearly all on shift paths
    * - scan swap (``scripts/scan_swap.tcl``)
      - every ``DFFHQN`` replaced by the ``SDFH`` of its drive and flavour as a new instance
      - ``scan_replace`` crashes on this kit; no run record holds the crash
@@ -336,8 +331,15 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - 15 ps (0)
      - covers the hold that routing costs: in the first pass hold fell from +11.3 ps at global
        route to +2.5 ps routed, and sign-off read +5.4 ps; the ECO round repairs to 3 ps on the
-       extracted parasitics
+       extracted parasitics; it holds in mode ``shift`` too
      - first full pass
+   * - mode ``shift`` (``SHIFT_SDC_FILE``, ``flow/shift_hold.tcl``)
+     - a hold pass of its own under ``constraints/shift.sdc`` after the hold repair in ``func``,
+       with ``scan_en`` held at 1 on the scan flops' SE pins rather than at the port; func's
+       constraints are read back after it
+     - the repairs time ``func`` with ``scan_en`` at 0, as sign-off does, so the scan links'
+       hold in ``shift`` needs a pass of its own (see "Scan enable and mode shift" below)
+     - shift pass
    * - ``SETUP_REPAIR_ITERATIONS``
      - 200 (project variable)
      - each setup move retimes the wakeup fan-out cones, some ten seconds a move
@@ -370,8 +372,10 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - no run records the reason
      -
    * - repair after global route
-     - bounded setup repair, then full hold repair
-     - the flow's single repair call is split so that setup stays bounded as after the tree
+     - bounded setup repair, then full hold repair in ``func``; the changed nets routed, then the
+       hold pass in ``shift``
+     - the flow's single repair call is split so that setup stays bounded as after the tree; the
+       shift pass estimates every net again from its route
      - first full pass: 231 cells resized, 10 nets left over the slew limit
    * - via C (``flow/via_capacitance_fit.tcl``, written by ``scripts/via_capacitance.py``)
      - each layer's C raised by the via C of its cuts per micron of wire, 6 to 21% (the set-up's
@@ -432,7 +436,9 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
      - first full pass: -31.6 ps here, -31.5 ps by sign-off
    * - ECO round (``flow/eco.tcl``)
      - repair on the routed database from variant ``base`` with its extracted parasitics, to
-       12 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning;
+       12 ps of setup and 3 ps of hold, without pin swaps, buffer removal or gate cloning, with
+       the hold pass in ``shift`` after the repair in ``func``; the routed database judged in
+       both modes before the round decides whether there is anything to repair;
        unchanged cells locked; the wires of the changed nets destroyed and only those nets
        routed again; the round stops, naming the pin or net, if the router fails, a net is left
        unrouted or a violation is left, and never routes the whole design

@@ -3,6 +3,9 @@ export RAM_MASTER = fakeregfile_32x46
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# Mode shift's hold is repaired in a pass of its own after each hold repair in mode func: after the
+# tree, at global route and in the ECO round (flow/shift_hold.tcl).
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
 
 # The builder's own non-default rule on the root nets can stop repair_timing with ODB-0445, and a
 # spacing rule on the trunk made the router 2.3 times slower (flow/global_route.tcl), so the tree

@@ -10,7 +10,6 @@ include $(TECH_DIR)/tech.mk
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/dorris_iq_pkg.sv \
                        $(filter-out %/dorris_iq_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export SCAN_ENABLE_FREE = 1
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib

@@ -31,15 +31,29 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Extracted per corner: the flow's own SPEF unless sign-off's are named.
-set source_spef $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.spef
-foreach corner {slow fast} {
-  set name ECO_SPEF_[string toupper $corner]
-  read_spef -corner $corner [expr {[env_var_exists_and_non_empty $name] ? $::env($name) : $source_spef}]
+proc read_parasitics {} {
+  set source_spef $::env(RESULTS_DIR)/../$::env(ECO_FROM)/6_final.spef
+  foreach corner {slow fast} {
+    set name ECO_SPEF_[string toupper $corner]
+    read_spef -corner $corner [expr {[env_var_exists_and_non_empty $name] ? $::env($name) : $source_spef}]
+  }
 }
+read_parasitics
 timing_summary "routed"
 
 set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
                  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+
+# MODE SHIFT
+# Routing moves hold, so the routed database is judged in mode shift too.
+source $::env(PROJECT_DIR)/flow/shift_hold.tcl
+set func_sdc $::env(OBJECTS_DIR)/7_eco_routed_func.sdc
+write_sdc -no_timestamp $func_sdc
+read_shift_mode 7_eco_routed read_parasitics
+shift_timing "routed"
+set clean [expr {$clean && [sta::worst_slack -min -scene fast] >= 0}]
+read_mode $func_sdc read_parasitics
+
 if {$clean} {
   utl::info FLW 982 "nothing to repair, the routed database is kept as it is"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -62,6 +76,8 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
+shift_hold_pass 7_eco read_parasitics \
+  [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose]
 
 # LEGALISATION
 # Cells the repair left alone are locked, so only new and resized cells move.

@@ -17,11 +17,19 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # REPAIR EFFORT
 # The flow repairs setup and hold in one call after global routing. Setup is bounded as after
-# the clock tree, and hold is repaired in full.
+# the clock tree, and hold is repaired in full, in mode func and then in mode shift.
+source $::env(PROJECT_DIR)/flow/shift_hold.tcl
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
   flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args
   flow_repair_timing_helper -hold {*}$args
+
+  # The shift pass estimates every net again from its global route, so the nets that the repair
+  # changed are routed first. The stock step after this call then routes the pass's own.
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  shift_hold_pass 5_1_grt {estimate_parasitics -global_routing} [list flow_repair_timing_helper -hold {*}$args]
 }
 
 # VIA CAPACITANCE

@@ -4,7 +4,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
-unset -nocomplain ::env(SCAN_ENABLE_FREE)
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement

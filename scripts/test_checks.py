@@ -112,6 +112,61 @@ def scan_cases(work):
     return cases
 
 
+# SHIFT MODE
+# The scan netlist's second chain sits behind a clock gate, here with its functional enable driven
+# from a port. The flow's shift constraints must time its two flops for hold. Read as sign-off states them, with scan_en held at 1 at the port, the
+# gate passes no rising edge and the check must stop the stage.
+SHIFT_SDC = """create_clock -name scan_clk -period 10000 [get_ports clk]
+set_case_analysis 1 [get_ports scan_en]
+set_input_delay 0 -clock scan_clk [delete_from_list [all_inputs] [get_ports clk]]
+set_output_delay 0 -clock scan_clk [all_outputs]
+"""
+
+SHIFT_DATABASE = """set kit $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+  read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+  read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+}
+"""
+
+SHIFT_READ = SHIFT_DATABASE + """read_db shift.odb
+source $::env(SHIFT_FLOW)
+if {$::env(SHIFT_READ) eq "flow"} {
+  read_shift_mode test {}
+} else {
+  read_mode $::env(SHIFT_SDC_FILE) {}
+  check_gated_registers test
+}
+"""
+
+
+def shift_cases(work):
+    folder = work / "shift"
+    folder.mkdir(exist_ok=True)
+    (folder / "scan_good.v").write_text(scan_netlist().replace(".ENA(low)", ".ENA(rst_n)"))
+    (folder / "shift.sdc").write_text(SHIFT_SDC)
+    (folder / "database.tcl").write_text(SHIFT_DATABASE + "read_verilog scan_good.v\nlink_design dorris_iq\n"
+                                         "write_db shift.odb\n")
+    (folder / "read.tcl").write_text(SHIFT_READ)
+    built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "database.tcl"], cwd=folder,
+                           capture_output=True, text=True)
+    (folder / "database.log").write_text(built.stdout + built.stderr)
+    command = ["sh", "-c", f"cd {folder} && openroad -no_init -no_splash -exit read.tcl"]
+    cases = []
+    for name, read, sdc, expect_pass in (("flow constraints", "flow", "shift.sdc", True),
+                                         ("scan_en held at the port", "as stated", "shift.sdc", False),
+                                         ("missing SDC", "flow", "absent.sdc", False)):
+        environment = {"SHIFT_FLOW": str(ROOT / "flow/shift_hold.tcl"), "SHIFT_READ": read,
+                       "SHIFT_SDC_FILE": str(folder / sdc), "REPORTS_DIR": str(folder), "DONT_USE_CELLS": "ICG*"}
+        cases.append((f"shift_hold {name}", command, expect_pass, environment))
+    return cases
+
+
 # SCAN REORDER AND STITCH
 # Two chains of six flops, stitched so that every link changes clock leaf. After the reorder the
 # chains must still shift; a chain whose scan_out no scan flop drives must stop the reorder.
@@ -725,7 +780,7 @@ def views_cases(work):
     return cases
 
 
-CASES = {"scan": scan_cases, "reorder": reorder_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
+CASES = {"scan": scan_cases, "shift": shift_cases, "reorder": reorder_cases, "reset": reset_cases, "clock": clock_cases, "vt": vt_cases, "layer_rc": layer_rc_cases,
          "stages": stage_cases, "ram_view": ram_view_cases,
          "route_markers": marker_cases, "views": views_cases}
 
