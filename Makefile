@@ -260,7 +260,8 @@ check: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/check_floorplan.py,3_check_floorplan)
 
 # The check must fail on a copy of the placed design with one wakeup pin moved to the left edge,
-# and on one with a spare NAND2's input taken off its tie cell.
+# and on one with a spare NAND2's input taken off its tie cell. The feed points must not match a
+# smaller box.
 check-bad-case: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/move_pin.tcl,3_move_pin)
 	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_moved_pin.odb $(call orfs_run,scripts/check_floorplan.py,3_check_moved_pin)
@@ -268,6 +269,7 @@ check-bad-case: $(RESULTS)/3_place.odb
 	$(call orfs_run,scripts/untie_spare.tcl,3_untie_spare)
 	! CHECK_ODB=$(WORK)/objects/asap7/dorris_iq/base/3_place_untied_spare.odb $(call orfs_run,scripts/check_floorplan.py,3_check_untied_spare)
 	grep -q "MISS spare inputs on their tie cells" $(LOGS)/3_check_untied_spare.log
+	! $(PYTHON) scripts/feed_points.py --check --box 100.44
 
 # LOCKSTEP WITH RELEASE 1.1
 # Release 1.1's RTL, read from its commit, runs beside the working tree's on random traffic, and

@@ -26,7 +26,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
-export CELL_AREA_UM2 = 8350
+export CELL_AREA_UM2 = 7266
 export RAM_AREA_UM2 := $(shell awk 'BEGIN { print 8 * 6.08 * 16.8 }')
 export CORE_UTILIZATION_TARGET = 0.46
 export CORE_MARGIN_UM = 2.16

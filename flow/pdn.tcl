@@ -16,7 +16,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 
 # The mesh spreads each bump's current, so it is as wide as the deck allows: 2.0 um is the
 # maximum width on M8 and M9, and 1.24 um clears the 1.0 um spacing of wide metal. The offset
-# puts one M9 strap of each rail over the upper RAMs' column (x 75.24 and 78.48 um).
+# puts one M9 strap of each rail over the upper RAMs' column (x 72.0 and 75.24 um).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.24 -pitch 6.48 -offset 1.8
 

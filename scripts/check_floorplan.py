@@ -1,5 +1,6 @@
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -438,6 +439,13 @@ measured("spare inputs on their tie cells", f"{len(untied)} not", not untied, " 
 measured("spare flop clocks on a clock net", f"{len(unclocked)} not", not unclocked, " ".join(unclocked[:3]))
 measured("spare outputs open", f"{len(loaded)} loaded", not loaded, " ".join(loaded[:3]))
 measured("spare flops on a chain", len(spare_chained), not spare_chained, " ".join(spare_chained[:3]))
+
+# SUPPLY FEED POINTS
+# Sign-off's feed points must be those of this box's bumps (scripts/feed_points.py).
+feed = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "feed_points.py"),
+                       "--check", "--box", os.environ["BOX_UM"]], capture_output=True, text=True)
+feed_lines = (feed.stdout + feed.stderr).strip().splitlines()
+measured("sign-off feed points for the box", feed_lines[-1] if feed_lines else "no output", feed.returncode == 0)
 
 # VERDICT
 if misses:

@@ -61,12 +61,6 @@ sources.VDD = [
   ["M9", 123.84, 54.00], ["M9", 123.84, 58.00], ["M9", 123.84, 62.00], ["M9", 123.84, 66.00],
   ["M9", 26.64, 104.00], ["M9", 26.64, 108.00], ["M9", 26.64, 112.00], ["M9", 26.64, 116.00],
   ["M9", 20.16, 104.00], ["M9", 20.16, 108.00], ["M9", 20.16, 112.00], ["M9", 20.16, 116.00],
-  ["M9", 78.48, 104.00], ["M9", 78.48, 108.00], ["M9", 78.48, 112.00], ["M9", 78.48, 116.00],
-  ["M9", 72.00, 104.00], ["M9", 72.00, 108.00], ["M9", 72.00, 112.00], ["M9", 72.00, 116.00],
-  ["M9", 26.64, 154.00], ["M9", 26.64, 158.00], ["M9", 26.64, 162.00], ["M9", 26.64, 166.00],
-  ["M9", 20.16, 154.00], ["M9", 20.16, 158.00], ["M9", 20.16, 162.00], ["M9", 20.16, 166.00],
-  ["M9", 78.48, 154.00], ["M9", 78.48, 158.00], ["M9", 78.48, 162.00], ["M9", 78.48, 166.00],
-  ["M9", 72.00, 154.00], ["M9", 72.00, 158.00], ["M9", 72.00, 162.00], ["M9", 72.00, 166.00],
 ]
 sources.VSS = [
   ["M9", 55.80, 4.00], ["M9", 55.80, 8.00], ["M9", 55.80, 12.00], ["M9", 55.80, 16.00],
@@ -85,6 +79,4 @@ sources.VSS = [
   ["M9", 146.52, 54.00], ["M9", 146.52, 58.00], ["M9", 146.52, 62.00], ["M9", 146.52, 66.00],
   ["M9", 55.80, 104.00], ["M9", 55.80, 108.00], ["M9", 55.80, 112.00], ["M9", 55.80, 116.00],
   ["M9", 49.32, 104.00], ["M9", 49.32, 108.00], ["M9", 49.32, 112.00], ["M9", 49.32, 116.00],
-  ["M9", 55.80, 154.00], ["M9", 55.80, 158.00], ["M9", 55.80, 162.00], ["M9", 55.80, 166.00],
-  ["M9", 49.32, 154.00], ["M9", 49.32, 158.00], ["M9", 49.32, 162.00], ["M9", 49.32, 166.00],
 ]
