@@ -117,3 +117,71 @@ Every stored source tag bit drives exactly one buffer: 1,536 in the queues (4 x 
 in all. Each such bit feeds six wakeup compares and the kill compare, which ABC maps to x2 XOR
 cells, and the grant multiplexer. The flop is a DFFHQNx1, whose size ABC cannot change, since the
 flops stand outside the logic that ABC maps, so ABC isolates the eight loads behind a BUFx2.
+
+After the rework
+----------------
+
+Run: ``scripts/area_breakdown.py`` on commit f427bb7, with the flat netlist of that commit's
+development build (``1_2_yosys_abc.v``, ABC's netlist before its buffers are taken out). The block
+reads 50,074 cells in this mapping, against 53,086 for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dispatch sub-unit
+     - release 1.1
+     - after the rework
+     - flops
+   * - D1 group register and its snoop (12 sources)
+     - 1,878
+     - 1,808
+     - 316
+   * - class buffers, source registers and snoop (48 sources)
+     - 5,904
+     - 5,712
+     - 480
+   * - class buffers, payload storage
+     - 736
+     - 736
+     - 736
+   * - class buffers, write selection
+     - 2,606
+     - 1,374
+     -
+   * - class buffers, oldest and second select
+     - 2,348
+     - 1,737
+     -
+   * - class buffers, pointers and count
+     - 131
+     - 123
+     - 20
+   * - steering
+     - 920
+     - 308
+     - 26
+   * - transport registers (snoop moved to the queues' allocation)
+     - 1,864
+     - 628
+     - 308
+   * - configuration
+     - 270
+     - 218
+     - 26
+   * - ready toward rename
+     - 58
+     - 54
+     - 1
+   * - dispatch
+     - 16,716
+     - 12,698
+     - 1,913
+
+The queues rose from 31,744 to 32,574 cells, since they took over the transport stage's compares,
+and lost 480 flops to the one-triangle age matrix. One snooped source now costs 119 cells. The 60
+sources that dispatch still snoops (the D1 group and both class buffers) are 7,140 cells, and
+their micro-ops wait in dispatch for more than one cycle, so a wakeup can arrive at any of them.
+Dispatch therefore misses the 10,000-cell target at 12,698 (signoff/pending).
+
+ABC's buffers in the same flat netlist number 6,877, and ``scripts/synthesis_buffers.py`` takes
+out 6,861 of them; the 1,536 on the queues' stored source tags are still one a bit.
