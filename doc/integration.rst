@@ -16,7 +16,7 @@ end.
 Outline and abutment
 --------------------
 
-The die is the 168.48 um square less its upper-right quarter, 21,289 um2, with its origin at the
+The die is the 159.84 um square less its upper-right quarter, 19,162 um2, with its origin at the
 lower-left corner. The core is inset by 2.16 um on every edge.
 
 .. list-table::
@@ -29,23 +29,23 @@ lower-left corner. The core is inset by 2.16 um on every edge.
      - 0
      - 0
    * - lower right
-     - 168.48
+     - 159.84
      - 0
    * - notch, lower
-     - 168.48
-     - 84.24
+     - 159.84
+     - 79.92
    * - inside corner
-     - 84.24
-     - 84.24
+     - 79.92
+     - 79.92
    * - notch, upper
-     - 84.24
-     - 168.48
+     - 79.92
+     - 159.84
    * - upper left
      - 0
-     - 168.48
+     - 159.84
 
-The register file abuts the block in the notch, from x = 84.24 to 168.48 um and y = 84.24 to
-168.48 um. Nothing of the block enters it: no row, cell, signal wire (floorplan check on the first
+The register file abuts the block in the notch, from x = 79.92 to 159.84 um and y = 79.92 to
+159.84 um. Nothing of the block enters it: no row, cell, signal wire (floorplan check on the first
 pass's routed database) and no supply shape (third pass's database, the present grid). The block's
 database carries 30 reserved obstructions over the notch on every layer, which OpenROAD draws for
 a polygon die. Signals use M1 to M7 and the supply mesh M8 and M9 over the whole L, which leaves
@@ -81,8 +81,7 @@ Pins
 Every signal pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer (pitch
 0.048 um, offset 0.012 um), and reaches into the die from its edge. Pins on vertical edges are on
 M4 and pins on horizontal edges on M5. Within each group the pins are spread evenly in the order
-given, from the low coordinate up. Positions are those of the fifth placement's floorplan, with
-the lower RAMs upright, and ``flow/pins.tcl`` places them from the outline and the RAM lines, so
+given, from the low coordinate up. Positions are those of the release 1.2 development pass's floorplan, and ``flow/pins.tcl`` places them from the outline and the RAM lines, so
 they hold while those stay.
 
 .. list-table::
@@ -95,41 +94,43 @@ they hold while those stay.
    * - ``disp_valid[i]`` and ``disp_uop`` slot i, slots 0 to 3, then ``disp_ready``
      - left, x = 0
      - M4
-     - y 2.11 to 80.14
+     - y 2.12 to 75.80
    * - ``rst_n``, ``clk``
      - left
      - M4
-     - y 81.74 and 82.70
+     - y 77.44 and 78.44
    * - ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for chains 0 to 15
      - left
      - M4
-     - y 86.45 to 101.83
+     - y 82.14 to 97.50
    * - ``dvn_*`` of queues 0 and 1, ``wk_*`` 0 to 2, ``kill_*``, ``wk_*`` 3 to 5, ``dvn_*`` of
        queues 2 and 3
      - bottom, y = 0
      - M5
-     - x 75.60 to 92.90
+     - x 71.29 to 88.57
    * - read lanes 0 to 7 (``rfg_avail``, ``rfr_valid``, ``rfr_tag`` of each lane)
-     - vertical notch edge, x = 84.24
+     - vertical notch edge, x = 79.92
      - M4
-     - y 86.30 to 96.17
+     - y 82.00 to 91.45
    * - issue ports 1, 0, 5, 4 (``iss_valid``, ``iss_payload``, ``iss_lane`` of each)
      - vertical notch edge
      - M4
-     - y 97.34 to 113.88, 114.62 to 131.16, 131.90 to 148.44, 149.18 to 165.72
+     - y 92.60 to 105.28, 106.00 to 122.51, 123.28 to 139.79, 140.56 to 157.07
    * - read lanes 8 to 15
-     - horizontal notch edge, y = 84.24
+     - horizontal notch edge, y = 79.92
      - M5
-     - x 86.30 to 97.66
+     - x 82.00 to 91.45
    * - issue ports 3, 2, 7, 6
      - horizontal notch edge
      - M5
-     - x 99.08 to 115.60, 115.93 to 132.44, 132.78 to 149.29, 149.63 to 166.14
+     - x 92.65 to 107.00, 107.29 to 123.80, 124.14 to 140.65, 140.99 to 157.50
 
 Each issue port lies along its own RAM, which stands upright with its pin edge west, about 4.3 um
 behind the vertical notch edge in the upper arm and 4.8 um behind the horizontal one in the lower
 arm. In the lower arm a port's pins span its RAM and the 10.8 um gap west of it. The read lanes
-start 2 um from the inside corner on both edges. ``VDD`` and ``VSS`` are pins on their M9 straps.
+start 2 um from the inside corner on both edges and take at least 0.12 um a pin, so on this outline
+they reach along the RAM nearest the corner, and the port of that RAM (1 in the upper arm, 3 in the
+lower) starts 1 um beyond them. ``VDD`` and ``VSS`` are pins on their M9 straps.
 
 Clocking
 --------
@@ -412,7 +413,7 @@ M9). Each RAM has its own M6 and M7 straps up to the mesh.
 
 The chip feeds the mesh from bumps on a 50 um lattice for each rail. Rows lie at y = 10, 60, 110
 and 160 um, with ``VDD`` at x = 26, 76 and 126 um and ``VSS`` at x = 51, 101 and 151 um, wherever a
-16 um pad fits inside the L: 10 ``VDD`` and 8 ``VSS`` bumps. A pad lands on every M9 strap of its
+16 um pad fits inside the L: 7 ``VDD`` and 7 ``VSS`` bumps on the 159.84 um box (10 and 8 on release 1.1's 168.48 um box). ``scripts/feed_points.py`` writes sign-off's points from the box, and the floorplan check fails when they differ. A pad lands on every M9 strap of its
 rail that it covers. Sign-off takes each bump as points 4 um apart along those straps.
 
 Static drop is judged by sign-off at TT, 0.7 V, on the activity of the testbench's workload, with

@@ -108,15 +108,22 @@ place_along bottom $bottom [expr {$::plan_notch_x - $execution_span / 2}] [expr 
 
 # NOTCH EDGES
 # Read lanes 0 to 7 take the vertical edge and 8 to 15 the horizontal one, both at the inside
-# corner. Each issue port lies along its own RAM, which stands behind the channel.
-place_along notch_vertical $::plan_notch_x [expr {$::plan_notch_y + $edge_gap}] [expr {[lindex [ram_span upper 3] 0] - 1.0}] [lane_pins 0 8]
-place_along notch_horizontal $::plan_notch_y [expr {$::plan_notch_x + $edge_gap}] [expr {[lindex [ram_span lower 3] 0] - 1.0}] [lane_pins 8 8]
+# corner. Each issue port lies along its own RAM, which stands behind the channel. The lanes
+# take at least 0.12 um a pin, so on a small L they reach along the corner's RAM, and that RAM's
+# port starts 1 um beyond them.
+set lane_step 0.12
+set lane_count [llength [lane_pins 0 8]]
+set lane_end(upper) [expr {max([lindex [ram_span upper 3] 0] - 1.0, $::plan_notch_y + $edge_gap + $lane_count * $lane_step)}]
+set lane_end(lower) [expr {max([lindex [ram_span lower 3] 0] - 1.0, $::plan_notch_x + $edge_gap + $lane_count * $lane_step)}]
+place_along notch_vertical $::plan_notch_x [expr {$::plan_notch_y + $edge_gap}] $lane_end(upper) [lane_pins 0 8]
+place_along notch_horizontal $::plan_notch_y [expr {$::plan_notch_x + $edge_gap}] $lane_end(lower) [lane_pins 8 8]
 
 foreach {queue slot} $::ram_slots {
   lassign $slot arm first
   for {set side 0} {$side < 2} {incr side} {
     set port [expr {2 * $queue + $side}]
     lassign [ram_span $arm [expr {$first + $side}]] low high
+    set low [expr {max($low, $lane_end($arm) + 1.0)}]
     if {$arm eq "upper"} {
       place_along notch_vertical $::plan_notch_x $low $high [issue_port_pins $port]
     } else {
