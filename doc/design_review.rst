@@ -208,3 +208,70 @@ within each copy, one-cycle agreement between a queue and dispatch (each cycle i
 copy only), equivalence (register names pair one to one) and mutants: nine faults planted in a
 single copy, each caught by the bench, and no copy seen to differ from another in any bench run
 after the first clock edge.
+
+Dispatch rework and age triangle
+--------------------------------
+
+The area work after release 1.1 (commits f189aab to c185a86) was read against the interface
+specification before it landed: the one-triangle age matrix, the class buffers' four write banks
+and even and odd reads, the steer registers that keep their ready bits as loaded with the queues
+applying D2's wakeups and kill at the allocation register, the D1 group's ready bits behind its
+gate, and the configuration pick. The reading found no case in which the ports differ from
+release 1.1 with ``scan_en`` low. Its runs were ``make lockstep`` on seeds 1 and 2, the functional
+part of ``make test`` on 4 threads (bench 14 of 14, two mutants survived), an unconstrained
+random comparison with release 1.1 on 13 seeds of 300,000 or 400,000 cycles, and planted mutants.
+Every finding is minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The allocation register's kill is now the only place where a kill of D2 reaches a micro-op
+       in a steer register. Stuck off for queue 0's source 1 it survives every bench test, and no
+       lockstep mutant touched it (``dispatch_kill_loses`` changes the dispatch snoop, which no
+       longer serves that stage).
+     - minor
+     - A lockstep mutant for it (``queue0_incoming_kill_lost``). The bench is locked in this
+       release, so the bench case (a kill in D1 + 1 on a ready source 1 of a micro-op steered to
+       queue 0) is listed as a known weakness.
+     - ``make lockstep-mutant``; the same mutant stuck off in every queue and source is caught by
+       ``test=wakeup``, ``test=reset``, ``test=age`` and ``test=model``
+   * - R21
+     - With ``scan_en`` high in a cycle of RTL simulation, a class buffer entry that is not written
+       loads its bank's micro-op, where release 1.1 loaded zero, and the ports differ from release
+       1.1 on 6 of 6 seeds. In the netlist every scan flop takes ``scan_in`` then, and in both
+       releases gated fields are lost under ``scan_en`` in RTL.
+     - minor
+     - The interface specification states that the block's state is not defined after
+       ``scan_en`` is high in mode ``func``, until the next reset.
+     - Random comparison with ``scan_en`` high in 10% of cycles (differs); with the entry's input
+       masked by its write enable the same seeds matched, which shows the cause
+   * - R22
+     - Four sentences of the interface specification described the old implementation: the
+       snooping paragraph, the kill's reach in W+3, the D2 row ("copied") and the D3 row ("age
+       row set and column cleared"). The introduction's claim that no input has logic in front of
+       its register was wrong before the rework, for the dispatch inputs.
+     - minor
+     - Sentences rewritten. Port behaviour is unchanged.
+     - ``make lockstep`` against release 1.1 (no difference)
+   * - R23
+     - The plan still named an N x N age matrix and put the age row behind the entry's clock gate.
+       R1's fix says ready bits are never behind a clock gate, and R8 names an assertion that the
+       age matrix stays antisymmetric, which went with the second triangle.
+     - minor
+     - The plan's Units table and gated list corrected. R1 and R8 stand as written: the D1
+       group's and steer registers' ready bits now sit behind their stage gates, and a single
+       stored triangle is antisymmetric by construction.
+     - ``test=age``, ``make lockstep``
+   * - R24
+     - The integration notes' chain lengths and flop count date from before the 480 age flops
+       were removed.
+     - minor
+     - Taken from the chain report of the release 1.2 development pass.
+     - ``scripts/scan_shift.py`` on that pass's final database

@@ -460,6 +460,27 @@ round. The RAM is judged with the kit's Liberty view without its internal power
 (``scripts/ram_power_view.py``), because that view charged about 4.4 mW a RAM on top of the
 stated 1.5 mW, and each RAM drew 5.94 mW in the first pass (grid study).
 
+Scan enable and mode shift
+--------------------------
+
+Sign-off holds ``scan_en`` at 0 in mode ``func`` and at 1 in mode ``shift``, which it times at
+100 MHz on ``scan_clk``. Up to release 1.1 the flow left ``scan_en`` free at the core clock, so that
+one SDC gave the shift paths hold repair. Its repairs then built an 800 MHz tree for a pin that is
+constant in both modes, and in release 1.1 global route's repair stopped on a clock gate's test
+enable.
+
+The flow now reads ``constraints/func.sdc`` as sign-off does, with ``scan_en`` at 0, in every repair.
+After each hold repair in ``func`` (after the tree, at global route and in the ECO round),
+``flow/shift_hold.tcl`` writes the constraints in force, reads ``constraints/shift.sdc``, repairs
+hold, and reads the func constraints back. Each pass logs func's setup and hold before and after
+it (FLW-0972), so a pass that moves func's timing shows in the stage's log.
+
+Note that OpenSTA passes no rising edge through a clock gate whose SE is held at 1. With
+``scan_en`` held at the port, every flop behind one of the 92 gates would go untimed in the pass,
+while sign-off times it. The pass therefore holds the scan flops' SE pins at 1 and leaves the
+gates' SE free. It stops the stage unless every gated flop's SI has a hold check, and
+``scripts/test_checks.py`` (group ``shift``) shows it stop with ``scan_en`` held at the port.
+
 Layer RC correlation
 --------------------
 

@@ -2,8 +2,9 @@ Dorris-IQ interface
 ===================
 
 Dorris-IQ has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
-Every input is captured in a register with no logic in front of it, and every output comes from a
-register (``iss_payload`` from the payload RAM's own read register). The wakeup and kill inputs are
+Every input is captured in a register, and every output comes from a register (``iss_payload``
+from the payload RAM's own read register). Only the dispatch inputs pass through logic first, for
+the class decode, the slot clock gates and ``disp_ready``. The wakeup and kill inputs are
 captured in five equal registers, one for each queue and one for dispatch.
 Cycles are counted in ``clk`` periods, and "cycle t" means the period that ends with rising edge t+1.
 A signal "in cycle t" is the value that is sampled at the end of cycle t.
@@ -374,11 +375,12 @@ A micro-op taken in cycle D0 moves through these stages.
        the micro-op steered to queue q is written into q's steer register
    * - D2
      - transport
-     - the steer register is copied into q's transport register, which stands next to the queue
+     - the steer register's micro-op is written into q's transport register, which stands next to
+       the queue, with the wakeups and kill of D2 applied to its ready bits
    * - D3
      - allocate
-     - the transport register's micro-op is written into an entry, age row set and column cleared,
-       payload written to the queue's two RAMs
+     - the transport register's micro-op is written into an entry and made younger than every
+       other entry, payload written to the queue's two RAMs
    * - D4
      - select
      - earliest cycle in which the entry can be selected
@@ -412,8 +414,11 @@ of policy. A configuration packet does not move it.
 u1 is never steered unless u0 is. Candidates not steered stay in or join the buffer in age order.
 The first queue of the integer class is queue 0, of the FP class queue 2.
 
-**Snooping.** Every source in the D1 group, the class buffers, the steer registers and the transport
-registers is updated each cycle with the wakeups and the kill, exactly as an entry's source (below).
+**Snooping.** A source in dispatch or the queues sees the wakeups and the kill of every cycle
+exactly once, by the rule for an entry's source (below). The class buffers snoop their sources in
+every cycle. The D1 group and the steer registers hold a micro-op for one cycle only, so they keep
+their ready bits as loaded. The D1 group's ready bits are snooped as they are read, and the wakeups
+and kill of the steer register's cycle are applied as the transport register takes the micro-op.
 
 Issue queue
 -----------
@@ -468,9 +473,10 @@ read from the register file.
 
 The execution units may cancel a wakeup by a kill of the same tag on ``kill_*`` in exactly W+2,
 where W is the cycle in which the wakeup was actually sent. At most one of the wakeups sent in a
-cycle is cancellable, whatever cycle they fell due in. The kill is applied in W+3: every source
-with that tag, in the queues, the class buffers and the dispatch stages, loses its ready bit, and
-select in W+3 ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and
+cycle is cancellable, whatever cycle they fell due in. The kill is applied in W+3. Every source
+with that tag in the queues, the class buffers and the dispatch stages loses its ready bit, and a
+micro-op in a steer register in W+3 loses it as its queue's transport register takes the
+micro-op. Select in W+3 ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and
 return to waiting. The execution units drop every micro-op issued in W+2 or W+3 that reads a
 killed tag.
 
@@ -564,3 +570,5 @@ Scan
 In mode ``shift`` (``scan_en`` high) the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``
 on ``clk``. The scan flops have only an inverted output, so each chain inverts an odd or even
 number of times, as listed in the chain report of the build. In mode ``func`` ``scan_en`` is 0.
+With ``scan_en`` high in any cycle of mode ``func``, the state of the block is not defined until
+the next reset.

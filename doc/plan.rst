@@ -50,7 +50,8 @@ Units
    * - issue queue (x4)
      - ``issue_queue``
      - allocation register that applies the wakeups and kill of D2 to the arriving micro-op,
-       N entries of tags, ready bits, state, latency and port binding, N x N age matrix,
+       N entries of tags, ready bits, state, latency and port binding, one triangle of the N x N age
+       matrix (the other read as its complement),
        oldest-ready select per port, two payload RAMs
    * - resource calendar (x4)
      - ``resource_calendar``
@@ -92,7 +93,7 @@ Pipeline
      - steer register to the transport register next to the queue
    * - D3
      - allocate
-     - entry written, age row set and column cleared, payload written to both RAMs
+     - entry written and made younger than every other entry, payload written to both RAMs
    * - D4 (S)
      - select
      - wakeup compare, ready, resource and lane mask, age select, calendar update
@@ -226,8 +227,9 @@ and otherwise keep every restriction of the stock list.
 Clock gates sit behind ``clock_gate`` and take ``scan_en`` on their test enable, so shift reaches
 every flop. We gate:
 
-- per entry, the flops written only at allocation (tags, valid bits, latency, port binding and the
-  age row)
+- per entry, the flops written only at allocation (tags, valid bits, latency and port binding),
+  while the age triangle stays on the free clock, since a stored bit is written whenever either
+  entry of its pair is allocated
 - per dispatch stage, the port register, the steer registers and the transport registers
 - per issue port, the ``iss_lane`` and ``rfr_*`` registers
 

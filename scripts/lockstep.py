@@ -40,6 +40,12 @@ MUTANTS = {
         "assign ready_now[k] = (QUEUE == 2) ? ((ready[k] && !kill_hit[k]) || (|wake_match))"
         " : ((ready[k] || (|wake_match)) && !kill_hit[k]);",
     ),
+    "queue0_incoming_kill_lost": (
+        "rtl/issue_queue.sv",
+        "assign incoming_kill_match = kill_valid && (kill_tag == transport_uop.sources[k].tag);",
+        "assign incoming_kill_match = (QUEUE == 0 && k == 1) ? 1'b0"
+        " : kill_valid && (kill_tag == transport_uop.sources[k].tag);",
+    ),
     "queue1_age_inverted": (
         "rtl/issue_queue.sv",
         "&& !(|(eligible[0] & operands_ready & older_row & ~SELF));",

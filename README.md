@@ -66,7 +66,7 @@ skew 77.5 ps).
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
 | `make lockstep` | release 1.1's RTL, read from commit 562e883 with its names prefixed, and the working tree's RTL in one Verilator model on random traffic in eight mixes (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of release 1.1 is never reached. It needs the clone's history, so a shallow clone cannot run it |
-| `make lockstep-mutant` | the same run on each of seven mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
+| `make lockstep-mutant` | the same run on each of eight mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
