@@ -451,6 +451,13 @@ fan-out tree. It adds 252 flops to the port registers (345 there, 6,518 in all) 
 flow's synthesis needs fewer buffers on the smaller trees. The logic is then 8,269 um2, which with
 the RAMs is 45.8% of the core, so the outline stands. The 16 chains hold 407 or 408 flops.
 
+For release 1.2 the box was set again from the reworked RTL. Synthesis now takes ABC's buffers
+out of its netlist, since timing-driven placement removes them before it buffers with the wire
+known. The block synthesizes to 51,179 cells and 7,266 um2 of logic (commit f427bb7), so
+(7,266 + 817) / 0.46 = 17,572 um2 of core, which gives s = 158.85 um and 159.84 um on the 2.16 um
+grid. The L's die is then 19,162 um2. The units have no fences, so their regions follow placement
+on the smaller L, and the floorplan check bounds the utilization of each arm and of the corner.
+
 Scan, the clock tree and repair add 8 to 24% of cell area after the outline is set. After
 placement with scan flops and repair the L stands at 49.9%.
 

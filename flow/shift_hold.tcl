@@ -17,6 +17,11 @@ proc shift_timing {when} {
 # since that of a net driven from a port follows the SDC's driving cell.
 proc read_mode {sdc parasitics} {
   sta::clear_sta
+  # Sign-off's port budget procedures refuse a second input delay on a port that had one with a
+  # reference pin. Clearing the timer removed those delays, so their record goes too.
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
   set_dont_use $::env(DONT_USE_CELLS)
   create_clock -name parasitics -period 1000 [get_ports clk]
   set_propagated_clock [get_clocks parasitics]

@@ -97,9 +97,18 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30.
-- Synthesis counts 59,749 cells at N = 16 with the register copies (59,753 in release 1.0), 20%
-  over the 50,000 target, with N already at the bottom of its range. Dispatch (about 16,400 cells
-  against 9,000 planned) and the flow's 7,600 buffers outgrew the plan. Storing one triangle of the age matrix would save 480 flops.
+- Synthesis counts 51,179 cells at N = 16 after the area work (59,749 in release 1.1), within
+  the 52,500 that the 50,000 target allows, because ABC's 6,861 buffers are taken out of the
+  netlist as placement would take them out. N is chosen in 16 to 32 to come nearest 50,000 cells,
+  and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
+  against its 10,000 target (signoff/pending): its 60 sources that wait more than one cycle cost
+  119 cells each.
+- The bench does not catch the queues' kill at the allocation input stuck off for one source
+  (queue 0, source 1): the mutant survives all 11 tests. The lockstep run against release 1.1
+  finds it (design review, R20). The bench is locked for this release, so its case waits.
+- With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
+  other data than release 1.1 did, and the state is not defined until reset (design review,
+  R21).
 - The select loop to the `rfr_*` registers is the worst path at every stage. In release 1.0 one
   wakeup register drove the comparators of all four queues and dispatch. Each queue and dispatch's
   snoop now has its own copy, placed within 27 um of its loads, and placement needs no repair
