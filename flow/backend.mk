@@ -6,6 +6,12 @@ export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # Mode shift's hold is repaired in a pass of its own after each hold repair in mode func: after the
 # tree, at global route and in the ECO round (flow/shift_hold.tcl).
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+# The shift pass sees no func path, so each buffer it adds on a path that func shares costs func's
+# setup. At the tree's 15 ps margin it padded shift paths that held +11.4 ps with 175 buffers, some
+# on the dispatch inputs, and func's setup fell from +58.5 to +35.2 ps. It repairs to 8 ps, which
+# is about the 9 ps of hold that routing cost in the first full pass, and the ECO round repairs
+# shift on the extracted parasitics at its own 3 ps.
+export SHIFT_HOLD_MARGIN = 8
 
 # The builder's own non-default rule on the root nets can stop repair_timing with ODB-0445, and a
 # spacing rule on the trunk made the router 2.3 times slower (flow/global_route.tcl), so the tree

@@ -29,7 +29,7 @@ proc repair_timing_helper {args} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
-  shift_hold_pass 5_1_grt {estimate_parasitics -global_routing} [list flow_repair_timing_helper -hold {*}$args]
+  shift_hold_pass 5_1_grt {estimate_parasitics -global_routing} [list with_shift_margin flow_repair_timing_helper -hold {*}$args]
 }
 
 # VIA CAPACITANCE

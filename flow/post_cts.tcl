@@ -168,7 +168,7 @@ repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
 repair_timing_helper -hold
 
 source $::env(PROJECT_DIR)/flow/shift_hold.tcl
-shift_hold_pass 4_cts {estimate_parasitics -placement} {repair_timing_helper -hold}
+shift_hold_pass 4_cts {estimate_parasitics -placement} {with_shift_margin repair_timing_helper -hold}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -136,6 +136,15 @@ proc read_shift_mode {stage parasitics} {
   return [check_gated_registers $stage]
 }
 
+# Runs a repair command with the flow's hold margin set to the shift pass's own.
+proc with_shift_margin {args} {
+  set func_margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(SHIFT_HOLD_MARGIN)
+  set failed [catch {uplevel 1 $args} message options]
+  set ::env(HOLD_SLACK_MARGIN) $func_margin
+  return -options $options $message
+}
+
 # SHIFT HOLD PASS
 # Hold is repaired under mode shift's constraints, then the func constraints in force before the
 # pass are read back. parasitics restores the stage's parasitics after each switch, and repair is

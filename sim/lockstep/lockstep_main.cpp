@@ -236,36 +236,28 @@ bool compare(const Outputs& r, const Outputs& w, Difference& d) {
       return true;
     }
   }
-  for (int p = 0; p < PORTS; p++) {
-    uint64_t a = get_bits(r.iss_payload, 46 * p, 46);
-    uint64_t b = get_bits(w.iss_payload, 46 * p, 46);
-    if (a != b) {
-      d = {"iss_payload", p, a, b, 46, valid_note("iss_valid", r.iss_valid, w.iss_valid, p)};
-      return true;
+  auto field = [&](const char* name, const uint32_t* release_words, const uint32_t* work_words, int width, int count,
+                   const char* valid, uint32_t release_valid, uint32_t work_valid) {
+    for (int index = 0; index < count; index++) {
+      uint64_t a = get_bits(release_words, width * index, width);
+      uint64_t b = get_bits(work_words, width * index, width);
+      if (a != b) {
+        d = {name, index, a, b, width, valid_note(valid, release_valid, work_valid, index)};
+        return true;
+      }
     }
-  }
-  for (int p = 0; p < PORTS; p++) {
-    uint64_t a = get_bits(r.iss_lane, 15 * p, 15);
-    uint64_t b = get_bits(w.iss_lane, 15 * p, 15);
-    if (a != b) {
-      d = {"iss_lane", p, a, b, 15, valid_note("iss_valid", r.iss_valid, w.iss_valid, p)};
-      return true;
-    }
-  }
+    return false;
+  };
+
+  if (field("iss_payload", r.iss_payload, w.iss_payload, 46, PORTS, "iss_valid", r.iss_valid, w.iss_valid)) return true;
+  if (field("iss_lane", r.iss_lane, w.iss_lane, 15, PORTS, "iss_valid", r.iss_valid, w.iss_valid)) return true;
   for (int l = 0; l < LANES; l++) {
     if (((r.rfr_valid ^ w.rfr_valid) >> l) & 1) {
       d = {"rfr_valid", l, (r.rfr_valid >> l) & 1, (w.rfr_valid >> l) & 1, 1, "rfr_valid is itself the valid"};
       return true;
     }
   }
-  for (int l = 0; l < LANES; l++) {
-    uint64_t a = get_bits(r.rfr_tag, 8 * l, 8);
-    uint64_t b = get_bits(w.rfr_tag, 8 * l, 8);
-    if (a != b) {
-      d = {"rfr_tag", l, a, b, 8, valid_note("rfr_valid", r.rfr_valid, w.rfr_valid, l)};
-      return true;
-    }
-  }
+  if (field("rfr_tag", r.rfr_tag, w.rfr_tag, 8, LANES, "rfr_valid", r.rfr_valid, w.rfr_valid)) return true;
   if (r.scan_out != w.scan_out) {
     d = {"scan_out", -1, r.scan_out, w.scan_out, 16, "scan_out has no valid"};
     return true;
