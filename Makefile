@@ -74,6 +74,7 @@ $(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) | $(TECH)/tech.mk
 	$(ORFS) do-yosys-canonicalize do-yosys
 	$(PYTHON) scripts/synthesis_buffers.py $(RESULTS)/1_2_yosys.v --report $(REPORTS)/synthesis_buffers.txt \
 	  --liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz)
+	$(PYTHON) scripts/synthesis_buffers.py $(RESULTS)/1_2_yosys.v --check $(RESULTS)/1_2_yosys_abc.v
 	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | \
 	  cat - $(REPORTS)/synthesis_buffers.txt | tee $(REPORTS)/synth_summary.txt
 

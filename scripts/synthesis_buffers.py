@@ -2,13 +2,16 @@
 """Takes ABC's buffers out of the synthesized netlist, as global placement would.
 
 usage: synthesis_buffers.py NETLIST [--report FILE] [--liberty FILE ...]
+       synthesis_buffers.py NETLIST --check ABC_NETLIST
 
 With timing-driven placement the flow removes every buffer before global placement
 (remove_buffers) and buffers again with the wire known, so ABC's buffers never reach the
 placed design. They are taken out here, so that the synthesized netlist and its count are what
 placement starts from. A buffer that drives a port or is driven by one stays, since ports are
 buffered by the flow on their own. With --liberty, the report also gives the area taken out, which
-the floorplan check subtracts from synthesis's own area report.
+the floorplan check subtracts from synthesis's own area report. With --check, the netlist is compared
+with ABC's: every pin of every instance left must read the net at the root of its old buffer chain,
+bit by bit on bus pins.
 """
 import argparse
 import collections
@@ -31,12 +34,59 @@ def escaped(net):
     return net + " " if net.startswith("\\") and " " not in net else net
 
 
+def read_instances(text):
+    found = {}
+    for match in INSTANCE.finditer(text):
+        found[match.group(2).strip()] = (match.group(1), {pin: expression.strip()
+                                                          for pin, expression in PIN.findall(match.group(3))})
+    return found
+
+
+def bits(expression):
+    if expression.startswith("{") and expression.endswith("}"):
+        return [bit.strip() for bit in expression[1:-1].split(",")]
+    return [expression]
+
+
+def check(netlist, abc_netlist):
+    old = read_instances(abc_netlist.read_text())
+    new = read_instances(netlist.read_text())
+    source = {pins["Y"]: pins["A"] for name, (master, pins) in old.items() if name not in new}
+
+    def root(net):
+        while net in source:
+            net = source[net]
+        return net
+
+    differences = []
+    for name, (master, pins) in new.items():
+        if name not in old or old[name][0] != master:
+            differences.append(f"{name} is not in ABC's netlist as {master}")
+            continue
+        for pin, expression in pins.items():
+            before = [root(bit) for bit in bits(old[name][1].get(pin, ""))]
+            if before != bits(expression):
+                differences.append(f"{name}/{pin} reads {expression}, ABC's netlist {' '.join(before)}")
+    if not old or not new:
+        print("synthesis_buffers: MISS no instance read", file=sys.stderr)
+        return 1
+    for line in differences[:10]:
+        print(f"synthesis_buffers: {line}")
+    verdict = "MISS" if differences else "PASS"
+    print(f"synthesis_buffers: {verdict} {len(old) - len(new)} buffers taken out, {len(differences)} pins differ "
+          f"from ABC's netlist")
+    return 1 if differences else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--report", type=Path)
     parser.add_argument("--liberty", type=Path, nargs="+")
+    parser.add_argument("--check", type=Path, metavar="ABC_NETLIST")
     arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.netlist, arguments.check)
 
     text = arguments.netlist.read_text()
     instances = []
@@ -79,6 +129,13 @@ def main():
                 raise RuntimeError(f"buffer loop at {net}")
         return net
 
+    # A bus pin is a concatenation of single bits, each resolved on its own.
+    def resolved(expression):
+        if expression.startswith("{") and expression.endswith("}"):
+            bits = [bit.strip() for bit in expression[1:-1].split(",")]
+            return "{ " + ", ".join(escaped(root(bit)) for bit in bits) + " }"
+        return escaped(root(expression)) if expression in source else expression
+
     # REWRITE
     kinds = collections.Counter()
     pieces = []
@@ -90,8 +147,7 @@ def main():
             kinds[master.split("_")[0]] += 1
             block = ""
         else:
-            block = PIN.sub(lambda match: f".{match.group(1)}({escaped(root(match.group(2).strip()))})"
-                            if match.group(2).strip() in source else match.group(0), block)
+            block = PIN.sub(lambda match: f".{match.group(1)}({resolved(match.group(2).strip())})", block)
         pieces.append(block)
         position = end
     pieces.append(text[position:])
