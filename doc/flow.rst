@@ -167,6 +167,13 @@ the run that showed it. Where no run shows the reason, the table says so.
      - empty, ``-noabc`` (kit adder map, none)
      - no run records the reason
      -
+   * - ABC's buffers (``scripts/synthesis_buffers.py``)
+     - taken out of ``1_2_yosys.v`` except at ports, then the netlist compared with ABC's pin by
+       pin and bit by bit (kept in)
+     - timing-driven global placement removes every buffer before it buffers with the wire known
+       (RSZ-0026: 7,555 in release 1.1), so they never reached the placed design and only
+       inflated the synthesized count
+     - release 1.2 development pass: 6,861 of 58,040 cells taken out, 51,179 left
    * - scan swap (``scripts/scan_swap.tcl``)
      - every ``DFFHQN`` replaced by the ``SDFH`` of its drive and flavour as a new instance
      - ``scan_replace`` crashes on this kit; no run record holds the crash
@@ -182,9 +189,10 @@ the run that showed it. Where no run shows the reason, the table says so.
      - reason
      - run
    * - ``DIE_AREA``, ``CORE_AREA``
-     - L polygons of a 168.48 um box, core margin 2.16 um (rectangles)
+     - L polygons of a 159.84 um box, core margin 2.16 um (rectangles)
      - cell area plus RAMs at 46% of the L's core, the register file in the notch
-     - first synthesis; the frozen RTL gives 45.4%
+     - release 1.2 development pass (7,266 um2 of logic without ABC's buffers); releases 1.0 and
+       1.1 used 168.48 um from the first synthesis
    * - ``FOOTPRINT_TCL``
      - ``flow/pins.tcl`` (``place_pins``)
      - pins by edge from the plan, on M4 on vertical and M5 on horizontal edges, on track;
@@ -339,7 +347,13 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        constraints are read back after it
      - the repairs time ``func`` with ``scan_en`` at 0, as sign-off does, so the scan links'
        hold in ``shift`` needs a pass of its own (see "Scan enable and mode shift" below)
-     - shift pass
+     - release 1.2 development pass
+   * - ``SHIFT_HOLD_MARGIN``
+     - 8 ps (project variable)
+     - the shift pass cannot see func's paths, so each buffer it adds on a shared path costs
+       func's setup; 8 ps is about the hold that routing cost in the first pass
+     - release 1.2 development pass: at 15 ps the pass added 175 buffers after the tree, some on
+       the dispatch inputs' paths, and func's setup fell from +58.5 to +35.2 ps
    * - ``SETUP_REPAIR_ITERATIONS``
      - 200 (project variable)
      - each setup move retimes the wakeup fan-out cones, some ten seconds a move
@@ -480,6 +494,13 @@ Note that OpenSTA passes no rising edge through a clock gate whose SE is held at
 while sign-off times it. The pass therefore holds the scan flops' SE pins at 1 and leaves the
 gates' SE free. It stops the stage unless every gated flop's SI has a hold check, and
 ``scripts/test_checks.py`` (group ``shift``) shows it stop with ``scan_en`` held at the port.
+
+The pass cannot see func's paths, so a buffer that it adds on a path func shares costs func's
+setup. The SDFH flops keep an unconditional hold check on D, so the dispatch inputs' paths to D
+are timed in shift too. At func's 15 ps margin the first pass after the tree added 175 buffers to
+shift paths that already held +11.4 ps, some of them on those input paths, and func's setup fell
+from +58.5 to +35.2 ps. The pass therefore repairs to its own margin of 8 ps
+(``SHIFT_HOLD_MARGIN``), and the ECO round to 3 ps on the extracted parasitics.
 
 Layer RC correlation
 --------------------
