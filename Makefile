@@ -65,16 +65,23 @@ orfs_run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 # renews the synthesized database and its constraints.
 RTL = $(sort $(wildcard rtl/*.sv))
 CLOCK_PERIOD = $(shell grep -o -- '-period [0-9.]*' constraints/func.sdc)
-YOSYS_KEY := $(call key,yosys,$(RTL) $(TECH)/tech.mk scripts/synthesis_buffers.py,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
+YOSYS_KEY := $(call key,yosys,$(RTL) $(TECH)/tech.mk,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
+BUFFERS_KEY := $(call key,buffers,scripts/synthesis_buffers.py,,)
 SDC_KEY := $(call key,sdc,constraints/func.sdc,,)
 
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.v: $(YOSYS_KEY) | $(TECH)/tech.mk
+$(RESULTS)/1_2_yosys_abc.v: $(YOSYS_KEY) | $(TECH)/tech.mk
 	$(ORFS) do-yosys-canonicalize do-yosys
-	$(PYTHON) scripts/synthesis_buffers.py $(RESULTS)/1_2_yosys.v --report $(REPORTS)/synthesis_buffers.txt \
+	mv $(RESULTS)/1_2_yosys.v $@
+
+# ABC's buffers are taken out in a step of its own, so that a change of the script does not map
+# the design again.
+$(RESULTS)/1_2_yosys.v: $(RESULTS)/1_2_yosys_abc.v $(BUFFERS_KEY)
+	cp $(RESULTS)/1_2_yosys_abc.v $@
+	$(PYTHON) scripts/synthesis_buffers.py $@ --report $(REPORTS)/synthesis_buffers.txt \
 	  --liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz)
-	$(PYTHON) scripts/synthesis_buffers.py $(RESULTS)/1_2_yosys.v --check $(RESULTS)/1_2_yosys_abc.v
+	$(PYTHON) scripts/synthesis_buffers.py $@ --check $(RESULTS)/1_2_yosys_abc.v
 	awk '/Chip area|cells$$/ { print } /DFFHQN|SDFH|ICG|fakeregfile/ { print }' $(REPORTS)/synth_stat.txt | \
 	  cat - $(REPORTS)/synthesis_buffers.txt | tee $(REPORTS)/synth_summary.txt
 

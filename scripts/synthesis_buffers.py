@@ -58,7 +58,9 @@ def check(netlist, abc_netlist):
             net = source[net]
         return net
 
-    differences = []
+    # An escaped identifier must end at white space, or the reader takes the bracket after it.
+    differences = [f"escaped identifier not ended by white space: {token}"
+                   for token in re.findall(r"\\\S+", netlist.read_text()) if token[-1] in ",)};"]
     for name, (master, pins) in new.items():
         if name not in old or old[name][0] != master:
             differences.append(f"{name} is not in ABC's netlist as {master}")
@@ -134,7 +136,7 @@ def main():
         if expression.startswith("{") and expression.endswith("}"):
             bits = [bit.strip() for bit in expression[1:-1].split(",")]
             return "{ " + ", ".join(escaped(root(bit)) for bit in bits) + " }"
-        return escaped(root(expression)) if expression in source else expression
+        return escaped(root(expression))
 
     # REWRITE
     kinds = collections.Counter()
@@ -151,8 +153,6 @@ def main():
         pieces.append(block)
         position = end
     pieces.append(text[position:])
-    # ABC's netlist is kept beside the new one for comparison.
-    arguments.netlist.with_name(arguments.netlist.stem + "_abc.v").write_text(text)
     arguments.netlist.write_text("".join(pieces))
 
     areas = {}
