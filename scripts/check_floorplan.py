@@ -1,5 +1,6 @@
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -442,7 +443,8 @@ measured("spare flops on a chain", len(spare_chained), not spare_chained, " ".jo
 
 # SUPPLY FEED POINTS
 # Sign-off's feed points must be those of this box's bumps (scripts/feed_points.py).
-feed = subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "feed_points.py"),
+# The check runs inside openroad, whose sys.executable is openroad itself.
+feed = subprocess.run([shutil.which("python3") or "python3", os.path.join(os.path.dirname(os.path.abspath(__file__)), "feed_points.py"),
                        "--check", "--box", os.environ["BOX_UM"]], capture_output=True, text=True)
 feed_lines = (feed.stdout + feed.stderr).strip().splitlines()
 measured("sign-off feed points for the box", feed_lines[-1] if feed_lines else "no output", feed.returncode == 0)
