@@ -216,7 +216,7 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
-is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,518
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,038
 flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
 constrained.
 
@@ -264,9 +264,11 @@ Spare cells
 -----------
 
 Since release 1.1 the base layout carries spare cells, so that a later functional fix can be made
-in metal alone. Release 1.1 itself has none. The figures below come from a placement with them
-(``make place``, then ``make check`` and the early sign-off run on ``3_place.odb``). The tree,
-routing and sign-off have not yet been run with them.
+in metal alone. Release 1.1 itself has none. The cell table below comes from a placement on release
+1.1's outline (``make place``, then ``make check`` and the early sign-off run on ``3_place.odb``).
+On the 159.84 um L of the release 1.2 development pass the shares by cell area gave 37 groups, 407
+cells and 39.4 um2, as in the unit table. That pass's floorplan check found every spare input on
+its tie cell, every spare output open and no spare flop on a chain.
 
 ``flow/spare_cells.tcl`` inserts 36 groups of eleven cells after the chains are stitched at global
 placement, and the flow's detailed placement legalises them with the rest. Every cell is LVT, the
@@ -315,7 +317,8 @@ flavour of the flops and tie cells.
 The units have no fences, so each unit's region is taken from its placed cells after global
 placement. A cell belongs to a unit as in the unit picture above, except that each queue's
 calendar is a unit of its own. The groups are shared out in proportion to the units' cell area,
-at least one a unit (``SPARE_GROUPS`` in ``flow/config.mk`` sets the total). Within a unit they
+at least one a unit (``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36). The development pass on
+the 159.84 um L placed 37, and why the rounded shares came to one more was not traced. Within a unit they
 are spread by cutting its cells into parts of equal area, one group in a dense spot of each part.
 
 .. list-table::
@@ -326,39 +329,39 @@ are spread by cutting its cells into parts of equal area, one group in a dense s
      - groups
      - cells
    * - issue queue 0
-     - 1,140.6
-     - 4
-     - 44
+     - 1,101.9
+     - 5
+     - 55
    * - issue queue 1
-     - 1,154.7
-     - 4
-     - 44
+     - 1,114.3
+     - 5
+     - 55
    * - issue queue 2
-     - 1,151.9
+     - 1,076.9
      - 4
      - 44
    * - issue queue 3
-     - 1,170.1
+     - 1,123.9
      - 5
      - 55
    * - calendar of each queue
-     - 64.0 to 68.1
+     - 65.1 to 70.0
      - 1 each
      - 11 each
    * - dispatch
-     - 2,369.8
-     - 10
-     - 110
+     - 2,099.8
+     - 9
+     - 99
    * - read-lane arbiter
-     - 138.5
+     - 129.8
      - 1
      - 11
    * - issue stage
-     - 829.6
+     - 854.1
      - 3
      - 33
    * - port registers
-     - 140.7
+     - 139.5
      - 1
      - 11
 
@@ -379,7 +382,7 @@ Tying:
 - The spare flop's ``CLK`` is on the clock net, so the tree takes it as a sink and it reaches a
   fix already clocked from a balanced leaf. A flop with its clock tied also passed the early
   run, but a fix would then need a new clock wire from a leaf.
-- The spare flops are on no chain, so the 16 chains keep their 6,518 flops and lengths.
+- The spare flops are on no chain, so the 16 chains keep their 6,038 flops and lengths.
 - Gates and tie cells are dont_touch, so no repair resizes or removes them. The flops are not,
   since a dont_touch sink stops the tree builder.
 
@@ -532,7 +535,8 @@ Release 1.1 differs from 1.0 (commit 8bcd5c9, ``release_run``) at the boundary i
   Sign-off found no slew, capacitance or fanout miss at any corner. The block's worst hold path at
   FF (+7.5 ps, +9.0 ps in 1.0) runs from ``wk_tag[33]`` into the wakeup register ``wake_tag[81]``, so the chip's
   minimum delay on the wakeup inputs must stay at the budget's zero or above.
-- The block has 6,518 flops (6,266 in 1.0), so the 16 chains hold 407 or 408 flops.
+- The block has 6,038 flops since the age triangle (6,518 in 1.1, 6,266 in 1.0), so the 16 chains hold
+  377 or 378 flops (floorplan check of the release 1.2 development pass).
 - The mean register arrival is 334.7 ps at SS and 191.5 ps at FF (317.0 and 177.3 ps in 1.0),
   since the clock trim brings the gated flops up to the register tree's arrival. The chip's
   registers across each port follow it. Sign-off's port skew is 24.3 ps at SS (bound 62.5).

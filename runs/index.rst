@@ -414,6 +414,15 @@ Runs
      -
      - 9,496 (38 of it spares)
      - spare_cells
+   * - release 1.2 development pass
+     - detailed route, 0 violations (ECO round and sign-off not run)
+     - +22.8 at global route
+     - 0
+     - +15.0
+     -
+     - 0
+     - 8,731.0 at global route
+     - area_pass_1_2
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

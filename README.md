@@ -20,6 +20,14 @@ capacitance is set at its neighbour share, the ECO round routes only the nets it
 SIGNOFF PASS but missed two own checks: clock skew (77.5 ps at SS against our bound of 62) and
 M7's C (+10.7%) (runs/release_1_1_first_run.rst).
 
+**In development: release 1.2**, which recovers area at the same function and timing targets:
+dispatch reworked (12,698 cells against 16,716), one stored triangle of each age matrix, ABC's
+buffers taken out in synthesis (51,179 synthesized cells against 59,749), a 159.84 um L, 407 spare
+cells, and `scan_en` timed in the repairs as sign-off times it. The lockstep run against release
+1.1 finds no difference. Its development pass reached detailed routing with +22.8 ps at global
+route (runs/area_pass_1_2.rst); it has no sign-off verdict yet, and `signoff/pending` lists
+dispatch's miss of its 10,000-cell target.
+
 ## Releases
 
 | release | commit | run record | verdict | open |
