@@ -174,30 +174,28 @@ struct Outputs {
   uint32_t scan_out;
 };
 
-Outputs release_outputs(const Vlockstep_top& top) {
+Outputs snapshot(uint32_t disp_ready, uint32_t iss_valid, const uint32_t* iss_payload, const uint32_t* iss_lane,
+                 uint32_t rfr_valid, const uint32_t* rfr_tag, uint32_t scan_out) {
   Outputs o;
   std::memset(&o, 0, sizeof(o));
-  o.disp_ready = top.release_disp_ready;
-  o.iss_valid = top.release_iss_valid;
-  std::memcpy(o.iss_payload, top.release_iss_payload.data(), sizeof(o.iss_payload));
-  std::memcpy(o.iss_lane, top.release_iss_lane.data(), sizeof(o.iss_lane));
-  o.rfr_valid = top.release_rfr_valid;
-  std::memcpy(o.rfr_tag, top.release_rfr_tag.data(), sizeof(o.rfr_tag));
-  o.scan_out = top.release_scan_out;
+  o.disp_ready = disp_ready;
+  o.iss_valid = iss_valid;
+  std::memcpy(o.iss_payload, iss_payload, sizeof(o.iss_payload));
+  std::memcpy(o.iss_lane, iss_lane, sizeof(o.iss_lane));
+  o.rfr_valid = rfr_valid;
+  std::memcpy(o.rfr_tag, rfr_tag, sizeof(o.rfr_tag));
+  o.scan_out = scan_out;
   return o;
 }
 
+Outputs release_outputs(const Vlockstep_top& top) {
+  return snapshot(top.release_disp_ready, top.release_iss_valid, top.release_iss_payload.data(),
+                  top.release_iss_lane.data(), top.release_rfr_valid, top.release_rfr_tag.data(), top.release_scan_out);
+}
+
 Outputs work_outputs(const Vlockstep_top& top) {
-  Outputs o;
-  std::memset(&o, 0, sizeof(o));
-  o.disp_ready = top.work_disp_ready;
-  o.iss_valid = top.work_iss_valid;
-  std::memcpy(o.iss_payload, top.work_iss_payload.data(), sizeof(o.iss_payload));
-  std::memcpy(o.iss_lane, top.work_iss_lane.data(), sizeof(o.iss_lane));
-  o.rfr_valid = top.work_rfr_valid;
-  std::memcpy(o.rfr_tag, top.work_rfr_tag.data(), sizeof(o.rfr_tag));
-  o.scan_out = top.work_scan_out;
-  return o;
+  return snapshot(top.work_disp_ready, top.work_iss_valid, top.work_iss_payload.data(), top.work_iss_lane.data(),
+                  top.work_rfr_valid, top.work_rfr_tag.data(), top.work_scan_out);
 }
 
 // PORT COMPARE
