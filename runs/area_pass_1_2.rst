@@ -124,6 +124,17 @@ Mode shift
 Every one of the 4,052 flops behind the 92 clock gates had a hold check on SI in both passes
 (FLW-0975). Neither pass moved func's setup. The ECO round's pass has not run.
 
+Scan enable net
+---------------
+
+The pass cannot sign off as it stands. With ``scan_en`` held at 0 in every repair, the port
+buffering and ``repair_design`` both skip its net, so at global route its 6,131 loads hung on the
+port with 45 ns of slew: OpenSTA on ``5_1_grt.odb`` read 6,131 slew violations in ``func`` and in
+``shift``, and global route warned of the net's fanout (GRT-0281). On this pass's placed
+database, ``repair_design`` with the case analysis lifted built 593 buffers on the net and left no
+slew, fanout or capacitance violation. That step, after the scan stitch at global placement, has
+not yet been run through the flow (signoff/pending, ``scan_en_tree``).
+
 Not run or not shown
 --------------------
 

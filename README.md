@@ -26,7 +26,7 @@ buffers taken out in synthesis (51,179 synthesized cells against 59,749), a 159.
 cells, and `scan_en` timed in the repairs as sign-off times it. The lockstep run against release
 1.1 finds no difference. Its development pass reached detailed routing with +22.8 ps at global
 route (runs/area_pass_1_2.rst); it has no sign-off verdict yet, and `signoff/pending` lists
-dispatch's miss of its 10,000-cell target.
+dispatch's miss of its 10,000-cell target and the unbuffered `scan_en` net that the pass showed.
 
 ## Releases
 
