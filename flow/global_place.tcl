@@ -15,4 +15,5 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-utl::info FLW 978 "scan_en drives [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]] pins after its tree was built."
+set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+utl::info FLW 978 "scan_en's port drives [llength [$scan_enable_net getITerms]] pins after its tree was built."
