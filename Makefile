@@ -104,7 +104,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # PLACEMENT
-PLACE_FILES = flow/global_place.tcl flow/spare_cells.tcl flow/detail_place.tcl scripts/scan_stitch.tcl scripts/scan_common.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
+PLACE_FILES = flow/global_place.tcl flow/scan_enable.tcl flow/spare_cells.tcl flow/detail_place.tcl scripts/scan_stitch.tcl scripts/scan_common.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
 PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
 PLACE_REPORT_KEY := $(call key,place_report,flow/report_place.tcl constraints/func.sdc,)
 
@@ -117,7 +117,7 @@ $(REPORTS)/3_place_paths.rpt: $(RESULTS)/3_place.odb $(PLACE_REPORT_KEY)
 	$(call orfs_run,flow/report_place.tcl,3_place_paths)
 
 # CLOCK TREE
-SHIFT_FILES = flow/shift_hold.tcl constraints/shift.sdc
+SHIFT_FILES = flow/shift_hold.tcl flow/scan_enable.tcl constraints/shift.sdc
 CTS_KEY := $(call key,cts,flow/cts.tcl flow/post_cts.tcl flow/clock_trim.tcl scripts/scan_reorder.tcl scripts/scan_common.tcl constraints/func.sdc \
                          $(SHIFT_FILES) $(TECH)/layer_rc.tcl,CLOCK)
 

@@ -47,6 +47,7 @@ set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
 # MODE SHIFT
 # Routing moves hold, so the routed database is judged in mode shift too.
 source $::env(PROJECT_DIR)/flow/shift_hold.tcl
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 set func_sdc $::env(OBJECTS_DIR)/7_eco_routed_func.sdc
 write_sdc -no_timestamp $func_sdc
 read_shift_mode 7_eco_routed read_parasitics
@@ -72,7 +73,7 @@ foreach inst [$block getInsts] {
 set connections [net_connections $block]
 
 global_route -start_incremental
-repair_design -verbose
+with_scan_enable_free repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose

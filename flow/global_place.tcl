@@ -6,14 +6,10 @@ source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/spare_cells.tcl
 
 # SCAN ENABLE TREE
-# func.sdc holds scan_en at 0, and the port buffering and repair_design skip a net under case
-# analysis, so the enable of every scan flop would stay on the port unbuffered. Its tree is built
-# here with the case analysis lifted for this one repair, and held at 0 again after it; the flow's
-# later repairs then find the net already buffered. Shift's timing of the tree is sign-off's, and
-# its hold is repaired by the shift passes (flow/shift_hold.tcl).
-unset_case_analysis [get_ports scan_en]
+# Built after the stitch and the spare cells, with the slew and capacitance margins of the flow's
+# other repairs (flow/scan_enable.tcl).
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable_free repair_design_helper
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
 utl::info FLW 978 "scan_en's port drives [llength [$scan_enable_net getITerms]] pins after its tree was built."

@@ -17,10 +17,14 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # REPAIR EFFORT
 # The flow repairs setup and hold in one call after global routing. Setup is bounded as after
-# the clock tree, and hold is repaired in full, in mode func and then in mode shift.
+# the clock tree, and hold is repaired in full, in mode func and then in mode shift. scan_en's
+# tree is repaired first against the global route.
 source $::env(PROJECT_DIR)/flow/shift_hold.tcl
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
+  # The stock repair_design before this call skipped scan_en's tree.
+  with_scan_enable_free repair_design_helper
   flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args
   flow_repair_timing_helper -hold {*}$args
 
