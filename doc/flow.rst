@@ -495,6 +495,15 @@ while sign-off times it. The pass therefore holds the scan flops' SE pins at 1 a
 gates' SE free. It stops the stage unless every gated flop's SI has a hold check, and
 ``scripts/test_checks.py`` (group ``shift``) shows it stop with ``scan_en`` held at the port.
 
+With ``scan_en`` held at 0, ``buffer_ports`` and ``repair_design`` skip its net, and the first
+release 1.2 development pass reached global route with the enable's 6,131 loads on the port and
+45 ns of slew. ``flow/scan_enable.tcl`` therefore lifts the case analysis for ``repair_design``
+alone and sets it again after it: at global placement, after the scan stitch and the spare cells,
+it builds the tree with the flow's slew and capacitance margins, and global route and the ECO
+round repair the tree again against their own parasitics. A tree built at placement without the
+margins left 22 SE pins up to 4.8 ps over the 320 ps limit after detailed placement. The timing
+repairs still see ``scan_en`` at 0.
+
 The pass cannot see func's paths, so a buffer that it adds on a path func shares costs func's
 setup. The SDFH flops keep an unconditional hold check on D, so the dispatch inputs' paths to D
 are timed in shift too. At func's 15 ps margin the first pass after the tree added 175 buffers to
