@@ -254,6 +254,8 @@ def main():
     arguments.add_argument("--refit", nargs="+", metavar="LAYER", choices=CHECKED,
                            help="write only these layers from this data, and the other layers and set_wire_rc "
                            "-signal as they are in the estimate in force")
+    arguments.add_argument("--m7", choices=("environment", "pooled"), default="environment",
+                           help="write M7's C at its neighbour share (default) or from the pooled fit that judges it")
     arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
     options = arguments.parse_args()
     work = Path(options.work)
@@ -386,11 +388,14 @@ def main():
               f"against {mean_c:.4f} ({100.0 * (estimate['signal'][1] - mean_c) / mean_c:+.1f}%), shown and not judged")
 
     # FITTED SET-UP
-    # M7 is written at its environment, never from the pooled fit, which trades its few microns
-    # against the V6 vias that end every M7 wire.
+    # M7 is written at its environment by default, since the pooled fit trades its few microns
+    # against the V6 vias that end every M7 wire. Where the two differ by more than the bound on the
+    # same data, the environment value fails the judge on the very routing it came from, and --m7
+    # pooled writes the judge's own value instead.
     if options.write:
         refit = options.refit or CHECKED + ["signal"]
-        if NEIGHBOUR_LAYER in refit and environment is None:
+        pooled_m7 = options.m7 == "pooled"
+        if NEIGHBOUR_LAYER in refit and environment is None and not pooled_m7:
             raise CheckError(f"M7's C at its neighbour share cannot be fitted from {source}: "
                              f"no {NEIGHBOUR_COLUMN} column or no M7 wire")
         kept = read_sources(estimate_path)
@@ -399,7 +404,8 @@ def main():
             if layer not in refit:
                 values[layer] = estimate[layer]
             elif layer in resistance:
-                values[layer] = (resistance[layer], environment if layer == NEIGHBOUR_LAYER else capacitance[layer])
+                at_environment = layer == NEIGHBOUR_LAYER and not pooled_m7
+                values[layer] = (resistance[layer], environment if at_environment else capacitance[layer])
         signal = (mean_r, mean_c) if mean_r is not None else None
         if options.refit:
             if "signal" not in estimate:
@@ -409,8 +415,10 @@ def main():
         for layer in [layer for layer in CHECKED if layer in values] + ["signal"]:
             if layer not in refit:
                 origin = kept[layer]
-            elif layer == NEIGHBOUR_LAYER:
+            elif layer == NEIGHBOUR_LAYER and not pooled_m7:
                 origin = f"{source}, C at its {share:.3f} M7 neighbours per micron"
+            elif layer == NEIGHBOUR_LAYER:
+                origin = f"{source}, C from the pooled fit"
             else:
                 origin = source
             names.setdefault(origin, []).append(layer)

@@ -628,6 +628,7 @@ def layer_rc_cases(work):
     script = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(table), "--work", str(work / "layer_rc")]
     fitted = work / "layer_rc_fit.tcl"
     refitted = work / "layer_rc_m7_refit.tcl"
+    pooled = work / "layer_rc_m7_pooled.tcl"
     return [
         ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
         ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl")], False),
@@ -635,6 +636,9 @@ def layer_rc_cases(work):
         ("layer_rc M7 10% off, refit", script + ["--estimate", str(work / "layer_rc_m7_error.tcl"),
                                                  "--refit", "M7", "--write", str(refitted)], False),
         ("layer_rc M7 refit read back", script + ["--estimate", str(refitted)], True),
+        ("layer_rc M7 10% off, pooled refit", script + ["--estimate", str(work / "layer_rc_m7_error.tcl"),
+                                                        "--refit", "M7", "--m7", "pooled", "--write", str(pooled)], False),
+        ("layer_rc M7 pooled refit read back", script + ["--estimate", str(pooled)], True),
         ("layer_rc M7 refit without neighbours", [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(bare),
                                                   "--work", str(work / "layer_rc"), "--estimate",
                                                   str(work / "layer_rc_good.tcl"), "--refit", "M7",
