@@ -648,6 +648,22 @@ shares. Three more figures from the same check are worth knowing on the next blo
   the per-micron values meet OpenRCX on the wire alone, and the estimate of a net with many
   sinks and vias is low in C and in R.
 
+Release 1.2's outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The 159.84 um L packs the same wires closer. On the second release 1.2 development pass
+(runs/area_pass_1_2_routed.rst), the fit above missed C on two layers. M5 read +7.0%: it had
+68,834 um of wire, extracted at 0.1505 fF/um against the set 0.1610. M7 read +18.4%: it had
+4,340 um at 0.393 neighbours per micron, and its pooled fit gave 0.1478 fF/um against 0.1750.
+R stayed within 0.1%, and C on the other layers within 1.7%. At this share M7's value would be
+0.1570 fF/um, but the pooled fit that judges it reads 0.1478 on the same data, which is 6.2%
+lower. Writing M7 at its share would therefore fail the check on the very routing it came from.
+``flow/layer_rc_fit.tcl`` therefore takes M5 and M7 from that pass's routing, with M7 from the
+pooled fit (``scripts/layer_rc.py --refit M5 M7 --m7 pooled``). The bootstrap over 40 draws of the
+nets moves C by 0.9% on M5 and 3.4% on M7. Global route's via C
+(``flow/via_capacitance_fit.tcl``, fitted by ``scripts/via_capacitance.py``) was fitted again from
+the same routing over the new wire C. It puts 12.4% of the routed C on vias.
+
 Setup margin per stage
 ----------------------
 
