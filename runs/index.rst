@@ -423,6 +423,16 @@ Runs
      - 0
      - 8,731.0 at global route
      - area_pass_1_2
+   * - release 1.2 second development pass, scan enable tree
+     - ``make eco`` and ``make record``; SIGNOFF PASS; every own check passes but layer RC (M5
+       +7.0%, M7 +18.4%)
+     - +35.8
+     - 0
+     - +5.0
+     - none
+     - 0 router markers
+     - 8,800 (39 of it spares)
+     - area_pass_1_2_routed
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
