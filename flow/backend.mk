@@ -78,3 +78,7 @@ export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl
 export ECO_FROM = base
 export ECO_SETUP_MARGIN = 12
 export ECO_HOLD_MARGIN = 3
+# repair_design judges capacitance at the slow corner, and the fast corner's pin capacitance is
+# some 4% higher (23.70 against 22.75 fF on the pin that sign-off failed at TT and FF in the third
+# release 1.2 development pass), so the round's repair keeps 5% below each limit.
+export ECO_CAP_MARGIN = 5

@@ -16,10 +16,25 @@ proc net_connections {block} {
   return $connections
 }
 
+# The number of corners, of slow and fast, in which some pin breaks a slew or capacitance limit.
+# OpenSTA's violation counts read the slow corner alone, while the fast corner's larger pin
+# capacitance can put a pin over its limit there: on the third development pass of release 1.2
+# the counts read 0, a pin stood at 23.70 fF against 23.04 at the fast corner (this procedure
+# read 1 corner on that database), and sign-off failed it at TT and FF.
+proc electrical_violators {check} {
+  set corners 0
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_check_types $check -verbose -scenes $scene
+    incr corners [expr {[regexp -line {VIOLATED} [sta::redirect_string_end]] ? 1 : 0}]
+  }
+  return $corners
+}
+
 proc timing_summary {stage} {
-  utl::info FLW 981 [format "%s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, %d slew, %d capacitance violations" \
+  utl::info FLW 981 [format "%s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps, slew violated in %d corners, capacitance in %d" \
     $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-    [sta::total_negative_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [sta::total_negative_slack -min] [electrical_violators -max_slew] [electrical_violators -max_capacitance]]
 }
 
 # DESIGN
@@ -42,7 +57,7 @@ read_parasitics
 timing_summary "routed"
 
 set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+                 && [electrical_violators -max_slew] == 0 && [electrical_violators -max_capacitance] == 0}]
 
 # MODE SHIFT
 # Routing moves hold, so the routed database is judged in mode shift too.
@@ -73,7 +88,9 @@ foreach inst [$block getInsts] {
 set connections [net_connections $block]
 
 global_route -start_incremental
-with_scan_enable_free repair_design -verbose
+# The capacitance margin covers the fast corner's pin capacitance, some 4% above the slow
+# corner's, which the repair does not judge.
+with_scan_enable_free repair_design -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_iterations $::env(SETUP_REPAIR_ITERATIONS) \
   -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -verbose
