@@ -142,3 +142,66 @@ The layer RC miss is why there is a third pass. ``flow/layer_rc_fit.tcl`` now ta
 from this pass's routing, with M7 from the pooled fit (``--m7 pooled``). Global route's via C
 (``flow/via_capacitance_fit.tcl``) was fitted again from the same routing, over the new wire C.
 Its bootstrap over 40 draws of the nets moved C by 0.9% on M5 and 3.4% on M7.
+
+Third pass: the refitted layer RC
+---------------------------------
+
+Flow of commit a8dd60e, from placement on. Placement and the clock tree read the one signal RC,
+which the refit kept, and gave the second pass's figures again: +34.5 ps and +53.0 ps. Global
+route read the new layer and via C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - standard cells, taps included
+     - area (um2)
+   * - detailed placement
+     - +34.5
+     - -2.2
+     - 59,425
+     - 8,331.3
+   * - clock tree and its repair
+     - +53.0
+     - +14.8
+     - 63,265
+     - 8,833.5
+   * - global route and its repair
+     - +51.3
+     - +14.8
+     - 63,779
+     - 8,876.7
+   * - detailed route and ECO round
+     - +30.8
+     - +8.9
+     - 63,779
+     - 8,876.7
+
+Global route had no overflow, with 619,490 um of wire. Detailed routing took 9.8 minutes, and its
+violations fell over seven iterations (15,468, 2,554, 2,515, 71, 1, 1, 0). Routing lost 20.6 ps
+against global route, where the second pass lost 13.2: the lower C on M5 and M7 made global
+route's estimate less pessimistic, and the margin still covered the loss. The ECO round found
+nothing to repair.
+
+Every own check passed, layer RC among them. R was within 0.1% on every layer. C was -2.7% on
+M2, +2.0% on M3, -0.3% on M4, -0.3% on M5, +1.6% on M6 and -2.6% on M7 (4,132 um, with 0.379
+neighbours per micron). Skew was 46.0 ps at SS and 35.7 ps at FF. SLVT was 24.5% of cells, the
+scan chains shifted, and the reset check, the floorplan check on the final database and the
+views' read-back passed.
+
+Sign-off (``make record``): **SIGNOFF FAIL**. The only failed check was electrical, on one pin:
+``_081934_/Y`` (NAND2x1p5, SLVT) drove 23.12 fF at TT and 23.70 fF at FF, against its limit of
+23.04 fF. At SS it drove 22.75 fF. Its net's wire C is the same in every corner's SPEF and in the
+flow's own, so the excess is the fast corners' pin capacitance. The ECO round did not see it:
+OpenSTA's ``sta::max_capacitance_violation_count`` read 0 on the routed database, while
+``report_check_types -max_capacitance -scenes fast`` showed the pin over its limit. The flow's
+repairs judge capacitance at the slow corner. The other figures: setup +30.8 ps at SS, from
+``registered_kill_tag[6]`` to ``issue_stage.rfr_tag[82]``; hold +10.1 ps at FF; 38.17 mW; 60,700
+routed cells and 8,759.4 um2, with 407 spare cells (sign-off's cell area 8,798.8 um2); drop
+VDD 2.47% and VSS 2.06%; mutants 29 of 30 and 20 of 20.
+
+The ECO round now judges slew and capacitance in both corners. Its repair keeps 5% below each
+capacitance limit (``ECO_CAP_MARGIN``, commit 18406e6). The fourth pass builds that commit's
+flow from synthesis on.
