@@ -205,3 +205,44 @@ VDD 2.47% and VSS 2.06%; mutants 29 of 30 and 20 of 20.
 The ECO round now judges slew and capacitance in both corners. Its repair keeps 5% below each
 capacitance limit (``ECO_CAP_MARGIN``, commit 18406e6). The fourth pass builds that commit's
 flow from synthesis on.
+
+Fourth pass: capacitance judged in both corners
+-----------------------------------------------
+
+Flow of commit 18406e6, from synthesis on, in an empty build folder on a new machine, on 8
+threads (the router and the ECO round on 14), with no other run but one CI run (niced) in its
+first 35 minutes. Every stage up to the routed database gave the third pass's figures to the
+tenth of a picosecond: the flow repeats at a fixed thread count.
+
+The routed database again had one capacitance violation, in one corner (``FLW-0981``: slew
+violated in 0 corners, capacitance in 1). The ECO round's repair, 5% below each limit, changed
+one cell and routed two nets again, with no violations left. It found no hold miss in ``shift``
+and added no hold buffer.
+
+``scripts/stage_margins.py``::
+
+    stage           WNS ps  TNS ps  lost to next ps  margin   source
+    placement       34.5    0.0     -18.4            covered  3_detailed_place.rpt
+    clock tree      53.0    0.0     1.6              covered  4_clock_tree.rpt
+    global route    51.3    0.0     20.6             covered  5_global_route.rpt
+    detailed route  30.8    0.0     -1.0             shown    6_final_timing.rpt
+    final           31.8    0.0     0.0              shown    6_final_timing.rpt
+    sign-off        31.8    n/a     n/a              shown    report.json
+    STAGE MARGINS PASS
+
+Sign-off (``make record``, which wrote ``runs/signoff.csv``)::
+
+    SIGNOFF PASS dorris_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +31.8 ps at SS, from ``queue[2].issue_queue.entry[12].stored_tag[9]`` to
+``issue_stage.rfr_tag[81]`` (release 1.1: +38.6 ps, from ``wake_tag[126]`` to
+``issue_stage.rfr_tag[16]``); +244.7 ps at TT and +317.4 ps at FF. Hold +10.1 ps at FF. Power
+38.17 mW on sign-off's workload (release 1.1: 38.81 mW). 51,171 synthesized cells; 60,701 routed
+standard cells and 8,759.5 um2 by ``scripts/vt_share.py`` (taps, fill and RAMs out), with 407
+spare cells of 39.4 um2 apart (release 1.1: 61,587 cells and 9,090.9 um2); sign-off's cell area
+8,798.9 um2. Static drop 2.47%. Mutants: 29 of 30 (the known survivor) and every control mutant.
+
+Every own check passed: scan shift through 16 chains of 377 or 378 flops, the reset check,
+clock skew 46.0 ps at SS and 35.7 ps at FF, SLVT 24.5% of cells, layer RC (R within 0.1%, C
+within 2.7% on M2 to M7), the stage margins above, the views' read-back, and the floorplan check
+on the final database (56.9% on the L; arms 57.8% and 57.1%, corner 55.9%).
