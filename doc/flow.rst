@@ -462,6 +462,17 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        to reproduce it (``eco_incremental``); release run: full reroute, +12.8 to +6.05 ps;
        first pass with the register copies: -7.4 ps, 23 cells and 74 nets, 0 violations after
        four iterations, +12.1 ps after the route and +12.1 ps by sign-off
+   * - the ECO round's slew and capacitance judgement (``electrical_violators`` in
+       ``flow/eco.tcl``) and ``ECO_CAP_MARGIN``
+     - ``report_check_types -verbose`` in each corner, slow and fast, counting the corners that
+       show a violation; ``repair_design -cap_margin 5`` with ``scan_en`` free
+     - OpenSTA's ``sta::max_capacitance_violation_count`` and its slew twin read the slow corner
+       alone, while sign-off holds the same 23.04 fF limit at TT and FF, where ASAP7's pin
+       capacitance is some 4% higher; the margin keeps a repaired net below the limit in every
+       corner
+     - third release 1.2 development pass: one pin at 22.75 fF at SS, 23.12 at TT and 23.70 at
+       FF, SIGNOFF FAIL; fourth pass: one corner seen, one cell changed, two nets routed again,
+       SIGNOFF PASS (``area_pass_1_2_routed``)
 
 **Sign-off**
 

@@ -433,6 +433,26 @@ Runs
      - 0 router markers
      - 8,800 (39 of it spares)
      - area_pass_1_2_routed
+   * - release 1.2 third development pass, layer RC refitted
+     - ``make eco`` and ``make record``; SIGNOFF FAIL on one pin's capacitance at TT and FF
+       (23.70 fF against 23.04); every own check passes
+     - +30.8
+     - 0
+     - +10.1
+     - none
+     - 0 router markers
+     - 8,799 (39 of it spares)
+     - area_pass_1_2_routed
+   * - release 1.2 fourth development pass, capacitance judged in both corners
+     - ``make eco`` from an empty build folder and ``make record``; SIGNOFF PASS; every own check
+       passes
+     - +31.8
+     - 0
+     - +10.1
+     - none
+     - 0 router markers
+     - 8,799 (39 of it spares)
+     - area_pass_1_2_routed
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
