@@ -54,7 +54,7 @@ no layer for chip signals over the block.
 .. figure:: ../runs/pictures/units.png
    :width: 600
 
-   Units of the fifth full pass's global route database (upright RAMs), drawn by
+   Units of the release 1.2 run's final database (commit 0cca8af), drawn by
    ``scripts/unit_picture.py`` with the supply grid hidden.
 
 Legend of the picture:
@@ -455,6 +455,11 @@ each RAM at the specification's 1.5 mW plus its 0.129 mW of Liberty leakage.
      - 1.33%
      - 1.42%
      - release 1.1 run, sign-off
+   * - present grid, release 1.2's 159.84 um box and its bump map
+     - 1.63
+     - 2.47%
+     - 2.06%
+     - release 1.2 run, sign-off
 
 The grid study's figures come from the first pass's database with the grid rebuilt and the signal
 wires left as they were; the release runs' from their own routed databases. The RAM power rests on
@@ -462,8 +467,9 @@ the RAM's typical-only view, so every figure in this table is an estimate.
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. In the release run the block takes 1.33% and 1.42%, which leaves
-1.58% on the worse rail for the levels above it if the chip holds the total at 3%.
+be shared between the levels. In the release 1.2 run the block takes 2.47% and 2.06%, which leaves
+0.53% on the worse rail for the levels above it if the chip holds the total at 3% (release 1.1:
+1.33% and 1.42%, leaving 1.58%). Where the rise with the smaller box comes from was not traced.
 
 Sign-off put the release run at 38.81 mW on the workload at TT: 13.05 mW in the RAMs, 5.50 mW in
 the clock and 1.22 mW of leakage. The RAM share rests on the specification's 1.5 mW a RAM and the

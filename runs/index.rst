@@ -453,6 +453,15 @@ Runs
      - 0 router markers
      - 8,799 (39 of it spares)
      - area_pass_1_2_routed
+   * - release 1.2 run, commit 0cca8af
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS; every own check passes; exit status 0
+     - +31.8
+     - 0
+     - +10.1
+     - none
+     - 0 router markers
+     - 8,799 (39 of it spares)
+     - release_1_2
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

@@ -6,27 +6,27 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.1 run, final database, commit 562e883)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
 
-**Status: release 1.1 is signed off.** Release 1.1 is `make signoff` from a fresh clone of commit
-562e883 (record runs/release_1_1.rst): SIGNOFF PASS in `func` and `shift`, setup +38.6 ps at SS
-and hold +7.5 ps at FF, and every one of the project's own checks passes, so `make signoff` ended
-with exit status 0. Since release 1.0 (commit 8bcd5c9, runs/release_run.rst) each queue and
-dispatch's snoop has its own copy of the wakeup and kill registers (commit b4bf2c2, from the
-release run's routed worst path), global route's estimate carries the via C that it lacked, M7's
-capacitance is set at its neighbour share, the ECO round routes only the nets it changes (commit
-672f762), and each clock gate's branch is trimmed toward the register tree after the tree is built
-(commit 562e883). The first release run of 1.1, from commit ed11f0c without the trim, also gave
-SIGNOFF PASS but missed two own checks: clock skew (77.5 ps at SS against our bound of 62) and
-M7's C (+10.7%) (runs/release_1_1_first_run.rst).
+**Status: release 1.2 is signed off.** Release 1.2 is `make signoff` from a fresh clone of commit
+0cca8af (record runs/release_1_2.rst): SIGNOFF PASS in `func` and `shift`, setup +31.8 ps at SS
+and hold +10.1 ps at FF, and every one of the project's own checks passes, so `make signoff` ended
+with exit status 0. It recovers area at release 1.1's function and timing targets: dispatch
+reworked (12,698 cells against 16,716), one stored triangle of each age matrix, ABC's buffers
+taken out in synthesis (51,171 synthesized standard cells against 59,749), a 159.84 um L in place
+of 168.48 um, 407 spare cells for a later metal-only fix, and `scan_en` timed in the repairs as
+sign-off times it. Routed, it has 60,701 standard cells and 8,759.5 um2 besides the spares
+(release 1.1: 61,587 and 9,090.9) and draws 38.17 mW on sign-off's workload (38.81). The lockstep
+run against release 1.1 finds no difference. Dispatch misses its 10,000-cell target
+(`signoff/pending`, with its three attempts and what bounds it). Setup is 6.8 ps below release
+1.1's: the worst path is the same select loop into the `rfr_*` registers, now from a queue entry's
+stored tag (runs/area_pass_1_2.rst and runs/area_pass_1_2_routed.rst for the four development passes that led to the
+release).
 
-**In development: release 1.2**, which recovers area at the same function and timing targets:
-dispatch reworked (12,698 cells against 16,716), one stored triangle of each age matrix, ABC's
-buffers taken out in synthesis (51,179 synthesized cells against 59,749), a 159.84 um L, 407 spare
-cells, and `scan_en` timed in the repairs as sign-off times it. The lockstep run against release
-1.1 finds no difference. Its development pass reached detailed routing with +22.8 ps at global
-route (runs/area_pass_1_2.rst); it has no sign-off verdict yet, and `signoff/pending` lists
-dispatch's miss of its 10,000-cell target and the unbuffered `scan_en` net that the pass showed.
+Release 1.1 (commit 562e883, runs/release_1_1.rst) gave each queue and dispatch's snoop its own
+copy of the wakeup and kill registers, the via C in global route's estimate, an ECO round that
+routes only the nets it changes, and the clock gates' branch trim. Release 1.0 is commit 8bcd5c9
+(runs/release_run.rst).
 
 ## Releases
 
@@ -34,32 +34,34 @@ dispatch's miss of its 10,000-cell target and the unbuffered `scan_en` net that 
 |---|---|---|---|---|
 | 1.0 | 8bcd5c9 | runs/release_run.rst | SIGNOFF PASS in `func` and `shift`; `make signoff` exit 2 | layer C on M7 (-8.3%), margin at global route (55.4 ps held, 60.5 ps lost), ECO round reroutes the whole design |
 | 1.1 | 562e883 | runs/release_1_1.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | nothing in `signoff/pending`; M7's C passes at this routing's neighbour share and missed at another (known weaknesses) |
+| 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 1.1 (commit 562e883) | release 1.0 (commit 8bcd5c9) |
+| target | specification | release 1.2 (commit 0cca8af) | release 1.1 (commit 562e883) |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +38.6 ps at SS, hold +7.5 ps at FF, no slew, capacitance or fanout miss | setup +6.1 ps, hold +9.0 ps |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +31.8 ps at SS, hold +10.1 ps at FF, no slew, capacitance or fanout miss (worst 21.93 of 23.04 fF at FF) | by sign-off, routed: setup +38.6 ps at SS, hold +7.5 ps at FF, no slew, capacitance or fanout miss |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0 | 4.0 |
 | peak issue | 8 a cycle | 8 | 8 |
-| writeback collisions | 0 | 0 in every run | 0 |
+| writeback collisions | 0 | 0 in every run | 0 in every run |
 | dispatch to issue | at most 7 cycles | 5 | 5 |
-| cells | about 50,000 (ceiling 100,000) | 59,749 synthesized, 52,192 routed without buffers and ties | 59,753 synthesized |
-| starting utilization | 46% | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.5% and 52.7%, corner 51.9%) | 45.4%; 51.7% routed |
-| SLVT share | at most 28% of cells | 20.5% | 19.9% |
-| clock skew | own bound 62 ps | 52.2 ps at SS, 41.4 ps at FF, routed and extracted (sign-off's port skew 24.3 ps) | 47.7 ps at SS |
-| scan | 16 chains shift | 16 of 16, 6,518 flops, chains of 407 or 408 | 16 of 16, 6,266 flops |
-| reset | no control output unknown after reset | every control output known two cycles after reset | the same |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
-| static IR drop | at most 3% per rail | VDD 1.33%, VSS 1.42% (9.94 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) | 1.16%, 1.19% |
-| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 1.6% on M2 to M6, M7 +4.6% (0.5% of the wire) | **missed on M7**: -8.3% |
-| setup margin per stage | covers the next stage's loss | placement +48.7, clock tree +54.5, global route +44.3, routed +38.6, after the ECO round +38.6, sign-off +38.6 ps; routing lost 5.7 ps | **missed**: 60.5 ps lost against 55.4 |
+| cells | about 50,000 (ceiling 100,000) | 51,171 synthesized (N = 16; 51,179 with the RAMs), 60,701 routed standard cells and 8,759.5 um2 without taps and fill, plus 407 spare cells (39.4 um2) | 59,749 synthesized, 52,192 routed without buffers and ties |
+| starting utilization | 46% | 45.4% at the outline (box 159.84 um, from 158.85 um at 46%); 56.9% over the L when routed (arms 57.8% and 57.1%, corner 55.9%) | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.5% and 52.7%, corner 51.9%) |
+| SLVT share | at most 28% of cells | 24.5% | 20.5% |
+| clock skew | own bound 62 ps | 46.0 ps at SS, 35.7 ps at FF, routed and extracted (sign-off's port skew 20.2 ps) | 52.2 ps at SS, 41.4 ps at FF, routed and extracted (sign-off's port skew 24.3 ps) |
+| scan | 16 chains shift | 16 of 16, 6,038 flops, chains of 377 or 378; spare flops on no chain | 16 of 16, 6,518 flops, chains of 407 or 408 |
+| reset | no control output unknown after reset | every control output known from cycle 2, with reset held in cycles 0 to 3 | every control output known two cycles after reset |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass |
+| static IR drop | at most 3% per rail | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) | VDD 1.33%, VSS 1.42% (9.94 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.7% on M2 to M7 (M7 -2.7%, fitted on the pooled data of a development pass) | R within 0.1%; C within 1.6% on M2 to M6, M7 +4.6% (0.5% of the wire) |
+| setup margin per stage | covers the next stage's loss | placement +34.5, clock tree +53.0, global route +51.3, routed +30.8, after the ECO round +31.8, sign-off +31.8 ps; routing lost 20.6 ps | placement +48.7, clock tree +54.5, global route +44.3, routed +38.6, after the ECO round +38.6, sign-off +38.6 ps; routing lost 5.7 ps |
 
-Setup figures are at the slow corner in mode `func`. Release 1.1's figures come from its run's
-sign-off report and own checks; bench figures from sign-off's `bench` check. The development
-passes that led to it are in runs/copies_pass.rst (register copies alone: routed -7.4 ps, 62.5 ps
+Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
+sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
+runs/release_run.rst. The development passes that led to release 1.1
+are in runs/copies_pass.rst (register copies alone: routed -7.4 ps, 62.5 ps
 lost to routing) and runs/via_capacitance_pass.rst (with the via C: +36.2 ps, 22.3 ps lost, clock
 skew 77.5 ps).
 
@@ -85,7 +87,10 @@ writing its report runs that report twice over the same files. On 8 threads (the
 placement, 45 more to global route, 36 to the routed and reported database, 34 for the ECO round
 with its full reroute and the GDS, and 37 for the views, `signoff run` (26) and the own checks. The
 ECO round now routes only the nets it changes; in the first pass with the register copies it took
-25 minutes with its final report and the GDS, on a machine shared with other runs.
+25 minutes with its final report and the GDS, on a machine shared with other runs. The release 1.2
+run, alone on the machine, took 88 minutes: 72 to the ECO round's GDS (synthesis 7, placement 11,
+the tree 8, global route 15, detailed route 11) and 16 for the views, `signoff run` and the own
+checks.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
@@ -104,9 +109,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
-  which shared the machine, it was cut off, and the bench caught 29 of 30.
-- Synthesis counts 51,179 cells at N = 16 after the area work (59,749 in release 1.1), within
-  the 52,500 that the 50,000 target allows, because ABC's 6,861 buffers are taken out of the
+  which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
+  the survivor was the allocation kill of the next item but one.
+- Synthesis counts 51,171 standard cells at N = 16 after the area work (51,179 with the eight
+  RAMs; 59,749 in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 6,861 buffers are taken out of the
   netlist as placement would take them out. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
   against its 10,000 target (signoff/pending): its 60 sources that wait more than one cycle cost
@@ -117,6 +123,9 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
+- Static drop reads 2.47% on VDD in release 1.2 against 1.33% in release 1.1, with the smaller box
+  and its bump map. That leaves 0.53% for the chip's own drop if the total is held at 3%. Where
+  the rise comes from was not traced.
 - The select loop to the `rfr_*` registers is the worst path at every stage. In release 1.0 one
   wakeup register drove the comparators of all four queues and dispatch. Each queue and dispatch's
   snoop now has its own copy, placed within 27 um of its loads, and placement needs no repair
@@ -124,7 +133,9 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   lost 62.5 ps against global route's estimate, spread over every net with many sinks: the
   estimate carried no via C, which is 11.8% of the design's C (runs/route_loss_release.rst,
   runs/via_capacitance.rst). With the via C folded into global route's layer C the loss fell to
-  22.3 ps on the via C pass and 5.7 ps in release 1.1, whose global route held less (+44.3 ps). What is left is resistance to the sink on the same nets, which the estimate does not
+  22.3 ps on the via C pass and 5.7 ps in release 1.1, whose global route held less (+44.3 ps).
+  In release 1.2 global route held +51.3 ps and routing lost 20.6 ps, to +31.8 ps after the ECO
+  round; the routed worst path starts at a queue entry's stored tag. What is left is resistance to the sink on the same nets, which the estimate does not
   carry, and the routed worst path still starts at a copy, since one queue's entries span some
   100 um.
 - The via C values come from the release 1.0 run's extraction and global route alone uses them;
@@ -144,12 +155,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   tree builder balances a clock gate's branch only in whole delay buffers from its own estimate,
   and routing delays the register tree's long trunk some 20 ps more than the gates' short
   branches (runs/clock_trim.rst). `flow/clock_trim.tcl` now moves each gate's branch toward the
-  free flops' mean arrival plus half that difference, and release 1.1 read 52.2 ps. The trim
+  free flops' mean arrival plus half that difference, and release 1.1 read 52.2 ps and release
+  1.2 46.0 ps. The trim
   judges the placement estimate only, and its 10 ps allowance comes from one routing; the latest
   flops are now gated flops whose branch spreads over 118 um in dispatch's class buffers.
-- The new supply grid adds M6 and M7 straps over the RAMs. In release 1.0 and in release 1.1
-  the deck passed and the static drop read 1.19% and 1.42%, with the RAMs at their stated 1.5 mW,
-  which is an estimate.
+- The new supply grid adds M6 and M7 straps over the RAMs. In releases 1.0, 1.1 and 1.2 the deck
+  passed and the static drop read 1.19%, 1.42% and 2.47% on the worse rail, with the RAMs at their
+  stated 1.5 mW, which is an estimate.
 - Sign-off adds the stated RAM power to the power in the RAM's Liberty view. The kit's view
   charges some 4.4 mW a RAM, so the level uses a view without internal power
   (`scripts/ram_power_view.py`), and the RAM's own dynamic power is then only the stated 1.5 mW.
@@ -159,6 +171,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   (runs/eco_incremental.rst). The round again routes only what it changes, and stops naming the
   pin if the router fails; it never falls back to a full route. In the passes with the register
   copies it routed 74 and 2 nets to 0 violations, and sign-off's setup equalled its own figure.
+  It judges slew and capacitance in both corners and repairs capacitance 5% below each limit,
+  since OpenSTA's violation counts read the slow corner alone and a pin under its limit at SS
+  failed sign-off at TT and FF in the third release 1.2 development pass; in release 1.2 it
+  changed one cell and routed two nets again.
 - The scan stitch walked from each scan port through every buffer to find a chain's tail, and
   rewired a placement buffer that also fed 27 functional pins. Sign-off's equivalence and
   gate-level runs caught it. `make test-scripts` now stitches a small netlist whose chain tail
@@ -167,12 +183,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   (three loads moved), and so does the test's own broken case.
 - M7's C per micron follows the share of its wires that have another net's M7 beside them, which
   moves from one routing to the next (0.47 neighbours per micron in release 1.0, 0.34 and 0.38 in
-  the two development passes with the register copies, 0.50 in release 1.1). M7 carries under 1%
-  of the wire. Its C is fitted at release 1.0's share: release 1.1 reads +4.6% and passes, but the
-  first release run of 1.1, on the same placement without the clock trim, read +10.7% at 0.38. A
-  routing with fewer M7 neighbours can miss the 5% again.
-- The configuration keeps the 8,350 um2 of an earlier synthesis as the cell area that sizes the
-  outline. The frozen RTL's 8,198 um2 gives the same box on the 2.16 um grid.
+  the two development passes with the register copies, 0.50 in release 1.1, 0.38 in release 1.2).
+  M7 carries under 1% of the wire. Release 1.1 fitted it at release 1.0's share and read +4.6%;
+  on the smaller L the second release 1.2 development pass read +18.4%, so M5 and M7 were
+  fitted again from that pass's routing, M7 from the pooled fit that judges it, and release 1.2
+  reads -2.7%. A routing with another share of M7 neighbours can miss the 5% again.
+- The configuration sizes the outline from 7,266 um2 of synthesized cell area (commit f427bb7);
+  the floorplan check holds the present synthesis within 5% of it.
 - CI keeps its build folder under /var/cache and reuses a stage only when the content of its inputs
   is unchanged. A run that is stopped part-way through a stage can leave that stage's output newer
   than its key, so such a folder must be removed by hand.
