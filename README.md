@@ -19,9 +19,9 @@ sign-off times it. Routed, it has 60,701 standard cells and 8,759.5 um2 besides 
 (release 1.1: 61,587 and 9,090.9) and draws 38.17 mW on sign-off's workload (38.81). The lockstep
 run against release 1.1 finds no difference. Dispatch misses its 10,000-cell target
 (`signoff/pending`, with its three attempts and what bounds it). Setup is 6.8 ps below release
-1.1's: the worst path is the same select loop into the `rfr_*` registers, now from a queue entry's
-stored tag (runs/area_pass_1_2.rst and runs/area_pass_1_2_routed.rst for the four development passes that led to the
-release).
+1.1's: the worst path is the same select loop into the `rfr_*` registers, now from a queue
+entry's stored tag. The four development passes that led to the release are in
+runs/area_pass_1_2.rst and runs/area_pass_1_2_routed.rst.
 
 Release 1.1 (commit 562e883, runs/release_1_1.rst) gave each queue and dispatch's snoop its own
 copy of the wakeup and kill registers, the via C in global route's estimate, an ECO round that
