@@ -469,7 +469,9 @@ The 3% limit is counted from the block's M9 feed points, so it covers only the b
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
 be shared between the levels. In the release 1.2 run the block takes 2.47% and 2.06%, which leaves
 0.53% on the worse rail for the levels above it if the chip holds the total at 3% (release 1.1:
-1.33% and 1.42%, leaving 1.58%). Where the rise with the smaller box comes from was not traced.
+1.33% and 1.42%, leaving 1.58%). The smaller box holds 7 VDD and 8 VSS bumps of the chip's 50 um
+lattice against release 1.1's 10 and 9, which is the likely cause of the rise; no drop map was
+analysed.
 
 Sign-off put the release run at 38.81 mW on the workload at TT: 13.05 mW in the RAMs, 5.50 mW in
 the clock and 1.22 mW of leakage. The RAM share rests on the specification's 1.5 mW a RAM and the

@@ -127,7 +127,9 @@ weakness of the locked bench that the lockstep run against release 1.1 catches (
 
 The static drop rose from release 1.1's 1.33% to 2.47% on VDD with the 159.84 um box and its bump map (7 VDD
 and 7 VSS bumps), as it had in every release 1.2 development pass; its worst point is by an output buffer at
-(67.1, 104.5) um, on the upper-left arm. Where the rise comes from was not traced. It stays under the 3% limit,
+(67.1, 104.5) um, on the upper-left arm. The box holds fewer of the chip's bumps, which stand on a fixed 50 um
+lattice: 7 VDD bumps (56 feed points in sign-off's configuration) against release 1.1's 10 (80), and 8 VSS bumps
+(64 points) against 9 (72). That is the likely cause; no drop map was analysed. The drop stays under the 3% limit,
 and leaves 0.53% of a 3% chip total to the levels above the block (doc/integration.rst, "Power").
 
 Own checks and views

@@ -124,8 +124,11 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
 - Static drop reads 2.47% on VDD in release 1.2 against 1.33% in release 1.1, with the smaller box
-  and its bump map. That leaves 0.53% for the chip's own drop if the total is held at 3%. Where
-  the rise comes from was not traced.
+  and its bump map. That leaves 0.53% for the chip's own drop if the total is held at 3%. No
+  drop map was analysed; the feed points give the likely cause. The chip's bumps stand on a fixed
+  50 um lattice, and the smaller box holds 7 VDD bumps (56 feed points in sign-off's
+  configuration) against release 1.1's 10 (80), and 8 VSS bumps against 9, so VDD, which lost
+  more, rose more.
 - The select loop to the `rfr_*` registers is the worst path at every stage. In release 1.0 one
   wakeup register drove the comparators of all four queues and dispatch. Each queue and dispatch's
   snoop now has its own copy, placed within 27 um of its loads, and placement needs no repair
