@@ -326,14 +326,40 @@ A slot with kind 1 is a configuration packet. Its source fields are ignored.
      - limit of queue 2
    * - 25:20
      - limit of queue 3
+   * - 27:26
+     - dispatch throttle T, 0 to 3 (from release 1.3; ignored by release 1.2)
 
 A limit of 0 is taken as 1, and a limit above N (the entries per queue, 16) is taken as N.
 The packet takes effect from the cycle after it reaches D1 and applies to every steering decision
 from then on, whatever the age of the micro-op.
-Two packets in one group: the higher slot wins.
+Two packets in one group: the higher slot wins, for every field.
 A micro-op in the same group as a packet is steered under whatever configuration is in force when
 it is steered, so the packet's slot position only orders it against other packets.
-Reset sets the policy to least-loaded and every limit to N.
+Reset sets the policy to least-loaded, every limit to N and the throttle to 0.
+Bits 45:28 are ignored. Rename must send bits 27:26 as 0 wherever release 1.2's behaviour is wanted.
+
+Dispatch throttle
+-----------------
+
+From release 1.3 the throttle T of the configuration packet spaces out the groups that the block
+takes. When a group is taken in cycle t while T is k, ``disp_ready`` is low in cycles t+1 to
+t+k, besides the rule of the dispatch handshake below. This stretch of cycles is the group's wait.
+At most one group is therefore taken every T+1 cycles, and with rename offering four micro-ops in
+every cycle the block takes 4, 2, 1.33 or 1 micro-ops a cycle for T of 0 to 3.
+With T = 0 every port behaves exactly as in release 1.2.
+
+- T in cycle t is the value of the last packet that reached D1 in cycle t-1 or earlier, or 0 if
+  none has since reset. A packet taken in cycle t is in D1 in t+1 and sets T from t+2.
+- The group that carries a packet waits by the T in force when it is taken, not by its own packet.
+  So does a group taken in the next cycle, which is possible only when that T is 0. A group taken
+  two cycles after the packet's group or later waits by the packet's T.
+- A wait is fixed when its group is taken. A packet that changes T while a wait runs neither ends
+  nor lengthens it, and the new T applies from the next group taken.
+- A cycle with no ``disp_valid`` bit high takes no group and starts no wait.
+- Reset: the second reset stage sets T to 0 and ends any running wait at the end of cycles 2 to
+  k+1 (with ``rst_n`` low in cycles 0 to k-1, as under Reset below). ``disp_ready`` keeps the reset
+  rule, low in cycles 2 to k+1 and first high in cycle k+3, so a group offered in k+3 is taken
+  under T = 0 and the next group can be taken in k+4.
 
 Dispatch handshake
 ------------------
@@ -345,9 +371,10 @@ Slots may be valid in any pattern, and slot order is age order.
 While ``disp_ready`` is low rename may hold or change the group. It must keep the ready bits of
 a held group up to date with every wakeup and kill, as below.
 
-``disp_ready`` in cycle t+1 is high exactly when neither reset stage (below) is active in cycle t
-and, for each class, the micro-ops held in that class's buffer at the start of cycle t+1 plus the
-micro-ops of that class in the group taken in cycle t are at most 4.
+``disp_ready`` in cycle t+1 is high exactly when neither reset stage (below) is active in cycle t,
+no throttle wait (above) covers cycle t+1, and, for each class, the micro-ops held in that class's
+buffer at the start of cycle t+1 plus the micro-ops of that class in the group taken in cycle t are
+at most 4.
 Configuration packets count in neither class.
 The class buffers therefore never hold more than eight micro-ops.
 
@@ -551,7 +578,8 @@ least 4):
 - ``disp_ready`` is first high in cycle k+3.
 
 Reset clears only control state: valid bits, entry states, counts, the calendars, the lane rotation,
-the steering pointers, the policy (least-loaded) and the limits (N).
+the steering pointers, the policy (least-loaded), the limits (N), and from release 1.3 the throttle
+(0) and its wait.
 After reset each calendar holds its unit busy and its port-1 writeback slots taken for 64 cycles:
 in cycle k+2 the unit is busy until k+66, awaits no notice, and every port-1 slot up to k+65 is
 taken, so a new unpipelined micro-op can be selected in k+65 at the earliest and no new port-1 result
