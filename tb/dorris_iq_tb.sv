@@ -940,6 +940,7 @@ module dorris_iq_tb;
   localparam bit [11:0] OP_FCVT_I_F = 12'h842;
   localparam bit [11:0] OP_FADD = 12'h980;
   localparam bit [11:0] OP_FMUL = 12'hA80;
+  localparam bit [11:0] OP_FMADD = 12'hBC0;
   localparam bit [11:0] OP_FMV_F_X = 12'h800;
   localparam bit [11:0] OP_FDIV = 12'hC80;
   localparam bit [11:0] OP_FSQRT = 12'hC41;
@@ -2742,6 +2743,58 @@ module dorris_iq_tb;
       push_group(ids[4], ids[5], ids[6], ids[7]);
       drain(300);
     end
+
+    // R20: a kill applied while the micro-op sits in its queue's steer register
+    // The wakeup goes out in W and the group is taken in W+1 with the ready bit set. The kill is on
+    // the port in W+2 and applied in W+3, the micro-op's D2, so only the transport register's input
+    // can clear the bit. Left set, the micro-op would issue in W+6, long before the new wakeup.
+    for (int second_queue = 0; second_queue < 2; second_queue++) begin
+      push_group(create_config(2 + second_queue, N, N, N, N), -1, -1, -1);
+      drain(100);
+      for (int round = 0; round < 6; round++) begin
+        int fp = round / 3;
+        int position = round % 3;
+        int queue = 2*fp + second_queue;
+        int sources [3];
+        int killed;
+        int wake_cycle;
+        int rewake;
+        int id;
+        int ids [4] = '{-1, -1, -1, -1};
+        for (int k = 0; k < 3; k++) begin
+          sources[k] = random.range(0, PERMANENT_TAGS - 1);
+        end
+        killed = new_external(6, 1);
+        wake_cycle = now + 6;
+        rewake = wake_cycle + 16;
+        tag_rewake_at[killed] = rewake;
+        sources[position] = killed;
+        id = create_uop(fp ? OP_FMADD : OP_MADD, sources[0], sources[1], sources[2], 0);
+        ids[(round + second_queue) % 4] = id;
+        $display("R20 queue %0d source %0d: tag %0d woken in %0d, killed in %0d, woken again in %0d", queue, position,
+                 killed, wake_cycle, wake_cycle + 2, rewake);
+        while (now < wake_cycle) begin
+          cycles(1);
+        end
+        push_group(ids[0], ids[1], ids[2], ids[3]);
+        drain(200);
+        require(tag_history[killed] >= 2 && tag_wake[killed][0] == wake_cycle && tag_kill[killed][0] == wake_cycle + 2 &&
+                tag_wake[killed][1] == rewake,
+                $sformatf("R20 queue %0d source %0d: tag %0d not woken in %0d, killed in %0d and woken again in %0d",
+                          queue, position, killed, wake_cycle, wake_cycle + 2, rewake));
+        require(uop_taken_cycle[id] == wake_cycle + 1,
+                $sformatf("R20 queue %0d source %0d: micro-op %0d taken in %0d, %0d expected", queue, position, id,
+                          uop_taken_cycle[id], wake_cycle + 1));
+        require(uop_issue_cycle[id] >= rewake + 2,
+                $sformatf("R20 queue %0d source %0d: micro-op %0d issued in %0d, before the new wakeup of tag %0d in %0d",
+                          queue, position, id, uop_issue_cycle[id], killed, rewake));
+        require(uop_state[id] == UOP_DONE && uop_issue_cycle[id] <= rewake + 5 && uop_port[id] / 2 == queue,
+                $sformatf("R20 queue %0d source %0d: micro-op %0d in state %0d, issued in %0d on port %0d after the new wakeup in %0d",
+                          queue, position, id, uop_state[id], uop_issue_cycle[id], uop_port[id], rewake));
+      end
+    end
+    push_group(create_config(0, N, N, N, N), -1, -1, -1);
+    drain(100);
 
     // R1: a killed source in every class-buffer position; the re-wakes follow the order in which the
     // buffer drains, late enough that a source left ready by mistake issues early
