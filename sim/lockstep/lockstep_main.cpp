@@ -198,6 +198,11 @@ Outputs work_outputs(const Vlockstep_top& top) {
                   top.work_rfr_valid, top.work_rfr_tag.data(), top.work_scan_out);
 }
 
+// SIDES
+std::string reference_name = "release 1.1";
+std::string reference_note = "release";
+std::string work_name = "working tree";
+
 // PORT COMPARE
 struct Difference {
   std::string port;
@@ -218,9 +223,9 @@ bool compare(const Outputs& r, const Outputs& w, Difference& d) {
   if (std::memcmp(&r, &w, sizeof(Outputs)) == 0) return false;
 
   auto valid_note = [&](const char* name, uint32_t release_valid, uint32_t work_valid, int bit) {
-    char text[96];
-    std::snprintf(text, sizeof(text), "%s[%d] release %u, working tree %u", name, bit, (release_valid >> bit) & 1,
-                  (work_valid >> bit) & 1);
+    char text[160];
+    std::snprintf(text, sizeof(text), "%s[%d] %s %u, %s %u", name, bit, reference_note.c_str(),
+                  (release_valid >> bit) & 1, work_name.c_str(), (work_valid >> bit) & 1);
     return std::string(text);
   };
 
@@ -314,6 +319,8 @@ struct Counters {
   int64_t resets_mid_traffic = 0;
   int64_t transfers_at_reset_end = 0;
   int64_t offered_in_reset = 0;
+  int64_t transfers_back_to_back = 0;
+  int64_t packet_then_transfer = 0;
   int64_t discarded = 0;
   int64_t withdrawn_groups = 0;
   int64_t stalled_cycles = 0;
@@ -343,7 +350,8 @@ struct Inputs {
 
 class Environment {
  public:
-  Environment(const Mix& mix, uint64_t seed) : mix_(mix), random_(seed * 0x100000001B3ull + hash(mix.name)) {
+  Environment(const Mix& mix, uint64_t seed, bool throttle_zero)
+      : mix_(mix), random_(seed * 0x100000001B3ull + hash(mix.name)), throttle_zero_(throttle_zero) {
     uops_.resize(UOP_RING);
     for (int t = 0; t < TAGS; t++) {
       tag_state_[t] = TagState::Free;
@@ -687,6 +695,8 @@ class Environment {
       }
       payload = (payload & ~(0x3Full << (2 + 6 * q))) | (static_cast<uint64_t>(limit) << (2 + 6 * q));
     }
+    // The throttle is cleared after the draw, so the random sequence is the same with or without it.
+    if (throttle_zero_) payload &= ~(3ull << 26);
     return payload;
   }
 
@@ -848,11 +858,15 @@ class Environment {
     if (in.rst_n && out.disp_ready && in.disp_valid != 0) {
       counters_.transfers++;
       if (now_ == reset_start_ + reset_length_ + 3) counters_.transfers_at_reset_end++;
+      if (last_transfer_ == now_ - 1) counters_.transfers_back_to_back++;
+      if (last_packet_transfer_ == now_ - 1) counters_.packet_then_transfer++;
+      last_transfer_ = now_;
       for (int s = 0; s < SLOTS; s++) {
         if (!((group_valid_ >> s) & 1)) continue;
         Uop* u = find_uop(group_id_[s]);
         if (u->is_config) {
           count_packet(u->payload);
+          last_packet_transfer_ = now_;
           u->state = UopState::Done;
           continue;
         }
@@ -884,6 +898,7 @@ class Environment {
 
   const Mix& mix_;
   Random random_;
+  bool throttle_zero_;
   Counters counters_;
   int64_t now_ = 0;
 
@@ -907,6 +922,8 @@ class Environment {
 
   uint32_t group_valid_ = 0;
   uint32_t group_id_[SLOTS] = {0, 0, 0, 0};
+  int64_t last_transfer_ = -2;
+  int64_t last_packet_transfer_ = -2;
 
   int64_t reset_start_;
   int reset_length_;
@@ -929,7 +946,7 @@ void apply(Vlockstep_top& top, const Inputs& in) {
   top.scan_in = in.scan_in;
 }
 
-std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c) {
+std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c, bool throttle_zero) {
   std::vector<std::pair<std::string, int64_t>> list = {
       {"transfers", c.transfers},
       {"uops_taken", c.uops_taken},
@@ -963,6 +980,10 @@ std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c) {
       {"offered_in_reset", c.offered_in_reset},
       {"discarded", c.discarded},
   };
+  if (throttle_zero) {
+    list.emplace_back("transfers_back_to_back", c.transfers_back_to_back);
+    list.emplace_back("packet_then_transfer", c.packet_then_transfer);
+  }
   for (const Event& e : EVENTS) {
     for (int b = 0; b < e.width; b++) {
       std::string name = e.name;
@@ -973,11 +994,11 @@ std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c) {
   return list;
 }
 
-void print_counters(const char* mix, const Counters& c, double seconds) {
+void print_counters(const char* mix, const Counters& c, double seconds, bool throttle_zero) {
   std::printf("mix %s: %" PRId64 " cycles in %.1f s (%.0f cycles/s)\n", mix, c.cycles, seconds,
               seconds > 0 ? c.cycles / seconds : 0.0);
   int column = 0;
-  for (const auto& [name, value] : counter_list(c)) {
+  for (const auto& [name, value] : counter_list(c, throttle_zero)) {
     std::printf("%s%s=%" PRId64, column % 4 == 0 ? "   " : " ", name.c_str(), value);
     if (++column % 4 == 0) std::printf("\n");
   }
@@ -989,6 +1010,7 @@ struct Options {
   int64_t cycles = 100000;
   uint64_t seed = 1;
   bool list = false;
+  bool throttle_zero = false;
 };
 
 std::vector<std::string> split(const std::string& text) {
@@ -1024,6 +1046,16 @@ int main(int argc, char** argv) {
       options.seed = std::strtoull(value().c_str(), nullptr, 10);
     } else if (arg == "--list") {
       options.list = true;
+    } else if (arg == "--throttle-zero") {
+      options.throttle_zero = true;
+    } else if (arg == "--sides") {
+      std::vector<std::string> sides = split(value());
+      if (sides.size() != 2) {
+        std::fprintf(stderr, "--sides needs two names, reference first, separated by a comma\n");
+        return EXIT_HARNESS;
+      }
+      reference_name = reference_note = sides[0];
+      work_name = sides[1];
     } else {
       std::fprintf(stderr, "unknown argument %s\n", arg.c_str());
       return EXIT_HARNESS;
@@ -1054,7 +1086,7 @@ int main(int argc, char** argv) {
     context->fatalOnError(false);
     context->randReset(0);
     auto top = std::make_unique<Vlockstep_top>(context.get(), "top");
-    Environment environment(*mix, options.seed);
+    Environment environment(*mix, options.seed, options.throttle_zero);
 
     top->clk = 0;
     top->eval();
@@ -1067,8 +1099,8 @@ int main(int argc, char** argv) {
         std::printf("LOCKSTEP DIFFERENCE in cycle %" PRId64 ", mix %s, seed %" PRIu64 ": port %s", cycle, mix->name,
                     options.seed, d.port.c_str());
         if (d.index >= 0) std::printf(" element %d", d.index);
-        std::printf(", release 1.1 %s, working tree %s (%s)\n", hex(d.release_value, d.width).c_str(),
-                    hex(d.work_value, d.width).c_str(), d.valid_note.c_str());
+        std::printf(", %s %s, %s %s (%s)\n", reference_name.c_str(), hex(d.release_value, d.width).c_str(),
+                    work_name.c_str(), hex(d.work_value, d.width).c_str(), d.valid_note.c_str());
         std::printf("  last reset began in cycle %" PRId64 "\n", environment.reset_start());
         return EXIT_DIFFERENCE;
       }
@@ -1094,7 +1126,7 @@ int main(int argc, char** argv) {
       }
     }
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
-    print_counters(mix->name, environment.counters(), seconds);
+    print_counters(mix->name, environment.counters(), seconds, options.throttle_zero);
     std::fflush(stdout);
     total_cycles += options.cycles;
     total_seconds += seconds;

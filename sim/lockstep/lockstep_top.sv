@@ -1,4 +1,4 @@
-// Release 1.1 and the working tree's Dorris-IQ on one set of inputs, with coverage taps into release 1.1.
+// A released Dorris-IQ and a later one on one set of inputs, with coverage taps into the released one.
 module lockstep_top (
   input  logic clk,
   input  logic rst_n,
@@ -34,7 +34,13 @@ module lockstep_top (
 );
 
   // DESIGNS
+  // RELEASE_1_2 puts release 1.2 in place of release 1.1. Its group and transport registers keep no
+  // snoop of their own, so its taps read the stored sources and the queue's compare on arrival.
+`ifdef RELEASE_1_2
+  r12_dorris_iq release_design (
+`else
   r11_dorris_iq release_design (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .disp_valid(disp_valid),
@@ -207,10 +213,17 @@ module lockstep_top (
 
     assign member = release_design.dispatch.group_member[0][j] || release_design.dispatch.group_member[1][j];
     for (genvar k = 0; k < 3; k++) begin : source
+`ifdef RELEASE_1_2
+      assign kill_hit[k] = release_design.dispatch.slot[j].source[k].snoop.kill_match;
+      assign wake_hit[k] = |release_design.dispatch.slot[j].source[k].snoop.wake_match;
+      assign ready[k] = release_design.dispatch.slot[j].stored_sources[k].ready
+                        && release_design.dispatch.slot[j].stored_sources[k].valid;
+`else
       assign kill_hit[k] = release_design.dispatch.slot[j].source[k].snooped.snoop.kill_match;
       assign wake_hit[k] = |release_design.dispatch.slot[j].source[k].snooped.snoop.wake_match;
       assign ready[k] = release_design.dispatch.slot[j].source[k].snooped.stored_ready
                         && release_design.dispatch.slot[j].source[k].snooped.stored_valid;
+`endif
     end
     assign group_kill_ready[j] = member && |(kill_hit & ready);
     assign group_kill_with_wake[j] = member && |(kill_hit & wake_hit);
@@ -222,10 +235,17 @@ module lockstep_top (
     logic [2:0] ready;
 
     for (genvar k = 0; k < 3; k++) begin : source
+`ifdef RELEASE_1_2
+      assign kill_hit[k] = release_design.queue[q].issue_queue.alloc_source[k].incoming_kill_match;
+      assign wake_hit[k] = |release_design.queue[q].issue_queue.alloc_source[k].incoming_wake_match;
+      assign ready[k] = release_design.dispatch.queue[q].transport.uop.sources[k].ready
+                        && release_design.dispatch.queue[q].transport.uop.sources[k].valid;
+`else
       assign kill_hit[k] = release_design.dispatch.queue[q].transport.source[k].snooped.snoop.kill_match;
       assign wake_hit[k] = |release_design.dispatch.queue[q].transport.source[k].snooped.snoop.wake_match;
       assign ready[k] = release_design.dispatch.queue[q].transport.source[k].snooped.stored_ready
                         && release_design.dispatch.queue[q].transport.source[k].snooped.stored_valid;
+`endif
     end
     assign transport_kill_ready[q] = release_design.dispatch.queue[q].transport.valid && |(kill_hit & ready);
     assign transport_kill_with_wake[q] = release_design.dispatch.queue[q].transport.valid && |(kill_hit & wake_hit);
