@@ -237,11 +237,11 @@ Every finding is minor.
        lockstep mutant touched it (``dispatch_kill_loses`` changes the dispatch snoop, which no
        longer serves that stage).
      - minor
-     - A lockstep mutant for it (``queue0_incoming_kill_lost``). The bench is locked in this
-       release, so the bench case (a kill in D1 + 1 on a ready source 1 of a micro-op steered to
-       queue 0) is listed as a known weakness.
-     - ``make lockstep-mutant``; the same mutant stuck off in every queue and source is caught by
-       ``test=wakeup``, ``test=reset``, ``test=age`` and ``test=model``
+     - A lockstep mutant for it (``queue0_incoming_kill_lost``). The bench was locked in release
+       1.2, so the bench case was listed as a known weakness then. Release 1.3's bench has it:
+       for every queue and source, a kill applied while the micro-op is in its steer register.
+     - ``make lockstep-mutant``; ``test=wakeup`` (release 1.3), which fails with the mutant in
+       queue 0 source 1 and in one source of each other queue
    * - R21
      - With ``scan_en`` high in a cycle of RTL simulation, a class buffer entry that is not written
        loads its bank's micro-op, where release 1.1 loaded zero, and the ports differ from release
@@ -275,3 +275,80 @@ Every finding is minor.
      - minor
      - Taken from the chain report of the release 1.2 development pass.
      - ``scripts/scan_shift.py`` on that pass's final database
+
+Dispatch throttle (release 1.3)
+-------------------------------
+
+The interface change and the plan of the metal-only ECO (integration notes, section Dispatch
+throttle ECO) were reviewed before the ECO script landed, on a trial mapping of the new logic onto
+the release 1.2 database. The reviewer worked cases through the rules cycle by cycle and timed the
+trial on that database with its parasitics and an estimate for the new wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - The trial mapping, 59 gates from ABC with the group taken as the OR of the four slot
+       clock gates' enables, put seven gate levels and about 124 um of new wire after ``rst_n``
+       and ``disp_valid``. Estimated at SS, ``disp_ready``'s D missed setup by 12.6 ps and the two
+       wait registers by 57.5 and 40.4 ps. The mapper protected only the path into ``disp_ready``,
+       not the wait registers, which the same inputs feed. A late capture can load a glitch of the
+       wait's next state, so ``disp_ready`` could fall even with T = 0.
+     - serious
+     - The logic is mapped by hand (``eco/throttle/logic.v``). The group taken is computed again
+       from the ``disp_valid`` input nets, and ``rst_n`` enters each path at the last gate but one.
+       The wait joins the AND gate of release 1.2's next ``disp_ready`` at its input from the
+       second reset stage, which comes from a register. The gates after ``disp_valid`` and
+       ``rst_n`` are bound first, nearest that gate. The RTL states the wait and ``disp_ready`` in
+       the same form, equal to the first in every reachable state, since a group is taken only
+       while the wait is 0.
+     - Sign-off of the ECO's configuration (setup at SS); ``make throttle-report`` (the new
+       logic's worst path)
+   * - R26
+     - The four new flops are on no chain and their ``SE`` is tied low, so after a shift they hold
+       whatever their next state was, unknown to a test program. ``disp_ready``'s captured value
+       is then unknown whenever release 1.2's next state is 1, and faults that only ``disp_ready``
+       shows are lost to scan.
+     - minor
+     - Every cycle with ``scan_en`` high clears the throttle and the wait (RTL, gates and the
+       interface specification, section Scan), so every capture starts with both at 0.
+     - ``make check-scan-clear`` on the ECO's netlist, and its bad case
+   * - R27
+     - The integration notes said that a used spare is renamed and a used spare flop joins a
+       chain. The ECO does neither, so the scan and clock checks count four working flops as
+       spares, and the floorplan check, which holds every spare to its tie cell, cannot run on
+       the ECO database.
+     - minor
+     - The notes now say that used spares keep their names, since sign-off's ``frozen`` check
+       would count a renamed cell as removed and added. The counting is listed among the known
+       weaknesses.
+     - Sign-off's ``frozen`` check with no exception
+   * - R28
+     - "With T = 0 every port behaves as in release 1.2" fails once a throttle has been set: with
+       T = 3 in force, a group taken in cycle 10 that carries a packet with T = 0 still holds
+       ``disp_ready`` low to cycle 13.
+     - minor
+     - Reworded: while every packet since reset has carried T = 0.
+     - ``test=throttle`` (T changed while a wait runs)
+   * - R29
+     - Release 1.2's specification said nothing of packet bits 45:26, so rename built to it may
+       send any value there, and with bits 27:26 at 3 it would get one group in four. The bench's
+       own trace carries such filler: its packets hold T = 3 and T = 2 in several cycles.
+     - minor
+     - The specification says that rename must send bits 27:26 as 0 wherever release 1.2's
+       behaviour is wanted. The bench's trace run clears the two bits, and the trace generator
+       runs the model as release 1.2, which ignores them.
+     - ``test=model`` on the patched bench; ``make lockstep-throttle``
+   * - R30
+     - After the ECO little spare logic is left in dispatch, so a second fix there would reach
+       into the queues' groups.
+     - minor
+     - None. The integration notes give what is left in each unit.
+     - The ECO's spare table
+

@@ -392,11 +392,13 @@ A metal-only fix uses them in this way:
 - Each pin that the fix uses is taken off the group's ``TIELO`` net and put on the fix's net, and
   the output is joined to its loads. Pins that stay unused keep their tie. OpenROAD refuses to
   rewire a dont_touch cell (ODB-0370), so the fix clears the flag on the cells it uses.
-- A spare that the fix takes into the logic is renamed without the ``spare_`` prefix, so that the
-  checks count it with the logic again. A spare flop must then join a chain, by rewiring its
-  ``SI`` and ``SE`` and its neighbours' links, which is metal too.
-- Only the changed nets are routed again, as in the ECO round. Sign-off's ``frozen`` check can hold
-  the layout to the released one, with ``spare*`` listed as the exception.
+- A spare that the fix takes into the logic keeps its name, since sign-off's ``frozen`` check
+  would count a renamed cell as one removed and one added. The checks that count ``spare_*``
+  cells apart therefore count the used ones apart too (see the throttle ECO below).
+- A spare flop can join a chain by rewiring its ``SI`` and ``SE`` and its neighbours' links,
+  which is metal too. The throttle ECO leaves its flops off the chains.
+- Only the changed nets are routed again, as in the ECO round. Sign-off's ``frozen`` check holds
+  the layout to the released one, with no exception.
 
 On the placed database every spare is placed legally, and detailed placement moved none more than
 1.9 um from where it was put, so each group lies within 5.3 by 1.4 um. The floorplan check finds
@@ -405,6 +407,68 @@ chain. The spares take 38.3 um2, 0.45% of the logic's placed cell area. Placemen
 with ideal clocks (+48.7 ps in release 1.1). The early sign-off run gave SIGNOFF PARTIAL with lock,
 placement, exceptions, constrained and sdc passed. It timed 28,466 endpoints, as many as release
 1.1's record, so the spare flops add none. The run is recorded in ``spare_cells``.
+
+Dispatch throttle ECO
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the dispatch throttle of the interface specification (section Dispatch throttle)
+as a change in metal alone on release 1.2's database. Release 1.2's RTL, scripts and database stay
+as they are, and ``make`` still builds them. The RTL, the reference model and the testbench change
+only as the patches in ``eco/throttle``, which ``make throttle-sources`` applies to copies in
+``build/throttle/src``. Rename must send configuration packet bits 27:26 as 0 wherever release
+1.2's behaviour is wanted, since release 1.2 ignored them.
+
+The change adds two registers of two bits to dispatch, the throttle T and the wait, and one more
+term in ``disp_ready``'s next state:
+
+- T loads bits 27:26 of the highest configuration packet in the D1 group, as the policy and the
+  limits do.
+- The wait loads T when a group is taken, else counts down to 0. A group is taken only while the
+  wait is 0, so the RTL ORs the load into the count-down.
+- ``disp_ready``'s register takes release 1.2's next state AND the wait's end: the wait is below 2
+  and no group is taken under a T above 0.
+- The second reset stage and every cycle with ``scan_en`` high clear T and the wait.
+
+The ECO works on the ECO round's final database in three steps:
+
+- ``eco/throttle/logic.v`` gives the new logic as spare cells: 23 NAND2, 25 NOR2, 8 inverters and
+  4 scan flops. Its inputs are nets of the base: the ``disp_valid`` and ``rst_n`` ports, the
+  ``group_config`` and ``group_payload`` registers of D1, ``disp_ready``'s register, the second
+  reset stage and ``scan_en``.
+- ``eco/throttle/map_spares.py`` finds those nets by the ports' and registers' names. For each one
+  it may tap the port's or register's own net or any net that buffers and inverters drive from
+  it, and takes the one of the polarity that the logic needs whose driver lies nearest the gate
+  that drives ``disp_ready``'s D. Each gate is then bound to the nearest free spare of its kind:
+  first the gates after ``disp_valid`` and ``rst_n``, nearest that gate, and then the rest,
+  nearest their pins, by relaxation with the gates already bound held in place.
+- ``eco/throttle/route.tcl`` moves each used pin from its group's tie net onto the new net. It
+  then destroys the wires of every net whose pins changed and routes those nets alone. It fails if
+  any cell changed master, place or orientation, or if a violation or an unrouted net is left.
+
+Timing. The dispatch inputs arrive 560 ps into the cycle and ``rst_n`` 625 ps, so the paths from
+them are the ones at risk:
+
+- ``disp_ready``'s D comes from an OA211 whose inputs B and C are the two inverted reset stages,
+  both from registers. The new logic takes the place of C with NOT ``rst_d`` AND the wait's end,
+  so release 1.2's paths through the gate's other inputs keep their gates, and the wait joins at
+  an input with time to spare.
+- The group taken is worked out again from the ``disp_valid`` input nets, and ``rst_n`` enters
+  at the last gate but one, three gates before the OA211 and four before a wait register.
+- T's next state is a chain of four muxes from the D1 registers, a whole cycle from register to
+  register, and is bound last.
+
+Reset and scan. T and the wait take their reset from the second reset stage, as the RTL's
+registers do, tapped from the stage's buffer tree, and ``scan_en`` clears them too. The scan flops
+have no reset pin, so the clear is an AND in front of each D. The four registers are spare scan
+flops, already on the clock tree, and join no chain, so every chain keeps its length, order and
+inversion and the tester's chain report stays valid. Their ``SI`` and ``SE`` stay on the tie net.
+Every shift cycle clears them, so a capture starts with T and the wait at 0 and ``disp_ready``
+captures release 1.2's next state (``make check-scan-clear``). The new logic itself is not
+observable through scan beyond ``disp_ready``.
+
+Used spares keep their names. The scan, clock and Vt checks therefore count the four flops and
+the 56 gates apart, as spares, and the floorplan check, which holds every spare to its tie cell,
+is not run on the ECO database.
 
 Power
 -----

@@ -346,7 +346,7 @@ takes. When a group is taken in cycle t while T is k, ``disp_ready`` is low in c
 t+k, besides the rule of the dispatch handshake below. This stretch of cycles is the group's wait.
 At most one group is therefore taken every T+1 cycles, and with rename offering four micro-ops in
 every cycle the block takes 4, 2, 1.33 or 1 micro-ops a cycle for T of 0 to 3.
-With T = 0 every port behaves exactly as in release 1.2.
+While every packet since reset has carried T = 0, every port behaves exactly as in release 1.2.
 
 - T in cycle t is the value of the last packet that reached D1 in cycle t-1 or earlier, or 0 if
   none has since reset. A packet taken in cycle t is in D1 in t+1 and sets T from t+2.
@@ -599,4 +599,5 @@ In mode ``shift`` (``scan_en`` high) the 16 chains shift from ``scan_in[i]`` to 
 on ``clk``. The scan flops have only an inverted output, so each chain inverts an odd or even
 number of times, as listed in the chain report of the build. In mode ``func`` ``scan_en`` is 0.
 With ``scan_en`` high in any cycle of mode ``func``, the state of the block is not defined until
-the next reset.
+the next reset. From release 1.3 every cycle with ``scan_en`` high also sets the dispatch throttle
+and its wait to 0, which are on no chain.
