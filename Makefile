@@ -262,7 +262,7 @@ $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
 
 # The throttle ECO (below) is judged by its own configuration after the base, and gets its own
 # views and the own checks that apply to a metal change.
-signoff: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(RAM_VIEW)
+signoff: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(THROTTLE_SRC)/applied $(RAM_VIEW)
 	status=0; $(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -271,7 +271,7 @@ signoff: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_R
 	$(MAKE) --no-print-directory throttle-report || status=1; \
 	$(MAKE) --no-print-directory -k $(THROTTLE_CHECKS) $(THROTTLE_CHECK_ARGS) || status=1; exit $$status
 
-record: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(RAM_VIEW)
+record: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(THROTTLE_SRC)/applied $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml -j 8 --record --out $(SIGNOFF_OUT)/record
 	signoff run signoff/dorris_iq_throttle.toml -j 8 --record --out $(SIGNOFF_OUT)/throttle_record
 
