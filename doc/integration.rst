@@ -470,6 +470,55 @@ Used spares keep their names. The scan, clock and Vt checks therefore count the 
 the 56 gates apart, as spares, and the floorplan check, which holds every spare to its tie cell,
 is not run on the ECO database.
 
+The mapping, as ``eco/throttle/map_spares.py`` wrote it on the release 1.3 development pass
+(``build/throttle/map/spare_map.tsv``, with every spare and its nets), took 60 of the 407 spares in
+15 groups. The gate names are those of ``eco/throttle/logic.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - function
+   * - ``spare_dispatch_1``, ``_4``, ``_5``, ``_7``
+     - the late paths: any valid slot, group offered and taken, the OR of the wait's end into
+       ``disp_ready``'s reset term, the wait's load (19 cells and the wait register ``wait_0``)
+   * - ``spare_dispatch_0``, ``_2``, ``_6``, ``_8``, ``spare_queue0_0`` to ``_4``,
+       ``spare_issue_stage_1``
+     - the throttle's two mux chains and clear, the wait's count-down, and the registers
+       ``wait_1``, ``throttle_0`` and ``throttle_1``
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - NAND2 used / left
+     - NOR2 used / left
+     - INV used / left
+     - flop used / left
+   * - dispatch (9 groups)
+     - 15 / 3
+     - 14 / 4
+     - 7 / 11
+     - 1 / 8
+   * - issue queue 0 (5 groups)
+     - 6 / 4
+     - 9 / 1
+     - 1 / 9
+     - 2 / 3
+   * - issue stage (3 groups)
+     - 2 / 4
+     - 2 / 4
+     - 0 / 6
+     - 1 / 2
+   * - every other unit (20 groups)
+     - 0 / 40
+     - 0 / 40
+     - 0 / 40
+     - 0 / 20
+
+The buffers, ``TIEHI`` and ``TIELO`` cells were not needed. A second fix in dispatch would now
+reach into queue 0's or the issue stage's groups for most of its gates.
+
 Power
 -----
 
