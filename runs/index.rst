@@ -462,6 +462,25 @@ Runs
      - 0 router markers
      - 8,799 (39 of it spares)
      - release_1_2
+   * - release 1.3 throttle ECO, second mapping
+     - ``make throttle-eco``; the flow's final report only
+     - -11.3
+     - -11.3
+     -
+     - none
+     - 0 router violations
+     - 8,799 (39 of it spares)
+     - throttle_eco_pass
+   * - release 1.3 development pass, throttle ECO third mapping
+     - ``make throttle-eco`` and ``make record``; SIGNOFF PASS for the base and for the ECO;
+       the ECO database's own checks pass
+     - +28.4
+     - 0
+     - +10.0
+     - none
+     - 0 router violations
+     - 8,799 (39 of it spares)
+     - throttle_eco_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
