@@ -481,6 +481,16 @@ Runs
      - 0 router violations
      - 8,799 (39 of it spares)
      - throttle_eco_pass
+   * - release 1.3 run, commit d4e4bf2
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS for the base and for the throttle ECO;
+       every own check on both passes; exit status 0
+     - +31.8 base, +28.4 ECO
+     - 0
+     - +10.1 base, +10.0 ECO
+     - none
+     - 0 router violations
+     - 8,799 (39 of it spares)
+     - release_1_3
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

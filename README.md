@@ -8,21 +8,23 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 
 ![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 is `make signoff` from a fresh clone of commit
-0cca8af (record runs/release_1_2.rst): SIGNOFF PASS in `func` and `shift`, setup +31.8 ps at SS
-and hold +10.1 ps at FF, and every one of the project's own checks passes, so `make signoff` ended
-with exit status 0. It recovers area at release 1.1's function and timing targets: dispatch
-reworked (12,698 cells against 16,716), one stored triangle of each age matrix, ABC's buffers
-taken out in synthesis (51,171 synthesized standard cells against 59,749), a 159.84 um L in place
-of 168.48 um, 407 spare cells for a later metal-only fix, and `scan_en` timed in the repairs as
-sign-off times it. Routed, it has 60,701 standard cells and 8,759.5 um2 besides the spares
-(release 1.1: 61,587 and 9,090.9) and draws 38.17 mW on sign-off's workload (38.81). The lockstep
-run against release 1.1 finds no difference. Dispatch misses its 10,000-cell target
-(`signoff/pending`, with its three attempts and what bounds it). Setup is 6.8 ps below release
-1.1's: the worst path is the same select loop into the `rfr_*` registers, now from a queue
-entry's stored tag. The four development passes that led to the release are in
-runs/area_pass_1_2.rst and runs/area_pass_1_2_routed.rst.
+**Status: release 1.3 is signed off.** Release 1.3 is `make signoff` from a fresh clone of
+commit d4e4bf2 (record runs/release_1_3.rst). It adds the dispatch throttle of the interface
+specification, configuration packet bits 27:26, as a change in metal alone on release 1.2's
+database: 60 of the 407 spare cells and 102 nets routed again, with no cell added, removed, moved
+or resized, on 13 mask layers (M1 to M7, V1 to V6). Release 1.2's RTL and scripts are unchanged,
+and the change lives as patches and scripts in `eco/throttle`. Both configurations gave SIGNOFF
+PASS in `func` and `shift`: the base with release 1.2's figures (setup +31.8 ps at SS, hold
++10.1 ps at FF), and the ECO with setup +28.4 ps, hold +10.0 ps, 38.18 mW and the new logic's
+worst path at +109.8 ps, with `frozen`, `equiv`, `rtl` and `gatesim` passing on the patched bench.
+Every own check on both databases passes, and `make signoff` ended with exit status 0. The
+lockstep run of the patched RTL at T = 0 against release 1.2 finds no difference in 3,200,000
+cycles over the eight mixes. The bench now tests the queues' kill at the allocation input.
+Dispatch still misses its 10,000-cell target (`signoff/pending`).
 
+Release 1.2 (commit 0cca8af, runs/release_1_2.rst) recovered area at release 1.1's function and
+timing targets: dispatch reworked, one stored triangle of each age matrix, ABC's buffers taken out
+in synthesis, a 159.84 um L, 407 spare cells and `scan_en` timed in the repairs.
 Release 1.1 (commit 562e883, runs/release_1_1.rst) gave each queue and dispatch's snoop its own
 copy of the wakeup and kill registers, the via C in global route's estimate, an ECO round that
 routes only the nets it changes, and the clock gates' branch trim. Release 1.0 is commit 8bcd5c9
@@ -35,32 +37,34 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.0 | 8bcd5c9 | runs/release_run.rst | SIGNOFF PASS in `func` and `shift`; `make signoff` exit 2 | layer C on M7 (-8.3%), margin at global route (55.4 ps held, 60.5 ps lost), ECO round reroutes the whole design |
 | 1.1 | 562e883 | runs/release_1_1.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | nothing in `signoff/pending`; M7's C passes at this routing's neighbour share and missed at another (known weaknesses) |
 | 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
+| 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 1.2 (commit 0cca8af) | release 1.1 (commit 562e883) |
+| target | specification | release 1.3, throttle ECO database (commit d4e4bf2) | release 1.3 base, release 1.2's design (commit d4e4bf2, as 0cca8af) |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +31.8 ps at SS, hold +10.1 ps at FF, no slew, capacitance or fanout miss (worst 21.93 of 23.04 fF at FF) | by sign-off, routed: setup +38.6 ps at SS, hold +7.5 ps at FF, no slew, capacitance or fanout miss |
-| sustained throughput | 4.0 micro-ops a cycle | 4.0 | 4.0 |
+| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +28.4 ps at SS, hold +10.0 ps at FF, no slew, capacitance or fanout miss; the new logic +109.8 ps setup, +60.7 ps hold | by sign-off, routed: setup +31.8 ps at SS, hold +10.1 ps at FF, no slew, capacitance or fanout miss (worst 21.93 of 23.04 fF at FF) |
+| sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 in every run |
 | dispatch to issue | at most 7 cycles | 5 | 5 |
-| cells | about 50,000 (ceiling 100,000) | 51,171 synthesized (N = 16; 51,179 with the RAMs), 60,701 routed standard cells and 8,759.5 um2 without taps and fill, plus 407 spare cells (39.4 um2) | 59,749 synthesized, 52,192 routed without buffers and ties |
-| starting utilization | 46% | 45.4% at the outline (box 159.84 um, from 158.85 um at 46%); 56.9% over the L when routed (arms 57.8% and 57.1%, corner 55.9%) | 45.8% at the outline (box 168.48 um); 52.3% over the L when routed (arms 52.5% and 52.7%, corner 51.9%) |
-| SLVT share | at most 28% of cells | 24.5% | 20.5% |
-| clock skew | own bound 62 ps | 46.0 ps at SS, 35.7 ps at FF, routed and extracted (sign-off's port skew 20.2 ps) | 52.2 ps at SS, 41.4 ps at FF, routed and extracted (sign-off's port skew 24.3 ps) |
-| scan | 16 chains shift | 16 of 16, 6,038 flops, chains of 377 or 378; spare flops on no chain | 16 of 16, 6,518 flops, chains of 407 or 408 |
-| reset | no control output unknown after reset | every control output known from cycle 2, with reset held in cycles 0 to 3 | every control output known two cycles after reset |
+| cells | about 50,000 (ceiling 100,000) | the base's cells: 60 spares took the change (23 NAND2, 25 NOR2, 8 inverters, 4 flops); 0 added, removed, resized or moved; the patched RTL synthesizes to 50,603 | 51,171 synthesized (N = 16; 51,179 with the RAMs), 60,701 routed standard cells and 8,759.5 um2 without taps and fill, plus 407 spare cells (39.4 um2) |
+| starting utilization | 46% | as the base | 45.4% at the outline (box 159.84 um, from 158.85 um at 46%); 56.9% over the L when routed (arms 57.8% and 57.1%, corner 55.9%) |
+| SLVT share | at most 28% of cells | 24.5% | 24.5% |
+| clock skew | own bound 62 ps | 46.3 ps at SS, 36.0 ps at FF (the four used spare flops counted apart) | 46.0 ps at SS, 35.7 ps at FF, routed and extracted |
+| scan | 16 chains shift | 16 of 16, 6,038 flops; the four new flops on no chain and cleared by every shift cycle | 16 of 16, 6,038 flops, chains of 377 or 378; spare flops on no chain |
+| reset | no control output unknown after reset | every control output known after reset | every control output known from cycle 2, with reset held in cycles 0 to 3 |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass |
-| static IR drop | at most 3% per rail | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) | VDD 1.33%, VSS 1.42% (9.94 mV), with 1.5 mW per RAM (an estimate: the RAM's power rests on its typical-only model) |
-| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.7% on M2 to M7 (M7 -2.7%, fitted on the pooled data of a development pass) | R within 0.1%; C within 1.6% on M2 to M6, M7 +4.6% (0.5% of the wire) |
-| setup margin per stage | covers the next stage's loss | placement +34.5, clock tree +53.0, global route +51.3, routed +30.8, after the ECO round +31.8, sign-off +31.8 ps; routing lost 20.6 ps | placement +48.7, clock tree +54.5, global route +44.3, routed +38.6, after the ECO round +38.6, sign-off +38.6 ps; routing lost 5.7 ps |
+| static IR drop | at most 3% per rail | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) |
+| layer RC against OpenRCX | within 5% on M2 to M7 | not run on the ECO database | R within 0.1%; C within 2.7% on M2 to M7 |
+| setup margin per stage | covers the next stage's loss | not run on the ECO database; the ECO lost 3.4 ps on the base's worst path | placement +34.5, clock tree +53.0, global route +51.3, routed +30.8, after the ECO round +31.8, sign-off +31.8 ps |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
-runs/release_run.rst. The development passes that led to release 1.1
+runs/release_run.rst, release 1.1's in runs/release_1_1.rst and release 1.2's, which the base
+column repeats, in runs/release_1_2.rst. The development passes that led to release 1.1
 are in runs/copies_pass.rst (register copies alone: routed -7.4 ps, 62.5 ps
 lost to routing) and runs/via_capacitance_pass.rst (with the via C: +36.2 ps, 22.3 ps lost, clock
 skew 77.5 ps).
@@ -69,11 +73,17 @@ skew 77.5 ps).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.1, the flow through placement, the early sign-off run and the floorplan check |
+| `make test` | the test command: lock, design, bench, coverage and mutants, the same lock, design and bench checks of the throttle ECO's configuration on the patched copies, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.1, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid, placement and its spare cells into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
-| `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
-| `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
+| `make signoff` | everything above and the throttle ECO below, then for the base the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database; then for the ECO its views, `signoff run` on its configuration, `make throttle-report` and the own checks that a metal change can move |
+| `make throttle-sources` | the RTL, model and bench patches of `eco/throttle` applied to copies in `build/throttle/src` |
+| `make throttle-synth` | the patched RTL synthesized as the base is, the netlist that the ECO's sign-off compares with |
+| `make throttle-eco` | the dispatch throttle mapped onto spare cells of the ECO round's final database (`eco/throttle/map_spares.py`), only the changed nets routed (`eco/throttle/route.tcl`), and the ECO's final report and GDS |
+| `make throttle-report` | the new logic's worst paths on sign-off's parasitics, and the GDS layers that differ from the base's |
+| `make check-scan-clear` | the own check that a shift clears the throttle's four flops on the ECO's netlist; `check-scan-clear-bad` must see it fail with the clear's `scan_en` input tied low |
+| `make lockstep-throttle` | release 1.2's RTL beside the patched copy on the eight mixes with every packet's throttle at 0, compared on every output in every cycle; `lockstep-throttle-mutant` must see the throttle mutants that act at T = 0 and must not see those that cannot |
+| `make record` | `signoff run --record` on the final database and on the ECO's, which writes their figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
 | `make lockstep` | release 1.1's RTL, read from commit 562e883 with its names prefixed, and the working tree's RTL in one Verilator model on random traffic in eight mixes (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of release 1.1 is never reached. It needs the clone's history, so a shallow clone cannot run it |
 | `make lockstep-mutant` | the same run on each of eight mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
@@ -90,7 +100,8 @@ ECO round now routes only the nets it changes; in the first pass with the regist
 25 minutes with its final report and the GDS, on a machine shared with other runs. The release 1.2
 run, alone on the machine, took 88 minutes: 72 to the ECO round's GDS (synthesis 7, placement 11,
 the tree 8, global route 15, detailed route 11) and 16 for the views, `signoff run` and the own
-checks.
+checks. The release 1.3 run, alone on the machine, took 147 minutes with the throttle ECO's
+synthesis, mapping, route, views, sign-off and own checks.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
@@ -110,16 +121,32 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
-  the survivor was the allocation kill of the next item but one.
+  the survivor was the allocation kill, which release 1.3's bench catches.
 - Synthesis counts 51,171 standard cells at N = 16 after the area work (51,179 with the eight
   RAMs; 59,749 in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 6,861 buffers are taken out of the
   netlist as placement would take them out. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
   against its 10,000 target (signoff/pending): its 60 sources that wait more than one cycle cost
   119 cells each.
-- The bench does not catch the queues' kill at the allocation input stuck off for one source
-  (queue 0, source 1): the mutant survives all 11 tests. The lockstep run against release 1.1
-  finds it (design review, R20). The bench is locked for this release, so its case waits.
+- The throttle ECO's spares keep their names, since sign-off's `frozen` check would count a
+  renamed cell as removed and added. The scan, clock and Vt checks therefore count the four new
+  registers and their 56 gates apart as spares, so the clock skew figure leaves those four flops
+  out, and the floorplan check, which holds every spare to its tie cell, is not run on the ECO
+  database.
+- The ECO changed 13 mask layers, M1 to M7 and V1 to V6, since the router was free on every
+  routing layer. Holding masks would need the held nets made special before routing.
+- The base's worst path lost 3.4 ps in the ECO without any of its nets routed again; the stage
+  delays that grew point at the new wires' coupling, which was not traced further.
+- The lockstep run at T = 0 cannot see what T = 0 never exercises: of nine throttle mutants it
+  reports the four that act at T = 0, and the wait loaded as 1 or T+1, or read from its current
+  value, pass unseen (runs/lockstep_throttle.rst). The throttle bench run covers T above 0. The
+  run compares RTL only, on one seed.
+- The new logic is observable through scan only by `disp_ready`. The scan-clear check loads the
+  chains for 400 cycles, which rests on chains of at most 378 flops.
+- The bench's own trace carries random filler in configuration packet bits 27:26, so the patched
+  bench's trace run clears those bits; the trace was not generated again.
+- After the ECO little spare logic is left in dispatch (3 NAND2 and 4 NOR2 of 18 each), so a
+  second fix there would reach into queue 0's and the issue stage's groups.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
@@ -205,6 +232,8 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   per-stage setup margins, for the next block
 - `doc/integration.rst`: outline, pins, clocking, reset, scan, spare cells, power and views for chip
   integration
-- `doc/design_review.rst`: the plan review's findings and what covers each
+- `doc/design_review.rst`: the plan review's findings and what covers each, and the throttle change's
+- `eco/throttle/`: release 1.3's dispatch throttle, as patches to copies of the RTL, model and bench, its
+  logic as spare cells, and the scripts of its metal-only ECO
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure and cause
