@@ -329,9 +329,11 @@ VIEW_FILES = $(VIEWS)/dorris_iq.gds $(VIEWS)/dorris_iq.v $(VIEWS)/dorris_iq.lef 
 views_run = VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_SDC=$(VIEWS_CHECK)/func_model.sdc \
             $(ORFS) $(if $(2),CORNERS=$(2) VIEWS_CORNER=$(2)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(3)
 
+# make views builds the base's views and then, in build/views/throttle, the throttle ECO's.
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/views_readback.py --views $(VIEWS) --reference $(VIEWS_CHECK) 2>&1 | tee $(VIEWS_CHECK)/readback.log
 	$(PYTHON) scripts/test_checks.py views
+	$(if $(VIEWS_VARIANT),,$(MAKE) --no-print-directory views $(THROTTLE_CHECK_ARGS))
 
 $(VIEWS)/dorris_iq.gds: $(FINAL_GDS) | $(VIEWS_CHECK)
 	cp $< $@

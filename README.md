@@ -84,7 +84,7 @@ skew 77.5 ps).
 | `make check-scan-clear` | the own check that a shift clears the throttle's four flops on the ECO's netlist; `check-scan-clear-bad` must see it fail with the clear's `scan_en` input tied low |
 | `make lockstep-throttle` | release 1.2's RTL beside the patched copy on the eight mixes with every packet's throttle at 0, compared on every output in every cycle; `lockstep-throttle-mutant` must see the throttle mutants that act at T = 0 and must not see those that cannot |
 | `make record` | `signoff run --record` on the final database and on the ECO's, which writes their figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
-| `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
+| `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing; then the same from the throttle ECO's database into `build/views/throttle` |
 | `make lockstep` | release 1.1's RTL, read from commit 562e883 with its names prefixed, and the working tree's RTL in one Verilator model on random traffic in eight mixes (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of release 1.1 is never reached. It needs the clone's history, so a shallow clone cannot run it |
 | `make lockstep-mutant` | the same run on each of eight mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
