@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1250 [get_ports clk]
+# 850 MHz grade at SS, 0.63 V, 100 C. Every figure below is the specification's limit in ps.
+create_clock -name core_clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -32,27 +33,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # dispatch
-set_input_delay {*}$outside -max 560 [get_ports {disp_valid* disp_uop*}]
+set_input_delay {*}$outside -max 527 [get_ports {disp_valid* disp_uop*}]
 set_input_delay {*}$outside -min 0 [get_ports {disp_valid* disp_uop*}]
-set_output_delay {*}$outside -max 625 [get_ports disp_ready]
+set_output_delay {*}$outside -max 588 [get_ports disp_ready]
 set_output_delay {*}$outside -min 0 [get_ports disp_ready]
 
 # wakeup, divider notice and kill
-set_input_delay {*}$outside -max 680 [get_ports {wk_* dvn_* kill_*}]
+set_input_delay {*}$outside -max 640 [get_ports {wk_* dvn_* kill_*}]
 set_input_delay {*}$outside -min 0 [get_ports {wk_* dvn_* kill_*}]
 
 # register-file read grant and request
-set_input_delay {*}$outside -max 500 [get_ports rfg_*]
+set_input_delay {*}$outside -max 470 [get_ports rfg_*]
 set_input_delay {*}$outside -min 0 [get_ports rfg_*]
-set_output_delay {*}$outside -max 440 [get_ports rfr_*]
+set_output_delay {*}$outside -max 414 [get_ports rfr_*]
 set_output_delay {*}$outside -min 0 [get_ports rfr_*]
 
 # issue
-set_output_delay {*}$outside -max 440 [get_ports iss_*]
+set_output_delay {*}$outside -max 414 [get_ports iss_*]
 set_output_delay {*}$outside -min 0 [get_ports iss_*]
 
 # reset and scan, half the period
-set_input_delay {*}$outside -max 625 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 588 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 625 [get_ports scan_out*]
+set_output_delay {*}$outside -max 588 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -14,7 +14,7 @@ set results build/flow/results/asap7/dorris_iq/base
 set db_file [setting CLOCK_DB $results/6_final.odb]
 set sdc_file [setting CLOCK_SDC constraints/func.sdc]
 set rc_file [setting CLOCK_RC build/tech/layer_rc.tcl]
-set max_skew [setting MAX_SKEW_PS 62]
+set max_skew [setting MAX_SKEW_PS 58]
 set max_insertion [setting MAX_INSERTION_PS 400]
 set max_port_offset_pct [setting MAX_PORT_OFFSET_PCT 5]
 set ram_master [setting RAM_MASTER fakeregfile_32x46]

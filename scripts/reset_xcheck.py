@@ -49,7 +49,7 @@ def main():
     arguments.add_argument("--top", default="dorris_iq")
     arguments.add_argument("--reset-cycles", type=int, default=4)
     arguments.add_argument("--after", type=int, default=3, help="cycles checked after rst_n rises")
-    arguments.add_argument("--period-ns", type=float, default=1.25)
+    arguments.add_argument("--period-ns", type=float, default=1.176)
     arguments.add_argument("--work", default=str(CHECKS / "reset_xcheck"))
     options = arguments.parse_args()
     work = Path(options.work)

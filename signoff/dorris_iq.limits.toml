@@ -1,3 +1,6 @@
+# Speed grade 850 MHz at SS, 0.63 V, 100 C (release 2.0). The port budgets keep their share of the
+# period (1.25 ns grade: 0.560, 0.680, 0.500 and 0.440 ns), and each RAM's stated power scales with
+# the clock (1.5 mW at 800 MHz).
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -8,7 +11,7 @@ ir_drop_pct = 3.0
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.25
+period_ns = 1.176
 uncertainty_ns = [0.008, 0.040]
 
 [[timing.clock]]
@@ -20,22 +23,22 @@ uncertainty_ns = [0.008, 0.040]
 [[timing.port]]
 name = ["disp_*"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.527]
 
 [[timing.port]]
 name = ["wk_*", "dvn_*", "kill_*"]
 modes = ["func"]
-input_ns = [0.0, 0.680]
+input_ns = [0.0, 0.640]
 
 [[timing.port]]
 name = ["rfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["iss_*", "rfr_*"]
 modes = ["func"]
-output_ns = [0.0, 0.440]
+output_ns = [0.0, 0.414]
 
 [[timing.port]]
 name = ["*"]
@@ -57,7 +60,7 @@ load_ff = 3.0
 top_layer = "M7"
 
 [power]
-macro_mw.fakeregfile_32x46 = 1.5
+macro_mw.fakeregfile_32x46 = 1.6
 
 [[goal]]
 figure = "bench_sustained_upc"

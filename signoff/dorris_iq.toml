@@ -22,8 +22,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The kit's view without its internal power (scripts/ram_power_view.py). Its tables charge some
-# 4.4 mW a RAM at 800 MHz, on top of the specification's 1.5 mW that [power] adds, so each RAM now
-# draws the stated 1.5 mW and 0.129 mW of Liberty leakage.
+# 4.4 mW a RAM at 800 MHz, on top of the specification's stated power that [power] adds, so each
+# RAM now draws the stated 1.6 mW at 850 MHz and 0.129 mW of Liberty leakage.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
@@ -38,7 +38,7 @@ reason = "scan flops are swapped in and the 16 chains stitched by placement afte
 [power]
 mode = "func"
 workload = "test=workload"
-macro_mw.fakeregfile_32x46 = 1.5
+macro_mw.fakeregfile_32x46 = 1.6
 
 # FEED POINTS
 # The chip feeds each rail from bumps on a 50 um pitch, in rows at y = 10, 60, 110 and 160 um:
