@@ -20,8 +20,8 @@ KIT = $(FLOW_HOME)/platforms/asap7
 VT = LVT RVT SLVT
 RC_FIT = $(wildcard flow/layer_rc_fit.tcl)
 
-.PHONY: throttle-sources throttle-synth throttle-eco throttle-report all techsetup synth floorplan place cts grt route final eco views signoff record own-checks check check-bad-case \
-        lockstep lockstep-mutant test test-function test-throttle test-model test-scripts test-lockstep test-flow clean
+.PHONY: all techsetup synth floorplan place cts grt route final eco views signoff record own-checks check check-bad-case \
+        lockstep lockstep-mutant test test-function test-model test-scripts test-lockstep test-flow clean
 all: place
 
 # CONTENT KEYS
@@ -160,95 +160,6 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_KEY)
 	$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# THROTTLE ECO
-# Release 1.3's dispatch throttle is made in metal on the ECO round's final database. The RTL, the
-# model and the bench change only as the patches in eco/throttle, which are applied to copies.
-THROTTLE_SRC = $(BUILD)/throttle/src
-THROTTLE_PATCHES = $(sort $(wildcard eco/throttle/*.patch))
-THROTTLE_SRC_KEY := $(call key,throttle_src,$(THROTTLE_PATCHES) $(RTL) $(wildcard model/*.py) tb/dorris_iq_tb.sv,,)
-
-throttle-sources: $(THROTTLE_SRC)/applied
-
-$(THROTTLE_SRC)/applied: $(THROTTLE_SRC_KEY)
-	rm -rf $(THROTTLE_SRC)
-	mkdir -p $(THROTTLE_SRC)
-	cp -r rtl model tb $(THROTTLE_SRC)/
-	for patch in $(THROTTLE_PATCHES); do patch -s -d $(THROTTLE_SRC) -p1 < $$patch || exit 1; done
-	touch $@
-
-# The patched RTL is synthesized as the base is, in a variant of its own. Its netlist is what
-# sign-off compares the ECO database with.
-THROTTLE_RESULTS = $(WORK)/results/asap7/dorris_iq/throttle
-THROTTLE_REPORTS = $(WORK)/reports/asap7/dorris_iq/throttle
-THROTTLE_RTL = $(THROTTLE_SRC)/rtl/dorris_iq_pkg.sv $(filter-out %/dorris_iq_pkg.sv,$(patsubst rtl/%,$(THROTTLE_SRC)/rtl/%,$(RTL)))
-THROTTLE_YOSYS_KEY := $(call key,throttle_yosys,$(RTL) eco/throttle/rtl.patch $(TECH)/tech.mk,DESIGN SYNTHESIS,$(CLOCK_PERIOD))
-THROTTLE_ORFS = $(ORFS) FLOW_VARIANT=throttle VERILOG_FILES="$(THROTTLE_RTL)"
-
-throttle-synth: $(THROTTLE_RESULTS)/1_synth.v
-
-$(THROTTLE_RESULTS)/1_synth.v: $(THROTTLE_YOSYS_KEY) | $(THROTTLE_SRC)/applied $(TECH)/tech.mk
-	$(THROTTLE_ORFS) do-yosys-canonicalize do-yosys
-	mv $(THROTTLE_RESULTS)/1_2_yosys.v $(THROTTLE_RESULTS)/1_2_yosys_abc.v
-	cp $(THROTTLE_RESULTS)/1_2_yosys_abc.v $(THROTTLE_RESULTS)/1_2_yosys.v
-	$(PYTHON) scripts/synthesis_buffers.py $(THROTTLE_RESULTS)/1_2_yosys.v --report $(THROTTLE_REPORTS)/synthesis_buffers.txt \
-	  --liberty $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz)
-	$(PYTHON) scripts/synthesis_buffers.py $(THROTTLE_RESULTS)/1_2_yosys.v --check $(THROTTLE_RESULTS)/1_2_yosys_abc.v
-	cp $(THROTTLE_RESULTS)/1_2_yosys.v $@
-
-# The new logic is mapped onto free spare cells of the ECO round's final database, and only the
-# nets that it touches are routed again, in a variant of its own whose final report and GDS are
-# made as the ECO round's are.
-THROTTLE_MAP = $(BUILD)/throttle/map
-THROTTLE_MAP_KEY := $(call key,throttle_map,eco/throttle/map_spares.py eco/throttle/logic.v,,)
-THROTTLE_ROUTE_KEY := $(call key,throttle_route,eco/throttle/route.tcl,,)
-
-throttle-eco: $(THROTTLE_RESULTS)/6_final.gds
-
-# The new logic's paths on sign-off's parasitics, and the layers whose shapes differ from the
-# base's GDS, which are the masks that the change costs. Both read the ECO's sign-off run.
-PYTHON_EXE ?= /opt/eda/bin/python3
-THROTTLE_SIGNOFF = $(SIGNOFF_OUT)/throttle
-
-throttle-report:
-	mkdir -p $(BUILD)/checks/throttle
-	$(ORFS) FLOW_VARIANT=throttle THROTTLE_SPEF_SLOW=$(THROTTLE_SIGNOFF)/parasitics/SS.spef \
-	  THROTTLE_SPEF_FAST=$(THROTTLE_SIGNOFF)/parasitics/FF.spef \
-	  run RUN_SCRIPT=$(CURDIR)/eco/throttle/report.tcl RUN_LOG_NAME_STEM=8_throttle_report
-	$(PYTHON_EXE) eco/throttle/layer_diff.py $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds \
-	  --lyp $(KIT)/KLayout/asap7.lyp | tee $(BUILD)/checks/throttle/layer_diff.tsv
-
-# The ECO database gets the own checks that a metal change can move, in folders of its own. The
-# floorplan check is left out, since it holds every spare input on its tie cell.
-THROTTLE_CHECKS = check-scan check-reset check-clock check-vt check-scan-clear
-THROTTLE_CHECK_ARGS = FINAL_ODB=$(THROTTLE_RESULTS)/6_final.odb CHECKS=$(BUILD)/checks/throttle \
-                      VIEWS=$(BUILD)/views/throttle VIEWS_VARIANT=_throttle
-
-$(THROTTLE_MAP)/edits.tsv: $(ECO_RESULTS)/6_final.gds $(THROTTLE_MAP_KEY)
-	mkdir -p $(THROTTLE_MAP)
-	openroad -python -exit -no_splash eco/throttle/map_spares.py $(ECO_RESULTS)/6_final.odb \
-	  --logic eco/throttle/logic.v --work $(THROTTLE_MAP) 2>&1 | tee $(THROTTLE_MAP)/map_spares.log
-
-$(THROTTLE_RESULTS)/6_final.gds: $(THROTTLE_MAP)/edits.tsv $(THROTTLE_ROUTE_KEY)
-	$(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(ROUTE_CORES),$(ORFS)) FLOW_VARIANT=throttle THROTTLE_EDITS=$(THROTTLE_MAP)/edits.tsv \
-	  run RUN_SCRIPT=$(CURDIR)/eco/throttle/route.tcl RUN_LOG_NAME_STEM=7_throttle
-	$(ORFS) FLOW_VARIANT=throttle do-6_report do-gds
-
-# Scan shift must clear the throttle and its wait, which are on no chain, and a capture must leave
-# them known. The bad case ties the clear gate's scan_en input low in a copy of the netlist.
-.PHONY: check-scan-clear check-scan-clear-bad
-SCAN_CLEAR_NETLIST = $(THROTTLE_RESULTS)/6_final.v
-SCAN_CLEAR = $(BUILD)/checks/throttle/scan_clear
-
-check-scan-clear:
-	mkdir -p $(SCAN_CLEAR)
-	$(PYTHON) eco/throttle/scan_clear.py $(SCAN_CLEAR_NETLIST) --work $(SCAN_CLEAR) 2>&1 | tee $(SCAN_CLEAR)/scan_clear.log
-
-check-scan-clear-bad:
-	mkdir -p $(SCAN_CLEAR)
-	! $(PYTHON) eco/throttle/scan_clear.py $(SCAN_CLEAR_NETLIST) --bad-case --work $(SCAN_CLEAR)/bad 2>&1 \
-	  | tee $(SCAN_CLEAR)/bad.log
-	grep -q "SCAN CLEAR FAIL: 4 of 4 flops not 0 in shift" $(SCAN_CLEAR)/bad.log
-
 # SIGN-OFF
 # The hand-off views are built and read back first, then the level is judged, and the project's
 # own checks run whatever its verdict. make fails on a FAIL or on any own check or read-back that
@@ -260,20 +171,13 @@ RAM_VIEW = $(BUILD)/views/fakeregfile_32x46.lib
 $(RAM_VIEW): scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib
 	$(PYTHON) scripts/ram_power_view.py $(KIT)/lib/NLDM/fakeregfile_32x46.lib $@
 
-# The throttle ECO (below) is judged by its own configuration after the base, and gets its own
-# views and the own checks that apply to a metal change.
-signoff: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(THROTTLE_SRC)/applied $(RAM_VIEW)
+signoff: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
 	status=0; $(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/dorris_iq.toml -j 8 --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory views $(THROTTLE_CHECK_ARGS) || status=1; \
-	signoff run signoff/dorris_iq_throttle.toml -j 8 --out $(SIGNOFF_OUT)/throttle || status=1; \
-	$(MAKE) --no-print-directory throttle-report || status=1; \
-	$(MAKE) --no-print-directory -k $(THROTTLE_CHECKS) $(THROTTLE_CHECK_ARGS) || status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
-record: $(ECO_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/6_final.gds $(THROTTLE_RESULTS)/1_synth.v $(THROTTLE_SRC)/applied $(RAM_VIEW)
+record: $(ECO_RESULTS)/6_final.gds $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml -j 8 --record --out $(SIGNOFF_OUT)/record
-	signoff run signoff/dorris_iq_throttle.toml -j 8 --record --out $(SIGNOFF_OUT)/throttle_record
 
 # OWN CHECKS
 # What the sign-off command does not measure, on the final database and netlist.
@@ -321,7 +225,7 @@ VIEWS = $(BUILD)/views
 VIEWS_CHECK = $(CHECKS)/views
 VIEW_CORNERS = slow fast
 FINAL_GDS = $(FINAL_ODB:.odb=.gds)
-VIEWS_KEY := $(call key,views$(VIEWS_VARIANT),flow/views.tcl flow/views_load.tcl flow/views_abstract.py scripts/views_block.tcl constraints/func.sdc,,$(FINAL_ODB))
+VIEWS_KEY := $(call key,views,flow/views.tcl flow/views_load.tcl flow/views_abstract.py scripts/views_block.tcl constraints/func.sdc,,$(FINAL_ODB))
 VIEW_FILES = $(VIEWS)/dorris_iq.gds $(VIEWS)/dorris_iq.v $(VIEWS)/dorris_iq.lef \
              $(VIEWS)/dorris_iq_func.sdc $(VIEWS)/dorris_iq_shift.sdc \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/dorris_iq_func_$(corner).lib $(VIEWS_CHECK)/ports_$(corner).tsv)
@@ -329,11 +233,9 @@ VIEW_FILES = $(VIEWS)/dorris_iq.gds $(VIEWS)/dorris_iq.v $(VIEWS)/dorris_iq.lef 
 views_run = VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS) VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_SDC=$(VIEWS_CHECK)/func_model.sdc \
             $(ORFS) $(if $(2),CORNERS=$(2) VIEWS_CORNER=$(2)) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(3)
 
-# make views builds the base's views and then, in build/views/throttle, the throttle ECO's.
 views: $(VIEW_FILES)
 	$(PYTHON) scripts/views_readback.py --views $(VIEWS) --reference $(VIEWS_CHECK) 2>&1 | tee $(VIEWS_CHECK)/readback.log
 	$(PYTHON) scripts/test_checks.py views
-	$(if $(VIEWS_VARIANT),,$(MAKE) --no-print-directory views $(THROTTLE_CHECK_ARGS))
 
 $(VIEWS)/dorris_iq.gds: $(FINAL_GDS) | $(VIEWS_CHECK)
 	cp $< $@
@@ -394,30 +296,14 @@ lockstep:
 lockstep-mutant:
 	$(call lockstep_run,mutants) --cycles $(LOCKSTEP_MUTANT_CYCLES)
 
-# The throttle ECO's patched copy runs beside release 1.2's rtl/ on the same mixes, with the
-# throttle of every packet at 0. lockstep-throttle-mutant must see the mutants that act at T = 0
-# reported and those that cannot act pass.
-.PHONY: lockstep-throttle lockstep-throttle-mutant
-LOCKSTEP_THROTTLE_BUILD = $(BUILD)/lockstep_throttle
-
-lockstep-throttle: throttle-sources
-	$(call lockstep_run,throttle) --cycles $(LOCKSTEP_CYCLES) --build $(LOCKSTEP_THROTTLE_BUILD)
-
-lockstep-throttle-mutant: throttle-sources
-	$(call lockstep_run,throttle-mutants) --cycles $(LOCKSTEP_MUTANT_CYCLES) --build $(LOCKSTEP_THROTTLE_BUILD)
-
 # TESTS
 # The repository's test command. Each part fails on its own miss, and make stops at the first.
 SIGNOFF_OUT = $(BUILD)/signoff
 
-test: test-function test-throttle test-model test-scripts test-lockstep test-flow
+test: test-function test-model test-scripts test-lockstep test-flow
 
 test-function: $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/function
-
-# The throttle ECO's patched copies, judged by its own configuration.
-test-throttle: throttle-sources $(RAM_VIEW)
-	signoff run signoff/dorris_iq_throttle.toml --only lock,design,bench -j 6 --out $(SIGNOFF_OUT)/throttle_function
 
 test-model:
 	$(PYTHON) model/test_model.py

@@ -51,7 +51,8 @@
       "+test=reset",
       "+test=age",
       "+test=random",
-      "+test=model"
+      "+test=model",
+      "+test=throttle"
     ]
   },
   "spec": "doc/plan.rst",

@@ -95,14 +95,15 @@ class MicroOp:
 
 
 class ConfigPacket:
-    __slots__ = ("policy", "limits")
+    __slots__ = ("policy", "limits", "throttle")
 
-    def __init__(self, slot, entries):
+    def __init__(self, slot, entries, throttle_field):
         self.policy = bits(slot, 0, 2)
         self.limits = []
         for q in range(QUEUES):
             limit = bits(slot, 2 + 6 * q, 6)
             self.limits.append(min(max(limit, 1), entries))
+        self.throttle = bits(slot, 26, 2) if throttle_field else 0
 
 
 class Entry:
@@ -125,8 +126,10 @@ class Calendar:
 
 
 class DorrisIqModel:
-    def __init__(self, entries=ENTRIES):
+    # Release 1.2 ignores bits 27:26 of a configuration packet. throttle_field=False models it.
+    def __init__(self, entries=ENTRIES, throttle_field=True):
         self.entries_per_queue = entries
+        self.throttle_field = throttle_field
         self.cycle = 0
 
         # RESET STAGES
@@ -163,6 +166,8 @@ class DorrisIqModel:
         self.transport_register = [None] * QUEUES
         self.policy = POLICY_LEAST_LOADED
         self.limits = [n] * QUEUES
+        self.throttle = 0
+        self.throttle_wait = 0    # cycles after this one that disp_ready stays low
         self.pointer = [0, 2]
         self.count = [0] * QUEUES
         self.freed_last = [0] * QUEUES
@@ -194,6 +199,7 @@ class DorrisIqModel:
         n = self.entries_per_queue
         wakeups = self.wakeup_register
         kill = self.kill_register
+        throttle = self.throttle  # the D1 group's packets set T from the next cycle
 
         # SNOOP WAKEUPS AND KILL
         for item in self.group:
@@ -366,6 +372,7 @@ class DorrisIqModel:
         if packets:
             self.policy = packets[-1].policy
             self.limits = list(packets[-1].limits)
+            self.throttle = packets[-1].throttle
         self.buffers = new_buffers
         self.steer_register = steer
 
@@ -399,14 +406,20 @@ class DorrisIqModel:
                     continue
                 slot = inputs["disp_uop"][i]
                 if bits(slot, 76, 1):
-                    group.append(ConfigPacket(slot, n))
+                    group.append(ConfigPacket(slot, n, self.throttle_field))
                 else:
                     uop = MicroOp.from_slot(slot)
                     group.append(uop)
                     taken_per_class[uop.klass] += 1
         self.group = group
         room = all(len(self.buffers[c]) + taken_per_class[c] <= BUFFER_ACCEPT_LIMIT for c in range(2))
-        disp_ready = room and not self.reset_first and not self.reset_second
+
+        # THROTTLE WAIT
+        if taken:
+            self.throttle_wait = throttle
+        elif self.throttle_wait:
+            self.throttle_wait -= 1
+        disp_ready = room and not self.throttle_wait and not self.reset_first and not self.reset_second
 
         # INPUT REGISTERS
         self.wakeup_register = frozenset(inputs["wk_tag"][w] for w in range(WAKEUPS) if inputs["wk_valid"][w])

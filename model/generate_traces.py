@@ -340,9 +340,12 @@ class ExecutionUnits:
         return sum(1 for count in self.writebacks.values() if count > 1)
 
 
+# The committed trace was made before the dispatch throttle. Its configuration packets carry random
+# filler in bits 27:26, so the generator and its replay leave the throttle out, and the trace stays
+# as it is; the bench's trace run clears those bits.
 def generate():
     rng = random.Random(SEED)
-    model = iq.DorrisIqModel()
+    model = iq.DorrisIqModel(throttle_field=False)
     rename = Rename(rng)
     execution = ExecutionUnits(rng, rename)
     stimulus = []
@@ -384,7 +387,7 @@ def generate():
 
 
 def replay(stimulus):
-    model = iq.DorrisIqModel()
+    model = iq.DorrisIqModel(throttle_field=False)
     return [iq.pack_expect(model.step(iq.unpack_stimulus(line))) for line in stimulus]
 
 

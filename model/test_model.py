@@ -25,8 +25,8 @@ def slot(operation, sources=(), dest_tag=0, rob=0, function=0):
     return value
 
 
-def config(policy, limits):
-    value = (1 << 76) | policy
+def config(policy, limits, throttle=0):
+    value = (1 << 76) | (throttle << 26) | policy
     for q, limit in enumerate(limits):
         value |= limit << (2 + 6 * q)
     return value
@@ -272,6 +272,56 @@ def test_reset_in_mid_traffic():
     assert bench.issues(1) == [70, start + length + 66]
 
 
+# DISPATCH THROTTLE
+
+def test_throttle_spacing():
+    for throttle in range(4):
+        bench = Bench()
+        bench.offer(config(iq.POLICY_LEAST_LOADED, [24] * 4, throttle))
+        for i in range(12):
+            bench.offer(slot(MUL, [(0x11, True)], rob=i), slot(FADD, [(0x12, True)], rob=100 + i))
+        bench.run(60)
+
+        # the packet's group and the next one wait by T = 0, then one group every T+1 cycles
+        spaced = [9 + (throttle + 1) * i for i in range(11)]
+        assert bench.taken_at == [7, 8] + spaced, (throttle, bench.taken_at)
+        ready = [o["disp_ready"] for o in bench.trace]
+        for cycle in range(9, spaced[-1] + 1):
+            assert ready[cycle] == (cycle in spaced), (throttle, cycle)
+
+
+def test_throttle_change_in_wait():
+    bench = Bench()
+    multiply = slot(MUL, [(0x11, True)], rob=1)
+    bench.offer(config(iq.POLICY_LEAST_LOADED, [24] * 4, 3))
+    bench.offer(multiply)
+    bench.offer(multiply)
+
+    # the higher slot's T = 1 wins, and the packets' own group still waits by T = 3
+    bench.offer(config(iq.POLICY_LEAST_LOADED, [24] * 4, 2), multiply, config(iq.POLICY_LEAST_LOADED, [24] * 4, 1))
+    bench.offer(multiply)
+    bench.offer(multiply)
+    bench.run(30)
+    assert bench.taken_at == [7, 8, 9, 13, 17, 19]
+    ready = [o["disp_ready"] for o in bench.trace]
+    assert ready[13:20] == [True, False, False, False, True, False, True]
+
+
+def test_throttle_reset():
+    bench = Bench()
+    bench.offer(config(iq.POLICY_LEAST_LOADED, [24] * 4, 3))
+    for i in range(8):
+        bench.offer(slot(MUL, [(0x11, True)], rob=i))
+
+    # reset in cycles 22 to 25, k = 4, while the wait of the group taken in 21 runs
+    for cycle in range(22, 26):
+        bench.at(cycle, rst_n=0)
+    bench.run(40)
+    ready = [o["disp_ready"] for o in bench.trace]
+    assert not any(ready[22:29]) and ready[29]
+    assert bench.taken_at == [7, 8, 9, 13, 17, 21, 29, 30, 31]
+
+
 # COMMITTED TRACE
 
 def test_committed_trace_replays():
@@ -281,7 +331,7 @@ def test_committed_trace_replays():
     with open(os.path.join(cases, "model_expect.hex")) as handle:
         expect = [int(line, 16) for line in handle]
     assert len(stimulus) == len(expect) == 4000
-    model = iq.DorrisIqModel()
+    model = iq.DorrisIqModel(throttle_field=False)
     for cycle, line in enumerate(stimulus):
         outputs = iq.pack_expect(model.step(iq.unpack_stimulus(line)))
         assert outputs == expect[cycle], "cycle %d differs from model_expect.hex" % cycle

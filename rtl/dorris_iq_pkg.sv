@@ -81,6 +81,11 @@ package dorris_iq_pkg;
     return payload[2 + LIMIT_BITS*queue +: LIMIT_BITS];
   endfunction
 
+  // cycles of disp_ready held low after each group taken
+  function automatic logic [1:0] config_throttle(input payload_t payload);
+    return payload[27:26];
+  endfunction
+
   /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
