@@ -26,7 +26,7 @@ Slot i of ``disp_uop`` is ``disp_uop[77*i +: 77]``, issue port p of ``iss_payloa
    * - ``clk``
      - in
      - 1
-     - core clock (``core_clk``, 1.25 ns) in mode ``func``, scan clock (``scan_clk``, 10 ns) in mode ``shift``
+     - core clock (``core_clk``, 1.176 ns, and 1.25 ns up to release 1.3) in mode ``func``, scan clock (``scan_clk``, 10 ns) in mode ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -599,5 +599,11 @@ In mode ``shift`` (``scan_en`` high) the 16 chains shift from ``scan_in[i]`` to 
 on ``clk``. The scan flops have only an inverted output, so each chain inverts an odd or even
 number of times, as listed in the chain report of the build. In mode ``func`` ``scan_en`` is 0.
 With ``scan_en`` high in any cycle of mode ``func``, the state of the block is not defined until
-the next reset. From release 1.3 every cycle with ``scan_en`` high also sets the dispatch throttle
-and its wait to 0, which are on no chain.
+the next reset.
+
+The dispatch throttle T and its wait (two bits each) are on the chains like every other register,
+so shift loads them from ``scan_in`` and a capture starts from the values shifted in. The RTL
+still clears both in every cycle with ``scan_en`` high, but in shift the scan flop's multiplexer
+takes the chain instead, so that clear never reaches them. Release 1.3 made the throttle as a metal
+change, with its four flops on no chain and cleared by every shift cycle, so a capture there
+always started with T and the wait at 0. This design builds the throttle in the RTL.

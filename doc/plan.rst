@@ -5,7 +5,8 @@ Dorris-IQ is the scheduler of the server core's complex-integer and floating-poi
 It takes up to four renamed micro-ops a cycle from rename, holds them in four issue queues until
 their sources are ready and their unit and writeback slot are free, and issues up to eight a cycle
 to the multiply/divide and FP units. The chip carries one per core, 128 in all, so area and leakage
-count. We build it in ASAP7 and close it at 800 MHz at SS, 0.63 V, 100 C.
+count. We build it in ASAP7 and close it at 850 MHz (a 1.176 ns period) at SS, 0.63 V, 100 C.
+Releases 1.0 to 1.3 were the 800 MHz grade (1.25 ns) of the same function.
 
 What is seen at the ports, cycle by cycle, is specified in the Dorris-IQ interface specification.
 This plan gives the structure behind it, the reasons for it, and the sizes and margins we derive
@@ -112,8 +113,9 @@ in S+1 and makes wakeup-to-issue two cycles, the same as the wakeup's lead, so d
 3-cycle and longer micro-ops issue back to back.
 
 ``disp_ready`` is the one register fed by logic from the dispatch inputs. It adds the class count of
-the group being taken to the class buffers' next occupancy, which fits easily in the 650 ps the
-dispatch input leaves inside the block.
+the group being taken to the class buffers' next occupancy. This fitted in the 650 ps that the
+dispatch input left inside the block at 800 MHz. At 850 MHz it has 609 ps, which we expect to
+hold it, and the trial placement judges whether it does.
 
 Mechanisms
 ----------
@@ -200,7 +202,7 @@ Clocks and modes
      - ``scan_en``
    * - ``func``
      - ``core_clk``
-     - 1.25 ns
+     - 1.176 ns
      - held at 0 by case analysis
    * - ``shift``
      - ``scan_clk``
@@ -303,7 +305,7 @@ and tags, the kill's valid bit and tag), loaded from the ports in the same cycle
 always hold the same value. A queue's copy drives 54 compare inputs (the 48 sources of its 16
 entries, the three of its allocation stage and the three that arrive from its steer register) and
 dispatch's copy its 60 snooped sources, and each copy is placed by its own compare array. The wire
-from the bottom pins to the far copies lies on the port path, which has the 530 ps that the input
+from the bottom pins to the far copies lies on the port path, which has the 496 ps that the input
 budget leaves. With one register per tag bit, as in release 1.0, each bit drove 276 comparator
 inputs across the L through three levels of buffers, and that tree was the worst path of the
 routed block. The copies add 252 flops. The placement report lists every copy with its buffers,
@@ -472,7 +474,7 @@ on each port.
    * - item
      - ps
    * - period
-     - 1,250
+     - 1,176
    * - setup uncertainty
      - -40
    * - flop setup
@@ -480,7 +482,7 @@ on each port.
    * - 5% OCV on data and clock paths
      - about -80
    * - left for clock-to-output, logic and wire
-     - about 1,100
+     - about 1,028
    * - data path with wakeup registers at the bottom edge, LVT, x1 and larger cells
      - about 1,185
    * - wakeup and kill registers at the inside corner (since replaced by a copy per queue)
@@ -492,16 +494,23 @@ on each port.
    * - resulting data path
      - about 1,010
    * - margin to ``rfr_*``
-     - about +90
+     - about +18
 
+The data path and its OCV are those of the estimate for the 1.25 ns grade, and only the period
+is 74 ps shorter. The estimate's margin is therefore the 1.25 ns estimate's less 74 ps (+92 ps
+unrounded, shown there as about +90), and the trial placement at 1.176 ns replaces it.
 The endpoint at the RAM address has a similar margin if the RAM clock pins hang on the register
-tree. The platform bars the ``xp`` cells, so the estimate uses x1 and larger. The trial placement
-replaces these figures, and the RTL changes where it misses. In release 1.0 the routed loop met
+tree. The platform bars the ``xp`` cells, so the estimate uses x1 and larger. The RTL changes
+where the trial placement misses.
+
+The placement figures below are from the 800 MHz releases. In release 1.0 the routed loop met
 timing by 6 ps only after the ECO round, and the wakeup registers' fan-out tree took the largest
 share of what routing lost, so each queue now has its own copy of those registers (above). The loop
 then starts from a register next to its compare array. On the first placement with the copies the
 worst path from a wakeup register to ``rfr_*`` has one buffer after the register and +51.3 ps, and
-the block's worst path at placement reads +48.7 ps against +10.7 ps in release 1.0.
+the block's worst path at placement reads +48.7 ps against +10.7 ps in release 1.0. The same
+placement at 1.176 ns would lose the 74 ps on both paths (-22.7 and -25.3 ps), so the loop must
+gain at least 25.3 ps over that placement to close at 850 MHz.
 
 **Port budgets.** An input leaves the period less its external delay and the setup uncertainty
 inside the block. An output has the period less its external delay and the uncertainty from the
@@ -514,27 +523,29 @@ clock edge.
      - external delay (ps)
      - inside the block (ps)
    * - ``disp_*`` in
-     - 560
-     - 650
+     - 527
+     - 609
    * - ``wk_*``, ``dvn_*``, ``kill_*`` in
-     - 680
-     - 530
+     - 640
+     - 496
    * - ``rfg_*`` in
-     - 500
-     - 710
+     - 470
+     - 666
    * - ``iss_*``, ``rfr_*`` out
-     - 440
-     - 770
+     - 414
+     - 722
 
-Every port is registered. The 530 ps of the wakeup inputs carry the wire from the bottom pins to the
-farthest copy of the wakeup registers, queue 2's in the upper-left arm, some 175 um of wire away.
+Each external delay keeps the share of the period it had at 1.25 ns. Every port is registered.
+The 496 ps of the wakeup inputs carry the wire from the bottom pins to the farthest copy of the
+wakeup registers, queue 2's in the upper-left arm, some 175 um of wire away.
 ``iss_payload`` comes from the RAM's own output, 218 ps after the clock in the typical view, which
-sign-off derates by 10% to about 240 ps against 770 ps. The RAM's setup is 50 ps.
+sign-off derates by 10% to about 240 ps against 722 ps. The RAM's setup is 50 ps.
 
 **IR drop.** The specification allows 3% static drop on each rail, about 19 mV at 0.63 V. Each RAM is
-taken at 1.5 mW, 12 mW for the eight, drawn through their M4 rails. We expect the logic near
-20 mW on the workload's activity, so the RAMs are about a third of the power and the drop near
-them sets the strap pitch. The drop is judged on the activity of the testbench's workload run.
+taken at 1.6 mW at 850 MHz (1.5 mW at 800 MHz), 12.8 mW for the eight, drawn through their M4
+rails. We expect the logic near 21 mW on the workload's activity (20 mW at 800 MHz, scaled with
+the clock), so the RAMs are about a third of the power and the drop near them sets the strap
+pitch. The drop is judged on the activity of the testbench's workload run.
 The 3% is the block's share, counted from its M9 feed points, since the chip grid's own drop adds
 to it. The chip's bumps lie on a 50 um lattice for each rail, with VDD and VSS 25 um apart along a
 row, and each bump is taken as a 16 um pad that lands on every M9 strap of its rail under it. The

@@ -60,6 +60,34 @@ captured report_check_types -max_slew -max_capacitance -max_fanout -violators
 section "worst path"
 checks -group_path_count 1
 
+# ENDPOINT SLACK
+# Each endpoint's worst setup slack, counted below 0, 25, 50 and 75 ps.
+section "endpoint slack histogram"
+sta::redirect_string_begin
+report_checks -path_delay max -scenes $scene -format end -group_path_count 1000000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -slack_max 75 -digits 1
+set lines [split [sta::redirect_string_end] "\n"]
+set slacks {}
+foreach line $lines {
+  if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> slack]} {
+    lappend slacks $slack
+  }
+}
+if {[llength $slacks] == 0 && [worst_slack -max] < 75} {
+  puts $report [join [lrange $lines 0 12] "\n"]
+  utl::error FLW 942 "no endpoint slack parsed from report_checks -format end"
+}
+puts $report "endpoints with setup slack below (ps), of [llength $slacks] below 75"
+foreach bound {0 25 50 75} {
+  set count 0
+  foreach slack $slacks {
+    if {$slack < $bound} {
+      incr count
+    }
+  }
+  puts $report [format "  %3d %6d" $bound $count]
+}
+
 # RAM ADDRESS
 section "worst paths to the RAM read addresses"
 set rams [get_cells -filter "ref_name == fakeregfile_32x46" *]
@@ -129,6 +157,21 @@ foreach cell $wake_registers {
 }
 section "worst paths from the wakeup and kill registers"
 checks -from [pins_of $wake_registers CLK] -group_path_count 3
+
+# PATH CLASSES
+section "worst paths to the clock-gate enables"
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+checks -to [pins_of $gates ENA] -group_path_count 2
+section "worst paths from the dispatch inputs"
+checks -from [get_ports {disp_valid* disp_uop*}] -group_path_count 2
+section "worst paths from the wakeup, notice and kill inputs"
+checks -from [get_ports {wk_* dvn_* kill_*}] -group_path_count 2
+section "worst paths from the read grants"
+checks -from [get_ports rfg_*] -group_path_count 1
+section "worst paths to the calendars"
+checks -to [get_pins -hierarchical *calendar.*/D] -group_path_count 2
+section "worst paths to the port outputs"
+checks -to [get_ports {iss_* rfr_* disp_ready}] -group_path_count 2
 
 close $report
 utl::info FLW 941 "placed paths written to $::env(REPORTS_DIR)/3_place_paths.rpt"
