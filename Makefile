@@ -279,16 +279,19 @@ check-bad-case: $(RESULTS)/3_place.odb
 	grep -q "MISS spare inputs on their tie cells" $(LOGS)/3_check_untied_spare.log
 	! $(PYTHON) scripts/feed_points.py --check --box 100.44
 
-# LOCKSTEP WITH RELEASE 1.1
-# Release 1.1's RTL, read from its commit, runs beside the working tree's on random traffic, and
-# the two must agree on every output in every cycle. The cycle counts are per mix, and
-# LOCKSTEP_MIXES (comma-separated) narrows the run. lockstep-mutant must see each named mutation of
-# the working tree's copy reported.
+# LOCKSTEP WITH RELEASE 1.3
+# Release 1.3's RTL, read from its commit with its throttle patch applied, runs beside the working
+# tree's on random traffic whose configuration packets carry every throttle, and the two must agree
+# on every output in every cycle. The cycle counts are per mix, LOCKSTEP_MIXES (comma-separated)
+# narrows the run, and LOCKSTEP_BUILD replaces the build folder, build/lockstep. lockstep-mutant
+# must see each named mutation of the working tree's copy reported.
 LOCKSTEP_CYCLES = 400000
 LOCKSTEP_MUTANT_CYCLES = 200000
 LOCKSTEP_SEED = 1
 LOCKSTEP_MIXES =
-lockstep_run = $(PYTHON) scripts/lockstep.py $(1) --seed $(LOCKSTEP_SEED) $(if $(LOCKSTEP_MIXES),--mixes $(LOCKSTEP_MIXES))
+LOCKSTEP_BUILD =
+lockstep_run = $(PYTHON) scripts/lockstep.py $(1) --seed $(LOCKSTEP_SEED) $(if $(LOCKSTEP_MIXES),--mixes $(LOCKSTEP_MIXES)) \
+               $(if $(LOCKSTEP_BUILD),--build $(LOCKSTEP_BUILD))
 
 lockstep:
 	$(call lockstep_run,run) --cycles $(LOCKSTEP_CYCLES)

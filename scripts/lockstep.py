@@ -12,30 +12,29 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 HARNESS = ROOT / "sim/lockstep"
 CELL_MODELS = [ROOT / "sim/asap7_cells.v", ROOT / "macros/fakeregfile_32x46.v"]
-RELEASE_COMMIT = "562e883"
-PREFIX = "r11_"
+RELEASE_COMMIT = "d4e4bf2"
+RELEASE_PATCH = "eco/throttle/rtl.patch"
+PREFIX = "r13_"
 JOBS = 4
 
 EXIT_DIFFERENCE = 1
 
-# THROTTLE ECO
-# Release 1.2 is the working tree's rtl/, prefixed so that it can sit beside the ECO's patched copy.
-ECO_DESIGN = ROOT / "eco/throttle/design.json"
-ECO_FOLDER = ROOT / "eco/throttle"
-ECO_PREFIX = "r12_"
-ECO_FLAGS = ["--throttle-zero", "--sides", "release 1.2,throttle ECO"]
-
 # STATES TO REACH
 # Summed over a run of every mix, each must be above zero, and some cycle must issue on all eight ports.
-# Every release 1.1 state counter (state_*) is a goal as well.
+# Every state counter of the reference (state_*) is a goal as well, among them each throttle value in
+# force and a cycle whose disp_ready the wait alone holds low.
+THROTTLE_COUNTERS = ["groups_at_throttle_0", "groups_at_throttle_1", "groups_at_throttle_2", "groups_at_throttle_3",
+                     "state_throttle_hold", "groups_held_by_wait", "state_throttle_change_in_wait",
+                     "state_throttle_reset_in_wait"]
 GOALS = ["packets_least_loaded", "packets_alternating", "packets_first_only", "packets_second_only",
          "packets_small_limits", "packets_large_limits", "withdrawn_groups", "dropped", "issues_in_reset",
          "late_wakeups", "kills_with_readers", "kill_cycle_wakeups", "notices_in_reset", "resets_mid_traffic",
-         "transfers_at_reset_end", "offered_in_reset"]
-ECO_GOALS = GOALS + ["transfers_back_to_back", "packet_then_transfer"]
+         "transfers_at_reset_end", "offered_in_reset", "transfers_back_to_back", "packet_then_transfer",
+         *THROTTLE_COUNTERS]
 
 # MUTANTS
-# Each replaces one exact line of the working tree's RTL in the build folder's copy.
+# Each replaces one exact line of the working tree's RTL in the build folder's copy. The throttle
+# mutants' last field tells whether the mutant can act while every packet carries T = 0.
 MUTANTS = {
     "dispatch_kill_loses": (
         "rtl/dispatch_source_snoop.sv",
@@ -81,67 +80,79 @@ MUTANTS = {
     ),
 }
 
-
-# THROTTLE MUTANTS
-# Each replaces one exact line of the ECO's copy. The last field tells whether the mutant can act
-# while every packet carries T = 0. Those that can must be reported, and the others must pass,
-# since no run at T = 0 can see them.
-ECO_MUTANTS = {
+# The wait register at 1 never holds disp_ready low (a wait's last low cycle comes from the 2), and a
+# wait of at most 3 runs out while rst_n is low, so mutants that ignore a wait of 1 or keep the wait
+# through reset cannot act and are not drawn.
+THROTTLE_MUTANTS = {
+    "wait_loaded_one": (
+        "rtl/dispatch.sv",
+        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);",
+        "assign throttle_wait_next = wait_count_down | (group_taken ? 2'd1 : 2'd0);",
+        False,
+    ),
+    "wait_loaded_plus_one": (
+        "rtl/dispatch.sv",
+        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);",
+        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle + 2'd1 : 2'd0);",
+        False,
+    ),
+    "wait_count_held": (
+        "rtl/dispatch.sv",
+        "assign wait_count_down = (throttle_wait != 2'd0) ? throttle_wait - 2'd1 : 2'd0;",
+        "assign wait_count_down = throttle_wait;",
+        False,
+    ),
+    "throttle_bits_swapped": (
+        "rtl/dispatch.sv",
+        "throttle_next = config_throttle(config_payload);",
+        "throttle_next = {config_payload[26], config_payload[27]};",
+        False,
+    ),
+    "wait_two_ignored": (
+        "rtl/dispatch.sv",
+        "assign wait_over = !throttle_wait[1] && !(group_taken && throttle != 2'd0);",
+        "assign wait_over = throttle_wait != 2'd3 && !(group_taken && throttle != 2'd0);",
+        False,
+    ),
+    "ready_on_current_wait": (
+        "rtl/dispatch.sv",
+        "disp_ready <= &room && wait_over;",
+        "disp_ready <= &room && throttle_wait == 2'd0;",
+        False,
+    ),
+    "taken_inverted": (
+        "rtl/dispatch.sv",
+        "assign group_taken = slot_taken != '0;",
+        "assign group_taken = slot_taken == '0;",
+        False,
+    ),
+    "throttle_kept_through_reset": (
+        "rtl/dispatch.sv",
+        "throttle <= 2'd0;",
+        "throttle <= throttle_next;",
+        False,
+    ),
     "wait_over_on_any_group": (
-        "dispatch.sv",
+        "rtl/dispatch.sv",
         "assign wait_over = !throttle_wait[1] && !(group_taken && throttle != 2'd0);",
         "assign wait_over = !throttle_wait[1] && !group_taken;",
         True,
     ),
-    "wait_loaded_two": (
-        "dispatch.sv",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? 2'd2 : 2'd0);",
-        True,
-    ),
     "throttle_reset_one": (
-        "dispatch.sv",
+        "rtl/dispatch.sv",
         "throttle <= 2'd0;",
         "throttle <= 2'd1;",
         True,
     ),
     "throttle_field_shifted": (
-        "dorris_iq_pkg.sv",
-        "return payload[27:26];",
-        "return payload[29:28];",
+        "rtl/dispatch.sv",
+        "throttle_next = config_throttle(config_payload);",
+        "throttle_next = config_payload[28:27];",
         True,
     ),
-    "wait_loaded_plus_one": (
-        "dispatch.sv",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle + 2'd1 : 2'd0);",
-        False,
-    ),
-    "wait_loaded_one": (
-        "dispatch.sv",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);",
-        "assign throttle_wait_next = wait_count_down | (group_taken ? 2'd1 : 2'd0);",
-        False,
-    ),
-    "ready_on_current_wait": (
-        "dispatch.sv",
-        "disp_ready <= &room && wait_over;",
-        "disp_ready <= &room && throttle_wait == 2'd0;",
-        False,
-    ),
-    "throttle_never_loaded": (
-        "dispatch.sv",
-        "throttle_next = config_throttle(config_payload);",
-        "throttle_next = throttle;",
-        False,
-    ),
-    "wait_counts_by_two": (
-        "dispatch.sv",
-        "assign wait_count_down = (throttle_wait != 2'd0) ? throttle_wait - 2'd1 : 2'd0;",
-        "assign wait_count_down = (throttle_wait != 2'd0) ? throttle_wait - 2'd2 : 2'd0;",
-        False,
-    ),
 }
+
+ALL_MUTANTS = {**MUTANTS, **{name: entry[:3] for name, entry in THROTTLE_MUTANTS.items()}}
 
 
 class LockstepError(Exception):
@@ -155,6 +166,11 @@ def git(*args):
     return result.stdout
 
 
+def write_if_changed(path, text):
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 # PREFIXED COPIES
 def prefix_names(text, names, prefix):
     for name in names:
@@ -165,7 +181,7 @@ def prefix_names(text, names, prefix):
     return text
 
 
-def prefixed_copy(texts, prefix, origin, folder):
+def prefixed_copy(texts, origins, prefix, folder):
     names = []
     for text in texts.values():
         names += re.findall(r"^\s*(?:module|package)\s+(\w+)", text, flags=re.M)
@@ -176,33 +192,124 @@ def prefixed_copy(texts, prefix, origin, folder):
     files = []
     for path, text in texts.items():
         target = folder / Path(path).name
-        source = f"{origin}:{path}" if origin else path
-        header = f"// Written by scripts/lockstep.py from {source}, names prefixed {prefix}.\n"
+        header = f"// Written by scripts/lockstep.py from {origins[path]}, names prefixed {prefix}.\n"
         write_if_changed(target, header + prefix_names(text, sorted(names, key=len, reverse=True), prefix))
         files.append(target)
     return files
 
 
-# RELEASE 1.1 RTL
+# PATCH
+def blob_id(text):
+    data = text.encode()
+    return hashlib.sha1(b"blob %d\0" % len(data) + data).hexdigest()
+
+
+def apply_hunk(lines, start, hunk, where):
+    old = [line[1:] for line in hunk if line[0] in " -"]
+    new = [line[1:] for line in hunk if line[0] in " +"]
+    if lines[start:start + len(old)] != old:
+        raise LockstepError(f"{where} does not match the file")
+    return lines[:start] + new + lines[start + len(old):], len(new) - len(old)
+
+
+# Hunks must apply at their stated lines with no fuzz, and where the patch gives the blob ids of
+# the file before and after, both must match, so the copy is exactly the patch's own result.
+def apply_patch(texts, patch, name):
+    result = dict(texts)
+    sections = re.split(r"^(?=diff --git )", patch, flags=re.M)
+    if sections[0].strip():
+        raise LockstepError(f"{name} has text before its first file: {sections[0].strip().splitlines()[0]}")
+    changed = []
+    for section in sections[1:]:
+        lines = section.splitlines()
+        match = re.fullmatch(r"diff --git a/(\S+) b/(\S+)", lines[0])
+        if not match or match.group(1) != match.group(2):
+            raise LockstepError(f"{name}: cannot read {lines[0]!r}")
+        path = match.group(1)
+        if path not in result:
+            raise LockstepError(f"{name} changes {path}, which is not a design file of {RELEASE_COMMIT}")
+        index = None
+        position = 1
+        while position < len(lines) and not lines[position].startswith("@@"):
+            line = lines[position]
+            found = re.fullmatch(r"index ([0-9a-f]+)\.\.([0-9a-f]+)( \d+)?", line)
+            if found:
+                index = found.group(1), found.group(2)
+            elif line not in (f"--- a/{path}", f"+++ b/{path}"):
+                raise LockstepError(f"{name}: cannot read {line!r} in the header of {path}")
+            position += 1
+
+        text = result[path]
+        if not text.endswith("\n"):
+            raise LockstepError(f"{RELEASE_COMMIT}:{path} does not end in a newline")
+        body = text[:-1].split("\n")
+        shift = 0
+        while position < len(lines):
+            header = re.match(r"@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@", lines[position])
+            if not header:
+                raise LockstepError(f"{name}: cannot read {lines[position]!r} in {path}")
+            old_start, old_count, _, new_count = (int(value) if value is not None else 1 for value in header.groups())
+            position += 1
+            hunk = []
+            while position < len(lines) and not lines[position].startswith("@@"):
+                line = lines[position] or " "
+                if line[0] not in " +-":
+                    raise LockstepError(f"{name}: cannot read {line!r} in {path}")
+                hunk.append(line)
+                position += 1
+            if sum(line[0] in " -" for line in hunk) != old_count or sum(line[0] in " +" for line in hunk) != new_count:
+                raise LockstepError(f"{name}: the hunk at line {old_start} of {path} does not hold the lines its header counts")
+            body, delta = apply_hunk(body, old_start - 1 + shift, hunk, f"{name}: the hunk at line {old_start} of {path}")
+            shift += delta
+
+        patched = "\n".join(body) + "\n"
+        if index and not (blob_id(text).startswith(index[0]) and blob_id(patched).startswith(index[1])):
+            raise LockstepError(f"{name}: {path} is blob {blob_id(text)[:7]} before and {blob_id(patched)[:7]} after the "
+                                f"patch, which names {index[0]} and {index[1]}")
+        result[path] = patched
+        changed.append(path)
+    if not changed:
+        raise LockstepError(f"{name} changes no file")
+    return result, changed
+
+
+# RELEASE 1.3 RTL
 def release_sources(folder):
     try:
         git("cat-file", "-e", f"{RELEASE_COMMIT}^{{commit}}")
     except LockstepError:
-        raise LockstepError(f"commit {RELEASE_COMMIT} (release 1.1) is not in this clone's history; "
+        raise LockstepError(f"commit {RELEASE_COMMIT} (release 1.3) is not in this clone's history; "
                             "a shallow clone cannot run the lockstep check")
     design = json.loads(git("show", f"{RELEASE_COMMIT}:design.json"))
     texts = {path: git("show", f"{RELEASE_COMMIT}:{path}") for path in design["files"]}
-    return prefixed_copy(texts, PREFIX, RELEASE_COMMIT, folder)
-
-
-def write_if_changed(path, text):
-    if not path.exists() or path.read_text() != text:
-        path.write_text(text)
+    patch = git("show", f"{RELEASE_COMMIT}:{RELEASE_PATCH}")
+    texts, changed = apply_patch(texts, patch, f"{RELEASE_COMMIT}:{RELEASE_PATCH}")
+    origins = {path: f"{RELEASE_COMMIT}:{path}" for path in texts}
+    for path in changed:
+        origins[path] += f" with {RELEASE_COMMIT}:{RELEASE_PATCH}"
+    return prefixed_copy(texts, origins, PREFIX, folder)
 
 
 # WORKING TREE RTL
-def design_files(design):
-    return [ROOT / path for path in json.loads(design.read_text())["files"]]
+def design_files():
+    paths = [ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]]
+    listed = sorted(path.name for path in paths if path.parent == ROOT / "rtl")
+    present = sorted(path.name for path in (ROOT / "rtl").glob("*.sv"))
+    if listed != present:
+        raise LockstepError(f"design.json lists rtl/ files {listed}, but rtl/ holds {present}")
+    return paths
+
+
+# Concatenated in byte order of the file names, as cat rtl/*.sv does with LC_ALL=C.
+def rtl_digest():
+    return hashlib.sha256(b"".join(path.read_bytes() for path in sorted((ROOT / "rtl").glob("*.sv")))).hexdigest()
+
+
+def describe_working_tree(digest):
+    head = git("rev-parse", "HEAD").strip()
+    changes = git("status", "--porcelain", "--", "rtl/").strip()
+    state = "with uncommitted changes in rtl/" if changes else "with rtl/ as committed"
+    print(f"design under test: rtl/ of the working tree at {head}, {state}, sha256 of rtl/*.sv {digest}")
 
 
 def mutated_copy(paths, mutant, path, original, replacement, folder):
@@ -226,43 +333,10 @@ def mutated_copy(paths, mutant, path, original, replacement, folder):
 
 
 def working_sources(mutant, folder):
-    paths = design_files(ROOT / "design.json")
+    paths = design_files()
     if mutant is None:
         return paths
-    return mutated_copy(paths, mutant, *MUTANTS[mutant], folder)
-
-
-# THROTTLE ECO RTL
-def frozen_sources(folder):
-    paths = design_files(ROOT / "design.json")
-    texts = {str(path.relative_to(ROOT)): path.read_text() for path in paths}
-    return prefixed_copy(texts, ECO_PREFIX, "", folder)
-
-
-# The copy must hold the patch in the files it names and equal rtl/ in every other file, so a copy
-# left from before a patch or an RTL change fails here.
-def eco_sources(mutant, folder):
-    paths = design_files(ECO_DESIGN)
-    frozen = {path.name: path for path in design_files(ROOT / "design.json")}
-    patched = set()
-    for patch in sorted(ECO_FOLDER.glob("*.patch")):
-        patched.update(Path(name).name for name in re.findall(r"^\+\+\+ b/(rtl/\S+)", patch.read_text(), flags=re.M))
-    if not patched:
-        raise LockstepError(f"no patch in {ECO_FOLDER.relative_to(ROOT)} changes a file of rtl/")
-    if sorted(path.name for path in paths) != sorted(frozen):
-        raise LockstepError(f"{ECO_DESIGN.relative_to(ROOT)} and design.json list different RTL files")
-    for path in paths:
-        if not path.exists():
-            raise LockstepError(f"{path.relative_to(ROOT)} is missing; make throttle-sources writes the ECO's copy")
-        same = path.read_bytes() == frozen[path.name].read_bytes()
-        if path.name in patched and same:
-            raise LockstepError(f"{path.relative_to(ROOT)} equals rtl/{path.name}, so the patch is not applied")
-        if path.name not in patched and not same:
-            raise LockstepError(f"{path.relative_to(ROOT)} differs from rtl/{path.name}, which no patch changes")
-    if mutant is None:
-        return paths
-    path, original, replacement, _ = ECO_MUTANTS[mutant]
-    return mutated_copy(paths, mutant, path, original, replacement, folder)
+    return mutated_copy(paths, mutant, *ALL_MUTANTS[mutant], folder)
 
 
 # BUILD
@@ -284,12 +358,15 @@ def verilator(arguments, log):
         raise LockstepError(f"verilator failed (log {log}):\n{tail}")
 
 
-def build(folder, release_files, release_top, work_files, assertions, defines=()):
+def build(build_root, mutant):
+    folder = build_root / (mutant or "base")
     folder.mkdir(parents=True, exist_ok=True)
+    release_files = release_sources(build_root / "release_1_3")
+    work_files = working_sources(mutant, folder / "rtl")
     cells = [str(path) for path in CELL_MODELS]
 
     # The prefixed copy must elaborate on its own, so no module of the working tree stands in for one of its own.
-    verilator(["--lint-only", "-Wno-fatal", "--top-module", release_top, *cells,
+    verilator(["--lint-only", "-Wno-fatal", "--top-module", f"{PREFIX}dorris_iq", *cells,
                *[str(path) for path in release_files]], folder / "release_lint.log")
 
     # The code that runs once at start is compiled without optimization, which halves the build.
@@ -297,9 +374,8 @@ def build(folder, release_files, release_top, work_files, assertions, defines=()
     flags = ["--cc", "--exe", "--build", "-j", str(JOBS), "-O3", "--x-assign", "0", "--x-initial", "0",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "lockstep_top",
              "-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_SLOW=-O0"]
-    if assertions:
+    if mutant is None:
         flags.append("--assert")
-    flags += [f"+define+{name}" for name in defines]
     sources = [*CELL_MODELS, *release_files, *work_files, HARNESS / "lockstep_top.sv", HARNESS / "lockstep_main.cpp"]
     key = digest(sources, flags)
     binary = folder / "obj/Vlockstep_top"
@@ -317,23 +393,9 @@ def build(folder, release_files, release_top, work_files, assertions, defines=()
     return binary, time.time() - started
 
 
-def release_build(build_root, mutant):
-    folder = build_root / (mutant or "base")
-    release_files = release_sources(build_root / "release_1_1")
-    work_files = working_sources(mutant, folder / "rtl")
-    return build(folder, release_files, f"{PREFIX}dorris_iq", work_files, mutant is None)
-
-
-def eco_build(build_root, mutant):
-    folder = build_root / (mutant or "base")
-    frozen_files = frozen_sources(build_root / "release_1_2")
-    eco_files = eco_sources(mutant, folder / "rtl")
-    return build(folder, frozen_files, f"{ECO_PREFIX}dorris_iq", eco_files, mutant is None, ["RELEASE_1_2"])
-
-
 # RUN
 # Mixes run as separate single-threaded simulations, JOBS at a time.
-def simulate(binary, mixes, cycles, seed, folder, stop_on_difference=False, flags=()):
+def simulate(binary, mixes, cycles, seed, folder, stop_on_difference=False):
     folder.mkdir(parents=True, exist_ok=True)
     pending = list(mixes)
     running = {}
@@ -342,7 +404,7 @@ def simulate(binary, mixes, cycles, seed, folder, stop_on_difference=False, flag
         while pending and len(running) < JOBS:
             mix = pending.pop(0)
             log = folder / f"{mix}.log"
-            command = [str(binary), "--mixes", mix, "--cycles", str(cycles), "--seed", str(seed), *flags]
+            command = [str(binary), "--mixes", mix, "--cycles", str(cycles), "--seed", str(seed)]
             with log.open("w") as out:
                 process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT)
             running[mix] = (process, log, time.time())
@@ -373,97 +435,95 @@ def mix_names(binary, requested):
     return names
 
 
-def cycles_run(code, output, cycles):
-    difference = re.search(r"^LOCKSTEP DIFFERENCE in cycle (\d+)", output, flags=re.M)
-    if code == EXIT_DIFFERENCE and difference:
-        return int(difference.group(1))
-    if code == 0 and "LOCKSTEP PASS" in output:
-        return cycles
-    return 0
+def print_throttle_table(counts, mixes):
+    headings = ["mix", "T=0", "T=1", "T=2", "T=3", "held", "offered", "new T", "reset"]
+    print("throttle counters: groups taken at each T in force; cycles whose disp_ready the wait alone held low,")
+    print("and those with a group offered; new T arriving in a running wait; reset seen in a running wait")
+    print(" ".join(f"{heading:>12}" for heading in headings))
+    for mix in mixes:
+        print(" ".join([f"{mix:>12}", *(f"{counts[mix].get(name, 0):>12}" for name in THROTTLE_COUNTERS)]))
 
 
-def compare(args, binary, build_seconds, logs, flags, goals, against, matches, name_mixes=False):
+def run_base(args):
+    before = rtl_digest()
+    describe_working_tree(before)
+    binary, build_seconds = build(args.build, None)
     if build_seconds:
         print(f"built {binary.relative_to(args.build)} in {build_seconds:.0f} s")
     mixes = mix_names(binary, args.mixes)
     started = time.time()
-    results = simulate(binary, mixes, args.cycles, args.seed, logs, flags=flags)
+    results = simulate(binary, mixes, args.cycles, args.seed, args.build / "base/logs")
     wall = time.time() - started
+    if rtl_digest() != before:
+        raise LockstepError("rtl/ changed during the run; run again")
 
     failed = []
     totals = {}
-    ran = 0
+    counts = {}
     for mix in mixes:
         code, output, _ = results[mix]
         print(output.rstrip())
-        ran += cycles_run(code, output, args.cycles)
         if code != 0 or "LOCKSTEP PASS" not in output:
             failed.append(f"{mix} (exit status {code})")
-        for name, value in re.findall(r"(\S+)=(\d+)", output):
+        counts[mix] = {name: int(value) for name, value in re.findall(r"(\S+)=(\d+)", output)}
+        for name, value in counts[mix].items():
             if name == "peak_issue":
-                totals[name] = max(totals.get(name, 0), int(value))
-            elif name in goals or name.startswith("state_"):
-                totals[name] = totals.get(name, 0) + int(value)
+                totals[name] = max(totals.get(name, 0), value)
+            elif name in GOALS or name.startswith("state_"):
+                totals[name] = totals.get(name, 0) + value
     cycles = args.cycles * len(mixes)
     print(f"{cycles} cycles over {len(mixes)} mixes in {wall:.1f} s on {min(JOBS, len(mixes))} simulations at once, "
           f"{cycles / wall:.0f} cycles/s together")
-    scope = f", {ran} cycles run over {len(mixes)} mixes ({', '.join(mixes)})" if name_mixes else ""
+    print_throttle_table(counts, mixes)
+    scope = f"{cycles} cycles over {len(mixes)} mixes ({', '.join(mixes)}), seed {args.seed}"
     if failed:
-        print(f"FAIL: lockstep against {against} in {', '.join(failed)}{scope}")
+        print(f"FAIL: lockstep against release 1.3 ({RELEASE_COMMIT} with its throttle patch) in {', '.join(failed)}; {scope}")
         return 1
 
     if not args.mixes:
-        goals = goals + [name for name in totals if name.startswith("state_")]
+        goals = GOALS + sorted(name for name in totals if name.startswith("state_") and name not in GOALS)
         missing = [name for name in goals if totals.get(name, 0) == 0]
         if totals.get("peak_issue", 0) < 8:
             missing.append(f"peak_issue (reached {totals.get('peak_issue', 0)} of 8)")
         if missing:
-            print(f"FAIL: the stimulus never reached {', '.join(missing)}{scope}")
+            print(f"FAIL: the stimulus never reached {', '.join(missing)}; {scope}")
             return 1
         print(f"every one of {len(goals) + 1} states to reach was reached")
-    print(f"PASS: {matches}{scope}")
+    print(f"PASS: the working tree's RTL matches release 1.3 ({RELEASE_COMMIT} with its throttle patch) on every "
+          f"output in every cycle; {scope}")
     return 0
 
 
-def run_base(args):
-    binary, build_seconds = release_build(args.build, None)
-    return compare(args, binary, build_seconds, args.build / "base/logs", [], GOALS, f"release {RELEASE_COMMIT}",
-                   f"the working tree's RTL matches release {RELEASE_COMMIT} on every output in every cycle")
-
-
-def eco_digest():
-    digest = hashlib.sha256()
-    for path in design_files(ECO_DESIGN):
-        digest.update(path.read_bytes() if path.exists() else b"")
-    return digest.hexdigest()
-
-
-def run_eco(args):
-    copy = eco_digest()
-    binary, build_seconds = eco_build(args.build, None)
-    if eco_digest() != copy:
-        raise LockstepError("the ECO's copy changed while it was built; run again")
-    return compare(args, binary, build_seconds, args.build / "base/logs", ECO_FLAGS, ECO_GOALS, "release 1.2",
-                   "the throttle ECO at T = 0 matches release 1.2 on every output in every cycle", name_mixes=True)
-
-
-def mutant_names(args, table):
-    names = args.only.split(",") if args.only else list(table)
-    unknown = [name for name in names if name not in table]
+def mutant_names(args):
+    names = args.only.split(",") if args.only else list(ALL_MUTANTS)
+    unknown = [name for name in names if name not in ALL_MUTANTS]
     if unknown:
-        raise LockstepError(f"no mutant named {', '.join(unknown)}; known: {', '.join(table)}")
+        raise LockstepError(f"no mutant named {', '.join(unknown)}; known: {', '.join(ALL_MUTANTS)}")
     return names
 
 
+# Each mutant stops at the first mix to report a difference. rtl/ is read again for every mutant,
+# so the run stops if it changes meanwhile.
 def run_mutants(args):
-    names = mutant_names(args, MUTANTS)
+    names = mutant_names(args)
+    before = rtl_digest()
+    describe_working_tree(before)
     missed = []
     for name in names:
-        binary, build_seconds = release_build(args.build, name)
+        path, _, replacement = ALL_MUTANTS[name]
+        binary, build_seconds = build(args.build, name)
+        if rtl_digest() != before:
+            raise LockstepError(f"rtl/ changed while mutant {name} was built; run again")
         mixes = mix_names(binary, args.mixes)
         started = time.time()
         results = simulate(binary, mixes, args.cycles, args.seed, args.build / name / "logs", stop_on_difference=True)
         seconds = time.time() - started
+
+        if name in THROTTLE_MUTANTS:
+            reach = "acts at T = 0" if THROTTLE_MUTANTS[name][3] else "acts only at T above 0"
+        else:
+            reach = "design mutant"
+        print(f"{name}: {path} with \"{replacement}\" ({reach})")
         found = None
         for mix in mixes:
             code, output, _ = results.get(mix, (None, "", 0))
@@ -471,98 +531,38 @@ def run_mutants(args):
             if code == EXIT_DIFFERENCE and line:
                 found = line.group(0)
                 break
+        times = f"build {build_seconds:3.0f} s, run {seconds:5.1f} s"
         if found:
-            print(f"found  {name:22} build {build_seconds:3.0f} s, run {seconds:5.1f} s: {found}")
+            print(f"found  {name:28} {times}: {found}")
             continue
         missed.append(name)
         endings = [f"{mix} exit {results[mix][0]}" for mix in mixes if mix in results]
-        print(f"MISSED {name:22} build {build_seconds:3.0f} s, run {seconds:5.1f} s: {', '.join(endings)}")
+        print(f"MISSED {name:28} {times}: {', '.join(endings)}")
+
+    throttle = sum(name in THROTTLE_MUTANTS for name in names)
+    scope = (f"{len(names) - throttle} design and {throttle} throttle mutants, up to {args.cycles} cycles per mix, "
+             f"seed {args.seed}")
     if missed:
-        print(f"FAIL: the lockstep run reported no difference for {', '.join(missed)}")
+        print(f"FAIL: the lockstep run reported no difference for {', '.join(missed)}; {scope}")
         return 1
-    print(f"PASS: the lockstep run reported every one of {len(names)} mutants")
+    print(f"PASS: the lockstep run reported every one of {len(names)} mutants; {scope}")
     return 0
-
-
-# Every mix runs to its end or its first difference, so each mix's cycles are known. The ECO's copy
-# is read again for each mutant, so the run stops if make throttle-sources rewrites it meanwhile.
-def run_eco_mutants(args):
-    names = mutant_names(args, ECO_MUTANTS)
-    copy = eco_digest()
-    wrong = []
-    counts = {True: [0, 0], False: [0, 0]}
-    ran = 0
-    mixes = []
-    for name in names:
-        path, _, replacement, acts = ECO_MUTANTS[name]
-        binary, build_seconds = eco_build(args.build, name)
-        if eco_digest() != copy:
-            raise LockstepError(f"the ECO's copy changed while mutant {name} was built; run again")
-        mixes = mix_names(binary, args.mixes)
-        started = time.time()
-        results = simulate(binary, mixes, args.cycles, args.seed, args.build / name / "logs", flags=ECO_FLAGS)
-        seconds = time.time() - started
-
-        print(f"{name}: {path} with \"{replacement}\", {'acts' if acts else 'cannot act'} at T = 0")
-        reported = []
-        broken = []
-        first = None
-        for mix in mixes:
-            code, output, _ = results[mix]
-            cycles = cycles_run(code, output, args.cycles)
-            ran += cycles
-            line = re.search(r"^LOCKSTEP DIFFERENCE .*$", output, flags=re.M)
-            if code == EXIT_DIFFERENCE and line:
-                reported.append(mix)
-                first = first or line.group(0)
-                print(f"   {mix}: difference in cycle {cycles}")
-            elif code == 0 and "LOCKSTEP PASS" in output:
-                print(f"   {mix}: {cycles} cycles, no difference")
-            else:
-                broken.append(f"{mix} (exit status {code})")
-                print(f"   {mix}: exit status {code} without a verdict")
-
-        times = f"build {build_seconds:3.0f} s, run {seconds:5.1f} s"
-        counts[acts][0] += 1
-        if broken:
-            wrong.append(name)
-            print(f"ERROR  {name:22} {times}: no verdict in {', '.join(broken)}")
-        elif acts and reported:
-            counts[acts][1] += 1
-            print(f"found  {name:22} {times}: reported in {len(reported)} of {len(mixes)} mixes, first {first}")
-        elif acts:
-            wrong.append(name)
-            print(f"MISSED {name:22} {times}: no mix reported a difference")
-        elif reported:
-            wrong.append(name)
-            print(f"SEEN   {name:22} {times}: reported in {', '.join(reported)} though T = 0 should not reach it")
-        else:
-            counts[acts][1] += 1
-            print(f"blind  {name:22} {times}: every one of {len(mixes)} mixes passed")
-
-    acting, idle = counts[True], counts[False]
-    verdict = "FAIL" if wrong else "PASS"
-    print(f"{verdict}: {acting[1]} of {acting[0]} mutants that act at T = 0 reported, {idle[1]} of {idle[0]} that cannot "
-          f"act not reported, {ran} cycles run over {len(mixes)} mixes ({', '.join(mixes)})")
-    return 1 if wrong else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("command", choices=["run", "mutants", "throttle", "throttle-mutants"])
+    parser.add_argument("command", choices=["run", "mutants"])
     parser.add_argument("--cycles", type=int, default=100000, help="cycles per mix")
     parser.add_argument("--mixes", default="", help="comma-separated mixes, all when empty")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--only", default="", help="comma-separated mutants")
-    parser.add_argument("--build", type=Path, help="build folder, build/lockstep or build/lockstep_throttle when absent")
+    parser.add_argument("--build", type=Path, default=ROOT / "build/lockstep", help="build folder, build/lockstep when absent")
     args = parser.parse_args()
-    if args.build is None:
-        args.build = ROOT / ("build/lockstep_throttle" if args.command.startswith("throttle") else "build/lockstep")
     args.build = args.build.resolve()
     if shutil.which("verilator") is None:
         print("FAIL: verilator is not on PATH")
         return 1
-    commands = {"run": run_base, "mutants": run_mutants, "throttle": run_eco, "throttle-mutants": run_eco_mutants}
+    commands = {"run": run_base, "mutants": run_mutants}
     try:
         return commands[args.command](args)
     except LockstepError as error:

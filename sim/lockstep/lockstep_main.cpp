@@ -89,6 +89,7 @@ struct Mix {
   int unpipelined_rate;
   int config_rate;        // per mille of groups carrying a configuration packet
   int narrow_rate;        // per mille of packets naming one queue a class
+  int throttle_rate;      // per mille of packets with a throttle above 0
   int small_limit_rate;   // per mille of packets with limits of 0 to 3
   int dependency_rate;    // source on a recent destination of the block
   int external_rate;      // source on a new tag of a producer outside the block
@@ -108,15 +109,15 @@ struct Mix {
 };
 
 const Mix MIXES[] = {
-    // name        group slots fp  unp  cfg nar  small dep  ext delay  wk  kill same max spur lane chg bub  reset gap      extra
-    {"balanced",     950, 2, 4, 500,  20,   5, 100,  50, 250, 100, 2, 20, 6,  60, 200, 20,  80, 920, 10, 30, 30000, 90000,  6},
-    {"integer",      850, 1, 4, 100, 180,  10, 300, 150, 450, 150, 4, 60, 6, 120, 250, 20, 100, 800, 20, 60, 30000, 90000, 20},
-    {"fp",           850, 1, 4, 900, 120,  10, 300, 150, 450, 150, 4, 60, 3, 120, 250, 20, 100, 800, 20, 60, 30000, 90000, 20},
-    {"config",       800, 1, 4, 500,  80, 250, 500, 400, 350, 150, 4, 40, 6, 100, 250, 20, 100, 800, 30, 60, 30000, 90000,  8},
-    {"kill",         850, 1, 4, 500,  80,  15, 300, 150, 550, 300, 2, 30, 4, 650, 350, 12, 200, 800, 20, 60, 30000, 90000,  8},
-    {"reset",        900, 2, 4, 500, 150,  30, 300, 150, 300, 150, 2, 40, 6, 200, 250, 20, 100, 850, 20, 40,   150,  2500, 20},
-    {"small_limits", 900, 2, 4, 500,  80,  60, 500, 850, 400, 150, 4, 60, 6, 150, 250, 20, 100, 800, 20, 40, 30000, 90000, 20},
-    {"lane_starved", 900, 2, 4, 500,  60,  15, 300, 150, 300, 100, 4, 30, 6, 120, 250, 20, 100, 220, 20, 60, 30000, 90000,  8},
+    // name        group slots fp  unp  cfg nar  thr small dep  ext delay  wk  kill same max spur lane chg bub  reset gap      extra
+    {"balanced",     950, 2, 4, 500,  20,   5, 100,  40,  50, 250, 100, 2, 20, 6,  60, 200, 20,  80, 920, 10, 30, 30000, 90000,  6},
+    {"integer",      850, 1, 4, 100, 180,  10, 300, 500, 150, 450, 150, 4, 60, 6, 120, 250, 20, 100, 800, 20, 60, 30000, 90000, 20},
+    {"fp",           850, 1, 4, 900, 120,  10, 300, 500, 150, 450, 150, 4, 60, 3, 120, 250, 20, 100, 800, 20, 60, 30000, 90000, 20},
+    {"config",       800, 1, 4, 500,  80, 250, 500, 700, 400, 350, 150, 4, 40, 6, 100, 250, 20, 100, 800, 30, 60, 30000, 90000,  8},
+    {"kill",         850, 1, 4, 500,  80,  15, 300, 500, 150, 550, 300, 2, 30, 4, 650, 350, 12, 200, 800, 20, 60, 30000, 90000,  8},
+    {"reset",        900, 2, 4, 500, 150,  30, 300, 500, 150, 300, 150, 2, 40, 6, 200, 250, 20, 100, 850, 20, 40,   150,  2500, 20},
+    {"small_limits", 900, 2, 4, 500,  80,  60, 500, 500, 850, 400, 150, 4, 60, 6, 150, 250, 20, 100, 800, 20, 40, 30000, 90000, 20},
+    {"lane_starved", 900, 2, 4, 500,  60,  15, 300, 400, 150, 300, 100, 4, 30, 6, 120, 250, 20, 100, 220, 20, 60, 30000, 90000,  8},
 };
 
 const Mix* find_mix(const std::string& name) {
@@ -159,9 +160,13 @@ const Event EVENTS[] = {
     {"notice_unawaited", 26, 1},    {"lane_masked", 27, 1},
     {"slot_masked", 28, 1},         {"age_contest", 29, 1},
     {"policy", 30, 4},              {"limit_at_most_2", 34, 1},
+    {"throttle", 35, 4},            {"throttle_hold", 39, 1},
+    {"throttle_change_in_wait", 40, 1}, {"throttle_reset_in_wait", 41, 1},
 };
 
-constexpr int EVENT_BITS = 35;
+constexpr int EVENT_BITS = 42;
+constexpr int THROTTLE_EVENT = 35;
+constexpr int HOLD_EVENT = 39;
 
 // OUTPUT SNAPSHOT
 struct Outputs {
@@ -199,8 +204,8 @@ Outputs work_outputs(const Vlockstep_top& top) {
 }
 
 // SIDES
-std::string reference_name = "release 1.1";
-std::string reference_note = "release";
+std::string reference_name = "release 1.3";
+std::string reference_note = "release 1.3";
 std::string work_name = "working tree";
 
 // PORT COMPARE
@@ -321,6 +326,8 @@ struct Counters {
   int64_t offered_in_reset = 0;
   int64_t transfers_back_to_back = 0;
   int64_t packet_then_transfer = 0;
+  int64_t groups_at_throttle[4] = {0, 0, 0, 0};
+  int64_t groups_held_by_wait = 0;
   int64_t discarded = 0;
   int64_t withdrawn_groups = 0;
   int64_t stalled_cycles = 0;
@@ -441,6 +448,7 @@ class Environment {
   }
 
   void record_events(uint64_t events) {
+    events_ = events;
     for (int b = 0; b < EVENT_BITS; b++) {
       if ((events >> b) & 1) counters_.events[b]++;
     }
@@ -695,6 +703,8 @@ class Environment {
       }
       payload = (payload & ~(0x3Full << (2 + 6 * q))) | (static_cast<uint64_t>(limit) << (2 + 6 * q));
     }
+    int throttle = random_.chance(mix_.throttle_rate) ? random_.range(1, 3) : 0;
+    payload = (payload & ~(3ull << 26)) | (static_cast<uint64_t>(throttle) << 26);
     // The throttle is cleared after the draw, so the random sequence is the same with or without it.
     if (throttle_zero_) payload &= ~(3ull << 26);
     return payload;
@@ -853,10 +863,14 @@ class Environment {
     if (in.rst_n && group_valid_ != 0 && !out.disp_ready && now_ > reset_start_ + reset_length_ + 3) {
       counters_.stalled_cycles++;
     }
+    if (in.rst_n && in.disp_valid != 0 && !out.disp_ready && ((events_ >> HOLD_EVENT) & 1)) {
+      counters_.groups_held_by_wait++;
+    }
 
     // A transfer needs rst_n, disp_ready and a valid slot in the same cycle.
     if (in.rst_n && out.disp_ready && in.disp_valid != 0) {
       counters_.transfers++;
+      count_throttle();
       if (now_ == reset_start_ + reset_length_ + 3) counters_.transfers_at_reset_end++;
       if (last_transfer_ == now_ - 1) counters_.transfers_back_to_back++;
       if (last_packet_transfer_ == now_ - 1) counters_.packet_then_transfer++;
@@ -894,11 +908,26 @@ class Environment {
     if (large) counters_.large_limit_packets++;
   }
 
+  // The reference's throttle register, one-hot in the event vector, is the T in force this cycle.
+  void count_throttle() {
+    uint64_t one_hot = (events_ >> THROTTLE_EVENT) & 0xF;
+    for (int k = 0; k < 4; k++) {
+      if (one_hot == (1ull << k)) {
+        counters_.groups_at_throttle[k]++;
+        return;
+      }
+    }
+    counters_.anomalies++;
+    std::printf("  stimulus lost track in cycle %" PRId64 ": throttle taps read %" PRIx64 ", not one-hot\n", now_,
+                one_hot);
+  }
+
   void count_in_flight() { counters_.max_in_flight = std::max<int64_t>(counters_.max_in_flight, in_flight_); }
 
   const Mix& mix_;
   Random random_;
   bool throttle_zero_;
+  uint64_t events_ = 0;
   Counters counters_;
   int64_t now_ = 0;
 
@@ -946,7 +975,7 @@ void apply(Vlockstep_top& top, const Inputs& in) {
   top.scan_in = in.scan_in;
 }
 
-std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c, bool throttle_zero) {
+std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c) {
   std::vector<std::pair<std::string, int64_t>> list = {
       {"transfers", c.transfers},
       {"uops_taken", c.uops_taken},
@@ -979,11 +1008,14 @@ std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c, boo
       {"transfers_at_reset_end", c.transfers_at_reset_end},
       {"offered_in_reset", c.offered_in_reset},
       {"discarded", c.discarded},
+      {"transfers_back_to_back", c.transfers_back_to_back},
+      {"packet_then_transfer", c.packet_then_transfer},
+      {"groups_at_throttle_0", c.groups_at_throttle[0]},
+      {"groups_at_throttle_1", c.groups_at_throttle[1]},
+      {"groups_at_throttle_2", c.groups_at_throttle[2]},
+      {"groups_at_throttle_3", c.groups_at_throttle[3]},
+      {"groups_held_by_wait", c.groups_held_by_wait},
   };
-  if (throttle_zero) {
-    list.emplace_back("transfers_back_to_back", c.transfers_back_to_back);
-    list.emplace_back("packet_then_transfer", c.packet_then_transfer);
-  }
   for (const Event& e : EVENTS) {
     for (int b = 0; b < e.width; b++) {
       std::string name = e.name;
@@ -994,11 +1026,11 @@ std::vector<std::pair<std::string, int64_t>> counter_list(const Counters& c, boo
   return list;
 }
 
-void print_counters(const char* mix, const Counters& c, double seconds, bool throttle_zero) {
+void print_counters(const char* mix, const Counters& c, double seconds) {
   std::printf("mix %s: %" PRId64 " cycles in %.1f s (%.0f cycles/s)\n", mix, c.cycles, seconds,
               seconds > 0 ? c.cycles / seconds : 0.0);
   int column = 0;
-  for (const auto& [name, value] : counter_list(c, throttle_zero)) {
+  for (const auto& [name, value] : counter_list(c)) {
     std::printf("%s%s=%" PRId64, column % 4 == 0 ? "   " : " ", name.c_str(), value);
     if (++column % 4 == 0) std::printf("\n");
   }
@@ -1126,7 +1158,7 @@ int main(int argc, char** argv) {
       }
     }
     double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
-    print_counters(mix->name, environment.counters(), seconds, options.throttle_zero);
+    print_counters(mix->name, environment.counters(), seconds);
     std::fflush(stdout);
     total_cycles += options.cycles;
     total_seconds += seconds;

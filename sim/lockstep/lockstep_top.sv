@@ -34,13 +34,7 @@ module lockstep_top (
 );
 
   // DESIGNS
-  // RELEASE_1_2 puts release 1.2 in place of release 1.1. Its group and transport registers keep no
-  // snoop of their own, so its taps read the stored sources and the queue's compare on arrival.
-`ifdef RELEASE_1_2
-  r12_dorris_iq release_design (
-`else
-  r11_dorris_iq release_design (
-`endif
+  r13_dorris_iq release_design (
     .clk(clk),
     .rst_n(rst_n),
     .disp_valid(disp_valid),
@@ -213,17 +207,10 @@ module lockstep_top (
 
     assign member = release_design.dispatch.group_member[0][j] || release_design.dispatch.group_member[1][j];
     for (genvar k = 0; k < 3; k++) begin : source
-`ifdef RELEASE_1_2
       assign kill_hit[k] = release_design.dispatch.slot[j].source[k].snoop.kill_match;
       assign wake_hit[k] = |release_design.dispatch.slot[j].source[k].snoop.wake_match;
       assign ready[k] = release_design.dispatch.slot[j].stored_sources[k].ready
                         && release_design.dispatch.slot[j].stored_sources[k].valid;
-`else
-      assign kill_hit[k] = release_design.dispatch.slot[j].source[k].snooped.snoop.kill_match;
-      assign wake_hit[k] = |release_design.dispatch.slot[j].source[k].snooped.snoop.wake_match;
-      assign ready[k] = release_design.dispatch.slot[j].source[k].snooped.stored_ready
-                        && release_design.dispatch.slot[j].source[k].snooped.stored_valid;
-`endif
     end
     assign group_kill_ready[j] = member && |(kill_hit & ready);
     assign group_kill_with_wake[j] = member && |(kill_hit & wake_hit);
@@ -234,18 +221,12 @@ module lockstep_top (
     logic [2:0] wake_hit;
     logic [2:0] ready;
 
+    // The transport register keeps no snoop of its own, so the taps read the queue's compare on arrival.
     for (genvar k = 0; k < 3; k++) begin : source
-`ifdef RELEASE_1_2
       assign kill_hit[k] = release_design.queue[q].issue_queue.alloc_source[k].incoming_kill_match;
       assign wake_hit[k] = |release_design.queue[q].issue_queue.alloc_source[k].incoming_wake_match;
       assign ready[k] = release_design.dispatch.queue[q].transport.uop.sources[k].ready
                         && release_design.dispatch.queue[q].transport.uop.sources[k].valid;
-`else
-      assign kill_hit[k] = release_design.dispatch.queue[q].transport.source[k].snooped.snoop.kill_match;
-      assign wake_hit[k] = |release_design.dispatch.queue[q].transport.source[k].snooped.snoop.wake_match;
-      assign ready[k] = release_design.dispatch.queue[q].transport.source[k].snooped.stored_ready
-                        && release_design.dispatch.queue[q].transport.source[k].snooped.stored_valid;
-`endif
     end
     assign transport_kill_ready[q] = release_design.dispatch.queue[q].transport.valid && |(kill_hit & ready);
     assign transport_kill_with_wake[q] = release_design.dispatch.queue[q].transport.valid && |(kill_hit & wake_hit);
@@ -259,10 +240,37 @@ module lockstep_top (
     end
   end
 
+  // THROTTLE STATES
+  // Every tap is a register, or a flop of this harness, so the vector read after the clock edge
+  // gives the state of the cycle that follows it. throttle_hold is high in exactly the cycles whose
+  // disp_ready the wait alone holds low, out of reset and with room in both class buffers.
+  logic [1:0] throttle;
+  logic [1:0] throttle_wait;
+  logic [1:0] throttle_before;
+  logic throttle_hold;
+  logic throttle_change_in_wait;
+  logic throttle_reset_in_wait;
+
+  assign throttle = release_design.dispatch.throttle;
+  assign throttle_wait = release_design.dispatch.throttle_wait;
+
+  always_ff @(posedge clk) begin
+    throttle_before <= throttle;
+    throttle_hold <= !(release_design.dispatch.rst_p || release_design.dispatch.rst_d)
+                     && (&release_design.dispatch.room) && !release_design.dispatch.wait_over;
+  end
+
+  assign throttle_change_in_wait = throttle != throttle_before && throttle_wait != 2'd0;
+  assign throttle_reset_in_wait = release_design.dispatch.rst_p && throttle_wait != 2'd0;
+
   // EVENT VECTOR
   // The order matches the event table in lockstep_main.cpp, bit 0 last.
   assign cover_events = {
-    29'd0,
+    22'd0,
+    throttle_reset_in_wait,
+    throttle_change_in_wait,
+    throttle_hold,
+    4'(1) << throttle,
     small_limit,
     4'(1) << policy,
     |age_contest,

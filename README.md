@@ -73,20 +73,14 @@ skew 77.5 ps).
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants, the same lock, design and bench checks of the throttle ECO's configuration on the patched copies, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.1, the flow through placement, the early sign-off run and the floorplan check |
+| `make test` | the test command: lock, design, bench, coverage and mutants, the model self-check and its trace, the project's own check scripts on good and bad inputs, a short lockstep run against release 1.3's function, the flow through placement, the early sign-off run and the floorplan check |
 | `make place` | synthesis, scan swap, L floorplan, pins, RAMs, grid, placement and its spare cells into `build/flow` |
 | `make eco` | the clock tree, global and detailed routing, fill, the finished database, and the ECO round that writes the final database and GDS |
-| `make signoff` | everything above and the throttle ECO below, then for the base the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database; then for the ECO its views, `signoff run` on its configuration, `make throttle-report` and the own checks that a metal change can move |
-| `make throttle-sources` | the RTL, model and bench patches of `eco/throttle` applied to copies in `build/throttle/src` |
-| `make throttle-synth` | the patched RTL synthesized as the base is, the netlist that the ECO's sign-off compares with |
-| `make throttle-eco` | the dispatch throttle mapped onto spare cells of the ECO round's final database (`eco/throttle/map_spares.py`), only the changed nets routed (`eco/throttle/route.tcl`), and the ECO's final report and GDS |
-| `make throttle-report` | the new logic's worst paths on sign-off's parasitics, and the GDS layers that differ from the base's |
-| `make check-scan-clear` | the own check that a shift clears the throttle's four flops on the ECO's netlist; `check-scan-clear-bad` must see it fail with the clear's `scan_en` input tied low |
-| `make lockstep-throttle` | release 1.2's RTL beside the patched copy on the eight mixes with every packet's throttle at 0, compared on every output in every cycle; `lockstep-throttle-mutant` must see the throttle mutants that act at T = 0 and must not see those that cannot |
-| `make record` | `signoff run --record` on the final database and on the ECO's, which writes their figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
-| `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing; then the same from the throttle ECO's database into `build/views/throttle` |
-| `make lockstep` | release 1.1's RTL, read from commit 562e883 with its names prefixed, and the working tree's RTL in one Verilator model on random traffic in eight mixes (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of release 1.1 is never reached. It needs the clone's history, so a shallow clone cannot run it |
-| `make lockstep-mutant` | the same run on each of eight mutations of the working tree's copy in `build/lockstep`, every one of which must be reported as a difference |
+| `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
+| `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
+| `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
+| `make lockstep` | release 1.3's function (commit d4e4bf2's RTL with its throttle patch, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
+| `make lockstep-mutant` | the same run on each of 19 mutations of the working tree's copy in `build/lockstep` (eight of the design, eleven of the throttle, eight of which act only at a throttle above 0), every one of which must be reported as a difference |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
 `build/` may be a link to a folder elsewhere. Every stage reruns when the content of its inputs
