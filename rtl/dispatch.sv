@@ -220,8 +220,8 @@ module dispatch
   // loaded from the throttle in force when the group is taken, so a packet changes no running wait.
   // A group is taken only while the wait is 0, so the load and the count-down never meet, and the
   // wait is over when it is below 2 and no group is taken under a throttle above 0.
-  // Scan shift clears the throttle and the wait, which are on no chain, so that every capture
-  // starts with them at 0.
+  // A cycle with scan_en high clears the throttle and the wait. In shift their scan flops take the
+  // chain instead, as every other register does.
   assign group_taken = slot_taken != '0;
   assign wait_count_down = (throttle_wait != 2'd0) ? throttle_wait - 2'd1 : 2'd0;
   assign throttle_wait_next = wait_count_down | (group_taken ? throttle : 2'd0);
