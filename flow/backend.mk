@@ -41,9 +41,7 @@ export SETUP_SLACK_MARGIN = 55
 # The same attempt's routed database had 4 slew violations where global route's estimate had
 # none; repair_design keeps 10% below each slew limit.
 export SLEW_MARGIN = 10
-# At 1.176 ns the repair at global route stopped at 200 iterations with 70 endpoints still under
-# its margin and the worst at +22.4 ps (first full pass at 1.176 ns), so it may take twice as many.
-export SETUP_REPAIR_ITERATIONS = 400
+export SETUP_REPAIR_ITERATIONS = 200
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
