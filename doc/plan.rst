@@ -534,6 +534,12 @@ clock edge.
    * - ``iss_*``, ``rfr_*`` out
      - 414
      - 722
+   * - ``rst_n``, ``scan_en``, ``scan_in*`` in
+     - 588
+     - 548
+   * - ``disp_ready``, ``scan_out*`` out
+     - 588
+     - 548
 
 Each external delay keeps the share of the period it had at 1.25 ns. Every port is registered.
 The 496 ps of the wakeup inputs carry the wire from the bottom pins to the farthest copy of the

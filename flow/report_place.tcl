@@ -68,14 +68,26 @@ report_checks -path_delay max -scenes $scene -format end -group_path_count 10000
   -unique_paths_to_endpoint -slack_max 75 -digits 1
 set lines [split [sta::redirect_string_end] "\n"]
 set slacks {}
+set verdicts 0
 foreach line $lines {
+  if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+    incr verdicts
+  }
   if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} [string trim $line] -> slack]} {
     lappend slacks $slack
   }
 }
-if {[llength $slacks] == 0 && [worst_slack -max] < 75} {
-  puts $report [join [lrange $lines 0 12] "\n"]
-  utl::error FLW 942 "no endpoint slack parsed from report_checks -format end"
+# A line that is not parsed, a worst slack that is not finite or one that the list does not hold
+# stops the report rather than printing a short count.
+set worst [worst_slack -max]
+if {$worst > 1e6} {
+  utl::error FLW 943 "no constrained endpoint (worst setup slack $worst)"
+}
+if {$verdicts != [llength $slacks]} {
+  utl::error FLW 942 "[llength $slacks] of $verdicts endpoint lines parsed from report_checks -format end"
+}
+if {$worst < 75 && ([llength $slacks] == 0 || abs([tcl::mathfunc::min {*}$slacks] - $worst) > 0.1)} {
+  utl::error FLW 944 "lowest parsed endpoint slack differs from the worst slack [format %.1f $worst]"
 }
 puts $report "endpoints with setup slack below (ps), of [llength $slacks] below 75"
 foreach bound {0 25 50 75} {
@@ -166,6 +178,8 @@ section "worst paths from the dispatch inputs"
 checks -from [get_ports {disp_valid* disp_uop*}] -group_path_count 2
 section "worst paths from the wakeup, notice and kill inputs"
 checks -from [get_ports {wk_* dvn_* kill_*}] -group_path_count 2
+section "worst paths from the reset input"
+checks -from [get_ports rst_n] -group_path_count 2
 section "worst paths from the read grants"
 checks -from [get_ports rfg_*] -group_path_count 1
 section "worst paths to the calendars"

@@ -5,7 +5,9 @@ Run: ``make place`` at commit 30400f5 (the 850 MHz constraints and the throttle 
 RTL), with the flow's settings as in release 1.2. SS corner in mode ``func``, scan flops, clock
 gates, 5% derates and 40 ps setup uncertainty, ideal clocks, placement parasitics. Paths are read
 from ``3_place_paths.rpt``, whose histogram and class sections were added for this run
-(``flow/report_place.tcl``) and rerun on the same placed database.
+(``flow/report_place.tcl``) and rerun on the same placed database. The histogram stops the report
+when a line of the timer's endpoint list is not parsed (seen with a broken pattern: "0 of 148
+endpoint lines parsed"), when nothing is constrained, or when its lowest slack is not the worst.
 
 Results
 -------
@@ -82,6 +84,9 @@ from this placement with no change.
    * - wakeup, notice and kill inputs
      - ``wk_valid[0]`` to ``wake_valid[12]``
      - +206.5
+   * - reset input
+     - ``rst_n`` to ``dispatch.disp_ready`` (the throttle's wait register: +278.4)
+     - +229.7
    * - read grants
      - ``rfg_avail[9]`` to ``rf_arbiter.offered[9]``
      - +557.7

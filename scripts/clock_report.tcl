@@ -14,7 +14,7 @@ set results build/flow/results/asap7/dorris_iq/base
 set db_file [setting CLOCK_DB $results/6_final.odb]
 set sdc_file [setting CLOCK_SDC constraints/func.sdc]
 set rc_file [setting CLOCK_RC build/tech/layer_rc.tcl]
-set max_skew [setting MAX_SKEW_PS 58]
+set max_skew_pct [setting MAX_SKEW_PCT 5]
 set max_insertion [setting MAX_INSERTION_PS 400]
 set max_port_offset_pct [setting MAX_PORT_OFFSET_PCT 5]
 set ram_master [setting RAM_MASTER fakeregfile_32x46]
@@ -106,6 +106,8 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 set port_registers [lsort -unique $port_registers]
 set period [get_property [lindex [all_clocks] 0] period]
 set max_port_offset [expr {$period * $max_port_offset_pct / 100.0}]
+# The skew bound is 5% of the period in whole ps, rounded down: 58 ps at 1,176 ps.
+set max_skew [expr {int(floor($period * $max_skew_pct / 100.0))}]
 puts "sinks: [llength $flop_pins] flop clock pins, [llength $ram_pins] RAM clock pins,\
       [llength $port_registers] registers on port paths, period [format %.0f $period] ps;\
       [llength $spare_pins] spare flop clock pins counted apart"

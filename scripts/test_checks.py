@@ -528,6 +528,7 @@ def clock_cases(work):
     tree.mkdir(exist_ok=True)
     (tree / "tree.v").write_text(tree_netlist())
     (tree / "tree.sdc").write_text(TREE_SDC)
+    (tree / "tree_slow.sdc").write_text(TREE_SDC.replace("-period 1250", "-period 3200"))
     (tree / "tree.tcl").write_text(TREE_FLOW)
     built = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "tree.tcl"], cwd=tree,
                            capture_output=True, text=True)
@@ -543,6 +544,11 @@ def clock_cases(work):
         environment = {"CLOCK_DB": str(tree / f"tree_{name}.odb"), "CLOCK_SDC": str(tree / "tree.sdc"),
                        "MAX_LEAF_SINKS": "30"}
         cases.append((f"clock_report {name}", command, expect_pass, environment))
+
+    # The skew bound follows the period: the skewed tree passes at 3,200 ps, whose bound is 160 ps.
+    environment = {"CLOCK_DB": str(tree / "tree_skewed.odb"), "CLOCK_SDC": str(tree / "tree_slow.sdc"),
+                   "MAX_LEAF_SINKS": "30"}
+    cases.append(("clock_report skewed, slow clock", command, True, environment))
     return cases
 
 
