@@ -105,7 +105,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_KEY)
 
 # PLACEMENT
 PLACE_FILES = flow/global_place.tcl flow/scan_enable.tcl flow/spare_cells.tcl flow/detail_place.tcl scripts/scan_stitch.tcl scripts/scan_common.tcl $(TECH)/tech.mk $(TECH)/layer_rc.tcl
-PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT)
+# The placement repair reads SETUP_REPAIR_ITERATIONS from the clock tree's settings.
+PLACE_KEY := $(call key,place,$(PLACE_FILES),PLACEMENT CLOCK)
 PLACE_REPORT_KEY := $(call key,place_report,flow/report_place.tcl constraints/func.sdc,)
 
 place: $(REPORTS)/3_place_paths.rpt

@@ -1,5 +1,6 @@
 # CORE CLOCK
-# 850 MHz grade at SS, 0.63 V, 100 C. Every figure below is the specification's limit in ps.
+# 850 MHz grade at SS, 0.63 V, 100 C. The period, uncertainties and port budgets are the
+# specification's limits, in ps.
 create_clock -name core_clk -period 1176 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
