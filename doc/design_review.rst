@@ -352,3 +352,99 @@ trial on that database with its parasitics and an estimate for the new wires.
      - None. The integration notes give what is left in each unit.
      - The ECO's spare table
 
+
+In the 850 MHz design the throttle is built from the RTL, so R25's hand mapping, R27's spare
+naming and R30's spare count no longer apply, and sign-off's ``slack`` check times the throttle's
+paths with the rest. R26 is replaced by the chains: the four registers are scan flops on the
+chains, and a capture starts from the values shifted in. R29 is now covered by ``test=model`` on
+the locked bench and by ``make lockstep``, whose packets draw every throttle value.
+
+850 MHz speed grade (release 2.0)
+---------------------------------
+
+The speed changes were reviewed before the release run: the RTL against release 1.3's function
+(commit d4e4bf2's RTL with its throttle patch), the flow and floorplan changes since that commit,
+and the SDC against the specification's limits. The reviewer applied the patch to release 1.3's
+RTL and compared it with the new RTL (equal but for one comment), ran a testbench of dispatch
+alone against a reference written from the interface specification's throttle rules (400,000
+random cycles, no mismatch, and a wrong wait load caught), and checked 38 port budgets of the SDC
+against the limits by script (all met, and a copy with two budgets 1 ps short failed). The
+floorplan is release 1.2's. No finding was serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R31
+     - The throttle's comment said that shift clears the two registers, which are on no chain.
+       In this design they are scan flops, and in shift the chain takes their input.
+     - minor
+     - Comment rewritten (commit 0b3bc2a). The clear on ``scan_en`` stays, so the RTL is
+       release 1.3's, and it never acts in the netlist.
+     - sign-off's ``equiv`` and ``rtl`` with ``scan_en`` at 0; ``make own-checks`` (scan shift,
+       6,042 flops on the 16 chains)
+   * - R32
+     - The comment that raised ``SETUP_REPAIR_ITERATIONS`` to 400 said the repair at global
+       route stopped at 200, but the log shows it counting to 368 and gaining 0.7 ps after
+       iteration 200.
+     - minor
+     - Put back at 200 (commit d42d4cf).
+     - The first development pass at 1.176 ns (its global route log)
+   * - R33
+     - The placement repair reads ``SETUP_REPAIR_ITERATIONS``, which lies in the clock tree's
+       settings, and placement's content key hashed only its own section. A kept build folder
+       would reuse a placement made at another count.
+     - minor
+     - Placement's key takes the clock tree's section too (commit 9abaf7c).
+     - The placement key's digest changes with the setting and returns when it is put back
+       (seen with 200 and 201)
+   * - R34
+     - The placement report's endpoint histogram could print zeros when nothing is constrained,
+       and a partial parse would undercount.
+     - minor
+     - The report stops when a line with a verdict is not parsed, when the worst slack is not
+       finite and when the lowest parsed slack is not the worst.
+     - A run with a broken pattern (stopped at "0 of 148 endpoint lines parsed")
+   * - R35
+     - ``rst_n`` has the least time inside the block (548 ps) and feeds the throttle's paths into
+       ``disp_ready`` and the wait, which R25 found failing in the ECO. Neither the placement
+       report nor the plan's budget table named it.
+     - minor
+     - A section for the reset input in the placement report (+229.7 ps at placement), and the
+       half-period ports in the plan's table.
+     - ``3_place_paths.rpt``; sign-off's ``slack``
+   * - R36
+     - The README still described the throttle ECO as living in ``eco/throttle`` and did not say
+       how release 1.3's ECO is rebuilt.
+     - minor
+     - The README says that release 1.3, the ECO included, is built by ``make signoff`` at
+       commit d4e4bf2, and the retired targets and weaknesses are gone.
+     - ``git grep eco/throttle`` finds only history
+   * - R37
+     - The integration notes still gave the ECO's targets, the throttle's flops off the chains,
+       6,038 chain flops and a skew bound of 62 ps.
+     - minor
+     - The notes describe this design: the new clock, budgets, chains, power and drop.
+     - The integration notes against the release run's reports
+   * - R38
+     - The own skew bound of 58 ps was a literal in the clock report, beside a port bound
+       computed from the period.
+     - minor
+     - The bound is 5% of the SDC's period in whole ps.
+     - ``make test-scripts``: the skewed tree fails at 1,250 ps and passes at 3,200 ps
+   * - R39
+     - The SDC's header said that every figure below it is the specification's limit, which is
+       not true of the load, transition and fanout settings.
+     - minor
+     - Reworded to name the period, uncertainties and port budgets.
+     - sign-off's ``sdc`` check
+   * - R40
+     - The run index had no rows for the trial placement and the lockstep record at 1.176 ns.
+     - minor
+     - Rows added.
+     - runs/index.rst
