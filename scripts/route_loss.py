@@ -50,16 +50,19 @@ def read_lengths(path, names):
 
 
 # LAYER RC
-def read_layer_caps(path):
-    if not path.is_file():
-        fail(f"missing {path}")
+def read_layer_caps(paths):
     caps = {}
-    for line in path.open():
-        fields = line.split(";")[0].split()
-        if fields[:2] == ["set_layer_rc", "-layer"] and "-capacitance" in fields:
-            caps[fields[2]] = float(fields[fields.index("-capacitance") + 1])
-    if not caps:
-        fail(f"{path}: no set_layer_rc -layer line with a capacitance")
+    for path in paths:
+        if not path.is_file():
+            fail(f"missing {path}")
+        found = 0
+        for line in path.open():
+            fields = line.split(";")[0].split()
+            if fields[:2] == ["set_layer_rc", "-layer"] and "-capacitance" in fields:
+                caps[fields[2]] = float(fields[fields.index("-capacitance") + 1])
+                found += 1
+        if not found:
+            fail(f"{path}: no set_layer_rc -layer line with a capacitance")
     return caps
 
 
@@ -287,7 +290,11 @@ def main():
     estimate_lengths, routed_lengths = read_lengths(out_dir / "wire_length.csv", names)
     spef, coupling_entries, design_coupling = read_spef(Path(sys.argv[2]), names)
     estimate_spef, _, _ = read_spef(out_dir / "estimate.spef", names)
-    caps = read_layer_caps(Path(run["layer_rc"]))
+    # The via C file overrides the layer C as it does in the estimate.
+    if "via_c" not in run:
+        fail(f"{out_dir / 'run.tsv'} names no via C file")
+    caps = read_layer_caps([Path(run["layer_rc"])]
+                           + ([] if run["via_c"] == "none" else [Path(run["via_c"])]))
 
     # PER NET
     for stage in stages:
@@ -379,6 +386,7 @@ def main():
         f"database   {run['odb']}",
         f"spef       {run['spef']}",
         "estimate   the database's route guides (estimate_parasitics -global_routing)",
+        f"layer RC   {run['layer_rc']}, via C {run['via_c']}",
         f"worst slack, estimate {float(run['estimate_wns_ps']):.1f} ps, "
         f"routed {float(run['routed_wns_ps']):.1f} ps",
         f"paths      {path_total} worst routed setup paths, one per endpoint; "
@@ -427,8 +435,9 @@ def main():
               "part from the driver's output to the sink, slew_in the change of the slew at the "
               "driver's input. "
               "C_est and C_rt are the wire C that the timer read from the estimate and from the "
-              "SPEF. C_rc_est and C_rc_rt are the layer RC file's C per micron times the guide and "
-              "the routed length on each layer. R_est and R_rt are the resistance (ohm) from the "
+              "SPEF. C_rc_est and C_rc_rt are the estimate's C per micron (the layer RC file, raised "
+              "by the via C file where one is read) times the guide and the routed length on "
+              "each layer. R_est and R_rt are the resistance (ohm) from the "
               "driver to the path's sink in the estimate's and the routed parasitics, E_est and "
               "E_rt the Elmore delay (ps) to that sink, with coupling C to ground and the net's "
               "mean pin C at each load."]
