@@ -128,7 +128,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_KEY)
 	$(ORFS) do-cts
 
 # ROUTING
-GRT_KEY := $(call key,grt,flow/global_route.tcl flow/via_capacitance_fit.tcl $(SHIFT_FILES) $(TECH)/fastroute.tcl,GLOBAL)
+GRT_KEY := $(call key,grt,flow/global_route.tcl flow/via_capacitance_fit.tcl flow/via_resistance.tcl $(SHIFT_FILES) $(TECH)/fastroute.tcl,GLOBAL)
 ROUTE_KEY := $(call key,route,,DETAILED)
 FILL_KEY := $(call key,fill,,FILL)
 

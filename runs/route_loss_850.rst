@@ -516,3 +516,8 @@ Not checked
 - The estimate's SPEF holds less node C than its ``*D_NET`` total (20.8 against 21.8 fF on ``net9200`` of the
   1.25 ns database, the one net checked), so the estimate's Elmore delays may be slightly low. The losses and
   the timed trials are the timer's.
+
+The fix is in ``flow/via_resistance.tcl``, which global route sources after the via C. The script
+now reads the same file as ``VIA_R_FILE`` (``none`` for databases routed before it), so that its
+estimate stays the flow's; a missing file stops it with ``route_loss: ERROR: VIA_R_FILE: cannot
+read``.
