@@ -491,6 +491,34 @@ Runs
      - 0 router violations
      - 8,799 (39 of it spares)
      - release_1_3
+   * - trial placement at 1.176 ns, commit 30400f5
+     - ``make place``; the endpoint histogram and the worst path of each class
+     - +11.6
+     - 0
+     - -13.0
+     - none
+     -
+     - 8,358
+     - trial_placement_850
+   * - lockstep against release 1.3's function
+     - ``make lockstep`` at seeds 1 and 2 and ``make lockstep-mutant``; no difference, 19 of 19
+       mutants reported
+     -
+     -
+     -
+     -
+     -
+     -
+     - lockstep_release_1_3
+   * - first development pass at 1.176 ns, commit 30400f5
+     - ``make eco``, ``signoff run`` (only ``record`` fails), the own checks (M7's C misses)
+     - +16.5
+     - 0
+     - +11.7
+     - none
+     - 0 router violations
+     - 8,831 (39 of it spares)
+     - first_full_pass_850, route_loss_850
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
