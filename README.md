@@ -122,25 +122,22 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
   against its 10,000 target (signoff/pending): its 60 sources that wait more than one cycle cost
   119 cells each.
-- The throttle ECO's spares keep their names, since sign-off's `frozen` check would count a
-  renamed cell as removed and added. The scan, clock and Vt checks therefore count the four new
-  registers and their 56 gates apart as spares, so the clock skew figure leaves those four flops
-  out, and the floorplan check, which holds every spare to its tie cell, is not run on the ECO
-  database.
-- The ECO changed 13 mask layers, M1 to M7 and V1 to V6, since the router was free on every
-  routing layer. Holding masks would need the held nets made special before routing.
-- The base's worst path lost 3.4 ps in the ECO without any of its nets routed again; the stage
-  delays that grew point at the new wires' coupling, which was not traced further.
-- The lockstep run at T = 0 cannot see what T = 0 never exercises: of nine throttle mutants it
-  reports the four that act at T = 0, and the wait loaded as 1 or T+1, or read from its current
-  value, pass unseen (runs/lockstep_throttle.rst). The throttle bench run covers T above 0. The
-  run compares RTL only, on one seed.
-- The new logic is observable through scan only by `disp_ready`. The scan-clear check loads the
-  chains for 400 cycles, which rests on chains of at most 378 flops.
-- The bench's own trace carries random filler in configuration packet bits 27:26, so the patched
-  bench's trace run clears those bits; the trace was not generated again.
-- After the ECO little spare logic is left in dispatch (3 NAND2 and 4 NOR2 of 18 each), so a
-  second fix there would reach into queue 0's and the issue stage's groups.
+- The lockstep run compares the RTL with release 1.3's function, which is today the same text, so
+  a fault shared by both is not seen; the throttle bench run checks the throttle against the
+  interface specification. The run compares RTL only, with `scan_en` low, on seeds 1 and 2
+  (runs/lockstep_release_1_3.rst). In the short run of `make test` the state with eight issues in
+  one cycle is reached at seed 1 but not at every seed.
+- The bench's own trace carries random filler in configuration packet bits 27:26, which the locked
+  bench clears in its trace run; the trace was not generated again.
+- Global route's estimate takes each via at 2.3 times the set-up's resistance, a factor fitted on
+  the routed worst paths of two databases (the first development pass at 1.176 ns and release
+  1.2's). Hold at global route was not judged under it.
+- The repair at global route, which times both corners, stopped at +22.4 ps in the first
+  development pass at 1.176 ns, while the same repair at the slow corner alone reached its 55 ps
+  margin on a copy of the database. The cause was not found.
+- M7 was fitted again from the first development pass at 1.176 ns (0.1750 fF/um). The via C file,
+  which global route reads over the set-up, still gives M7 the release 1.2 fit's 0.168 fF/um with
+  its vias, below the new wire C; M7 carries some 1,450 um of wire.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
@@ -226,8 +223,7 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   per-stage setup margins, for the next block
 - `doc/integration.rst`: outline, pins, clocking, reset, scan, spare cells, power and views for chip
   integration
-- `doc/design_review.rst`: the plan review's findings and what covers each, and the throttle change's
-- `eco/throttle/`: release 1.3's dispatch throttle, as patches to copies of the RTL, model and bench, its
-  logic as spare cells, and the scripts of its metal-only ECO
+- `doc/design_review.rst`: the plan review's findings and what covers each, the throttle change's and
+  the 850 MHz changes'
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: what is not met yet, with its figure and cause
