@@ -43,7 +43,7 @@ macro_mw.fakeregfile_32x46 = 1.6
 # FEED POINTS
 # The chip feeds each rail from bumps on a 50 um pitch, in rows at y = 10, 60, 110 and 160 um:
 # VDD at x = 26, 76 and 126 um, VSS at x = 51, 101 and 151 um, wherever a 16 um pad lies inside
-# the L (10 VDD and 8 VSS bumps). A pad lands on every M9 strap of its rail that it covers, so
+# the L (7 VDD and 7 VSS bumps). A pad lands on every M9 strap of its rail that it covers, so
 # each bump is given as points 4 um apart along those straps. The straps are 2.0 um wide every
 # 6.48 um, VDD from x = 7.2 um and VSS from x = 3.96 um.
 sources.VDD = [
