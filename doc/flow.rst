@@ -398,6 +398,14 @@ clarity. Placement on 8 threads repeats to the byte (fifth full pass).
        vias hold 11.8% of a routed net's C, so routing lost about 60 ps on nets with many sinks
      - ``via_capacitance_pass``: on the same tree, +58.5 ps at global route and +36.1 ps routed,
        against +55.1 and -7.4 ps without it
+   * - via R (``flow/via_resistance.tcl``)
+     - each via at 2.3 times the set-up's resistance (V1 to V3 39.6, V4 and V5 27.1, V6 and V7
+       18.9, V8 14.5 ohm)
+     - the router bends nets of many sinks between M2 and M3 every 1.8 um or so, so their routed
+       path to the critical sink crosses 22.7 vias against the estimate's 8.4, with 26% more R
+     - ``route_loss_850``: on the first development pass at 1.176 ns the 50 worst endpoints lost
+       12.4 ps on average after global route's repair; with the factor the estimate is within
+       2.5 ps of the routed slack there, and 4.1 ps on release 1.2's database
 
 **Detailed route and fill**
 
