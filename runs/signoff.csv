@@ -2,19 +2,23 @@ name,figure,value
 dorris_iq,bench_dispatch_to_issue_cycles,5
 dorris_iq,bench_peak_ipc,8
 dorris_iq,bench_sustained_upc,4
+dorris_iq,bench_throttle_0_upc,4
+dorris_iq,bench_throttle_1_upc,2
+dorris_iq,bench_throttle_2_upc,1.33
+dorris_iq,bench_throttle_3_upc,1
 dorris_iq,bench_writeback_collisions,0
-dorris_iq,cell_area_um2,8798.91
+dorris_iq,cell_area_um2,8842.54
 dorris_iq,core_area_um2,24186.5
 dorris_iq,die_area_um2,25548.8
 dorris_iq,excepted_endpoints,0
 dorris_iq,exceptions,2
-dorris_iq,hold_slack_ns,0.010124
-dorris_iq,period_ns,1.25
-dorris_iq,power_mw,38.1688
-dorris_iq,setup_slack_ns,0.0318
-dorris_iq,synth_cells,51171
-dorris_iq,timed_endpoints,26546
-dorris_iq,wire_length_um,502972
+dorris_iq,hold_slack_ns,0.012469
+dorris_iq,period_ns,1.176
+dorris_iq,power_mw,40.7122
+dorris_iq,setup_slack_ns,0.014387
+dorris_iq,synth_cells,50603
+dorris_iq,timed_endpoints,26558
+dorris_iq,wire_length_um,493287
 dorris_iq-throttle,bench_dispatch_to_issue_cycles,5
 dorris_iq-throttle,bench_peak_ipc,8
 dorris_iq-throttle,bench_sustained_upc,4
