@@ -101,7 +101,8 @@ def main():
         else:
             rows.append(["sign-off", slack * 1000.0, None if total is None else total * 1000.0, False, "report.json"])
     else:
-        rows.append(["sign-off", None, None, False, "not run"])
+        misses.append(f"sign-off: no report at {signoff}")
+        rows.append(["sign-off", None, None, False, "missing"])
 
     # MARGINS
     # A stage's margin is its worst setup slack. It must not be negative, and what the next stage loses

@@ -672,7 +672,8 @@ def stage_reports(folder, slack, left_out=None):
     for name, value in slack.items():
         if name != left_out:
             (folder / name).write_text(f"tns max 0.00\nwns max 0.00\nworst slack max {value:.2f}\n")
-    (folder / "report.json").write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_ns": 0.025}}))
+    if left_out != "report.json":
+        (folder / "report.json").write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_ns": 0.025}}))
 
 
 def stage_cases(work):
@@ -680,7 +681,8 @@ def stage_cases(work):
     shrunk = {**STAGE_SLACK, "4_clock_tree.rpt": 20.0, "5_global_route.rpt": -30.0}
     for name, slack, left_out, expect_pass in (("good", STAGE_SLACK, None, True),
                                                ("missing global route", STAGE_SLACK, "5_global_route.rpt", False),
-                                               ("margin short", shrunk, None, False)):
+                                               ("margin short", shrunk, None, False),
+                                               ("missing sign-off report", STAGE_SLACK, "report.json", False)):
         folder = work / "stages" / name.replace(" ", "_")
         stage_reports(folder, slack, left_out)
         command = [sys.executable, str(SCRIPTS / "stage_margins.py"), "--reports", str(folder), "--logs", str(folder),
