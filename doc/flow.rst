@@ -799,3 +799,58 @@ routed length, against 1.15 without the via C). On the next block we hold these 
      - 12 in the ECO round
      - The flow's per-corner extraction reads within 0.1 ps of sign-off. The incremental round
        kept its repair's target on the copies pass (74 nets routed again).
+
+850 MHz passes
+~~~~~~~~~~~~~~
+
+At 1.176 ns the same flow held its margins at placement and the tree, and the repair after global
+route stopped short of its 55 ps aim. The second pass adds global route's via resistance
+(``flow/via_resistance.tcl``); its placement and tree are the first pass's to the byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first pass WNS (ps)
+     - loss to next (ps)
+     - second pass WNS (ps)
+     - loss to next (ps)
+   * - placement
+     - +11.6
+     - -43.4
+     - +11.6
+     - -43.4
+   * - clock tree
+     - +55.0
+     - 32.6
+     - +55.0
+     - 40.3
+   * - global route
+     - +22.4
+     - 5.5
+     - +14.7
+     - 5.8
+   * - detailed route, extracted
+     - +16.9
+     - 0.0
+     - +8.8
+     - -5.6
+   * - after the ECO round
+     - +16.9
+     - 0.4
+     - +14.4
+     - 0.0
+   * - sign-off
+     - +16.5
+     -
+     - +14.4
+     -
+
+The tree's repair reaches its aim on placement parasitics, and global route's estimate then reads
+40 to 80 ps lower before its own repair, so that stage does most of the work and bounds the
+result. Its repair times both corners and stopped at +22.4 and +16.1 ps, though at the slow corner
+alone it reached 55 ps on a copy of the first pass's database. The via resistance made the
+estimate meet the routed slack on average over the worst endpoints, but not on the worst one, and
+the pass ended 2.1 ps lower (runs/second_pass_850.rst). M7's C was fitted again from the first
+pass's routing (0.1478 to 0.1750 fF/um, the value of the passes before release 1.2), and the second
+pass read +0.1%; with some 1,450 um of wire its fit moves between routings.

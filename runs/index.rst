@@ -519,6 +519,25 @@ Runs
      - 0 router violations
      - 8,831 (39 of it spares)
      - first_full_pass_850, route_loss_850
+   * - release 2.0 development pass, commit 4b98da5 (record at 356a464)
+     - ``make eco``, ``make record`` (SIGNOFF PASS), the own checks (all pass)
+     - +14.4
+     - 0
+     - +12.5
+     - none
+     - 0 router violations
+     - 8,843 (39 of it spares)
+     - second_pass_850
+   * - static drop map of the first development pass at 1.176 ns
+     - ``scripts/drop_map.py`` on sign-off's ir outputs; OpenROAD's analysis on copies with other
+       feeds and straps
+     -
+     -
+     -
+     -
+     -
+     -
+     - drop_map_850
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

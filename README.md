@@ -4,24 +4,26 @@ Dorris-IQ is the complex-integer and floating-point scheduler of our server core
 renamed micro-ops a cycle from rename, holds them in four issue queues of 16 entries (two integer
 multiply/divide, two FP) until their sources are ready and their unit and writeback slot are free,
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
-32x46 two-port payload RAMs, for 800 MHz at SS, 0.63 V, 100 C.
+32x46 two-port payload RAMs, for 850 MHz at SS, 0.63 V, 100 C (800 MHz up to release 1.3).
 
 ![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
 
-**Status: release 1.3 is signed off.** Release 1.3 is `make signoff` from a fresh clone of
-commit d4e4bf2 (record runs/release_1_3.rst). It adds the dispatch throttle of the interface
-specification, configuration packet bits 27:26, as a change in metal alone on release 1.2's
-database: 60 of the 407 spare cells and 102 nets routed again, with no cell added, removed, moved
-or resized, on 13 mask layers (M1 to M7, V1 to V6). Release 1.2's RTL and scripts are unchanged,
-and the change lives as patches and scripts in `eco/throttle`. Both configurations gave SIGNOFF
-PASS in `func` and `shift`: the base with release 1.2's figures (setup +31.8 ps at SS, hold
-+10.1 ps at FF), and the ECO with setup +28.4 ps, hold +10.0 ps, 38.18 mW and the new logic's
-worst path at +109.8 ps, with `frozen`, `equiv`, `rtl` and `gatesim` passing on the patched bench.
-Every own check on both databases passes, and `make signoff` ended with exit status 0. The
-lockstep run of the patched RTL at T = 0 against release 1.2 finds no difference in 3,200,000
-cycles over the eight mixes. The bench now tests the queues' kill at the allocation input.
-Dispatch still misses its 10,000-cell target (`signoff/pending`).
+**Status: release 2.0, the 850 MHz grade, is signed off.** Release 2.0 is `make signoff` from a
+fresh clone of commit 356a464 (record runs/release_2_0.rst). It closes release 1.3's function at
+a core clock of 1.176 ns as a new full-layer design: the dispatch throttle, which release 1.3 made
+in metal, is built from the RTL, and its four flops are on the scan chains. SIGNOFF PASS in `func`
+and `shift` with setup +14.4 ps at SS and hold +12.5 ps at FF, 40.71 mW on the workload and a
+static drop of 2.36%, and every own check passes. The locked bench passes on the RTL and the
+netlists, the mutants check catches 30 of 30, and the lockstep run against release 1.3's function
+(commit d4e4bf2's RTL with its throttle patch) finds no difference in 3,200,000 cycles at each of
+two seeds, with every throttle value drawn. The speed cost 0.5% of cell area and 6.7% of power
+against release 1.3's base, with fewer cells. Dispatch still misses its 10,000-cell target
+(`signoff/pending`).
 
+Release 1.3 (commit d4e4bf2, runs/release_1_3.rst) is the 800 MHz design with the throttle made in
+metal on release 1.2's database (60 of 407 spares, 102 nets, 13 mask layers). `make signoff` at
+that commit builds its base and its ECO; the ECO's patches and scripts (`eco/throttle`) and its
+sign-off configuration live in that commit only.
 Release 1.2 (commit 0cca8af, runs/release_1_2.rst) recovered area at release 1.1's function and
 timing targets: dispatch reworked, one stored triangle of each age matrix, ABC's buffers taken out
 in synthesis, a 159.84 um L, 407 spare cells and `scan_en` timed in the repairs.
@@ -38,33 +40,39 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.1 | 562e883 | runs/release_1_1.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | nothing in `signoff/pending`; M7's C passes at this routing's neighbour share and missed at another (known weaknesses) |
 | 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
 | 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
+| 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 1.3, throttle ECO database (commit d4e4bf2) | release 1.3 base, release 1.2's design (commit d4e4bf2, as 0cca8af) |
+| target | specification | release 2.0 (commit 356a464) | release 1.3, throttle ECO database (commit d4e4bf2) |
 |---|---|---|---|
-| core clock | 1.25 ns at SS, 0.63 V, 100 C | by sign-off, routed: setup +28.4 ps at SS, hold +10.0 ps at FF, no slew, capacitance or fanout miss; the new logic +109.8 ps setup, +60.7 ps hold | by sign-off, routed: setup +31.8 ps at SS, hold +10.1 ps at FF, no slew, capacitance or fanout miss (worst 21.93 of 23.04 fF at FF) |
-| sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0 |
+| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss | at 1.25 ns, by sign-off, routed: setup +28.4 ps at SS, hold +10.0 ps at FF; the new logic +109.8 ps setup, +60.7 ps hold |
+| sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 in every run |
 | dispatch to issue | at most 7 cycles | 5 | 5 |
-| cells | about 50,000 (ceiling 100,000) | the base's cells: 60 spares took the change (23 NAND2, 25 NOR2, 8 inverters, 4 flops); 0 added, removed, resized or moved; the patched RTL synthesizes to 50,603 | 51,171 synthesized (N = 16; 51,179 with the RAMs), 60,701 routed standard cells and 8,759.5 um2 without taps and fill, plus 407 spare cells (39.4 um2) |
-| starting utilization | 46% | as the base | 45.4% at the outline (box 159.84 um, from 158.85 um at 46%); 56.9% over the L when routed (arms 57.8% and 57.1%, corner 55.9%) |
-| SLVT share | at most 28% of cells | 24.5% | 24.5% |
-| clock skew | own bound 62 ps | 46.3 ps at SS, 36.0 ps at FF (the four used spare flops counted apart) | 46.0 ps at SS, 35.7 ps at FF, routed and extracted |
-| scan | 16 chains shift | 16 of 16, 6,038 flops; the four new flops on no chain and cleared by every shift cycle | 16 of 16, 6,038 flops, chains of 377 or 378; spare flops on no chain |
-| reset | no control output unknown after reset | every control output known after reset | every control output known from cycle 2, with reset held in cycles 0 to 3 |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%, as specified | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass |
-| static IR drop | at most 3% per rail | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM (an estimate) |
-| layer RC against OpenRCX | within 5% on M2 to M7 | not run on the ECO database | R within 0.1%; C within 2.7% on M2 to M7 |
-| setup margin per stage | covers the next stage's loss | not run on the ECO database; the ECO lost 3.4 ps on the base's worst path | placement +34.5, clock tree +53.0, global route +51.3, routed +30.8, after the ECO round +31.8, sign-off +31.8 ps |
+| cells | about 50,000 (ceiling 100,000) | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used | release 1.2's 51,171 synthesized and 60,701 routed (8,759.5 um2); 60 spares took the change; 0 cells added, removed, resized or moved |
+| starting utilization | 46% | release 1.2's outline (159.84 um box); 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) | 56.9% over the L when routed |
+| SLVT share | at most 28% of cells | 25.4% | 24.5% |
+| clock skew | own bound 5% of the period: 58 ps (62 ps at 1.25 ns) | 49.5 ps at SS, 30.5 ps at FF | 46.3 ps at SS, 36.0 ps at FF (the four used spare flops counted apart) |
+| scan | 16 chains shift | 16 of 16, 6,042 flops with the throttle's four, chains of 377 or 378; spare flops on no chain | 16 of 16, 6,038 flops; the four new flops on no chain and cleared by every shift cycle |
+| reset | no control output unknown after reset | every control output known after reset | every control output known after reset |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | at 560, 680, 500 and 440 ps; the same checks pass |
+| static IR drop | at most 3% per rail | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV), with 1.6 mW per RAM (an estimate); map in runs/drop_map_850.rst | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) | not run on the ECO database |
+| setup margin per stage | covers the next stage's loss | placement +11.6, clock tree +55.0, global route +14.7, routed +8.8, after the ECO round +14.4, sign-off +14.4 ps | not run on the ECO database |
+| power on the workload | (RAMs 1.6 mW each, stated) | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) | 38.18 mW |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
-runs/release_run.rst, release 1.1's in runs/release_1_1.rst and release 1.2's, which the base
-column repeats, in runs/release_1_2.rst. The development passes that led to release 1.1
+runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in runs/release_1_2.rst
+and release 1.3's in runs/release_1_3.rst. Against release 1.3's base (release 1.2's design at
+1.25 ns) the 850 MHz design has 568 fewer synthesized cells, 0.5% more cell area (8,842.5 against
+8,798.9 um2 by sign-off), 1.9% less wire and 6.7% more power (40.71 against 38.17 mW), of which
+the faster clock and the RAMs' stated power account for nearly all (runs/first_full_pass_850.rst,
+runs/second_pass_850.rst). The development passes that led to release 1.1
 are in runs/copies_pass.rst (register copies alone: routed -7.4 ps, 62.5 ps
 lost to routing) and runs/via_capacitance_pass.rst (with the via C: +36.2 ps, 22.3 ps lost, clock
 skew 77.5 ps).
@@ -141,12 +149,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
-- Static drop reads 2.47% on VDD in release 1.2 against 1.33% in release 1.1, with the smaller box
-  and its bump map. That leaves 0.53% for the chip's own drop if the total is held at 3%. No
-  drop map was analysed; the feed points give the likely cause. The chip's bumps stand on a fixed
-  50 um lattice, and the smaller box holds 7 VDD bumps (56 feed points in sign-off's
-  configuration) against release 1.1's 10 (80), and 8 VSS bumps against 9, so VDD, which lost
-  more, rose more.
+- Static drop reads 2.36% on VDD and 2.17% on VSS at 850 MHz, which leaves 0.64% for the chip's own
+  drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
+  the 10 um strip between the last core M5 strap and the RAM column's halo, whose rails are fed
+  from one side. One more M5 strap pair there would read 1.78% and 1.68% in OpenROAD's analysis on
+  a copy of the database; an extra bump would need a pad across the block's edge, since no free
+  lattice site lies wholly inside the L (runs/drop_map_850.rst). The grid was not changed.
 - The select loop to the `rfr_*` registers is the worst path at every stage. In release 1.0 one
   wakeup register drove the comparators of all four queues and dispatch. Each queue and dispatch's
   snoop now has its own copy, placed within 27 um of its loads, and placement needs no repair
