@@ -108,6 +108,10 @@ The stage margin check was first run while ``make record`` was still writing its
 showed sign-off as "not run" while passing. It was run again once the report existed, and the
 check now fails when sign-off's report is missing (a case of ``make test-scripts``).
 
+The spare cells are release 1.2's 37 groups of eleven, tied and on no chain, placed by the same
+rule (groups in proportion to each unit's cell area). Queue 2's cells now outweigh queue 1's, so
+queue 2 holds five groups and queue 1 four, the other way round from release 1.2.
+
 Not run
 -------
 
