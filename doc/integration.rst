@@ -507,11 +507,10 @@ Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. ``make views`` has not yet been run on the 850 MHz design. The
-figures in this section are release 1.2's, whose base views release 1.3 built again, and the
-release 2.0 run's record gives the new ones. In release 1.2 the read-back placed the LEF and
-Liberty in a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529
-port arcs to the block's own timing within 1.48 ps at SS and 1.40 ps at FF (tolerance 2 ps). It
+one OpenROAD session a corner. In the release 2.0 run the read-back placed the LEF and Liberty in
+a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
+the block's own timing within 1.79 ps at SS and 1.63 ps at FF (tolerance 2 ps; release 1.2 read
+1.48 and 1.40 ps). Any table below that names an earlier release keeps that release's figures. It
 fails on a moved pin and on a cut arc. The timing models have no OCV, and one clock-to-output arc
 serves hold as well as setup.
 

@@ -538,6 +538,16 @@ Runs
      -
      -
      - drop_map_850
+   * - release 2.0 run, commit 356a464
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS at 1.176 ns; every own check passes;
+       exit status 0
+     - +14.4
+     - 0
+     - +12.5
+     - none
+     - 0 router violations
+     - 8,843 (39 of it spares)
+     - release_2_0
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

@@ -103,7 +103,7 @@ ECO round now routes only the nets it changes; in the first pass with the regist
 run, alone on the machine, took 88 minutes: 72 to the ECO round's GDS (synthesis 7, placement 11,
 the tree 8, global route 15, detailed route 11) and 16 for the views, `signoff run` and the own
 checks. The release 1.3 run, alone on the machine, took 147 minutes with the throttle ECO's
-synthesis, mapping, route, views, sign-off and own checks.
+synthesis, mapping, route, views, sign-off and own checks. The release 2.0 run, alone on the machine, took 88 minutes.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
