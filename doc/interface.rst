@@ -379,7 +379,8 @@ Configuration packets count in neither class.
 The class buffers therefore never hold more than eight micro-ops.
 
 **Ready bits at the port.** The ready bit of a source in a group taken in cycle t must reflect
-every wakeup on ``wk_*`` and every kill on ``kill_*`` up to and including cycle t-1.
+every wakeup on ``wk_*`` and every kill on ``kill_*`` up to and including cycle t-1, by the rule for
+an entry's source (Issue queue, Ready).
 The block applies the wakeups and kills of cycle t and later itself.
 
 Dispatch pipeline
@@ -403,11 +404,11 @@ A micro-op taken in cycle D0 moves through these stages.
    * - D2
      - transport
      - the steer register's micro-op is written into q's transport register, which stands next to
-       the queue, with the wakeups and kill of D2 applied to its ready bits
+       the queue, with the wakeups and kill of D1 applied to its ready bits
    * - D3
      - allocate
-     - the transport register's micro-op is written into an entry and made younger than every
-       other entry, payload written to the queue's two RAMs
+     - the transport register's micro-op is written into an entry, with the wakeups and kill of D2
+       applied, and made younger than every other entry, payload written to the queue's two RAMs
    * - D4
      - select
      - earliest cycle in which the entry can be selected
@@ -432,7 +433,7 @@ of cycle t by the number of q's entries freed at the end of cycle t-1.
 - Alternating: each class has a pointer, reset to its first queue. u0 goes to the queue the pointer
   names if it is eligible, else to the other queue if that is eligible. u1 goes to the queue u0
   did not use, if eligible. After a cycle in which at least one micro-op was steered, the pointer
-  names the queue not used by the last micro-op steered.
+  names the queue not used by the last micro-op steered (u1 when both are steered).
 - First queue only, second queue only: u0 goes to that queue if it is eligible. u1 waits.
 
 The alternating pointer is updated as above under every policy, so it carries over into a change
@@ -445,7 +446,7 @@ The first queue of the integer class is queue 0, of the FP class queue 2.
 exactly once, by the rule for an entry's source (below). The class buffers snoop their sources in
 every cycle. The D1 group and the steer registers hold a micro-op for one cycle only, so they keep
 their ready bits as loaded. The D1 group's ready bits are snooped as they are read, and the wakeups
-and kill of the steer register's cycle are applied as the transport register takes the micro-op.
+and kill of D1 are applied as the transport register takes the micro-op.
 
 Issue queue
 -----------
@@ -462,10 +463,12 @@ does not.
 The entry becomes older than no other entry and younger than every other entry.
 Its payload is written into both of the queue's RAMs at the entry's index.
 
-**Ready.** In cycle t, source k of an entry is ready for select when it is not valid, or when
-its stored ready bit is set or its tag equals the tag of a wakeup of cycle t-1, and its tag does not
-equal the tag of a kill of cycle t-1. The stored ready bit takes that value at the end of cycle t.
-A kill and a wakeup of the same tag in the same cycle: the kill wins.
+**Ready.** In cycle t, source k of an entry is ready for select when it is not valid, or when its
+tag equals the tag of a wakeup of cycle t-1, or when its stored ready bit is set and its tag does
+not equal the tag of a kill of cycle t-1. The stored ready bit takes that value at the end of
+cycle t. A kill thus clears only what was set before its own cycle: a wakeup of the killed tag in
+the kill's cycle stands. This rule holds for every source in the block and for the ready bits that
+rename sends.
 
 **Select (cycle S).** For each port, the request of an entry is the AND of: the entry is waiting
 and bound to that port, every source is ready, the port's lanes cover its sources,
@@ -477,8 +480,8 @@ unless a kill returns it to waiting first. A kill of cycle S or S+1 on ``kill_*`
 (applied in S+1 or S+2) that matches any valid source of a held entry clears that source's ready
 bit and makes the entry waiting again at its old age. The micro-op issued in S+1 is then dropped by
 the execution units and will issue again. A held unpipelined micro-op returned this way also
-frees its unit in the calendar (the unit no longer awaits a notice, and its busy-until time is left
-as it was). A pipelined micro-op returned this way keeps its writeback slot taken.
+frees its unit in the calendar for select from the next cycle (the unit no longer awaits a notice,
+and its busy-until time is left as it was). A pipelined micro-op returned this way keeps its writeback slot taken.
 
 An entry freed at the end of cycle t can be allocated in cycle t+1 at the earliest.
 Since an entry's RAM word is written only while the entry is free and read only in the cycle the
@@ -503,9 +506,11 @@ where W is the cycle in which the wakeup was actually sent. At most one of the w
 cycle is cancellable, whatever cycle they fell due in. The kill is applied in W+3. Every source
 with that tag in the queues, the class buffers and the dispatch stages loses its ready bit, and a
 micro-op in a steer register in W+3 loses it as its queue's transport register takes the
-micro-op. Select in W+3 ignores those sources. Entries selected in W+1 or W+2 are still held in W+3 and
+micro-op, unless a wakeup of the tag in W+2 sets it again (Issue queue, Ready). Select in W+3
+ignores the sources that lost it. Entries selected in W+1 or W+2 are still held in W+3 and
 return to waiting. The execution units drop every micro-op issued in W+2 or W+3 that reads a
-killed tag.
+killed tag. A wakeup of the killed tag in W+2 (a result replayed to be read from W+4) is the last
+one its sources need: they are ready in the compare of W+3.
 
 Resource calendar
 -----------------
@@ -538,13 +543,21 @@ Read lanes
 A lane l offered on ``rfg_avail[l]`` in cycle G can carry the request on ``rfr_*`` in G+3.
 The block registers the offer in G+1 and hands out the lanes in G+1 for select in G+2.
 
+Lanes go only where a port can use them. In cycle G+1 each port has a demand of 0 to 3: the
+highest index of a valid source plus one, taken over the entries of its queue that are waiting or
+held in G+1 and bound to the port, and over the micro-op in its queue's transport register in G+1
+(D3 of that micro-op), which counts for both ports of the queue. A port with no such micro-op has
+demand 0.
+
 Priority rotates over the queues: in cycle G+1 the queue order is r, r+1, r+2, r+3 (mod 4),
 where r is a two-bit counter that rises by one every cycle. The second reset stage clears it,
 so it is 0 in cycle k+2 after a reset with ``rst_n`` low in cycles 0 to k-1.
 With P0 to P7 the ports in that order (port 0 then port 1 of each queue), the source positions are
 taken in this sequence: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then source 0 of P2 to P7,
-then source 1 of P2 to P7, then source 2 of P2 to P7. The offered lanes, in ascending index, go to
-the sequence in order until the lanes run out.
+then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in the sequence only when
+k is below p's demand. The offered lanes, in ascending index, go to the positions left in the
+sequence, in order, until the lanes run out. A micro-op with three sources in an otherwise empty
+block therefore gets its lanes in every phase of the rotation when three lanes are offered.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.

@@ -77,8 +77,8 @@ class MicroOp:
     def snoop(self, wakeup_tags, kill_tag):
         for source in self.sources:
             if source.valid:
-                woken = source.ready or source.tag in wakeup_tags
-                source.ready = woken and source.tag != kill_tag
+                kept = source.ready and source.tag != kill_tag
+                source.ready = kept or source.tag in wakeup_tags
 
     def all_ready(self):
         return all(source.ready or not source.valid for source in self.sources)
@@ -215,6 +215,18 @@ class DorrisIqModel:
             for entry in queue:
                 if entry is not None:
                     entry.uop.snoop(wakeups, kill)
+
+        # LANE DEMAND OF OCCUPIED ENTRIES AND TRANSPORT REGISTERS
+        demand = [0] * PORTS
+        for q in range(QUEUES):
+            for entry in self.queues[q]:
+                if entry is not None:
+                    port = 2 * q + entry.port
+                    demand[port] = max(demand[port], entry.uop.sources_needed())
+            uop = self.transport_register[q]
+            if uop is not None:
+                for port in (2 * q, 2 * q + 1):
+                    demand[port] = max(demand[port], uop.sources_needed())
 
         # SELECT
         grants = [None] * PORTS
@@ -389,6 +401,7 @@ class DorrisIqModel:
         sequence = [(order[0], k) for k in range(SOURCES)] + [(order[1], k) for k in range(SOURCES)]
         for k in range(SOURCES):
             sequence += [(port, k) for port in order[2:]]
+        sequence = [(port, k) for port, k in sequence if k < demand[port]]
         budget = [[None] * SOURCES for _ in range(PORTS)]
         lanes = [lane for lane in range(LANES) if (self.offer_register >> lane) & 1]
         for (port, k), lane in zip(sequence, lanes):

@@ -391,17 +391,33 @@ def replay(stimulus):
     return [iq.pack_expect(model.step(iq.unpack_stimulus(line))) for line in stimulus]
 
 
+def read_stimulus():
+    with open(STIMULUS_FILE) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def write_lines(path, values, width):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(iq.hex_line(value, width) + "\n")
+
+
+# The committed stimulus was recorded closed-loop under an earlier lane rule. The expected outputs
+# are replayed from it open-loop, so a model change moves only them. --stimulus records a new pair.
 def main():
-    stimulus, expect, summary = generate()
-    assert replay(stimulus) == expect, "the trace does not replay open-loop"
-    with open(STIMULUS_FILE, "w") as handle:
-        for value in stimulus:
-            handle.write(iq.hex_line(value, iq.STIMULUS_BITS) + "\n")
-    with open(EXPECT_FILE, "w") as handle:
-        for value in expect:
-            handle.write(iq.hex_line(value, iq.EXPECT_BITS) + "\n")
-    for name, value in summary.items():
-        print("%-36s %d" % (name, value))
+    if "--stimulus" in sys.argv[1:]:
+        stimulus, expect, summary = generate()
+        assert replay(stimulus) == expect, "the trace does not replay open-loop"
+        write_lines(STIMULUS_FILE, stimulus, iq.STIMULUS_BITS)
+        for name, value in summary.items():
+            print("%-36s %d" % (name, value))
+    else:
+        stimulus = read_stimulus()
+        if len(stimulus) != CYCLES:
+            raise SystemExit("model_stimulus.hex has %d lines, not %d" % (len(stimulus), CYCLES))
+        expect = replay(stimulus)
+    write_lines(EXPECT_FILE, expect, iq.EXPECT_BITS)
+    print("%d cycles written to model_expect.hex" % len(expect))
     return 0
 
 

@@ -5,6 +5,7 @@ import traceback
 import dorris_iq_model as iq
 
 MUL = 0x080
+MADD = 0x1C0
 FADD = 0x980
 FMADD = 0xBC0
 DIV = 0x480
@@ -101,10 +102,11 @@ def test_five_cycle_latency():
     assert outputs["iss_payload"][0] == payload_of(multiply)
     assert outputs["iss_payload"][4] == payload_of(add)
 
-    # rotation is 0 in cycle k+2 = 6, so again in the hand-out cycle 10
+    # rotation is 0 in cycle k+2 = 6, so again in the hand-out cycle 10, where both micro-ops sit in
+    # their transport registers and count for both ports of queues 0 and 2
     assert outputs["iss_lane"][0] == [(1, 0), (1, 1), (0, 0)]
-    assert outputs["iss_lane"][4] == [(1, 8), (1, 14), (0, 0)]
-    expected_lanes = {0: 0x11, 1: 0x12, 8: 0x13, 14: 0x14}
+    assert outputs["iss_lane"][4] == [(1, 4), (1, 6), (0, 0)]
+    expected_lanes = {0: 0x11, 1: 0x12, 4: 0x13, 6: 0x14}
     for lane in range(iq.LANES):
         assert outputs["rfr_valid"][lane] == (lane in expected_lanes)
         assert outputs["rfr_tag"][lane] == expected_lanes.get(lane, 0)
@@ -113,17 +115,30 @@ def test_five_cycle_latency():
 
 # LANES AND LIMITS
 
-def test_lane_rotation():
+def test_lanes_follow_demand():
     bench = Bench()
     for cycle in range(60):
         bench.at(cycle, rfg_avail=0x0003)
     bench.offer(slot(MUL, [(0x11, True), (0x12, True)], rob=1), earliest=8)
     bench.run(30)
 
-    # two lanes reach port 0 only when queue 0 leads, hand-outs in 6, 10, 14
+    # In 11 the transport register's micro-op counts for both of queue 0's ports, ranked 6 and 7,
+    # so port 0 gets one lane. In 12 only its entry on port 0 demands, and takes both lanes.
     assert bench.taken_at == [8]
-    assert bench.issues(0) == [16]
-    assert bench.trace[16]["iss_lane"][0] == [(1, 0), (1, 1), (0, 0)]
+    assert bench.issues(0) == [14]
+    assert bench.trace[14]["iss_lane"][0] == [(1, 0), (1, 1), (0, 0)]
+
+
+def test_three_sources_in_every_phase():
+    for operation, port in ((MADD, 0), (FMADD, 4)):
+        for taken in range(8, 12):
+            bench = Bench()
+            bench.offer(slot(operation, [(0x11, True), (0x12, True), (0x13, True)], rob=1), earliest=taken)
+            bench.run(taken + 12)
+            assert bench.taken_at == [taken]
+            assert bench.issues(port) == [taken + 5], (operation, taken, bench.issues(port))
+            lanes = bench.trace[taken + 5]["iss_lane"][port]
+            assert all(valid for valid, _ in lanes) and len({lane for _, lane in lanes}) == 3
 
 
 def test_limit_zero_taken_as_one():
@@ -145,13 +160,25 @@ def test_wakeup_to_issue():
     assert bench.issues(0) == [22]
 
 
-def test_kill_wins_over_wakeup():
+def test_wakeup_in_kill_cycle_stands():
     bench = Bench()
     bench.offer(slot(MUL, [(0x40, False)], dest_tag=0x20, rob=1))
     bench.at(20, wakeups=[0x40], kill=0x40)
-    bench.at(25, wakeups=[0x40])
-    bench.run(32)
-    assert bench.issues(0) == [27]
+    bench.run(40)
+    assert bench.issues(0) == [22]
+
+
+def test_replayed_wakeup_returns_held_entry():
+    bench = Bench()
+    bench.offer(slot(MUL, [(0x40, False), (0x12, True)], dest_tag=0x20, rob=1))
+    bench.run(8)
+    wakeup = bench.taken_at[0] + 8
+    bench.at(wakeup, wakeups=[0x40])
+    bench.at(wakeup + 2, wakeups=[0x40], kill=0x40)
+    bench.run(200)
+
+    # dropped in W+2, held in W+3 when the kill returns it, selected again in W+4
+    assert bench.issues(0) == [wakeup + 2, wakeup + 5]
 
 
 # KILL RETURNS HELD ENTRIES

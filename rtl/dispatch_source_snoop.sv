@@ -24,7 +24,8 @@ module dispatch_source_snoop
 
   assign kill_match = kill_valid && !(|(kill_tag ^ tag));
 
-  // A kill of the tag wins over a wakeup of the same tag in the same cycle.
-  assign ready = (stored_ready || (|wake_match)) && !kill_match;
+  // A kill clears only a ready bit set before its cycle, so a wakeup of the killed tag in the
+  // kill's own cycle (a replayed result) stands.
+  assign ready = (stored_ready && !kill_match) || (|wake_match);
 
 endmodule

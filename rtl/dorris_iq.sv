@@ -39,6 +39,7 @@ module dorris_iq
   logic [QUEUES-1:0] transport_valid;
   uop_t [QUEUES-1:0] transport_uop;
   logic [PORTS-1:0][1:0] budget;
+  logic [PORTS-1:0][SOURCES-1:0] lane_demand;
   logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane;
   logic [PORTS-1:0] grant_valid;
   logic [PORTS-1:0][SOURCES-1:0] grant_source_valid;
@@ -124,6 +125,7 @@ module dorris_iq
       .notice_valid(notice_valid[q]),
       .notice_cycles(notice_cycles[q]),
       .budget(budget[2*q +: 2]),
+      .lane_demand(lane_demand[2*q +: 2]),
       .grant_valid(grant_valid[2*q +: 2]),
       .grant_source_valid(grant_source_valid[2*q +: 2]),
       .grant_tag(grant_tag[2*q +: 2]),
@@ -136,6 +138,7 @@ module dorris_iq
     .clk(clk),
     .rst_d(rst_d),
     .rfg_avail(rfg_avail),
+    .demand(lane_demand),
     .budget(budget),
     .lane(lane)
   );

@@ -18,6 +18,7 @@ module issue_queue
   input  logic notice_valid,                     // registered notice of the unpipelined unit
   input  logic [NOTICE_BITS-1:0] notice_cycles,
   input  logic [1:0][1:0] budget,                // read lanes of each port this cycle
+  output logic [1:0][SOURCES-1:0] lane_demand,   // source positions each port can use next cycle
   output logic [1:0] grant_valid,
   output logic [1:0][SOURCES-1:0] grant_source_valid,
   output logic [1:0][SOURCES-1:0][TAG_BITS-1:0] grant_tag,
@@ -122,7 +123,7 @@ module issue_queue
     end
 
     assign incoming_kill_match = kill_valid && (kill_tag == transport_uop.sources[k].tag);
-    assign incoming_ready = (transport_uop.sources[k].ready || (|incoming_wake_match)) && !incoming_kill_match;
+    assign incoming_ready = (transport_uop.sources[k].ready && !incoming_kill_match) || (|incoming_wake_match);
 
     always_ff @(posedge clk) begin
       stored_ready <= incoming_ready;
@@ -133,7 +134,7 @@ module issue_queue
     end
 
     assign kill_match = kill_valid && (kill_tag == stored_tag);
-    assign alloc_ready_now[k] = (stored_ready || (|wake_match)) && !kill_match;
+    assign alloc_ready_now[k] = (stored_ready && !kill_match) || (|wake_match);
     assign alloc_source_valid[k] = stored_valid;
     assign alloc_source_tag[k] = stored_tag;
   end
@@ -170,6 +171,25 @@ module issue_queue
   end
 
   assign alloc_second = alloc_unpipelined || (waiting_second < waiting_first);
+
+  // LANE DEMAND
+  // Taken from every occupied entry and the allocation register, with no ready bit in it, so that
+  // the arbiter sees it from registers. The allocation register's micro-op counts for both ports.
+  always_comb begin
+    logic [SOURCES-1:0] alloc_needs;
+    for (int k = 0; k < SOURCES; k++) begin
+      alloc_needs[k] = alloc_valid && (|(alloc_source_valid >> k));
+    end
+    lane_demand[0] = alloc_needs;
+    lane_demand[1] = alloc_needs;
+    for (int e = 0; e < N; e++) begin
+      for (int k = 0; k < SOURCES; k++) begin
+        if (!free[e] && (|(source_valid[e] >> k))) begin
+          lane_demand[bound_second[e]][k] = 1'b1;
+        end
+      end
+    end
+  end
 
   // REQUEST MASKS
   always_comb begin
@@ -220,7 +240,7 @@ module issue_queue
     assign unpipelined[e] = stored_unpipelined;
     assign latency_onehot[e] = LATENCY_CODES'(1) << stored_latency;
 
-    // wakeup and kill compare, a kill winning over a wakeup of the same tag
+    // wakeup and kill compare, a kill clearing only what was set before its cycle
     for (genvar k = 0; k < SOURCES; k++) begin : source
       logic [WAKEUPS-1:0] wake_match;
 
@@ -229,7 +249,7 @@ module issue_queue
       end
 
       assign kill_hit[k] = kill_valid && (kill_tag == stored_tag[k]);
-      assign ready_now[k] = (ready[k] || (|wake_match)) && !kill_hit[k];
+      assign ready_now[k] = (ready[k] && !kill_hit[k]) || (|wake_match);
     end
 
     assign operands_ready[e] = &(~stored_valid | ready_now);

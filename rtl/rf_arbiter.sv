@@ -5,11 +5,14 @@ module rf_arbiter
   input  logic clk,
   input  logic rst_d,
   input  logic [LANES-1:0] rfg_avail,
+  input  logic [PORTS-1:0][SOURCES-1:0] demand,  // source positions each port can use
   output logic [PORTS-1:0][1:0] budget,          // lanes of each port for the next select
   output logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane
 );
 
   localparam int COUNT_BITS = $clog2(LANES + 1);
+  localparam int ITEMS = PORTS * SOURCES;         // source positions in the hand-out sequence
+  localparam int POSITION_BITS = $clog2(ITEMS);
   localparam int LEADING_PORTS = 2;              // ports served source by source first
 
   logic [LANES-1:0] offered;
@@ -17,6 +20,10 @@ module rf_arbiter
   logic [LANES-1:0][COUNT_BITS-1:0] lanes_below; // offered lanes with a lower index
   logic [COUNT_BITS-1:0] offered_count;
   logic [LANES-1:0][LANE_BITS-1:0] position_lane;
+  logic [ITEMS-1:0] item_demand;                 // in sequence order
+  logic [ITEMS-1:0][POSITION_BITS-1:0] item_position;
+  logic [ITEMS-1:0] item_assigned;
+  logic [ITEMS-1:0][LANE_BITS-1:0] item_lane;
   logic [PORTS-1:0][SOURCES-1:0] assigned;
   logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane_next;
   logic [PORTS-1:0][1:0] budget_next;
@@ -32,11 +39,42 @@ module rf_arbiter
     return total;
   endfunction
 
-  // Position of a port's source in the hand-out sequence. The ports are ranked from the rotation:
-  // rank 0 and 1 take their three sources in turn, ranks 2 to 7 take source 0, then 1, then 2.
-  function automatic int sequence_position(input int port, input int source, input int first_queue);
-    int rank;
-    rank = 2 * ((port / 2 - first_queue + QUEUES) % QUEUES) + port % 2;
+  function automatic logic [POSITION_BITS-1:0] count_items(input logic [ITEMS-1:0] bits, input int width);
+    logic [POSITION_BITS-1:0] total;
+    total = '0;
+    for (int b = 0; b < ITEMS; b++) begin
+      if (b < width) begin
+        total = total + POSITION_BITS'(bits[b]);
+      end
+    end
+    return total;
+  endfunction
+
+  // Ports are ranked from the rotation. Ranks 0 and 1 take their three sources in turn, then
+  // ranks 2 to 7 take source 0, then 1, then 2.
+  function automatic int rank_port(input int rank, input int first_queue);
+    return 2 * ((rank / 2 + first_queue) % QUEUES) + rank % 2;
+  endfunction
+
+  function automatic int port_rank(input int port, input int first_queue);
+    return 2 * ((port / 2 - first_queue + QUEUES) % QUEUES) + port % 2;
+  endfunction
+
+  function automatic int item_rank(input int item);
+    if (item < SOURCES * LEADING_PORTS) begin
+      return item / SOURCES;
+    end
+    return LEADING_PORTS + (item - SOURCES * LEADING_PORTS) % (PORTS - LEADING_PORTS);
+  endfunction
+
+  function automatic int item_source(input int item);
+    if (item < SOURCES * LEADING_PORTS) begin
+      return item % SOURCES;
+    end
+    return (item - SOURCES * LEADING_PORTS) / (PORTS - LEADING_PORTS);
+  endfunction
+
+  function automatic int rank_item(input int rank, input int source);
     if (rank < LEADING_PORTS) begin
       return SOURCES * rank + source;
     end
@@ -76,23 +114,33 @@ module rf_arbiter
     end
   end
 
+  // SEQUENCE POSITIONS
+  // Only the positions that a port demands take a place in the sequence.
+  for (genvar i = 0; i < ITEMS; i++) begin : item
+    logic [QUEUES-1:0] demand_choice;
+
+    for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
+      assign demand_choice[r] = demand[rank_port(item_rank(i), r)][item_source(i)];
+    end
+
+    assign item_demand[i] = demand_choice[rotation];
+    assign item_position[i] = count_items(item_demand, i);
+    assign item_assigned[i] = item_demand[i] && (COUNT_BITS'(item_position[i]) < offered_count);
+
+    assign item_lane[i] = position_lane[item_position[i][LANE_BITS-1:0]];
+  end
+
   // PORT BUDGETS
-  // Positions past the last lane never get one, so only the first LANES positions need a lane.
   for (genvar p = 0; p < PORTS; p++) begin : port
     for (genvar k = 0; k < SOURCES; k++) begin : source
       logic [QUEUES-1:0] reached;
       logic [QUEUES-1:0][LANE_BITS-1:0] reached_lane;
 
       for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
-        localparam int POSITION = sequence_position(p, k, r);
+        localparam int ITEM = rank_item(port_rank(p, r), k);
 
-        if (POSITION < LANES) begin : within_lanes
-          assign reached[r] = COUNT_BITS'(POSITION) < offered_count;
-          assign reached_lane[r] = position_lane[POSITION];
-        end else begin : past_lanes
-          assign reached[r] = 1'b0;
-          assign reached_lane[r] = '0;
-        end
+        assign reached[r] = item_assigned[ITEM];
+        assign reached_lane[r] = item_lane[ITEM];
       end
 
       assign assigned[p][k] = reached[rotation];
