@@ -311,6 +311,8 @@ class dorris_iq_model;
   endfunction
 
   // SNOOP
+  // A kill clears only a ready bit set before its own cycle, so a wakeup of the killed tag in
+  // the same cycle stands.
   function bit source_ready_now(bit valid, bit [7:0] tag, bit ready);
     bit woken = 0;
     if (!valid) begin
@@ -321,10 +323,7 @@ class dorris_iq_model;
         woken = 1;
       end
     end
-    if (kill_valid && kill_tag == tag) begin
-      return 0;
-    end
-    return ready || woken;
+    return woken || (ready && !(kill_valid && kill_tag == tag));
   endfunction
 
   function model_uop_t snoop(model_uop_t u);
@@ -412,10 +411,33 @@ class dorris_iq_model;
   endfunction
 
   // LANE HAND-OUT
-  function void hand_out_lanes(output int next_budget [8], output int next_lane_of [8][3]);
+  // highest source index plus one over the waiting and held entries of each port, and over the
+  // transport register, which counts for both ports of its queue
+  function void lane_demand(model_entry_t entries [4][N], output int demand [8]);
+    for (int p = 0; p < 8; p++) begin
+      demand[p] = 0;
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int e = 0; e < N; e++) begin
+        int p = 2*q + entries[q][e].port;
+        if (entries[q][e].state != FREE && lanes_needed(entries[q][e].uop) > demand[p]) begin
+          demand[p] = lanes_needed(entries[q][e].uop);
+        end
+      end
+      if (transport_valid[q]) begin
+        for (int p = 2*q; p < 2*q + 2; p++) begin
+          if (lanes_needed(transport_uop[q]) > demand[p]) begin
+            demand[p] = lanes_needed(transport_uop[q]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function void hand_out_lanes(int demand [8], output int next_budget [8], output int next_lane_of [8][3]);
     int order [8];
-    int position_port [18];
-    int position_source [18];
+    int position_port [24];
+    int position_source [24];
     int positions;
     int lane;
     for (int i = 0; i < 4; i++) begin
@@ -446,6 +468,9 @@ class dorris_iq_model;
     end
     lane = 0;
     for (int i = 0; i < positions; i++) begin
+      if (position_source[i] >= demand[position_port[i]]) begin
+        continue;
+      end
       while (lane < 16 && !offer[lane]) begin
         lane++;
       end
@@ -491,10 +516,12 @@ class dorris_iq_model;
     bit [1:0] throttle_in_force;
     int next_budget [8];
     int next_lane_of [8][3];
+    int demand [8];
 
     taken = rst_n && disp_ready && (valid_in != 0);
     throttle_in_force = throttle;
     current = entry;
+    lane_demand(current, demand);
 
     // SELECT
     for (int p = 0; p < 8; p++) begin
@@ -858,7 +885,7 @@ class dorris_iq_model;
     end
 
     // LANES FOR THE NEXT SELECT
-    hand_out_lanes(next_budget, next_lane_of);
+    hand_out_lanes(demand, next_budget, next_lane_of);
     budget = next_budget;
     lane_of = next_lane_of;
     rotation = (rotation + 1) % 4;
@@ -957,6 +984,7 @@ module dorris_iq_tb;
   localparam bit [11:0] OP_FADD = 12'h980;
   localparam bit [11:0] OP_FMUL = 12'hA80;
   localparam bit [11:0] OP_FMADD = 12'hBC0;
+  localparam bit [11:0] OP_FNMSUB = 12'hBC1;
   localparam bit [11:0] OP_FMV_F_X = 12'h800;
   localparam bit [11:0] OP_FDIV = 12'hC80;
   localparam bit [11:0] OP_FSQRT = 12'hC41;
@@ -2273,26 +2301,36 @@ module dorris_iq_tb;
 
   // END OF CYCLE
   function automatic void close_cycle();
+    // The kill cancels the wakeup of two cycles ago. A replayed result woken in the kill's own
+    // cycle stands and needs no further wakeup.
     if (drive_kill_valid) begin
       int tag = drive_kill_tag;
-      if (tag_history[tag] > 0) begin
-        tag_kill[tag][tag_history[tag] - 1] = now;
+      int cancelled = tag_history[tag] - 1;
+      while (cancelled >= 0 && tag_wake[tag][cancelled] >= now) begin
+        cancelled--;
       end
-      tag_state[tag] = TAG_PENDING;
-      if (tag_rewake_at[tag] > now) begin
-        schedule_wakeup(tag, tag_rewake_at[tag], 0);
-      end else begin
-        schedule_wakeup(tag, now + random.range(rewake_min, rewake_max), 0);
+      if (cancelled >= 0) begin
+        tag_kill[tag][cancelled] = now;
+      end
+      if (tag_woken_at[tag] != now) begin
+        tag_state[tag] = TAG_PENDING;
+        if (tag_rewake_at[tag] > now) begin
+          schedule_wakeup(tag, tag_rewake_at[tag], 0);
+        end else begin
+          schedule_wakeup(tag, now + random.range(rewake_min, rewake_max), 0);
+        end
       end
       tag_rewake_at[tag] = -1;
+    end
+
+    // rename's ready bits, by the rule for an entry's source
+    if (drive_kill_valid) begin
+      rename_ready[drive_kill_tag] = 0;
     end
     for (int w = 0; w < 6; w++) begin
       if (drive_wake_valid[w]) begin
         rename_ready[drive_wake_tag[8*w +: 8]] = 1;
       end
-    end
-    if (drive_kill_valid) begin
-      rename_ready[drive_kill_tag] = 0;
     end
 
     while (release_cycle.size() > 0 && release_cycle[0] <= now) begin
@@ -2609,6 +2647,60 @@ module dorris_iq_tb;
     return ((cycle - (reset_start + reset_length + 2)) % 4 + 4) % 4;
   endfunction
 
+  // a missed scenario check gives its own BENCH FAIL line
+  function automatic void miss(string text);
+    errors++;
+    if (errors == 1) begin
+      first_error_cycle = now;
+    end
+    $display("BENCH FAIL cycle %0d: %s", now, text);
+  endfunction
+
+  // port that carries the micro-op on iss_* in this cycle, or -1
+  function automatic int issue_port_now(int id);
+    for (int p = 0; p < 8; p++) begin
+      if (seen_iss_valid[p] && seen_iss_payload[46*p +: 46] == uop_payload[id]) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each micro-op must be on iss_* in exactly the cycles listed for it, up to cycle last. A micro-op
+  // listed twice is expected twice. Checked as the cycles pass, so that a miss is reported before a
+  // reference mismatch ends the run.
+  task automatic watch_issues(string name, int ids [$], string labels [$], int due [$], int last);
+    while (now < last) begin
+      cycles(1);
+      foreach (ids[i]) begin
+        bit first = 1;
+        bit expected = 0;
+        string listed = "";
+        int port = issue_port_now(ids[i]);
+        foreach (ids[j]) begin
+          if (ids[j] == ids[i]) begin
+            if (j < i) begin
+              first = 0;
+            end
+            expected |= due[j] == now;
+            listed = {listed, $sformatf(" %0d", due[j])};
+          end
+        end
+        if (!first) begin
+          continue;
+        end
+        if (expected && port < 0) begin
+          miss($sformatf("%s: %s (micro-op %0d) is not on iss_* in cycle %0d, expected in%s", name, labels[i], ids[i],
+                         now, listed));
+        end
+        if (!expected && port >= 0) begin
+          miss($sformatf("%s: %s (micro-op %0d) is on iss_* port %0d in cycle %0d, expected only in%s", name, labels[i],
+                         ids[i], port, now, listed));
+        end
+      end
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     int start;
@@ -2701,10 +2793,58 @@ module dorris_iq_tb;
     end
   endtask
 
+  // A lone three-source micro-op with every lane offered gets its lanes in every phase of the
+  // rotation, so it is on iss_* in D0+5 whatever the phase of D0.
+  task automatic three_source_phases();
+    string name = "lone three-source micro-op";
+    offer_rate = 1000;
+    offer_lanes = '1;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int fp = 0; fp < 2; fp++) begin
+        bit [11:0] operation = fp ? ((phase % 2) ? OP_FNMSUB : OP_FMADD) : OP_MADD;
+        int queue = 2*fp;
+        int id;
+        int taken;
+        int issued;
+        drain(200);
+        while (rotation_at(now + 1) != phase) begin
+          cycles(1);
+        end
+        id = create_uop(operation, random.range(0, PERMANENT_TAGS - 1), random.range(0, PERMANENT_TAGS - 1),
+                        random.range(0, PERMANENT_TAGS - 1), -1);
+        push_group(id, -1, -1, -1);
+        cycles(1);
+        taken = uop_taken_cycle[id];
+        if (taken != now || rotation_at(taken) != phase) begin
+          miss($sformatf("%s: opcode %h offered in %0d (r = %0d) was taken in %0d", name, operation, now, phase, taken));
+          continue;
+        end
+        watch_issues(name, {id}, {$sformatf("opcode %h taken in %0d with r = %0d", operation, taken, phase)},
+                     {taken + 5}, taken + 7);
+        issued = uop_issue_cycle[id];
+        if (issued < 0 || issued > taken + 7) begin
+          miss($sformatf("%s: opcode %h taken in %0d with r = %0d is not on iss_* by D0+7 = %0d", name, operation,
+                         taken, phase, taken + 7));
+        end else begin
+          if (uop_port[id] / 2 != queue) begin
+            miss($sformatf("%s: opcode %h taken in %0d issued from queue %0d, queue %0d expected", name, operation,
+                           taken, uop_port[id] / 2, queue));
+          end
+          if (issued - taken > longest_latency) begin
+            longest_latency = issued - taken;
+          end
+        end
+        $display("%s: opcode %h taken in %0d with r = %0d (%0d in D3), %s", name, operation, taken, phase,
+                 rotation_at(taken + 3), (issued < 0) ? "not yet on iss_*" : $sformatf("on iss_* in %0d", issued));
+      end
+    end
+  endtask
+
   task automatic test_latency();
     bit [11:0] singles [12] = '{12'h080, 12'h081, 12'h082, 12'h180, 12'h840, 12'h881, 12'h842, 12'h980,
                                12'h981, 12'hA80, 12'h800, 12'hC41};
     cycles(90);
+    three_source_phases();
     foreach (singles[i]) begin
       align_rotation(0);
       latency_group(singles[i], 0, 0, 0);
@@ -2719,7 +2859,7 @@ module dorris_iq_tb;
     latency_group(0, OP_FADD, 0, OP_FMUL);
     align_rotation(0);
     latency_group(12'h483, OP_MUL, 0, 0);
-    // queue order 3, 0, 1, 2 leaves queue 2 one lane a port, enough for one source
+    // queue order 3, 0, 1, 2, with queue 3's FMV.F.X needing no lane
     align_rotation(3);
     latency_group(OP_MUL, OP_FCVT_F_I, OP_MUL, OP_FMV_F_X);
     align_rotation(0);
@@ -2737,12 +2877,86 @@ module dorris_iq_tb;
     drain(300);
   endtask
 
+  // A kill of tag x in W+2 comes with the last wakeup of x, that of the replayed result. The MUL
+  // is selected in W+1 and still held when the kill is applied in W+3, so it returns to waiting with
+  // x ready and issues again in W+5. Readers of x in a queue entry, the transport and steer
+  // registers, the class buffer and D1 in W+3 issue with no further wakeup.
+  task automatic kill_with_replay();
+    string name = "kill with a wakeup in its own cycle";
+    int wake_cycle;
+    int x;
+    int multiply;
+    int readers [6];
+    int taken [6];
+    int ids [$];
+    string labels [$];
+    int due [$];
+
+    // Queue 0 leads the hand-out for the select in W+1, so the MUL gets its lanes under any lane rule.
+    while (rotation_at(now + 9) != 0) begin
+      cycles(1);
+    end
+    wake_cycle = now + 9;
+    x = new_external(9, 1);
+    schedule_wakeup(x, wake_cycle + 2, 1);
+    multiply = create_uop(OP_MUL, x, random.range(0, PERMANENT_TAGS - 1), -1, 0);
+    push_group(multiply, -1, -1, -1);
+    for (int i = 0; i < 6; i++) begin
+      readers[i] = create_uop(OP_FCVT_F_I, x, -1, -1, 0);
+    end
+    taken = '{wake_cycle - 1, wake_cycle, wake_cycle + 1, wake_cycle + 1, wake_cycle + 1, wake_cycle + 2};
+    ids = {multiply, multiply, readers[0], readers[1], readers[2], readers[3], readers[4], readers[5]};
+    labels = {"MUL", "MUL", "reader selected in W+3", "reader in the transport register in W+3",
+              "reader in a steer register in W+3", "reader in a steer register in W+3",
+              "reader in the class buffer in W+3", "reader in D1 in W+3"};
+    due = {wake_cycle + 2, wake_cycle + 5, wake_cycle + 4, wake_cycle + 5, wake_cycle + 6, wake_cycle + 6,
+           wake_cycle + 7, wake_cycle + 7};
+    $display("%s: tag %0d woken in W = %0d, killed and woken again in %0d, MUL taken in %0d", name, x, wake_cycle,
+             wake_cycle + 2, now + 1);
+
+    // MUL alone until W-2, then one reader group a cycle from W-1
+    watch_issues(name, ids, labels, due, wake_cycle - 2);
+    if (uop_taken_cycle[multiply] != wake_cycle - 8) begin
+      miss($sformatf("%s: MUL taken in %0d, %0d expected", name, uop_taken_cycle[multiply], wake_cycle - 8));
+    end
+    push_group(readers[0], -1, -1, -1);
+    push_group(readers[1], -1, -1, -1);
+    push_group(readers[2], readers[3], readers[4], -1);
+    push_group(readers[5], -1, -1, -1);
+    watch_issues(name, ids, labels, due, wake_cycle + 2);
+
+    // stimulus as planned
+    if (tag_history[x] != 2 || tag_wake[x][0] != wake_cycle || tag_kill[x][0] != wake_cycle + 2 ||
+        tag_wake[x][1] != wake_cycle + 2 || tag_kill[x][1] >= 0) begin
+      miss($sformatf("%s: tag %0d not woken in %0d, killed and woken in %0d (%0d wakeups, the first in %0d)", name, x,
+                     wake_cycle, wake_cycle + 2, tag_history[x], tag_wake[x][0]));
+    end
+    foreach (readers[i]) begin
+      if (uop_taken_cycle[readers[i]] != taken[i]) begin
+        miss($sformatf("%s: %s taken in %0d, %0d expected", name, labels[i + 2], uop_taken_cycle[readers[i]], taken[i]));
+      end
+    end
+
+    // no further issue for forty cycles
+    watch_issues(name, ids, labels, due, wake_cycle + 45);
+    if (tag_history[x] != 2 || tag_woken_at[x] != wake_cycle + 2) begin
+      miss($sformatf("%s: tag %0d woken again after %0d", name, x, wake_cycle + 2));
+    end
+    $display("%s: MUL on iss_* in %0d and %0d (%0d issues), readers taken in W-1 to W+2 on iss_* in %0d %0d %0d %0d %0d %0d",
+             name, uop_issue_cycle[multiply], uop_last_issue[multiply], uop_issues[multiply], uop_issue_cycle[readers[0]],
+             uop_issue_cycle[readers[1]], uop_issue_cycle[readers[2]], uop_issue_cycle[readers[3]],
+             uop_issue_cycle[readers[4]], uop_issue_cycle[readers[5]]);
+    drain(200);
+  endtask
+
   task automatic test_wakeup();
     int chain [10];
     int chain_tag;
     int start_tag;
-    // R5: a chain of latency-3 micro-ops issues every three cycles
     cycles(90);
+    kill_with_replay();
+
+    // R5: a chain of latency-3 micro-ops issues every three cycles
     start_tag = new_external(30, 0);
     chain_tag = start_tag;
     for (int i = 0; i < 10; i++) begin
@@ -2934,9 +3148,8 @@ module dorris_iq_tb;
       string killed_text = "";
 
       // producers
-      // Sixteen lanes cannot carry eight two-source micro-ops, because the first queue in the
-      // hand-out takes three lanes a port and the last one only one. The start wakeup is timed so
-      // that select sees an FP queue last, and only that queue gets one-source micro-ops.
+      // The start wakeup is timed so that select sees an FP queue last in the hand-out, and only
+      // that queue gets one-source micro-ops.
       tag_cursor = random.range(0, 255 - PERMANENT_TAGS);
       while (rotation_at(now + delay) != (last_queue + 1) % 4) begin
         delay++;
