@@ -448,3 +448,66 @@ floorplan is release 1.2's. No finding was serious.
      - minor
      - Rows added.
      - runs/index.rst
+
+Ready rule and read-lane demand
+-------------------------------
+
+The repair of the ready rule (a wakeup in its tag's kill cycle stands) and the demand-driven lane
+hand-out were reviewed from the requirements, the plan and the interface specification alone, by
+cases worked cycle by cycle. Two findings are properties the block has had since release 1.0 and
+that the new hand-out does not make worse. They are left as they are and listed in the README's
+known weaknesses, because mending them changes the hand-out's walk or the register files' duty,
+which this repair does not take on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R41
+     - Hold and free still said that the kill clears the held entry's ready bit with no
+       exception, against the new Ready rule, so a bench written from that section would expect
+       the returned entry to wait for good.
+     - major
+     - The section says the entry returns to waiting and its ready bits follow the Ready rule.
+     - Model test ``test_replayed_wakeup_returns_held_entry``; the bench's replayed-wakeup case
+       in ``test=wakeup``
+   * - R42
+     - The claim that a lone three-source micro-op gets its lanes in every phase held only with
+       five lanes offered. In D3 it counts for both of its queue's ports, so with three or four
+       lanes it issues in D0+6 outside its queue's lead phase.
+     - minor
+     - Read lanes and the plan state the five-lane condition and the D0+6 case. D0+6 is within
+       the 7-cycle bound.
+     - Model test ``test_three_sources_with_few_lanes`` (3, 4 and 5 lanes, four phases, integer
+       and FP)
+   * - R43
+     - With every micro-op three-source (MADD and FMADD in every group) and 16 lanes, only the
+       leading queue's ports get three lanes, so such a mix issues about two a cycle.
+     - major
+     - None in this change. The hand-out gives no port fewer lanes than the one it replaced,
+       and the workload's mix meets 4.0. A port-major walk of the first two queues would serve
+       four three-source micro-ops a cycle and is listed as a weakness.
+     - Worked by hand in the review, not run; the bench's ``test=workload`` measures 4.0 on its
+       own mix
+   * - R44
+     - With few lanes offered a port can starve: a DIV on port 1 whose result a MADD on port 0
+       waits for gets at most one lane with three lanes offered in every cycle. With lanes
+       offered only every fourth cycle, one queue is always last.
+     - major
+     - None in this change, for the same reason as R43. The specification does not bound the
+       register files' offer, and the README lists the case.
+     - Reference model, 400 cycles, both in queue 0 under first-queue-only: with lanes 0 to 2
+       offered the DIV never issues, in this design and in the previous one. With four lanes it
+       issues in cycle 70 here and never in the previous design
+   * - R45
+     - The plan's dispatch rework said each queue applies the wakeups and kill of D2 as the
+       micro-op arrives, which reads as dropping D1's.
+     - minor
+     - The plan names D1's at the transport register and D2's at allocation, as the interface
+       specification does.
+     - The bench's ``test=model`` and ``test=wakeup`` runs

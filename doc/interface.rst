@@ -477,8 +477,8 @@ never grant one entry, because each entry is bound to one port.
 
 **Hold and free.** A granted entry is held in S+1 and S+2 and is free from S+3,
 unless a kill returns it to waiting first. A kill of cycle S or S+1 on ``kill_*``
-(applied in S+1 or S+2) that matches any valid source of a held entry clears that source's ready
-bit and makes the entry waiting again at its old age. The micro-op issued in S+1 is then dropped by
+(applied in S+1 or S+2) that matches any valid source of a held entry makes the entry waiting
+again at its old age, and its ready bits follow the rule above. The micro-op issued in S+1 is then dropped by
 the execution units and will issue again. A held unpipelined micro-op returned this way also
 frees its unit in the calendar for select from the next cycle (the unit no longer awaits a notice,
 and its busy-until time is left as it was). A pipelined micro-op returned this way keeps its writeback slot taken.
@@ -557,7 +557,9 @@ taken in this sequence: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then so
 then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in the sequence only when
 k is below p's demand. The offered lanes, in ascending index, go to the positions left in the
 sequence, in order, until the lanes run out. A micro-op with three sources in an otherwise empty
-block therefore gets its lanes in every phase of the rotation when three lanes are offered.
+block therefore gets its lanes for select in D4 in every phase of the rotation when at least five
+lanes are offered. In D3 it counts for both ports of its queue, so with three or four lanes it can
+get them only from D4's hand-out, for select in D5.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.

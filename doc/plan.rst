@@ -27,7 +27,9 @@ Function
 - A resource calendar per queue keeps a writeback-slot shift register per port and the busy state
   of the queue's unpipelined unit (integer divider or FP divide/square-root, outside the block).
 - Early wakeups come two cycles ahead of the result, and a kill cancels a wakeup two cycles after it.
-- A read-lane arbiter shares the register files' 16 read lanes among the eight ports.
+  A wakeup in the kill's own cycle stands, so a replayed result wakes its dependents again.
+- A read-lane arbiter shares the register files' 16 read lanes among the source positions that the
+  eight ports can use.
 - Throughput is 8 issues in a cycle at peak and 4 micro-ops a cycle sustained on a balanced mix,
   with no writeback collision.
 
@@ -59,7 +61,8 @@ Units
      - busy-until counter of the queue's unpipelined unit, writeback-slot shift register per port
    * - read-lane arbiter
      - ``rf_arbiter``
-     - registered lane offers, rotating hand-out of lanes to the eight ports' source positions
+     - registered lane offers, rotating hand-out of lanes to the source positions that each port's
+       waiting and held entries and its queue's transport register demand
    * - issue stage
      - ``issue_stage``
      - per port the lane crossbar, ``iss_valid``/``iss_lane`` registers and the ``rfr_*`` registers
@@ -117,6 +120,22 @@ the group being taken to the class buffers' next occupancy. This fitted in the 6
 dispatch input left inside the block at 800 MHz. At 850 MHz it has 609 ps, which we expect to
 hold it, and the trial placement judges whether it does.
 
+**Read lanes.** The register files offer 16 read lanes a cycle, and eight ports with up to three
+sources could use 24. Each queue tells the arbiter, per port, how many source positions its
+occupied entries bound to that port need (the highest valid source plus one), and counts the
+micro-op in its transport register for both ports. The arbiter walks a fixed sequence of the 24
+positions, ranked by a rotating queue priority, and gives the offered lanes in order to the
+positions that are demanded. A position that is demanded never moves later in the walk than in a
+hand-out that ignores demand, so no port gets fewer lanes for what it can select, and peak issue
+and sustained throughput cannot fall. A three-source micro-op in an otherwise idle block gets its
+three lanes in any phase of the rotation when five lanes are offered, and issues five cycles after
+it is taken (six with three lanes, since in D3 it counts for both of its queue's ports). The demand is
+formed from state and registers only, with no ready bit, so the arbiter's cycle starts at
+registers: the queues' OR over 16 entries, a 4-way rotation, a count of the demanded positions
+ahead of each one, a 16-way lane multiplexer and the rotation back to ports, about 680 ps at SS
+against the 1,028 ps left for logic and wire in a cycle (Sizes and margins), to be replaced by the
+trial placement's figure.
+
 Mechanisms
 ----------
 
@@ -153,7 +172,11 @@ in later cycles without loss, and a late wakeup only delays its dependents, whic
 register file. A kill always comes two cycles after the cycle in which its wakeup was actually
 sent. A selected entry stays held for two cycles and is freed
 only then, so every dependent selected on the cancelled wakeup is still held when the kill is
-applied in W+3 and returns to waiting at its old age.
+applied in W+3 and returns to waiting at its old age. A kill clears only the ready bits set before
+its cycle, and a wakeup of the same tag in the kill's cycle sets them again. The execution units
+send that wakeup when the cancelled result is replayed to be read from W+4, and it is the last
+wakeup the tag gets, so a kill that also won over it would leave the returned entries waiting for
+good.
 
 **Least-loaded steering.** The notes sort the queues of an operation class by the number of
 instructions they hold and hand the group out in that order (the XS-GEM5 scheduler code notes,
@@ -419,7 +442,8 @@ flops unchanged.
   them with two 4-to-1 selects. Each queue's steer register picks its micro-op straight from these
   two reads and the D1 slots.
 - The steer registers hold their ready bits as loaded, and each queue applies the wakeups and kill
-  of D2 as its allocation register takes the micro-op. This moves the compares of 12 sources from
+  of D1 as its transport register (``alloc_*`` in the RTL) takes the micro-op at the end of D2,
+  and those of D2 as the micro-op is written into its entry. This moves the compares of 12 sources from
   dispatch into the queues and leaves the block's size as it was.
 - The D1 group register loads its ready bits behind its gate and snoops them as they are read, the
   configuration clamps the winning packet's limits once, and the snoop writes its tag compares as

@@ -141,6 +141,22 @@ def test_three_sources_in_every_phase():
             assert all(valid for valid, _ in lanes) and len({lane for _, lane in lanes}) == 3
 
 
+def test_three_sources_with_few_lanes():
+    # Rotation is 0 in cycle 6. In D3 the micro-op counts for both of its queue's ports, so three or
+    # four lanes serve it in D3 only when its queue leads, and D4's hand-out serves it otherwise.
+    for operation, port in ((MADD, 0), (FMADD, 4)):
+        for offered, lanes in ((3, 0x0007), (4, 0x0F00), (5, 0x801F)):
+            for taken in range(8, 12):
+                bench = Bench()
+                for cycle in range(40):
+                    bench.at(cycle, rfg_avail=lanes)
+                bench.offer(slot(operation, [(0x11, True), (0x12, True), (0x13, True)], rob=1), earliest=taken)
+                bench.run(taken + 12)
+                leads = (taken + 3 - 6) % 4 == port // 2
+                expected = taken + 5 if offered >= 5 or leads else taken + 6
+                assert bench.issues(port) == [expected], (operation, offered, taken, bench.issues(port))
+
+
 def test_limit_zero_taken_as_one():
     bench = Bench()
     bench.offer(config(iq.POLICY_LEAST_LOADED, [0, 0, 24, 24]))
