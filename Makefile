@@ -318,7 +318,7 @@ test-scripts:
 	$(PYTHON) scripts/test_checks.py
 
 test-lockstep:
-	$(call lockstep_run,run) --cycles 20000
+	$(call lockstep_run,run) --cycles 40000
 
 test-flow: place $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

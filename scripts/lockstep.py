@@ -14,6 +14,7 @@ HARNESS = ROOT / "sim/lockstep"
 CELL_MODELS = [ROOT / "sim/asap7_cells.v", ROOT / "macros/fakeregfile_32x46.v"]
 RELEASE_COMMIT = "d4e4bf2"
 RELEASE_PATCH = "eco/throttle/rtl.patch"
+REPAIR_COMMIT = "cb1522b"
 PREFIX = "r13_"
 JOBS = 4
 
@@ -36,16 +37,16 @@ GOALS = ["packets_least_loaded", "packets_alternating", "packets_first_only", "p
 # Each replaces one exact line of the working tree's RTL in the build folder's copy. The throttle
 # mutants' last field tells whether the mutant can act while every packet carries T = 0.
 MUTANTS = {
-    "dispatch_kill_loses": (
+    "dispatch_kill_wins": (
         "rtl/dispatch_source_snoop.sv",
-        "assign ready = (stored_ready || (|wake_match)) && !kill_match;",
         "assign ready = (stored_ready && !kill_match) || (|wake_match);",
+        "assign ready = (stored_ready || (|wake_match)) && !kill_match;",
     ),
-    "queue2_kill_loses": (
+    "queue2_kill_wins": (
         "rtl/issue_queue.sv",
-        "assign ready_now[k] = (ready[k] || (|wake_match)) && !kill_hit[k];",
-        "assign ready_now[k] = (QUEUE == 2) ? ((ready[k] && !kill_hit[k]) || (|wake_match))"
-        " : ((ready[k] || (|wake_match)) && !kill_hit[k]);",
+        "assign ready_now[k] = (ready[k] && !kill_hit[k]) || (|wake_match);",
+        "assign ready_now[k] = (QUEUE == 2) ? ((ready[k] || (|wake_match)) && !kill_hit[k])"
+        " : ((ready[k] && !kill_hit[k]) || (|wake_match));",
     ),
     "queue0_incoming_kill_lost": (
         "rtl/issue_queue.sv",
@@ -287,6 +288,17 @@ def release_sources(folder):
     origins = {path: f"{RELEASE_COMMIT}:{path}" for path in texts}
     for path in changed:
         origins[path] += f" with {RELEASE_COMMIT}:{RELEASE_PATCH}"
+
+    # The ready rule and the lane hand-out changed after release 1.3. The reference takes that
+    # repair, read as the RTL diff of its commit, so the run compares everything else.
+    try:
+        git("cat-file", "-e", f"{REPAIR_COMMIT}^{{commit}}")
+    except LockstepError:
+        raise LockstepError(f"commit {REPAIR_COMMIT} (the ready and lane repair) is not in this clone's history")
+    repair = git("diff", f"{REPAIR_COMMIT}^", REPAIR_COMMIT, "--", "rtl/")
+    texts, changed = apply_patch(texts, repair, f"the RTL diff of {REPAIR_COMMIT}")
+    for path in changed:
+        origins[path] += f" and the RTL diff of {REPAIR_COMMIT}"
     return prefixed_copy(texts, origins, PREFIX, folder)
 
 
