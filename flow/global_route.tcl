@@ -23,6 +23,11 @@ source $::env(PROJECT_DIR)/flow/shift_hold.tcl
 source $::env(PROJECT_DIR)/flow/scan_enable.tcl
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper {args} {
+  # The stage margin check takes global route's loss from this figure, before any timing repair.
+  set report $::env(REPORTS_DIR)/5_1_grt_unrepaired.rpt
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+
   # The stock repair_design before this call skipped scan_en's tree.
   with_scan_enable_free repair_design_helper
   flow_repair_timing_helper -setup -max_iterations $::env(SETUP_REPAIR_ITERATIONS) {*}$args

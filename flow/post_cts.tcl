@@ -160,6 +160,12 @@ read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SETUP BEFORE REPAIR
+# The stage margin check takes the tree's loss from this figure, before the repair wins any back.
+set report $::env(REPORTS_DIR)/4_cts_unrepaired.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+
 # TIMING REPAIR
 # Setup is repaired against the slow corner and hold against the fast one, both loaded. Each
 # setup move retimes the wakeup fan-out cones, some ten seconds a move, so the setup round
