@@ -543,11 +543,12 @@ Read lanes
 A lane l offered on ``rfg_avail[l]`` in cycle G can carry the request on ``rfr_*`` in G+3.
 The block registers the offer in G+1 and hands out the lanes in G+1 for select in G+2.
 
-Lanes go only where a port can use them. In cycle G+1 each port has a demand of 0 to 3: the
-highest index of a valid source plus one, taken over the entries of its queue that are waiting or
-held in G+1 and bound to the port, and over the micro-op in its queue's transport register in G+1
-(D3 of that micro-op), which counts for both ports of the queue. A port with no such micro-op has
-demand 0.
+Lanes go only where a port can use them. Each port has a demand of 0 to 3 for the hand-out in
+cycle G+1, taken in cycle G: the highest index of a valid source plus one, over the entries of its
+queue that are waiting or held in G and bound to the port, over the micro-op in its queue's
+transport register in G (its D3) if it is bound to the port at allocation, and over the micro-op
+that its queue's steer register holds in G (its D2), which counts for both ports of the queue. A
+port with no such micro-op has demand 0.
 
 Priority rotates over the queues: in cycle G+1 the queue order is r, r+1, r+2, r+3 (mod 4),
 where r is a two-bit counter that rises by one every cycle. The second reset stage clears it,
@@ -558,8 +559,8 @@ then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in the 
 k is below p's demand. The offered lanes, in ascending index, go to the positions left in the
 sequence, in order, until the lanes run out. A micro-op with three sources in an otherwise empty
 block therefore gets its lanes for select in D4 in every phase of the rotation when at least five
-lanes are offered. In D3 it counts for both ports of its queue, so with three or four lanes it can
-get them only from D4's hand-out, for select in D5.
+lanes are offered. For D3's hand-out it counts for both ports of its queue, so with three or four
+lanes it can get them only from D4's hand-out, for select in D5.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.

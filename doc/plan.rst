@@ -122,19 +122,21 @@ hold it, and the trial placement judges whether it does.
 
 **Read lanes.** The register files offer 16 read lanes a cycle, and eight ports with up to three
 sources could use 24. Each queue tells the arbiter, per port, how many source positions its
-occupied entries bound to that port need (the highest valid source plus one), and counts the
-micro-op in its transport register for both ports. The arbiter walks a fixed sequence of the 24
+occupied entries bound to that port need (the highest valid source plus one), with the micro-op in
+its transport register on the port it is being bound to and the one in its steer register on both
+ports. The arbiter registers this demand, so it covers every micro-op that can be selected in the
+cycle after the hand-out. The arbiter walks a fixed sequence of the 24
 positions, ranked by a rotating queue priority, and gives the offered lanes in order to the
 positions that are demanded. A position that is demanded never moves later in the walk than in a
 hand-out that ignores demand, so no port gets fewer lanes for what it can select, and peak issue
 and sustained throughput cannot fall. A three-source micro-op in an otherwise idle block gets its
 three lanes in any phase of the rotation when five lanes are offered, and issues five cycles after
-it is taken (six with three lanes, since in D3 it counts for both of its queue's ports). The demand is
-formed from state and registers only, with no ready bit, so the arbiter's cycle starts at
-registers: the queues' OR over 16 entries, a 4-way rotation, a count of the demanded positions
-ahead of each one, a 16-way lane multiplexer and the rotation back to ports, about 680 ps at SS
-against the 1,028 ps left for logic and wire in a cycle (Sizes and margins), to be replaced by the
-trial placement's figure.
+it is taken (six with three lanes, since for D3's hand-out it counts for both of its queue's
+ports). The demand is formed from state with no ready bit and registered in the arbiter in rank
+order, so the hand-out's cycle starts at registers: tree counts of the demanded positions ahead of
+each one, in parallel with the table of offered lanes, then a 16-way lane multiplexer and the
+rotation back to ports. Mapped alone to LVT cells at SS it arrives at 902 ps with no wire, against
+1,176 ps.
 
 Mechanisms
 ----------

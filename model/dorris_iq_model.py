@@ -145,6 +145,7 @@ class DorrisIqModel:
         # LANE ARBITER
         self.rotation = 0
         self.budget = [[None] * SOURCES for _ in range(PORTS)]
+        self.demand = [0] * PORTS
 
         # OUTPUT REGISTERS
         self.disp_ready = False
@@ -216,18 +217,6 @@ class DorrisIqModel:
                 if entry is not None:
                     entry.uop.snoop(wakeups, kill)
 
-        # LANE DEMAND OF OCCUPIED ENTRIES AND TRANSPORT REGISTERS
-        demand = [0] * PORTS
-        for q in range(QUEUES):
-            for entry in self.queues[q]:
-                if entry is not None:
-                    port = 2 * q + entry.port
-                    demand[port] = max(demand[port], entry.uop.sources_needed())
-            uop = self.transport_register[q]
-            if uop is not None:
-                for port in (2 * q, 2 * q + 1):
-                    demand[port] = max(demand[port], uop.sources_needed())
-
         # SELECT
         grants = [None] * PORTS
         for q in range(QUEUES):
@@ -259,6 +248,24 @@ class DorrisIqModel:
                 if entry is not None and entry.state == WAITING:
                     counts[entry.port] += 1
             waiting_per_port.append(counts)
+        # LANE DEMAND FOR THE NEXT CYCLE'S HAND-OUT
+        # occupied entries on their ports, the transport register's micro-op on the port it will be
+        # bound to, and the steer register's micro-op on both ports
+        demand = [0] * PORTS
+        for q in range(QUEUES):
+            for entry in self.queues[q]:
+                if entry is not None:
+                    port = 2 * q + entry.port
+                    demand[port] = max(demand[port], entry.uop.sources_needed())
+            uop = self.transport_register[q]
+            if uop is not None:
+                counts = waiting_per_port[q]
+                port = 2 * q + (1 if uop.unpipelined or counts[1] < counts[0] else 0)
+                demand[port] = max(demand[port], uop.sources_needed())
+            uop = self.steer_register[q]
+            if uop is not None:
+                for port in (2 * q, 2 * q + 1):
+                    demand[port] = max(demand[port], uop.sources_needed())
         free_index = []
         for q in range(QUEUES):
             free = [i for i in range(n) if self.queues[q][i] is None]
@@ -401,12 +408,13 @@ class DorrisIqModel:
         sequence = [(order[0], k) for k in range(SOURCES)] + [(order[1], k) for k in range(SOURCES)]
         for k in range(SOURCES):
             sequence += [(port, k) for port in order[2:]]
-        sequence = [(port, k) for port, k in sequence if k < demand[port]]
+        sequence = [(port, k) for port, k in sequence if k < self.demand[port]]
         budget = [[None] * SOURCES for _ in range(PORTS)]
         lanes = [lane for lane in range(LANES) if (self.offer_register >> lane) & 1]
         for (port, k), lane in zip(sequence, lanes):
             budget[port][k] = lane
         self.budget = budget
+        self.demand = demand
         self.rotation = (self.rotation + 1) % 4
 
         # DISPATCH PORT

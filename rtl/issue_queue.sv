@@ -18,7 +18,7 @@ module issue_queue
   input  logic notice_valid,                     // registered notice of the unpipelined unit
   input  logic [NOTICE_BITS-1:0] notice_cycles,
   input  logic [1:0][1:0] budget,                // read lanes of each port this cycle
-  output logic [1:0][SOURCES-1:0] lane_demand,   // source positions each port can use next cycle
+  output logic [1:0][SOURCES-1:0] lane_demand,   // source positions for the next cycle's hand-out
   output logic [1:0] grant_valid,
   output logic [1:0][SOURCES-1:0] grant_source_valid,
   output logic [1:0][SOURCES-1:0][TAG_BITS-1:0] grant_tag,
@@ -173,15 +173,21 @@ module issue_queue
   assign alloc_second = alloc_unpipelined || (waiting_second < waiting_first);
 
   // LANE DEMAND
-  // Taken from every occupied entry and the allocation register, with no ready bit in it, so that
-  // the arbiter sees it from registers. The allocation register's micro-op counts for both ports.
+  // Formed a cycle ahead and registered by the arbiter, so the hand-out starts from registers. It
+  // covers every entry that can be waiting in the cycle after next: the occupied entries, the
+  // allocation register's micro-op on its port, and the arriving micro-op on both ports.
   always_comb begin
     logic [SOURCES-1:0] alloc_needs;
+    logic [SOURCES-1:0] arriving_needs;
     for (int k = 0; k < SOURCES; k++) begin
       alloc_needs[k] = alloc_valid && (|(alloc_source_valid >> k));
+      arriving_needs[k] = 1'b0;
+      for (int j = k; j < SOURCES; j++) begin
+        arriving_needs[k] = arriving_needs[k] || (transport_valid && transport_uop.sources[j].valid);
+      end
     end
-    lane_demand[0] = alloc_needs;
-    lane_demand[1] = alloc_needs;
+    lane_demand[0] = arriving_needs | (alloc_second ? '0 : alloc_needs);
+    lane_demand[1] = arriving_needs | (alloc_second ? alloc_needs : '0);
     for (int e = 0; e < N; e++) begin
       for (int k = 0; k < SOURCES; k++) begin
         if (!free[e] && (|(source_valid[e] >> k))) begin

@@ -1,57 +1,33 @@
-// Read-lane arbiter: hands the offered register-file lanes to the source positions of the issue ports.
+// Read-lane arbiter: hands the offered register-file lanes to the source positions that the issue ports demand.
 module rf_arbiter
   import dorris_iq_pkg::*;
 (
   input  logic clk,
   input  logic rst_d,
   input  logic [LANES-1:0] rfg_avail,
-  input  logic [PORTS-1:0][SOURCES-1:0] demand,  // source positions each port can use
+  input  logic [PORTS-1:0][SOURCES-1:0] demand,  // source positions of each port for the next hand-out
   output logic [PORTS-1:0][1:0] budget,          // lanes of each port for the next select
   output logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane
 );
 
   localparam int COUNT_BITS = $clog2(LANES + 1);
-  localparam int ITEMS = PORTS * SOURCES;         // source positions in the hand-out sequence
-  localparam int POSITION_BITS = $clog2(ITEMS);
   localparam int LEADING_PORTS = 2;              // ports served source by source first
 
   logic [LANES-1:0] offered;
   logic [1:0] rotation;                          // queue served first
+  logic [1:0] rotation_next;
   logic [LANES-1:0][COUNT_BITS-1:0] lanes_below; // offered lanes with a lower index
   logic [COUNT_BITS-1:0] offered_count;
   logic [LANES-1:0][LANE_BITS-1:0] position_lane;
-  logic [ITEMS-1:0] item_demand;                 // in sequence order
-  logic [ITEMS-1:0][POSITION_BITS-1:0] item_position;
-  logic [ITEMS-1:0] item_assigned;
-  logic [ITEMS-1:0][LANE_BITS-1:0] item_lane;
+  logic [PORTS-1:0][SOURCES-1:0] ranked_demand;  // by rank of this cycle's rotation, as a thermometer
+  logic [PORTS-1:0][SOURCES-1:0][COUNT_BITS:0] position;
+  logic [PORTS-1:0][SOURCES-1:0] ranked_assigned;
+  logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] ranked_lane;
   logic [PORTS-1:0][SOURCES-1:0] assigned;
   logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane_next;
   logic [PORTS-1:0][1:0] budget_next;
 
-  function automatic logic [COUNT_BITS-1:0] count_ones(input logic [LANES-1:0] bits, input int width);
-    logic [COUNT_BITS-1:0] total;
-    total = '0;
-    for (int b = 0; b < LANES; b++) begin
-      if (b < width) begin
-        total = total + COUNT_BITS'(bits[b]);
-      end
-    end
-    return total;
-  endfunction
-
-  function automatic logic [POSITION_BITS-1:0] count_items(input logic [ITEMS-1:0] bits, input int width);
-    logic [POSITION_BITS-1:0] total;
-    total = '0;
-    for (int b = 0; b < ITEMS; b++) begin
-      if (b < width) begin
-        total = total + POSITION_BITS'(bits[b]);
-      end
-    end
-    return total;
-  endfunction
-
-  // Ports are ranked from the rotation. Ranks 0 and 1 take their three sources in turn, then
-  // ranks 2 to 7 take source 0, then 1, then 2.
+  // Ports are ranked from the rotation, port 0 then port 1 of each queue in queue order.
   function automatic int rank_port(input int rank, input int first_queue);
     return 2 * ((rank / 2 + first_queue) % QUEUES) + rank % 2;
   endfunction
@@ -60,54 +36,63 @@ module rf_arbiter
     return 2 * ((port / 2 - first_queue + QUEUES) % QUEUES) + port % 2;
   endfunction
 
-  function automatic int item_rank(input int item);
-    if (item < SOURCES * LEADING_PORTS) begin
-      return item / SOURCES;
-    end
-    return LEADING_PORTS + (item - SOURCES * LEADING_PORTS) % (PORTS - LEADING_PORTS);
-  endfunction
-
-  function automatic int item_source(input int item);
-    if (item < SOURCES * LEADING_PORTS) begin
-      return item % SOURCES;
-    end
-    return (item - SOURCES * LEADING_PORTS) / (PORTS - LEADING_PORTS);
-  endfunction
-
-  function automatic int rank_item(input int rank, input int source);
-    if (rank < LEADING_PORTS) begin
-      return SOURCES * rank + source;
-    end
-    return SOURCES * LEADING_PORTS + (rank - LEADING_PORTS) + (PORTS - LEADING_PORTS) * source;
-  endfunction
-
   // OFFER REGISTER AND ROTATION
   always_ff @(posedge clk) begin
     offered <= rfg_avail;
   end
 
+  assign rotation_next = rst_d ? 2'd0 : rotation + 2'd1;
+
   always_ff @(posedge clk) begin
-    if (rst_d) begin
-      rotation <= '0;
-    end else begin
-      rotation <= rotation + 1'b1;
+    rotation <= rotation_next;
+  end
+
+  // DEMAND REGISTER
+  // Loaded in rank order of the next cycle's rotation, so the hand-out needs no rotation at its input.
+  for (genvar rank = 0; rank < PORTS; rank++) begin : rank_demand
+    logic [QUEUES-1:0][SOURCES-1:0] choice;
+
+    for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
+      assign choice[r] = demand[rank_port(rank, r)];
+    end
+
+    always_ff @(posedge clk) begin
+      ranked_demand[rank] <= choice[rotation_next];
     end
   end
 
   // LANE OF EACH POSITION
+  // Counts are summed as trees, four lanes to a group, to keep the hand-out's cycle short.
+  function automatic logic [2:0] count_bits(input logic [SOURCES:0] bits, input int width);
+    logic [2:0] low;
+    logic [2:0] high;
+    low = (width > 0 ? 3'(bits[0]) : 3'd0) + (width > 1 ? 3'(bits[1]) : 3'd0);
+    high = (width > 2 ? 3'(bits[2]) : 3'd0) + (width > 3 ? 3'(bits[3]) : 3'd0);
+    return low + high;
+  endfunction
+
   always_comb begin
+    logic [LANES/4-1:0][2:0] group_count;
+    logic [LANES/4-1:0][COUNT_BITS-1:0] group_below;
+    for (int g = 0; g < LANES / 4; g++) begin
+      group_count[g] = count_bits(offered[4*g +: 4], 4);
+    end
+    group_below[0] = '0;
+    group_below[1] = COUNT_BITS'(group_count[0]);
+    group_below[2] = COUNT_BITS'(group_count[0]) + COUNT_BITS'(group_count[1]);
+    group_below[3] = (COUNT_BITS'(group_count[0]) + COUNT_BITS'(group_count[1])) + COUNT_BITS'(group_count[2]);
+    offered_count = (COUNT_BITS'(group_count[0]) + COUNT_BITS'(group_count[1]))
+                    + (COUNT_BITS'(group_count[2]) + COUNT_BITS'(group_count[3]));
     for (int l = 0; l < LANES; l++) begin
-      lanes_below[l] = count_ones(offered, l);
+      lanes_below[l] = group_below[l / 4] + COUNT_BITS'(count_bits(offered[4*(l/4) +: 4], l % 4));
     end
   end
 
-  assign offered_count = count_ones(offered, LANES);
-
-  for (genvar i = 0; i < LANES; i++) begin : position
+  for (genvar i = 0; i < LANES; i++) begin : position_of_lane
     always_comb begin
       position_lane[i] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (offered[l] && (lanes_below[l] == COUNT_BITS'(i))) begin
+        if (l >= i && offered[l] && (lanes_below[l] == COUNT_BITS'(i))) begin
           position_lane[i] = position_lane[i] | LANE_BITS'(l);
         end
       end
@@ -115,19 +100,48 @@ module rf_arbiter
   end
 
   // SEQUENCE POSITIONS
-  // Only the positions that a port demands take a place in the sequence.
-  for (genvar i = 0; i < ITEMS; i++) begin : item
-    logic [QUEUES-1:0] demand_choice;
+  // Ranks 0 and 1 take their demanded sources in turn. Ranks 2 to 7 then take source 0, then 1,
+  // then 2, each only where demanded, so a position is the count of demanded positions ahead.
+  function automatic logic [1:0] thermometer_count(input logic [SOURCES-1:0] bits);
+    return bits[2] ? 2'd3 : (bits[1] ? 2'd2 : {1'b0, bits[0]});
+  endfunction
 
-    for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
-      assign demand_choice[r] = demand[rank_port(item_rank(i), r)][item_source(i)];
+  always_comb begin
+    logic [SOURCES-1:0][2:0] column_count;       // demand of ranks 2 to 7 per source, the last unused
+    logic [SOURCES-1:0][COUNT_BITS:0] column_start;
+    logic [2:0] leading_total;
+    logic [1:0] first_count;
+
+    first_count = thermometer_count(ranked_demand[0]);
+    leading_total = {1'b0, first_count} + {1'b0, thermometer_count(ranked_demand[1])};
+    column_count[SOURCES-1] = '0;
+    for (int k = 0; k < SOURCES - 1; k++) begin
+      column_count[k] = count_bits({1'b0, ranked_demand[2][k], ranked_demand[3][k], ranked_demand[4][k]}, 3)
+                        + count_bits({1'b0, ranked_demand[5][k], ranked_demand[6][k], ranked_demand[7][k]}, 3);
     end
+    column_start[0] = (COUNT_BITS+1)'(leading_total);
+    column_start[1] = (COUNT_BITS+1)'(leading_total) + (COUNT_BITS+1)'(column_count[0]);
+    column_start[2] = (COUNT_BITS+1)'(leading_total) + ((COUNT_BITS+1)'(column_count[0]) + (COUNT_BITS+1)'(column_count[1]));
 
-    assign item_demand[i] = demand_choice[rotation];
-    assign item_position[i] = count_items(item_demand, i);
-    assign item_assigned[i] = item_demand[i] && (COUNT_BITS'(item_position[i]) < offered_count);
+    for (int k = 0; k < SOURCES; k++) begin
+      position[0][k] = (COUNT_BITS+1)'(k);
+      position[1][k] = (COUNT_BITS+1)'(first_count) + (COUNT_BITS+1)'(k);
+      for (int rank = LEADING_PORTS; rank < PORTS; rank++) begin
+        logic [SOURCES:0] ahead;
+        for (int b = 0; b <= SOURCES; b++) begin
+          ahead[b] = (b < rank - LEADING_PORTS) ? ranked_demand[LEADING_PORTS + b][k] : 1'b0;
+        end
+        position[rank][k] = column_start[k] + (COUNT_BITS+1)'(count_bits(ahead, 4))
+                            + ((rank == PORTS - 1) ? (COUNT_BITS+1)'(ranked_demand[PORTS - 2][k]) : '0);
+      end
+    end
+  end
 
-    assign item_lane[i] = position_lane[item_position[i][LANE_BITS-1:0]];
+  for (genvar rank = 0; rank < PORTS; rank++) begin : ranked
+    for (genvar k = 0; k < SOURCES; k++) begin : source
+      assign ranked_assigned[rank][k] = ranked_demand[rank][k] && (position[rank][k] < (COUNT_BITS+1)'(offered_count));
+      assign ranked_lane[rank][k] = position_lane[position[rank][k][LANE_BITS-1:0]];
+    end
   end
 
   // PORT BUDGETS
@@ -137,17 +151,16 @@ module rf_arbiter
       logic [QUEUES-1:0][LANE_BITS-1:0] reached_lane;
 
       for (genvar r = 0; r < QUEUES; r++) begin : rotation_choice
-        localparam int ITEM = rank_item(port_rank(p, r), k);
-
-        assign reached[r] = item_assigned[ITEM];
-        assign reached_lane[r] = item_lane[ITEM];
+        assign reached[r] = ranked_assigned[port_rank(p, r)][k];
+        assign reached_lane[r] = ranked_lane[port_rank(p, r)][k];
       end
 
       assign assigned[p][k] = reached[rotation];
       assign lane_next[p][k] = reached_lane[rotation];
     end
 
-    assign budget_next[p] = {1'b0, assigned[p][0]} + {1'b0, assigned[p][1]} + {1'b0, assigned[p][2]};
+    // A port's sources take positions in order, so its lanes form a thermometer.
+    assign budget_next[p] = thermometer_count(assigned[p]);
   end
 
   always_ff @(posedge clk) begin
