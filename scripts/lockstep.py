@@ -14,7 +14,7 @@ HARNESS = ROOT / "sim/lockstep"
 CELL_MODELS = [ROOT / "sim/asap7_cells.v", ROOT / "macros/fakeregfile_32x46.v"]
 RELEASE_COMMIT = "d4e4bf2"
 RELEASE_PATCH = "eco/throttle/rtl.patch"
-REPAIR_COMMIT = "cb1522b"
+REPAIR_COMMITS = ("cb1522b", "f7cb0c5")
 PREFIX = "r13_"
 JOBS = 4
 
@@ -290,15 +290,18 @@ def release_sources(folder):
         origins[path] += f" with {RELEASE_COMMIT}:{RELEASE_PATCH}"
 
     # The ready rule and the lane hand-out changed after release 1.3. The reference takes that
-    # repair, read as the RTL diff of its commit, so the run compares everything else.
-    try:
-        git("cat-file", "-e", f"{REPAIR_COMMIT}^{{commit}}")
-    except LockstepError:
-        raise LockstepError(f"commit {REPAIR_COMMIT} (the ready and lane repair) is not in this clone's history")
-    repair = git("diff", f"{REPAIR_COMMIT}^", REPAIR_COMMIT, "--", "rtl/")
-    texts, changed = apply_patch(texts, repair, f"the RTL diff of {REPAIR_COMMIT}")
+    # repair, read as the RTL diff from the first repair commit's parent to the last, so the run
+    # compares everything else.
+    first, last = REPAIR_COMMITS
+    for commit in REPAIR_COMMITS:
+        try:
+            git("cat-file", "-e", f"{commit}^{{commit}}")
+        except LockstepError:
+            raise LockstepError(f"commit {commit} (the ready and lane repair) is not in this clone's history")
+    repair = git("diff", f"{first}^", last, "--", "rtl/")
+    texts, changed = apply_patch(texts, repair, f"the RTL diff of {first}^..{last}")
     for path in changed:
-        origins[path] += f" and the RTL diff of {REPAIR_COMMIT}"
+        origins[path] += f" and the RTL diff of {first}^..{last}"
     return prefixed_copy(texts, origins, PREFIX, folder)
 
 
