@@ -212,7 +212,7 @@ check-rc:
 
 check-margins:
 	$(PYTHON) scripts/stage_margins.py --final-reports $(WORK)/reports/asap7/dorris_iq/eco \
-	  --signoff $(SIGNOFF_REPORT) --out $(CHECKS)/stage_margins.rst 2>&1 \
+	  --eco-log $(WORK)/logs/asap7/dorris_iq/eco/7_eco.log --signoff $(SIGNOFF_REPORT) --out $(CHECKS)/stage_margins.rst 2>&1 \
 	  | tee $(CHECKS)/stage_margins.log
 
 check-layout:

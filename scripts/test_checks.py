@@ -657,20 +657,27 @@ def layer_rc_cases(work):
 # STAGE REPORTS
 # Worst slack per stage in ps; a stage's report takes the form of the flow's report_metrics. The clock
 # tree's stock report is older than the flow's own and holds the slack before repair, which must be
-# passed over.
-STAGE_SLACK = {"3_detailed_place.rpt": 120.0, "4_clock_tree.rpt": 80.0, "5_global_route.rpt": 45.0,
-               "5_detailed_route.rpt": 30.0, "6_finish.rpt": 28.0}
+# passed over. The unrepaired reports and the ECO round's log line give each stage's WNS before its
+# own repair.
+STAGE_SLACK = {"3_detailed_place.rpt": 120.0, "4_cts_unrepaired.rpt": 50.0, "4_clock_tree.rpt": 80.0,
+               "5_1_grt_unrepaired.rpt": 20.0, "5_global_route.rpt": 45.0, "5_detailed_route.rpt": 30.0,
+               "7_eco.log": 30.0, "6_finish.rpt": 28.0}
 
 
 def stage_reports(folder, slack, left_out=None):
     folder.mkdir(parents=True, exist_ok=True)
-    for report in folder.glob("*.rpt"):
+    for report in [*folder.glob("*.rpt"), *folder.glob("*.log")]:
         report.unlink()
     stale = folder / "4_cts_final.rpt"
     stale.write_text("tns max -90000.00\nwns max -500.00\nworst slack max -500.00\n")
     os.utime(stale, (time.time() - 3600, time.time() - 3600))
     for name, value in slack.items():
-        if name != left_out:
+        if name == left_out:
+            continue
+        if name.endswith(".log"):
+            (folder / name).write_text(f"[INFO FLW-0981] routed: setup WNS {value:.1f} TNS 0.0 ps, hold WNS 5.0 TNS 0.0 ps, "
+                                       "slew violated in 0 corners, capacitance in 0\n")
+        else:
             (folder / name).write_text(f"tns max 0.00\nwns max 0.00\nworst slack max {value:.2f}\n")
     if left_out != "report.json":
         (folder / "report.json").write_text(json.dumps({"verdict": "FAIL", "figures": {"setup_slack_ns": 0.025}}))
@@ -679,14 +686,21 @@ def stage_reports(folder, slack, left_out=None):
 def stage_cases(work):
     cases = []
     shrunk = {**STAGE_SLACK, "4_clock_tree.rpt": 20.0, "5_global_route.rpt": -30.0}
+    # Global route's repair wins back what it lost, so a loss taken after that repair would read 35 ps,
+    # within the clock tree's 80.
+    repaired_away = {**STAGE_SLACK, "5_1_grt_unrepaired.rpt": -10.0}
     for name, slack, left_out, expect_pass in (("good", STAGE_SLACK, None, True),
                                                ("missing global route", STAGE_SLACK, "5_global_route.rpt", False),
                                                ("margin short", shrunk, None, False),
+                                               ("loss hidden by the next repair", repaired_away, None, False),
+                                               ("missing unrepaired clock tree", STAGE_SLACK, "4_cts_unrepaired.rpt", False),
+                                               ("missing ECO log", STAGE_SLACK, "7_eco.log", False),
                                                ("missing sign-off report", STAGE_SLACK, "report.json", False)):
         folder = work / "stages" / name.replace(" ", "_")
         stage_reports(folder, slack, left_out)
         command = [sys.executable, str(SCRIPTS / "stage_margins.py"), "--reports", str(folder), "--logs", str(folder),
-                   "--signoff", str(folder / "report.json"), "--out", str(folder / "stage_margins.rst")]
+                   "--eco-log", str(folder / "7_eco.log"), "--signoff", str(folder / "report.json"),
+                   "--out", str(folder / "stage_margins.rst")]
         cases.append((f"stage_margins {name}", command, expect_pass))
     return cases
 
