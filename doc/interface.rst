@@ -559,8 +559,9 @@ then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in the 
 k is below p's demand. The offered lanes, in ascending index, go to the positions left in the
 sequence, in order, until the lanes run out. A micro-op with three sources in an otherwise empty
 block therefore gets its lanes for select in D4 in every phase of the rotation when at least five
-lanes are offered. For D3's hand-out it counts for both ports of its queue, so with three or four
-lanes it can get them only from D4's hand-out, for select in D5.
+lanes are offered. For the hand-out in D3, whose demand is taken in D2, it counts for both ports of
+its queue, so with three or four lanes it can get them only from the hand-out in D4, for select in
+D5.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.

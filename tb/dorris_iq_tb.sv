@@ -79,6 +79,7 @@ class dorris_iq_model;
   int rotation;
   int budget [8];
   int lane_of [8][3];
+  int demand [8];  // taken in the last cycle, for this cycle's hand-out
 
   // DISPATCH
   bit [3:0] d1_valid;
@@ -285,6 +286,7 @@ class dorris_iq_model;
     rotation = 0;
     for (int p = 0; p < 8; p++) begin
       budget[p] = 0;
+      demand[p] = 0;
       for (int k = 0; k < 3; k++) begin
         lane_of[p][k] = 0;
       end
@@ -411,23 +413,38 @@ class dorris_iq_model;
   endfunction
 
   // LANE HAND-OUT
-  // highest source index plus one over the waiting and held entries of each port, and over the
-  // transport register, which counts for both ports of its queue
-  function void lane_demand(model_entry_t entries [4][N], output int demand [8]);
+  // Demand is taken a cycle ahead of its hand-out. The transport register counts only for the port
+  // that allocation will bind it to, and the steer register for both ports of its queue.
+  function void lane_demand(model_entry_t entries [4][N], output int result [8]);
     for (int p = 0; p < 8; p++) begin
-      demand[p] = 0;
+      result[p] = 0;
     end
     for (int q = 0; q < 4; q++) begin
+      int waiting_on [2];
+      waiting_on[0] = 0;
+      waiting_on[1] = 0;
       for (int e = 0; e < N; e++) begin
         int p = 2*q + entries[q][e].port;
-        if (entries[q][e].state != FREE && lanes_needed(entries[q][e].uop) > demand[p]) begin
-          demand[p] = lanes_needed(entries[q][e].uop);
+        if (entries[q][e].state == WAITING) begin
+          waiting_on[entries[q][e].port]++;
+        end
+        if (entries[q][e].state != FREE && lanes_needed(entries[q][e].uop) > result[p]) begin
+          result[p] = lanes_needed(entries[q][e].uop);
         end
       end
+
+      // allocation port
       if (transport_valid[q]) begin
+        int p = 2*q + ((uop_unpipelined(transport_uop[q]) || waiting_on[1] < waiting_on[0]) ? 1 : 0);
+        if (lanes_needed(transport_uop[q]) > result[p]) begin
+          result[p] = lanes_needed(transport_uop[q]);
+        end
+      end
+
+      if (steer_valid[q]) begin
         for (int p = 2*q; p < 2*q + 2; p++) begin
-          if (lanes_needed(transport_uop[q]) > demand[p]) begin
-            demand[p] = lanes_needed(transport_uop[q]);
+          if (lanes_needed(steer_uop[q]) > result[p]) begin
+            result[p] = lanes_needed(steer_uop[q]);
           end
         end
       end
@@ -516,12 +533,12 @@ class dorris_iq_model;
     bit [1:0] throttle_in_force;
     int next_budget [8];
     int next_lane_of [8][3];
-    int demand [8];
+    int next_demand [8];
 
     taken = rst_n && disp_ready && (valid_in != 0);
     throttle_in_force = throttle;
     current = entry;
-    lane_demand(current, demand);
+    lane_demand(current, next_demand);
 
     // SELECT
     for (int p = 0; p < 8; p++) begin
@@ -888,6 +905,7 @@ class dorris_iq_model;
     hand_out_lanes(demand, next_budget, next_lane_of);
     budget = next_budget;
     lane_of = next_lane_of;
+    demand = next_demand;
     rotation = (rotation + 1) % 4;
 
     // PORT REGISTERS
