@@ -510,6 +510,16 @@ Runs
      -
      -
      - lockstep_release_1_3
+   * - lockstep with the ready and lane repair, commit e5fb652
+     - ``make lockstep`` at seeds 1 and 2 and ``make lockstep-mutant``, the reference with the
+       repair's RTL diff; no difference, 19 of 19 mutants reported
+     -
+     -
+     -
+     -
+     -
+     -
+     - lockstep_release_2_1
    * - first development pass at 1.176 ns, commit 30400f5
      - ``make eco``, ``signoff run`` (only ``record`` fails), the own checks (M7's C misses)
      - +16.5

@@ -492,7 +492,7 @@ def run_base(args):
     print_throttle_table(counts, mixes)
     scope = f"{cycles} cycles over {len(mixes)} mixes ({', '.join(mixes)}), seed {args.seed}"
     if failed:
-        print(f"FAIL: lockstep against release 1.3 ({RELEASE_COMMIT} with its throttle patch) in {', '.join(failed)}; {scope}")
+        print(f"FAIL: lockstep against release 1.3 ({RELEASE_COMMIT} with its throttle patch and the repair {REPAIR_COMMITS[0]}^..{REPAIR_COMMITS[1]}) in {', '.join(failed)}; {scope}")
         return 1
 
     if not args.mixes:
@@ -504,7 +504,7 @@ def run_base(args):
             print(f"FAIL: the stimulus never reached {', '.join(missing)}; {scope}")
             return 1
         print(f"every one of {len(goals) + 1} states to reach was reached")
-    print(f"PASS: the working tree's RTL matches release 1.3 ({RELEASE_COMMIT} with its throttle patch) on every "
+    print(f"PASS: the working tree's RTL matches release 1.3 ({RELEASE_COMMIT} with its throttle patch and the repair {REPAIR_COMMITS[0]}^..{REPAIR_COMMITS[1]}) on every "
           f"output in every cycle; {scope}")
     return 0
 
