@@ -433,6 +433,12 @@ about 300 cells smaller and has six flops fewer. The 16 scan chains held 391 or 
 A change of N changes the interface specification and the model trace, which is regenerated from
 its generator.
 
+The demand-driven lane hand-out of release 2.1 takes the lane arbiter from 954 to 3,222 cells in
+the same per-module mapping (154 flops, of which 24 hold the registered demand), with the issue
+stage at 3,217, the four queues at 32,865 together and the block at 52,783 cells with 6,072 flops
+(``scripts/area_breakdown.py`` on the synthesized netlist of the development pass at commit
+f7cb0c5).
+
 The cell breakdown of release 1.1 showed where dispatch's 16,716 cells went, and after the release
 we reworked it. In the same per-module mapping it now takes about 12,700 cells with its 1,913
 flops unchanged.
