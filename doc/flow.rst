@@ -683,96 +683,74 @@ nets moves C by 0.9% on M5 and 3.4% on M7. Global route's via C
 (``flow/via_capacitance_fit.tcl``, fitted by ``scripts/via_capacitance.py``) was fitted again from
 the same routing over the new wire C. It puts 12.4% of the routed C on vias.
 
+M7 was fitted again from the first 850 MHz development pass's routing (0.1478 to 0.1750 fF/um,
+the value of the passes before release 1.2). With some 1,450 um of wire its fit moves between
+routings.
+
 Setup margin per stage
 ----------------------
 
-A stage's margin is its worst setup slack after its own repair. The margin held at placement,
-the clock tree and global route must cover what the next stage loses. Placement runs with ideal
-clocks. ``scripts/stage_margins.py`` makes the table from the flow's reports and sign-off's
-``report.json``; each pass's columns are its output on that pass.
+A stage's margin is its worst setup slack after its own repair. Its loss is that margin less the
+next stage's worst slack before the next stage repairs anything, so what a repair wins back still
+counts as lost. The clock tree and global route write their slack ahead of their repairs
+(``4_cts_unrepaired.rpt``, ``5_1_grt_unrepaired.rpt``), detailed routing repairs nothing, and the
+ECO round logs the routed slack it starts from. The margins held at placement, the clock tree and
+global route must cover their losses. ``scripts/stage_margins.py`` makes the table from these
+reports and sign-off's ``report.json``. Placement runs with ideal clocks.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - release 1.0 run WNS (ps)
+     - WNS before repair (ps)
+     - WNS after repair (ps)
      - loss to next (ps)
-     - copies pass WNS (ps)
-     - loss to next (ps)
-     - via C pass WNS (ps)
-     - loss to next (ps)
-     - release 1.1 run WNS (ps)
-     - loss to next (ps)
+     - margin
    * - placement
-     - +10.7
-     - -41.4
-     - +48.7
-     - -6.2
-     - +48.7
-     - -6.2
-     - +48.7
-     - -5.8
+     -
+     - +11.5
+     - 58.2
+     - miss
    * - clock tree
-     - +52.0
-     - -3.4
-     - +54.9
-     - -0.2
-     - +54.9
-     - -3.6
+     - -46.7
      - +54.5
-     - 10.2
+     - 92.0
+     - miss
    * - global route
-     - +55.4
-     - 60.5 (miss)
-     - +55.1
-     - 62.5 (miss)
-     - +58.5
-     - 22.3
-     - +44.3
-     - 5.7
+     - -37.5
+     - +1.7
+     - -16.0
+     - covered
    * - detailed route, extracted
-     - -5.1
-     - -11.1
-     - -7.4
-     - -19.5
-     - +36.1
-     - -0.1
-     - +38.6
-     - 0.0
+     - +17.7
+     - +17.7
+     - RELEASE_ROUTED_LOSS
+     - shown
    * - after the ECO round
-     - +6.0
-     - 0.0
-     - +12.1
-     - 0.0
-     - +36.2
-     - 0.0
-     - +38.6
-     - 0.0
+     - +17.7
+     - RELEASE_FINAL
+     - RELEASE_FINAL_LOSS
+     - shown
    * - sign-off
-     - +6.1
      -
-     - +12.1
+     - RELEASE_SIGNOFF
      -
-     - +36.2
-     -
-     - +38.6
      -
 
-A negative loss is a gain. The copies pass is the first pass with the wakeup register copies, and
-the via C pass runs global route on its tree with each layer's C raised by its via C (both in
-``runs/``); release 1.1 adds the clock gate trim. Its global route stopped at +44.3 ps on the test
-enable of a clock gate, which the flow times with ``scan_en`` free and sign-off does not time in
-``func``. The first pass read -27.8, +0.16, +0.13 and -31.6 ps, the eighth pass -53.1, +37.4,
-+36.0 and +12.2 ps, and the first release attempt (commit e72d797) +10.3, +35.0, +34.6 and -14.5 ps.
+The figures are those of the release 2.1 run (runs/release_2_1.rst). A negative loss is a gain.
+Placement's repair aims 10 ps above zero with ideal clocks, and the built tree takes 58 ps from
+it: the clock arrives up to the skew late at some captures, and the tree's buffers and the wire to
+the leaves enter the paths. The tree's repair reaches its 55 ps aim on placement parasitics, and
+global route's estimate then reads 92 ps lower, because the estimate now carries the vias' C and
+2.3 times their resistance on nets with many sinks, which the placement estimate has not. Global
+route's repair times both corners and stopped at +1.7 ps after its bounded moves, short of its 55
+ps aim, and the routed and extracted design read 16 ps better than that estimate. Detailed
+routing thus gained instead of lost, and sign-off closes with the ECO round's margin.
 
-Placement and the tree hold their margins on every pass. Global route did not until the via C
-went into its estimate: with the wire C alone, routing took 49, 60.5 and 62.5 ps, more as the
-margin rose, and the register copies, which took the wakeup fan-out off the loop's longest
-wires, did not change it. The loss lay on every net with many sinks and vias. With the via C,
-global route's repair resized 1,311 cells against 193 on the same tree, and routing took 22.3 ps
-of the 58.5 held. What is left is resistance to the sink on the same nets, which a per-micron C
-does not carry (``scripts/route_loss.tcl`` on that pass: routed C 1.04 times the estimate's at the
-routed length, against 1.15 without the via C). On the next block we hold these margins.
+Two stages miss. The loss into the tree and the loss into global route each come from a change
+of estimate between the stages rather than from the layout, and a larger margin before them only
+shifts both figures unless the repair reaches it. Both misses are listed in ``signoff/pending``.
+On the next block we hold these margins:
 
 .. list-table::
    :header-rows: 1
@@ -781,76 +759,17 @@ routed length, against 1.15 without the via C). On the next block we hold these 
      - margin to hold (ps)
      - basis
    * - placement
-     - 10
-     - The repair aims at 10 ps with ideal clocks, and the tree's repair gained 6 to 41 ps from
-       there. Without the register copies, placement read -27.8 to -74.2 ps before the repair as
-       the grid, the RAMs and the density changed; with them, +48.7 ps. A rerun on the same
-       inputs repeats to the byte.
+     - 60, or the tree's own repair with placement at 10
+     - The tree took 58 ps from placement's figure here. The tree's repair wins it back at the cost
+       of its moves; a placement margin that covers it costs repair with ideal clocks.
    * - clock tree
-     - as at global route
-     - The loss to global route was at most 3.4 ps, and a gain of 0.2 to 3.6 ps in the three
-       passes before release 1.1; there it lost 10.2 ps, on a clock gate's test enable that the
-       trim clocks a stage earlier and that sign-off does not time in ``func``.
+     - 95, or global route's estimate moved into the tree's repair
+     - The loss is the estimate's step from placement to global-route parasitics (92 ps here).
+       Setting the tree's repair on global-route-like via C and R would measure it where it is
+       repaired.
    * - global route
-     - 35 with via C in the estimate, and no less than the measured routing loss and 10 ps
-     - With via C the loss was 22.3 ps, with the wire C alone 49 to 62.5 ps. Fit the via C on the
-       block's own routing, then set the margin from one routed pass.
+     - 10
+     - Routing gained 16 ps against the estimate here, and lost 5.8 ps in release 2.0's pass.
    * - detailed route
      - 12 in the ECO round
-     - The flow's per-corner extraction reads within 0.1 ps of sign-off. The incremental round
-       kept its repair's target on the copies pass (74 nets routed again).
-
-850 MHz passes
-~~~~~~~~~~~~~~
-
-At 1.176 ns the same flow held its margins at placement and the tree, and the repair after global
-route stopped short of its 55 ps aim. The second pass adds global route's via resistance
-(``flow/via_resistance.tcl``); its placement and tree are the first pass's to the byte.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - first pass WNS (ps)
-     - loss to next (ps)
-     - second pass WNS (ps)
-     - loss to next (ps)
-   * - placement
-     - +11.6
-     - -43.4
-     - +11.6
-     - -43.4
-   * - clock tree
-     - +55.0
-     - 32.6
-     - +55.0
-     - 40.3
-   * - global route
-     - +22.4
-     - 5.5
-     - +14.7
-     - 5.8
-   * - detailed route, extracted
-     - +16.9
-     - 0.0
-     - +8.8
-     - -5.6
-   * - after the ECO round
-     - +16.9
-     - 0.4
-     - +14.4
-     - 0.0
-   * - sign-off
-     - +16.5
-     -
-     - +14.4
-     -
-
-The tree's repair reaches its aim on placement parasitics, and global route's estimate then reads
-40 to 80 ps lower before its own repair, so that stage does most of the work and bounds the
-result. Its repair times both corners and stopped at +22.4 and +16.1 ps, though at the slow corner
-alone it reached 55 ps on a copy of the first pass's database. The via resistance made the
-estimate meet the routed slack on average over the worst endpoints, but not on the worst one, and
-the pass ended 2.1 ps lower (runs/second_pass_850.rst). M7's C was fitted again from the first
-pass's routing (0.1478 to 0.1750 fF/um, the value of the passes before release 1.2), and the second
-pass read +0.1%; with some 1,450 um of wire its fit moves between routings.
+     - The flow's per-corner extraction reads within 0.1 ps of sign-off.
