@@ -8,13 +8,12 @@ The block has one clock port, one synchronous reset, 16 scan chains and a supply
 M9 that the chip feeds from bumps. It closes at 850 MHz (``core_clk`` 1.176 ns) at SS, 0.63 V,
 100 C.
 
-These notes describe release 2.0, which ``make signoff`` builds from commit 356a464. It is a new
-full-layer design with release 1.3's function, the dispatch throttle included, on release 1.2's
-outline, pins, RAM places and supply grid. The figures below come from the release 2.0
-development pass (``make record`` and ``make own-checks`` on its final database at commit
-356a464, record "Release 2.0 development pass at 1.176 ns") unless another run is named. The
-release run's record gives the release's own figures. What changed at the boundary since release
-1.3 is listed at the end.
+These notes describe release 2.1, which ``make signoff`` builds from commit 48e8fec. It is a new
+full-layer design of release 2.0's function with two faults repaired (a wakeup in its tag's kill
+cycle now stands, and read lanes go only to the source positions a port demands), on release
+1.2's outline, pins, RAM places and supply grid. The figures below come from the release 2.1 run
+(record "Release 2.1 run") unless another run is named. What changed at the boundary since
+release 2.0 is listed at the end.
 
 Outline and abutment
 --------------------
@@ -154,20 +153,20 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 336.7
-     - 337.6 to 387.1
-     - 49.5
-     - 25.9
-     - -25.9 to -18.4
+     - 330.3
+     - 333.7 to 379.5
+     - 45.8
+     - 37.7
+     - -37.7 to -22.9
    * - FF
-     - 192.3
-     - 193.4 to 223.9
-     - 30.5
-     - 17.5
-     - -17.5 to -11.0
+     - 186.6
+     - 184.2 to 216.2
+     - 32.0
+     - 22.2
+     - -22.2 to -9.1
 
-These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,042 flops
-of the development pass. The mean arrival is taken midway between early and late arrival. The
+These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,066 flops
+of the release 2.1 run. The mean arrival is taken midway between early and late arrival. The
 project's own skew bound is 5% of the period, rounded down to whole ps, which is 58 ps at
 1.176 ns. The skew stays within it because each clock gate's branch is trimmed toward the register
 tree (record "Clock gate branches against the register tree"). Sign-off's ``clocks`` check reads
@@ -175,8 +174,8 @@ tree (record "Clock gate branches against the register tree"). Sign-off's ``cloc
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 337 ps after the edge at ``clk`` at SS and 192 ps at FF. The
-port registers lie within 25.9 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
+each port at that mean arrival, about 330 ps after the edge at ``clk`` at SS and 187 ps at FF. The
+port registers lie within 37.7 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -230,7 +229,7 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
-is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,042
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,066
 flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
 constrained.
 
@@ -255,8 +254,8 @@ alternate directions, and cut into 16 parts of equal length. No chain ends on a 
 The order inside each chain changes with every placement, so the tester must take it from the
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
-output, so a chain inverts once per flop. The chains of 377 flops invert and those of 378 do
-not. In the development pass they lay as below.
+output, so a chain inverts once per flop. The chains of 379 flops invert and those of 380 do
+not. In the release 2.1 run they lay as below.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +263,11 @@ not. In the development pass they lay as below.
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5, 8, 10, 13
-     - 377
+   * - 0 to 6 and 8 to 14
+     - 379
      - inverted
-   * - 1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-     - 378
+   * - 7, 15
+     - 380
      - true
 
 The four flops of the dispatch throttle (T and its wait, two bits each) are scan flops on the
@@ -276,14 +275,15 @@ chains like every other register. Shift loads them from ``scan_in``, and a captu
 values shifted in, as the interface specification gives in section Scan. Patterns made for release
 1.3, whose throttle flops were on no chain and cleared by every shift cycle, do not carry over.
 
-On the development pass's final netlist all 16 chains shifted with no error, 6,042 flops, with the
-37 spare flops on no chain (``scripts/scan_shift.py``).
+On the final netlist all 16 chains shifted with no error, 6,066 flops, with the 36 spare flops on
+no chain (``scripts/scan_shift.py``). The 24 flops that release 2.1 adds hold the read-lane
+arbiter's registered demand.
 
 Spare cells
 -----------
 
-The layout carries 407 spare cells in 37 groups, 39.4 um2, so that a later functional fix can be
-made in metal alone. Release 2.0 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
+The layout carries 396 spare cells in 36 groups, 38.3 um2, so that a later functional fix can be
+made in metal alone. Release 2.1 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
 eleven cells after the chains are stitched at global placement, and the flow's detailed placement
 legalises them with the rest. Every cell is LVT, the flavour of the flops and tie cells.
 
@@ -296,44 +296,44 @@ legalises them with the rest. Every cell is LVT, the flavour of the flops and ti
      - area (um2)
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
-     - 74
-     - 6.47
+     - 72
+     - 6.30
    * - ``NOR2x1_ASAP7_75t_L``
      - 2
-     - 74
-     - 6.47
+     - 72
+     - 6.30
    * - ``INVx2_ASAP7_75t_L``
      - 2
-     - 74
-     - 4.32
+     - 72
+     - 4.20
    * - ``BUFx2_ASAP7_75t_L``
      - 2
-     - 74
-     - 5.39
+     - 72
+     - 5.24
    * - ``SDFHx1_ASAP7_75t_L``
      - 1
-     - 37
-     - 13.49
+     - 36
+     - 13.13
    * - ``TIEHIx1_ASAP7_75t_L``
      - 1
-     - 37
-     - 1.62
+     - 36
+     - 1.58
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
-     - 37
-     - 1.62
+     - 36
+     - 1.58
    * - total
      - 11
-     - 407
-     - 39.38
+     - 396
+     - 38.33
 
 The units have no fences, so each unit's region is taken from its placed cells after global
 placement. A cell belongs to a unit as in the unit picture above, except that each queue's
 calendar is a unit of its own. The groups are shared out in proportion to the units' cell area,
-at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and on the 159.84 um L the
-rounded shares come to 37, as they did in release 1.2. Why they come to one more was not traced.
-Within a unit the groups are spread by cutting its cells into parts of equal area, one group in a
-dense spot of each part. The shares of the development pass, from its placement log:
+at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and the rounded shares
+come to 36 (37 in releases 1.2 and 2.0, before the arbiter grew). Within a unit the groups are
+spread by cutting its cells into parts of equal area, one group in a dense spot of each part. The
+shares of the release 2.1 run, from its placement log:
 
 .. list-table::
    :header-rows: 1
@@ -343,39 +343,39 @@ dense spot of each part. The shares of the development pass, from its placement 
      - groups
      - cells
    * - issue queue 0
-     - 1,116.6
+     - 1,100.4
      - 5
      - 55
    * - issue queue 1
-     - 1,097.2
+     - 1,057.2
      - 4
      - 44
    * - issue queue 2
-     - 1,137.8
-     - 5
-     - 55
+     - 1,082.5
+     - 4
+     - 44
    * - issue queue 3
-     - 1,113.7
-     - 5
-     - 55
+     - 1,071.0
+     - 4
+     - 44
    * - calendar of each queue
-     - 63.9 to 66.3
+     - 63.6 to 65.2
      - 1 each
      - 11 each
    * - dispatch
-     - 2,101.6
+     - 2,112.2
      - 9
      - 99
    * - read-lane arbiter
-     - 137.2
-     - 1
-     - 11
+     - 449.7
+     - 2
+     - 22
    * - issue stage
-     - 846.6
+     - 838.1
      - 3
      - 33
    * - port registers
-     - 139.5
+     - 140.3
      - 1
      - 11
 
@@ -385,7 +385,7 @@ Naming and counting:
   for example ``spare_queue2_3_nand2_1`` or ``spare_dispatch_7_flop``. The group's tie net is
   ``spare_<unit>_<group>_low``.
 - The project's checks count cells named ``spare_*`` apart from the logic and say so: the scan
-  shift (the 37 spare flops must be on no chain), the SLVT share (spares neither dilute nor add
+  shift (the 36 spare flops must be on no chain), the SLVT share (spares neither dilute nor add
   to it), clock skew and insertion (a spare flop must be clocked but counts in no figure), the
   floorplan check and the unit picture.
 
@@ -395,7 +395,7 @@ Tying:
   output is open. The ``TIEHI`` drives nothing and gives a fix a constant one.
 - The spare flop's ``CLK`` is on the clock net, so the tree takes it as a sink and it reaches a
   fix already clocked from a balanced leaf.
-- The spare flops are on no chain, so the 16 chains keep their 6,042 flops and lengths.
+- The spare flops are on no chain, so the 16 chains keep their 6,066 flops and lengths.
 - Gates and tie cells are dont_touch, so no repair resizes or removes them. The flops are not,
   since a dont_touch sink stops the tree builder.
 
@@ -413,9 +413,9 @@ A metal-only fix uses them in this way:
 - Only the changed nets are routed again, as in the ECO round. Sign-off's ``frozen`` check holds
   the layout to the released one, with no exception.
 
-On the development pass's final database the floorplan check finds every spare input on its tie
-cell, every spare flop clock on a clock net, no spare output loaded and no spare on a chain. The
-spares take 0.45% of the 8,803.2 um2 of placed logic. How the spares were first placed and what
+On the final database the floorplan check finds every spare input on its tie cell, every spare
+flop clock on a clock net, no spare output loaded and no spare on a chain. The spares take
+@@SPARESHARE@@ of the @@PLACED@@ um2 of placed logic. How the spares were first placed and what
 they cost is recorded in "Spare cells at placement".
 
 Dispatch throttle ECO
@@ -445,10 +445,7 @@ lands on every M9 strap of its rail that it covers, and sign-off takes each bump
 apart along those straps, 56 for ``VDD`` and 64 for ``VSS``. ``scripts/feed_points.py`` writes
 sign-off's points from the box, and the floorplan check fails when they differ.
 
-Sign-off puts the development pass at 40.71 mW on the testbench's workload at TT: 15.87 mW of
-internal, 10.79 mW of switching and 1.25 mW of leakage power, plus the RAMs' stated 12.8 mW. By
-group the RAMs take 13.85 mW, each the specification's 1.6 mW at 850 MHz plus its Liberty leakage,
-and the clock 5.47 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
+Sign-off puts the release 2.1 run at @@POWERTEXT@@ The RAM share rests on the stated power and the RAM's typical-only view, so
 the total is an estimate.
 
 Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the same RAM power.
@@ -460,6 +457,10 @@ Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the s
      - stated RAM power (mW)
      - VDD drop
      - VSS drop
+   * - release 2.1 run
+     - 1.6
+     - @@IRVDDFULL@@
+     - @@IRVSSFULL@@
    * - release 2.0 development pass
      - 1.6
      - 2.36% (16.5 mV)
@@ -479,17 +480,18 @@ so every figure in the table is an estimate. The grid and the bump rule come fro
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. Release 2.0 takes 2.36% on ``VDD``, which leaves 0.64% on the worse
-rail for the levels above it if the chip holds the total at 3%.
+be shared between the levels. Release 2.1 takes @@IRVDD@@% on ``VDD``, which leaves @@IRLEFT@@% on the
+worse rail for the levels above it if the chip holds the total at 3%.
 
-The drop map of the first development pass, on the same grid with nearly the same figures, is in
+The drop map of the first 850 MHz development pass, on the same grid, is in
 the record "Static drop map of the first development pass at 1.176 ns". Both worst points lie in
 the upper-left arm on rails loaded by the clock buffers of queue 2's upper RAMs (``clkbuf_ram_8``
 to ``clkbuf_ram_11``), the ``VSS`` one at the rail's end by the output buffer ``output926``
 (66.88, 156.06) um, in the 10 um strip between the last core M5 strap (x = 59.05 um) and the
 halo of the RAM column (from x = 69.05 um). The next core M5 strap would fall inside the halo and
-is cut, so the M1 and M2 rails of the strip are fed from one side only. The development pass's
-sign-off puts the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um. The rest of the drop,
+is cut, so the M1 and M2 rails of the strip are fed from one side only. Release 2.0's
+development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um; the map was not
+drawn again for release 2.1. The rest of the drop,
 about 10 mV, is common to the upper arm, whose one bump of each rail lies some 45 um away.
 
 OpenROAD's analysis on a copy of that database shows what a grid change would gain. The copies
@@ -501,16 +503,16 @@ were not routed again, and no DRC or timing was run on them.
   block's edge. A ``VDD`` pad at (76, 110) um would read 1.89%.
 - M8 and M9 are already at the deck's maximum width of 2.0 um.
 
-Release 2.0 keeps the grid unchanged.
+Release 2.1 keeps the grid unchanged.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. In the release 2.0 run the read-back placed the LEF and Liberty in
-a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
-the block's own timing within 1.79 ps at SS and 1.63 ps at FF (tolerance 2 ps; release 1.2 read
-1.48 and 1.40 ps). Any table below that names an earlier release keeps that release's figures. It
+one OpenROAD session a corner. In the release 2.1 run the read-back placed the LEF and Liberty in
+a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched @@VIEWARCS@@ port arcs to
+the block's own timing within @@VIEWSS@@ ps at SS and @@VIEWFF@@ ps at FF (tolerance 2 ps; release 2.0 read
+1.79 and 1.63 ps). Any table below that names an earlier release keeps that release's figures. It
 fails on a moved pin and on a cut arc. The timing models have no OCV, and one clock-to-output arc
 serves hold as well as setup.
 
@@ -550,32 +552,28 @@ derate (0.90 and 1.10), so these figures are estimates:
 Sign-off and own checks
 -----------------------
 
-Sign-off passes 28 checks on the development pass's final database: setup in ``func`` (+14.4 ps
-at SS, +226.6 ps at TT), hold (+12.5 ps at FF), the function against the RTL and the
-synthesised netlist, routing, the deck, the layout trace, 40.71 mW on the workload and 2.36% of
-static drop. The block synthesises to 50,603 cells, and sign-off counts 61,151 placed cells and
-8,842.5 um2 of cell area. Every one of the project's own checks passes on it: scan shift, reset,
-clock skew and insertion, SLVT share (25.4% of cells), layer RC, per-stage margins and utilization
-on the L. ``signoff/pending`` holds one item, dispatch's cell count against its target.
+@@SIGNOFFTEXT@@
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
 
-Since release 1.3
+Since release 2.0
 -----------------
 
-Release 2.0 differs from release 1.3 (commit d4e4bf2) at the boundary in these ways:
+Release 2.1 differs from release 2.0 (commit 356a464) at the boundary in these ways:
 
-- ``core_clk`` is 1.176 ns instead of 1.25 ns. The external delays keep their share of the
-  period, and were 560, 680, 500 and 440 ps at 1.25 ns, with 625 ps for the half-period ports. The
-  own skew bound is 58 ps instead of 62 ps.
-- The mean register arrival is 336.7 ps at SS and 192.3 ps at FF (335.5 and 186.8 ps in release
-  1.2's run). The chip's registers across each port follow it.
-- The throttle's four flops are on the chains, so the block has 6,042 chain flops instead of
-  6,038. Ten chains now hold 378 flops instead of six, and the tester takes the order and parity
-  from the new chain report. A capture starts from the throttle values shifted in.
-- The block draws 40.71 mW on the workload (38.18 mW for release 1.3's ECO database), with each
-  RAM stated at 1.6 mW instead of 1.5 mW, and the static drop reads 2.36% and 2.17% instead of
-  2.47% and 2.06%.
-- The outline, pins, RAM places, supply grid, bump map and the views' contents are unchanged. The
-  throttle's function (configuration packet bits 27:26) is release 1.3's.
+- A wakeup sent in the cycle of its own tag's kill stands (interface specification, Issue queue,
+  Ready). The execution units' rule is unchanged, and the replayed result's wakeup in the kill's
+  cycle is now the only one its dependents need. Rename's ready bits at the port follow the same
+  rule.
+- Read lanes go only to the source positions that a port demands (interface specification, Read
+  lanes), so ``iss_lane`` and ``rfr_*`` carry other lane numbers than release 2.0 in the same
+  traffic, and a lone three-source micro-op issues in D0+5 in every phase of the rotation with
+  five lanes or more offered. No port gets fewer lanes than in release 2.0.
+- The mean register arrival is 330.3 ps at SS and 186.6 ps at FF (336.7 and 192.3 ps in release
+  2.0). The chip's registers across each port follow it.
+- The block has 6,066 chain flops instead of 6,042: chains 7 and 15 hold 380 and the others 379,
+  and the tester takes the order and parity from the new chain report. It carries 36 spare groups
+  instead of 37.
+- @@POWERCHANGE@@
+- The outline, pins, RAM places, supply grid, bump map and clock are unchanged.

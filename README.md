@@ -8,18 +8,22 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 
 ![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
 
-**Status: release 2.0, the 850 MHz grade, is signed off.** Release 2.0 is `make signoff` from a
-fresh clone of commit 356a464 (record runs/release_2_0.rst). It closes release 1.3's function at
-a core clock of 1.176 ns as a new full-layer design: the dispatch throttle, which release 1.3 made
-in metal, is built from the RTL, and its four flops are on the scan chains. SIGNOFF PASS in `func`
-and `shift` with setup +14.4 ps at SS and hold +12.5 ps at FF, 40.71 mW on the workload and a
-static drop of 2.36%, and every own check passes. The locked bench passes on the RTL and the
-netlists, the mutants check catches 30 of 30, and the lockstep run against release 1.3's function
-(commit d4e4bf2's RTL with its throttle patch) finds no difference in 3,200,000 cycles at each of
-two seeds, with every throttle value drawn. The speed cost 0.5% of cell area and 6.7% of power
-against release 1.3's base, with fewer cells. Dispatch still misses its 10,000-cell target
-(`signoff/pending`).
+**Status: release 2.1 is signed off.** Release 2.1 is `make signoff` from a fresh clone of commit
+48e8fec (record runs/release_2_1.rst). It repairs two faults of release 2.0's function at the same
+1.176 ns clock: a wakeup sent in its tag's kill cycle now stands, so a replayed result wakes the
+entries that the kill returned, and the read lanes go only to source positions that a port
+demands, so a lone three-source micro-op issues five cycles after it is taken in every phase of
+the lane rotation. SIGNOFF PASS in `func` and `shift` with setup @@SETUP@@ ps at SS and hold
+@@HOLD@@ ps at FF, @@POWER@@ mW on the workload and a static drop of @@IRVDD@@%. The bench passes
+on the RTL and the netlists with a test of each repaired fault, the mutants check catches
+@@MUTANTS@@, and the lockstep run against release 1.3's function with the same repair finds no
+difference in 3,200,000 cycles at each of two seeds. Two stage margins miss by the corrected
+measure, which counts a stage's loss before the next stage's repair: the tree loses 92.0 ps into
+global route against 54.5 ps held, and placement 58.2 ps into the tree (`signoff/pending`).
+@@OWNCHECKS@@ Dispatch still misses its 10,000-cell target.
 
+Release 2.0 (commit 356a464, runs/release_2_0.rst) is the 850 MHz grade of release 1.3's
+function, with the dispatch throttle built from the RTL.
 Release 1.3 (commit d4e4bf2, runs/release_1_3.rst) is the 800 MHz design with the throttle made in
 metal on release 1.2's database (60 of 407 spares, 102 nets, 13 mask layers). `make signoff` at
 that commit builds its base and its ECO; the ECO's patches and scripts (`eco/throttle`) and its
@@ -41,34 +45,37 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
 | 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
 | 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
+| 2.1 | 48e8fec | runs/release_2_1.rst | @@VERDICT@@ | stage margins into the tree and into global route (58.2 and 92.0 ps lost against 11.5 and 54.5 ps held) and dispatch 12,777 cells (`signoff/pending`); the lane hand-out's three-source mix and few-lane starvation (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 2.0 (commit 356a464) | release 1.3, throttle ECO database (commit d4e4bf2) |
+| target | specification | release 2.1 (commit 48e8fec) | release 2.0 (commit 356a464) |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss | at 1.25 ns, by sign-off, routed: setup +28.4 ps at SS, hold +10.0 ps at FF; the new logic +109.8 ps setup, +60.7 ps hold |
-| sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
-| peak issue | 8 a cycle | 8 | 8 |
-| writeback collisions | 0 | 0 in every run | 0 in every run |
-| dispatch to issue | at most 7 cycles | 5 | 5 |
-| cells | about 50,000 (ceiling 100,000) | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used | release 1.2's 51,171 synthesized and 60,701 routed (8,759.5 um2); 60 spares took the change; 0 cells added, removed, resized or moved |
-| starting utilization | 46% | release 1.2's outline (159.84 um box); 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) | 56.9% over the L when routed |
-| SLVT share | at most 28% of cells | 25.4% | 24.5% |
-| clock skew | own bound 5% of the period: 58 ps (62 ps at 1.25 ns) | 49.5 ps at SS, 30.5 ps at FF | 46.3 ps at SS, 36.0 ps at FF (the four used spare flops counted apart) |
-| scan | 16 chains shift | 16 of 16, 6,042 flops with the throttle's four, chains of 377 or 378; spare flops on no chain | 16 of 16, 6,038 flops; the four new flops on no chain and cleared by every shift cycle |
-| reset | no control output unknown after reset | every control output known after reset | every control output known after reset |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | at 560, 680, 500 and 440 ps; the same checks pass |
-| static IR drop | at most 3% per rail | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV), with 1.6 mW per RAM (an estimate); map in runs/drop_map_850.rst | VDD 2.47% (17.3 mV), VSS 2.06%, with 1.5 mW per RAM |
-| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) | not run on the ECO database |
-| setup margin per stage | covers the next stage's loss | placement +11.6, clock tree +55.0, global route +14.7, routed +8.8, after the ECO round +14.4, sign-off +14.4 ps | not run on the ECO database |
-| power on the workload | (RAMs 1.6 mW each, stated) | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) | 38.18 mW |
+| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup @@SETUP@@ ps at SS, hold @@HOLD@@ ps at FF, @@ELECTRICAL@@ | setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss |
+| sustained throughput | 4.0 micro-ops a cycle | @@THROUGHPUT@@ | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
+| peak issue | 8 a cycle | @@PEAK@@ | 8 |
+| writeback collisions | 0 | @@COLLISIONS@@ | 0 in every run |
+| dispatch to issue | at most 7 cycles | @@LATENCY@@; a lone three-source micro-op with every lane offered in every rotation phase: 5 | 5, but a lone three-source micro-op later than 5 in 6 of the bench's 8 cases and up to 8 |
+| wakeup in its tag's kill cycle | stands (interface specification, Issue queue, Ready) | stands: the returned entry issues again in W+5 (`test=wakeup`) | lost: the returned entry waits for good |
+| cells | about 50,000 (ceiling 100,000) | @@CELLS@@ | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used |
+| starting utilization | 46% | release 1.2's outline (159.84 um box); @@UTIL@@ | release 1.2's outline; 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) |
+| SLVT share | at most 28% of cells | @@SLVT@@ | 25.4% |
+| clock skew | own bound 5% of the period: 58 ps | @@SKEW@@ | 49.5 ps at SS, 30.5 ps at FF |
+| scan | 16 chains shift | @@SCAN@@ | 16 of 16, 6,042 flops, chains of 377 or 378 |
+| reset | no control output unknown after reset | @@RESET@@ | every control output known after reset |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
+| static IR drop | at most 3% per rail | @@IR@@, with 1.6 mW per RAM (an estimate) | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV); map in runs/drop_map_850.rst |
+| layer RC against OpenRCX | within 5% on M2 to M7 | @@RC@@ | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) |
+| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round @@FINAL@@, sign-off @@SETUP@@ ps | miss: clock tree +55.0 ps held, global route read -25.5 ps before its repair (80.5 lost); the check of that release took the loss after the repair and showed it covered |
+| power on the workload | (RAMs 1.6 mW each, stated) | @@POWERROW@@ | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
 runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in runs/release_1_2.rst
-and release 1.3's in runs/release_1_3.rst. Against release 1.3's base (release 1.2's design at
+release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst and release 2.1's in
+runs/release_2_1.rst. @@COST@@ Against release 1.3's base (release 1.2's design at
 1.25 ns) the 850 MHz design has 568 fewer synthesized cells, 0.5% more cell area (8,842.5 against
 8,798.9 um2 by sign-off), 1.9% less wire and 6.7% more power (40.71 against 38.17 mW), of which
 the faster clock and the RAMs' stated power account for nearly all (runs/first_full_pass_850.rst,
