@@ -131,12 +131,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
   the survivor was the allocation kill, which release 1.3's bench catches.
-- Synthesis counts 51,171 standard cells at N = 16 after the area work (51,179 with the eight
-  RAMs; 59,749 in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 6,861 buffers are taken out of the
-  netlist as placement would take them out. N is chosen in 16 to 32 to come nearest 50,000 cells,
+- Synthesis counts @@SYNTH@@ standard cells at N = 16 in release 2.1 (50,603 in release 2.0; 59,749
+  in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 7,181 buffers are
+  taken out of the netlist as placement would take them out. The demand-driven lane hand-out
+  added about 2,300 cells to the read-lane arbiter. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
-  against its 10,000 target (signoff/pending): its 60 sources that wait more than one cycle cost
-  119 cells each.
+  against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
+  wait more than one cycle cost 119 cells each.
 - The lockstep run compares the RTL with release 1.3's function carrying this design's repair of
   the ready rule and lane hand-out, which is today the same text, so a fault shared by both is not
   seen; the throttle bench run checks the throttle against the interface specification, and the
@@ -158,11 +159,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   the routed worst paths of two databases (the first development pass at 1.176 ns and release
   1.2's). Hold at global route was not judged under it.
 - The repair at global route, which times both corners, stopped at +22.4 ps in the first
-  development pass at 1.176 ns, while the same repair at the slow corner alone reached its 55 ps
-  margin on a copy of the database. The cause was not found.
-- M7 was fitted again from the first development pass at 1.176 ns (0.1750 fF/um). The via C file,
-  which global route reads over the set-up, still gives M7 the release 1.2 fit's 0.168 fF/um with
-  its vias, below the new wire C; M7 carries some 1,450 um of wire.
+  development pass at 1.176 ns and at +1.7 ps in release 2.1, while the same repair at the slow
+  corner alone reached its 55 ps margin on a copy of the first pass's database. The cause was not
+  found. Routing gained 16.0 ps on that estimate in release 2.1.
+- Layer C misses the 5% bound on M5 (-6.0%) and M7 (+15.8%) on the release 2.1 routing
+  (`signoff/pending`). M5 was fitted on the second release 1.2 development pass and M7 on the first
+  850 MHz pass. The via C file, which global route reads over the set-up, still gives M7 the release
+  1.2 fit's 0.168 fF/um with its vias.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
