@@ -724,20 +724,20 @@ reports and sign-off's ``report.json``. Placement runs with ideal clocks.
    * - detailed route, extracted
      - +17.7
      - +17.7
-     - RELEASE_ROUTED_LOSS
+     - 0.0
      - shown
    * - after the ECO round
      - +17.7
-     - RELEASE_FINAL
-     - RELEASE_FINAL_LOSS
+     - +17.7
+     - 0.0
      - shown
    * - sign-off
      -
-     - RELEASE_SIGNOFF
+     - +17.7
      -
      -
 
-The figures are those of the release 2.1 run (runs/release_2_1.rst). A negative loss is a gain.
+The figures are those of the repaired design's development pass (runs/development_pass_2_1.rst). A negative loss is a gain.
 Placement's repair aims 10 ps above zero with ideal clocks, and the built tree takes 58 ps from
 it: the clock arrives up to the skew late at some captures, and the tree's buffers and the wire to
 the leaves enter the paths. The tree's repair reaches its 55 ps aim on placement parasitics, and

@@ -8,12 +8,13 @@ The block has one clock port, one synchronous reset, 16 scan chains and a supply
 M9 that the chip feeds from bumps. It closes at 850 MHz (``core_clk`` 1.176 ns) at SS, 0.63 V,
 100 C.
 
-These notes describe release 2.1, which ``make signoff`` builds from commit 48e8fec. It is a new
+These notes describe the repaired design that follows release 2.0 (commit 356a464): a new
 full-layer design of release 2.0's function with two faults repaired (a wakeup in its tag's kill
 cycle now stands, and read lanes go only to the source positions a port demands), on release
-1.2's outline, pins, RAM places and supply grid. The figures below come from the release 2.1 run
-(record "Release 2.1 run") unless another run is named. What changed at the boundary since
-release 2.0 is listed at the end.
+1.2's outline, pins, RAM places and supply grid. Its release run has not been made yet. The
+figures below come from its development pass (``signoff run --record`` and the own checks on the
+pass's final database, record "Development pass of the repaired design") unless another run is
+named. What changed at the boundary since release 2.0 is listed at the end.
 
 Outline and abutment
 --------------------
@@ -166,7 +167,7 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - -22.2 to -9.1
 
 These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,066 flops
-of the release 2.1 run. The mean arrival is taken midway between early and late arrival. The
+of the development pass. The mean arrival is taken midway between early and late arrival. The
 project's own skew bound is 5% of the period, rounded down to whole ps, which is 58 ps at
 1.176 ns. The skew stays within it because each clock gate's branch is trimmed toward the register
 tree (record "Clock gate branches against the register tree"). Sign-off's ``clocks`` check reads
@@ -255,7 +256,7 @@ The order inside each chain changes with every placement, so the tester must tak
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
 output, so a chain inverts once per flop. The chains of 379 flops invert and those of 380 do
-not. In the release 2.1 run they lay as below.
+not. In the development pass they lay as below.
 
 .. list-table::
    :header-rows: 1
@@ -276,14 +277,14 @@ values shifted in, as the interface specification gives in section Scan. Pattern
 1.3, whose throttle flops were on no chain and cleared by every shift cycle, do not carry over.
 
 On the final netlist all 16 chains shifted with no error, 6,066 flops, with the 36 spare flops on
-no chain (``scripts/scan_shift.py``). The 24 flops that release 2.1 adds hold the read-lane
+no chain (``scripts/scan_shift.py``). The 24 flops that the repair adds hold the read-lane
 arbiter's registered demand.
 
 Spare cells
 -----------
 
 The layout carries 396 spare cells in 36 groups, 38.3 um2, so that a later functional fix can be
-made in metal alone. Release 2.1 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
+made in metal alone. The repaired design uses none of them. ``flow/spare_cells.tcl`` inserts groups of
 eleven cells after the chains are stitched at global placement, and the flow's detailed placement
 legalises them with the rest. Every cell is LVT, the flavour of the flops and tie cells.
 
@@ -333,7 +334,7 @@ calendar is a unit of its own. The groups are shared out in proportion to the un
 at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and the rounded shares
 come to 36 (37 in releases 1.2 and 2.0, before the arbiter grew). Within a unit the groups are
 spread by cutting its cells into parts of equal area, one group in a dense spot of each part. The
-shares of the release 2.1 run, from its placement log:
+shares of the development pass, from its placement log:
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,7 @@ A metal-only fix uses them in this way:
 
 On the final database the floorplan check finds every spare input on its tie cell, every spare
 flop clock on a clock net, no spare output loaded and no spare on a chain. The spares take
-@@SPARESHARE@@ of the @@PLACED@@ um2 of placed logic. How the spares were first placed and what
+0.42% of the 9,022.2 um2 of placed logic. How the spares were first placed and what
 they cost is recorded in "Spare cells at placement".
 
 Dispatch throttle ECO
@@ -445,7 +446,10 @@ lands on every M9 strap of its rail that it covers, and sign-off takes each bump
 apart along those straps, 56 for ``VDD`` and 64 for ``VSS``. ``scripts/feed_points.py`` writes
 sign-off's points from the box, and the floorplan check fails when they differ.
 
-Sign-off puts the release 2.1 run at @@POWERTEXT@@ The RAM share rests on the stated power and the RAM's typical-only view, so
+Sign-off puts the development pass at 40.88 mW on the testbench's workload at TT: 15.72 mW of
+internal, 11.12 mW of switching and 1.25 mW of leakage power, plus the RAMs' stated 12.8 mW. By
+group the RAMs take 13.85 mW, each the specification's 1.6 mW at 850 MHz plus its Liberty leakage,
+and the clock 5.34 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
 the total is an estimate.
 
 Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the same RAM power.
@@ -457,10 +461,10 @@ Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the s
      - stated RAM power (mW)
      - VDD drop
      - VSS drop
-   * - release 2.1 run
+   * - repaired design, development pass
      - 1.6
-     - @@IRVDDFULL@@
-     - @@IRVSSFULL@@
+     - 2.04% (14.3 mV)
+     - 2.23% (15.6 mV)
    * - release 2.0 development pass
      - 1.6
      - 2.36% (16.5 mV)
@@ -480,8 +484,8 @@ so every figure in the table is an estimate. The grid and the bump rule come fro
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. Release 2.1 takes @@IRVDD@@% on ``VDD``, which leaves @@IRLEFT@@% on the
-worse rail for the levels above it if the chip holds the total at 3%.
+be shared between the levels. The repaired design takes 2.23% on ``VSS``, its worse rail, which
+leaves 0.77% for the levels above it if the chip holds the total at 3%.
 
 The drop map of the first 850 MHz development pass, on the same grid, is in
 the record "Static drop map of the first development pass at 1.176 ns". Both worst points lie in
@@ -491,7 +495,7 @@ to ``clkbuf_ram_11``), the ``VSS`` one at the rail's end by the output buffer ``
 halo of the RAM column (from x = 69.05 um). The next core M5 strap would fall inside the halo and
 is cut, so the M1 and M2 rails of the strip are fed from one side only. Release 2.0's
 development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um; the map was not
-drawn again for release 2.1. The rest of the drop,
+drawn again for the repaired design. The rest of the drop,
 about 10 mV, is common to the upper arm, whose one bump of each rail lies some 45 um away.
 
 OpenROAD's analysis on a copy of that database shows what a grid change would gain. The copies
@@ -503,15 +507,15 @@ were not routed again, and no DRC or timing was run on them.
   block's edge. A ``VDD`` pad at (76, 110) um would read 1.89%.
 - M8 and M9 are already at the deck's maximum width of 2.0 um.
 
-Release 2.1 keeps the grid unchanged.
+The repaired design keeps the grid unchanged.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. In the release 2.1 run the read-back placed the LEF and Liberty in
-a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched @@VIEWARCS@@ port arcs to
-the block's own timing within @@VIEWSS@@ ps at SS and @@VIEWFF@@ ps at FF (tolerance 2 ps; release 2.0 read
+one OpenROAD session a corner. In the development pass the read-back placed the LEF and Liberty in
+a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
+the block's own timing within 1.61 ps at SS and 1.28 ps at FF (tolerance 2 ps; release 2.0 read
 1.79 and 1.63 ps). Any table below that names an earlier release keeps that release's figures. It
 fails on a moved pin and on a cut arc. The timing models have no OCV, and one clock-to-output arc
 serves hold as well as setup.
@@ -552,7 +556,14 @@ derate (0.90 and 1.10), so these figures are estimates:
 Sign-off and own checks
 -----------------------
 
-@@SIGNOFFTEXT@@
+Sign-off (``signoff run --record``) passes 28 checks on the development pass's final database:
+setup in ``func`` (+17.7 ps at SS, +237.0 ps at TT), hold (+7.2 ps at FF), the function against
+the RTL and the synthesised netlist, routing, the deck, the layout trace, 40.88 mW on the workload
+and 2.23% of static drop. The block synthesises to 52,347 cells, and sign-off counts 62,708 placed
+cells and 9,022.2 um2 of cell area. The project's own checks pass on it for scan shift, reset,
+clock skew and insertion, SLVT share (24.0% of cells) and utilization on the L. Layer C misses on
+M5 (-6.0%) and M7 (+15.8%), and the stage margins miss into the tree and into global route.
+``signoff/pending`` holds these two items and dispatch's cell count against its target.
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
@@ -560,7 +571,7 @@ near it) are estimates.
 Since release 2.0
 -----------------
 
-Release 2.1 differs from release 2.0 (commit 356a464) at the boundary in these ways:
+The repaired design differs from release 2.0 (commit 356a464) at the boundary in these ways:
 
 - A wakeup sent in the cycle of its own tag's kill stands (interface specification, Issue queue,
   Ready). The execution units' rule is unchanged, and the replayed result's wakeup in the kill's
@@ -575,5 +586,6 @@ Release 2.1 differs from release 2.0 (commit 356a464) at the boundary in these w
 - The block has 6,066 chain flops instead of 6,042: chains 7 and 15 hold 380 and the others 379,
   and the tester takes the order and parity from the new chain report. It carries 36 spare groups
   instead of 37.
-- @@POWERCHANGE@@
+- The block draws 40.88 mW on the workload (40.71 mW in release 2.0), and the static drop reads
+  2.04% on ``VDD`` and 2.23% on ``VSS`` instead of 2.36% and 2.17%.
 - The outline, pins, RAM places, supply grid, bump map and clock are unchanged.

@@ -433,7 +433,7 @@ about 300 cells smaller and has six flops fewer. The 16 scan chains held 391 or 
 A change of N changes the interface specification and the model trace, which is regenerated from
 its generator.
 
-The demand-driven lane hand-out of release 2.1 takes the lane arbiter from 954 to 3,222 cells in
+The demand-driven lane hand-out of the repaired design takes the lane arbiter from 954 to 3,222 cells in
 the same per-module mapping (154 flops, of which 24 hold the registered demand), with the issue
 stage at 3,217, the four queues at 32,865 together and the block at 52,783 cells with 6,072 flops
 (``scripts/area_breakdown.py`` on the synthesized netlist of the development pass at commit

@@ -561,3 +561,13 @@ Runs
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
+   * - repaired design's development pass, commit f7cb0c5 (sign-off at 113c40e)
+     - ``make signoff``, ``signoff run`` and ``--record`` (SIGNOFF PASS), the own checks (layer RC
+       and stage margins miss)
+     - +17.7
+     - 0
+     - +7.2
+     - none
+     - 0 router violations
+     - 9,022 (38 of it spares)
+     - development_pass_2_1

@@ -8,19 +8,24 @@ and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline
 
 ![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
 
-**Status: release 2.1 is signed off.** Release 2.1 is `make signoff` from a fresh clone of commit
-48e8fec (record runs/release_2_1.rst). It repairs two faults of release 2.0's function at the same
-1.176 ns clock: a wakeup sent in its tag's kill cycle now stands, so a replayed result wakes the
-entries that the kill returned, and the read lanes go only to source positions that a port
+**Status: release 2.0 is the latest release; its repaired design is signed off on a development
+pass and awaits its release run.** The repair fixes two faults of release 2.0's function at the
+same 1.176 ns clock: a wakeup sent in its tag's kill cycle now stands, so a replayed result wakes
+the entries that the kill returned, and the read lanes go only to source positions that a port
 demands, so a lone three-source micro-op issues five cycles after it is taken in every phase of
-the lane rotation. SIGNOFF PASS in `func` and `shift` with setup @@SETUP@@ ps at SS and hold
-@@HOLD@@ ps at FF, @@POWER@@ mW on the workload and a static drop of @@IRVDD@@%. The bench passes
-on the RTL and the netlists with a test of each repaired fault, the mutants check catches
-@@MUTANTS@@, and the lockstep run against release 1.3's function with the same repair finds no
-difference in 3,200,000 cycles at each of two seeds. Two stage margins miss by the corrected
-measure, which counts a stage's loss before the next stage's repair: the tree loses 92.0 ps into
-global route against 54.5 ps held, and placement 58.2 ps into the tree (`signoff/pending`).
-@@OWNCHECKS@@ Dispatch still misses its 10,000-cell target.
+the lane rotation. On the development pass's final database (runs/development_pass_2_1.rst)
+`signoff run --record` gives SIGNOFF PASS in `func` and `shift` with setup +17.7 ps at SS and hold
++7.2 ps at FF, 40.88 mW on the workload and a static drop of 2.23%. The bench passes on the RTL
+and the netlists with a test of each repaired fault, the mutants check catches 29 of 30 (the
+survivor is the known one in `waiting_second`, whose proof was cut off), and the lockstep run
+against release 1.3's function with the same repair finds no difference in 3,200,000 cycles at
+each of two seeds. Two stage margins miss by the corrected measure, which counts a stage's loss
+before the next stage's repair: the tree loses 92.0 ps into global route against 54.5 ps held,
+and placement 58.2 ps into the tree. Layer C misses on M5 and M7. Both are in `signoff/pending`,
+with dispatch's cell count. Release 2.1 will be `make signoff` from a fresh clone of the commit
+that records these figures in runs/signoff.csv: a first release run, from commit 48e8fec, still
+held release 2.0's figures there, whose cell area and synthesized cells the record check would
+have failed, and was stopped at global route.
 
 Release 2.0 (commit 356a464, runs/release_2_0.rst) is the 850 MHz grade of release 1.3's
 function, with the dispatch throttle built from the RTL.
@@ -45,37 +50,40 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
 | 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
 | 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
-| 2.1 | 48e8fec | runs/release_2_1.rst | @@VERDICT@@ | stage margins into the tree and into global route (58.2 and 92.0 ps lost against 11.5 and 54.5 ps held) and dispatch 12,777 cells (`signoff/pending`); the lane hand-out's three-source mix and few-lane starvation (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 2.1 (commit 48e8fec) | release 2.0 (commit 356a464) |
+| target | specification | repaired design, development pass | release 2.0 (commit 356a464) |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup @@SETUP@@ ps at SS, hold @@HOLD@@ ps at FF, @@ELECTRICAL@@ | setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss |
-| sustained throughput | 4.0 micro-ops a cycle | @@THROUGHPUT@@ | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
-| peak issue | 8 a cycle | @@PEAK@@ | 8 |
-| writeback collisions | 0 | @@COLLISIONS@@ | 0 in every run |
-| dispatch to issue | at most 7 cycles | @@LATENCY@@; a lone three-source micro-op with every lane offered in every rotation phase: 5 | 5, but a lone three-source micro-op later than 5 in 6 of the bench's 8 cases and up to 8 |
+| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +17.7 ps at SS, hold +7.2 ps at FF, no slew, capacitance or fanout miss | setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss |
+| sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
+| peak issue | 8 a cycle | 8 | 8 |
+| writeback collisions | 0 | 0 in every run | 0 in every run |
+| dispatch to issue | at most 7 cycles | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5 | 5, but a lone three-source micro-op later than 5 in 6 of the bench's 8 cases and up to 8 |
 | wakeup in its tag's kill cycle | stands (interface specification, Issue queue, Ready) | stands: the returned entry issues again in W+5 (`test=wakeup`) | lost: the returned entry waits for good |
-| cells | about 50,000 (ceiling 100,000) | @@CELLS@@ | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used |
-| starting utilization | 46% | release 1.2's outline (159.84 um box); @@UTIL@@ | release 1.2's outline; 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) |
-| SLVT share | at most 28% of cells | @@SLVT@@ | 25.4% |
-| clock skew | own bound 5% of the period: 58 ps | @@SKEW@@ | 49.5 ps at SS, 30.5 ps at FF |
-| scan | 16 chains shift | @@SCAN@@ | 16 of 16, 6,042 flops, chains of 377 or 378 |
-| reset | no control output unknown after reset | @@RESET@@ | every control output known after reset |
+| cells | about 50,000 (ceiling 100,000) | 52,347 synthesized; 62,708 placed cells and 9,022.2 um2 by sign-off, with 396 spare cells (38.3 um2), none used | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used |
+| starting utilization | 46% | release 1.2's outline (159.84 um box); 58.2% over the L when routed (arms 59.7% and 58.6%, corner 56.5%) | release 1.2's outline; 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) |
+| SLVT share | at most 28% of cells | 24.0% | 25.4% |
+| clock skew | own bound 5% of the period: 58 ps | 45.8 ps at SS, 32.0 ps at FF | 49.5 ps at SS, 30.5 ps at FF |
+| scan | 16 chains shift | 16 of 16, 6,066 flops (24 of them the registered lane demand), chains of 379 or 380; spare flops on no chain | 16 of 16, 6,042 flops, chains of 377 or 378 |
+| reset | no control output unknown after reset | every control output known after reset | every control output known after reset |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
-| static IR drop | at most 3% per rail | @@IR@@, with 1.6 mW per RAM (an estimate) | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV); map in runs/drop_map_850.rst |
-| layer RC against OpenRCX | within 5% on M2 to M7 | @@RC@@ | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) |
-| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round @@FINAL@@, sign-off @@SETUP@@ ps | miss: clock tree +55.0 ps held, global route read -25.5 ps before its repair (80.5 lost); the check of that release took the loss after the repair and showed it covered |
-| power on the workload | (RAMs 1.6 mW each, stated) | @@POWERROW@@ | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) |
+| static IR drop | at most 3% per rail | VDD 2.04% (14.3 mV), VSS 2.23% (15.6 mV), with 1.6 mW per RAM (an estimate) | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV); map in runs/drop_map_850.rst |
+| layer RC against OpenRCX | within 5% on M2 to M7 | miss: C on M5 -6.0% and M7 +15.8% (`signoff/pending`); R within 0.2%, C within 3.0% on M2, M3, M4 and M6 | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) |
+| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round +17.7 (nothing to repair), sign-off +17.7 ps | miss: clock tree +55.0 ps held, global route read -25.5 ps before its repair (80.5 lost); the check of that release took the loss after the repair and showed it covered |
+| power on the workload | (RAMs 1.6 mW each, stated) | 40.88 mW at TT (RAMs 13.85, clock 5.34, leakage 1.25) | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
 runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in runs/release_1_2.rst
-release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst and release 2.1's in
-runs/release_2_1.rst. @@COST@@ Against release 1.3's base (release 1.2's design at
+release 1.3's in runs/release_1_3.rst and release 2.0's in runs/release_2_0.rst; the repaired
+design's come from `signoff run --record` and the own checks on its development pass
+(runs/development_pass_2_1.rst). Against release 2.0 the repair costs 1,744
+synthesized cells (52,347 against 50,603), 2.0% of cell area (9,022.2 against 8,842.5 um2 by
+sign-off) and 0.4% of power (40.88 against 40.71 mW); setup rises from +14.4 to +17.7 ps and hold
+at FF falls from +12.5 to +7.2 ps. Against release 1.3's base (release 1.2's design at
 1.25 ns) the 850 MHz design has 568 fewer synthesized cells, 0.5% more cell area (8,842.5 against
 8,798.9 um2 by sign-off), 1.9% less wire and 6.7% more power (40.71 against 38.17 mW), of which
 the faster clock and the RAMs' stated power account for nearly all (runs/first_full_pass_850.rst,
@@ -94,7 +102,7 @@ skew 77.5 ps).
 | `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
-| `make lockstep` | release 1.3's function with the ready rule and lane hand-out of release 2.1 (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..f7cb0c5, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
+| `make lockstep` | release 1.3's function with the repaired ready rule and lane hand-out (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..f7cb0c5, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
 | `make lockstep-mutant` | the same run on each of 19 mutations of the working tree's copy in `build/lockstep` (eight of the design, eleven of the throttle, eight of which act only at a throttle above 0), every one of which must be reported as a difference; the two ready-rule mutants restore the rule of release 2.0 and earlier |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
@@ -131,12 +139,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
   the survivor was the allocation kill, which release 1.3's bench catches.
-- Synthesis counts @@SYNTH@@ standard cells at N = 16 in release 2.1 (50,603 in release 2.0; 59,749
+- Synthesis counts 52,347 standard cells at N = 16 in the repaired design (50,603 in release 2.0; 59,749
   in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 7,181 buffers are
   taken out of the netlist as placement would take them out. The demand-driven lane hand-out
   added about 2,300 cells to the read-lane arbiter. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
-  against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
+  against its 10,000 target (signoff/pending; 12,777 cells in the repaired design): its 60 sources that
   wait more than one cycle cost 119 cells each.
 - The lockstep run compares the RTL with release 1.3's function carrying this design's repair of
   the ready rule and lane hand-out, which is today the same text, so a fault shared by both is not
@@ -159,18 +167,18 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   the routed worst paths of two databases (the first development pass at 1.176 ns and release
   1.2's). Hold at global route was not judged under it.
 - The repair at global route, which times both corners, stopped at +22.4 ps in the first
-  development pass at 1.176 ns and at +1.7 ps in release 2.1, while the same repair at the slow
+  development pass at 1.176 ns and at +1.7 ps in the repaired design's pass, while the same repair at the slow
   corner alone reached its 55 ps margin on a copy of the first pass's database. The cause was not
-  found. Routing gained 16.0 ps on that estimate in release 2.1.
-- Layer C misses the 5% bound on M5 (-6.0%) and M7 (+15.8%) on the release 2.1 routing
+  found. Routing gained 16.0 ps on that estimate there.
+- Layer C misses the 5% bound on M5 (-6.0%) and M7 (+15.8%) on the repaired design's routing
   (`signoff/pending`). M5 was fitted on the second release 1.2 development pass and M7 on the first
   850 MHz pass. The via C file, which global route reads over the set-up, still gives M7 the release
   1.2 fit's 0.168 fF/um with its vias.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
-- Static drop reads 2.36% on VDD and 2.17% on VSS at 850 MHz, which leaves 0.64% for the chip's own
-  drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
+- Static drop reads 2.04% on VDD and 2.23% on VSS in the repaired design (2.36% and 2.17% in
+  release 2.0), which leaves 0.77% for the chip's own drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
   the 10 um strip between the last core M5 strap and the RAM column's halo, whose rails are fed
   from one side. One more M5 strap pair there would read 1.78% and 1.68% in OpenROAD's analysis on
   a copy of the database; an extra bump would need a pad across the block's edge, since no free
