@@ -74,7 +74,14 @@ Sign-off
 
 .. code-block:: text
 
-@@SIGNOFFBLOCK@@
+   SIGNOFF PASS dorris_iq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed   (VDD 2.0439 %, 14.3 mV at clkbuf_ram_10; VSS 2.2311 %, 15.6 mV at clkbuf_ram_11)
+   PASS  mutants      2 of 2 items passed   (survivor 13: issue_queue.sv:165, bit 4 of waiting_second + 1'b1 stuck at 0)
+   setup_slack_ns=0.017704  hold_slack_ns=0.007173  power_mw=40.878  period_ns=1.176
+   synth_cells=52347  cell_area_um2=9022.2  wire_length_um=4.9982e+05
+   bench_sustained_upc=4  bench_peak_ipc=8  bench_dispatch_to_issue_cycles=5
+   bench_throttle_1_upc=2  bench_throttle_2_upc=1.33  bench_throttle_3_upc=1
 
 .. list-table::
    :header-rows: 1
