@@ -22,8 +22,8 @@ against release 1.3's function with the same repair finds no difference in 3,200
 each of two seeds. Two stage margins miss by the corrected measure, which counts a stage's loss
 before the next stage's repair: the tree loses 92.0 ps into global route against 54.5 ps held,
 and placement 58.2 ps into the tree. Layer C misses on M5 and M7. Both are in `signoff/pending`,
-with dispatch's cell count. Release 2.1 will be `make signoff` from a fresh clone of the commit
-that records these figures in runs/signoff.csv: a first release run, from commit 48e8fec, still
+with dispatch's cell count. Release 2.1 will be `make signoff` from a fresh clone of commit
+a29d743, which records these figures in runs/signoff.csv: a first release run, from commit 48e8fec, still
 held release 2.0's figures there, whose cell area and synthesized cells the record check would
 have failed, and was stopped at global route.
 
