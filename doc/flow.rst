@@ -687,6 +687,14 @@ M7 was fitted again from the first 850 MHz development pass's routing (0.1478 to
 the value of the passes before release 1.2). With some 1,450 um of wire its fit moves between
 routings.
 
+On release 2.1's routing (runs/release_2_1.rst, the same figures as its development pass) both
+layers miss again. M5 has 69,090 um of wire, extracted at 0.1600 fF/um against the set 0.1505
+(-6.0%), so the value taken from the second release 1.2 development pass did not hold on the
+next routing. M7 has 2,632 um at 0.304 neighbours per micron, extracted at 0.1512 against 0.1750
+(+15.8%; its environment fit gives +9.5% at that share). R is within 0.2% on every layer and C
+within 3.0% on M2, M3, M4 and M6. Both misses are in ``signoff/pending``. A refit from this
+routing changes the technology set-up and so reruns every stage; it was not made for release 2.1.
+
 Setup margin per stage
 ----------------------
 
@@ -737,7 +745,7 @@ reports and sign-off's ``report.json``. Placement runs with ideal clocks.
      -
      -
 
-The figures are those of the repaired design's development pass (runs/development_pass_2_1.rst). A negative loss is a gain.
+The figures are those of the release 2.1 run (runs/release_2_1.rst), equal to its development pass's (runs/development_pass_2_1.rst). A negative loss is a gain.
 Placement's repair aims 10 ps above zero with ideal clocks, and the built tree takes 58 ps from
 it: the clock arrives up to the skew late at some captures, and the tree's buffers and the wire to
 the leaves enter the paths. The tree's repair reaches its 55 ps aim on placement parasitics, and

@@ -8,13 +8,13 @@ The block has one clock port, one synchronous reset, 16 scan chains and a supply
 M9 that the chip feeds from bumps. It closes at 850 MHz (``core_clk`` 1.176 ns) at SS, 0.63 V,
 100 C.
 
-These notes describe the repaired design that follows release 2.0 (commit 356a464): a new
-full-layer design of release 2.0's function with two faults repaired (a wakeup in its tag's kill
-cycle now stands, and read lanes go only to the source positions a port demands), on release
-1.2's outline, pins, RAM places and supply grid. Its release run has not been made yet. The
-figures below come from its development pass (``signoff run --record`` and the own checks on the
-pass's final database, record "Development pass of the repaired design") unless another run is
-named. What changed at the boundary since release 2.0 is listed at the end.
+These notes describe release 2.1 (commit a29d743): a new full-layer design of release 2.0's
+function with two faults repaired (a wakeup in its tag's kill cycle now stands, and read lanes go
+only to the source positions a port demands), on release 1.2's outline, pins, RAM places and
+supply grid. The figures below come from its release run (``make signoff`` from a fresh clone:
+``signoff run`` and the own checks on the run's final database, record "Release 2.1 run"), whose
+every figure equals its development pass's (record "Development pass of the repaired design"),
+unless another run is named. What changed at the boundary since release 2.0 is listed at the end.
 
 Outline and abutment
 --------------------
@@ -49,7 +49,7 @@ lower-left corner. The core is inset by 2.16 um on every edge.
 
 The register file abuts the block in the notch, from x = 79.92 to 159.84 um and y = 79.92 to
 159.84 um. Nothing of the block enters it: no row, cell or signal wire (floorplan check of the
-development pass) and no supply shape (third pass's database, the present grid). The block's
+release 2.1 run) and no supply shape (third pass's database, the present grid). The block's
 database carries 30 reserved obstructions over the notch on every layer, which OpenROAD draws for
 a polygon die. Signals use M1 to M7 and the supply mesh M8 and M9 over the whole L, which leaves
 no layer for chip signals over the block.
@@ -167,7 +167,7 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - -22.2 to -9.1
 
 These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,066 flops
-of the development pass. The mean arrival is taken midway between early and late arrival. The
+of the release 2.1 run. The mean arrival is taken midway between early and late arrival. The
 project's own skew bound is 5% of the period, rounded down to whole ps, which is 58 ps at
 1.176 ns. The skew stays within it because each clock gate's branch is trimmed toward the register
 tree (record "Clock gate branches against the register tree"). Sign-off's ``clocks`` check reads
@@ -221,7 +221,7 @@ valid output, and the second clears the control state, the dispatch throttle and
 included. With ``rst_n`` low in cycles 0 to k-1, ``disp_ready`` is first high in cycle k+3. The
 cycle-by-cycle rules, the 64-cycle calendar hold after a reset of the block alone, and what happens
 to micro-ops in flight are in the Dorris-IQ interface specification, section Reset. On the
-development pass's final netlist every control output is known two cycles after reset
+release 2.1 run's final netlist every control output is known two cycles after reset
 (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -256,7 +256,7 @@ The order inside each chain changes with every placement, so the tester must tak
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
 output, so a chain inverts once per flop. The chains of 379 flops invert and those of 380 do
-not. In the development pass they lay as below.
+not. In the release 2.1 run they lay as below; its chain reports equal its development pass's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +284,7 @@ Spare cells
 -----------
 
 The layout carries 396 spare cells in 36 groups, 38.3 um2, so that a later functional fix can be
-made in metal alone. The repaired design uses none of them. ``flow/spare_cells.tcl`` inserts groups of
+made in metal alone. Release 2.1 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
 eleven cells after the chains are stitched at global placement, and the flow's detailed placement
 legalises them with the rest. Every cell is LVT, the flavour of the flops and tie cells.
 
@@ -334,7 +334,7 @@ calendar is a unit of its own. The groups are shared out in proportion to the un
 at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and the rounded shares
 come to 36 (37 in releases 1.2 and 2.0, before the arbiter grew). Within a unit the groups are
 spread by cutting its cells into parts of equal area, one group in a dense spot of each part. The
-shares of the development pass, from its placement log:
+shares of the release 2.1 run, from its placement log:
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ lands on every M9 strap of its rail that it covers, and sign-off takes each bump
 apart along those straps, 56 for ``VDD`` and 64 for ``VSS``. ``scripts/feed_points.py`` writes
 sign-off's points from the box, and the floorplan check fails when they differ.
 
-Sign-off puts the development pass at 40.88 mW on the testbench's workload at TT: 15.72 mW of
+Sign-off puts the release 2.1 run at 40.88 mW on the testbench's workload at TT: 15.72 mW of
 internal, 11.12 mW of switching and 1.25 mW of leakage power, plus the RAMs' stated 12.8 mW. By
 group the RAMs take 13.85 mW, each the specification's 1.6 mW at 850 MHz plus its Liberty leakage,
 and the clock 5.34 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
@@ -461,7 +461,7 @@ Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the s
      - stated RAM power (mW)
      - VDD drop
      - VSS drop
-   * - repaired design, development pass
+   * - release 2.1 run
      - 1.6
      - 2.04% (14.3 mV)
      - 2.23% (15.6 mV)
@@ -484,7 +484,7 @@ so every figure in the table is an estimate. The grid and the bump rule come fro
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. The repaired design takes 2.23% on ``VSS``, its worse rail, which
+be shared between the levels. Release 2.1 takes 2.23% on ``VSS``, its worse rail, which
 leaves 0.77% for the levels above it if the chip holds the total at 3%.
 
 The drop map of the first 850 MHz development pass, on the same grid, is in
@@ -495,7 +495,7 @@ to ``clkbuf_ram_11``), the ``VSS`` one at the rail's end by the output buffer ``
 halo of the RAM column (from x = 69.05 um). The next core M5 strap would fall inside the halo and
 is cut, so the M1 and M2 rails of the strip are fed from one side only. Release 2.0's
 development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um; the map was not
-drawn again for the repaired design. The rest of the drop,
+drawn again for release 2.1. The rest of the drop,
 about 10 mV, is common to the upper arm, whose one bump of each rail lies some 45 um away.
 
 OpenROAD's analysis on a copy of that database shows what a grid change would gain. The copies
@@ -507,13 +507,13 @@ were not routed again, and no DRC or timing was run on them.
   block's edge. A ``VDD`` pad at (76, 110) um would read 1.89%.
 - M8 and M9 are already at the deck's maximum width of 2.0 um.
 
-The repaired design keeps the grid unchanged.
+Release 2.1 keeps the grid unchanged.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. In the development pass the read-back placed the LEF and Liberty in
+one OpenROAD session a corner. In the release 2.1 run the read-back placed the LEF and Liberty in
 a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
 the block's own timing within 1.61 ps at SS and 1.28 ps at FF (tolerance 2 ps; release 2.0 read
 1.79 and 1.63 ps). Any table below that names an earlier release keeps that release's figures. It
@@ -556,7 +556,7 @@ derate (0.90 and 1.10), so these figures are estimates:
 Sign-off and own checks
 -----------------------
 
-Sign-off (``signoff run --record``) passes 28 checks on the development pass's final database:
+Sign-off (``signoff run`` in ``make signoff``) passes 28 checks on the release 2.1 run's final database:
 setup in ``func`` (+17.7 ps at SS, +237.0 ps at TT), hold (+7.2 ps at FF), the function against
 the RTL and the synthesised netlist, routing, the deck, the layout trace, 40.88 mW on the workload
 and 2.23% of static drop. The block synthesises to 52,347 cells, and sign-off counts 62,708 placed
@@ -571,7 +571,7 @@ near it) are estimates.
 Since release 2.0
 -----------------
 
-The repaired design differs from release 2.0 (commit 356a464) at the boundary in these ways:
+Release 2.1 differs from release 2.0 (commit 356a464) at the boundary in these ways:
 
 - A wakeup sent in the cycle of its own tag's kill stands (interface specification, Issue queue,
   Ready). The execution units' rule is unchanged, and the replayed result's wakeup in the kill's

@@ -558,9 +558,6 @@ Runs
      - 0 router violations
      - 8,843 (39 of it spares)
      - release_2_0
-
-Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
-before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
    * - repaired design's development pass, commit f7cb0c5 (sign-off at 113c40e)
      - ``make signoff``, ``signoff run`` and ``--record`` (SIGNOFF PASS), the own checks (layer RC
        and stage margins miss)
@@ -571,3 +568,16 @@ before the tree, estimated parasitics up to global route and OpenRCX extraction 
      - 0 router violations
      - 9,022 (38 of it spares)
      - development_pass_2_1
+   * - release 2.1 run, commit a29d743
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS at 1.176 ns; the own checks pass but for
+       layer RC and stage margins (``signoff/pending``); exit status 2
+     - +17.7
+     - 0
+     - +7.2
+     - none
+     - 0 router violations
+     - 9,022 (38 of it spares)
+     - release_2_1
+
+Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
+before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

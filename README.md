@@ -6,26 +6,22 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 850 MHz at SS, 0.63 V, 100 C (800 MHz up to release 1.3).
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the clock tree, the RAMs and the pins (release 1.2 run, final database, commit 0cca8af)](runs/pictures/units.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the spare cells, the clock tree, the RAMs and the pins (release 2.1 run, final database, commit a29d743)](runs/pictures/units_2_1.png)
 
-**Status: release 2.0 is the latest release; its repaired design is signed off on a development
-pass and awaits its release run.** The repair fixes two faults of release 2.0's function at the
-same 1.176 ns clock: a wakeup sent in its tag's kill cycle now stands, so a replayed result wakes
-the entries that the kill returned, and the read lanes go only to source positions that a port
-demands, so a lone three-source micro-op issues five cycles after it is taken in every phase of
-the lane rotation. On the development pass's final database (runs/development_pass_2_1.rst)
-`signoff run --record` gives SIGNOFF PASS in `func` and `shift` with setup +17.7 ps at SS and hold
-+7.2 ps at FF, 40.88 mW on the workload and a static drop of 2.23%. The bench passes on the RTL
-and the netlists with a test of each repaired fault, the mutants check catches 29 of 30 (the
-survivor is the known one in `waiting_second`, whose proof was cut off), and the lockstep run
-against release 1.3's function with the same repair finds no difference in 3,200,000 cycles at
-each of two seeds. Two stage margins miss by the corrected measure, which counts a stage's loss
-before the next stage's repair: the tree loses 92.0 ps into global route against 54.5 ps held,
-and placement 58.2 ps into the tree. Layer C misses on M5 and M7. Both are in `signoff/pending`,
-with dispatch's cell count. Release 2.1 will be `make signoff` from a fresh clone of commit
-a29d743, which records these figures in runs/signoff.csv: a first release run, from commit 48e8fec, still
-held release 2.0's figures there, whose cell area and synthesized cells the record check would
-have failed, and was stopped at global route.
+**Status: release 2.1 (commit a29d743, runs/release_2_1.rst) is the latest release.** It repairs
+two faults of release 2.0's function at the same 1.176 ns clock: a wakeup sent in its tag's kill
+cycle now stands, so a replayed result wakes the entries that the kill returned, and the read lanes
+go only to source positions that a port demands, so a lone three-source micro-op issues five cycles
+after it is taken in every phase of the lane rotation. Its release run, `make signoff` from a fresh
+clone, gives SIGNOFF PASS in `func` and `shift` with setup +17.7 ps at SS and hold +7.2 ps at FF,
+40.88 mW on the workload and a static drop of 2.23%. The bench passes on the RTL and the netlists
+with a test of each repaired fault, the mutants check catches 29 of 30 (the survivor is the known
+one in `waiting_second`), and the lockstep run against release 1.3's function with the same repair
+finds no difference in 3,200,000 cycles at each of two seeds. `make signoff` ends with status 2,
+since two of the project's own checks fail: two stage margins miss by the measure that counts a
+stage's loss before the next stage's repair (the tree loses 92.0 ps into global route against
+54.5 ps held, and placement 58.2 ps into the tree), and layer C misses on M5 and M7. Both are in
+`signoff/pending`, with dispatch's cell count.
 
 Release 2.0 (commit 356a464, runs/release_2_0.rst) is the 850 MHz grade of release 1.3's
 function, with the dispatch throttle built from the RTL.
@@ -50,12 +46,13 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.2 | 0cca8af | runs/release_1_2.rst | SIGNOFF PASS in `func` and `shift`; every own check passes; `make signoff` exit 0 | dispatch 12,698 cells against its 10,000 target (`signoff/pending`); static drop 2.47% leaves 0.53% to the chip; the bench's allocation-kill survivor (known weaknesses) |
 | 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
 | 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
+| 2.1 | a29d743 | runs/release_2_1.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; own checks pass but for layer RC and stage margins; `make signoff` exit 2 | stage margins at placement (11.5 ps held, 58.2 lost) and the tree (54.5 held, 92.0 lost); layer C on M5 (-6.0%) and M7 (+15.8%); dispatch 12,777 cells against its 10,000 target (all `signoff/pending`); review weaknesses R43 and R44 and the `waiting_second` mutant survivor (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | repaired design, development pass | release 2.0 (commit 356a464) |
+| target | specification | release 2.1 (commit a29d743) | release 2.0 (commit 356a464) |
 |---|---|---|---|
 | core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +17.7 ps at SS, hold +7.2 ps at FF, no slew, capacitance or fanout miss | setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
@@ -78,8 +75,8 @@ The landed history carries commits, not tags. A release's design builds again fr
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
 runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in runs/release_1_2.rst
-release 1.3's in runs/release_1_3.rst and release 2.0's in runs/release_2_0.rst; the repaired
-design's come from `signoff run --record` and the own checks on its development pass
+release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst and release 2.1's in
+runs/release_2_1.rst, whose every figure equals its development pass's
 (runs/development_pass_2_1.rst). Against release 2.0 the repair costs 1,744
 synthesized cells (52,347 against 50,603), 2.0% of cell area (9,022.2 against 8,842.5 um2 by
 sign-off) and 0.4% of power (40.88 against 40.71 mW); setup rises from +14.4 to +17.7 ps and hold
@@ -118,7 +115,10 @@ ECO round now routes only the nets it changes; in the first pass with the regist
 run, alone on the machine, took 88 minutes: 72 to the ECO round's GDS (synthesis 7, placement 11,
 the tree 8, global route 15, detailed route 11) and 16 for the views, `signoff run` and the own
 checks. The release 1.3 run, alone on the machine, took 147 minutes with the throttle ECO's
-synthesis, mapping, route, views, sign-off and own checks. The release 2.0 run, alone on the machine, took 88 minutes.
+synthesis, mapping, route, views, sign-off and own checks. The release 2.0 run, alone on the machine, took 88 minutes. The release 2.1 run, alone on the
+machine, took 203 minutes: synthesis 17, placement 25, the tree 42 (its setup repair 21), global
+route 35, detailed route with fill and report 34, the ECO round and GDS 13, the views 6,
+`signoff run` 24 and the own checks 7.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
@@ -138,13 +138,15 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
-  the survivor was the allocation kill, which release 1.3's bench catches.
-- Synthesis counts 52,347 standard cells at N = 16 in the repaired design (50,603 in release 2.0; 59,749
+  the survivor was the allocation kill, which release 1.3's bench catches. In the release 2.1 run,
+  alone on the machine, the survivor stood too, as in its development pass; why the proof did not
+  finish there was not traced.
+- Synthesis counts 52,347 standard cells at N = 16 in release 2.1 (50,603 in release 2.0; 59,749
   in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 7,181 buffers are
   taken out of the netlist as placement would take them out. The demand-driven lane hand-out
   added about 2,300 cells to the read-lane arbiter. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
-  against its 10,000 target (signoff/pending; 12,777 cells in the repaired design): its 60 sources that
+  against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
   wait more than one cycle cost 119 cells each.
 - The lockstep run compares the RTL with release 1.3's function carrying this design's repair of
   the ready rule and lane hand-out, which is today the same text, so a fault shared by both is not
@@ -167,17 +169,17 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   the routed worst paths of two databases (the first development pass at 1.176 ns and release
   1.2's). Hold at global route was not judged under it.
 - The repair at global route, which times both corners, stopped at +22.4 ps in the first
-  development pass at 1.176 ns and at +1.7 ps in the repaired design's pass, while the same repair at the slow
+  development pass at 1.176 ns and at +1.7 ps in release 2.1 and its development pass, while the same repair at the slow
   corner alone reached its 55 ps margin on a copy of the first pass's database. The cause was not
   found. Routing gained 16.0 ps on that estimate there.
-- Layer C misses the 5% bound on M5 (-6.0%) and M7 (+15.8%) on the repaired design's routing
-  (`signoff/pending`). M5 was fitted on the second release 1.2 development pass and M7 on the first
+- Layer C misses the 5% bound on M5 (-6.0%) and M7 (+15.8%) in release 2.1's routing, as in its
+  development pass (`signoff/pending`). M5 was fitted on the second release 1.2 development pass and M7 on the first
   850 MHz pass. The via C file, which global route reads over the set-up, still gives M7 the release
   1.2 fit's 0.168 fF/um with its vias.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
-- Static drop reads 2.04% on VDD and 2.23% on VSS in the repaired design (2.36% and 2.17% in
+- Static drop reads 2.04% on VDD and 2.23% on VSS in release 2.1 (2.36% and 2.17% in
   release 2.0), which leaves 0.77% for the chip's own drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
   the 10 um strip between the last core M5 strap and the RAM column's halo, whose rails are fed
   from one side. One more M5 strap pair there would read 1.78% and 1.68% in OpenROAD's analysis on
