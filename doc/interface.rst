@@ -548,20 +548,40 @@ cycle G+1, taken in cycle G: the highest index of a valid source plus one, over 
 queue that are waiting or held in G and bound to the port, over the micro-op in its queue's
 transport register in G (its D3) if it is bound to the port at allocation, and over the micro-op
 that its queue's steer register holds in G (its D2), which counts for both ports of the queue. A
-port with no such micro-op has demand 0.
+port with no such micro-op has demand 0. Its bound demand is taken in the same way without the
+steer register's micro-op, so it never exceeds its demand.
 
 Priority rotates over the queues: in cycle G+1 the queue order is r, r+1, r+2, r+3 (mod 4),
 where r is a two-bit counter that rises by one every cycle. The second reset stage clears it,
 so it is 0 in cycle k+2 after a reset with ``rst_n`` low in cycles 0 to k-1.
-With P0 to P7 the ports in that order (port 0 then port 1 of each queue), the source positions are
-taken in this sequence: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then source 0 of P2 to P7,
-then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in the sequence only when
-k is below p's demand. The offered lanes, in ascending index, go to the positions left in the
-sequence, in order, until the lanes run out. A micro-op with three sources in an otherwise empty
-block therefore gets its lanes for select in D4 in every phase of the rotation when at least five
-lanes are offered. For the hand-out in D3, whose demand is taken in D2, it counts for both ports of
-its queue, so with three or four lanes it can get them only from the hand-out in D4, for select in
-D5.
+With P0 to P7 the ports in that order (port 0 then port 1 of each queue), the queue sequence of
+source positions is: P0's sources 0, 1, 2, then P1's sources 0, 1, 2, then source 0 of P2 to P7,
+then source 1 of P2 to P7, then source 2 of P2 to P7. Position (p, k) is in it only when k is below
+p's demand.
+
+A hand-out whose offer has n lanes, n at least 1, is of class c = min(n, 3). Each class has its
+own leading port, a three-bit counter L(c) over the ports 0 to 7. The second reset stage sets all
+three to port 0, and L(c) rises by one (mod 8) after each hand-out of class c. A hand-out with no
+lane offered moves none of them. A hand-out of class c first takes the positions of port L(c)'s
+sources 0 to b-1, where b is L(c)'s bound demand taken in G, and then the queue sequence with
+those positions left out. The offered lanes, in ascending index, go to the positions in this order
+until the lanes run out.
+
+No micro-op waits for its lanes for ever. A port whose bound demand is at least k gets at least
+k lanes in every hand-out of a class c of at least k that it leads, and it leads one of every eight
+consecutive hand-outs of each class. Any 7(4-k)+1 consecutive hand-outs with at least k lanes
+therefore include one that it leads: 22 for one source, 15 for two and 8 for three. A micro-op
+with k sources that is waiting on its port, with its sources ready and its unit and writeback slot
+free, thus has its lanes in a select after at most that many hand-outs with at least k lanes,
+whatever the other ports demand and however the offers fall against the rotation, and in that
+select it or an older entry on its port issues.
+
+A micro-op in its D2 is bound to no port, so it adds nothing to a leading port's first positions.
+A micro-op with three sources in an otherwise empty block therefore gets its lanes for select in D4
+in every phase of the rotation when at least five lanes are offered. For the hand-out in D3, whose
+demand is taken in D2, it counts for both ports of its queue, so with three or four lanes it gets
+them from the hand-out in D3 only when its queue leads that hand-out, and otherwise from the
+hand-out in D4, for select in D5.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.
@@ -594,7 +614,8 @@ least 4):
   every micro-op not issued by cycle 1 is discarded;
 - ``disp_ready`` is first high in cycle k+3.
 
-Reset clears only control state: valid bits, entry states, counts, the calendars, the lane rotation,
+Reset clears only control state: valid bits, entry states, counts, the calendars, the lane rotation
+and leading ports,
 the steering pointers, the policy (least-loaded), the limits (N), and from release 1.3 the throttle
 (0) and its wait.
 After reset each calendar holds its unit busy and its port-1 writeback slots taken for 64 cycles:

@@ -40,6 +40,7 @@ module dorris_iq
   uop_t [QUEUES-1:0] transport_uop;
   logic [PORTS-1:0][1:0] budget;
   logic [PORTS-1:0][SOURCES-1:0] lane_demand;
+  logic [PORTS-1:0][SOURCES-1:0] lane_bound;
   logic [PORTS-1:0][SOURCES-1:0][LANE_BITS-1:0] lane;
   logic [PORTS-1:0] grant_valid;
   logic [PORTS-1:0][SOURCES-1:0] grant_source_valid;
@@ -126,6 +127,7 @@ module dorris_iq
       .notice_cycles(notice_cycles[q]),
       .budget(budget[2*q +: 2]),
       .lane_demand(lane_demand[2*q +: 2]),
+      .lane_bound(lane_bound[2*q +: 2]),
       .grant_valid(grant_valid[2*q +: 2]),
       .grant_source_valid(grant_source_valid[2*q +: 2]),
       .grant_tag(grant_tag[2*q +: 2]),
@@ -139,6 +141,7 @@ module dorris_iq
     .rst_d(rst_d),
     .rfg_avail(rfg_avail),
     .demand(lane_demand),
+    .bound(lane_bound),
     .budget(budget),
     .lane(lane)
   );

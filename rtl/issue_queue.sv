@@ -19,6 +19,7 @@ module issue_queue
   input  logic [NOTICE_BITS-1:0] notice_cycles,
   input  logic [1:0][1:0] budget,                // read lanes of each port this cycle
   output logic [1:0][SOURCES-1:0] lane_demand,   // source positions for the next cycle's hand-out
+  output logic [1:0][SOURCES-1:0] lane_bound,    // the same without the arriving micro-op
   output logic [1:0] grant_valid,
   output logic [1:0][SOURCES-1:0] grant_source_valid,
   output logic [1:0][SOURCES-1:0][TAG_BITS-1:0] grant_tag,
@@ -175,7 +176,8 @@ module issue_queue
   // LANE DEMAND
   // Formed a cycle ahead and registered by the arbiter, so the hand-out starts from registers. It
   // covers every entry that can be waiting in the cycle after next: the occupied entries, the
-  // allocation register's micro-op on its port, and the arriving micro-op on both ports.
+  // allocation register's micro-op on its port, and the arriving micro-op on both ports. The bound
+  // demand leaves the arriving micro-op out.
   always_comb begin
     logic [SOURCES-1:0] alloc_needs;
     logic [SOURCES-1:0] arriving_needs;
@@ -186,15 +188,17 @@ module issue_queue
         arriving_needs[k] = arriving_needs[k] || (transport_valid && transport_uop.sources[j].valid);
       end
     end
-    lane_demand[0] = arriving_needs | (alloc_second ? '0 : alloc_needs);
-    lane_demand[1] = arriving_needs | (alloc_second ? alloc_needs : '0);
+    lane_bound[0] = alloc_second ? '0 : alloc_needs;
+    lane_bound[1] = alloc_second ? alloc_needs : '0;
     for (int e = 0; e < N; e++) begin
       for (int k = 0; k < SOURCES; k++) begin
         if (!free[e] && (|(source_valid[e] >> k))) begin
-          lane_demand[bound_second[e]][k] = 1'b1;
+          lane_bound[bound_second[e]][k] = 1'b1;
         end
       end
     end
+    lane_demand[0] = arriving_needs | lane_bound[0];
+    lane_demand[1] = arriving_needs | lane_bound[1];
   end
 
   // REQUEST MASKS
