@@ -489,21 +489,25 @@ which this repair does not take on.
      - With every micro-op three-source (MADD and FMADD in every group) and 16 lanes, only the
        leading queue's ports get three lanes, so such a mix issues about two a cycle.
      - major
-     - None in this change. The hand-out gives no port fewer lanes than the one it replaced,
-       and the workload's mix meets 4.0. A port-major walk of the first two queues would serve
-       four three-source micro-ops a cycle and is listed as a weakness.
-     - Worked by hand in the review, not run; the bench's ``test=workload`` measures 4.0 on its
-       own mix
+     - None. With the leading port (R46 to R50) three ports, or two when the leader is in the
+       first queue, get three lanes, about 2.75 a cycle; a port-major walk would serve five. The
+       workload's mix meets 4.0, and the README lists the weakness.
+     - Worked by hand and on a small hand-out model in the review of the leading port (4.0 up to
+       about half three-source, 3.75 at 70%, 2.75 at all), not run on the block; the bench's
+       ``test=workload`` measures 4.0 on its own mix
    * - R44
      - With few lanes offered a port can starve: a DIV on port 1 whose result a MADD on port 0
        waits for gets at most one lane with three lanes offered in every cycle. With lanes
        offered only every fourth cycle, one queue is always last.
      - major
-     - None in this change, for the same reason as R43. The specification does not bound the
-       register files' offer, and the README lists the case.
-     - Reference model, 400 cycles, both in queue 0 under first-queue-only: with lanes 0 to 2
-       offered the DIV never issues, in this design and in the previous one. With four lanes it
-       issues in cycle 70 here and never in the previous design
+     - Each offer class (one, two, three or more lanes) has a leading port that takes its bound
+       sources first and moves on after each hand-out of its class, so a waiting k-source
+       micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes (R46 to R50).
+     - The bench's lane scenarios at the end of ``test=latency`` (three lanes in every cycle, three
+       and one in turn, all lanes in every fourth cycle only); model tests
+       ``test_divide_gets_lanes_from_three_lane_offers``,
+       ``test_divide_gets_lanes_from_alternating_offers`` and
+       ``test_fadd_gets_lanes_from_sixteen_lane_offers``
    * - R45
      - The plan's dispatch rework said each queue applies the wakeups and kill of D2 as the
        micro-op arrives, which reads as dropping D1's.
@@ -511,3 +515,57 @@ which this repair does not take on.
      - The plan names D1's at the transport register and D2's at allocation, as the interface
        specification does.
      - The bench's ``test=model`` and ``test=wakeup`` runs
+
+Read-lane leading port
+----------------------
+
+The leading port per offer class, which mends R44, was reviewed from the requirements, the plan
+and the interface specification alone, by cases worked cycle by cycle and on a small model of the
+hand-out. The review found the bound 7(4-k)+1 sound, both hangs of R44 mended, and the lone
+micro-op's D0+5 with five or more lanes kept in every phase. Its recount of R43 is in that row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R46
+     - An FMADD waiting on port 5 with younger FDIVs behind it: each time port 5 leads a
+       hand-out with three lanes, the last FDIV's notice has taken the FMADD's writeback slot, and
+       when its slot is free port 5 has two lanes, so an FDIV issues instead. With offers of eight
+       cycles of two lanes and eight of three, and every divide 12 cycles, the FMADD never issues.
+     - major
+     - None in this change. The lane bound stands; the resource mask lies outside it, and Read
+       lanes says so. Keeping port 1 from selecting an unpipelined micro-op past an older ready
+       one would add a term to the select cycle. The README lists the weakness.
+     - Worked by hand in the review, not run
+   * - R47
+     - The hand-out's cycle arrives at 1,020 ps mapped alone with no wire, 64 ps later than
+       without the leader, and the plan gave it no budget.
+     - major
+     - The plan gives the mapped figure; the layout's worst slack at the arbiter's registers is
+       in the integration notes.
+     - The development pass's timing at the arbiter's ``lane`` and ``budget`` registers
+   * - R48
+     - Read lanes said that a lone three-source micro-op gets three or four lanes in D3 only when
+       its queue "leads", while the section now uses "lead" for the leading port.
+     - minor
+     - Both texts say "first in that hand-out's queue order".
+     - Model test ``test_three_sources_with_few_lanes``
+   * - R49
+     - The leader is chosen from the lane count of the offer on ``rfg_avail`` before its
+       register, which the interface's opening paragraph did not allow.
+     - minor
+     - The interface names ``rfg_avail`` beside the dispatch inputs, and the plan says why. The
+       offer itself is still captured by the offer register.
+     - Sign-off's ``timing`` check (the grant input's budget in the SDC)
+   * - R50
+     - The plan's Reset paragraph did not list the leading ports among the state that the second
+       stage clears.
+     - minor
+     - Listed.
+     - The bench's lane scenarios, each of which starts from a reset of five cycles

@@ -4,7 +4,8 @@ Dorris-IQ interface
 Dorris-IQ has one clock, ``clk``, and one synchronous active-low reset, ``rst_n``.
 Every input is captured in a register, and every output comes from a register (``iss_payload``
 from the payload RAM's own read register). Only the dispatch inputs pass through logic first, for
-the class decode, the slot clock gates and ``disp_ready``. The wakeup and kill inputs are
+the class decode, the slot clock gates and ``disp_ready``, and ``rfg_avail``, whose lane count also
+picks the leading port of the next hand-out (Read lanes). The wakeup and kill inputs are
 captured in five equal registers, one for each queue and one for dispatch.
 Cycles are counted in ``clk`` periods, and "cycle t" means the period that ends with rising edge t+1.
 A signal "in cycle t" is the value that is sampled at the end of cycle t.
@@ -568,20 +569,24 @@ those positions left out. The offered lanes, in ascending index, go to the posit
 until the lanes run out.
 
 No micro-op waits for its lanes for ever. A port whose bound demand is at least k gets at least
-k lanes in every hand-out of a class c of at least k that it leads, and it leads one of every eight
-consecutive hand-outs of each class. Any 7(4-k)+1 consecutive hand-outs with at least k lanes
-therefore include one that it leads: 22 for one source, 15 for two and 8 for three. A micro-op
-with k sources that is waiting on its port, with its sources ready and its unit and writeback slot
-free, thus has its lanes in a select after at most that many hand-outs with at least k lanes,
-whatever the other ports demand and however the offers fall against the rotation, and in that
-select it or an older entry on its port issues.
+k lanes in every hand-out of a class c of at least k that it leads, and with no reset between them
+it leads one of every eight consecutive hand-outs of each class. Any 7(4-k)+1 consecutive
+hand-outs with at least k lanes therefore include one that it leads: 22 for one source, 15 for two
+and 8 for three. A micro-op with k sources is in its port's bound demand from the hand-out in its
+D4 on, so among any that many consecutive hand-outs with at least k lanes from then on, one gives
+it its lanes for the next select, whatever the other ports demand and however the offers fall
+against the rotation. If in that select its sources are ready and its unit and writeback slot are
+free, it or an older entry on its port issues. The bound does not reach past the resource mask: a
+micro-op that the mask holds back in each select where it has its lanes can wait longer, for
+instance a three-source micro-op on port 1 whose writeback slot the notices of younger unpipelined
+micro-ops on that port keep taking.
 
 A micro-op in its D2 is bound to no port, so it adds nothing to a leading port's first positions.
 A micro-op with three sources in an otherwise empty block therefore gets its lanes for select in D4
 in every phase of the rotation when at least five lanes are offered. For the hand-out in D3, whose
 demand is taken in D2, it counts for both ports of its queue, so with three or four lanes it gets
-them from the hand-out in D3 only when its queue leads that hand-out, and otherwise from the
-hand-out in D4, for select in D5.
+them from the hand-out in D3 only when its queue is first in that hand-out's queue order, and
+otherwise from the hand-out in D4, for select in D5.
 
 In select, a port's budget is the number of its source positions that received a lane. An entry is
 masked on its port when it has a valid source k with k not below the budget.

@@ -121,22 +121,29 @@ dispatch input left inside the block at 800 MHz. At 850 MHz it has 609 ps, which
 hold it, and the trial placement judges whether it does.
 
 **Read lanes.** The register files offer 16 read lanes a cycle, and eight ports with up to three
-sources could use 24. Each queue tells the arbiter, per port, how many source positions its
-occupied entries bound to that port need (the highest valid source plus one), with the micro-op in
-its transport register on the port it is being bound to and the one in its steer register on both
-ports. The arbiter registers this demand, so it covers every micro-op that can be selected in the
-cycle after the hand-out. The arbiter walks a fixed sequence of the 24
-positions, ranked by a rotating queue priority, and gives the offered lanes in order to the
-positions that are demanded. A position that is demanded never moves later in the walk than in a
-hand-out that ignores demand, so no port gets fewer lanes for what it can select, and peak issue
-and sustained throughput cannot fall. A three-source micro-op in an otherwise idle block gets its
-three lanes in any phase of the rotation when five lanes are offered, and issues five cycles after
-it is taken (six with three lanes, since for D3's hand-out it counts for both of its queue's
-ports). The demand is formed from state with no ready bit and registered in the arbiter in rank
-order, so the hand-out's cycle starts at registers: tree counts of the demanded positions ahead of
-each one, in parallel with the table of offered lanes, then a 16-way lane multiplexer and the
-rotation back to ports. Mapped alone to LVT cells at SS it arrives at 902 ps with no wire, against
-1,176 ps.
+sources could use 24. Each queue tells the arbiter, per port, how many source positions its occupied
+entries bound to that port need (the highest valid source plus one), with the micro-op in its
+transport register on the port it is being bound to and the one in its steer register on both ports.
+The arbiter registers this demand, so it covers every micro-op that can be selected in the cycle
+after the hand-out. The arbiter walks a sequence of the 24 positions, ranked by a rotating queue
+priority, and gives the offered lanes in order to the positions that are demanded. Ahead of that
+sequence stands one leading port, which takes the positions of its bound demand (its entries and the
+micro-op in its transport register) first. The leader rotates over the eight ports, with a counter
+for each class of hand-out (one, two, and three or more lanes offered), and moves only in hand-outs
+of its class, so every port leads one of every eight hand-outs of each class however the offers fall
+against the queue rotation. A micro-op waiting for k lanes therefore gets them within 7(4-k)+1
+hand-outs that offer k or more, whatever the other ports demand. A micro-op in its steer register is
+bound to no port and so adds nothing to the leader, and a three-source micro-op in an otherwise idle
+block gets its three lanes in any phase of the rotation when five lanes are offered and issues five
+cycles after it is taken (six with three or four lanes, unless its queue is first in D3's hand-out,
+since for that hand-out it counts for both of its queue's ports). The demand is formed from state
+with no ready bit and registered in the arbiter in rank order, with the leader and its bound demand
+chosen from the lane count of the offer on ``rfg_avail`` (which the offer register captures in the
+same edge, so that input alone passes through logic besides dispatch's), so the hand-out's cycle
+starts at registers: tree counts of the demanded positions ahead of each one, in parallel with the
+table of offered lanes, then a 16-way lane multiplexer and the rotation back to ports. Mapped alone
+to LVT cells at SS (yosys and ABC at 1,176 ps, no wire) it has 3,709 cells and arrives at 1,020 ps;
+the same mapping of the hand-out without the leading port gives 956 ps.
 
 Mechanisms
 ----------
@@ -200,8 +207,8 @@ Reset
 ``rst_n`` is synchronous and active low. It is registered at the port (the first stage) and
 passed through one more register (the second stage). The first stage clears ``disp_ready`` and every
 valid output, so no group is taken while the logic behind the port is in reset. The second stage
-clears the control state: the dispatch stages, class buffers, queues, counts, steering pointers and
-lane rotation. The policy returns to least-loaded and every limit to N. Data fields and RAM contents
+clears the control state: the dispatch stages, class buffers, queues, counts, steering pointers,
+lane rotation and leading ports. The policy returns to least-loaded and every limit to N. Data fields and RAM contents
 are not reset.
 
 A reset of the block alone leaves the execution units running. Each calendar therefore comes out of

@@ -146,6 +146,7 @@ class DorrisIqModel:
         self.rotation = 0
         self.budget = [[None] * SOURCES for _ in range(PORTS)]
         self.demand = [0] * PORTS
+        self.bound_demand = [0] * PORTS
 
         # OUTPUT REGISTERS
         self.disp_ready = False
@@ -181,6 +182,7 @@ class DorrisIqModel:
             calendar.busy_until = hold_from + 1 + RESET_HOLD_CYCLES
             self.calendars.append(calendar)
         self.rotation = 0
+        self.leading = [0] * 3    # leading port of offer classes 1, 2 and 3
 
     # PORT VIEW
 
@@ -250,7 +252,7 @@ class DorrisIqModel:
             waiting_per_port.append(counts)
         # LANE DEMAND FOR THE NEXT CYCLE'S HAND-OUT
         # occupied entries on their ports, the transport register's micro-op on the port it will be
-        # bound to, and the steer register's micro-op on both ports
+        # bound to, and the steer register's micro-op on both ports, which bound demand leaves out
         demand = [0] * PORTS
         for q in range(QUEUES):
             for entry in self.queues[q]:
@@ -262,6 +264,8 @@ class DorrisIqModel:
                 counts = waiting_per_port[q]
                 port = 2 * q + (1 if uop.unpipelined or counts[1] < counts[0] else 0)
                 demand[port] = max(demand[port], uop.sources_needed())
+        bound_demand = list(demand)
+        for q in range(QUEUES):
             uop = self.steer_register[q]
             if uop is not None:
                 for port in (2 * q, 2 * q + 1):
@@ -409,12 +413,19 @@ class DorrisIqModel:
         for k in range(SOURCES):
             sequence += [(port, k) for port in order[2:]]
         sequence = [(port, k) for port, k in sequence if k < self.demand[port]]
-        budget = [[None] * SOURCES for _ in range(PORTS)]
         lanes = [lane for lane in range(LANES) if (self.offer_register >> lane) & 1]
+        if lanes:
+            klass = min(len(lanes), 3)
+            leader = self.leading[klass - 1]
+            first = [(leader, k) for k in range(self.bound_demand[leader])]
+            sequence = first + [position for position in sequence if position not in first]
+            self.leading[klass - 1] = (leader + 1) % PORTS
+        budget = [[None] * SOURCES for _ in range(PORTS)]
         for (port, k), lane in zip(sequence, lanes):
             budget[port][k] = lane
         self.budget = budget
         self.demand = demand
+        self.bound_demand = bound_demand
         self.rotation = (self.rotation + 1) % 4
 
         # DISPATCH PORT

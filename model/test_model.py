@@ -10,6 +10,7 @@ FADD = 0x980
 FMADD = 0xBC0
 DIV = 0x480
 FDIV = 0xC80
+FSQRT = 0xC41
 ALL_LANES = 0xFFFF
 NEVER_WOKEN = 0xEE
 
@@ -363,6 +364,137 @@ def test_throttle_reset():
     ready = [o["disp_ready"] for o in bench.trace]
     assert not any(ready[22:29]) and ready[29]
     assert bench.taken_at == [7, 8, 9, 13, 17, 21, 29, 30, 31]
+
+
+# LANE STARVATION
+
+def lane_count(offer):
+    return bin(offer).count("1")
+
+
+# The latest issue that the lane bound allows a micro-op with the given sources, counting the
+# hand-outs from cycle first_handout on. The hand-out in cycle G+1 shares the offer of cycle G.
+def issue_bound(offers, first_handout, sources):
+    needed = 7 * (4 - sources) + 1
+    cycle = first_handout
+    while True:
+        if lane_count(offers(cycle - 1)) >= sources:
+            needed -= 1
+            if needed == 0:
+                return cycle + 2
+        cycle += 1
+
+
+def first_issue(bench, payload, until):
+    while bench.model.cycle <= until:
+        bench.run(1)
+        outputs = bench.trace[-1]
+        for port in range(iq.PORTS):
+            if outputs["iss_valid"][port] and outputs["iss_payload"][port] == payload:
+                return len(bench.trace) - 1, port
+    return None, None
+
+
+def place_offers(bench, offers, first, last):
+    for cycle in range(first, last):
+        bench.at(cycle, rfg_avail=offers(cycle))
+
+
+# Rotation is 0 in cycle 7 after a reset in cycles 0 to 4. The DIV waits on port 1 for two lanes
+# while the MADD behind it holds port 0's three sources, and no wakeup comes until the DIV issues.
+def divide_behind_madd(offers, horizon=400):
+    bench = Bench(reset_cycles=5)
+    place_offers(bench, offers, 83, horizon)
+    divide = slot(DIV, [(0x11, True), (0x12, True)], dest_tag=0x66, rob=1)
+    madd = slot(MADD, [(0x66, False), (0x13, True), (0x14, True)], dest_tag=0x67, rob=2)
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [16] * 4), earliest=80)
+    bench.offer(divide, earliest=83)
+    bench.offer(madd, earliest=84)
+
+    bound = issue_bound(offers, 87, 2)
+    issued, port = first_issue(bench, payload_of(divide), bound)
+    assert bench.taken_at == [80, 83, 84], bench.taken_at
+    assert issued is not None, "DIV not on iss_* by cycle %d" % bound
+    assert port == 1, port
+
+    # notice in A+2 with R = 10, and the wakeup of x two cycles before writeback
+    bench.at(issued + 2, notice=(0, 10))
+    wakeup = issued + 10
+    bench.at(wakeup, wakeups=[0x66])
+    bound = issue_bound(offers, wakeup, 3)
+    done, port = first_issue(bench, payload_of(madd), bound)
+    assert done is not None, "MADD not on iss_* by cycle %d" % bound
+    assert port == 0 and done >= wakeup + 2, (port, done)
+    bench.run(20)
+    assert bench.issues(1) == [issued] and bench.issues(0) == [done]
+    return issued, done
+
+
+def test_divide_gets_lanes_from_three_lane_offers():
+    issued, done = divide_behind_madd(lambda cycle: 0x0007 if cycle >= 83 else ALL_LANES)
+    assert (issued, done) == (90, 102), (issued, done)
+
+
+# Three-lane offers fall in even cycles, so a single leading port moving on every hand-out would
+# lead them only with even ports, and port 1 would never get two lanes.
+def test_divide_gets_lanes_from_alternating_offers():
+    def offers(cycle):
+        if cycle < 83:
+            return ALL_LANES
+        return 0x0007 if cycle % 2 == 0 else 0x0001
+    issued, done = divide_behind_madd(offers)
+    assert (issued, done) == (95, 107), (issued, done)
+
+
+# Sixteen lanes every fourth cycle, each handed out with r = 0. Queue order then serves ports 0 and
+# 1 fully and the FADD on port 6 with one lane, while every other micro-op waits on its result z.
+def test_fadd_gets_lanes_from_sixteen_lane_offers():
+    def offers(cycle):
+        if cycle < 80:
+            return ALL_LANES
+        return ALL_LANES if cycle >= 98 and (cycle - 98) % 4 == 0 else 0
+
+    bench = Bench(reset_cycles=5)
+    place_offers(bench, offers, 80, 400)
+    z = 0x6A
+    add = slot(FADD, [(0x11, True), (0x12, True)], dest_tag=z, rob=1)
+    readers = {
+        2: slot(MADD, [(z, False), (0x13, True), (0x14, True)], dest_tag=0x70, rob=2),
+        3: slot(MADD, [(z, False), (0x15, True), (0x16, True)], dest_tag=0x71, rob=3),
+        7: slot(FSQRT, [(z, False)], dest_tag=0x72, rob=4),
+        0: slot(MADD, [(z, False), (0x17, True), (0x18, True)], dest_tag=0x73, rob=5),
+        4: slot(FMADD, [(z, False), (0x19, True), (0x1A, True)], dest_tag=0x74, rob=6),
+        1: slot(MADD, [(z, False), (0x1B, True), (0x1C, True)], dest_tag=0x75, rob=7),
+        5: slot(FMADD, [(z, False), (0x1D, True), (0x1E, True)], dest_tag=0x76, rob=8),
+    }
+    bench.offer(config(iq.POLICY_SECOND_ONLY, [16] * 4), earliest=80)
+    bench.offer(add, earliest=83)
+    bench.offer(readers[2], earliest=84)
+    bench.offer(readers[3], earliest=85)
+    bench.offer(readers[7], earliest=86)
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [16] * 4), earliest=87)
+    bench.offer(readers[0], readers[4], earliest=90)
+    bench.offer(readers[1], readers[5], earliest=91)
+
+    bound = issue_bound(offers, 87, 2)
+    issued, port = first_issue(bench, payload_of(add), bound)
+    assert bench.taken_at == [80, 83, 84, 85, 86, 87, 90, 91], bench.taken_at
+    assert issued is not None, "FADD not on iss_* by cycle %d" % bound
+    assert port == 6, port
+    assert issued == 117, issued
+
+    # z is written back in S+1+4 and woken two cycles before
+    wakeup = issued + 2
+    bench.at(wakeup, wakeups=[z])
+    bench.run(wakeup + 60 - bench.model.cycle)
+    for expected_port, reader in readers.items():
+        sources = 1 if expected_port == 7 else 3
+        cycles = [c for c in range(len(bench.trace)) for p in range(iq.PORTS)
+                  if bench.trace[c]["iss_valid"][p] and bench.trace[c]["iss_payload"][p] == payload_of(reader)]
+        assert len(cycles) == 1, (expected_port, cycles)
+        assert bench.trace[cycles[0]]["iss_valid"][expected_port], (expected_port, cycles)
+        assert wakeup + 2 <= cycles[0] <= issue_bound(offers, wakeup, sources), (expected_port, cycles)
+    assert bench.issues(6) == [issued]
 
 
 # COMMITTED TRACE

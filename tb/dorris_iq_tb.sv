@@ -77,9 +77,11 @@ class dorris_iq_model;
 
   // READ LANES
   int rotation;
+  int leading [3];  // leading port of offer classes 1, 2 and 3
   int budget [8];
   int lane_of [8][3];
   int demand [8];  // taken in the last cycle, for this cycle's hand-out
+  int bound_demand [8];
 
   // DISPATCH
   bit [3:0] d1_valid;
@@ -284,9 +286,13 @@ class dorris_iq_model;
     throttle = 0;
     throttle_wait = 0;
     rotation = 0;
+    for (int c = 0; c < 3; c++) begin
+      leading[c] = 0;
+    end
     for (int p = 0; p < 8; p++) begin
       budget[p] = 0;
       demand[p] = 0;
+      bound_demand[p] = 0;
       for (int k = 0; k < 3; k++) begin
         lane_of[p][k] = 0;
       end
@@ -414,8 +420,9 @@ class dorris_iq_model;
 
   // LANE HAND-OUT
   // Demand is taken a cycle ahead of its hand-out. The transport register counts only for the port
-  // that allocation will bind it to, and the steer register for both ports of its queue.
-  function void lane_demand(model_entry_t entries [4][N], output int result [8]);
+  // that allocation will bind it to, and the steer register for both ports of its queue. Bound
+  // demand leaves the steer register out.
+  function void lane_demand(model_entry_t entries [4][N], output int result [8], output int bound [8]);
     for (int p = 0; p < 8; p++) begin
       result[p] = 0;
     end
@@ -440,6 +447,8 @@ class dorris_iq_model;
           result[p] = lanes_needed(transport_uop[q]);
         end
       end
+      bound[2*q] = result[2*q];
+      bound[2*q + 1] = result[2*q + 1];
 
       if (steer_valid[q]) begin
         for (int p = 2*q; p < 2*q + 2; p++) begin
@@ -451,30 +460,56 @@ class dorris_iq_model;
     end
   endfunction
 
-  function void hand_out_lanes(int demand [8], output int next_budget [8], output int next_lane_of [8][3]);
+  // The class's leading port takes its bound sources first, and the queue order the rest.
+  function void hand_out_lanes(int demand [8], int bound [8], output int next_budget [8],
+                               output int next_lane_of [8][3]);
     int order [8];
     int position_port [24];
     int position_source [24];
     int positions;
     int lane;
+    int offered;
+    int leader;
+    int first;
     for (int i = 0; i < 4; i++) begin
       int q = (rotation + i) % 4;
       order[2*i] = 2*q;
       order[2*i + 1] = 2*q + 1;
     end
+    offered = 0;
+    for (int l = 0; l < 16; l++) begin
+      offered += int'(offer[l]);
+    end
     positions = 0;
-    for (int i = 0; i < 2; i++) begin
-      for (int k = 0; k < 3; k++) begin
-        position_port[positions] = order[i];
+    leader = 0;
+    first = 0;
+    if (offered > 0) begin
+      int level = (offered < 3) ? offered : 3;
+      leader = leading[level - 1];
+      first = bound[leader];
+      leading[level - 1] = (leader + 1) % 8;
+      for (int k = 0; k < first; k++) begin
+        position_port[positions] = leader;
         position_source[positions] = k;
         positions++;
       end
     end
+    for (int i = 0; i < 2; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (order[i] != leader || k >= first) begin
+          position_port[positions] = order[i];
+          position_source[positions] = k;
+          positions++;
+        end
+      end
+    end
     for (int k = 0; k < 3; k++) begin
       for (int i = 2; i < 8; i++) begin
-        position_port[positions] = order[i];
-        position_source[positions] = k;
-        positions++;
+        if (order[i] != leader || k >= first) begin
+          position_port[positions] = order[i];
+          position_source[positions] = k;
+          positions++;
+        end
       end
     end
     for (int p = 0; p < 8; p++) begin
@@ -534,11 +569,12 @@ class dorris_iq_model;
     int next_budget [8];
     int next_lane_of [8][3];
     int next_demand [8];
+    int next_bound_demand [8];
 
     taken = rst_n && disp_ready && (valid_in != 0);
     throttle_in_force = throttle;
     current = entry;
-    lane_demand(current, next_demand);
+    lane_demand(current, next_demand, next_bound_demand);
 
     // SELECT
     for (int p = 0; p < 8; p++) begin
@@ -902,10 +938,11 @@ class dorris_iq_model;
     end
 
     // LANES FOR THE NEXT SELECT
-    hand_out_lanes(demand, next_budget, next_lane_of);
+    hand_out_lanes(demand, bound_demand, next_budget, next_lane_of);
     budget = next_budget;
     lane_of = next_lane_of;
     demand = next_demand;
+    bound_demand = next_bound_demand;
     rotation = (rotation + 1) % 4;
 
     // PORT REGISTERS
@@ -991,6 +1028,11 @@ module dorris_iq_tb;
   localparam int GENERATE_NONE = 0;
   localparam int GENERATE_BALANCED = 1;
   localparam int GENERATE_RANDOM = 2;
+
+  localparam int LANES_FREE = 0;
+  localparam int LANES_THREE = 1;
+  localparam int LANES_ALTERNATING = 2;
+  localparam int LANES_SPACED = 3;
 
   localparam bit [11:0] OP_MUL = 12'h080;
   localparam bit [11:0] OP_MULH = 12'h180;
@@ -1183,6 +1225,8 @@ module dorris_iq_tb;
   int notice_extra;
   int notice_min;
   int notice_max;
+  int lane_plan;       // offers of a lane scenario, or LANES_FREE
+  int lane_plan_base;  // first cycle of the scenario's reset
 
   // FIGURES AND SCENARIO COUNTS
   int peak_ipc;
@@ -1333,6 +1377,8 @@ module dorris_iq_tb;
     notices_sent = 0;
     taken_uops = 0;
     model_mismatches = 0;
+    lane_plan = LANES_FREE;
+    lane_plan_base = 0;
     policy_from.push_back(0);
     policy_value.push_back(0);
     limit_value.push_back(packed_limits(N, N, N, N));
@@ -2235,6 +2281,9 @@ module dorris_iq_tb;
     for (int lane = 0; lane < 16; lane++) begin
       drive_avail[lane] = random.chance(offer_rate) && offer_lanes[lane];
     end
+    if (planned_offer(now - lane_plan_base) >= 0) begin
+      drive_avail = 16'(planned_offer(now - lane_plan_base));
+    end
     offer_history[now % 8] = drive_avail;
     offer_history_cycle[now % 8] = now;
   endfunction
@@ -2893,6 +2942,10 @@ module dorris_iq_tb;
     slots_max = 2;
     cycles(300);
     drain(300);
+
+    // The lane scenarios run here because design.json already lists the twelve runs that sign-off
+    // allows. test=lanes runs them alone.
+    lane_starvation();
   endtask
 
   // A kill of tag x in W+2 comes with the last wakeup of x, that of the replayed result. The MUL
@@ -3708,6 +3761,245 @@ module dorris_iq_tb;
     require(part inside {"all", "rates", "packet", "pairs", "waits", "reset"}, $sformatf("unknown part %s", part));
   endtask
 
+  // LANE STARVATION
+  // Offer of a lane scenario in a cycle counted from its reset, or -1 where the bench's own offers
+  // stand. Three lanes in every cycle, three and one lane in turn, or all lanes in every fourth
+  // cycle only, handed out with r = 0.
+  function automatic int planned_offer(int cycle);
+    case (lane_plan)
+      LANES_THREE: return (cycle >= 83) ? 'h0007 : -1;
+      LANES_ALTERNATING: return (cycle >= 83) ? ((cycle % 2 == 0) ? 'h0007 : 'h0001) : -1;
+      LANES_SPACED: return (cycle >= 98 && (cycle - 98) % 4 == 0) ? 'hFFFF : ((cycle >= 80) ? 0 : -1);
+      default: return -1;
+    endcase
+  endfunction
+
+  // Latest issue that the lane bound allows a micro-op with the given sources, counting the
+  // hand-outs from cycle first on. The hand-out in cycle G+1 shares the offer of cycle G.
+  function automatic int lane_bound(int first, int sources);
+    int needed = 7 * (4 - sources) + 1;
+    for (int cycle = first; cycle < first + 2000; cycle++) begin
+      int offer = planned_offer(cycle - 1 - lane_plan_base);
+      int lanes = 0;
+      for (int l = 0; l < 16; l++) begin
+        lanes += (offer >= 0) ? offer[l] : 0;
+      end
+      if (lanes >= sources) begin
+        needed--;
+        if (needed == 0) begin
+          return cycle + 2;
+        end
+      end
+    end
+    return first + 2000;
+  endfunction
+
+  // the destination tag that the scenario names, free once no reader holds it
+  function automatic int uop_with_dest(string name, bit [11:0] operation, int source0, int source1, int source2, int tag);
+    int id;
+    if (tag_state[tag] == TAG_FINAL && tag_readers[tag] == 0) begin
+      for (int i = 0; i < recent.size(); i++) begin
+        if (recent[i] == tag) begin
+          recent.delete(i);
+          break;
+        end
+      end
+      tag_state[tag] = TAG_FREE;
+    end
+    tag_cursor = tag - PERMANENT_TAGS;
+    id = create_uop(operation, source0, source1, source2, 1);
+    if (uop_payload[id][21:14] != tag[7:0] || !uop_payload[id][13]) begin
+      miss($sformatf("%s: tag %h is still in use, so opcode %h has destination %h", name, tag, operation,
+                     uop_payload[id][21:14]));
+    end
+    return id;
+  endfunction
+
+  function automatic int ready_tag();
+    return random.range(0, PERMANENT_TAGS - 1);
+  endfunction
+
+  // reset for k = 5, so that r is 0 in cycle 7 of the scenario
+  task automatic lane_scenario(int plan);
+    drain(300);
+    default_settings();
+    lane_plan = LANES_FREE;
+    request_reset(5);
+    lane_plan_base = reset_start;
+    lane_plan = plan;
+  endtask
+
+  // group offered in a cycle counted from the scenario's reset
+  task automatic offer_in(int cycle, int id0, int id1, int id2, int id3);
+    while (now < lane_plan_base + cycle - 1) begin
+      cycles(1);
+    end
+    push_group(id0, id1, id2, id3);
+  endtask
+
+  task automatic wait_issue(int id, int last);
+    while (uop_issue_cycle[id] < 0 && now <= last) begin
+      cycles(1);
+    end
+  endtask
+
+  // Each micro-op was taken in its cycle, issued once on its port, after the wakeup of its source
+  // and by the bound of its lanes.
+  function automatic void check_lane_issue(string name, string label, int id, int taken, int port, int earliest,
+                                           int last);
+    int base = lane_plan_base;
+    if (uop_taken_cycle[id] != base + taken) begin
+      miss($sformatf("%s: %s taken in cycle %0d of the scenario, %0d expected", name, label,
+                     uop_taken_cycle[id] - base, taken));
+    end
+    if (uop_issue_cycle[id] < 0 || uop_issue_cycle[id] > last) begin
+      miss($sformatf("%s: %s is not on iss_* by cycle %0d of the scenario, the bound of its lanes", name, label,
+                     last - base));
+    end else if (uop_port[id] != port || uop_issues[id] != 1 || uop_issue_cycle[id] < earliest) begin
+      miss($sformatf("%s: %s issued %0d times, first in cycle %0d of the scenario on port %0d; once on port %0d from %0d expected",
+                     name, label, uop_issues[id], uop_issue_cycle[id] - base, uop_port[id], port, earliest - base));
+    end
+  endfunction
+
+  // The DIV is bound to port 1 and needs two lanes, while the MADD on port 0 waits for its result
+  // and holds three positions ahead of port 1 in every phase of the rotation.
+  task automatic divide_behind_madd(string name, int plan);
+    int x = 'h66;
+    int packet;
+    int divide;
+    int madd;
+    int base;
+    int divide_last;
+    int wake;
+    int madd_last;
+    lane_scenario(plan);
+    base = lane_plan_base;
+    packet = create_config(2, 16, 16, 16, 16);
+    divide = uop_with_dest(name, OP_DIV, ready_tag(), ready_tag(), -1, x);
+    madd = create_uop(OP_MADD, x, ready_tag(), ready_tag(), 0);
+    offer_in(80, packet, -1, -1, -1);
+    offer_in(83, divide, -1, -1, -1);
+    offer_in(84, madd, -1, -1, -1);
+
+    // the DIV waits on port 1 from D4 with its unit free
+    divide_last = lane_bound(base + 87, 2);
+    wait_issue(divide, divide_last);
+    check_lane_issue(name, "DIV", divide, 83, 1, base + 88, divide_last);
+    if (uop_taken_cycle[packet] != base + 80) begin
+      miss($sformatf("%s: configuration packet taken in cycle %0d of the scenario, 80 expected", name,
+                     uop_taken_cycle[packet] - base));
+    end
+
+    // the execution side gives the DIV's notice and wakes x two cycles before its result
+    while (tag_history[x] == 0 && now < base + 300) begin
+      cycles(1);
+    end
+    wake = (tag_history[x] > 0) ? tag_wake[x][0] : base + 300;
+    madd_last = lane_bound(wake, 3);
+    wait_issue(madd, madd_last);
+    check_lane_issue(name, "MADD", madd, 84, 0, wake + 2, madd_last);
+    $display("%s: DIV on iss_* in cycle %0d of the scenario (bound %0d), x woken in %0d, MADD on iss_* in %0d (bound %0d)",
+             name, uop_issue_cycle[divide] - base, divide_last - base, wake - base, uop_issue_cycle[madd] - base,
+             madd_last - base);
+    drain(200);
+    lane_plan = LANES_FREE;
+  endtask
+
+  // The FADD on port 6 gets one lane from a hand-out in queue order with r = 0, and the seven
+  // micro-ops behind it read its result z.
+  task automatic fadd_behind_readers(string name);
+    int z = 'h6A;
+    int packets [2];
+    int add;
+    int readers [7];
+    int ports [7] = '{2, 3, 7, 0, 4, 1, 5};
+    int taken [7] = '{84, 85, 86, 90, 90, 91, 91};
+    string labels [7] = '{"MADD of queue 1", "second MADD of queue 1", "FSQRT", "MADD of queue 0", "FMADD of queue 2",
+                          "second MADD of queue 0", "second FMADD of queue 2"};
+    int base;
+    int add_last;
+    int wake;
+    int last [7];
+    int latest;
+    lane_scenario(LANES_SPACED);
+    base = lane_plan_base;
+    add = uop_with_dest(name, OP_FADD, ready_tag(), ready_tag(), -1, z);
+    readers[0] = create_uop(OP_MADD, z, ready_tag(), ready_tag(), 0);
+    readers[1] = create_uop(OP_MADD, z, ready_tag(), ready_tag(), 0);
+    readers[2] = create_uop(OP_FSQRT, z, -1, -1, 0);
+    readers[3] = create_uop(OP_MADD, z, ready_tag(), ready_tag(), 0);
+    readers[4] = create_uop(OP_FMADD, z, ready_tag(), ready_tag(), 0);
+    readers[5] = create_uop(OP_MADD, z, ready_tag(), ready_tag(), 0);
+    readers[6] = create_uop(OP_FMADD, z, ready_tag(), ready_tag(), 0);
+    packets[0] = create_config(3, N, N, N, N);
+    packets[1] = create_config(2, N, N, N, N);
+    offer_in(80, packets[0], -1, -1, -1);
+    offer_in(83, add, -1, -1, -1);
+    offer_in(84, readers[0], -1, -1, -1);
+    offer_in(85, readers[1], -1, -1, -1);
+    offer_in(86, readers[2], -1, -1, -1);
+    offer_in(87, packets[1], -1, -1, -1);
+    offer_in(90, readers[3], readers[4], -1, -1);
+    offer_in(91, readers[5], readers[6], -1, -1);
+    for (int cycle = 98; cycle < 200; cycle += 4) begin
+      if (rotation_at(base + cycle + 1) != 0) begin
+        miss($sformatf("%s: the offer of cycle %0d is handed out with r = %0d", name, cycle, rotation_at(base + cycle + 1)));
+        break;
+      end
+    end
+
+    add_last = lane_bound(base + 87, 2);
+    wait_issue(add, add_last);
+    check_lane_issue(name, "FADD", add, 83, 6, base + 88, add_last);
+    if (uop_taken_cycle[packets[0]] != base + 80 || uop_taken_cycle[packets[1]] != base + 87) begin
+      miss($sformatf("%s: configuration packets taken in cycles %0d and %0d of the scenario, 80 and 87 expected", name,
+                     uop_taken_cycle[packets[0]] - base, uop_taken_cycle[packets[1]] - base));
+    end
+
+    // z is woken two cycles before the FADD's writeback
+    wake = (tag_history[z] > 0) ? tag_wake[z][0] : uop_issue_cycle[add] + 2;
+    latest = wake;
+    foreach (readers[i]) begin
+      int first = (wake > base + taken[i] + 4) ? wake : base + taken[i] + 4;
+      last[i] = lane_bound(first, uop_sources[readers[i]]);
+      if (last[i] > latest) begin
+        latest = last[i];
+      end
+    end
+    while (now <= latest && uop_issue_cycle[add] >= 0) begin
+      bit all_issued = 1;
+      foreach (readers[i]) begin
+        if (uop_issue_cycle[readers[i]] < 0) begin
+          all_issued = 0;
+        end
+      end
+      if (all_issued) begin
+        break;
+      end
+      cycles(1);
+    end
+    foreach (readers[i]) begin
+      check_lane_issue(name, labels[i], readers[i], taken[i], ports[i], wake + 2, last[i]);
+    end
+    $display("%s: FADD on iss_* in cycle %0d of the scenario (bound %0d), z woken in %0d, readers on ports 2 3 7 0 4 1 5 in %0d %0d %0d %0d %0d %0d %0d",
+             name, uop_issue_cycle[add] - base, add_last - base, wake - base, uop_issue_cycle[readers[0]] - base,
+             uop_issue_cycle[readers[1]] - base, uop_issue_cycle[readers[2]] - base, uop_issue_cycle[readers[3]] - base,
+             uop_issue_cycle[readers[4]] - base, uop_issue_cycle[readers[5]] - base, uop_issue_cycle[readers[6]] - base);
+    drain(200);
+    lane_plan = LANES_FREE;
+  endtask
+
+  task automatic lane_starvation();
+    divide_behind_madd("lanes, three in every cycle", LANES_THREE);
+    divide_behind_madd("lanes, three and one in turn", LANES_ALTERNATING);
+    fadd_behind_readers("lanes, sixteen in every fourth cycle");
+  endtask
+
+  task automatic test_lanes();
+    cycles(20);
+    lane_starvation();
+  endtask
+
   // The mutants check may report bit 4 of pin A of an adder in a queue's count of waiting entries
   // bound to port 1 (waiting_second in the issue queue) stuck at 0. No test can catch it. The count
   // loop gives each entry its own adder, and pin A of entry e's adder holds the count over entries
@@ -3727,6 +4019,7 @@ module dorris_iq_tb;
       "age": test_age();
       "random": test_random();
       "throttle": test_throttle();
+      "lanes": test_lanes();
       "model": begin
         while (now < MODEL_LINES) begin
           cycles(1);

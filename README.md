@@ -99,7 +99,7 @@ skew 77.5 ps).
 | `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
-| `make lockstep` | release 1.3's function with the repaired ready rule and lane hand-out (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..f7cb0c5, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
+| `make lockstep` | release 1.3's function with the repaired ready rule and lane hand-out (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..443d94c, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
 | `make lockstep-mutant` | the same run on each of 19 mutations of the working tree's copy in `build/lockstep` (eight of the design, eleven of the throttle, eight of which act only at a throttle above 0), every one of which must be reported as a difference; the two ready-rule mutants restore the rule of release 2.0 and earlier |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
@@ -158,13 +158,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   clears in its trace run. Its stimulus was recorded closed-loop under the lane hand-out that
   ignored demand and was not recorded again: the expected outputs are replayed from it open-loop,
   so its wakeups, kills and notices follow the earlier issue order, not the present one.
-- The read-lane hand-out serves a mix made only of three-source micro-ops at about two a cycle,
-  since only the leading queue's ports get three lanes with every port demanding three (design
-  review, R43; worked by hand, not run). With three lanes offered a divide on port 1 can starve
-  behind a three-source micro-op on port 0 that waits for it, and with lanes offered only every
-  fourth cycle one queue is always last (R44; the divide case seen on the reference model). The
-  specification sets no minimum offer. Both hold for the hand-out of releases 1.0 to 2.0 too,
-  which never served a port more lanes than this one.
+- The read-lane hand-out serves a mix made only of three-source micro-ops at about 2.75 a cycle:
+  with every port demanding three, the leading port and the first queue's two ports get three
+  lanes, or only the latter when the leader is one of them (design review, R43; worked on a small
+  model of the hand-out, not run on the block). A three-source micro-op on port 1 can wait past
+  the lane bound while younger unpipelined micro-ops on that port keep taking its writeback slot
+  in each select where it has its lanes (R46; worked by hand, not run).
 - Global route's estimate takes each via at 2.3 times the set-up's resistance, a factor fitted on
   the routed worst paths of two databases (the first development pass at 1.176 ns and release
   1.2's). Hold at global route was not judged under it.
