@@ -695,6 +695,55 @@ next routing. M7 has 2,632 um at 0.304 neighbours per micron, extracted at 0.151
 within 3.0% on M2, M3, M4 and M6. Both misses are in ``signoff/pending``. A refit from this
 routing changes the technology set-up and so reruns every stage; it was not made for release 2.1.
 
+Sparse M7 tracks and the M5 refit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M5 value from the second release 1.2 development pass held within 3% on the routings of
+release 1.2, both 850 MHz development passes and release 2.0. It missed only after the read-lane
+repair, which added the arbiter's logic at the inside corner. M5's C per micron follows the share
+of its wire that has another net's M5 on the adjacent track. On release 2.1's routing a lone M5
+wire has 0.109 fF/um and each micron of neighbour adds 0.072 fF, at 0.718 neighbours per micron.
+By region of the L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - M5 wire (um)
+     - neighbours per micron
+     - C (fF/um)
+   * - inside corner
+     - 27,740
+     - 0.779
+     - 0.1629
+   * - left arm
+     - 22,193
+     - 0.704
+     - 0.1596
+   * - lower arm, RAM row
+     - 19,157
+     - 0.648
+     - 0.1461
+
+M5 therefore follows the design's content in the corner, and the next routings of this design are
+judged against the value of release 2.1's routing (0.1600 fF/um, bootstrap spread 0.9% over 40
+draws of the nets).
+
+M7 was different. Its pooled C ranged from 0.1478 to 0.1757 fF/um over the routings listed above, at
+0.30 to 0.50 neighbours per micron, and no single value lies within 5% of both ends. On release
+2.1's routing 62% of its wire runs in the long vertical nets beside the RAM column (0.18 neighbours
+per micron) and 30% in a bundle of dispatch input and hold buffer nets along the left edge (0.61
+neighbours per micron). How many of the latter the router sends up to M7 sets the share. The set-up
+generator therefore keeps every other M7 track (0.128 um pitch), so that no signal wire has a
+neighbour at the kit's spacing, and M7 is set at the lone-wire C of release 2.1's routing
+(``scripts/layer_rc.py --refit M5 M7 --m7 lone``, 0.1422 fF/um). A neighbour at twice the pitch adds
+0.0076 fF per micron, so on release 2.1's wires the judge would read 0.1415 to 0.1438 fF/um, with a
+bootstrap spread of 2.1%. On a routing with the sparse tracks the check should show close to 0 M7
+neighbours per micron, and a larger share means that the tracks did not take. Global route on
+release 2.1's database with the sparse tracks halved M7's capacity (380,229 to 187,365) and moved
+31% of its demand (4,547 to 3,138), mostly to M6, with no overflow on any layer and 0.02% less wire.
+Global route's via C was fitted again from the same routing over the new wire C.
+
 Setup margin per stage
 ----------------------
 

@@ -254,8 +254,9 @@ def main():
     arguments.add_argument("--refit", nargs="+", metavar="LAYER", choices=CHECKED,
                            help="write only these layers from this data, and the other layers and set_wire_rc "
                            "-signal as they are in the estimate in force")
-    arguments.add_argument("--m7", choices=("environment", "pooled"), default="environment",
-                           help="write M7's C at its neighbour share (default) or from the pooled fit that judges it")
+    arguments.add_argument("--m7", choices=("environment", "pooled", "lone"), default="environment",
+                           help="write M7's C at its neighbour share (default), from the pooled fit that judges it, "
+                           "or as a wire with no other net on the adjacent track")
     arguments.add_argument("--work", default=str(CHECKS / "layer_rc"))
     options = arguments.parse_args()
     work = Path(options.work)
@@ -391,7 +392,8 @@ def main():
     # M7 is written at its environment by default, since the pooled fit trades its few microns
     # against the V6 vias that end every M7 wire. Where the two differ by more than the bound on the
     # same data, the environment value fails the judge on the very routing it came from, and --m7
-    # pooled writes the judge's own value instead.
+    # pooled writes the judge's own value instead. With the set-up's M7 tracks at twice the kit's
+    # pitch no wire has a neighbour on the adjacent track, and --m7 lone writes the lone-wire C.
     if options.write:
         refit = options.refit or CHECKED + ["signal"]
         pooled_m7 = options.m7 == "pooled"
@@ -403,6 +405,8 @@ def main():
         for layer in CHECKED:
             if layer not in refit:
                 values[layer] = estimate[layer]
+            elif layer in resistance and layer == NEIGHBOUR_LAYER and options.m7 == "lone":
+                values[layer] = (resistance[layer], alone)
             elif layer in resistance:
                 at_environment = layer == NEIGHBOUR_LAYER and not pooled_m7
                 values[layer] = (resistance[layer], environment if at_environment else capacitance[layer])
@@ -415,6 +419,8 @@ def main():
         for layer in [layer for layer in CHECKED if layer in values] + ["signal"]:
             if layer not in refit:
                 origin = kept[layer]
+            elif layer == NEIGHBOUR_LAYER and options.m7 == "lone":
+                origin = f"{source}, C of a lone M7 wire (no neighbour on the adjacent track)"
             elif layer == NEIGHBOUR_LAYER and not pooled_m7:
                 origin = f"{source}, C at its {share:.3f} M7 neighbours per micron"
             elif layer == NEIGHBOUR_LAYER:

@@ -10,6 +10,7 @@ VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CLOCK_LAYERS = ["M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
+SPARSE_TRACKS = ["M7"]
 
 # DONT-USE PATTERNS
 # The kit's own bars stay whole, except that the positive-edge scan flop is freed:
@@ -227,10 +228,16 @@ def main():
     write_text(args.out / "layer_rc.tcl", "\n".join(lines) + "\n")
 
     # TRACKS
+    # M7 keeps every other track of the kit's, so that no wire has another net on the adjacent track
+    # and its C per micron is a lone wire's (Dorris-IQ flow, section Layer RC correlation).
     tracks = []
     for line in (args.kit / "openRoad" / "make_tracks.tcl").read_text().splitlines():
         words = line.split()
         if len(words) > 1 and words[0] == "make_tracks" and words[1] != "Pad":
+            if words[1] in SPARSE_TRACKS:
+                for option in ("-x_pitch", "-y_pitch"):
+                    words[words.index(option) + 1] = f"{2 * float(words[words.index(option) + 1]):.3f}"
+                line = " ".join(words)
             tracks.append(line.strip())
     for name in ["M1"] + SIGNAL_LAYERS + SUPPLY_LAYERS:
         if not any(line.split()[1] == name for line in tracks):

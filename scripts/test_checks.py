@@ -623,6 +623,33 @@ def layer_rc_estimate(error_layer=None):
     return "\n".join(lines) + "\n"
 
 
+# Per-layer fit of the release 2.1 run's routing (runs/release_2_1.rst), with M7 as a lone wire
+# plus its neighbour term. The set-up in force must meet it once M7 has no neighbour on the
+# adjacent track, as on the set-up's sparse M7 tracks.
+RELEASE_2_1 = {"M1": (70.4, 0.05), "M2": (29.74, 0.1545), "M3": (31.27, 0.1434), "M4": (18.01, 0.1810),
+               "M5": (18.98, 0.1600), "M6": (11.86, 0.1684), "M7": (12.50, 0.1422)}
+RELEASE_2_1_M7_NEIGHBOUR_C = 0.058
+
+
+def release_table(share):
+    generator = random.Random(7)
+    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *RELEASE_2_1, *VIAS, "M7_neighbour_um"])]
+    for index in range(400):
+        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in RELEASE_2_1}
+        lengths["M1"] = generator.uniform(0.0, 0.5)
+        vias = {via: float(generator.randint(0, 4)) for via in VIAS}
+        beside = lengths["M7"] * generator.uniform(0.0, 2.0 * share)
+        resistance = sum(RELEASE_2_1[layer][0] * length for layer, length in lengths.items())
+        resistance += sum(VIAS[via] * count for via, count in vias.items())
+        capacitance = sum(RELEASE_2_1[layer][1] * length for layer, length in lengths.items())
+        capacitance += RELEASE_2_1_M7_NEIGHBOUR_C * beside
+        resistance *= generator.uniform(0.99, 1.01)
+        capacitance *= generator.uniform(0.99, 1.01)
+        values = [resistance, capacitance, *lengths.values(), *vias.values(), beside]
+        lines.append("\t".join([f"net{index}", *(f"{value:.6g}" for value in values)]))
+    return "\n".join(lines) + "\n"
+
+
 def layer_rc_cases(work):
     table = work / "layer_rc_nets.tsv"
     table.write_text(layer_rc_table())
@@ -635,6 +662,13 @@ def layer_rc_cases(work):
     fitted = work / "layer_rc_fit.tcl"
     refitted = work / "layer_rc_m7_refit.tcl"
     pooled = work / "layer_rc_m7_pooled.tcl"
+    sparse = work / "layer_rc_release_sparse.tsv"
+    sparse.write_text(release_table(0.0))
+    dense = work / "layer_rc_release_dense.tsv"
+    dense.write_text(release_table(0.304))
+    setup = ROOT / "flow/layer_rc_fit.tcl"
+    lone = work / "layer_rc_m7_lone.tcl"
+    release = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--work", str(work / "layer_rc")]
     return [
         ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
         ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl")], False),
@@ -651,6 +685,11 @@ def layer_rc_cases(work):
                                                   "--write", str(work / "layer_rc_bare_fit.tcl")], False),
         ("layer_rc missing database", [sys.executable, str(SCRIPTS / "layer_rc.py"), str(work / "absent.odb"),
                                        "--work", str(work / "layer_rc")], False),
+        ("layer_rc set-up, sparse M7", release + ["--data", str(sparse), "--estimate", str(setup)], True),
+        ("layer_rc set-up, release 2.1 M7", release + ["--data", str(dense), "--estimate", str(setup)], False),
+        ("layer_rc M7 lone refit", release + ["--data", str(dense), "--estimate", str(setup), "--refit", "M7",
+                                              "--m7", "lone", "--write", str(lone)], False),
+        ("layer_rc M7 lone refit read back", release + ["--data", str(sparse), "--estimate", str(lone)], True),
     ]
 
 
