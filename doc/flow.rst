@@ -744,6 +744,13 @@ release 2.1's database with the sparse tracks halved M7's capacity (380,229 to 1
 31% of its demand (4,547 to 3,138), mostly to M6, with no overflow on any layer and 0.02% less wire.
 Global route's via C was fitted again from the same routing over the new wire C.
 
+On the leading-port pass (runs/leading_port_pass.rst), the first routing with these tracks, M7 had
+3,030 um at 0.000 neighbours per micron, so the tracks took, and M5 read -0.7% with 76,484 um. M7's
+lone-wire C read 0.1346 fF/um against the set 0.1422, +5.7%, just outside the bound; R was within
+0.1% on every layer and C within 4.5% on M2 to M6. With no neighbour term left, M7's value now
+moves only with its lone-wire C; a refit to this routing is the next step, and since it changes
+the set-up it reruns every stage.
+
 Setup margin per stage
 ----------------------
 

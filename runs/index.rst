@@ -578,6 +578,17 @@ Runs
      - 0 router violations
      - 9,022 (38 of it spares)
      - release_2_1
+   * - leading-port pass, commit 4545333
+     - ``make signoff`` from a fresh clone, started as a release run; SIGNOFF FAIL on ``record``
+       alone (wire 3.2% above release 2.1's); own checks fail on layer C on M7 (+5.7%) and stage
+       margins; exit status 2
+     - +11.5
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 9,201 (38 of it spares)
+     - leading_port_pass
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.
