@@ -2723,6 +2723,16 @@ module dorris_iq_tb;
     $display("BENCH FAIL cycle %0d: %s", now, text);
   endfunction
 
+  // every listed micro-op has been on iss_*
+  function automatic bit all_issued(int ids []);
+    foreach (ids[i]) begin
+      if (uop_issue_cycle[ids[i]] < 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // port that carries the micro-op on iss_* in this cycle, or -1
   function automatic int issue_port_now(int id);
     for (int p = 0; p < 8; p++) begin
@@ -3248,16 +3258,7 @@ module dorris_iq_tb;
         push_group(ids[0], ids[1], ids[2], ids[3]);
       end
 
-      while (waited < 200) begin
-        bit all_issued = 1;
-        foreach (producers[p]) begin
-          if (uop_issue_cycle[producers[p]] < 0) begin
-            all_issued = 0;
-          end
-        end
-        if (all_issued) begin
-          break;
-        end
+      while (waited < 200 && !all_issued(producers)) begin
         cycles(1);
         waited++;
       end
@@ -3966,16 +3967,7 @@ module dorris_iq_tb;
         latest = last[i];
       end
     end
-    while (now <= latest && uop_issue_cycle[add] >= 0) begin
-      bit all_issued = 1;
-      foreach (readers[i]) begin
-        if (uop_issue_cycle[readers[i]] < 0) begin
-          all_issued = 0;
-        end
-      end
-      if (all_issued) begin
-        break;
-      end
+    while (now <= latest && uop_issue_cycle[add] >= 0 && !all_issued(readers)) begin
       cycles(1);
     end
     foreach (readers[i]) begin
