@@ -7,18 +7,18 @@ dorris_iq,bench_throttle_1_upc,2
 dorris_iq,bench_throttle_2_upc,1.33
 dorris_iq,bench_throttle_3_upc,1
 dorris_iq,bench_writeback_collisions,0
-dorris_iq,cell_area_um2,9022.19
+dorris_iq,cell_area_um2,9201.04
 dorris_iq,core_area_um2,24186.5
 dorris_iq,die_area_um2,25548.8
 dorris_iq,excepted_endpoints,0
 dorris_iq,exceptions,2
-dorris_iq,hold_slack_ns,0.007173
+dorris_iq,hold_slack_ns,0.010438
 dorris_iq,period_ns,1.176
-dorris_iq,power_mw,40.8776
-dorris_iq,setup_slack_ns,0.017704
-dorris_iq,synth_cells,52347
-dorris_iq,timed_endpoints,26654
-dorris_iq,wire_length_um,499816
+dorris_iq,power_mw,41.4361
+dorris_iq,setup_slack_ns,0.011472
+dorris_iq,synth_cells,53337
+dorris_iq,timed_endpoints,26734
+dorris_iq,wire_length_um,515614
 dorris_iq-throttle,bench_dispatch_to_issue_cycles,5
 dorris_iq-throttle,bench_peak_ipc,8
 dorris_iq-throttle,bench_sustained_upc,4
