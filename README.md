@@ -22,7 +22,8 @@ passes with the three lane scenarios, the mutants check catches 29 of 30 (the kn
 repairs finds no difference. Its own checks fail on layer C on M7 (+5.7%) and on two stage margins
 (the tree loses 89.8 ps into global route against 38.0 ps held, and placement 58.2 ps into the tree),
 all in `signoff/pending` with dispatch's cell count. The release run of this design is still to be
-made. The targets table below gives release 2.1.
+made, from commit e5bce3e or a later one, since that commit's runs/signoff.csv holds this
+pass's figures. The targets table below gives release 2.1.
 
 Release 2.1 repairs two faults of release 2.0's function at the same 1.176 ns clock: a wakeup sent
 in its tag's kill cycle now stands, and the read lanes go only to source positions that a port
