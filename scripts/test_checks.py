@@ -631,17 +631,24 @@ RELEASE_2_1 = {"M1": (70.4, 0.05), "M2": (29.74, 0.1545), "M3": (31.27, 0.1434),
 RELEASE_2_1_M7_NEIGHBOUR_C = 0.058
 
 
-def release_table(share):
+# Per-layer fit of the leading-port pass's routing (runs/leading_port_pass.rst), the first on the
+# sparse M7 tracks, where no M7 wire has a neighbour. The set-up in force must meet it as well, and
+# release 2.1's lone-wire M7 value alone must miss it.
+LEADING_PORT = {"M1": (70.4, 0.05), "M2": (29.75, 0.1581), "M3": (31.27, 0.1453), "M4": (18.02, 0.1809),
+                "M5": (18.98, 0.1612), "M6": (11.86, 0.1677), "M7": (12.49, 0.1346)}
+
+
+def release_table(share, layers=RELEASE_2_1):
     generator = random.Random(7)
-    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *RELEASE_2_1, *VIAS, "M7_neighbour_um"])]
+    lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *layers, *VIAS, "M7_neighbour_um"])]
     for index in range(400):
-        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in RELEASE_2_1}
+        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in layers}
         lengths["M1"] = generator.uniform(0.0, 0.5)
         vias = {via: float(generator.randint(0, 4)) for via in VIAS}
         beside = lengths["M7"] * generator.uniform(0.0, 2.0 * share)
-        resistance = sum(RELEASE_2_1[layer][0] * length for layer, length in lengths.items())
+        resistance = sum(layers[layer][0] * length for layer, length in lengths.items())
         resistance += sum(VIAS[via] * count for via, count in vias.items())
-        capacitance = sum(RELEASE_2_1[layer][1] * length for layer, length in lengths.items())
+        capacitance = sum(layers[layer][1] * length for layer, length in lengths.items())
         capacitance += RELEASE_2_1_M7_NEIGHBOUR_C * beside
         resistance *= generator.uniform(0.99, 1.01)
         capacitance *= generator.uniform(0.99, 1.01)
@@ -668,6 +675,14 @@ def layer_rc_cases(work):
     dense.write_text(release_table(0.304))
     setup = ROOT / "flow/layer_rc_fit.tcl"
     lone = work / "layer_rc_m7_lone.tcl"
+    leading = work / "layer_rc_leading_port.tsv"
+    leading.write_text(release_table(0.0, LEADING_PORT))
+    setup_text = setup.read_text() if setup.is_file() else ""
+    previous_m7 = work / "layer_rc_release_2_1_m7.tcl"
+    previous_text, replaced = re.subn(r"(set_layer_rc -layer M7 .*-capacitance )\S+", r"\g<1>1.42241E-01", setup_text)
+    if replaced != 1:
+        raise RuntimeError(f"{setup} sets no M7 capacitance to replace")
+    previous_m7.write_text(previous_text)
     release = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--work", str(work / "layer_rc")]
     return [
         ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
@@ -690,6 +705,9 @@ def layer_rc_cases(work):
         ("layer_rc M7 lone refit", release + ["--data", str(dense), "--estimate", str(setup), "--refit", "M7",
                                               "--m7", "lone", "--write", str(lone)], False),
         ("layer_rc M7 lone refit read back", release + ["--data", str(sparse), "--estimate", str(lone)], True),
+        ("layer_rc set-up, leading-port pass", release + ["--data", str(leading), "--estimate", str(setup)], True),
+        ("layer_rc release 2.1's lone M7, leading-port pass", release + ["--data", str(leading), "--estimate",
+                                                                        str(previous_m7)], False),
     ]
 
 
