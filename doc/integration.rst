@@ -8,13 +8,14 @@ The block has one clock port, one synchronous reset, 16 scan chains and a supply
 M9 that the chip feeds from bumps. It closes at 850 MHz (``core_clk`` 1.176 ns) at SS, 0.63 V,
 100 C.
 
-These notes describe release 2.1 (commit a29d743): a new full-layer design of release 2.0's
-function with two faults repaired (a wakeup in its tag's kill cycle now stands, and read lanes go
-only to the source positions a port demands), on release 1.2's outline, pins, RAM places and
-supply grid. The figures below come from its release run (``make signoff`` from a fresh clone:
-``signoff run`` and the own checks on the run's final database, record "Release 2.1 run"), whose
-every figure equals its development pass's (record "Development pass of the repaired design"),
-unless another run is named. What changed at the boundary since release 2.0 is listed at the end.
+These notes describe release 2.2 (commit 0982480): a new full-layer design of release 2.1's
+function with the read-lane hand-out repaired (each offer class has a leading port that takes its
+bound sources first, interface specification, Read lanes), on release 1.2's outline, pins, RAM
+places and supply grid. The figures below come from its release run (``make signoff`` from a
+fresh clone: ``signoff run`` and the own checks on the run's final database, record "Release 2.2
+run"), whose every figure equals that of the leading-port pass (record "Full pass of the
+leading-port design"), unless another run is named. What changed at the boundary since release
+2.1 is listed at the end.
 
 Outline and abutment
 --------------------
@@ -49,18 +50,17 @@ lower-left corner. The core is inset by 2.16 um on every edge.
 
 The register file abuts the block in the notch, from x = 79.92 to 159.84 um and y = 79.92 to
 159.84 um. Nothing of the block enters it: no row, cell or signal wire (floorplan check of the
-release 2.1 run) and no supply shape (third pass's database, the present grid). The block's
+release 2.2 run) and no supply shape (third pass's database, the present grid). The block's
 database carries 30 reserved obstructions over the notch on every layer, which OpenROAD draws for
 a polygon die. Signals use M1 to M7 and the supply mesh M8 and M9 over the whole L, which leaves
 no layer for chip signals over the block.
 
-.. figure:: ../runs/pictures/units.png
+.. figure:: ../runs/pictures/units_2_2.png
    :width: 600
 
-   Units of the release 1.2 run's final database (commit 0cca8af), drawn by
+   Units of the release 2.2 run's final database (commit 0982480), drawn by
    ``scripts/unit_picture.py`` with the supply grid hidden.
 
-The picture has not been drawn again for release 2.0, whose outline, pins and RAMs are the same.
 Legend of the picture:
 
 - blue, green, purple and cyan: issue queues 0 to 3 (INT0, INT1, FP0, FP1)
@@ -87,7 +87,7 @@ Every signal pin is 0.24 um deep and 0.024 um wide, centred on a track of its la
 M4 and pins on horizontal edges on M5. Within each group the pins are spread evenly in the order
 given, from the low coordinate up. Positions are those of the release 1.2 development pass's
 floorplan, and ``flow/pins.tcl`` places them from the outline and the RAM lines, so they hold
-while those stay. Release 2.0 keeps them.
+while those stay. Releases 2.0 to 2.2 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +154,29 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 330.3
-     - 333.7 to 379.5
-     - 45.8
-     - 37.7
-     - -37.7 to -22.9
+     - 334.9
+     - 337.8 to 384.2
+     - 46.4
+     - 46.6
+     - -46.6 to -29.9
    * - FF
-     - 186.6
-     - 184.2 to 216.2
-     - 32.0
-     - 22.2
-     - -22.2 to -9.1
+     - 188.3
+     - 185.6 to 227.1
+     - 41.5
+     - 25.9
+     - -25.9 to -13.0
 
-These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,066 flops
-of the release 2.1 run. The mean arrival is taken midway between early and late arrival. The
+These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,086 flops
+of the release 2.2 run. The mean arrival is taken midway between early and late arrival. The
 project's own skew bound is 5% of the period, rounded down to whole ps, which is 58 ps at
 1.176 ns. The skew stays within it because each clock gate's branch is trimmed toward the register
 tree (record "Clock gate branches against the register tree"). Sign-off's ``clocks`` check reads
-47.0 ps of clock skew and a worst clock slew of 26.1 ps at TT against its 60 ps.
+42.3 ps of clock skew and a worst clock slew of 28.4 ps at TT against its 60 ps.
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 330 ps after the edge at ``clk`` at SS and 187 ps at FF. The
-port registers lie within 37.7 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
+each port at that mean arrival, about 335 ps after the edge at ``clk`` at SS and 188 ps at FF. The
+port registers lie within 46.6 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -221,7 +221,7 @@ valid output, and the second clears the control state, the dispatch throttle and
 included. With ``rst_n`` low in cycles 0 to k-1, ``disp_ready`` is first high in cycle k+3. The
 cycle-by-cycle rules, the 64-cycle calendar hold after a reset of the block alone, and what happens
 to micro-ops in flight are in the Dorris-IQ interface specification, section Reset. On the
-release 2.1 run's final netlist every control output is known two cycles after reset
+release 2.2 run's final netlist every control output is known two cycles after reset
 (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -230,7 +230,7 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
-is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,066
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,086
 flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
 constrained.
 
@@ -255,8 +255,8 @@ alternate directions, and cut into 16 parts of equal length. No chain ends on a 
 The order inside each chain changes with every placement, so the tester must take it from the
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
-output, so a chain inverts once per flop. The chains of 379 flops invert and those of 380 do
-not. In the release 2.1 run they lay as below; its chain reports equal its development pass's byte for byte.
+output, so a chain inverts once per flop. The chains of 381 flops invert and those of 380 do
+not. In the release 2.2 run they lay as below; its chain reports equal the leading-port pass's byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -264,27 +264,27 @@ not. In the release 2.1 run they lay as below; its chain reports equal its devel
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6 and 8 to 14
-     - 379
-     - inverted
-   * - 7, 15
+   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - 380
      - true
+   * - 2, 5, 7, 10, 13, 15
+     - 381
+     - inverted
 
 The four flops of the dispatch throttle (T and its wait, two bits each) are scan flops on the
 chains like every other register. Shift loads them from ``scan_in``, and a capture starts from the
 values shifted in, as the interface specification gives in section Scan. Patterns made for release
 1.3, whose throttle flops were on no chain and cleared by every shift cycle, do not carry over.
 
-On the final netlist all 16 chains shifted with no error, 6,066 flops, with the 36 spare flops on
-no chain (``scripts/scan_shift.py``). The 24 flops that the repair adds hold the read-lane
-arbiter's registered demand.
+On the final netlist all 16 chains shifted with no error, 6,086 flops, with the 36 spare flops on
+no chain (``scripts/scan_shift.py``). The read-lane arbiter's registered demand takes 24 flops
+and its leading ports 20 (the three class counters, the leader's rank and its bound demand).
 
 Spare cells
 -----------
 
 The layout carries 396 spare cells in 36 groups, 38.3 um2, so that a later functional fix can be
-made in metal alone. Release 2.1 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
+made in metal alone. Release 2.2 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
 eleven cells after the chains are stitched at global placement, and the flow's detailed placement
 legalises them with the rest. Every cell is LVT, the flavour of the flops and tie cells.
 
@@ -334,7 +334,7 @@ calendar is a unit of its own. The groups are shared out in proportion to the un
 at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and the rounded shares
 come to 36 (37 in releases 1.2 and 2.0, before the arbiter grew). Within a unit the groups are
 spread by cutting its cells into parts of equal area, one group in a dense spot of each part. The
-shares of the release 2.1 run, from its placement log:
+shares of the release 2.2 run, from its placement log:
 
 .. list-table::
    :header-rows: 1
@@ -344,39 +344,39 @@ shares of the release 2.1 run, from its placement log:
      - groups
      - cells
    * - issue queue 0
-     - 1,100.4
-     - 5
-     - 55
+     - 1,074.3
+     - 4
+     - 44
    * - issue queue 1
-     - 1,057.2
+     - 1,083.5
      - 4
      - 44
    * - issue queue 2
-     - 1,082.5
+     - 1,087.8
      - 4
      - 44
    * - issue queue 3
-     - 1,071.0
-     - 4
-     - 44
+     - 1,095.5
+     - 5
+     - 55
    * - calendar of each queue
-     - 63.6 to 65.2
+     - 63.4 to 64.3
      - 1 each
      - 11 each
    * - dispatch
-     - 2,112.2
+     - 2,118.6
      - 9
      - 99
    * - read-lane arbiter
-     - 449.7
+     - 560.9
      - 2
      - 22
    * - issue stage
-     - 838.1
+     - 864.3
      - 3
      - 33
    * - port registers
-     - 140.3
+     - 140.4
      - 1
      - 11
 
@@ -396,7 +396,7 @@ Tying:
   output is open. The ``TIEHI`` drives nothing and gives a fix a constant one.
 - The spare flop's ``CLK`` is on the clock net, so the tree takes it as a sink and it reaches a
   fix already clocked from a balanced leaf.
-- The spare flops are on no chain, so the 16 chains keep their 6,066 flops and lengths.
+- The spare flops are on no chain, so the 16 chains keep their 6,086 flops and lengths.
 - Gates and tie cells are dont_touch, so no repair resizes or removes them. The flops are not,
   since a dont_touch sink stops the tree builder.
 
@@ -416,7 +416,7 @@ A metal-only fix uses them in this way:
 
 On the final database the floorplan check finds every spare input on its tie cell, every spare
 flop clock on a clock net, no spare output loaded and no spare on a chain. The spares take
-0.42% of the 9,022.2 um2 of placed logic. How the spares were first placed and what
+0.42% of the 9,162.7 um2 of placed logic. How the spares were first placed and what
 they cost is recorded in "Spare cells at placement".
 
 Dispatch throttle ECO
@@ -446,10 +446,10 @@ lands on every M9 strap of its rail that it covers, and sign-off takes each bump
 apart along those straps, 56 for ``VDD`` and 64 for ``VSS``. ``scripts/feed_points.py`` writes
 sign-off's points from the box, and the floorplan check fails when they differ.
 
-Sign-off puts the release 2.1 run at 40.88 mW on the testbench's workload at TT: 15.72 mW of
-internal, 11.12 mW of switching and 1.25 mW of leakage power, plus the RAMs' stated 12.8 mW. By
+Sign-off puts the release 2.2 run at 41.44 mW on the testbench's workload at TT: 15.88 mW of
+internal, 11.52 mW of switching and 1.24 mW of leakage power, plus the RAMs' stated 12.8 mW. By
 group the RAMs take 13.85 mW, each the specification's 1.6 mW at 850 MHz plus its Liberty leakage,
-and the clock 5.34 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
+and the clock 5.62 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
 the total is an estimate.
 
 Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the same RAM power.
@@ -461,6 +461,10 @@ Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the s
      - stated RAM power (mW)
      - VDD drop
      - VSS drop
+   * - release 2.2 run
+     - 1.6
+     - 2.07% (14.5 mV)
+     - 2.26% (15.8 mV)
    * - release 2.1 run
      - 1.6
      - 2.04% (14.3 mV)
@@ -484,8 +488,8 @@ so every figure in the table is an estimate. The grid and the bump rule come fro
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. Release 2.1 takes 2.23% on ``VSS``, its worse rail, which
-leaves 0.77% for the levels above it if the chip holds the total at 3%.
+be shared between the levels. Release 2.2 takes 2.26% on ``VSS``, its worse rail, which
+leaves 0.74% for the levels above it if the chip holds the total at 3%.
 
 The drop map of the first 850 MHz development pass, on the same grid, is in
 the record "Static drop map of the first development pass at 1.176 ns". Both worst points lie in
@@ -494,8 +498,9 @@ to ``clkbuf_ram_11``), the ``VSS`` one at the rail's end by the output buffer ``
 (66.88, 156.06) um, in the 10 um strip between the last core M5 strap (x = 59.05 um) and the
 halo of the RAM column (from x = 69.05 um). The next core M5 strap would fall inside the halo and
 is cut, so the M1 and M2 rails of the strip are fed from one side only. Release 2.0's
-development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um; the map was not
-drawn again for release 2.1. The rest of the drop,
+development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um. Sign-off puts
+release 2.2's worst points in the same strip, ``VDD`` at the hold buffer ``hold13349`` (67.15,
+139.05) um and ``VSS`` at ``_083832_`` (66.45, 121.50) um; the map was not drawn again. The rest of the drop,
 about 10 mV, is common to the upper arm, whose one bump of each rail lies some 45 um away.
 
 OpenROAD's analysis on a copy of that database shows what a grid change would gain. The copies
@@ -507,16 +512,16 @@ were not routed again, and no DRC or timing was run on them.
   block's edge. A ``VDD`` pad at (76, 110) um would read 1.89%.
 - M8 and M9 are already at the deck's maximum width of 2.0 um.
 
-Release 2.1 keeps the grid unchanged.
+Release 2.2 keeps the grid unchanged.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. In the release 2.1 run the read-back placed the LEF and Liberty in
+one OpenROAD session a corner. In the release 2.2 run the read-back placed the LEF and Liberty in
 a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
-the block's own timing within 1.61 ps at SS and 1.28 ps at FF (tolerance 2 ps; release 2.0 read
-1.79 and 1.63 ps). Any table below that names an earlier release keeps that release's figures. It
+the block's own timing within 1.67 ps at SS and 1.35 ps at FF (tolerance 2 ps; release 2.1 read
+1.61 and 1.28 ps). Any table below that names an earlier release keeps that release's figures. It
 fails on a moved pin and on a cut arc. The timing models have no OCV, and one clock-to-output arc
 serves hold as well as setup.
 
@@ -556,36 +561,36 @@ derate (0.90 and 1.10), so these figures are estimates:
 Sign-off and own checks
 -----------------------
 
-Sign-off (``signoff run`` in ``make signoff``) passes 28 checks on the release 2.1 run's final database:
-setup in ``func`` (+17.7 ps at SS, +237.0 ps at TT), hold (+7.2 ps at FF), the function against
-the RTL and the synthesised netlist, routing, the deck, the layout trace, 40.88 mW on the workload
-and 2.23% of static drop. The block synthesises to 52,347 cells, and sign-off counts 62,708 placed
-cells and 9,022.2 um2 of cell area. The project's own checks pass on it for scan shift, reset,
-clock skew and insertion, SLVT share (24.0% of cells) and utilization on the L. Layer C misses on
-M5 (-6.0%) and M7 (+15.8%), and the stage margins miss into the tree and into global route.
-``signoff/pending`` holds these two items and dispatch's cell count against its target.
+Sign-off (``signoff run`` in ``make signoff``) passes 28 checks on the release 2.2 run's final database:
+setup in ``func`` (+11.5 ps at SS, +217.1 ps at TT), hold (+10.4 ps at FF), the function against
+the RTL and the synthesised netlist, routing, the deck, the layout trace, 41.44 mW on the workload
+and 2.26% of static drop. The block synthesises to 53,337 cells, and sign-off counts 64,306 placed
+cells and 9,201.0 um2 of cell area. The project's own checks pass on it for scan shift, reset,
+clock skew and insertion, SLVT share (21.7% of cells), layer RC (C within 2.6% on M2 to M7) and
+utilization on the L. The stage margins miss into the tree and into global route.
+``signoff/pending`` holds that item and dispatch's cell count against its target.
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
 
-Since release 2.0
+Since release 2.1
 -----------------
 
-Release 2.1 differs from release 2.0 (commit 356a464) at the boundary in these ways:
+Release 2.2 differs from release 2.1 (commit a29d743) at the boundary in these ways:
 
-- A wakeup sent in the cycle of its own tag's kill stands (interface specification, Issue queue,
-  Ready). The execution units' rule is unchanged, and the replayed result's wakeup in the kill's
-  cycle is now the only one its dependents need. Rename's ready bits at the port follow the same
-  rule.
-- Read lanes go only to the source positions that a port demands (interface specification, Read
-  lanes), so ``iss_lane`` and ``rfr_*`` carry other lane numbers than release 2.0 in the same
-  traffic, and a lone three-source micro-op issues in D0+5 in every phase of the rotation with
-  five lanes or more offered. No port gets fewer lanes than in release 2.0.
-- The mean register arrival is 330.3 ps at SS and 186.6 ps at FF (336.7 and 192.3 ps in release
-  2.0). The chip's registers across each port follow it.
-- The block has 6,066 chain flops instead of 6,042: chains 7 and 15 hold 380 and the others 379,
-  and the tester takes the order and parity from the new chain report. It carries 36 spare groups
-  instead of 37.
-- The block draws 40.88 mW on the workload (40.71 mW in release 2.0), and the static drop reads
-  2.04% on ``VDD`` and 2.23% on ``VSS`` instead of 2.36% and 2.17%.
-- The outline, pins, RAM places, supply grid, bump map and clock are unchanged.
+- Each offer class of the read-lane hand-out (one, two, three or more lanes) has a leading port,
+  which takes its bound sources first (interface specification, Read lanes). A waiting k-source
+  micro-op gets its lanes within 7(4-k)+1 hand-outs that offer at least k lanes, whatever the
+  other ports demand, so a selectable micro-op can no longer be kept from its lanes for good.
+  ``iss_lane`` and ``rfr_*`` carry other lane numbers than release 2.1 in the same traffic. Peak
+  issue (8), sustained throughput (4.0) and D0+5 for a lone micro-op with five or more lanes
+  offered are unchanged.
+- The mean register arrival is 334.9 ps at SS and 188.3 ps at FF (330.3 and 186.6 ps in release
+  2.1). The chip's registers across each port follow it.
+- The block has 6,086 chain flops instead of 6,066: chains 2, 5, 7, 10, 13 and 15 hold 381 and
+  the others 380, and the tester takes the order and parity from the new chain report. It carries
+  36 spare groups, as before, shared out differently among the units.
+- The block draws 41.44 mW on the workload (40.88 mW in release 2.1), and the static drop reads
+  2.07% on ``VDD`` and 2.26% on ``VSS`` instead of 2.04% and 2.23%.
+- M7 runs on every other track inside the block. The outline, pins, RAM places, supply grid,
+  bump map and clock are unchanged.

@@ -589,6 +589,16 @@ Runs
      - 0 router violations
      - 9,201 (38 of it spares)
      - leading_port_pass
+   * - release 2.2 run, commit 0982480
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS at 1.176 ns with ``record`` passing; the own
+       checks pass but for stage margins (``signoff/pending``); exit status 2
+     - +11.5
+     - 0
+     - +10.4
+     - none
+     - 0 router violations
+     - 9,201 (38 of it spares)
+     - release_2_2
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

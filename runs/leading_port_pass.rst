@@ -145,9 +145,10 @@ of a lone wire. The lone value of release 2.1's routing, 0.1422 fF/um, is 5.7% a
 routing's 0.1346, so M7 still misses by 0.7% beyond the bound. Refitting M7 to this routing's lone
 value changes the technology set-up and so every stage; it was not made in this pass.
 
-.. image:: pictures/units_2_2_pass.png
+.. image:: pictures/units_2_2.png
 
-Units of this pass's final database (``scripts/unit_picture.py``).
+Units of this pass's final database (``scripts/unit_picture.py``). The release 2.2 run's final
+database draws the same picture byte for byte (runs/release_2_2.rst).
 
 Not run
 -------

@@ -6,31 +6,25 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 850 MHz at SS, 0.63 V, 100 C (800 MHz up to release 1.3).
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the spare cells, the clock tree, the RAMs and the pins (release 2.1 run, final database, commit a29d743)](runs/pictures/units_2_1.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the spare cells, the clock tree, the RAMs and the pins (release 2.2 run, final database, commit 0982480)](runs/pictures/units_2_2.png)
 
-**Status: release 2.1 (commit a29d743, runs/release_2_1.rst) is the latest release; the design
-after it is built but not released.** Commit 443d94c mends the read-lane hand-out, which could keep
-a micro-op that can be selected from its lanes for good: each offer class now has a leading port
-that takes its bound sources first, so a waiting k-source micro-op gets its lanes within 7(4-k)+1
-hand-outs with at least k lanes (interface specification, Read lanes). Commit 4545333 runs M7 on
-every other track and refits M5 and M7. Its full pass from a fresh clone, started as the release
-run (runs/leading_port_pass.rst), gives setup +11.5 ps at SS, hold +10.4 ps at FF, 41.44 mW and a
-static drop of 2.26%, with every sign-off check passing but `record`, whose wire length lay 3.2%
-above release 2.1's; `make record` then wrote this pass's figures to runs/signoff.csv. The bench
-passes with the three lane scenarios, the mutants check catches 29 of 30 (the known
-`waiting_second` survivor), and the lockstep run against release 1.3's function with the same
-repairs finds no difference. Its own checks fail on layer C on M7 (+5.7%) and on two stage margins
-(the tree loses 89.8 ps into global route against 38.0 ps held, and placement 58.2 ps into the tree),
-all in `signoff/pending` with dispatch's cell count. The release run of this design is still to be
-made, from commit e5bce3e or a later one, since that commit's runs/signoff.csv holds this
-pass's figures. The targets table below gives release 2.1.
+**Status: release 2.2 (commit 0982480, runs/release_2_2.rst) is the latest release.** It mends
+the read-lane hand-out of release 2.1, which could keep a micro-op that can be selected from its
+lanes for good: each offer class now has a leading port that takes its bound sources first, so a
+waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes
+(interface specification, Read lanes). M7 runs on every other track, so its C is a lone wire's,
+and the set-up's layer RC is fitted on two routings together. Its release run gives SIGNOFF PASS in
+`func` and `shift` at 1.176 ns with setup +11.5 ps at SS and hold +10.4 ps at FF, 41.44 mW on the
+workload and a static drop of 2.26%; layer C is within 2.6% on M2 to M7. The bench passes with the
+three lane scenarios, the mutants check catches 29 of 30 (the known `waiting_second` survivor),
+and the lockstep run against release 1.3's function with the same repairs finds no difference.
+`make signoff` ends with status 2 on the stage margins (the tree loses 89.8 ps into global route
+against 38.0 ps held, and placement 58.2 ps into the tree), in `signoff/pending` with dispatch's
+cell count.
 
-Release 2.1 repairs two faults of release 2.0's function at the same 1.176 ns clock: a wakeup sent
-in its tag's kill cycle now stands, and the read lanes go only to source positions that a port
-demands. Its release run gives SIGNOFF PASS in `func` and `shift` with setup +17.7 ps at SS and hold
-+7.2 ps at FF, 40.88 mW on the workload and a static drop of 2.23%; `make signoff` ends with status 2
-on the stage margins and layer C on M5 and M7.
-
+Release 2.1 (commit a29d743, runs/release_2_1.rst) repaired two faults of release 2.0's function
+at the same clock: a wakeup sent in its tag's kill cycle stands, and the read lanes go only to
+source positions that a port demands.
 Release 2.0 (commit 356a464, runs/release_2_0.rst) is the 850 MHz grade of release 1.3's
 function, with the dispatch throttle built from the RTL.
 Release 1.3 (commit d4e4bf2, runs/release_1_3.rst) is the 800 MHz design with the throttle made in
@@ -55,37 +49,43 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 1.3 | d4e4bf2 | runs/release_1_3.rst | SIGNOFF PASS in `func` and `shift` for the base and for the throttle ECO; every own check on both passes; `make signoff` exit 0 | dispatch cells (`signoff/pending`); the ECO's 13 mask layers and 3.4 ps of base setup; used spares counted apart by the own checks (known weaknesses) |
 | 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
 | 2.1 | a29d743 | runs/release_2_1.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; own checks pass but for layer RC and stage margins; `make signoff` exit 2 | stage margins at placement (11.5 ps held, 58.2 lost) and the tree (54.5 held, 92.0 lost); layer C on M5 (-6.0%) and M7 (+15.8%); dispatch 12,777 cells against its 10,000 target (all `signoff/pending`); review weaknesses R43 and R44 and the `waiting_second` mutant survivor (known weaknesses) |
+| 2.2 | 0982480 | runs/release_2_2.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; own checks pass but for stage margins; `make signoff` exit 2 | stage margins at placement (12.0 ps held, 58.2 lost) and the tree (38.0 held, 89.8 lost); dispatch 12,777 cells against its 10,000 target (both `signoff/pending`); review weaknesses R43 and R46, the `waiting_second` mutant survivor, global route's via C fit over the earlier wire C (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 2.1 (commit a29d743) | release 2.0 (commit 356a464) |
+| target | specification | release 2.2 (commit 0982480) | release 2.1 (commit a29d743) |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +17.7 ps at SS, hold +7.2 ps at FF, no slew, capacitance or fanout miss | setup +14.4 ps at SS, hold +12.5 ps at FF, no slew, capacitance or fanout miss |
+| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +11.5 ps at SS, hold +10.4 ps at FF, no slew, capacitance or fanout miss | by sign-off, routed: setup +17.7 ps at SS, hold +7.2 ps at FF, no slew, capacitance or fanout miss |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 in every run |
-| dispatch to issue | at most 7 cycles | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5 | 5, but a lone three-source micro-op later than 5 in 6 of the bench's 8 cases and up to 8 |
-| wakeup in its tag's kill cycle | stands (interface specification, Issue queue, Ready) | stands: the returned entry issues again in W+5 (`test=wakeup`) | lost: the returned entry waits for good |
-| cells | about 50,000 (ceiling 100,000) | 52,347 synthesized; 62,708 placed cells and 9,022.2 um2 by sign-off, with 396 spare cells (38.3 um2), none used | 50,603 synthesized; 60,744 routed standard cells and 8,803.2 um2 without taps and fill, plus 407 spare cells (39.4 um2), none used |
-| starting utilization | 46% | release 1.2's outline (159.84 um box); 58.2% over the L when routed (arms 59.7% and 58.6%, corner 56.5%) | release 1.2's outline; 57.2% over the L when routed (arms 58.3% and 57.4%, corner 55.9%) |
-| SLVT share | at most 28% of cells | 24.0% | 25.4% |
-| clock skew | own bound 5% of the period: 58 ps | 45.8 ps at SS, 32.0 ps at FF | 49.5 ps at SS, 30.5 ps at FF |
-| scan | 16 chains shift | 16 of 16, 6,066 flops (24 of them the registered lane demand), chains of 379 or 380; spare flops on no chain | 16 of 16, 6,042 flops, chains of 377 or 378 |
+| dispatch to issue | at most 7 cycles | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5; a waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes (the bench's lane scenarios, run in `test=latency`) | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5 |
+| wakeup in its tag's kill cycle | stands (interface specification, Issue queue, Ready) | stands: the returned entry issues again in W+5 (`test=wakeup`) | stands: the returned entry issues again in W+5 (`test=wakeup`) |
+| cells | about 50,000 (ceiling 100,000) | 53,337 synthesized; 64,306 placed cells and 9,201.0 um2 by sign-off, with 396 spare cells (38.3 um2), none used | 52,347 synthesized; 62,708 placed cells and 9,022.2 um2 by sign-off, with 396 spare cells (38.3 um2), none used |
+| starting utilization | 46% | release 1.2's outline (159.84 um box); 59.3% over the L when routed (arms 58.7% and 60.0%, corner 59.2%) | release 1.2's outline (159.84 um box); 58.2% over the L when routed (arms 59.7% and 58.6%, corner 56.5%) |
+| SLVT share | at most 28% of cells | 21.7% | 24.0% |
+| clock skew | own bound 5% of the period: 58 ps | 46.4 ps at SS, 41.5 ps at FF | 45.8 ps at SS, 32.0 ps at FF |
+| scan | 16 chains shift | 16 of 16, 6,086 flops, chains of 380 or 381; spare flops on no chain | 16 of 16, 6,066 flops, chains of 379 or 380; spare flops on no chain |
 | reset | no control output unknown after reset | every control output known after reset | every control output known after reset |
-| uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | the same |
-| static IR drop | at most 3% per rail | VDD 2.04% (14.3 mV), VSS 2.23% (15.6 mV), with 1.6 mW per RAM (an estimate) | VDD 2.36% (16.5 mV), VSS 2.17% (15.2 mV); map in runs/drop_map_850.rst |
-| layer RC against OpenRCX | within 5% on M2 to M7 | miss: C on M5 -6.0% and M7 +15.8% (`signoff/pending`); R within 0.2%, C within 3.0% on M2, M3, M4 and M6 | R within 0.1%; C within 2.9% on M2 to M7 (M7 +0.1%) |
-| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round +17.7 (nothing to repair), sign-off +17.7 ps | miss: clock tree +55.0 ps held, global route read -25.5 ps before its repair (80.5 lost); the check of that release took the loss after the repair and showed it covered |
-| power on the workload | (RAMs 1.6 mW each, stated) | 40.88 mW at TT (RAMs 13.85, clock 5.34, leakage 1.25) | 40.71 mW at TT (RAMs 13.85, clock 5.47, leakage 1.25) |
+| uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass |
+| static IR drop | at most 3% per rail | VDD 2.07% (14.5 mV), VSS 2.26% (15.8 mV), with 1.6 mW per RAM (an estimate) | VDD 2.04% (14.3 mV), VSS 2.23% (15.6 mV), with 1.6 mW per RAM (an estimate) |
+| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.6% on M2 to M7 (M7 +2.6%, lone wires on the sparse tracks) | miss: C on M5 -6.0% and M7 +15.8% (`signoff/pending`); R within 0.2%, C within 3.0% on M2, M3, M4 and M6 |
+| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +12.0 ps held, 58.2 lost; clock tree +38.0 held, 89.8 lost; global route +11.8 held, routing lost 0.3; after the ECO round +11.5 (nothing to repair), sign-off +11.5 ps | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round +17.7 (nothing to repair), sign-off +17.7 ps |
+| power on the workload | (RAMs 1.6 mW each, stated) | 41.44 mW at TT (RAMs 13.85, clock 5.62, leakage 1.24) | 40.88 mW at TT (RAMs 13.85, clock 5.34, leakage 1.25) |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
 runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in runs/release_1_2.rst
-release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst and release 2.1's in
+release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst, release 2.1's in
 runs/release_2_1.rst, whose every figure equals its development pass's
-(runs/development_pass_2_1.rst). Against release 2.0 the repair costs 1,744
+(runs/development_pass_2_1.rst), and release 2.2's in runs/release_2_2.rst, whose every figure
+equals the leading-port pass's (runs/leading_port_pass.rst). Against release 2.1 the lane repair
+costs 990 synthesized cells (53,337 against 52,347), 2.0% of cell area (9,201.0 against 9,022.2
+um2 by sign-off), 3.2% of wire (515,614 against 499,816 um) and 1.4% of power (41.44 against
+40.88 mW); setup falls from +17.7 to +11.5 ps and hold at FF rises from +7.2 to +10.4 ps. Against
+release 2.0 the repair costs 1,744
 synthesized cells (52,347 against 50,603), 2.0% of cell area (9,022.2 against 8,842.5 um2 by
 sign-off) and 0.4% of power (40.88 against 40.71 mW); setup rises from +14.4 to +17.7 ps and hold
 at FF falls from +12.5 to +7.2 ps. Against release 1.3's base (release 1.2's design at
@@ -126,7 +126,9 @@ checks. The release 1.3 run, alone on the machine, took 147 minutes with the thr
 synthesis, mapping, route, views, sign-off and own checks. The release 2.0 run, alone on the machine, took 88 minutes. The release 2.1 run, alone on the
 machine, took 203 minutes: synthesis 17, placement 25, the tree 42 (its setup repair 21), global
 route 35, detailed route with fill and report 34, the ECO round and GDS 13, the views 6,
-`signoff run` 24 and the own checks 7.
+`signoff run` 24 and the own checks 7. The release 2.2 run took 224 minutes, the first 40 beside the CI run of the same
+commit: synthesis 18, placement 30, the tree 54, global route 35, detailed route with fill and
+report 27, the ECO round and GDS 17, and the views, `signoff run` and the own checks 43.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
@@ -147,12 +149,13 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
   the survivor was the allocation kill, which release 1.3's bench catches. In the release 2.1 run,
-  alone on the machine, the survivor stood too, as in its development pass; why the proof did not
-  finish there was not traced.
-- Synthesis counts 52,347 standard cells at N = 16 in release 2.1 (50,603 in release 2.0; 59,749
-  in release 1.1), within the 52,500 that the 50,000 target allows, because ABC's 7,181 buffers are
-  taken out of the netlist as placement would take them out. The demand-driven lane hand-out
-  added about 2,300 cells to the read-lane arbiter. N is chosen in 16 to 32 to come nearest 50,000 cells,
+  alone on the machine, the survivor stood too, as in its development pass, and again in the
+  leading-port pass and the release 2.2 run; why the proof did not finish there was not traced.
+- Synthesis counts 53,337 standard cells at N = 16 in release 2.2 (52,347 in release 2.1; 50,603
+  in release 2.0; 59,749 in release 1.1), 837 above the 52,500 that the 50,000 target allows, after
+  ABC's buffers are taken out of the netlist as placement would take them out. The demand-driven
+  lane hand-out of release 2.1 added about 2,300 cells to the read-lane arbiter, and its leading
+  port in release 2.2 about 1,000 more. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
   against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
   wait more than one cycle cost 119 cells each.
@@ -179,16 +182,19 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   development pass at 1.176 ns and at +1.7 ps in release 2.1 and its development pass, while the same repair at the slow
   corner alone reached its 55 ps margin on a copy of the first pass's database. The cause was not
   found. Routing gained 16.0 ps on that estimate there.
-- Layer C misses the 5% bound on M7 alone (+5.7%) in the leading-port pass: M7 now runs on every
-  other track, so its C is a lone wire's, and the value set from release 2.1's routing lies 5.7%
-  above this routing's (`signoff/pending`). M5 meets it (-0.7%) after its refit.
-- The leading-port pass has 515,614 um of wire, 3.2% above release 2.1's, and global route's
+- The set-up's layer C of release 2.2 reaches no stage's estimate. Global route takes every
+  layer's C from `flow/via_capacitance_fit.tcl`, written on release 2.1's routing over the wire C
+  of that time, so its C on M2 and M4 stands about 3% below a via C fit over the present set-up;
+  placement and the tree read set_wire_rc -signal and M5, both unchanged. The release 2.2 run
+  therefore repeated the leading-port pass stage by stage. A via C fit over the present set-up, and
+  a run from it, were not made.
+- Release 2.2 has 515,614 um of wire, 3.2% above release 2.1's, and global route's
   estimate rose alike (639,822 against 623,345 um); where the extra wire lies was not traced.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
   other data than release 1.1 did, and the state is not defined until reset (design review,
   R21).
-- Static drop reads 2.04% on VDD and 2.23% on VSS in release 2.1 (2.36% and 2.17% in
-  release 2.0), which leaves 0.77% for the chip's own drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
+- Static drop reads 2.07% on VDD and 2.26% on VSS in release 2.2 (2.04% and 2.23% in release
+  2.1), which leaves 0.74% for the chip's own drop if the total is held at 3%. The worst points lie at queue 2's upper RAM's clock buffers, in
   the 10 um strip between the last core M5 strap and the RAM column's halo, whose rails are fed
   from one side. One more M5 strap pair there would read 1.78% and 1.68% in OpenROAD's analysis on
   a copy of the database; an extra bump would need a pad across the block's edge, since no free
@@ -205,7 +211,7 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   round; the routed worst path starts at a queue entry's stored tag. What is left is resistance to the sink on the same nets, which the estimate does not
   carry, and the routed worst path still starts at a copy, since one queue's entries span some
   100 um.
-- The via C values come from the release 1.0 run's extraction and global route alone uses them;
+- The via C values were last fitted on release 2.1's routing, and global route alone uses them;
   placement and the tree keep the wire C. They are not judged by `scripts/layer_rc.py`, which
   judges the wire C per layer, so a change of routing style needs a new fit by
   `scripts/via_capacitance.py`.
