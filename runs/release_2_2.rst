@@ -3,7 +3,7 @@ Release 2.2 run
 
 Release 2.2 is ``make signoff`` from a fresh clone of commit 0982480, in a build folder of its own.
 It started at 11:23:29 and ended at 15:07:32 UTC on 2026-12-24 (224 minutes; the CI run of the
-same commit shared the machine for its first 40 minutes), with exit status 2: ``signoff run`` gave
+same commit shared the machine for its first 44 minutes), with exit status 2: ``signoff run`` gave
 SIGNOFF PASS with the record check passing, and one of the project's own checks, stage margins,
 failed as listed in ``signoff/pending``. Synthesis, placement, the tree, both routes, the ECO
 round, the views, ``signoff run`` and the own checks all ran from committed files.

@@ -126,7 +126,7 @@ checks. The release 1.3 run, alone on the machine, took 147 minutes with the thr
 synthesis, mapping, route, views, sign-off and own checks. The release 2.0 run, alone on the machine, took 88 minutes. The release 2.1 run, alone on the
 machine, took 203 minutes: synthesis 17, placement 25, the tree 42 (its setup repair 21), global
 route 35, detailed route with fill and report 34, the ECO round and GDS 13, the views 6,
-`signoff run` 24 and the own checks 7. The release 2.2 run took 224 minutes, the first 40 beside the CI run of the same
+`signoff run` 24 and the own checks 7. The release 2.2 run took 224 minutes, the first 44 beside the CI run of the same
 commit: synthesis 18, placement 30, the tree 54, global route 35, detailed route with fill and
 report 27, the ECO round and GDS 17, and the views, `signoff run` and the own checks 43.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
