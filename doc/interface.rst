@@ -473,8 +473,16 @@ rename sends.
 
 **Select (cycle S).** For each port, the request of an entry is the AND of: the entry is waiting
 and bound to that port, every source is ready, the port's lanes cover its sources,
-and the resource calendar allows it. The oldest requesting entry is granted. The two ports of a queue
-never grant one entry, because each entry is bound to one port.
+and the resource calendar allows it. The oldest requesting entry is granted, unless the port is in
+guard. The two ports of a queue never grant one entry, because each entry is bound to one port.
+
+**Passing guard.** A port passes in cycle S when it grants while another of its waiting entries
+has every source ready and no request, held back by its lanes, its unit or its writeback slot.
+Each port counts its passes up to four, and the port is in guard while its count is four. In
+guard, a port grants only its oldest waiting entry with every source ready, and only when that entry
+requests. The count rises by one at the end of a cycle in which the port passes out of guard, and
+it is cleared at the end of the first cycle in which the port grants in guard. The second reset
+stage clears every count.
 
 **Hold and free.** A granted entry is held in S+1 and S+2 and is free from S+3,
 unless a kill returns it to waiting first. A kill of cycle S or S+1 on ``kill_*``
@@ -576,10 +584,17 @@ and 8 for three. A micro-op with k sources is in its port's bound demand from th
 D4 on, so among any that many consecutive hand-outs with at least k lanes from then on, one gives
 it its lanes for the next select, whatever the other ports demand and however the offers fall
 against the rotation. If in that select its sources are ready and its unit and writeback slot are
-free, it or an older entry on its port issues. The bound does not reach past the resource mask: a
-micro-op that the mask holds back in each select where it has its lanes can wait longer, for
-instance a three-source micro-op on port 1 whose writeback slot the notices of younger unpipelined
-micro-ops on that port keep taking.
+free, it or an older entry on its port issues.
+
+Younger micro-ops of the port can still take the unit or the writeback slot of an older one in the
+selects where it has its lanes, for instance a divide whose notice puts its writeback on the slot
+of an FMADD's next such select. The passing guard bounds that wait. Let e be the oldest waiting
+entry of port p with every source ready, with k sources. Every grant on p before e's is either a
+pass or a grant of an older entry that became ready, so while e stays the oldest ready entry, p
+grants at most four younger micro-ops ahead of it. A grant on p takes a unit or writeback slot for
+at most 64 cycles (the longest divide writes back in A+64). So the next grant on p comes at the
+latest in the select of the last of the first 7(4-k)+1 hand-outs with at least k lanes that come
+from e's D4 on and 64 or more cycles after p's last grant.
 
 A micro-op in its D2 is bound to no port, so it adds nothing to a leading port's first positions.
 A micro-op with three sources in an otherwise empty block therefore gets its lanes for select in D4

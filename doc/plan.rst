@@ -145,6 +145,14 @@ table of offered lanes, then a 16-way lane multiplexer and the rotation back to 
 to LVT cells at SS (yosys and ABC at 1,176 ps, no wire) it has 3,709 cells and arrives at 1,020 ps;
 the same mapping of the hand-out without the leading port gives 956 ps.
 
+**Passing guard.** The lanes reach a waiting micro-op within that bound, but in the selects where it
+has them younger micro-ops of its port can hold its unit or its writeback slot, since a divide's
+notice can put its writeback on any later cycle. Each port therefore counts the grants that pass a
+ready but masked entry, and after four it keeps to age order until it grants: only its oldest ready
+entry may then issue, and every slot its earlier grants took is free within 64 cycles. The guard
+costs three flops per port and one OR term per entry in the select's candidate vector, formed from
+registers ahead of the wakeup compare, so the path from the compare to the grant gains no level.
+
 Mechanisms
 ----------
 
@@ -208,7 +216,7 @@ Reset
 passed through one more register (the second stage). The first stage clears ``disp_ready`` and every
 valid output, so no group is taken while the logic behind the port is in reset. The second stage
 clears the control state: the dispatch stages, class buffers, queues, counts, steering pointers,
-lane rotation and leading ports. The policy returns to least-loaded and every limit to N. Data fields and RAM contents
+lane rotation, leading ports and pass counts. The policy returns to least-loaded and every limit to N. Data fields and RAM contents
 are not reset.
 
 A reset of the block alone leaves the execution units running. Each calendar therefore comes out of

@@ -11,6 +11,7 @@ RESET_HOLD_CYCLES = 64
 PAYLOAD_BITS = 46
 SLOT_BITS = 77
 BUFFER_ACCEPT_LIMIT = 4
+PASS_LIMIT = 4             # passes before a port keeps to age order
 
 POLICY_LEAST_LOADED = 0
 POLICY_ALTERNATING = 1
@@ -183,6 +184,7 @@ class DorrisIqModel:
             self.calendars.append(calendar)
         self.rotation = 0
         self.leading = [0] * 3    # leading port of offer classes 1, 2 and 3
+        self.passes = [0] * PORTS
 
     # PORT VIEW
 
@@ -226,21 +228,33 @@ class DorrisIqModel:
             for k in range(2):
                 port = 2 * q + k
                 budget = sum(1 for lane in self.budget[port] if lane is not None)
-                best = None
+                ready = []
+                eligible = []
                 for entry in self.queues[q]:
                     if entry is None or entry.state != WAITING or entry.port != k:
                         continue
                     uop = entry.uop
-                    if not uop.all_ready() or uop.sources_needed() > budget:
+                    if not uop.all_ready():
+                        continue
+                    ready.append(entry)
+                    if uop.sources_needed() > budget:
                         continue
                     if uop.unpipelined:
                         if calendar.awaiting or cycle + 1 < calendar.busy_until:
                             continue
                     elif (calendar.slots[k] >> (1 + uop.latency)) & 1:
                         continue
-                    if best is None or entry.age < best.age:
-                        best = entry
-                grants[port] = best
+                    eligible.append(entry)
+                # in guard only the oldest ready entry may be granted, and only when unmasked
+                guard = self.passes[port] == PASS_LIMIT
+                pool = ready if guard else eligible
+                oldest = min(pool, key=lambda entry: entry.age) if pool else None
+                grants[port] = oldest if oldest in eligible else None
+                if grants[port] is not None:
+                    if guard:
+                        self.passes[port] = 0
+                    elif len(eligible) < len(ready):
+                        self.passes[port] += 1
 
         # PORT BINDING COUNTS BEFORE THIS CYCLE'S CHANGES
         waiting_per_port = []

@@ -497,6 +497,84 @@ def test_fadd_gets_lanes_from_sixteen_lane_offers():
     assert bench.issues(6) == [issued]
 
 
+# Three-lane offers in every other block of eight cycles, and a stream of FDIVs behind an FMADD on
+# port 5, each FDIV's notice putting its writeback on the FMADD's slot for the next select in which
+# port 5 leads a three-lane hand-out. Tag 0x70 is never woken, so every other port keeps a bound
+# demand of three.
+def fmadd_behind_divides(offers, horizon=520):
+    bench = Bench(reset_cycles=5)
+    place_offers(bench, offers, 80, horizon)
+    never = 0x70
+    madds = [slot(MADD, [(never, False), (0x11 + 2 * i, True), (0x12 + 2 * i, True)], dest_tag=0x40 + i, rob=i)
+             for i in range(4)]
+    waiting_fmadd = slot(FMADD, [(never, False), (0x21, True), (0x22, True)], dest_tag=0x50, rob=8)
+    fmadd = slot(FMADD, [(0x23, True), (0x24, True), (0x25, True)], dest_tag=0x51, rob=9)
+    late_fmadds = [slot(FMADD, [(never, False), (0x26 + 2 * i, True), (0x27 + 2 * i, True)], dest_tag=0x52 + i,
+                        rob=10 + i) for i in range(2)]
+    divides = []
+
+    def divide():
+        value = slot(FDIV, [(0x30 + len(divides) % 64, True), (0x31, True)], dest_tag=0x80 + len(divides) % 64,
+                     rob=len(divides) % 128)
+        divides.append(value)
+        return value
+
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [16] * 4), earliest=80)
+    bench.offer(madds[0], earliest=83)
+    bench.offer(madds[1], earliest=84)
+    bench.offer(waiting_fmadd, earliest=85)
+    bench.offer(fmadd, earliest=86)
+    for cycle in range(87, 99):
+        bench.offer(divide(), earliest=cycle)
+    bench.offer(config(iq.POLICY_SECOND_ONLY, [16] * 4), earliest=99)
+    bench.offer(madds[2], earliest=102)
+    bench.offer(madds[3], earliest=103)
+    bench.offer(late_fmadds[0], earliest=104)
+    bench.offer(late_fmadds[1], earliest=105)
+    bench.offer(config(iq.POLICY_FIRST_ONLY, [16] * 4), earliest=106)
+
+    issued_divides = 0
+    fmadd_issues = []
+    while bench.model.cycle < horizon:
+        bench.run(1)
+        cycle = len(bench.trace) - 1
+        outputs = bench.trace[cycle]
+        for port in range(iq.PORTS):
+            if not outputs["iss_valid"][port]:
+                continue
+            if outputs["iss_payload"][port] == payload_of(fmadd):
+                fmadd_issues.append((cycle, port))
+            elif (outputs["iss_payload"][port] >> 22) >> 12 == FDIV:
+                assert port == 5, (cycle, port)
+                issued_divides += 1
+                bench.at(cycle + 2, notice=(2, 10))
+        if len(divides) - issued_divides < 6 and len(bench.groups) == 0:
+            for _ in range(4):
+                bench.offer(divide(), earliest=cycle + 1)
+    return bench, fmadd_issues
+
+
+def test_fmadd_not_passed_for_good_by_divides():
+    def offers(cycle):
+        if cycle < 80:
+            return ALL_LANES
+        if cycle < 113:
+            return 0
+        return 0x0007 if (cycle - 113) // 8 % 2 else 0x0003
+    bench, fmadd_issues = fmadd_behind_divides(offers)
+    assert bench.taken_at[:19] == [80, 83, 84, 85, 86] + list(range(87, 99)) + [99, 102], bench.taken_at[:19]
+    assert len(fmadd_issues) == 1, fmadd_issues
+    issued, port = fmadd_issues[0]
+    assert port == 5, port
+
+    # passed at most four times, then granted within 64 cycles of the port's last grant and the
+    # hand-outs of the lane bound
+    before = [c for c in bench.issues(5) if c < issued]
+    assert len(before) <= iq.PASS_LIMIT, before
+    assert issued <= issue_bound(offers, before[-1] + 64, 3), (issued, before)
+    assert issued == 191, issued
+
+
 # COMMITTED TRACE
 
 def test_committed_trace_replays():

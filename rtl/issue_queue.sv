@@ -30,6 +30,8 @@ module issue_queue
   localparam int SIDES = 2;                      // issue ports of the queue
   localparam int LATENCY_CODES = 4;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int PASS_LIMIT = 4;
+  localparam int PASS_BITS = $clog2(PASS_LIMIT + 1);
 
   // entry states
   localparam logic [1:0] FREE = 2'd0;
@@ -74,7 +76,11 @@ module issue_queue
   logic [SIDES-1:0][LATENCY_CODES-1:0] slot_free;
   logic unit_free;
   logic [SIDES-1:0][N-1:0] eligible;
+  logic [SIDES-1:0][N-1:0] candidate;            // ahead of age, given ready operands
   logic [SIDES-1:0][N-1:0] grant;
+  logic [SIDES-1:0][N-1:0] ready_masked;         // waiting on the port, operands ready, masked
+  logic [SIDES-1:0][PASS_BITS-1:0] passes;
+  logic [SIDES-1:0] guard;
   logic [SIDES-1:0][LATENCY_CODES-1:0] pipelined_grant;
   logic unit_grant;
   logic unit_release;
@@ -277,11 +283,18 @@ module issue_queue
     assign eligible[1][e] = !rst_p && waiting[e] && stored_second && lanes_second
                             && (stored_unpipelined ? unit_free : slot_free[1][stored_latency]);
 
+    // In guard a port's age select runs over its ready entries whether masked or not, so only its
+    // oldest ready entry can be granted. Both terms come from registers, ahead of the wakeup compare.
+    assign candidate[0][e] = eligible[0][e] || (guard[0] && waiting[e] && !stored_second);
+    assign candidate[1][e] = eligible[1][e] || (guard[1] && waiting[e] && stored_second);
+    assign ready_masked[0][e] = waiting[e] && !stored_second && operands_ready[e] && !eligible[0][e];
+    assign ready_masked[1][e] = waiting[e] && stored_second && operands_ready[e] && !eligible[1][e];
+
     // age select
     assign grant[0][e] = eligible[0][e] && operands_ready[e]
-                         && !(|(eligible[0] & operands_ready & older_row & ~SELF));
+                         && !(|(candidate[0] & operands_ready & older_row & ~SELF));
     assign grant[1][e] = eligible[1][e] && operands_ready[e]
-                         && !(|(eligible[1] & operands_ready & older_row & ~SELF));
+                         && !(|(candidate[1] & operands_ready & older_row & ~SELF));
 
     // state
     always_comb begin
@@ -369,6 +382,26 @@ module issue_queue
   end
 
   assign unit_grant = |(grant[1] & unpipelined);
+
+  // PASSING GUARD
+  // A grant past a masked ready entry counts as a pass. After PASS_LIMIT passes the port keeps to
+  // age order until it grants again, so younger micro-ops cannot keep taking an older one's
+  // writeback slot or unit.
+  for (genvar s = 0; s < SIDES; s++) begin : pass_count
+    always_ff @(posedge clk) begin
+      if (rst_d) begin
+        passes[s] <= '0;
+      end else if (guard[s]) begin
+        if (grant_valid[s]) begin
+          passes[s] <= '0;
+        end
+      end else if (grant_valid[s] && (|ready_masked[s])) begin
+        passes[s] <= passes[s] + 1'b1;
+      end
+    end
+
+    assign guard[s] = passes[s] == PASS_BITS'(PASS_LIMIT);
+  end
 
   // HOLD AND FREE
   // Each port has at most one entry in its second held cycle.
