@@ -207,8 +207,12 @@ check-clock:
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(FINAL_ODB) 2>&1 | tee $(CHECKS)/vt_share.log
 
-check-rc:
-	$(PYTHON) scripts/layer_rc.py $(FINAL_ODB) --work $(CHECKS)/layer_rc 2>&1 | tee $(CHECKS)/layer_rc.log
+# Global route reads the fold file, which must be written again from the set-up in force.
+RC_FOLD = flow/via_capacitance_fit.tcl
+RC_CHECK_KEY := $(call key,rc_check,scripts/layer_rc.py scripts/layer_rc.tcl $(RC_FOLD),,)
+
+check-rc: $(RC_CHECK_KEY)
+	$(PYTHON) scripts/layer_rc.py $(FINAL_ODB) --fold $(RC_FOLD) --work $(CHECKS)/layer_rc 2>&1 | tee $(CHECKS)/layer_rc.log
 
 check-margins:
 	$(PYTHON) scripts/stage_margins.py --final-reports $(WORK)/reports/asap7/dorris_iq/eco \
@@ -318,7 +322,7 @@ test-scripts:
 	$(PYTHON) scripts/test_checks.py
 
 test-lockstep:
-	$(call lockstep_run,run) --cycles 40000
+	$(call lockstep_run,run) --cycles 100000
 
 test-flow: place $(RAM_VIEW)
 	signoff run signoff/dorris_iq.toml --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

@@ -14,7 +14,7 @@ HARNESS = ROOT / "sim/lockstep"
 CELL_MODELS = [ROOT / "sim/asap7_cells.v", ROOT / "macros/fakeregfile_32x46.v"]
 RELEASE_COMMIT = "d4e4bf2"
 RELEASE_PATCH = "eco/throttle/rtl.patch"
-REPAIR_COMMITS = ("cb1522b", "443d94c")
+REPAIR_COMMITS = ("cb1522b", "c632d23")
 PREFIX = "r13_"
 JOBS = 4
 
@@ -56,8 +56,8 @@ MUTANTS = {
     ),
     "queue1_age_inverted": (
         "rtl/issue_queue.sv",
-        "&& !(|(eligible[0] & operands_ready & older_row & ~SELF));",
-        "&& !(|(eligible[0] & operands_ready & (QUEUE == 1 ? ~older_row : older_row) & ~SELF));",
+        "&& !(|(candidate[0] & operands_ready & older_row & ~SELF));",
+        "&& !(|(candidate[0] & operands_ready & (QUEUE == 1 ? ~older_row : older_row) & ~SELF));",
     ),
     "notice_slot_early": (
         "rtl/resource_calendar.sv",
@@ -289,15 +289,15 @@ def release_sources(folder):
     for path in changed:
         origins[path] += f" with {RELEASE_COMMIT}:{RELEASE_PATCH}"
 
-    # The ready rule and the lane hand-out changed after release 1.3, the hand-out twice. The
-    # reference takes those repairs, read as the RTL diff from the first repair commit's parent to
-    # the last, so the run compares everything else.
+    # The ready rule, the lane hand-out (twice) and the select's passing guard changed after release
+    # 1.3. The reference takes those repairs, read as the RTL diff from the first repair commit's
+    # parent to the last, so the run compares everything else.
     first, last = REPAIR_COMMITS
     for commit in REPAIR_COMMITS:
         try:
             git("cat-file", "-e", f"{commit}^{{commit}}")
         except LockstepError:
-            raise LockstepError(f"commit {commit} (the ready and lane repairs) is not in this clone's history")
+            raise LockstepError(f"commit {commit} (the ready, lane and select repairs) is not in this clone's history")
     repair = git("diff", f"{first}^", last, "--", "rtl/")
     texts, changed = apply_patch(texts, repair, f"the RTL diff of {first}^..{last}")
     for path in changed:

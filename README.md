@@ -107,7 +107,7 @@ skew 77.5 ps).
 | `make signoff` | everything above, then the hand-off views, `signoff run` on the level (its figures compared with runs/signoff.csv) and the project's own checks on the final database |
 | `make record` | `signoff run --record` on the final database, which writes its figures to runs/signoff.csv; run on purpose after a change that moves them, and committed with the run's record |
 | `make views` | the hand-off views from the final database (GDS, LEF abstract, Liberty for mode `func` at SS and FF, netlists, SPEF per corner, both SDCs) into `build/views`, read back against the layout and the block's own timing |
-| `make lockstep` | release 1.3's function with the repaired ready rule and lane hand-out (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..443d94c, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
+| `make lockstep` | release 1.3's function with the repaired ready rule, lane hand-out and passing guard (commit d4e4bf2's RTL with its throttle patch and the RTL diff of commits cb1522b^..c632d23, read from the history with its names prefixed) and the working tree's RTL in one Verilator model on random traffic in eight mixes whose configuration packets carry every throttle value (400,000 cycles each by default, `LOCKSTEP_CYCLES`, `LOCKSTEP_MIXES`, `LOCKSTEP_SEED`), compared on every output in every cycle; a run of every mix also fails when a listed state of the reference is never reached. It needs the clone's history, so a shallow clone cannot run it |
 | `make lockstep-mutant` | the same run on each of 19 mutations of the working tree's copy in `build/lockstep` (eight of the design, eleven of the throttle, eight of which act only at a throttle above 0), every one of which must be reported as a difference; the two ready-rule mutants restore the rule of release 2.0 and earlier |
 | `make own-checks` | the project's own checks alone: scan shift through every chain, the four-state reset check, clock skew and insertion, SLVT share, layer RC against OpenRCX, the per-stage margin table, and utilization on the L and per region |
 
@@ -160,11 +160,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
   wait more than one cycle cost 119 cells each.
 - The lockstep run compares the RTL with release 1.3's function carrying this design's repair of
-  the ready rule and lane hand-out, which is today the same text, so a fault shared by both is not
-  seen; the throttle bench run checks the throttle against the interface specification, and the
+  the ready rule, lane hand-out and passing guard, which is today the same text, so a fault shared
+  by both is not seen; the throttle bench run checks the throttle against the interface specification, and the
   bench's own tests check the repaired rules. The run compares RTL only, with `scan_en` low, on
-  seeds 1 and 2 (runs/lockstep_release_2_1.rst). In the short run of `make test` (40,000 cycles a
-  mix) every listed state is reached at seed 1 but not at every seed.
+  seeds 1 and 2 (runs/lockstep_release_2_1.rst). In the short run of `make test` (100,000 cycles a
+  mix) every listed state is reached at seed 1 but not at every seed: with the passing guard, 40,000
+  cycles a mix no longer reach a reset in a running throttle wait.
 - The bench's own trace carries random filler in configuration packet bits 27:26, which the bench
   clears in its trace run. Its stimulus was recorded closed-loop under the lane hand-out that
   ignored demand and was not recorded again: the expected outputs are replayed from it open-loop,
