@@ -536,8 +536,25 @@ Layer RC correlation
 
 ``scripts/layer_rc.py`` extracts the routed database with OpenRCX and the kit's rules, fits each
 layer's resistance and capacitance per micron over the signal nets (clock and non-default nets
-left out), and compares the fit with the values that global route uses. The target is 5% on M2
-to M7, in R and in C.
+left out), and judges against that fit the values that the stages read. The target is 5% on M2
+to M7, in R and in C. The stages take their values from three places, and the check judges each:
+
+- The set-up in force (``build/tech/layer_rc.tcl``, written from ``flow/layer_rc_fit.tcl``) is
+  judged per layer. The clock tree reads M5 from it (``set_wire_rc -clock -layer M5``).
+- Placement reads one ``set_wire_rc -signal`` for every layer. It is judged against the fit
+  weighted by routed length on M2 to M7.
+- Global route reads ``flow/via_capacitance_fit.tcl``, in which ``scripts/via_capacitance.py``
+  adds each layer's share of the via C to the wire C. The file records the wire R and C that it
+  was folded from. The check judges those and the R that the file sets, and shows the folded C
+  without judging it, because the fit gives the vias' C terms of their own.
+
+The fold must come from the set-up in force. The check fails when a recorded wire R or C differs
+from the set-up on any layer, and when the fold file is missing or holds a line that it cannot
+parse. After a refit of ``flow/layer_rc_fit.tcl`` the fold is therefore written again over the
+per-net table of the routing that the refit came from, before the next run that is judged::
+
+   python3 scripts/via_capacitance.py build/checks/layer_rc/nets.tsv --setup flow/layer_rc_fit.tcl \
+     --source "ROUTED DATABASE" --write flow/via_capacitance_fit.tcl
 
 The before-fit figures come from the first full pass (``base/6_final.odb``, 64,414 nets),
 against the kit's values. The first fit came from that pass's routing and served the second to
@@ -652,7 +669,7 @@ shares. Three more figures from the same check are worth knowing on the next blo
 - Placement estimates every wire with a single signal RC. The kit's, 32.32 ohm/um and
   0.1733 fF/um, was 25.2% and 4.0% above extraction over all layers on the first pass; the fit
   now sets it (24.73 ohm/um and 0.1574 fF/um), and the release run extracted 24.81 ohm/um and
-  0.1575 fF/um (-0.3% and -0.1%). The check shows this figure and does not judge it.
+  0.1575 fF/um (-0.3% and -0.1%). The check judges this figure.
 - The via resistances fit 1.7 to 4.9% above the kit's (V1 17.5, V2 17.7, V3 17.8, V4 12.3,
   V5 12.3 and V6 8.6 ohm). The set-up keeps the kit's.
 - The estimate was pessimistic in R on M2 to M4, yet global route was 31.7 ps optimistic on the
@@ -695,7 +712,7 @@ next routing. M7 has 2,632 um at 0.304 neighbours per micron, extracted at 0.151
 (+15.8%; its environment fit gives +9.5% at that share). R is within 0.2% on every layer and C
 within 3.0% on M2, M3, M4 and M6. A refit from this routing changes the technology set-up and so
 reruns every stage; it was not made for release 2.1. The sparse M7 tracks and the joint refit
-below met the bound on release 2.2's routing.
+below brought the set-up within the bound on release 2.2's routing.
 
 Sparse M7 tracks and the joint refit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -757,18 +774,57 @@ pass's routing every layer then reads within 2.6%. M5 keeps release 2.1's value 
 the same estimate as in that pass. The check's own tests hold a table of each routing's values: the
 set-up must meet both, and release 2.1's M7 value alone must miss the leading-port pass's.
 
-This refit reaches no stage's estimate. Placement reads set_wire_rc -signal and the tree M5, both
-kept, and global route takes every layer's C from ``flow/via_capacitance_fit.tcl``, which
-``scripts/via_capacitance.py`` wrote on release 2.1's routing over the set-up's wire C of that
-time (M2 0.1510, M4 0.1755, M7 0.1422 fF/um) and which was not written again. The release 2.2 run
-therefore repeated the leading-port pass stage by stage: the same global route (639,822 um,
-setup +11.8 ps after repair) and the same detailed route (515,614 um, 761,939 vias). Global route's
-C on M2 and M4 stands about 3% below what a via C fit over the present set-up would give; a via C
-fit over it, and a run from it, were not made.
+This refit reached no stage's estimate in the release 2.2 run. Placement read set_wire_rc -signal
+and the tree M5, both kept, and global route read a fold written on release 2.1's routing over the
+wire C of the set-up before the refit (M2 0.1510, M4 0.1755, M7 0.1422 fF/um). That run therefore
+repeated the leading-port pass stage by stage: the same global route (639,822 um, setup +11.8 ps
+after repair) and the same detailed route (515,614 um, 761,939 vias).
 
-On the release 2.2 run's routing (runs/release_2_2.rst) the check passes: C within 2.6% and R
-within 0.1% on M2 to M7, with M2 -1.1%, M3 -0.5%, M4 0.0%, M5 -0.7%, M6 +0.2% and M7 +2.6% (3,030
-um at 0.000 neighbours per micron).
+On that routing (runs/release_2_2.rst) the set-up reads within 2.6% in C and 0.1% in R on M2 to M7,
+with M2 -1.1%, M3 -0.5%, M4 0.0%, M5 -0.7%, M6 +0.2% and M7 +2.6% (3,030 um at 0.000 neighbours
+per micron). set_wire_rc -signal reads +0.8% in R and -2.0% in C. Global route's M7 was folded from 0.1422,
+which is +5.7% against the 0.1346 extracted, so the target is not met in the values that the run
+used, and it stands in ``signoff/pending``.
+
+The fold is now written from the set-up in force over the release 2.2 run's per-net table (63,315
+nets), where the vias hold 10.6% of the C. Its wire values then read as the set-up above, and
+global route reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - R (ohm/um)
+     - wire C (fF/um)
+     - C with via C (fF/um)
+   * - M2
+     - 29.74
+     - 0.1563
+     - 0.18525
+   * - M3
+     - 31.27
+     - 0.1445
+     - 0.16612
+   * - M4
+     - 18.01
+     - 0.1809
+     - 0.19454
+   * - M5
+     - 18.98
+     - 0.1600
+     - 0.17044
+   * - M6
+     - 11.86
+     - 0.1680
+     - 0.18917
+   * - M7
+     - 12.49
+     - 0.1381
+     - 0.15216
+
+No run has routed with this fold yet. The check's tests judge the committed set-up and fold
+together on a table of the release 2.2 routing's values, so a refit committed without its fold
+fails them.
 
 Setup margin per stage
 ----------------------

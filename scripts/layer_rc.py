@@ -40,6 +40,43 @@ def read_estimate(path):
     return layers
 
 
+# GLOBAL ROUTE'S FOLD
+# Global route reads each layer's R and a C with the via C folded in from the file that
+# scripts/via_capacitance.py writes. The file records the wire R and C it folded from, and every
+# line must be its header, such a record or a set_layer_rc.
+FOLD_HEADER = re.compile(r"# Written by scripts/via_capacitance\.py from (.+); do not edit$")
+FOLD_WIRE = re.compile(r"# wire -layer (\S+) -resistance (\S+) -capacitance (\S+)$")
+FOLD_SET = re.compile(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$")
+
+
+def read_fold(path):
+    lines = require(path, "global route's fold file").read_text().splitlines()
+    header = FOLD_HEADER.match(lines[0]) if lines else None
+    if header is None:
+        raise CheckError(f"{path} does not begin with the header of scripts/via_capacitance.py")
+    wire = {}
+    folded = {}
+    for number, line in enumerate(lines[1:], 2):
+        for pattern, values in ((FOLD_WIRE, wire), (FOLD_SET, folded)):
+            match = pattern.match(line)
+            if match:
+                break
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line: {line}")
+        layer = match.group(1)
+        if layer not in CHECKED or layer in values:
+            raise CheckError(f"{path}:{number}: {layer} is not one of M2 to M7 or is given twice")
+        try:
+            values[layer] = (float(match.group(2)) * 1000.0, float(match.group(3)))
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unparsed value: {line}")
+    for what, values in (("records no wire R and C", wire), ("sets no R and C", folded)):
+        missing = [layer for layer in CHECKED if layer not in values]
+        if missing:
+            raise CheckError(f"{path} {what} for {', '.join(missing)}")
+    return header.group(1), wire, folded
+
+
 # Sources named in a fit written here, by layer, else the whole file as the source.
 def read_sources(path):
     sources = {}
@@ -242,6 +279,8 @@ def main():
     arguments = argparse.ArgumentParser(description="Per-layer R and C of the flow's estimate against OpenRCX.")
     arguments.add_argument("database", nargs="?", default=str(RESULTS / "6_final.odb"))
     arguments.add_argument("--estimate", help="set_layer_rc file in force (default: the flow's set-up, else the kit's)")
+    arguments.add_argument("--fold", default=str(ROOT / "flow/via_capacitance_fit.tcl"),
+                           help="global route's layer RC with the via C folded in (default: the flow's)")
     arguments.add_argument("--data", action="append",
                            help="per-net table from an earlier run, in place of extraction; given more than once, "
                            "the tables of several routed passes are fitted together")
@@ -268,6 +307,9 @@ def main():
         estimate_path = KIT / "setRC.tcl"
     estimate = read_estimate(estimate_path)
     print(f"estimate: {estimate_path}")
+    fold_path = Path(options.fold)
+    fold_source, fold_wire, fold_values = read_fold(fold_path)
+    print(f"global route's fold file: {fold_path}, written from {fold_source}")
 
     # PER-NET TABLE
     columns = ["net", "resistance_ohm", "capacitance_ff"] + WIRE_LAYERS + CUT_LAYERS + [NEIGHBOUR_COLUMN]
@@ -310,22 +352,60 @@ def main():
     totals = {layer: sum(sample[layer] for sample in samples) for layer in WIRE_LAYERS}
     print(f"nets: {len(samples)} from {source}")
 
-    # REPORT
+    # SET-UP IN FORCE
+    bound = options.bound_pct
+    misses = []
+
+    def percent(estimated, fitted):
+        return 100.0 * (estimated - fitted) / fitted
+
+    print("judged: the set-up in force, R and C per layer, against the extraction fit")
     print(f"{'layer':5} {'wire um':>10} {'est ohm/um':>11} {'fit ohm/um':>11} {'R err %':>8} "
           f"{'est fF/um':>10} {'fit fF/um':>10} {'C err %':>8}  result")
-    misses = 0
     for layer in CHECKED:
         if totals[layer] < MIN_LAYER_LENGTH_UM:
             print(f"{layer:5} {totals[layer]:>10.0f}  too little wire to fit  FAIL")
-            misses += 1
+            misses.append(f"set-up {layer}")
             continue
-        errors = []
-        for estimated, fitted in ((estimate[layer][0], resistance[layer]), (estimate[layer][1], capacitance[layer])):
-            errors.append(100.0 * (estimated - fitted) / fitted)
-        verdict = "pass" if all(abs(error) <= options.bound_pct for error in errors) else "FAIL"
-        misses += verdict != "pass"
+        errors = [percent(estimate[layer][0], resistance[layer]), percent(estimate[layer][1], capacitance[layer])]
+        verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
+        if verdict != "pass":
+            misses.append(f"set-up {layer}")
         print(f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
               f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
+
+    # GLOBAL ROUTE
+    # The fold must come from the set-up in force, else global route reads other values than those
+    # judged above. Its recorded wire R and C and the R that it sets are judged on their own all the same.
+    stale = []
+    for layer in CHECKED:
+        for index, quantity in enumerate(("R", "C")):
+            recorded, set_up = fold_wire[layer][index], estimate[layer][index]
+            if abs(recorded - set_up) > 1e-6 * abs(set_up):
+                stale.append(f"{layer} {quantity} {recorded:.6g} recorded, {set_up:.6g} set")
+    if stale:
+        print(f"fold file's wire R and C against the set-up in force: FAIL, folded from other values ({', '.join(stale)})")
+        misses.append("fold file not written from the set-up in force")
+    else:
+        print("fold file's wire R and C against the set-up in force: pass, equal on M2 to M7")
+    print("judged: global route's R and C per layer against the extraction fit, that is the wire R and C that the "
+          "fold file records and the R that it sets (its C carries the via C and is shown, not judged)")
+    print(f"{'layer':5} {'wire ohm/um':>11} {'set ohm/um':>11} {'fit ohm/um':>11} {'R err %':>8} {'set R err %':>11} "
+          f"{'wire fF/um':>10} {'fit fF/um':>10} {'C err %':>8} {'set fF/um':>10}  result")
+    for layer in CHECKED:
+        if totals[layer] < MIN_LAYER_LENGTH_UM:
+            print(f"{layer:5} {totals[layer]:>10.0f} um of wire, too little to fit  FAIL")
+            misses.append(f"global route {layer}")
+            continue
+        errors = [percent(fold_wire[layer][0], resistance[layer]), percent(fold_values[layer][0], resistance[layer]),
+                  percent(fold_wire[layer][1], capacitance[layer])]
+        verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
+        if verdict != "pass":
+            misses.append(f"global route {layer}")
+        print(f"{layer:5} {fold_wire[layer][0]:>11.2f} {fold_values[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
+              f"{errors[0]:>8.1f} {errors[1]:>11.1f} {fold_wire[layer][1]:>10.4f} {capacitance[layer]:>10.4f} "
+              f"{errors[2]:>8.1f} {fold_values[layer][1]:>10.4f}  {verdict}")
+
     # M7 ENVIRONMENT
     # C is fitted again with M7's neighbour length as a term of its own, and M7's value is taken at
     # the share of neighbours that its wires have in this data. The pooled fit above stays the judge.
@@ -375,18 +455,26 @@ def main():
     print(f"via resistance fit, ohm: {', '.join(vias)}")
 
     # PLACEMENT AVERAGE
-    # Placement and the clock tree read one set_wire_rc for every layer; it is shown against the fit
-    # weighted by routed length, and written with the fit.
+    # Placement reads one set_wire_rc -signal for every layer; it is judged against the fit weighted
+    # by routed length, and written with the fit.
     fitted = [layer for layer in CHECKED if layer in resistance]
     length = sum(totals[layer] for layer in fitted)
     mean_r = mean_c = None
     if length > 0:
         mean_r = sum(resistance[layer] * totals[layer] for layer in fitted) / length
         mean_c = sum(capacitance[layer] * totals[layer] for layer in fitted) / length
-    if "signal" in estimate and mean_r is not None:
-        print(f"set_wire_rc -signal: {estimate['signal'][0]:.2f} ohm/um against {mean_r:.2f} "
-              f"({100.0 * (estimate['signal'][0] - mean_r) / mean_r:+.1f}%), {estimate['signal'][1]:.4f} fF/um "
-              f"against {mean_c:.4f} ({100.0 * (estimate['signal'][1] - mean_c) / mean_c:+.1f}%), shown and not judged")
+    if "signal" not in estimate or mean_r is None:
+        print(f"judged: placement's set_wire_rc -signal, which {estimate_path} does not set or the fit cannot "
+              "weigh  FAIL")
+        misses.append("placement")
+    else:
+        errors = [percent(estimate["signal"][0], mean_r), percent(estimate["signal"][1], mean_c)]
+        verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
+        if verdict != "pass":
+            misses.append("placement")
+        print(f"judged: placement's set_wire_rc -signal against the fit weighted by routed length on M2 to M7: "
+              f"{estimate['signal'][0]:.2f} ohm/um against {mean_r:.2f} ({errors[0]:+.1f}%), "
+              f"{estimate['signal'][1]:.4f} fF/um against {mean_c:.4f} ({errors[1]:+.1f}%)  {verdict}")
 
     # FITTED SET-UP
     # M7 is written at its environment by default, since the pooled fit trades its few microns
@@ -438,9 +526,10 @@ def main():
         print(f"fitted values written to {options.write}")
 
     if misses:
-        print(f"LAYER RC FAIL ({misses} layers off by more than {options.bound_pct:g}% or unfitted)")
+        print(f"LAYER RC FAIL: {', '.join(misses)} (off by more than {bound:g}%, unfitted or not from the set-up in force)")
         return 1
-    print(f"LAYER RC PASS: every layer within {options.bound_pct:g}%")
+    print(f"LAYER RC PASS: the set-up, global route's fold file and placement's set_wire_rc -signal within {bound:g}% "
+          "on every layer")
     return 0
 
 

@@ -16,13 +16,16 @@ WORK = ROOT / "build/checks/test"
 CONTROL_OUTPUTS = ["disp_ready", "iss_valid", "iss_lane", "rfr_valid", "rfr_tag"]
 
 
-def run(name, command, expect_pass, log, environment=None):
+# A failing case that names a reason counts only when the check's output matches it.
+def run(name, command, expect_pass, log, environment=None, reason=None):
     started = time.time()
     environment = {**os.environ, **(environment or {})}
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=environment)
     log.write_text(result.stdout + result.stderr)
     passed = result.returncode == 0
     ok = passed == expect_pass
+    if ok and reason and not passed:
+        ok = re.search(reason, result.stdout) is not None
     verdict = "ok" if ok else "MISS"
     outcome = "passed" if passed else f"failed (exit {result.returncode})"
     last = (result.stdout.strip().splitlines() or [""])[-1]
@@ -619,7 +622,8 @@ def layer_rc_estimate(error_layer=None):
         scale = 1.10 if layer == error_layer else 1.0
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance * scale / 1000:.6E} "
                      f"-capacitance {capacitance:.6E}")
-    lines.append("set_wire_rc -signal -resistance 2.5E-02 -capacitance 1.6E-01")
+    # The table weighs the layers alike, so placement's single RC is their mean.
+    lines.append("set_wire_rc -signal -resistance 2.442E-02 -capacitance 1.7043E-01")
     return "\n".join(lines) + "\n"
 
 
@@ -638,11 +642,37 @@ LEADING_PORT = {"M1": (70.4, 0.05), "M2": (29.75, 0.1581), "M3": (31.27, 0.1453)
                 "M5": (18.98, 0.1612), "M6": (11.86, 0.1677), "M7": (12.49, 0.1346)}
 
 
+# Routed wire per layer against M2's, near release 2.2's (M2 84,925 um to M7 3,030 um), with M6
+# and M7 raised so that 400 nets carry enough of each to fit. The set-up's set_wire_rc -signal is
+# judged against the mean that these lengths weigh.
+RELEASE_WIRE = {"M1": 1.0, "M2": 1.0, "M3": 2.0, "M4": 1.6, "M5": 0.9, "M6": 0.25, "M7": 0.15}
+
+
+# Global route's fold file as committed from release 2.1 through release 2.2, folded on release
+# 2.1's routing over the set-up of that time. Per layer: wire R (kOhm/um), wire C and folded C (fF/um).
+FOLD_0982480_SOURCE = ("the release 2.1 run's routed database (eco/6_final.odb, flow of commit a29d743), "
+                       "with the set-up's wire C refitted from it on M5 and M7")
+FOLD_0982480 = {"M2": (2.97441E-02, 1.51027E-01, 0.18278), "M3": (3.12880E-02, 1.44326E-01, 0.16736),
+                "M4": (1.80016E-02, 1.75523E-01, 0.19123), "M5": (1.89806E-02, 1.59985E-01, 0.16922),
+                "M6": (1.18602E-02, 1.65102E-01, 0.17788), "M7": (1.24974E-02, 1.42241E-01, 0.15178)}
+
+
+def fold_0982480(recorded):
+    lines = [f"# Written by scripts/via_capacitance.py from {FOLD_0982480_SOURCE}; do not edit"]
+    if recorded:
+        lines += [f"# wire -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}"
+                  for layer, (resistance, capacitance, _) in FOLD_0982480.items()]
+    lines += [f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {folded:.5f}"
+              for layer, (resistance, _, folded) in FOLD_0982480.items()]
+    return "\n".join(lines) + "\n"
+
+
 def release_table(share, layers=RELEASE_2_1):
     generator = random.Random(7)
     lines = ["\t".join(["net", "resistance_ohm", "capacitance_ff", *layers, *VIAS, "M7_neighbour_um"])]
     for index in range(400):
-        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0)]) for layer in layers}
+        lengths = {layer: generator.choice([0.0, generator.uniform(1.0, 60.0) * RELEASE_WIRE[layer]])
+                   for layer in layers}
         lengths["M1"] = generator.uniform(0.0, 0.5)
         vias = {via: float(generator.randint(0, 4)) for via in VIAS}
         beside = lengths["M7"] * generator.uniform(0.0, 2.0 * share)
@@ -657,6 +687,13 @@ def release_table(share, layers=RELEASE_2_1):
     return "\n".join(lines) + "\n"
 
 
+def replaced(text, pattern, scale):
+    result, count = re.subn(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) * scale:.6E}", text)
+    if count != 1:
+        raise RuntimeError(f"no single match of {pattern}")
+    return result
+
+
 def layer_rc_cases(work):
     table = work / "layer_rc_nets.tsv"
     table.write_text(layer_rc_table())
@@ -665,7 +702,6 @@ def layer_rc_cases(work):
     (work / "layer_rc_good.tcl").write_text(layer_rc_estimate())
     (work / "layer_rc_error.tcl").write_text(layer_rc_estimate("M4"))
     (work / "layer_rc_m7_error.tcl").write_text(layer_rc_estimate("M7"))
-    script = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(table), "--work", str(work / "layer_rc")]
     fitted = work / "layer_rc_fit.tcl"
     refitted = work / "layer_rc_m7_refit.tcl"
     pooled = work / "layer_rc_m7_pooled.tcl"
@@ -674,40 +710,116 @@ def layer_rc_cases(work):
     dense = work / "layer_rc_release_dense.tsv"
     dense.write_text(release_table(0.304))
     setup = ROOT / "flow/layer_rc_fit.tcl"
+    committed_fold = ROOT / "flow/via_capacitance_fit.tcl"
     lone = work / "layer_rc_m7_lone.tcl"
+    # The release 2.2 run routed as the leading-port pass did, so one table serves both.
     leading = work / "layer_rc_leading_port.tsv"
     leading.write_text(release_table(0.0, LEADING_PORT))
     setup_text = setup.read_text() if setup.is_file() else ""
+    fold_text = committed_fold.read_text() if committed_fold.is_file() else ""
     previous_m7 = work / "layer_rc_release_2_1_m7.tcl"
-    previous_text, replaced = re.subn(r"(set_layer_rc -layer M7 .*-capacitance )\S+", r"\g<1>1.42241E-01", setup_text)
-    if replaced != 1:
-        raise RuntimeError(f"{setup} sets no M7 capacitance to replace")
-    previous_m7.write_text(previous_text)
+    previous_m7.write_text(replaced(setup_text, r"(set_layer_rc -layer M7 .*-capacitance )(\S+)", 1.42241E-01 / 1.38101E-01))
+
+    # BAD INPUTS
+    signal_r = work / "layer_rc_signal_r_error.tcl"
+    signal_r.write_text(replaced(setup_text, r"(set_wire_rc -signal -resistance )(\S+)", 1.10))
+    signal_c = work / "layer_rc_signal_c_error.tcl"
+    signal_c.write_text(replaced(setup_text, r"(set_wire_rc -signal .*-capacitance )(\S+)", 0.90))
+    m4_c = work / "layer_rc_m4_c_error.tcl"
+    m4_c.write_text(replaced(setup_text, r"(set_layer_rc -layer M4 .*-capacitance )(\S+)", 1.10))
+    stale_fold = work / "layer_rc_fold_0982480.tcl"
+    stale_fold.write_text(fold_0982480(recorded=True))
+    bare_fold = work / "layer_rc_fold_0982480_bare.tcl"
+    bare_fold.write_text(fold_0982480(recorded=False))
+    resistance_fold = work / "layer_rc_fold_m3_r_error.tcl"
+    resistance_fold.write_text(replaced(fold_text, r"(set_layer_rc -layer M3 -resistance )(\S+)", 1.10))
+    stray_fold = work / "layer_rc_fold_stray.tcl"
+    stray_fold.write_text(fold_text + "set_layer_rc -via V2 -resistance 0.03956\n")
+    no_m4 = work / "layer_rc_setup_no_m4.tcl"
+    no_m4.write_text("".join(line + "\n" for line in setup_text.splitlines() if "-layer M4 " not in line))
+
+    # Each estimate is judged with a fold written from it, as before a judged run.
+    def fold(name, data, estimate):
+        written = work / f"layer_rc_fold_{re.sub(r'[^A-Za-z0-9]+', '_', name)}.tcl"
+        command = [sys.executable, str(SCRIPTS / "via_capacitance.py"), str(data), "--setup", str(estimate),
+                   "--source", f"the test table {data.name}", "--write", str(written)]
+        return written, (f"via_capacitance fold, {name}", command, True)
+
+    good_fold, good_fold_case = fold("good", table, work / "layer_rc_good.tcl")
+    error_fold, error_fold_case = fold("M4 10% off", table, work / "layer_rc_error.tcl")
+    m7_error_fold, m7_error_fold_case = fold("M7 10% off", table, work / "layer_rc_m7_error.tcl")
+    fitted_fold, fitted_fold_case = fold("fit", table, fitted)
+    refitted_fold, refitted_fold_case = fold("M7 refit", table, refitted)
+    pooled_fold, pooled_fold_case = fold("M7 pooled refit", table, pooled)
+    lone_fold, lone_fold_case = fold("M7 lone refit", sparse, lone)
+    previous_fold, previous_fold_case = fold("release 2.1's lone M7", leading, previous_m7)
+    m4_c_fold, m4_c_fold_case = fold("M4 C 10% off", leading, m4_c)
+    script = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(table), "--work", str(work / "layer_rc")]
     release = [sys.executable, str(SCRIPTS / "layer_rc.py"), "--work", str(work / "layer_rc")]
+    release_2_2 = release + ["--data", str(leading)]
     return [
-        ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--write", str(fitted)], True),
-        ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl")], False),
-        ("layer_rc fit read back", script + ["--estimate", str(fitted)], True),
+        good_fold_case,
+        error_fold_case,
+        m7_error_fold_case,
+        ("layer_rc good", script + ["--estimate", str(work / "layer_rc_good.tcl"), "--fold", str(good_fold),
+                                    "--write", str(fitted)], True),
+        ("layer_rc M4 10% off", script + ["--estimate", str(work / "layer_rc_error.tcl"), "--fold", str(error_fold)],
+         False, None, "set-up M4, global route M4"),
+        fitted_fold_case,
+        ("layer_rc fit read back", script + ["--estimate", str(fitted), "--fold", str(fitted_fold)], True),
         ("layer_rc M7 10% off, refit", script + ["--estimate", str(work / "layer_rc_m7_error.tcl"),
-                                                 "--refit", "M7", "--write", str(refitted)], False),
-        ("layer_rc M7 refit read back", script + ["--estimate", str(refitted)], True),
+                                                 "--fold", str(m7_error_fold), "--refit", "M7",
+                                                 "--write", str(refitted)], False, None, "set-up M7"),
+        refitted_fold_case,
+        ("layer_rc M7 refit read back", script + ["--estimate", str(refitted), "--fold", str(refitted_fold)], True),
         ("layer_rc M7 10% off, pooled refit", script + ["--estimate", str(work / "layer_rc_m7_error.tcl"),
-                                                        "--refit", "M7", "--m7", "pooled", "--write", str(pooled)], False),
-        ("layer_rc M7 pooled refit read back", script + ["--estimate", str(pooled)], True),
+                                                        "--fold", str(m7_error_fold), "--refit", "M7", "--m7",
+                                                        "pooled", "--write", str(pooled)], False, None, "set-up M7"),
+        pooled_fold_case,
+        ("layer_rc M7 pooled refit read back", script + ["--estimate", str(pooled), "--fold", str(pooled_fold)], True),
         ("layer_rc M7 refit without neighbours", [sys.executable, str(SCRIPTS / "layer_rc.py"), "--data", str(bare),
                                                   "--work", str(work / "layer_rc"), "--estimate",
-                                                  str(work / "layer_rc_good.tcl"), "--refit", "M7",
-                                                  "--write", str(work / "layer_rc_bare_fit.tcl")], False),
+                                                  str(work / "layer_rc_good.tcl"), "--fold", str(good_fold),
+                                                  "--refit", "M7", "--write", str(work / "layer_rc_bare_fit.tcl")],
+         False, None, "neighbour share cannot be fitted"),
         ("layer_rc missing database", [sys.executable, str(SCRIPTS / "layer_rc.py"), str(work / "absent.odb"),
-                                       "--work", str(work / "layer_rc")], False),
+                                       "--work", str(work / "layer_rc")], False, None, "routed database .* is missing"),
         ("layer_rc set-up, sparse M7", release + ["--data", str(sparse), "--estimate", str(setup)], True),
-        ("layer_rc set-up, release 2.1 M7", release + ["--data", str(dense), "--estimate", str(setup)], False),
+        ("layer_rc set-up, release 2.1 M7", release + ["--data", str(dense), "--estimate", str(setup)], False, None,
+         "set-up M7"),
         ("layer_rc M7 lone refit", release + ["--data", str(dense), "--estimate", str(setup), "--refit", "M7",
-                                              "--m7", "lone", "--write", str(lone)], False),
-        ("layer_rc M7 lone refit read back", release + ["--data", str(sparse), "--estimate", str(lone)], True),
-        ("layer_rc set-up, leading-port pass", release + ["--data", str(leading), "--estimate", str(setup)], True),
-        ("layer_rc release 2.1's lone M7, leading-port pass", release + ["--data", str(leading), "--estimate",
-                                                                        str(previous_m7)], False),
+                                              "--m7", "lone", "--write", str(lone)], False, None, "set-up M7"),
+        lone_fold_case,
+        ("layer_rc M7 lone refit read back", release + ["--data", str(sparse), "--estimate", str(lone),
+                                                        "--fold", str(lone_fold)], True),
+        ("layer_rc set-up, leading-port pass", release_2_2 + ["--estimate", str(setup)], True),
+        previous_fold_case,
+        ("layer_rc release 2.1's lone M7, leading-port pass", release_2_2 + ["--estimate", str(previous_m7),
+                                                                            "--fold", str(previous_fold)],
+         False, None, "set-up M7, global route M7"),
+
+        # GLOBAL ROUTE AND PLACEMENT
+        ("layer_rc set-up and its fold, release 2.2", release_2_2 + ["--estimate", str(setup),
+                                                                     "--fold", str(committed_fold)], True),
+        ("layer_rc fold of 0982480, release 2.2", release_2_2 + ["--estimate", str(setup), "--fold", str(stale_fold)],
+         False, None, "FAIL: fold file not written from the set-up in force, global route M7 \\("),
+        ("layer_rc fold of 0982480 unrecorded", release_2_2 + ["--estimate", str(setup), "--fold", str(bare_fold)],
+         False, None, "records no wire R and C"),
+        ("layer_rc signal R 10% off", release_2_2 + ["--estimate", str(signal_r)], False, None, "FAIL: placement"),
+        ("layer_rc signal C 10% off", release_2_2 + ["--estimate", str(signal_c)], False, None, "FAIL: placement"),
+        m4_c_fold_case,
+        ("layer_rc fold and set-up M4 C 10% off", release_2_2 + ["--estimate", str(m4_c), "--fold", str(m4_c_fold)],
+         False, None, "FAIL: set-up M4, global route M4 \\("),
+        ("layer_rc fold M3 R 10% off", release_2_2 + ["--estimate", str(setup), "--fold", str(resistance_fold)],
+         False, None, "FAIL: global route M3 \\("),
+        ("layer_rc fold with a stray line", release_2_2 + ["--estimate", str(setup), "--fold", str(stray_fold)],
+         False, None, "unparsed line"),
+        ("layer_rc fold missing", release_2_2 + ["--estimate", str(setup), "--fold", str(work / "absent_fold.tcl")],
+         False, None, "fold file .* is missing"),
+        ("via_capacitance set-up without M4", [sys.executable, str(SCRIPTS / "via_capacitance.py"), str(leading),
+                                               "--setup", str(no_m4), "--source", "the test table",
+                                               "--write", str(work / "layer_rc_fold_no_m4.tcl")],
+         False, None, "sets no resistance and capacitance for M4"),
     ]
 
 

@@ -19,6 +19,8 @@ def fail(message):
 
 
 def read_setup(path):
+    if not path.is_file():
+        fail(f"set-up {path} is missing")
     wire_c = {}
     for line in path.read_text().splitlines():
         words = line.split()
@@ -77,7 +79,13 @@ def main():
         elif level < len(WIRES):
             extra[f"M{level}"] += value * count / 2
             extra[f"M{level + 1}"] += value * count / 2
-    lines = [f"# Written by scripts/via_capacitance.py from {options.source}; do not edit"]
+    # The wire R and C folded from are recorded as comments, and scripts/layer_rc.py judges them
+    # and holds them to the set-up in force.
+    setup = os.path.relpath(os.path.abspath(options.setup), ROOT)
+    lines = [f"# Written by scripts/via_capacitance.py from {options.source}, over the wire R and C of {setup} "
+             "recorded below; do not edit"]
+    lines += [f"# wire -layer {layer} -resistance {wire_c[layer][0]:.6E} -capacitance {wire_c[layer][1]:.6E}"
+              for layer in WIRES[1:]]
     for layer in WIRES[1:]:
         length = sum(float(row[layer]) for row in rows)
         if length <= 0:
