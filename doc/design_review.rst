@@ -539,10 +539,13 @@ micro-op's D0+5 with five or more lanes kept in every phase. Its recount of R43 
        when its slot is free port 5 has two lanes, so an FDIV issues instead. With offers of eight
        cycles of two lanes and eight of three, and every divide 12 cycles, the FMADD never issues.
      - major
-     - None in this change. The lane bound stands; the resource mask lies outside it, and Read
-       lanes says so. Keeping port 1 from selecting an unpipelined micro-op past an older ready
-       one would add a term to the select cycle. The README lists the weakness.
-     - Worked by hand in the review, not run
+     - The passing guard (interface specification, Issue queue and Read lanes): after four grants
+       past a ready but masked entry a port keeps to age order until it grants, so the oldest ready
+       micro-op issues after at most four younger ones, each next grant coming within 64 cycles and
+       the lane bound. The guard's term is formed from registers ahead of the wakeup compare.
+     - The bench's FMADD-behind-divides scenario at the end of ``test=latency`` and in
+       ``test=lanes`` (FMADD on port 5 after at most four FDIVs and within the bound); model test
+       ``test_fmadd_not_passed_for_good_by_divides``
    * - R47
      - The hand-out's cycle arrives at 1,020 ps mapped alone with no wire, 64 ps later than
        without the leader, and the plan gave it no budget.

@@ -75,6 +75,10 @@ class dorris_iq_model;
   int notice_cycles [4];
   bit [15:0] offer;
 
+  // PASSING GUARD
+  localparam int PASS_LIMIT = 4;
+  int passes [8];
+
   // READ LANES
   int rotation;
   int leading [3];  // leading port of offer classes 1, 2 and 3
@@ -290,6 +294,7 @@ class dorris_iq_model;
       leading[c] = 0;
     end
     for (int p = 0; p < 8; p++) begin
+      passes[p] = 0;
       budget[p] = 0;
       demand[p] = 0;
       bound_demand[p] = 0;
@@ -581,6 +586,9 @@ class dorris_iq_model;
       int q = p / 2;
       int requesters = 0;
       int lowest = N;
+      int oldest_ready = -1;
+      bit oldest_requests = 0;
+      int ready_entries = 0;
       grant[p] = -1;
       for (int e = 0; e < N; e++) begin
         model_entry_t candidate = current[q][e];
@@ -594,6 +602,11 @@ class dorris_iq_model;
           end
           continue;
         end
+        if (oldest_ready < 0 || candidate.age < current[q][oldest_ready].age) begin
+          oldest_ready = e;
+          oldest_requests = 0;
+        end
+        ready_entries++;
         if (lanes_needed(candidate.uop) > budget[p]) begin
           lane_masks++;
           continue;
@@ -614,6 +627,9 @@ class dorris_iq_model;
           unit_waits++;
           continue;
         end
+        if (oldest_ready == e) begin
+          oldest_requests = 1;
+        end
         requesters++;
         if (e < lowest) begin
           lowest = e;
@@ -622,7 +638,17 @@ class dorris_iq_model;
           grant[p] = e;
         end
       end
-      if (requesters > 1 && p % 2 == 1) begin
+
+      // passing guard
+      if (passes[p] == PASS_LIMIT) begin
+        grant[p] = oldest_requests ? oldest_ready : -1;
+        if (grant[p] >= 0) begin
+          passes[p] = 0;
+        end
+      end else if (grant[p] >= 0 && ready_entries > requesters) begin
+        passes[p]++;
+      end
+      if (requesters > 1 && p % 2 == 1 && grant[p] >= 0) begin
         if (grant[p] > lowest) begin
           older_higher_grants++;
         end else begin
@@ -1033,6 +1059,7 @@ module dorris_iq_tb;
   localparam int LANES_THREE = 1;
   localparam int LANES_ALTERNATING = 2;
   localparam int LANES_SPACED = 3;
+  localparam int LANES_BLOCKS = 4;
 
   localparam bit [11:0] OP_MUL = 12'h080;
   localparam bit [11:0] OP_MULH = 12'h180;
@@ -3764,13 +3791,14 @@ module dorris_iq_tb;
 
   // LANE STARVATION
   // Offer of a lane scenario in a cycle counted from its reset, or -1 where the bench's own offers
-  // stand. Three lanes in every cycle, three and one lane in turn, or all lanes in every fourth
-  // cycle only, handed out with r = 0.
+  // stand. Three lanes in every cycle, three and one lane in turn, all lanes in every fourth
+  // cycle only, handed out with r = 0, or two and three lanes in turn in blocks of eight cycles.
   function automatic int planned_offer(int cycle);
     case (lane_plan)
       LANES_THREE: return (cycle >= 83) ? 'h0007 : -1;
       LANES_ALTERNATING: return (cycle >= 83) ? ((cycle % 2 == 0) ? 'h0007 : 'h0001) : -1;
       LANES_SPACED: return (cycle >= 98 && (cycle - 98) % 4 == 0) ? 'hFFFF : ((cycle >= 80) ? 0 : -1);
+      LANES_BLOCKS: return (cycle < 80) ? 'hFFFF : ((cycle < 113) ? 0 : (((cycle - 113) / 8 % 2 == 1) ? 'h0007 : 'h0003));
       default: return -1;
     endcase
   endfunction
@@ -3795,9 +3823,8 @@ module dorris_iq_tb;
     return first + 2000;
   endfunction
 
-  // the destination tag that the scenario names, free once no reader holds it
-  function automatic int uop_with_dest(string name, bit [11:0] operation, int source0, int source1, int source2, int tag);
-    int id;
+  // a tag that the scenario names is free once no reader holds it
+  function automatic void free_named_tag(int tag);
     if (tag_state[tag] == TAG_FINAL && tag_readers[tag] == 0) begin
       for (int i = 0; i < recent.size(); i++) begin
         if (recent[i] == tag) begin
@@ -3808,12 +3835,26 @@ module dorris_iq_tb;
       tag_state[tag] = TAG_FREE;
     end
     tag_cursor = tag - PERMANENT_TAGS;
+  endfunction
+
+  function automatic int uop_with_dest(string name, bit [11:0] operation, int source0, int source1, int source2, int tag);
+    int id;
+    free_named_tag(tag);
     id = create_uop(operation, source0, source1, source2, 1);
     if (uop_payload[id][21:14] != tag[7:0] || !uop_payload[id][13]) begin
       miss($sformatf("%s: tag %h is still in use, so opcode %h has destination %h", name, tag, operation,
                      uop_payload[id][21:14]));
     end
     return id;
+  endfunction
+
+  // a tag with no producer, which stays not ready until the scenario releases it
+  function automatic void claim_tag(string name, int tag);
+    free_named_tag(tag);
+    if (allocate_tag() != tag) begin
+      miss($sformatf("%s: tag %h is still in use", name, tag));
+    end
+    tag_producer[tag] = -1;
   endfunction
 
   function automatic int ready_tag();
@@ -3981,10 +4022,177 @@ module dorris_iq_tb;
     lane_plan = LANES_FREE;
   endtask
 
+  // The FMADD on port 5 needs three lanes and the FDIVs behind it on that port need two. Each FDIV's
+  // notice puts its writeback on the FMADD's slot for the next select in which port 5 leads a
+  // three-lane hand-out, so only the passing guard lets the FMADD issue. Tag x is never woken, so
+  // every other port keeps a bound demand of three.
+  task automatic fmadd_behind_divides(string name);
+    int x = 'h70;
+    int packets [3];
+    int madds [4];
+    int waiting_fmadds [3];
+    int fmadd;
+    int divides [$];
+    int divide_issues [int];
+    int packet_taken [3] = '{80, 99, 106};
+    int madd_taken [4] = '{83, 84, 102, 103};
+    int waiting_taken [3] = '{85, 104, 105};
+    int issued_divides = 0;
+    int passes = 0;
+    int fmadd_issues = 0;
+    int fmadd_cycle = -1;
+    int last_grant = -1;
+    int base;
+    int bound;
+    bit late = 0;
+    lane_scenario(LANES_BLOCKS);
+    base = lane_plan_base;
+    notice_delay = 2;
+    notice_extra = 0;
+    notice_min = 10;
+    notice_max = 10;
+    claim_tag(name, x);
+    packets[0] = create_config(2, N, N, N, N);
+    packets[1] = create_config(3, N, N, N, N);
+    packets[2] = create_config(2, N, N, N, N);
+    foreach (madds[i]) begin
+      madds[i] = create_uop(OP_MADD, x, ready_tag(), ready_tag(), 0);
+    end
+    foreach (waiting_fmadds[i]) begin
+      waiting_fmadds[i] = create_uop(OP_FMADD, x, ready_tag(), ready_tag(), 0);
+    end
+    fmadd = create_uop(OP_FMADD, ready_tag(), ready_tag(), ready_tag(), 0);
+    for (int i = 0; i < 12; i++) begin
+      divides.push_back(create_uop(OP_FDIV, ready_tag(), ready_tag(), -1, 0));
+      divide_issues[divides[i]] = 0;
+    end
+    offer_in(80, packets[0], -1, -1, -1);
+    offer_in(83, madds[0], -1, -1, -1);
+    offer_in(84, madds[1], -1, -1, -1);
+    offer_in(85, waiting_fmadds[0], -1, -1, -1);
+    offer_in(86, fmadd, -1, -1, -1);
+    foreach (divides[i]) begin
+      offer_in(87 + i, divides[i], -1, -1, -1);
+    end
+    offer_in(99, packets[1], -1, -1, -1);
+    offer_in(102, madds[2], -1, -1, -1);
+    offer_in(103, madds[3], -1, -1, -1);
+    offer_in(104, waiting_fmadds[1], -1, -1, -1);
+    offer_in(105, waiting_fmadds[2], -1, -1, -1);
+    offer_in(106, packets[2], -1, -1, -1);
+    cycles(1);
+
+    // taken in their cycles
+    foreach (packets[i]) begin
+      if (uop_taken_cycle[packets[i]] != base + packet_taken[i]) begin
+        miss($sformatf("%s: configuration packet taken in cycle %0d of the scenario, %0d expected", name,
+                       uop_taken_cycle[packets[i]] - base, packet_taken[i]));
+      end
+    end
+    foreach (madds[i]) begin
+      if (uop_taken_cycle[madds[i]] != base + madd_taken[i]) begin
+        miss($sformatf("%s: MADD taken in cycle %0d of the scenario, %0d expected", name,
+                       uop_taken_cycle[madds[i]] - base, madd_taken[i]));
+      end
+    end
+    foreach (waiting_fmadds[i]) begin
+      if (uop_taken_cycle[waiting_fmadds[i]] != base + waiting_taken[i]) begin
+        miss($sformatf("%s: FMADD reading x taken in cycle %0d of the scenario, %0d expected", name,
+                       uop_taken_cycle[waiting_fmadds[i]] - base, waiting_taken[i]));
+      end
+    end
+    if (uop_taken_cycle[fmadd] != base + 86) begin
+      miss($sformatf("%s: FMADD taken in cycle %0d of the scenario, 86 expected", name, uop_taken_cycle[fmadd] - base));
+    end
+    foreach (divides[i]) begin
+      if (uop_taken_cycle[divides[i]] != base + 87 + i) begin
+        miss($sformatf("%s: FDIV %0d taken in cycle %0d of the scenario, %0d expected", name, i,
+                       uop_taken_cycle[divides[i]] - base, 87 + i));
+      end
+    end
+
+    // Every FDIV granted ahead of the FMADD passes it, so the guard allows four. The bound of its
+    // lanes counts the hand-outs from its D4 and from 64 cycles after port 5's last grant.
+    bound = lane_bound(base + 90, 3);
+    while (now < base + 520) begin
+      cycles(1);
+      for (int p = 0; p < 8; p++) begin
+        int id;
+        if (!seen_iss_valid[p]) begin
+          continue;
+        end
+        id = payload_id(seen_iss_payload[46*p +: 46]);
+        if (id == fmadd) begin
+          fmadd_issues++;
+          if (fmadd_issues > 1 || p != 5) begin
+            miss($sformatf("%s: FMADD is on iss_* port %0d in cycle %0d of the scenario, issue %0d; once on port 5 expected",
+                           name, p, now - base, fmadd_issues));
+          end
+          if (fmadd_cycle < 0) begin
+            fmadd_cycle = now;
+          end
+        end else if (divide_issues.exists(id)) begin
+          divide_issues[id]++;
+          issued_divides++;
+          if (p != 5 || divide_issues[id] > 1) begin
+            miss($sformatf("%s: FDIV (micro-op %0d) is on iss_* port %0d in cycle %0d of the scenario, issue %0d; once on port 5 expected",
+                           name, id, p, now - base, divide_issues[id]));
+          end
+          if (fmadd_cycle < 0) begin
+            passes++;
+            if (passes == 5) begin
+              miss($sformatf("%s: FDIV (micro-op %0d) on iss_* in cycle %0d of the scenario is the fifth on port 5 ahead of the FMADD, four at most expected",
+                             name, id, now - base));
+            end
+          end
+        end
+        if (p == 5 && fmadd_cycle < 0) begin
+          last_grant = now - 1;
+          bound = lane_bound((last_grant + 64 > base + 90) ? last_grant + 64 : base + 90, 3);
+        end
+      end
+      if (fmadd_cycle < 0 && now > bound && !late) begin
+        miss($sformatf("%s: FMADD is not on iss_* by cycle %0d of the scenario, the bound of its lanes counted from port 5's grant in %0d",
+                       name, bound - base, last_grant - base));
+        late = 1;
+      end
+
+      // Port 5 passes the FMADD with the FDIVs selected in 120, 136, 152 and 168, and next leads a
+      // three-lane hand-out in 189.
+      if (now == base + 191 && fmadd_cycle != now) begin
+        miss($sformatf("%s: FMADD is not on iss_* in cycle 191 of the scenario", name));
+      end
+
+      if (divides.size() - issued_divides < 6 && group_queue.size() == 0) begin
+        repeat (4) begin
+          int id = create_uop(OP_FDIV, ready_tag(), ready_tag(), -1, 0);
+          divides.push_back(id);
+          divide_issues[id] = 0;
+          push_group(id, -1, -1, -1);
+        end
+      end
+    end
+    if (fmadd_issues == 0) begin
+      miss($sformatf("%s: FMADD is not on iss_* by cycle 520 of the scenario, after %0d FDIVs on port 5", name,
+                     issued_divides));
+    end
+    $display("%s: FMADD on iss_* in cycle %0d of the scenario (bound %0d) after %0d FDIVs, port 5's last grant ahead of it in %0d, %0d FDIVs issued in all",
+             name, (fmadd_cycle < 0) ? -1 : fmadd_cycle - base, bound - base, passes, last_grant - base, issued_divides);
+
+    // The readers of x never issue, so a reset discards them before x is released.
+    lane_plan = LANES_FREE;
+    request_reset(5);
+    drain(200);
+    tag_state[x] = TAG_FINAL;
+    tag_always_ready[x] = 1;
+    rename_ready[x] = 1;
+  endtask
+
   task automatic lane_starvation();
     divide_behind_madd("lanes, three in every cycle", LANES_THREE);
     divide_behind_madd("lanes, three and one in turn", LANES_ALTERNATING);
     fadd_behind_readers("lanes, sixteen in every fourth cycle");
+    fmadd_behind_divides("lanes, two and three in blocks of eight cycles");
   endtask
 
   task automatic test_lanes();
