@@ -3373,6 +3373,152 @@ module dorris_iq_tb;
     require(kills == 6 && reissues == kills, $sformatf("%0d wakeups killed and %0d dependents issued again, 6 each expected", kills, reissues));
   endtask
 
+  // LONG LATENCIES IN EVERY QUEUE
+  // two-source pipelined opcode of either class, listed or not
+  function automatic bit [11:0] pipelined_opcode(bit fp, int latency);
+    return {fp, 1'b0, 2'(latency - 3), 2'd2, 6'd0};
+  endfunction
+
+  // a tag with no producer, woken only by the scenario
+  function automatic int gate_tag(string name);
+    int tag = allocate_tag();
+    if (tag < 0) begin
+      miss($sformatf("%s: no free tag to hold micro-ops back", name));
+      return 0;
+    end
+    tag_producer[tag] = -1;
+    return tag;
+  endfunction
+
+  // Groups of one micro-op per queue, slot s to queue s, taken in consecutive cycles from first.
+  task automatic check_taken(string name, int groups [$][4], int first);
+    foreach (groups[g]) begin
+      for (int s = 0; s < 4; s++) begin
+        if (uop_taken_cycle[groups[g][s]] != first + g) begin
+          miss($sformatf("%s: micro-op %0d of group %0d taken in cycle %0d, %0d expected", name, groups[g][s], g,
+                         uop_taken_cycle[groups[g][s]], first + g));
+        end
+      end
+    end
+  endtask
+
+  function automatic void check_port(string name, string label, int id, int port);
+    if (uop_port[id] != port || uop_issues[id] != 1) begin
+      miss($sformatf("%s: %s (micro-op %0d) issued %0d times, last on port %0d; once on port %0d expected", name,
+                     label, id, uop_issues[id], uop_port[id], port));
+    end
+  endfunction
+
+  // Each port takes an L = 6 micro-op in select S and then micro-ops of L = 5, 4 and 3, each ready
+  // from the select in which its result would meet that of the one before, so each issues a cycle
+  // late. Port 1 runs a cycle behind port 0, so a slot of one port must not mask the other.
+  task automatic latency_chain(string name);
+    int latencies [4] = '{6, 5, 4, 3};
+    int ready_offset [4] = '{0, 1, 3, 5};
+    int gates [2][4];
+    int groups [$][4];
+    int ids [$];
+    string labels [$];
+    int due [$];
+    int first;
+    int select;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 4; r++) begin
+        gates[p][r] = gate_tag(name);
+      end
+    end
+
+    // Groups alternate the ports, since allocation binds to the port with fewer waiting entries.
+    first = now + 1;
+    select = first + 12;
+    for (int r = 0; r < 4; r++) begin
+      for (int p = 0; p < 2; p++) begin
+        int group [4];
+        for (int q = 0; q < 4; q++) begin
+          group[q] = create_uop(pipelined_opcode(q >= 2, latencies[r]), gates[p][r], ready_tag(), -1, 0);
+          ids.push_back(group[q]);
+          labels.push_back($sformatf("L = %0d micro-op for port %0d", latencies[r], 2*q + p));
+          due.push_back(select + 2*r + 1 + p);
+        end
+        groups.push_back(group);
+        push_group(group[0], group[1], group[2], group[3]);
+        schedule_wakeup(gates[p][r], select + ready_offset[r] + p - 1, 1);
+      end
+    end
+    watch_issues(name, ids, labels, due, select + 12);
+    check_taken(name, groups, first);
+    foreach (ids[i]) begin
+      check_port(name, labels[i], ids[i], (i / 4) % 2 + 2 * (i % 4));
+    end
+    $display("%s: L = 6, 5, 4 and 3 on iss_* in cycles %0d, %0d, %0d and %0d on port 0 of each queue, a cycle later on port 1",
+             name, due[0], due[8], due[16], due[24]);
+  endtask
+
+  // A divide on port 1 issued in A gives its notice in A+2 with R = 12, so port 1's result slot
+  // A+14 is taken. The micro-op of latency L bound to port 1 is ready from the select whose result
+  // would fall in that slot, and issues a cycle late. Port 0's micro-op of the same L, ready with it,
+  // issues at once.
+  task automatic latency_behind_notice(string name, int latency);
+    int gate = gate_tag(name);
+    int groups [$][4];
+    int ids [$];
+    string labels [$];
+    int due [$];
+    int ports [$];
+    int first;
+    int divide_issue;
+    int select;
+    notice_delay = 2;
+    notice_extra = 0;
+    notice_min = 12;
+    notice_max = 12;
+    first = now + 1;
+    divide_issue = first + 2 + 5;
+    select = divide_issue + 14 - 1 - latency;
+    for (int g = 0; g < 3; g++) begin
+      int group [4];
+      for (int q = 0; q < 4; q++) begin
+        if (g == 2) begin
+          group[q] = create_uop((q >= 2) ? OP_FDIV : OP_DIV, ready_tag(), ready_tag(), -1, 0);
+          labels.push_back($sformatf("divide of queue %0d", q));
+          due.push_back(divide_issue);
+          ports.push_back(2*q + 1);
+        end else begin
+          group[q] = create_uop(pipelined_opcode(q >= 2, latency), gate, ready_tag(), -1, 0);
+          labels.push_back($sformatf("L = %0d micro-op for port %0d", latency, 2*q + g));
+          due.push_back(select + 1 + g);
+          ports.push_back(2*q + g);
+        end
+        ids.push_back(group[q]);
+      end
+      groups.push_back(group);
+      push_group(group[0], group[1], group[2], group[3]);
+    end
+    schedule_wakeup(gate, select - 1, 1);
+    watch_issues(name, ids, labels, due, select + 8);
+    check_taken(name, groups, first);
+    foreach (ids[i]) begin
+      check_port(name, labels[i], ids[i], ports[i]);
+    end
+    $display("%s: divides on iss_* in cycle %0d, L = %0d on iss_* in %0d on port 0 and %0d on port 1 of each queue",
+             name, divide_issue, latency, select + 1, select + 2);
+  endtask
+
+  // Port 0 never has a result due seven cycles ahead, so L = 6 is masked only on port 1, by a notice
+  // or the reset hold.
+  task automatic long_latency_slots();
+    string name = "writeback slots at L = 5 and 6";
+    cycles(70);
+    latency_chain(name);
+    drain(100);
+    cycles(10);
+    latency_behind_notice(name, 6);
+    drain(100);
+    cycles(10);
+    latency_behind_notice(name, 5);
+    drain(100);
+  endtask
+
   task automatic test_calendar();
     // R2: short notices among port-1 traffic of latency 5 and 6
     cycles(80);
@@ -3404,6 +3550,9 @@ module dorris_iq_tb;
     end
     reset_under_divide(0);
     drain(500);
+
+    // L = 5 and 6 in every queue
+    long_latency_slots();
     require(early_notice_neighbours > 0, "no latency-5 or -6 micro-op selected in N or N+1 of a notice with R = 10 on its port");
     require(model.notice_masks > 0, "no micro-op masked by a notice's writeback slot");
     require(model.reset_masks > 0, "no micro-op masked by the reset hold of port 1");
