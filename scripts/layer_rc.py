@@ -359,20 +359,28 @@ def main():
     def percent(estimated, fitted):
         return 100.0 * (estimated - fitted) / fitted
 
+    # One row a layer, judged on the errors that errors_of gives and printed by row_of.
+    def judge_layers(label, errors_of, row_of):
+        for layer in CHECKED:
+            if totals[layer] < MIN_LAYER_LENGTH_UM:
+                print(f"{layer:5} {totals[layer]:>10.0f} um of wire, too little to fit  FAIL")
+                misses.append(f"{label} {layer}")
+                continue
+            errors = errors_of(layer)
+            verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
+            if verdict != "pass":
+                misses.append(f"{label} {layer}")
+            print(f"{row_of(layer, errors)}  {verdict}")
+
     print("judged: the set-up in force, R and C per layer, against the extraction fit")
     print(f"{'layer':5} {'wire um':>10} {'est ohm/um':>11} {'fit ohm/um':>11} {'R err %':>8} "
           f"{'est fF/um':>10} {'fit fF/um':>10} {'C err %':>8}  result")
-    for layer in CHECKED:
-        if totals[layer] < MIN_LAYER_LENGTH_UM:
-            print(f"{layer:5} {totals[layer]:>10.0f}  too little wire to fit  FAIL")
-            misses.append(f"set-up {layer}")
-            continue
-        errors = [percent(estimate[layer][0], resistance[layer]), percent(estimate[layer][1], capacitance[layer])]
-        verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
-        if verdict != "pass":
-            misses.append(f"set-up {layer}")
-        print(f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
-              f"{errors[0]:>8.1f} {estimate[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[1]:>8.1f}  {verdict}")
+    judge_layers("set-up",
+                 lambda layer: [percent(estimate[layer][0], resistance[layer]),
+                                percent(estimate[layer][1], capacitance[layer])],
+                 lambda layer, errors: f"{layer:5} {totals[layer]:>10.0f} {estimate[layer][0]:>11.2f} "
+                                       f"{resistance[layer]:>11.2f} {errors[0]:>8.1f} {estimate[layer][1]:>10.4f} "
+                                       f"{capacitance[layer]:>10.4f} {errors[1]:>8.1f}")
 
     # GLOBAL ROUTE
     # The fold must come from the set-up in force, else global route reads other values than those
@@ -392,19 +400,14 @@ def main():
           "fold file records and the R that it sets (its C carries the via C and is shown, not judged)")
     print(f"{'layer':5} {'wire ohm/um':>11} {'set ohm/um':>11} {'fit ohm/um':>11} {'R err %':>8} {'set R err %':>11} "
           f"{'wire fF/um':>10} {'fit fF/um':>10} {'C err %':>8} {'set fF/um':>10}  result")
-    for layer in CHECKED:
-        if totals[layer] < MIN_LAYER_LENGTH_UM:
-            print(f"{layer:5} {totals[layer]:>10.0f} um of wire, too little to fit  FAIL")
-            misses.append(f"global route {layer}")
-            continue
-        errors = [percent(fold_wire[layer][0], resistance[layer]), percent(fold_values[layer][0], resistance[layer]),
-                  percent(fold_wire[layer][1], capacitance[layer])]
-        verdict = "pass" if all(abs(value) <= bound for value in errors) else "FAIL"
-        if verdict != "pass":
-            misses.append(f"global route {layer}")
-        print(f"{layer:5} {fold_wire[layer][0]:>11.2f} {fold_values[layer][0]:>11.2f} {resistance[layer]:>11.2f} "
-              f"{errors[0]:>8.1f} {errors[1]:>11.1f} {fold_wire[layer][1]:>10.4f} {capacitance[layer]:>10.4f} "
-              f"{errors[2]:>8.1f} {fold_values[layer][1]:>10.4f}  {verdict}")
+    judge_layers("global route",
+                 lambda layer: [percent(fold_wire[layer][0], resistance[layer]),
+                                percent(fold_values[layer][0], resistance[layer]),
+                                percent(fold_wire[layer][1], capacitance[layer])],
+                 lambda layer, errors: f"{layer:5} {fold_wire[layer][0]:>11.2f} {fold_values[layer][0]:>11.2f} "
+                                       f"{resistance[layer]:>11.2f} {errors[0]:>8.1f} {errors[1]:>11.1f} "
+                                       f"{fold_wire[layer][1]:>10.4f} {capacitance[layer]:>10.4f} {errors[2]:>8.1f} "
+                                       f"{fold_values[layer][1]:>10.4f}")
 
     # M7 ENVIRONMENT
     # C is fitted again with M7's neighbour length as a term of its own, and M7's value is taken at

@@ -4034,15 +4034,19 @@ module dorris_iq_tb;
     end
   endtask
 
+  function automatic void check_scenario_taken(string name, string label, int id, int taken);
+    if (uop_taken_cycle[id] != lane_plan_base + taken) begin
+      miss($sformatf("%s: %s taken in cycle %0d of the scenario, %0d expected", name, label,
+                     uop_taken_cycle[id] - lane_plan_base, taken));
+    end
+  endfunction
+
   // Each micro-op was taken in its cycle, issued once on its port, after the wakeup of its source
   // and by the bound of its lanes.
   function automatic void check_lane_issue(string name, string label, int id, int taken, int port, int earliest,
                                            int last);
     int base = lane_plan_base;
-    if (uop_taken_cycle[id] != base + taken) begin
-      miss($sformatf("%s: %s taken in cycle %0d of the scenario, %0d expected", name, label,
-                     uop_taken_cycle[id] - base, taken));
-    end
+    check_scenario_taken(name, label, id, taken);
     if (uop_issue_cycle[id] < 0 || uop_issue_cycle[id] > last) begin
       miss($sformatf("%s: %s is not on iss_* by cycle %0d of the scenario, the bound of its lanes", name, label,
                      last - base));
@@ -4233,31 +4237,17 @@ module dorris_iq_tb;
 
     // taken in their cycles
     foreach (packets[i]) begin
-      if (uop_taken_cycle[packets[i]] != base + packet_taken[i]) begin
-        miss($sformatf("%s: configuration packet taken in cycle %0d of the scenario, %0d expected", name,
-                       uop_taken_cycle[packets[i]] - base, packet_taken[i]));
-      end
+      check_scenario_taken(name, "configuration packet", packets[i], packet_taken[i]);
     end
     foreach (madds[i]) begin
-      if (uop_taken_cycle[madds[i]] != base + madd_taken[i]) begin
-        miss($sformatf("%s: MADD taken in cycle %0d of the scenario, %0d expected", name,
-                       uop_taken_cycle[madds[i]] - base, madd_taken[i]));
-      end
+      check_scenario_taken(name, "MADD", madds[i], madd_taken[i]);
     end
     foreach (waiting_fmadds[i]) begin
-      if (uop_taken_cycle[waiting_fmadds[i]] != base + waiting_taken[i]) begin
-        miss($sformatf("%s: FMADD reading x taken in cycle %0d of the scenario, %0d expected", name,
-                       uop_taken_cycle[waiting_fmadds[i]] - base, waiting_taken[i]));
-      end
+      check_scenario_taken(name, "FMADD reading x", waiting_fmadds[i], waiting_taken[i]);
     end
-    if (uop_taken_cycle[fmadd] != base + 86) begin
-      miss($sformatf("%s: FMADD taken in cycle %0d of the scenario, 86 expected", name, uop_taken_cycle[fmadd] - base));
-    end
+    check_scenario_taken(name, "FMADD", fmadd, 86);
     foreach (divides[i]) begin
-      if (uop_taken_cycle[divides[i]] != base + 87 + i) begin
-        miss($sformatf("%s: FDIV %0d taken in cycle %0d of the scenario, %0d expected", name, i,
-                       uop_taken_cycle[divides[i]] - base, 87 + i));
-      end
+      check_scenario_taken(name, $sformatf("FDIV %0d", i), divides[i], 87 + i);
     end
 
     // Every FDIV granted ahead of the FMADD passes it, so the guard allows four. The bound of its
