@@ -822,9 +822,10 @@ global route reads:
      - 0.1381
      - 0.15216
 
-No run has routed with this fold yet. The check's tests judge the committed set-up and fold
-together on a table of the release 2.2 routing's values, so a refit committed without its fold
-fails them.
+The release 2.3 run routed with this fold (runs/release_2_3.rst), and on its routing every
+judged value is within 5%: the set-up and global route's wire values read M2 +0.8%, M3 -2.6%, M4
++1.4%, M5 -0.8%, M6 +0.4% and M7 -3.7% in C (4,160 um of M7 at 0.000 neighbours per micron) and
+within 0.1% in R, and placement's set_wire_rc -signal reads +0.6% in R and -1.8% in C.
 
 Setup margin per stage
 ----------------------
@@ -847,50 +848,51 @@ reports and sign-off's ``report.json``. Placement runs with ideal clocks.
      - margin
    * - placement
      -
-     - +12.0
-     - 58.2
+     - +10.1
+     - 47.4
      - miss
    * - clock tree
-     - -46.3
-     - +38.0
-     - 89.8
+     - -37.3
+     - +25.5
+     - 85.1
      - miss
    * - global route
-     - -51.9
-     - +11.8
-     - 0.3
-     - covered
+     - -59.7
+     - -23.7
+     - -3.3
+     - miss
    * - detailed route, extracted
-     - +11.5
-     - +11.5
+     - -20.4
+     - -20.4
      - 0.0
      - shown
    * - after the ECO round
-     - +11.5
-     - +11.5
-     - 0.0
+     - -20.4
+     - +6.9
+     -
      - shown
    * - sign-off
      -
-     - +11.5
+     - +6.9
      -
      -
 
-The figures are those of the release 2.2 run (runs/release_2_2.rst), equal to the leading-port
-pass's (runs/leading_port_pass.rst); release 2.1's run held +11.5, +54.5 and +1.7 ps at the first
-three stages and lost 58.2, 92.0 and -16.0 ps (runs/release_2_1.rst). A negative loss is a gain.
-Placement's repair aims 10 ps above zero with ideal clocks, and the built tree takes 58 ps from
-it: the clock arrives up to the skew late at some captures, and the tree's buffers and the wire to
-the leaves enter the paths. The tree's repair aims at 55 ps on placement parasitics and reached
-+38.0 ps, and global route's estimate then reads 90 ps lower, because the estimate now carries the
-vias' C and 2.3 times their resistance on nets with many sinks, which the placement estimate has
-not. Global route's repair times both corners and stopped at +11.8 ps after its bounded moves,
-short of its 55 ps aim, and the routed and extracted design read 0.3 ps below that estimate, so
-sign-off closes with global route's margin.
+The figures are those of the release 2.3 run (runs/release_2_3.rst); release 2.2's run held
++12.0, +38.0 and +11.8 ps at the first three stages and lost 58.2, 89.8 and 0.3 ps
+(runs/release_2_2.rst). A negative loss is a gain. Placement's repair aims 10 ps above zero with
+ideal clocks, and the built tree takes 47 ps from it: the clock arrives up to the skew late at
+some captures, and the tree's buffers and the wire to the leaves enter the paths. The tree's
+repair aims at 55 ps on placement parasitics and reached +25.5 ps, and global route's estimate
+then reads 85 ps lower, because the estimate carries the vias' C and 2.3 times their resistance
+on nets with many sinks, which the placement estimate has not. Global route's repair times both
+corners and stopped at -23.7 ps, and the routed and extracted design read 3.3 ps better than that
+estimate. The ECO round's repair on the routed database then took setup to +6.9 ps (287 cells new,
+resized or moved, 782 nets routed again), and sign-off closes on the ECO round.
 
-Two stages miss. The loss into the tree and the loss into global route each come from a change
+Three stages miss. The loss into the tree and the loss into global route each come from a change
 of estimate between the stages rather than from the layout, and a larger margin before them only
-shifts both figures unless the repair reaches it. Both misses are listed in ``signoff/pending``.
+shifts both figures unless the repair reaches it. Global route's own repair fell 23.7 ps short of
+zero, and why it stalled there was not traced. The misses are listed in ``signoff/pending``.
 On the next block we hold these margins:
 
 .. list-table::

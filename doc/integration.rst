@@ -8,14 +8,12 @@ The block has one clock port, one synchronous reset, 16 scan chains and a supply
 M9 that the chip feeds from bumps. It closes at 850 MHz (``core_clk`` 1.176 ns) at SS, 0.63 V,
 100 C.
 
-These notes describe release 2.2 (commit 0982480): a new full-layer design of release 2.1's
-function with the read-lane hand-out repaired (each offer class has a leading port that takes its
-bound sources first, interface specification, Read lanes), on release 1.2's outline, pins, RAM
-places and supply grid. The figures below come from its release run (``make signoff`` from a
-fresh clone: ``signoff run`` and the own checks on the run's final database, record "Release 2.2
-run"), whose every figure equals that of the leading-port pass (record "Full pass of the
-leading-port design"), unless another run is named. What changed at the boundary since release
-2.1 is listed at the end.
+These notes describe release 2.3 (commit 508ad0c): a new full-layer design of release 2.2's
+function with the select's passing guard (interface specification, Issue queue and Read lanes),
+on release 1.2's outline, pins, RAM places and supply grid. The figures below come from its
+release run (``make signoff`` from a fresh clone: ``signoff run`` and the own checks on the run's
+final database, record "Release 2.3 run"), unless another run is named. What changed at the
+boundary since release 2.2 is listed at the end.
 
 Outline and abutment
 --------------------
@@ -50,15 +48,15 @@ lower-left corner. The core is inset by 2.16 um on every edge.
 
 The register file abuts the block in the notch, from x = 79.92 to 159.84 um and y = 79.92 to
 159.84 um. Nothing of the block enters it: no row, cell or signal wire (floorplan check of the
-release 2.2 run) and no supply shape (third pass's database, the present grid). The block's
+release 2.3 run) and no supply shape (third pass's database, the present grid). The block's
 database carries 30 reserved obstructions over the notch on every layer, which OpenROAD draws for
 a polygon die. Signals use M1 to M7 and the supply mesh M8 and M9 over the whole L, which leaves
 no layer for chip signals over the block.
 
-.. figure:: ../runs/pictures/units_2_2.png
+.. figure:: ../runs/pictures/units_2_3.png
    :width: 600
 
-   Units of the release 2.2 run's final database (commit 0982480), drawn by
+   Units of the release 2.3 run's final database (commit 508ad0c), drawn by
    ``scripts/unit_picture.py`` with the supply grid hidden.
 
 Legend of the picture:
@@ -87,7 +85,7 @@ Every signal pin is 0.24 um deep and 0.024 um wide, centred on a track of its la
 M4 and pins on horizontal edges on M5. Within each group the pins are spread evenly in the order
 given, from the low coordinate up. Positions are those of the release 1.2 development pass's
 floorplan, and ``flow/pins.tcl`` places them from the outline and the RAM lines, so they hold
-while those stay. Releases 2.0 to 2.2 keep them.
+while those stay. Releases 2.0 to 2.3 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +152,29 @@ gate and RAM clock pin from ``clk``, and the RAM clocks hang on the register tre
      - port registers off the mean (ps)
      - RAM clock pins off the mean (ps)
    * - SS
-     - 334.9
-     - 337.8 to 384.2
-     - 46.4
-     - 46.6
-     - -46.6 to -29.9
+     - 323.8
+     - 328.5 to 370.4
+     - 41.8
+     - 38.8
+     - -38.8 to -28.6
    * - FF
-     - 188.3
-     - 185.6 to 227.1
-     - 41.5
-     - 25.9
-     - -25.9 to -13.0
+     - 181.6
+     - 179.5 to 213.5
+     - 34.0
+     - 21.8
+     - -21.8 to -11.5
 
-These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,086 flops
-of the release 2.2 run. The mean arrival is taken midway between early and late arrival. The
+These are the routed and extracted figures of ``scripts/clock_report.tcl`` over the 6,110 flops
+of the release 2.3 run. The mean arrival is taken midway between early and late arrival. The
 project's own skew bound is 5% of the period, rounded down to whole ps, which is 58 ps at
 1.176 ns. The skew stays within it because each clock gate's branch is trimmed toward the register
 tree (record "Clock gate branches against the register tree"). Sign-off's ``clocks`` check reads
-42.3 ps of clock skew and a worst clock slew of 28.4 ps at TT against its 60 ps.
+36.3 ps of clock skew and a worst clock slew of 35.6 ps at TT against its 60 ps.
 
 Every port budget counts from the block's mean register arrival (``at_mean_arrival`` in both
 SDCs), not from the clock pin. The chip must therefore clock the registers on the other side of
-each port at that mean arrival, about 335 ps after the edge at ``clk`` at SS and 188 ps at FF. The
-port registers lie within 46.6 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
+each port at that mean arrival, about 324 ps after the edge at ``clk`` at SS and 182 ps at FF. The
+port registers lie within 38.8 ps of the mean at SS, inside the 58.8 ps (5% of the period) that
 sign-off allows a register on a port path.
 
 .. list-table::
@@ -221,7 +219,7 @@ valid output, and the second clears the control state, the dispatch throttle and
 included. With ``rst_n`` low in cycles 0 to k-1, ``disp_ready`` is first high in cycle k+3. The
 cycle-by-cycle rules, the 64-cycle calendar hold after a reset of the block alone, and what happens
 to micro-ops in flight are in the Dorris-IQ interface specification, section Reset. On the
-release 2.2 run's final netlist every control output is known two cycles after reset
+release 2.3 run's final netlist every control output is known two cycles after reset
 (``scripts/reset_xcheck.py``).
 
 Since the reset is synchronous and every flop is a scan flop, ``rst_n`` does not disturb shift.
@@ -230,7 +228,7 @@ Scan
 ----
 
 The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` and shift on ``clk`` while ``scan_en``
-is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,086
+is high. ``scan_en`` is also the test enable of every clock gate, so shift reaches all 6,110
 flops. A capture cycle is a functional cycle with ``scan_en`` low, and no separate capture mode is
 constrained.
 
@@ -255,8 +253,8 @@ alternate directions, and cut into 16 parts of equal length. No chain ends on a 
 The order inside each chain changes with every placement, so the tester must take it from the
 chain report of the delivered build (``scan_chains.txt`` and ``scan_chain_<c>.txt`` in the flow's
 reports). The lengths follow from the flop count alone. The scan flops have only an inverted
-output, so a chain inverts once per flop. The chains of 381 flops invert and those of 380 do
-not. In the release 2.2 run they lay as below; its chain reports equal the leading-port pass's byte for byte.
+output, so a chain inverts once per flop. The chains of 381 flops invert and those of 382 do
+not. In the release 2.3 run they lay as below.
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +262,10 @@ not. In the release 2.2 run they lay as below; its chain reports equal the leadi
    * - chains
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
-     - 380
+   * - 1 to 7 and 9 to 15
+     - 382
      - true
-   * - 2, 5, 7, 10, 13, 15
+   * - 0 and 8
      - 381
      - inverted
 
@@ -276,15 +274,16 @@ chains like every other register. Shift loads them from ``scan_in``, and a captu
 values shifted in, as the interface specification gives in section Scan. Patterns made for release
 1.3, whose throttle flops were on no chain and cleared by every shift cycle, do not carry over.
 
-On the final netlist all 16 chains shifted with no error, 6,086 flops, with the 36 spare flops on
+On the final netlist all 16 chains shifted with no error, 6,110 flops, with the 36 spare flops on
 no chain (``scripts/scan_shift.py``). The read-lane arbiter's registered demand takes 24 flops
-and its leading ports 20 (the three class counters, the leader's rank and its bound demand).
+and its leading ports 20 (the three class counters, the leader's rank and its bound demand), and
+the passing guard's pass counts 24 (three for each port).
 
 Spare cells
 -----------
 
 The layout carries 396 spare cells in 36 groups, 38.3 um2, so that a later functional fix can be
-made in metal alone. Release 2.2 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
+made in metal alone. Release 2.3 uses none of them. ``flow/spare_cells.tcl`` inserts groups of
 eleven cells after the chains are stitched at global placement, and the flow's detailed placement
 legalises them with the rest. Every cell is LVT, the flavour of the flops and tie cells.
 
@@ -334,7 +333,7 @@ calendar is a unit of its own. The groups are shared out in proportion to the un
 at least one a unit. ``SPARE_GROUPS`` in ``flow/config.mk`` asks for 36, and the rounded shares
 come to 36 (37 in releases 1.2 and 2.0, before the arbiter grew). Within a unit the groups are
 spread by cutting its cells into parts of equal area, one group in a dense spot of each part. The
-shares of the release 2.2 run, from its placement log:
+shares of the release 2.3 run, from its placement log:
 
 .. list-table::
    :header-rows: 1
@@ -344,39 +343,39 @@ shares of the release 2.2 run, from its placement log:
      - groups
      - cells
    * - issue queue 0
-     - 1,074.3
+     - 1,117.7
      - 4
      - 44
    * - issue queue 1
-     - 1,083.5
+     - 1,096.8
      - 4
      - 44
    * - issue queue 2
-     - 1,087.8
-     - 4
-     - 44
-   * - issue queue 3
-     - 1,095.5
+     - 1,144.2
      - 5
      - 55
+   * - issue queue 3
+     - 1,121.1
+     - 4
+     - 44
    * - calendar of each queue
-     - 63.4 to 64.3
+     - 64.1 to 74.3
      - 1 each
      - 11 each
    * - dispatch
-     - 2,118.6
+     - 2,097.9
      - 9
      - 99
    * - read-lane arbiter
-     - 560.9
+     - 599.3
      - 2
      - 22
    * - issue stage
-     - 864.3
+     - 881.6
      - 3
      - 33
    * - port registers
-     - 140.4
+     - 143.0
      - 1
      - 11
 
@@ -396,7 +395,7 @@ Tying:
   output is open. The ``TIEHI`` drives nothing and gives a fix a constant one.
 - The spare flop's ``CLK`` is on the clock net, so the tree takes it as a sink and it reaches a
   fix already clocked from a balanced leaf.
-- The spare flops are on no chain, so the 16 chains keep their 6,086 flops and lengths.
+- The spare flops are on no chain, so the 16 chains keep their 6,110 flops and lengths.
 - Gates and tie cells are dont_touch, so no repair resizes or removes them. The flops are not,
   since a dont_touch sink stops the tree builder.
 
@@ -416,7 +415,7 @@ A metal-only fix uses them in this way:
 
 On the final database the floorplan check finds every spare input on its tie cell, every spare
 flop clock on a clock net, no spare output loaded and no spare on a chain. The spares take
-0.42% of the 9,162.7 um2 of placed logic. How the spares were first placed and what
+0.41% of the 9,239.9 um2 of placed logic. How the spares were first placed and what
 they cost is recorded in "Spare cells at placement".
 
 Dispatch throttle ECO
@@ -446,10 +445,10 @@ lands on every M9 strap of its rail that it covers, and sign-off takes each bump
 apart along those straps, 56 for ``VDD`` and 64 for ``VSS``. ``scripts/feed_points.py`` writes
 sign-off's points from the box, and the floorplan check fails when they differ.
 
-Sign-off puts the release 2.2 run at 41.44 mW on the testbench's workload at TT: 15.88 mW of
-internal, 11.52 mW of switching and 1.24 mW of leakage power, plus the RAMs' stated 12.8 mW. By
+Sign-off puts the release 2.3 run at 41.29 mW on the testbench's workload at TT: 15.79 mW of
+internal, 11.46 mW of switching and 1.24 mW of leakage power, plus the RAMs' stated 12.8 mW. By
 group the RAMs take 13.85 mW, each the specification's 1.6 mW at 850 MHz plus its Liberty leakage,
-and the clock 5.62 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
+and the clock 5.53 mW. The RAM share rests on the stated power and the RAM's typical-only view, so
 the total is an estimate.
 
 Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the same RAM power.
@@ -461,6 +460,10 @@ Static drop is judged by sign-off at TT, 0.7 V, on the same activity, with the s
      - stated RAM power (mW)
      - VDD drop
      - VSS drop
+   * - release 2.3 run
+     - 1.6
+     - 2.38% (16.6 mV)
+     - 1.95% (13.6 mV)
    * - release 2.2 run
      - 1.6
      - 2.07% (14.5 mV)
@@ -488,8 +491,8 @@ so every figure in the table is an estimate. The grid and the bump rule come fro
 
 The 3% limit is counted from the block's M9 feed points, so it covers only the block. In a chip
 hierarchy the chip's grid, bumps and package add their own drop to the block's, and the 3% must
-be shared between the levels. Release 2.2 takes 2.26% on ``VSS``, its worse rail, which
-leaves 0.74% for the levels above it if the chip holds the total at 3%.
+be shared between the levels. Release 2.3 takes 2.38% on ``VDD``, its worse rail, which
+leaves 0.62% for the levels above it if the chip holds the total at 3%.
 
 The drop map of the first 850 MHz development pass, on the same grid, is in
 the record "Static drop map of the first development pass at 1.176 ns". Both worst points lie in
@@ -499,8 +502,9 @@ to ``clkbuf_ram_11``), the ``VSS`` one at the rail's end by the output buffer ``
 halo of the RAM column (from x = 69.05 um). The next core M5 strap would fall inside the halo and
 is cut, so the M1 and M2 rails of the strip are fed from one side only. Release 2.0's
 development pass put the ``VDD`` worst at ``clkbuf_ram_11`` (64.96, 139.05) um. Sign-off puts
-release 2.2's worst points in the same strip, ``VDD`` at the hold buffer ``hold13349`` (67.15,
-139.05) um and ``VSS`` at ``_083832_`` (66.45, 121.50) um; the map was not drawn again. The rest of the drop,
+release 2.3's worst points in the same strip, ``VDD`` at the arbiter's flop ``rf_arbiter.lane[90]``
+(65.64, 103.41) um and ``VSS`` at the issue stage's flop ``issue_stage.iss_lane[78]`` (66.18,
+121.50) um; the map was not drawn again. The rest of the drop,
 about 10 mV, is common to the upper arm, whose one bump of each rail lies some 45 um away.
 
 OpenROAD's analysis on a copy of that database shows what a grid change would gain. The copies
@@ -512,16 +516,16 @@ were not routed again, and no DRC or timing was run on them.
   block's edge. A ``VDD`` pad at (76, 110) um would read 1.89%.
 - M8 and M9 are already at the deck's maximum width of 2.0 um.
 
-Release 2.2 keeps the grid unchanged.
+Release 2.3 keeps the grid unchanged.
 
 Views
 -----
 
 The hand-off views are written by ``make views`` from the final database into ``build/views``,
-one OpenROAD session a corner. In the release 2.2 run the read-back placed the LEF and Liberty in
+one OpenROAD session a corner. In the release 2.3 run the read-back placed the LEF and Liberty in
 a small top, matched the LEF's 1,097 pins to the netlist's ports, and matched 1,529 port arcs to
-the block's own timing within 1.67 ps at SS and 1.35 ps at FF (tolerance 2 ps; release 2.1 read
-1.61 and 1.28 ps). Any table below that names an earlier release keeps that release's figures. It
+the block's own timing within 1.44 ps at SS and 1.23 ps at FF (tolerance 2 ps; release 2.2 read
+1.67 and 1.35 ps). Any table below that names an earlier release keeps that release's figures. It
 fails on a moved pin and on a cut arc. The timing models have no OCV, and one clock-to-output arc
 serves hold as well as setup.
 
@@ -561,36 +565,38 @@ derate (0.90 and 1.10), so these figures are estimates:
 Sign-off and own checks
 -----------------------
 
-Sign-off (``signoff run`` in ``make signoff``) passes 28 checks on the release 2.2 run's final database:
-setup in ``func`` (+11.5 ps at SS, +217.1 ps at TT), hold (+10.4 ps at FF), the function against
-the RTL and the synthesised netlist, routing, the deck, the layout trace, 41.44 mW on the workload
-and 2.26% of static drop. The block synthesises to 53,337 cells, and sign-off counts 64,306 placed
-cells and 9,201.0 um2 of cell area. The project's own checks pass on it for scan shift, reset,
-clock skew and insertion, SLVT share (21.7% of cells), layer RC (C within 2.6% on M2 to M7) and
-utilization on the L. The stage margins miss into the tree and into global route.
-``signoff/pending`` holds that item and dispatch's cell count against its target.
+Sign-off (``signoff run`` in ``make signoff``) passes 28 checks on the release 2.3 run's final database:
+setup in ``func`` (+6.9 ps at SS, +216.1 ps at TT), hold (+8.9 ps at FF), the function against
+the RTL and the synthesised netlist, routing, the deck, the layout trace, 41.29 mW on the workload
+and 2.38% of static drop. The block synthesises to 53,722 cells, and sign-off counts 64,882 placed
+cells and 9,278.2 um2 of cell area. The project's own checks pass on it for scan shift, reset,
+clock skew and insertion, SLVT share (21.6% of cells), layer RC (R and C within 3.7% on M2 to M7
+in the values that global route and placement read) and utilization on the L. The stage margins
+miss at placement, the tree and global route. ``signoff/pending`` holds that item, dispatch's cell
+count against its target and the synthesized cell count against the 52,500 that the project
+reads as about 50,000.
 
 The figures that rest on the payload RAM's typical-only model (its timing, its power and the drop
 near it) are estimates.
 
-Since release 2.1
+Since release 2.2
 -----------------
 
-Release 2.2 differs from release 2.1 (commit a29d743) at the boundary in these ways:
+Release 2.3 differs from release 2.2 (commit 0982480) at the boundary in these ways:
 
-- Each offer class of the read-lane hand-out (one, two, three or more lanes) has a leading port,
-  which takes its bound sources first (interface specification, Read lanes). A waiting k-source
-  micro-op gets its lanes within 7(4-k)+1 hand-outs that offer at least k lanes, whatever the
-  other ports demand, so a selectable micro-op can no longer be kept from its lanes for good.
-  ``iss_lane`` and ``rfr_*`` carry other lane numbers than release 2.1 in the same traffic. Peak
-  issue (8), sustained throughput (4.0) and D0+5 for a lone micro-op with five or more lanes
-  offered are unchanged.
-- The mean register arrival is 334.9 ps at SS and 188.3 ps at FF (330.3 and 186.6 ps in release
-  2.1). The chip's registers across each port follow it.
-- The block has 6,086 chain flops instead of 6,066: chains 2, 5, 7, 10, 13 and 15 hold 381 and
-  the others 380, and the tester takes the order and parity from the new chain report. It carries
-  36 spare groups, as before, shared out differently among the units.
-- The block draws 41.44 mW on the workload (40.88 mW in release 2.1), and the static drop reads
-  2.07% on ``VDD`` and 2.26% on ``VSS`` instead of 2.04% and 2.23%.
-- M7 runs on every other track inside the block. The outline, pins, RAM places, supply grid,
-  bump map and clock are unchanged.
+- Each issue port has a passing guard (interface specification, Issue queue): after four grants
+  past a ready but masked entry the port keeps to age order until it grants. The oldest ready
+  micro-op of a port therefore issues after at most four younger ones on its port, each next grant
+  coming within 64 cycles and the lane bound (Read lanes), so younger divides whose notices take
+  its writeback slot can no longer keep it waiting for good. In traffic that masks ready entries
+  ``iss_*`` and ``rfr_*`` can carry another order than release 2.2. Peak issue (8), sustained
+  throughput (4.0), D0+5 for a lone micro-op with five or more lanes offered, the 7-cycle bound and
+  the lane bound are unchanged.
+- The mean register arrival is 323.8 ps at SS and 181.6 ps at FF (334.9 and 188.3 ps in release
+  2.2). The chip's registers across each port follow it.
+- The block has 6,110 chain flops instead of 6,086: chains 0 and 8 hold 381 and the others 382,
+  and the tester takes the order and parity from the new chain report. The 36 spare groups are
+  shared out differently among the units.
+- The block draws 41.29 mW on the workload (41.44 mW in release 2.2), and the static drop reads
+  2.38% on ``VDD`` and 1.95% on ``VSS`` instead of 2.07% and 2.26%.
+- The outline, pins, RAM places, supply grid, bump map and clock are unchanged.

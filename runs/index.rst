@@ -599,6 +599,16 @@ Runs
      - 0 router violations
      - 9,201 (38 of it spares)
      - release_2_2
+   * - release 2.3 run, commit 508ad0c
+     - ``make signoff`` from a fresh clone; SIGNOFF PASS at 1.176 ns with ``record`` passing; the own
+       checks pass but for stage margins (``signoff/pending``); exit status 2
+     - +6.9
+     - 0
+     - +8.9
+     - none
+     - 0 router violations
+     - 9,278 (38 of it spares)
+     - release_2_3
 
 Setup is at the slow corner and hold at the fast corner, in mode ``func``, with ideal clocks
 before the tree, estimated parasitics up to global route and OpenRCX extraction after detailed route. Areas are standard-cell areas from the flow's reports.

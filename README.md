@@ -6,22 +6,25 @@ multiply/divide, two FP) until their sources are ready and their unit and writeb
 and issues up to eight a cycle. It is built flat in ASAP7 on an L-shaped outline with eight
 32x46 two-port payload RAMs, for 850 MHz at SS, 0.63 V, 100 C (800 MHz up to release 1.3).
 
-![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the spare cells, the clock tree, the RAMs and the pins (release 2.2 run, final database, commit 0982480)](runs/pictures/units_2_2.png)
+![Dorris-IQ units on the L outline, coloured by unit as named in the legend in the notch: the four queues, their calendars, dispatch, the read-lane arbiter, the issue stage, the port registers, shared fan-out, the spare cells, the clock tree, the RAMs and the pins (release 2.3 run, final database, commit 508ad0c)](runs/pictures/units_2_3.png)
 
-**Status: release 2.2 (commit 0982480, runs/release_2_2.rst) is the latest release.** It mends
-the read-lane hand-out of release 2.1, which could keep a micro-op that can be selected from its
-lanes for good: each offer class now has a leading port that takes its bound sources first, so a
-waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes
-(interface specification, Read lanes). M7 runs on every other track, so its C is a lone wire's,
-and the set-up's layer RC is fitted on two routings together. Its release run gives SIGNOFF PASS in
-`func` and `shift` at 1.176 ns with setup +11.5 ps at SS and hold +10.4 ps at FF, 41.44 mW on the
-workload and a static drop of 2.26%; layer C is within 2.6% on M2 to M7. The bench passes with the
-three lane scenarios, the mutants check catches 29 of 30 (the known `waiting_second` survivor),
-and the lockstep run against release 1.3's function with the same repairs finds no difference.
-`make signoff` ends with status 2 on the stage margins (the tree loses 89.8 ps into global route
-against 38.0 ps held, and placement 58.2 ps into the tree), in `signoff/pending` with dispatch's
-cell count.
+**Status: release 2.3 (commit 508ad0c, runs/release_2_3.rst) is the latest release.** It mends
+the select of release 2.2, in which younger divides could keep the oldest ready micro-op of their
+port from issuing for good by taking its writeback slot in each select where it had its lanes:
+each port now has a passing guard, so that micro-op issues after at most four younger ones, each
+next grant coming within 64 cycles and the lane bound (interface specification, Issue queue and
+Read lanes). Global route's layer C is folded again from the set-up in force, and the layer RC
+check judges the values that global route and placement read. Its release run gives SIGNOFF PASS in
+`func` and `shift` at 1.176 ns with setup +6.9 ps at SS and hold +8.9 ps at FF, 41.29 mW on
+the workload and a static drop of 2.38%; layer R and C are within 5% on M2 to M7 in the values that global route and placement read (C within 3.7%, M7 -3.7%). The bench passes with the new scenario of
+an FMADD behind a stream of FDIVs, the mutants check catches 28 of 30 (the known `waiting_second` survivor, and a wrong slot check at latency 6 on queue 0's port 1, which the bench test added after the release commit catches), and the lockstep run
+against release 1.3's function with the same repairs finds no difference. `make signoff` ends
+with status 2 on the stage margins (global route's repair stopped at -23.7 ps, and the ECO round's repair on the routed database took setup to +6.9 ps), in `signoff/pending` with dispatch's cell count and the
+synthesized cell count (53,722 against the 52,500 that the project reads as about 50,000).
 
+Release 2.2 (commit 0982480, runs/release_2_2.rst) mended the read-lane hand-out of release 2.1:
+each offer class has a leading port that takes its bound sources first, so a waiting k-source
+micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes.
 Release 2.1 (commit a29d743, runs/release_2_1.rst) repaired two faults of release 2.0's function
 at the same clock: a wakeup sent in its tag's kill cycle stands, and the read lanes go only to
 source positions that a port demands.
@@ -50,30 +53,31 @@ routes only the nets it changes, and the clock gates' branch trim. Release 1.0 i
 | 2.0 | 356a464 | runs/release_2_0.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; every own check passes; `make signoff` exit 0 | dispatch 12,717 cells against its 10,000 target (`signoff/pending`); global route's via resistance did not gain (known weaknesses) |
 | 2.1 | a29d743 | runs/release_2_1.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; own checks pass but for layer RC and stage margins; `make signoff` exit 2 | stage margins at placement (11.5 ps held, 58.2 lost) and the tree (54.5 held, 92.0 lost); layer C on M5 (-6.0%) and M7 (+15.8%); dispatch 12,777 cells against its 10,000 target (all `signoff/pending`); review weaknesses R43 and R44 and the `waiting_second` mutant survivor (known weaknesses) |
 | 2.2 | 0982480 | runs/release_2_2.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns; own checks pass but for stage margins; `make signoff` exit 2 | stage margins at placement (12.0 ps held, 58.2 lost) and the tree (38.0 held, 89.8 lost); dispatch 12,777 cells against its 10,000 target (both `signoff/pending`); review weaknesses R43 and R46, the `waiting_second` mutant survivor, global route's via C fit over the earlier wire C (known weaknesses) |
+| 2.3 | 508ad0c | runs/release_2_3.rst | SIGNOFF PASS in `func` and `shift` at 1.176 ns with `record` passing; own checks pass but for stage margins; `make signoff` exit 2 | stage margins at placement (10.1 ps held, 47.4 lost), the tree (25.5 held, 85.1 lost) and global route (-23.7 after repair); dispatch 12,777 cells against its 10,000 target; 53,722 synthesized cells against the 52,500 band (all `signoff/pending`); review weakness R43, the `waiting_second` mutant survivor, the latency-6 slot mutant that the bench of commit 20fbe35 catches (known weaknesses) |
 
 The landed history carries commits, not tags. A release's design builds again from its commit.
 
 ## Targets and results
 
-| target | specification | release 2.2 (commit 0982480) | release 2.1 (commit a29d743) |
+| target | specification | release 2.3 (commit 508ad0c) | release 2.2 (commit 0982480) |
 |---|---|---|---|
-| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +11.5 ps at SS, hold +10.4 ps at FF, no slew, capacitance or fanout miss | by sign-off, routed: setup +17.7 ps at SS, hold +7.2 ps at FF, no slew, capacitance or fanout miss |
+| core clock | 1.176 ns at SS, 0.63 V, 100 C (1.25 ns to release 1.3) | by sign-off, routed: setup +6.9 ps at SS, hold +8.9 ps at FF, no slew, capacitance or fanout miss | by sign-off, routed: setup +11.5 ps at SS, hold +10.4 ps at FF, no slew, capacitance or fanout miss |
 | sustained throughput | 4.0 micro-ops a cycle | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 | 4.0; with the throttle at 1, 2 and 3: 2.00, 1.33 and 1.00 |
 | peak issue | 8 a cycle | 8 | 8 |
 | writeback collisions | 0 | 0 in every run | 0 in every run |
-| dispatch to issue | at most 7 cycles | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5; a waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes (the bench's lane scenarios, run in `test=latency`) | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5 |
+| dispatch to issue | at most 7 cycles | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5; a waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes, and the oldest ready micro-op of a port issues after at most four younger ones (the bench's lane scenarios and FMADD-behind-divides scenario, run in `test=latency`) | 5; a lone three-source micro-op with every lane offered in every rotation phase: 5; a waiting k-source micro-op gets its lanes within 7(4-k)+1 hand-outs with at least k lanes (the bench's lane scenarios, run in `test=latency`) |
 | wakeup in its tag's kill cycle | stands (interface specification, Issue queue, Ready) | stands: the returned entry issues again in W+5 (`test=wakeup`) | stands: the returned entry issues again in W+5 (`test=wakeup`) |
-| cells | about 50,000 (ceiling 100,000) | 53,337 synthesized; 64,306 placed cells and 9,201.0 um2 by sign-off, with 396 spare cells (38.3 um2), none used | 52,347 synthesized; 62,708 placed cells and 9,022.2 um2 by sign-off, with 396 spare cells (38.3 um2), none used |
-| starting utilization | 46% | release 1.2's outline (159.84 um box); 59.3% over the L when routed (arms 58.7% and 60.0%, corner 59.2%) | release 1.2's outline (159.84 um box); 58.2% over the L when routed (arms 59.7% and 58.6%, corner 56.5%) |
-| SLVT share | at most 28% of cells | 21.7% | 24.0% |
-| clock skew | own bound 5% of the period: 58 ps | 46.4 ps at SS, 41.5 ps at FF | 45.8 ps at SS, 32.0 ps at FF |
-| scan | 16 chains shift | 16 of 16, 6,086 flops, chains of 380 or 381; spare flops on no chain | 16 of 16, 6,066 flops, chains of 379 or 380; spare flops on no chain |
+| cells | about 50,000 (ceiling 100,000) | miss: 53,722 synthesized, above the 52,500 read as about 50,000 (`signoff/pending`); 64,882 placed cells and 9,278.2 um2 by sign-off, with 396 spare cells (38.3 um2), none used | 53,337 synthesized; 64,306 placed cells and 9,201.0 um2 by sign-off, with 396 spare cells (38.3 um2), none used |
+| starting utilization | 46% | release 1.2's outline (159.84 um box); 59.7% over the L when routed (arms 58.7% and 60.4%, corner 60.0%) | release 1.2's outline (159.84 um box); 59.3% over the L when routed (arms 58.7% and 60.0%, corner 59.2%) |
+| SLVT share | at most 28% of cells | 21.6% | 21.7% |
+| clock skew | own bound 5% of the period: 58 ps | 41.8 ps at SS, 34.0 ps at FF | 46.4 ps at SS, 41.5 ps at FF |
+| scan | 16 chains shift | 16 of 16, 6,110 flops, chains of 381 or 382; spare flops on no chain | 16 of 16, 6,086 flops, chains of 380 or 381; spare flops on no chain |
 | reset | no control output unknown after reset | every control output known after reset | every control output known after reset |
 | uncertainty, OCV, port budgets | 40/8 ps, 5%; disp 527, wk/dvn/kill 640, rfg 470, iss/rfr 414 ps | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass | in the SDC; `sdc`, `constrained`, `exceptions`, `clocks` pass |
-| static IR drop | at most 3% per rail | VDD 2.07% (14.5 mV), VSS 2.26% (15.8 mV), with 1.6 mW per RAM (an estimate) | VDD 2.04% (14.3 mV), VSS 2.23% (15.6 mV), with 1.6 mW per RAM (an estimate) |
-| layer RC against OpenRCX | within 5% on M2 to M7 | R within 0.1%; C within 2.6% on M2 to M7 (M7 +2.6%, lone wires on the sparse tracks) | miss: C on M5 -6.0% and M7 +15.8% (`signoff/pending`); R within 0.2%, C within 3.0% on M2, M3, M4 and M6 |
-| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +12.0 ps held, 58.2 lost; clock tree +38.0 held, 89.8 lost; global route +11.8 held, routing lost 0.3; after the ECO round +11.5 (nothing to repair), sign-off +11.5 ps | miss: placement +11.5 ps held, 58.2 lost; clock tree +54.5 held, 92.0 lost; global route +1.7 held, routing gained 16.0; after the ECO round +17.7 (nothing to repair), sign-off +17.7 ps |
-| power on the workload | (RAMs 1.6 mW each, stated) | 41.44 mW at TT (RAMs 13.85, clock 5.62, leakage 1.24) | 40.88 mW at TT (RAMs 13.85, clock 5.34, leakage 1.25) |
+| static IR drop | at most 3% per rail | VDD 2.38% (16.6 mV), VSS 1.95% (13.6 mV), with 1.6 mW per RAM (an estimate) | VDD 2.07% (14.5 mV), VSS 2.26% (15.8 mV), with 1.6 mW per RAM (an estimate) |
+| layer RC against OpenRCX | within 5% on M2 to M7 | in the values that global route and placement read: R within 0.1%, C within 3.7% on M2 to M7 (M7 -3.7%, lone wires); set_wire_rc -signal +0.6% R, -1.8% C | R within 0.1%; C within 2.6% on M2 to M7 (M7 +2.6%, lone wires on the sparse tracks) |
+| setup margin per stage | covers the next stage's loss, counted before the next stage's repair | miss: placement +10.1 ps held, 47.4 lost; clock tree +25.5 held, 85.1 lost; global route -23.7 after repair, routing gained 3.3; after the ECO round +6.9, sign-off +6.9 ps | miss: placement +12.0 ps held, 58.2 lost; clock tree +38.0 held, 89.8 lost; global route +11.8 held, routing lost 0.3; after the ECO round +11.5 (nothing to repair), sign-off +11.5 ps |
+| power on the workload | (RAMs 1.6 mW each, stated) | 41.29 mW at TT (RAMs 13.85, clock 5.53, leakage 1.24) | 41.44 mW at TT (RAMs 13.85, clock 5.62, leakage 1.24) |
 
 Setup figures are at the slow corner in mode `func`. Each release's figures come from its run's
 sign-off report and own checks; bench figures from sign-off's `bench` check. Release 1.0's are in
@@ -81,7 +85,11 @@ runs/release_run.rst, release 1.1's in runs/release_1_1.rst, release 1.2's in ru
 release 1.3's in runs/release_1_3.rst, release 2.0's in runs/release_2_0.rst, release 2.1's in
 runs/release_2_1.rst, whose every figure equals its development pass's
 (runs/development_pass_2_1.rst), and release 2.2's in runs/release_2_2.rst, whose every figure
-equals the leading-port pass's (runs/leading_port_pass.rst). Against release 2.1 the lane repair
+equals the leading-port pass's (runs/leading_port_pass.rst), and release 2.3's in
+runs/release_2_3.rst. Against release 2.2 the passing guard and the new global route estimate
+cost 385 synthesized cells (53,722 against 53,337), 0.8% of cell area (9,278.2 against 9,201.0
+um2 by sign-off) and 0.3% of wire (517,363 against 515,614 um), and power falls 0.4% (41.29
+against 41.44 mW); setup falls from +11.5 to +6.9 ps and hold at FF from +10.4 to +8.9 ps. Against release 2.1 the lane repair
 costs 990 synthesized cells (53,337 against 52,347), 2.0% of cell area (9,201.0 against 9,022.2
 um2 by sign-off), 3.2% of wire (515,614 against 499,816 um) and 1.4% of power (41.44 against
 40.88 mW); setup falls from +17.7 to +11.5 ps and hold at FF rises from +7.2 to +10.4 ps. Against
@@ -128,7 +136,11 @@ machine, took 203 minutes: synthesis 17, placement 25, the tree 42 (its setup re
 route 35, detailed route with fill and report 34, the ECO round and GDS 13, the views 6,
 `signoff run` 24 and the own checks 7. The release 2.2 run took 224 minutes, the first 44 beside the CI run of the same
 commit: synthesis 18, placement 30, the tree 54, global route 35, detailed route with fill and
-report 27, the ECO round and GDS 17, and the views, `signoff run` and the own checks 43.
+report 27, the ECO round and GDS 17, and the views, `signoff run` and the own checks 43. The
+release 2.3 run took 288 minutes, the first 56 beside the CI run of the same commit: synthesis
+21, placement 31, the tree 48, global route 54 (its repair stalled at -23.7 ps), detailed route
+with fill and report 35, the ECO round with its repair, its final report and the GDS 54, and
+the views, `signoff run` and the own checks 46.
 `signoff run signoff/dorris_iq.toml -D variant=base` judges the routed database before the ECO
 round.
 
@@ -144,18 +156,23 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   the count over entries 0 to e-1, at most 15, so the bit is 0 in every state. When the check's
   own proof of this finishes in time, it draws a lane hand-out mutant in its place, which
   `test=latency` catches by offering lane 15 alone. When the proof is cut off under load, the
-  mutant stands as a survivor and the bench catches 29 of 30. The argument stands beside the
+  mutant stands as a survivor and the bench catches 29 of 30. In the release 2.3 run a second
+  survivor stood, a wrong writeback-slot check at latency 6 on queue 0's port 1, since the bench
+  of commit 508ad0c sent integer micro-ops of latency 3 and 4 only; the bench of commit 20fbe35
+  sends latencies 5 and 6 on every port and catches it (29 of 30, the `waiting_second` bit
+  standing). The argument stands beside the
   bench's test list. In the release 1.0 run and the via C pass the proof finished and the bench
   caught 30 of 30; in the first pass with the register copies and in both release runs of 1.1,
   which shared the machine, it was cut off, and the bench caught 29 of 30. In the release 1.2 run
   the survivor was the allocation kill, which release 1.3's bench catches. In the release 2.1 run,
   alone on the machine, the survivor stood too, as in its development pass, and again in the
   leading-port pass and the release 2.2 run; why the proof did not finish there was not traced.
-- Synthesis counts 53,337 standard cells at N = 16 in release 2.2 (52,347 in release 2.1; 50,603
-  in release 2.0; 59,749 in release 1.1), 837 above the 52,500 that the 50,000 target allows, after
-  ABC's buffers are taken out of the netlist as placement would take them out. The demand-driven
-  lane hand-out of release 2.1 added about 2,300 cells to the read-lane arbiter, and its leading
-  port in release 2.2 about 1,000 more. N is chosen in 16 to 32 to come nearest 50,000 cells,
+- Synthesis counts 53,722 standard cells at N = 16 in release 2.3 (53,337 in release 2.2; 52,347
+  in release 2.1; 50,603 in release 2.0; 59,749 in release 1.1), 1,222 above the 52,500 that the
+  50,000 target allows, after ABC's buffers are taken out of the netlist as placement would take
+  them out; this miss stands in `signoff/pending`. The demand-driven lane hand-out of release 2.1
+  added about 2,300 cells to the read-lane arbiter, its leading port in release 2.2 about 1,000
+  more, and the passing guard of release 2.3 about 400. N is chosen in 16 to 32 to come nearest 50,000 cells,
   and the new count still chooses N = 16, the bottom of the range. Dispatch is 12,698 cells
   against its 10,000 target (signoff/pending; 12,777 cells in release 2.1): its 60 sources that
   wait more than one cycle cost 119 cells each.
@@ -173,9 +190,12 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
 - The read-lane hand-out serves a mix made only of three-source micro-ops at about 2.75 a cycle:
   with every port demanding three, the leading port and the first queue's two ports get three
   lanes, or only the latter when the leader is one of them (design review, R43; worked on a small
-  model of the hand-out, not run on the block). A three-source micro-op on port 1 can wait past
-  the lane bound while younger unpipelined micro-ops on that port keep taking its writeback slot
-  in each select where it has its lanes (R46; worked by hand, not run).
+  model of the hand-out, not run on the block).
+- The passing guard bounds the wait of a port's oldest ready micro-op at four younger grants, each
+  next grant coming within 64 cycles and the lane bound, a bound that can reach some hundreds of
+  cycles when few lanes are offered (interface specification, Read lanes). Its cost in throughput
+  was measured on the bench's own mixes only (4.0 sustained and 8 at peak in the bench check), not
+  on mixes that mask many ready entries.
 - Global route's estimate takes each via at 2.3 times the set-up's resistance, a factor fitted on
   the routed worst paths of two databases (the first development pass at 1.176 ns and release
   1.2's). Hold at global route was not judged under it.
@@ -183,12 +203,11 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   development pass at 1.176 ns and at +1.7 ps in release 2.1 and its development pass, while the same repair at the slow
   corner alone reached its 55 ps margin on a copy of the first pass's database. The cause was not
   found. Routing gained 16.0 ps on that estimate there.
-- The set-up's layer C of release 2.2 reaches no stage's estimate. Global route takes every
-  layer's C from `flow/via_capacitance_fit.tcl`, written on release 2.1's routing over the wire C
-  of that time, so its C on M2 and M4 stands about 3% below a via C fit over the present set-up;
-  placement and the tree read set_wire_rc -signal and M5, both unchanged. The release 2.2 run
-  therefore repeated the leading-port pass stage by stage. A via C fit over the present set-up, and
-  a run from it, were not made.
+- Global route's repair stopped at -23.7 ps in the release 2.3 run, from -59.7 ps, against +11.8
+  ps in release 2.2, and the ECO round's repair on the routed database took setup to +6.9 ps
+  with 287 cells new, resized or moved and 782 nets routed again. Which of the guard's logic, the
+  tree's lower hold (+25.5 against +38.0 ps) and the new layer C fold cost the 35 ps at global
+  route was not traced.
 - Release 2.2 has 515,614 um of wire, 3.2% above release 2.1's, and global route's
   estimate rose alike (639,822 against 623,345 um); where the extra wire lies was not traced.
 - With `scan_en` high in a cycle of RTL simulation in mode `func`, the class buffers load
@@ -212,10 +231,10 @@ Verilog, KLayout, Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts.
   round; the routed worst path starts at a queue entry's stored tag. What is left is resistance to the sink on the same nets, which the estimate does not
   carry, and the routed worst path still starts at a copy, since one queue's entries span some
   100 um.
-- The via C values were last fitted on release 2.1's routing, and global route alone uses them;
-  placement and the tree keep the wire C. They are not judged by `scripts/layer_rc.py`, which
-  judges the wire C per layer, so a change of routing style needs a new fit by
-  `scripts/via_capacitance.py`.
+- The via C values were fitted on release 2.2's routing, and global route alone uses them;
+  placement and the tree keep the wire C. `scripts/layer_rc.py` judges the wire C that they are
+  folded onto and shows the folded C without judging it, so a change of routing style needs a new
+  fit by `scripts/via_capacitance.py`.
 - Some 20% of the router's time went to spacing lookups, and the clock trunk's spacing rule made
   it 1.8 to 2.3 times slower on a window of the block and about six times slower on the whole
   block; why a rule on 239 nets costs every worker that much was not traced into the router's
